@@ -1,0 +1,66 @@
+.. ----------------------------------------------------------------------
+.. design_review.rst -- findings of the plan reviews and their cover
+.. ----------------------------------------------------------------------
+
+==============================
+Anemone-PMI design review
+==============================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second time from the plan and the
+requirements alone. Each finding below was worked through a concrete
+case, and the design follows the fix given. The last column names the
+test or run that covers it. Sections refer to the Anemone-PMI
+specification unless another document is named.
+
+.. table::
+
+   ====  ===============================================  ========  ===============================================  ===========================================
+   Id    Failing case                                     Severity  Fix                                              Covered by
+   ====  ===============================================  ========  ===============================================  ===========================================
+   R1    Ranks 3 and 4 built from full-array beam pairs   high      ranks 3 and 4 use the half-array beam and        model test of every rank 3 and 4 precoder
+         with i1,3 as a beam offset, which a gNB decodes             theta_p (section 4.7), half sums captured        against the codebook, bench case
+         as another precoder                                          (section 4.5), 4x4 Gram entries (section 4.6)    ``codebook`` (RI = 3 and 4)
+   R2    Q without the 1/v normalization: a beam with     high      c = 1 / (v P sigma^2) (section 4.8)              model capacity test, bench case ``codebook``
+         polarization powers A and 0.01 A, A/sigma^2 = 1,                                                             (rank 1 must win)
+         reports RI = 2
+   R3    Sum of LDL pivots gives log2 det (Shannon), not  medium    inverse diagonal by back-substitution            model test against a direct inverse
+         the MMSE term of each layer                                 (section 4.8)
+   R4    One beam in two capture slots: beams (5, 2) and  medium    every distinct beam captured once, slot map      bench case ``codebook``, first report of
+         (9, 2), and beams 0 and 1 of a first report                  (section 4.5)                                    every run, unit test of u_cap
+   R5    Several capture beams finish in the same cycle   high      per-slot assembly registers drained at one       bench case ``codebook``, unit test of u_cap
+         (best beam (5, 2) with (9, 2) and (13, 2))                   word per cycle per RAM (section 4.5)
+   R6    Settings read live across the crossing split     high      settings latched at header decode, pending       bench case ``registers``
+         the groups of one tracking update                           clear, free order stated (interface, 6.1)
+   R7    Report-stream stall longer than two reports      high      two report buffers, header decoded only with     bench case ``backpressure``
+         adds waits that no model predicts                           a buffer free (section 5.1)
+   R8    A reset of one domain alone breaks the           high      hold registers without reset, handshake          bench run ``regport`` (each reset in every
+         register crossing                                           completed, outcomes stated (interface, 6)        cycle of a read and a write)
+   R9    Reset synchronizers outside the scan chains      medium    synchronizers are ordinary scan flops in the     scan shift simulation (not yet run)
+                                                                      chains, no asynchronous reset
+   R10   Core height margin and the short-core case       high      both floorplan cases scripted, height set from   trial floorplan global route (runs/)
+                                                                      the first synthesis
+   R11   Unit budgets against their own storage           medium    units re-estimated from flip-flop counts at      first synthesis run record (runs/)
+                                                                      the first synthesis, LANES set from the total
+   R12   Register-to-register budget stated too high      medium    stages sized to 850 ps, port figures 662 and     placed timing at SS (runs/)
+                                                                      602 ps (section 9)
+   R13   SRAM hold repair uncounted                       medium    SRAM clock pins joined to the register tree      hold at FF after the clock tree (not yet run)
+                                                                      about 50 ps early (section 8)
+   R14   Block period at LANES = 4 ambiguous              medium    a block of LANES beams every 8 cycles,           model cycle counts at LANES = 4 and 8,
+                                                                      PERIOD = 64 + 2048 / LANES (section 5.2)         bench cycle counts at the built LANES
+   S1    The second half-array sum of beam 2 lh carries   high      rotate it by (-j)^lh before capture               model test of rank 3 and 4 against explicit
+         exp(j pi lh / 2), so rank 3 and 4 score the                  (section 4.5)                                    codebook matrices, bench case ``codebook``
+         wrong i1,3
+   S2    Normalization without the 32 ports puts SINR     high      W unnormalized in every table, c = 1 /           model capacity test, bench case ``codebook``
+         15 dB too high and favours high ranks                        (v P sigma^2) (sections 4.7, 4.8)
+   S3    An invalid frame uses up a pending clear, so     medium    the clear taken by an invalid report is          bench case ``malformed``
+         the next report filters stale grid data                     restored (section 5.5)
+   S4    Core reset withdraws reg_ack while reg_req is    high      reg_ack stays high until reg_req falls, the      bench run ``regport``
+         still high, so a later access is acknowledged               access is not repeated (interface, 6.2)
+         by a repeat of the earlier one
+   S5    A header inside a frame is taken with no report  medium    the header ends the frame as invalid and is      bench case ``malformed``
+         buffer free                                                 held with est_ready low (section 5.1)
+   ====  ===============================================  ========  ===============================================  ===========================================

@@ -1,0 +1,70 @@
+.. ----------------------------------------------------------------------
+.. verification.rst -- testbench, reference model and test cases
+.. ----------------------------------------------------------------------
+
+===============================
+Anemone-PMI verification plan
+===============================
+
+1 Method
+========
+
+The reference model in ``model/`` is a bit-exact Python model of the
+specification with ``LANES`` as a parameter. It gives every report word
+and every report's cycle count, following the schedule of the
+specification (section 5), which was written for the single grid macro
+that held a four-beam group in one word. It writes the stimulus and the
+expected results of each testbench run to ``tests/cases/``.
+
+The testbench ``tb/anemone_pmi_tb.sv`` is self-checking and is written
+from the specification and the interface document. It reads a case,
+drives the streams and the register port as the case says, and compares
+every report word and every report's cycle count with the model's. Its
+register-port checks and the reset checks of the register crossing are
+built into the testbench, because their outcome follows from the
+interface document alone.
+
+2 Case files
+============
+
+A case is a folder ``tests/cases/NAME`` that holds ``case.hex`` (one
+32-bit word, the number of segments) and one folder ``segN`` for each
+segment. A segment starts with both resets applied and released, and its
+cycle 0 is the first rising ``clk`` edge at which ``rst_n`` is sampled
+high. Every file is read with ``$readmemh``, one record a line, and
+every field is hexadecimal.
+
+.. table::
+
+   ==========  =======  ==================================================================
+   File        Bits     Record
+   ==========  =======  ==================================================================
+   beats.hex   276      275:260 gap, 257 sop, 256 eop, 255:0 data
+   ready.hex   20       19:16 ``rpt_ready`` value, 15:0 number of cycles
+   regs.hex    112      111:80 start cycle, 79:72 flags (bit 0 write, bit 1 check read
+                        data), 71:64 address, 63:32 write data, 31:0 expected read data
+   words.hex   68       64 last, 63:0 expected report word
+   counts.hex  32       expected cycle count of each report, in report order
+   meta.hex    32       line 0 beats, 1 ready records, 2 register records, 3 words,
+                        4 reports, 5 core reset cycle (0 for none), 6 register reset
+                        cycle (0 for none), 7 reset length in clk cycles
+   ==========  =======  ==================================================================
+
+The gap of a beat is the number of cycles that ``est_valid`` stays low
+after the previous beat's transfer (for the first beat, after cycle 0)
+before the beat is presented. A presented beat stays valid until it is
+transferred. The ready records give ``rpt_ready`` cycle by cycle from
+cycle 0 on, and it is 1 after the last record. A register access is
+started at the first ``reg_clk`` rising edge after the given ``clk``
+cycle, or after the previous access has ended, whichever is later.
+
+When a segment has a core reset cycle, the testbench asserts ``rst_n``
+for the given length at that cycle, checks that the report words seen
+so far are the first words of the expected list, with their cycle
+counts, and then moves to the next segment.
+
+3 Runs
+======
+
+The runs are listed in ``design.json`` and in the table below, which
+also names the review findings that each covers.
