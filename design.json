@@ -2,12 +2,40 @@
   "top": "anemone_pmi",
   "files": [
     "rtl/anemone_pmi_pkg.sv",
-    "rtl/anemone_pmi_sync.sv",
+    "rtl/anemone_pmi_sinr_schedule_pkg.sv",
+    "rtl/anemone_pmi.sv",
+    "rtl/anemone_pmi_acc.sv",
+    "rtl/anemone_pmi_cap.sv",
+    "rtl/anemone_pmi_cap_slot.sv",
+    "rtl/anemone_pmi_cap_slots.sv",
     "rtl/anemone_pmi_clock_gate.sv",
+    "rtl/anemone_pmi_cov.sv",
+    "rtl/anemone_pmi_cov_buffer.sv",
+    "rtl/anemone_pmi_cov_mac.sv",
+    "rtl/anemone_pmi_cov_multiplier.sv",
+    "rtl/anemone_pmi_cov_program.sv",
+    "rtl/anemone_pmi_ebuf.sv",
+    "rtl/anemone_pmi_out.sv",
+    "rtl/anemone_pmi_proj.sv",
+    "rtl/anemone_pmi_proj_element.sv",
+    "rtl/anemone_pmi_proj_lanes.sv",
+    "rtl/anemone_pmi_proj_operands.sv",
+    "rtl/anemone_pmi_proj_power.sv",
+    "rtl/anemone_pmi_regs.sv",
+    "rtl/anemone_pmi_seq.sv",
+    "rtl/anemone_pmi_sinr.sv",
+    "rtl/anemone_pmi_sinr_engine.sv",
+    "rtl/anemone_pmi_sinr_fma.sv",
+    "rtl/anemone_pmi_sinr_log2.sv",
+    "rtl/anemone_pmi_sinr_qport.sv",
+    "rtl/anemone_pmi_sinr_recip.sv",
+    "rtl/anemone_pmi_sinr_tail.sv",
+    "rtl/anemone_pmi_sinr_tofloat.sv",
     "rtl/anemone_pmi_sram_128x64.sv",
-    "rtl/anemone_pmi_sram_256x64.sv",
     "rtl/anemone_pmi_sram_256x128.sv",
-    "rtl/anemone_pmi.sv"
+    "rtl/anemone_pmi_sram_256x64.sv",
+    "rtl/anemone_pmi_sync.sv",
+    "rtl/anemone_pmi_trk.sv"
   ],
   "inc": [],
   "clocks": [

@@ -434,6 +434,16 @@ word w of data beat j. The fill slot receives the data beats. When the
 last write of a subband's sixteenth beat is done the slot is full, and
 the fill slot becomes the other slot.
 
+The rules are read as follows where they could be read two ways.
+
+- A rule applied at edge e looks at the state after edge e - 1. A report
+  whose last word is transferred at edge e still counts as outstanding
+  at e, and ENABLE is taken from cycle e - 1.
+- ``est_ready`` is 1 in cycle c when, after edge c, the input register is
+  empty or holds a data beat whose third write was at edge c.
+- A load that starts at edge e wins over the first write of a waiting
+  data beat at e, and that beat writes from edge P + 64 on.
+
 5.2 Projection start
 --------------------
 
@@ -506,6 +516,18 @@ The frame checks are made when a beat leaves the input register.
                                         after the header's transfer), new header held
    data beat outside any frame          discarded, no report                            STRAY_BEATS
    ===================================  ==============================================  ==============
+
+A header inside an open frame ends the frame at d = t + 1, where t is
+the header's transfer edge, whatever ENABLE and the number of
+outstanding reports are, and the header is decoded at t + 2 or later.
+A header that also carries ``est_eop`` is decoded like any header, and
+its report is invalid with d at the decode edge. It counts as a frame
+error, or as a header error alone if a field is also out of range. A
+bad header takes no pending clear, and each beat dropped after it leaves
+the input register one edge after its transfer without being counted. A
+projection that starts at the same edge as its frame's error counts as
+started. An invalid frame empties its own full slots that have not
+started and its partly filled slot, and the fill slot does not move.
 
 When a frame ends invalid at edge d, its slots that have not started
 their projection are emptied, and a subband whose projection has started
@@ -634,6 +656,12 @@ update, within its window.
 ``sinr_grant`` (a flip-flop of ``u_cov``) is 1, and a read returns
 ``sinr_read_data[63:0]`` with ``sinr_read_valid`` a fixed number of
 cycles later. ``sinr_grant`` is 1 at least every other cycle.
+
+``u_seq`` takes ``track_beam_a`` and ``track_beam_b`` of the report's
+resource at the transform start of each subband and passes them to
+``u_sinr`` as ``capture_beam_a[7:0]`` and ``capture_beam_b[7:0]`` with
+``sinr_start``, so that the tail can report i1 (beams 0 and 1 for a
+first report).
 
 ``u_sinr`` writes report words into ``u_out`` with ``out_write``,
 ``out_buffer``, ``out_index[1:0]``, ``out_last`` and ``out_data[63:0]``.

@@ -59,7 +59,7 @@ set outline_aspect    4.0
 set site_name         asap7sc7p5t
 set row_height        0.270
 set site_width        0.054
-set core_margin       2.16
+set core_margin       0.54
 set tall_core_height  84.24
 
 # Scan flops replace the mapped flops one for one, so the core is sized
@@ -89,6 +89,11 @@ set m6_strap          {width 0.288 spacing 0.096 pitch 5.4  offset 0.513}
 set m7_strap          {width 0.544 spacing 0.160 pitch 10.8 offset 2.000}
 set v6_cut_pitch      {0.08 0.08}
 
+# SRAM straps, offset from the halo edge so that none falls on a
+# macro's side
+set sram_m5_strap     {width 0.12  spacing 0.072 pitch 5.4  offset 3.16}
+set sram_m6_strap     {width 0.288 spacing 0.096 pitch 5.4  offset 3.16}
+
 # ------------------------------------------------------------------
 # Placement and routing layers
 # ------------------------------------------------------------------
@@ -96,5 +101,7 @@ set min_routing_layer      M2
 set max_routing_layer      M7
 set min_clk_routing_layer  M4
 set place_density          0.62
+set place_padding          1
+set max_displacement       {20 4}
 set clock_wire_layer       M5
 set signal_wire_layer      M3

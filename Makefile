@@ -1,0 +1,45 @@
+# ----------------------------------------------------------------------
+# Makefile -- model, cases, tests, flow and sign-off of Anemone-PMI
+# ----------------------------------------------------------------------
+
+PYTHON  ?= python3
+LANES   ?= 8
+THREADS ?= 8
+CONFIG  := signoff/anemone_pmi.toml
+
+.PHONY: ci model-test cases cases-check unit function mutants early check-floorplan signoff model
+
+# ----------------------------------------------------------------------
+# Reference model and generated cases
+# ----------------------------------------------------------------------
+
+model-test:
+	$(PYTHON) -m pytest -q model/tests
+
+cases:
+	$(PYTHON) model/generate_cases.py --lanes $(LANES) --out tests/cases
+
+# The committed cases must equal what the generator writes today.
+cases-check:
+	rm -rf build/cases
+	$(PYTHON) model/generate_cases.py --lanes $(LANES) --out build/cases
+	diff -r -x 'unit_*' tests/cases build/cases > build/cases.diff || (head -20 build/cases.diff; exit 1)
+
+# ----------------------------------------------------------------------
+# Unit and top-level simulation
+# ----------------------------------------------------------------------
+
+unit:
+	for test in tests/unit/*/run.sh; do bash $$test || exit 1; done
+
+function:
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff_function
+
+mutants:
+	signoff run $(CONFIG) --only mutants --out build/signoff_mutants
+
+# ----------------------------------------------------------------------
+# Flow
+# ----------------------------------------------------------------------
+
+-include flow/flow.mk

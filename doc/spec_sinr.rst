@@ -1,0 +1,196 @@
+.. ----------------------------------------------------------------------
+.. spec_sinr.rst -- number formats and schedule of the SINR search
+.. ----------------------------------------------------------------------
+
+4.8.1 Number formats
+~~~~~~~~~~~~~~~~~~~~
+
+The search works on the integer matrix A = 64 Q + v sigma^2 I, where Q is
+W^H R W formed on the stored entries. A equals v sigma^2 (I + c Q) with
+c = 64 / (v sigma^2), so (I + c Q)^-1 = v sigma^2 A^-1 and every layer
+term is -log2 [A^-1]_kk - log2 (v sigma^2). The normalization c therefore
+needs no reciprocal of the noise variance. It enters as the integer
+v sigma^2 on the diagonal and as a constant offset of the log2, and the
+pivot floor D >= 1 of I + c Q becomes D >= v sigma^2. A is formed exactly
+in integers, converted to floating point, decomposed as A = L D L^H with
+one reciprocal per pivot, and the diagonal of its inverse is found by
+back-substitution.
+
+The formats are listed in the next table.
+
+.. table::
+
+   ==================  =============================================  ===========
+   Quantity            Format                                         Width
+   ==================  =============================================  ===========
+   entry R             signed integer (section 4.6)                   32 + 32
+   rotated entry       signed integer                                 35 + 35
+   A                   signed integer                                 48
+   v sigma^2           unsigned integer                               34
+   working value       floating point (sign, exponent, mantissa)      1 + 8 + 16
+   layer term          unsigned, 1/32 bit/s/Hz                        10
+   capacity            unsigned, 1/32 bit/s/Hz                        12
+   wideband sum        unsigned, 1/32 bit/s/Hz                        17
+   ==================  =============================================  ===========
+
+**Floating point.** A working value is (s, e, m) with the value
+(-1)^s m 2^(e - 15), an exponent e from -128 to 127 and a mantissa m from
+2^15 to 2^16 - 1, or zero (s = e = m = 0). An integer x with its highest
+set bit h of |x| becomes m = |x| >>> (h - 15) for h >= 15, else
+|x| << (15 - h), e = h and s the sign of x. Every rounding truncates the
+magnitude, so it rounds toward zero. A result whose exponent would be
+below -128 is zero, and one above 127 becomes (s, 127, 2^16 - 1).
+
+**Rotations.** rot(z, k) multiplies z by exp(j pi k / 4) for k = 0 to 7.
+For odd k it first applies R45 (section 4.1), and then it rotates exactly
+by j^(k >>> 1). Applying R45 first lets one R45 per entry serve every
+angle.
+
+**Q formation.** With e_x the entry x of the beam (section 4.6, diagonal
+entries real) and phi = 2n, the values of Q are the following.
+
+.. table::
+
+   ======  ================================================================
+   Rank    Q (lower triangle)
+   ======  ================================================================
+   1       q = e_0 + e_1 + 2 Re rot(e_2, phi)
+   2       Q_11 = e_0 + e_1 + 2 Re rot(e_2, phi),
+           Q_22 = e_3f + e_3f+1 - 2 Re rot(e_3f+2, phi),
+           Q_21 = conj(X_00 - rot(X_01, phi) + rot(X_10, -phi) - X_11),
+           X_ab = e_12+4(f-1)+2a+b, or for f = 0 X_00 = e_0,
+           X_01 = e_2, X_10 = conj(e_2), X_11 = e_1
+   3, 4    Q_kl = sum over a, b of H_ak H_bl R'_ab, R'_aa = R_aa,
+           R'_ab = rot(R_ab, t_b - t_a) for a < b and conj(R'_ba) for
+           a > b, with t = (0, p, phi, phi + p), angles modulo 8, R the
+           half-array Gram of entries 24 to 33 and H the +-1 matrix of
+           section 4.7 (rank 3 uses k, l <= 3)
+   ======  ================================================================
+
+A = 64 Q + v sigma^2 I is then exact in 48 bits for any 32-bit entries.
+Its values are converted and loaded in the order A_11 to A_vv, then for
+i = 2 to v and j = 1 to i - 1 the real and imaginary parts of A_ij. The
+rank 3 and rank 4 hypotheses with the same (beam, p, n) share every
+off-diagonal value.
+
+**Multiply-add.** Every arithmetic step is fma(a, b, c) = a + b c, with
+exact sign changes of a or of the product where the steps below show a
+minus sign. With the mantissas and exponents of b and c, P = m_b m_c. For
+P >= 2^31 the product is p = P >>> 14 with e_p = e_b + e_c + 1, otherwise
+p = P >>> 13 with e_p = e_b + e_c, so that its value is p 2^(e_p - 17). If
+b or c is zero the result is a. If a is zero the result is p normalized.
+Otherwise E = max(e_a, e_p), the terms 4 m_a >>> min(E - e_a, 31) and
+p >>> min(E - e_p, 31) are added with their signs into t, and t is
+normalized: with h the highest set bit of |t|, m = |t| >>> (h - 15) or
+|t| << (15 - h), e = E + h - 17, and t = 0 gives zero.
+
+**Reciprocal.** recip(D) first replaces a pivot D below F = float(v sigma^2)
+by F, comparing sign, exponent and mantissa. The seed is
+T[(m >>> 9) & 63] with T[i] = floor(2^23 / (64 + i + 0.5) + 0.5), which
+is close to 2^32 / m. One Newton step gives
+y = s + (((s >>> 4) ((2^32 - m s) >>> 12)) >>> 16), limited to
+2^16 .. 2^17 - 1, and the result is (0, -e - 1, y >>> 1). In hardware
+these are three stages: clamp and table, residual product, Newton
+correction.
+
+**Decomposition.** For each pivot k = 1 to v in turn, with S the current
+lower triangle (A at the start) and D_i its diagonal:
+
+- r_k = recip(D_k),
+- L_ik = fma(0, S_ik, r_k) for each part, i > k,
+- D_i = fma(fma(D_i, -Re L_ik, Re S_ik), -Im L_ik, Im S_ik) for i > k,
+- for i > j > k, Re S_ij = fma(fma(Re S_ij, -Re L_ik, Re S_jk), -Im L_ik, Im S_jk)
+  and Im S_ij = fma(fma(Im S_ij, -Im L_ik, Re S_jk), Re L_ik, Im S_jk),
+
+where S_ik and S_jk are the values of column k before this pivot.
+
+**Inverse diagonal.** The unit lower triangle N = L^-1 has
+N_k+1,k = -L_k+1,k, and for i >= k + 2 N_ik starts at -L_ik and takes, for
+j = k + 1 to i - 1 in turn,
+Re N_ik = fma(fma(Re N_ik, -Re L_ij, Re N_jk), Im L_ij, Im N_jk) and
+Im N_ik = fma(fma(Im N_ik, -Re L_ij, Im N_jk), -Im L_ij, Re N_jk).
+Then x_k starts at r_k and takes, for i = k + 1 to v in turn,
+x_k = fma(x_k, fma(fma(0, Re N_ik, Re N_ik), Im N_ik, Im N_ik), r_i),
+which is [A^-1]_kk = sum over i >= k of |N_ik|^2 / D_i.
+
+**Layer term.** With G(x) = 256 e + G_T[(m >>> 8) & 127] and
+G_T[i] = floor(256 log2(1 + (i + 0.5) / 128) + 0.5), the term of layer k
+is (-G(x_k) - G(F) + 4) >>> 3, limited to 0 .. 1023. A zero or negative
+x_k gives 1023. The capacity of the hypothesis is the sum of its layer
+terms, at most 4092, so it always fits in 12 bits.
+
+**Range and accuracy.** A layer term saturates at 1023 (31.97 bit/s/Hz,
+a layer SINR above about 96 dB) and at 0 (x_k >= 1 after the offset).
+Within that range the formats resolve a single layer from -10 dB to
++40 dB to within 1/32 bit/s/Hz of floating point. On random 4-receiver
+matrices of ranks 1 to 4 with a mean layer SINR from -10 dB to +40 dB,
+each layer stays within 2/32 bit/s/Hz of a direct matrix inverse, the
+remaining error coming from the poorly conditioned rank 3 and rank 4
+cases.
+
+4.8.2 Search datapath and tail
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The search runs 16 threads per subband. Thread (beta, p, n), numbered
+8 beta + 2 p + n, computes rank 4 and rank 3 with (p, n), rank 2 with
+f = p and i2 = n, and for p < 2 rank 1 with i2 = n + 2 p. Ranks 3 and 4
+share the 64 Q values of the thread, so a thread loads 24 values of A
+(16 for rank 4, the three rank 3 diagonal values, 4 for rank 2 and 1 for
+rank 1) and runs 110 multiply-adds, 10 reciprocals and 10 log2 terms.
+A thread starts every 12 cycles on a fixed modulo schedule with ten
+multiply-add units, two load ports, one reciprocal unit and one log2
+unit, and its four capacities are ready 81 cycles after its start.
+Every stage is held while the next thread's entries have not all
+arrived. A hold changes only when a result is ready, never its value.
+
+The unit has the ports of section 7 and two more, listed in the next
+table.
+
+.. table::
+
+   ===============  ===  =====  ====================================================
+   Port             Dir  Width  Function
+   ===============  ===  =====  ====================================================
+   capture_beam_a   in   8      beam index b of capture beam A of the subband's report
+   capture_beam_b   in   8      beam index b of capture beam B
+   ===============  ===  =====  ====================================================
+
+Both are sampled with ``sinr_start``. The tail takes the values of the
+report's last subband and forms i1 from them (section 4.9).
+
+The covariance RAM port serves the tail first. The search reads the 68
+entries of its slot in the order 24 to 33, 0 to 2, then the three blocks
+(3f to 3f + 2, 12 + 4 (f - 1) to 15 + 4 (f - 1)) for f = 1 to 3, beam A
+and then beam B, so that thread 0 can start after 13 entries. A
+candidate's field and its wideband sum are updated when its last i2 is
+done, and ``subband_first`` clears the sum first. The three result
+words are written after the last thread, and never while the tail is
+busy. The first wideband update of a subband comes more than 100 cycles
+after ``sinr_start``, after the tail has chosen its candidate (26 cycles
+after ``tail_start``), so the tail needs no copy of the sums.
+
+The tail scans the 26 wideband sums in candidate order within the rank
+mask of ``tail_context`` (0 allows every rank), finds the wideband CQI,
+reads the chosen candidate's word of each subband, forms the offsets and
+writes the header word and ceil(S / 16) subband words to ``u_out``, with
+``out_buffer`` = ``tail_context.buffer``.
+
+The measured times are given in the next table, from the unit testbench
+with 38 subbands in 4 reports (1, 2, 17 and 18 subbands), in which the
+covariance engine takes every other cycle of the port from cycle 40 to
+175 of each window (its own 68 writes) and single cycles elsewhere.
+
+.. table::
+
+   ==========================================  ========  =======
+   Interval                                    Measured  Limit
+   ==========================================  ========  =======
+   ``sinr_start`` to the last result write     293       319
+   ``tail_start`` to the last report word      76        93
+   ==========================================  ========  =======
+
+The search needs the port for its first 13 entries early in the window,
+when the covariance engine does not yet write. If the port were granted
+only every other cycle for the whole window, the tail would still end
+90 cycles after ``tail_start``, but in a window that also carries an
+18-subband tail the search would need 329 cycles and miss its window.

@@ -1,0 +1,82 @@
+# ------------------------------------------------------------------
+# flow.mk -- make rules for synthesis through placement
+# ------------------------------------------------------------------
+
+DESIGN      := anemone_pmi
+BUILD_DIR   ?= build
+DESIGN_JSON ?= design.json
+YOSYS       ?= yosys
+OPENROAD    ?= openroad
+PYTHON_EXE  ?= /opt/eda/bin/python3
+export BUILD_DIR DESIGN_JSON
+
+# Yosys's ABC hangs with a long TMPDIR
+export TMPDIR := /tmp
+
+FLOW_RTL    := $(shell python3 -c 'import json, os, sys; path = sys.argv[1]; \
+                 print(" ".join(os.path.join(os.path.dirname(path), f) for f in json.load(open(path))["files"]))' \
+                 $(DESIGN_JSON))
+FLOW_COMMON := flow/settings.tcl flow/common.tcl constraints/$(DESIGN)_func.sdc
+
+# Each stage restarts from the checkpoint of the one before it
+define run_openroad
+	mkdir -p $(@D)
+	$(OPENROAD) -exit -no_init $(1) > $(@D)/$(notdir $(basename $(1))).log 2>&1 \
+	  || (tail -30 $(@D)/$(notdir $(basename $(1))).log; exit 1)
+endef
+
+# ------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------
+$(BUILD_DIR)/synth/$(DESIGN).v: $(DESIGN_JSON) $(FLOW_RTL) flow/synth.tcl flow/settings.tcl
+	mkdir -p $(@D)
+	$(YOSYS) -c flow/synth.tcl > $(@D)/synth.log 2>&1 || (tail -30 $(@D)/synth.log; exit 1)
+	cat $(@D)/cells_by_unit.txt
+
+$(BUILD_DIR)/floorplan/$(DESIGN).odb: $(BUILD_DIR)/synth/$(DESIGN).v flow/floorplan.tcl $(FLOW_COMMON)
+	$(call run_openroad,flow/floorplan.tcl)
+
+$(BUILD_DIR)/pdn/$(DESIGN).odb: $(BUILD_DIR)/floorplan/$(DESIGN).odb flow/pdn.tcl $(FLOW_COMMON)
+	$(call run_openroad,flow/pdn.tcl)
+
+$(BUILD_DIR)/scan/$(DESIGN).odb: $(BUILD_DIR)/pdn/$(DESIGN).odb flow/scan.tcl $(FLOW_COMMON)
+	$(call run_openroad,flow/scan.tcl)
+
+$(BUILD_DIR)/place/$(DESIGN).odb: $(BUILD_DIR)/scan/$(DESIGN).odb flow/place.tcl $(FLOW_COMMON)
+	$(call run_openroad,flow/place.tcl)
+
+$(BUILD_DIR)/detail_place/$(DESIGN).odb: $(BUILD_DIR)/place/$(DESIGN).odb flow/detail_place.tcl $(FLOW_COMMON)
+	$(call run_openroad,flow/detail_place.tcl)
+
+$(BUILD_DIR)/detail_place/$(DESIGN).png: $(BUILD_DIR)/detail_place/$(DESIGN).odb flow/layout_image.py
+	$(PYTHON_EXE) flow/layout_image.py $(basename $<).def $@ > $(@D)/layout_image.log 2>&1 \
+	  || (tail -30 $(@D)/layout_image.log; exit 1)
+
+# ------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------
+.PHONY: synth floorplan pdn scan place detail_place layout_image flow-place check-floorplan \
+        check-floorplan-bad clean-flow
+
+synth:        $(BUILD_DIR)/synth/$(DESIGN).v
+floorplan:    $(BUILD_DIR)/floorplan/$(DESIGN).odb
+pdn:          $(BUILD_DIR)/pdn/$(DESIGN).odb
+scan:         $(BUILD_DIR)/scan/$(DESIGN).odb
+place:        $(BUILD_DIR)/place/$(DESIGN).odb
+detail_place: $(BUILD_DIR)/detail_place/$(DESIGN).odb
+layout_image: $(BUILD_DIR)/detail_place/$(DESIGN).png
+
+# The CI part of the flow: through placement, then the floorplan check
+flow-place: detail_place layout_image check-floorplan
+
+check-floorplan: $(BUILD_DIR)/detail_place/$(DESIGN).odb
+	$(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+
+# The check must reject a floorplan that breaks its rules
+check-floorplan-bad:
+	! CHECK_DEF=tests/cases/floorplan_bad/$(DESIGN).def CHECK_SETTINGS=tests/cases/floorplan_bad/settings.tcl \
+	  $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+
+clean-flow:
+	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/pdn $(BUILD_DIR)/scan \
+	  $(BUILD_DIR)/place $(BUILD_DIR)/detail_place
