@@ -73,8 +73,19 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+case=workload"
-    ]
+      "+case=workload",
+      "+case=stalls",
+      "+case=backpressure",
+      "+case=registers",
+      "+case=registers_free",
+      "+case=resets",
+      "+case=onesub",
+      "+case=malformed",
+      "+case=codebook",
+      "+test=regport +seed=1",
+      "+test=regport +seed=2 +verilator+rand+reset+2 +verilator+seed+2"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/anemone_pmi_model/engine.py",

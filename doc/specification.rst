@@ -555,7 +555,7 @@ the subband's projection start P.
    transform, beam powers, lanes      P + 64 to P + PERIOD + 16
    capture RAM writes                 P + 64 to P + PERIOD + 40
    tracking update, best two beams    done by P + PERIOD + 48
-   capture RAM reads (u_cov)          P + PERIOD + 40 to P + PERIOD + 80
+   capture RAM reads (u_cov)          P + PERIOD + 40 to P + 2 PERIOD - 48
    covariance entries written         P + PERIOD to P + 2 PERIOD
    SINR search of the subband         P + 2 PERIOD to P + 3 PERIOD
    report tail (last subband only)    P + 3 PERIOD to P + TAIL - 2

@@ -68,3 +68,56 @@ counts, and then moves to the next segment.
 
 The runs are listed in ``design.json`` and in the table below, which
 also names the review findings that each covers.
+
+Every run also checks the stream and register-port protocols and the
+outputs during and after each reset.
+
+.. table::
+
+   ==================================  ========================================================  ==================
+   Run                                 Coverage                                                  Findings
+   ==================================  ========================================================  ==================
+   +case=workload                      back-to-back 18-subband reports on all four resources,    R4, R14
+                                       the report_cycles figure, power activity
+   +case=stalls                        random gaps on the estimate stream, random rpt_ready      R14
+   +case=backpressure                  report-stream stall longer than two reports               R7
+   +case=registers                     register traffic and clears during reports, ENABLE        R6
+   +case=registers_free                a write in the free window, either outcome accepted       R6
+   +case=resets                        each reset alone and both together in mid-traffic         R8, R14
+   +case=onesub                        one-subband reports                                       R14
+   +case=malformed                     every frame error, stray beats, a held header             S3, S5
+   +case=codebook                      directed beams and channels, RI = 1 to 4                  R1, R2, R4, R5,
+                                                                                                 S1, S2
+   +test=regport +seed=1               register map, access types, unmapped addresses, counters, R8, S4
+                                       ENABLE, rank restriction, clears; each reset alone and
+                                       both at 40 ns in every reg_clk cycle of a read and a
+                                       write, an access in the first cycle after each reset,
+                                       a request held across a core reset, a core reset with a
+                                       report word waiting
+   +test=regport +seed=2 ...           the same from a random start state and another phase      R8, S4
+   ==================================  ========================================================  ==================
+
+4 Reading of the case files
+===========================
+
+The testbench reads the case files as follows.
+
+- Segment folders are ``seg0`` to ``segN-1``.
+- The first beat is presented in the cycle equal to its gap, as if edge
+  0 were the previous transfer.
+- A register access starts at the first ``reg_clk`` rising edge after
+  its ``clk`` edge, so the block first samples ``reg_req`` at the next
+  rising edge.
+- A reset at cycle R drives the pin low in cycle R, so that it is first
+  sampled low at edge R + 1, for the given number of clk periods. A
+  register-side reset alone lets the segment go on, and the accesses that
+  it meets are not checked. A core reset ends the segment three cycles
+  after its release, and the next segment begins with both resets again.
+  Every report whose header edge plus expected count falls before the
+  reset must have been sent.
+- Reports are matched to headers in the order of transferred
+  ``est_sop`` beats, one report per header.
+- A segment may hold ``alt_words.hex`` and ``alt_counts.hex`` in the
+  format of ``words.hex`` and ``counts.hex``. The testbench then accepts a
+  segment that matches either list, which covers a write in the free
+  window of the interface document (section 6.1).

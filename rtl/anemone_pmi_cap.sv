@@ -107,8 +107,13 @@ module anemone_pmi_cap
   logic [LANES-1:0][31:0]     window_a;
   logic [LANES-1:0][31:0]     window_b;
   logic [REGISTERS-1:0][31:0] register_value;
+  logic [REGISTERS-1:0]       lane_shift;
   logic [REGISTERS-1:0]       register_shift;
   logic [REGISTERS-1:0]       register_done;
+  logic signed [1:0][19:0]    second_re;
+  logic signed [1:0][19:0]    second_im;
+  logic [1:0]                 second_shift;
+  logic [1:0]                 second_done;
 
   // Full-array coefficient y >>> 5
   for (genvar i = 0; i < LANES; i++) begin : g_lane
@@ -156,6 +161,26 @@ module anemone_pmi_cap
     half_second = {rotated_im[20:5], rotated_re[20:5]};
   endfunction
 
+  // The second half sums are rotated a cycle after their lane is taken,
+  // with the shifts of registers 9 and 11 delayed to match, because the
+  // lane selection and the negation do not fit one stage together.
+  always_ff @(posedge clk) begin
+    second_re[0] <= lane_h1_re[lane_a];
+    second_im[0] <= lane_h1_im[lane_a];
+    second_re[1] <= lane_h1_re[lane_b];
+    second_im[1] <= lane_h1_im[lane_b];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      second_shift <= '0;
+      second_done  <= '0;
+    end else begin
+      second_shift <= {lane_shift[11], lane_shift[9]};
+      second_done  <= {lane_shift[11], lane_shift[9]} & {2{lane_pair == 3'd7}};
+    end
+  end
+
   // Half sums come from the lane of the capture beam itself.
   always_comb begin
     window_a           = rotate(full_value, lane_a);
@@ -169,17 +194,22 @@ module anemone_pmi_cap
     register_value[6]  = window_b[0];
     register_value[7]  = window_b[2];
     register_value[8]  = half_first(lane_h0_re[lane_a], lane_h0_im[lane_a]);
-    register_value[9]  = half_second(lane_h1_re[lane_a], lane_h1_im[lane_a], rotation_a);
+    register_value[9]  = half_second(second_re[0], second_im[0], rotation_a);
     register_value[10] = half_first(lane_h0_re[lane_b], lane_h0_im[lane_b]);
-    register_value[11] = half_second(lane_h1_re[lane_b], lane_h1_im[lane_b], rotation_b);
+    register_value[11] = half_second(second_re[1], second_im[1], rotation_b);
   end
 
   always_comb begin
     for (int k = 0; k < REGISTERS; k++) begin
-      register_shift[k] = lane_valid & register_enable[k]
+      lane_shift[k]     = lane_valid & register_enable[k]
                         & (lane_beam[7:LANE_BITS] == register_block[k]);
-      register_done[k]  = register_shift[k] & (lane_pair == 3'd7);
+      register_shift[k] = lane_shift[k];
+      register_done[k]  = lane_shift[k] & (lane_pair == 3'd7);
     end
+    register_shift[9]  = second_shift[0];
+    register_shift[11] = second_shift[1];
+    register_done[9]   = second_done[0];
+    register_done[11]  = second_done[1];
   end
 
   // ------------------------------------------------------------------

@@ -28,7 +28,7 @@ module anemone_pmi_cov
   output logic             sinr_read_valid
 );
 
-  // Reads start 40 cycles after cov_start, in the capture read window.
+  // The read window opens 40 cycles after cov_start.
   localparam int READ_DELAY = 40;
   localparam int WORDS      = 12;
   localparam int OPERATIONS = 35;
@@ -36,27 +36,33 @@ module anemone_pmi_cov
   typedef enum logic [1:0] {
     IDLE,
     WAIT,
-    READ,
-    COMPUTE
+    RUN
   } state_t;
 
-  state_t     state;
-  logic [5:0] wait_count;
-  logic [7:0] capture_base;
-  logic [6:0] entry_base;
+  state_t          state;
+  logic [5:0]      wait_count;
+  logic            window_open;
+  logic [7:0]      capture_base;
+  logic [6:0]      entry_base;
   logic [7:0][2:0] slot_map;
 
   // ------------------------------------------------------------------
   // Capture reads
   // ------------------------------------------------------------------
 
+  // A word is read only when one of the two queue slots is free for it,
+  // counting the words in flight. Capture writes take the RAM first, so
+  // a request waits while capture_ready is low.
   logic       read_beta;
   logic [2:0] read_position;
   logic [3:0] read_slot;
+  logic [3:0] read_count;
+  logic [1:0] slots_used;
   logic       read_taken;
+  logic       read_launch;
   logic [2:0] arrival;
-  logic [3:0] fill_count;
-  logic       fill_done;
+  logic       queue_pop;
+  logic       head_valid;
 
   // Order F0 to F3, H0, H1 of beam A, then of beam B
   always_comb begin
@@ -65,10 +71,41 @@ module anemone_pmi_cov
     end else begin
       read_slot = {1'b0, slot_map[{read_beta, read_position[1:0]}]};
     end
-    capture_read    = (state == READ);
-    capture_address = capture_base + 8'(read_slot);
-    read_taken      = capture_read & capture_ready;
-    fill_done       = arrival[2] & (fill_count == 4'(WORDS - 1));
+    window_open = (state == WAIT) & (wait_count == 6'(READ_DELAY - 2));
+    read_taken  = capture_read & capture_ready;
+    read_launch = (window_open | (state == RUN))
+                & (read_count != 4'(WORDS))
+                & ((slots_used != 2'd2) | queue_pop)
+                & (~capture_read | capture_ready);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      capture_read <= 1'b0;
+      arrival      <= '0;
+    end else begin
+      capture_read <= read_launch | (capture_read & ~capture_ready);
+      arrival      <= {arrival[1:0], read_taken};
+    end
+    if (read_launch) begin
+      capture_address <= capture_base + 8'(read_slot);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | cov_start) begin
+      read_beta     <= 1'b0;
+      read_position <= '0;
+      read_count    <= '0;
+      slots_used    <= '0;
+    end else begin
+      if (read_launch) begin
+        read_beta     <= read_beta ^ (read_position == 3'd5);
+        read_position <= (read_position == 3'd5) ? 3'd0 : read_position + 3'd1;
+        read_count    <= read_count + 4'd1;
+      end
+      slots_used <= slots_used + 2'(read_launch) - 2'(queue_pop);
+    end
   end
 
   // ------------------------------------------------------------------
@@ -78,6 +115,7 @@ module anemone_pmi_cov
   logic       operation_beta;
   logic [5:0] operation;
   logic [1:0] step;
+  logic       program_done;
   logic [5:0] program_entry;
   logic [1:0] program_operand_a;
   logic [1:0] program_operand_b;
@@ -86,6 +124,22 @@ module anemone_pmi_cov
   logic       program_advance;
   logic       program_hold;
   logic       step_last;
+  logic       step_final;
+  logic       issue_full;
+  logic       issue_fire;
+  logic       issue_load;
+  logic       issue_bubble;
+  logic       issue_advance;
+  logic       issue_hold;
+  logic [1:0] issue_operand_a;
+  logic [1:0] issue_operand_b;
+  logic [1:0] issue_rx_a;
+  logic [1:0] issue_rx_b;
+  logic       issue_diagonal;
+  logic       issue_first;
+  logic       issue_last;
+  logic       issue_final;
+  logic [7:0] issue_address;
 
   anemone_pmi_cov_program u_program (
     .operation(operation),
@@ -98,11 +152,15 @@ module anemone_pmi_cov
     .hold     (program_hold)
   );
 
-  // Diagonal entries take two rx per step.
+  // Diagonal entries take two rx per step. A step waits in the issue
+  // registers until the queue head holds its word.
   always_comb begin
-    step_last = program_bubble
-              | (program_diagonal & (step == 2'd1))
-              | (step == 2'd3);
+    step_last  = program_bubble
+               | (program_diagonal & (step == 2'd1))
+               | (step == 2'd3);
+    step_final = step_last & operation_beta & (operation == 6'(OPERATIONS - 1));
+    issue_fire = issue_full & head_valid;
+    issue_load = (state == RUN) & ~program_done & (~issue_full | issue_fire);
   end
 
   always_ff @(posedge clk) begin
@@ -111,26 +169,18 @@ module anemone_pmi_cov
     end else begin
       case (state)
         WAIT: begin
-          if (wait_count == 6'(READ_DELAY - 2)) begin
-            state <= READ;
+          if (window_open) begin
+            state <= RUN;
           end
         end
-        READ: begin
-          if (read_taken & read_beta & (read_position == 3'd5)) begin
-            state <= IDLE;
-          end
-        end
-        COMPUTE: begin
-          if (step_last & operation_beta & (operation == 6'(OPERATIONS - 1))) begin
+        RUN: begin
+          if (issue_fire & issue_final) begin
             state <= IDLE;
           end
         end
         default: begin
         end
       endcase
-      if (fill_done) begin
-        state <= COMPUTE;
-      end
       if (cov_start) begin
         state <= WAIT;
       end
@@ -154,36 +204,20 @@ module anemone_pmi_cov
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      arrival <= '0;
-    end else begin
-      arrival <= {arrival[1:0], read_taken};
-    end
-    if (state != READ) begin
-      read_beta     <= 1'b0;
-      read_position <= '0;
-    end else if (read_taken) begin
-      read_beta     <= read_beta ^ (read_position == 3'd5);
-      read_position <= (read_position == 3'd5) ? 3'd0 : read_position + 3'd1;
-    end
-    if (cov_start) begin
-      fill_count <= '0;
-    end else if (arrival[2]) begin
-      fill_count <= fill_count + 4'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (state != COMPUTE) begin
+    if (state != RUN) begin
       operation_beta <= 1'b0;
       operation      <= '0;
       step           <= '0;
-    end else if (step_last) begin
-      operation_beta <= operation_beta ^ (operation == 6'(OPERATIONS - 1));
-      operation      <= (operation == 6'(OPERATIONS - 1)) ? 6'd0 : operation + 6'd1;
-      step           <= '0;
-    end else begin
-      step <= step + 2'd1;
+      program_done   <= 1'b0;
+    end else if (issue_load) begin
+      if (step_last) begin
+        operation_beta <= operation_beta ^ (operation == 6'(OPERATIONS - 1));
+        operation      <= (operation == 6'(OPERATIONS - 1)) ? 6'd0 : operation + 6'd1;
+        step           <= '0;
+      end else begin
+        step <= step + 2'd1;
+      end
+      program_done <= step_final;
     end
   end
 
@@ -191,42 +225,34 @@ module anemone_pmi_cov
   // Issue registers
   // ------------------------------------------------------------------
 
-  logic       issue_valid;
-  logic       issue_advance;
-  logic       issue_hold;
-  logic [1:0] issue_operand_a;
-  logic [1:0] issue_operand_b;
-  logic [1:0] issue_rx_a;
-  logic [1:0] issue_rx_b;
-  logic       issue_diagonal;
-  logic       issue_first;
-  logic       issue_last;
-  logic [7:0] issue_address;
-
   always_ff @(posedge clk) begin
     if (rst) begin
-      issue_valid   <= 1'b0;
-      issue_advance <= 1'b0;
-      issue_hold    <= 1'b0;
+      issue_full <= 1'b0;
     end else begin
-      issue_valid   <= (state == COMPUTE) & ~program_bubble;
-      issue_advance <= (state == COMPUTE) & step_last & program_advance;
-      issue_hold    <= (state == COMPUTE) & step_last & program_hold;
+      issue_full <= issue_load | (issue_full & ~issue_fire);
     end
-    issue_operand_a <= program_operand_a;
-    issue_operand_b <= program_operand_b;
-    issue_rx_a      <= program_diagonal ? {step[0], 1'b0} : step;
-    issue_rx_b      <= program_diagonal ? {step[0], 1'b1} : step;
-    issue_diagonal  <= program_diagonal;
-    issue_first     <= (step == 2'd0);
-    issue_last      <= step_last;
-    issue_address   <= {1'b0, entry_base}
-                     + (operation_beta ? 8'd34 : 8'd0)
-                     + {2'b00, program_entry};
+    if (issue_load) begin
+      issue_bubble    <= program_bubble;
+      issue_advance   <= program_advance;
+      issue_hold      <= program_hold;
+      issue_operand_a <= program_operand_a;
+      issue_operand_b <= program_operand_b;
+      issue_rx_a      <= program_diagonal ? {step[0], 1'b0} : step;
+      issue_rx_b      <= program_diagonal ? {step[0], 1'b1} : step;
+      issue_diagonal  <= program_diagonal;
+      issue_first     <= (step == 2'd0);
+      issue_last      <= step_last;
+      issue_final     <= step_final;
+      issue_address   <= {1'b0, entry_base}
+                       + (operation_beta ? 8'd34 : 8'd0)
+                       + {2'b00, program_entry};
+    end
   end
 
+  assign queue_pop = issue_fire & issue_last & issue_advance;
+
   // ------------------------------------------------------------------
-  // Word buffer and arithmetic
+  // Word queue and arithmetic
   // ------------------------------------------------------------------
 
   logic [255:0] head;
@@ -236,13 +262,17 @@ module anemone_pmi_cov
   logic [63:0]  entry_data;
 
   anemone_pmi_cov_buffer u_buffer (
-    .clk      (clk),
-    .scan_en  (scan_en),
-    .shift    (arrival[2] | issue_advance),
-    .word     ({capture_data_pol1, capture_data_pol0}),
-    .hold_load(issue_hold),
-    .head     (head),
-    .held     (held)
+    .clk       (clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .clear     (cov_start),
+    .push      (arrival[2]),
+    .word      ({capture_data_pol1, capture_data_pol0}),
+    .pop       (queue_pop),
+    .hold_load (issue_fire & issue_last & issue_hold),
+    .head_valid(head_valid),
+    .head      (head),
+    .held      (held)
   );
 
   anemone_pmi_cov_mac u_mac (
@@ -250,7 +280,7 @@ module anemone_pmi_cov
     .rst           (rst),
     .head          (head),
     .held          (held),
-    .step_valid    (issue_valid),
+    .step_valid    (issue_fire & ~issue_bubble),
     .step_operand_a(issue_operand_a),
     .step_operand_b(issue_operand_b),
     .step_rx_a     (issue_rx_a),

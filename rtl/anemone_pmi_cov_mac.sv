@@ -68,46 +68,52 @@ module anemone_pmi_cov_mac (
   end
 
   // ------------------------------------------------------------------
-  // Products, terms and accumulation
+  // Products and carry-save accumulation
   // ------------------------------------------------------------------
 
-  logic [4:0]              valid_pipe;
-  logic [2:0]              diagonal_pipe;
-  logic [3:0]              first_pipe;
-  logic [4:0]              last_pipe;
-  logic [4:0][7:0]         address_pipe;
-  logic [33:0]             partial_sum [4];
-  logic [33:0]             partial_carry [4];
-  logic [33:0]             product_sum [4];
-  logic [33:0]             product_carry [4];
-  logic [33:0]             borrow;
-  logic [33:0]             negated_sum;
-  logic [33:0]             negated_carry;
-  logic [33:0]             first_sum_01;
-  logic [33:0]             first_carry_01;
-  logic [33:0]             second_sum_01;
-  logic [33:0]             second_carry_01;
-  logic [33:0]             first_sum_23;
-  logic [33:0]             first_carry_23;
-  logic [33:0]             second_sum_23;
-  logic [33:0]             second_carry_23;
-  logic [33:0]             sum_01;
-  logic [33:0]             pair_23;
-  logic signed [33:0]      term_re;
-  logic signed [33:0]      term_im;
-  logic signed [34:0]      total_re;
-  logic signed [34:0]      total_im;
+  // Sums are kept modulo 2^33, since the entry takes bits 32 to 1 of the
+  // exact total. Each part accumulates as a sum and a carry row, and only
+  // the last step of an entry resolves it, in two adder halves.
+  localparam int WIDTH = 33;
+  localparam int LOW   = 17;
+  localparam int ROWS  = 10;
+
+  logic [3:0]                    valid_pipe;
+  logic [1:0]                    diagonal_pipe;
+  logic [1:0]                    first_pipe;
+  logic [3:0]                    last_pipe;
+  logic [3:0][7:0]               address_pipe;
+  logic [33:0]                   partial_sum [4];
+  logic [33:0]                   partial_carry [4];
+  logic [WIDTH-1:0]              product_sum [4];
+  logic [WIDTH-1:0]              product_carry [4];
+  logic [ROWS-1:0][WIDTH-1:0]    rows_re;
+  logic [ROWS-1:0][WIDTH-1:0]    rows_im;
+  logic [1:0][WIDTH-1:0]         next_re;
+  logic [1:0][WIDTH-1:0]         next_im;
+  logic [1:0][WIDTH-1:0]         total_re;
+  logic [1:0][WIDTH-1:0]         total_im;
+  logic [LOW:0]                  low_re;
+  logic [LOW:0]                  low_im;
+  logic [LOW-1:1]                resolved_low_re;
+  logic [LOW-1:1]                resolved_low_im;
+  logic                          resolved_carry_re;
+  logic                          resolved_carry_im;
+  logic [1:0][WIDTH-1:LOW]       resolved_high_re;
+  logic [1:0][WIDTH-1:LOW]       resolved_high_im;
+  logic [WIDTH-1:LOW]            high_re;
+  logic [WIDTH-1:LOW]            high_im;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       valid_pipe <= '0;
     end else begin
-      valid_pipe <= {valid_pipe[3:0], step_valid};
+      valid_pipe <= {valid_pipe[2:0], step_valid};
     end
-    diagonal_pipe <= {diagonal_pipe[1:0], step_diagonal};
-    first_pipe    <= {first_pipe[2:0], step_first};
-    last_pipe     <= {last_pipe[3:0], step_last};
-    address_pipe  <= {address_pipe[3:0], step_address};
+    diagonal_pipe <= {diagonal_pipe[0], step_diagonal};
+    first_pipe    <= {first_pipe[0], step_first};
+    last_pipe     <= {last_pipe[2:0], step_last};
+    address_pipe  <= {address_pipe[2:0], step_address};
   end
 
   // Multipliers alone in their stage, in carry-save form
@@ -122,55 +128,99 @@ module anemone_pmi_cov_mac (
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      product_sum[k]   <= partial_sum[k];
-      product_carry[k] <= partial_carry[k];
+      product_sum[k]   <= partial_sum[k][WIDTH-1:0];
+      product_carry[k] <= partial_carry[k][WIDTH-1:0];
     end
   end
 
-  // Four rows to two by 3:2 compressors, then one adder per sum. Sums
-  // are taken modulo 2^34, which holds every value exactly. A difference
-  // adds the inverted rows, and the two free carry bits take its + 2.
-  function automatic logic [33:0] majority(input logic [33:0] a,
-                                           input logic [33:0] b,
-                                           input logic [33:0] c);
-    majority = (a & b) | (a & c) | (b & c);
+  // Rows of 3:2 compressors down to a sum and a carry row
+  function automatic logic [1:0][WIDTH-1:0] compress(input logic [ROWS-1:0][WIDTH-1:0] rows);
+    logic [ROWS-1:0][WIDTH-1:0] level;
+    logic [ROWS-1:0][WIDTH-1:0] next;
+    logic [WIDTH-1:0]           a;
+    logic [WIDTH-1:0]           b;
+    logic [WIDTH-1:0]           c;
+    int                         count;
+    int                         groups;
+    level = rows;
+    count = ROWS;
+    while (count > 2) begin
+      groups = count / 3;
+      next  = '0;
+      for (int g = 0; g < groups; g++) begin
+        a               = level[3 * g];
+        b               = level[3 * g + 1];
+        c               = level[3 * g + 2];
+        next[2 * g]     = a ^ b ^ c;
+        next[2 * g + 1] = ((a & b) | (a & c) | (b & c)) << 1;
+      end
+      for (int r = 3 * groups; r < count; r++) begin
+        next[r - groups] = level[r];
+      end
+      level = next;
+      count = count - groups;
+    end
+    compress = {level[1], level[0]};
   endfunction
 
+  // Real part p0 + p1 (+ p2 + p3 on a diagonal), imaginary part p2 - p3
+  // as p2 + ~p3 + 2. A first step drops the running total.
   always_comb begin
-    first_sum_01    = product_sum[0] ^ product_carry[0] ^ product_sum[1];
-    first_carry_01  = majority(product_sum[0], product_carry[0], product_sum[1]) << 1;
-    second_sum_01   = first_sum_01 ^ first_carry_01 ^ product_carry[1];
-    second_carry_01 = majority(first_sum_01, first_carry_01, product_carry[1]) << 1;
+    rows_re    = '0;
+    rows_im    = '0;
+    rows_re[0] = product_sum[0];
+    rows_re[1] = product_carry[0];
+    rows_re[2] = product_sum[1];
+    rows_re[3] = product_carry[1];
+    rows_re[4] = first_pipe[1] ? '0 : total_re[0];
+    rows_re[5] = first_pipe[1] ? '0 : total_re[1];
+    rows_re[6] = diagonal_pipe[1] ? product_sum[2] : '0;
+    rows_re[7] = diagonal_pipe[1] ? product_carry[2] : '0;
+    rows_re[8] = diagonal_pipe[1] ? product_sum[3] : '0;
+    rows_re[9] = diagonal_pipe[1] ? product_carry[3] : '0;
 
-    borrow          = {33'd0, ~diagonal_pipe[1]};
-    negated_sum     = diagonal_pipe[1] ? product_sum[3] : ~product_sum[3];
-    negated_carry   = diagonal_pipe[1] ? product_carry[3] : ~product_carry[3];
-    first_sum_23    = product_sum[2] ^ product_carry[2] ^ negated_sum;
-    first_carry_23  = (majority(product_sum[2], product_carry[2], negated_sum) << 1) | borrow;
-    second_sum_23   = first_sum_23 ^ first_carry_23 ^ negated_carry;
-    second_carry_23 = (majority(first_sum_23, first_carry_23, negated_carry) << 1) | borrow;
+    rows_im[0] = diagonal_pipe[1] ? '0 : product_sum[2];
+    rows_im[1] = diagonal_pipe[1] ? '0 : product_carry[2];
+    rows_im[2] = diagonal_pipe[1] ? '0 : ~product_sum[3];
+    rows_im[3] = diagonal_pipe[1] ? '0 : ~product_carry[3];
+    rows_im[4] = first_pipe[1] ? '0 : total_im[0];
+    rows_im[5] = first_pipe[1] ? '0 : total_im[1];
+    rows_im[6] = WIDTH'({~diagonal_pipe[1], 1'b0});
+
+    next_re = compress(rows_re);
+    next_im = compress(rows_im);
   end
 
   always_ff @(posedge clk) begin
-    sum_01  <= second_sum_01 + second_carry_01;
-    pair_23 <= second_sum_23 + second_carry_23;
-  end
-
-  always_ff @(posedge clk) begin
-    term_re <= diagonal_pipe[2] ? sum_01 + pair_23 : sum_01;
-    term_im <= diagonal_pipe[2] ? 34'd0 : pair_23;
-  end
-
-  always_ff @(posedge clk) begin
-    if (valid_pipe[3]) begin
-      total_re <= (first_pipe[3] ? 35'sd0 : total_re) + 35'(term_re);
-      total_im <= (first_pipe[3] ? 35'sd0 : total_im) + 35'(term_im);
+    if (valid_pipe[1]) begin
+      total_re <= next_re;
+      total_im <= next_im;
     end
   end
 
-  // Entry is the sum >>> 1, kept to 32 bits per part
-  assign entry_valid   = valid_pipe[4] & last_pipe[4];
-  assign entry_address = address_pipe[4];
-  assign entry_data    = {total_im[32:1], total_re[32:1]};
+  // Low half of the resolving addition
+  always_comb begin
+    low_re = {1'b0, total_re[0][LOW-1:0]} + {1'b0, total_re[1][LOW-1:0]};
+    low_im = {1'b0, total_im[0][LOW-1:0]} + {1'b0, total_im[1][LOW-1:0]};
+  end
+
+  always_ff @(posedge clk) begin
+    resolved_low_re   <= low_re[LOW-1:1];
+    resolved_low_im   <= low_im[LOW-1:1];
+    resolved_carry_re <= low_re[LOW];
+    resolved_carry_im <= low_im[LOW];
+    resolved_high_re  <= {total_re[1][WIDTH-1:LOW], total_re[0][WIDTH-1:LOW]};
+    resolved_high_im  <= {total_im[1][WIDTH-1:LOW], total_im[0][WIDTH-1:LOW]};
+  end
+
+  // High half, and the entry as the sum >>> 1
+  always_comb begin
+    high_re = resolved_high_re[0] + resolved_high_re[1] + (WIDTH - LOW)'(resolved_carry_re);
+    high_im = resolved_high_im[0] + resolved_high_im[1] + (WIDTH - LOW)'(resolved_carry_im);
+  end
+
+  assign entry_valid   = valid_pipe[3] & last_pipe[3];
+  assign entry_address = address_pipe[3];
+  assign entry_data    = {high_im, resolved_low_im, high_re, resolved_low_re};
 
 endmodule

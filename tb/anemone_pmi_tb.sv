@@ -149,6 +149,7 @@ module anemone_pmi_tb;
   bit  compare_words   = 1'b0;
   bit  stream_enable   = 1'b0;
   bit  segment_cut     = 1'b0;
+  bit  hold_ready      = 1'b0;
   int  header_edges [$];
   logic [64:0] word_log [$];
 
@@ -696,7 +697,7 @@ module anemone_pmi_tb;
       end
       rpt_ready = (ready_record < ready_count) ? ready_table[ready_record][16] : 1'b1;
     end else if (phase == TEST) begin
-      rpt_ready = ($urandom % 4) != 0;
+      rpt_ready = !hold_ready && ($urandom % 4) != 0;
     end else begin
       rpt_ready = 1'b1;
     end
@@ -896,8 +897,10 @@ module anemone_pmi_tb;
     compare_words = 1'b1;
     for (int index = 0; index < int'(case_table[0]); index++) begin
       run_segment(index);
-      if (has_other) begin
-        $display("seg %0d matches the %s outcome", index, main_matches ? "first" : "second");
+      if (has_other && main_matches) begin
+        $display("seg %0d matches the first outcome", index);
+      end else if (has_other) begin
+        $display("seg %0d matches the second outcome", index);
       end
     end
     if (case_name == "workload") begin
@@ -906,7 +909,7 @@ module anemone_pmi_tb;
   endtask
 
   // ------------------------------------------------------------------
-  // Stimulus and report helpers of the own tests
+  // Stimulus and report tasks of the own tests
   // ------------------------------------------------------------------
 
   function automatic logic [255:0] header_beat(
@@ -1242,6 +1245,35 @@ module anemone_pmi_tb;
     repeat (20) @(posedge clk);
     expect_register(STATUS, 32'h060);
     expect_register(REPORTS, reports);
+
+    // Core reset while a report word waits for rpt_ready: the report is
+    // lost and nothing is presented after the reset.
+    hold_ready = 1'b1;
+    push_frame(8'h16, 0, 1, 32'd4000);
+    begin
+      int start;
+      start = edge_count;
+      while (!rpt_valid) begin
+        @(negedge clk);
+        if (edge_count - start > 8000) begin
+          fail("report 16 not presented");
+        end
+      end
+    end
+    repeat (5) @(negedge clk);
+    pulse_resets(1'b1, 1'b0, RESET_NS);
+    repeat (20) @(posedge clk);
+    hold_ready = 1'b0;
+    repeat (1500) @(posedge clk);
+    if (word_log.size() != 0) begin
+      fail($sformatf("report word %h after a core reset", word_log[0][63:0]));
+    end
+    expect_register(REPORTS, 32'h0);
+    expect_register(STATUS, 32'h0);
+    push_frame(8'h17, 0, 1, 32'd4000);
+    expect_valid_report(8'h17, 0, 0, 1'b0);
+    repeat (20) @(posedge clk);
+    expect_register(REPORTS, 32'h1);
   endtask
 
   // ------------------------------------------------------------------

@@ -11,6 +11,10 @@ module cap_cov_tb;
   localparam int FIRST_P      = 20;
   localparam int RESET_CYCLES = 35;
 
+  // Capture read window of a subband, relative to its P
+  localparam int READ_FIRST   = PERIOD + 40;
+  localparam int READ_END     = 2 * PERIOD - 48;
+
   // ------------------------------------------------------------------
   // Case files
   // ------------------------------------------------------------------
@@ -18,7 +22,7 @@ module cap_cov_tb;
   string case_name;
   string folder;
 
-  logic [31:0]        meta       [2];
+  logic [31:0]        meta       [3];
   logic [79:0]        subbands   [MAX_SUBBANDS];
   logic [35:0]        slot_maps  [MAX_SUBBANDS];
   logic [255:0]       slot_words [MAX_SUBBANDS * 12];
@@ -27,6 +31,7 @@ module cap_cov_tb;
   int                 count;
   int                 reset_subband = -1;
   int                 reset_cycle = -1;
+  int                 least_waits;
 
   initial begin
     if (!$value$plusargs("case=%s", case_name)) begin
@@ -34,7 +39,8 @@ module cap_cov_tb;
     end
     folder = {"tests/cases/unit_cap_cov/", case_name, "/"};
     $readmemh({folder, "meta.hex"}, meta);
-    count = int'(meta[0]);
+    count       = int'(meta[0]);
+    least_waits = int'(meta[2]);
     if (meta[1] != 32'hffff_ffff) begin
       reset_subband = int'(meta[1]);
       reset_cycle   = FIRST_P + reset_subband * PERIOD + PERIOD + 100;
@@ -346,6 +352,7 @@ module cap_cov_tb;
   int   first_capture_read = 1 << 30;
   int   last_capture_read = 0;
   int   last_entry_write = 0;
+  int   read_waits = 0;
   int   capture_check_cycle [$];
   int   capture_check_slot [$];
   int   capture_check_subband [$];
@@ -393,10 +400,15 @@ module cap_cov_tb;
         end
       end
 
+      // Reads held off by capture writes
+      if (capture_read && !capture_ready) begin
+        read_waits++;
+      end
+
       // Capture reads in their window, data checked three cycles later
       if (u_cap.u_ram_pol0.enable && !u_cap.u_ram_pol0.write) begin
         int n;
-        n = capture_owner(cycle, PERIOD + 40, PERIOD + 80);
+        n = capture_owner(cycle, READ_FIRST, READ_END);
         if (n < 0) begin
           fail("capture read outside its window");
         end else begin
@@ -467,8 +479,9 @@ module cap_cov_tb;
              case_name, count, checked_words, checked_entries, checked_results);
     $display("latest capture write P + %0d, capture reads P + %0d to P + %0d, latest entry write P + %0d",
              last_capture_write, first_capture_read, last_capture_read, last_entry_write);
+    $display("%0d cycles of capture reads held off by capture writes", read_waits);
     if (errors == 0 && checked_words >= 12 * complete_subbands()
-        && checked_entries == 68 * complete_subbands()) begin
+        && checked_entries == 68 * complete_subbands() && read_waits >= least_waits) begin
       $display("PASS");
     end else begin
       $display("FAIL (%0d errors)", errors);

@@ -96,7 +96,7 @@ def subband_records(subband, resource, first, track_a, track_b, latency, result)
     return f"{record:020x}", f"{slot_field:09x}", slot_lines, entry_lines
 
 
-def write_case(name, subbands, reset_subband=None):
+def write_case(name, subbands, reset_subband=None, least_waits=0):
     folder = CASES / name
     folder.mkdir(parents=True, exist_ok=True)
     files = {key: [] for key in ("subbands", "slotmap", "slots", "entries", "lanes")}
@@ -108,7 +108,8 @@ def write_case(name, subbands, reset_subband=None):
         files["slots"].extend(slot_lines)
         files["entries"].extend(entry_lines)
         files["lanes"].extend(lane_lines(result))
-    files["meta"] = [f"{len(subbands):08x}", f"{0xFFFFFFFF if reset_subband is None else reset_subband:08x}"]
+    files["meta"] = [f"{len(subbands):08x}", f"{0xFFFFFFFF if reset_subband is None else reset_subband:08x}",
+                     f"{least_waits:08x}"]
     for key, lines in files.items():
         (folder / f"{key}.hex").write_text(BANNER + "\n".join(lines) + "\n")
 
@@ -179,6 +180,18 @@ def main():
         records.append(dict(subband=subband, resource=3, first=subband >= 4, track_a=track_a,
                             track_b=track_b, latency=6, result=projected_lanes(rng)))
     write_case("reset", records, reset_subband=2)
+
+    # The next subband drains a block of slots while the covariance
+    # engine waits for a word: (block, latency) puts the drain three
+    # cycles ahead of each read request of the subband before it.
+    records = []
+    targets = [(0, 2), (0, 2), (2, 9), (5, 9), (10, 5), (11, 5), (14, 5), (17, 5), (20, 5)]
+    for subband, (block, latency) in enumerate(targets):
+        t, m = block & 3, block >> 2
+        track_a, track_b = tracks(0, beam(t, m), beam(t + 12, m), rng)
+        records.append(dict(subband=subband, resource=0, first=False, track_a=track_a,
+                            track_b=track_b, latency=latency, result=projected_lanes(rng)))
+    write_case("collision", records, least_waits=40)
 
 
 if __name__ == "__main__":
