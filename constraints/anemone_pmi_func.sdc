@@ -75,16 +75,16 @@ set_output_delay {*}$core_outside -min 0      $core_scan_out
 # ------------------------------------------------------------------
 set register_outside [at_mean_arrival reg_clk]
 
-set register_inputs [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
+set register_inputs [get_ports {reg_req reg_we reg_addr* reg_wdata* reg_rst_n}]
 set_input_delay  {*}$register_outside -max 2500 $register_inputs
 set_input_delay  {*}$register_outside -min 0    $register_inputs
 set register_outputs [get_ports {reg_ack reg_rdata*}]
 set_output_delay {*}$register_outside -max 2500 $register_outputs
 set_output_delay {*}$register_outside -min 0    $register_outputs
 
-# Reset and chain 0 at 30% of the period
-set_input_delay  {*}$register_outside -max 1500 [get_ports {reg_rst_n scan_in[0]}]
-set_input_delay  {*}$register_outside -min 0    [get_ports {reg_rst_n scan_in[0]}]
+# Chain 0 at 30% of the period
+set_input_delay  {*}$register_outside -max 1500 [get_ports {scan_in[0]}]
+set_input_delay  {*}$register_outside -min 0    [get_ports {scan_in[0]}]
 set_output_delay {*}$register_outside -max 1500 [get_ports {scan_out[0]}]
 set_output_delay {*}$register_outside -min 0    [get_ports {scan_out[0]}]
 

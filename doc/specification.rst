@@ -561,6 +561,13 @@ the subband's projection start P.
    report tail (last subband only)    P + 3 PERIOD to P + TAIL - 2
    =================================  =====================================
 
+The capture writes take the capture RAM ports first, and the
+covariance engine's reads wait for a free cycle. Because the slot
+addresses of one subband index repeat when short reports follow each
+other, a subband whose index equals that of the subband before it holds
+its drain until the covariance engine has read the earlier words, which
+still ends inside its own write window.
+
 The next subband's windows start at P + PERIOD or later, so two
 subbands never share a window of one unit. The tail of a report runs
 while the next report's first subband may be in its SINR window, and the

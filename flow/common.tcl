@@ -68,7 +68,7 @@ proc set_wire_models {} {
 }
 
 proc dont_use_cells {} {
-    set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* *SL}]
+    set_dont_use [get_lib_cells $::repair_dont_use]
 }
 
 # Every endpoint must be constrained

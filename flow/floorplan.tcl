@@ -93,10 +93,16 @@ if {[llength $all_macros] != [llength [array names macro]]} {
 # ------------------------------------------------------------------
 # Outline from the starting utilization
 # ------------------------------------------------------------------
-# Taps are a fixed share of the core rows
+# Taps stand every two tap distances along a row, staggered between
+# rows, with about three endcaps a row where the macros split it.
 set tap_master [$db findMaster $tap_cell]
-set tap_share  [expr {[$tap_master getWidth] * [$tap_master getHeight] / double($dbu * $dbu) * 2 / $tap_distance / $row_height}]
-set core_area  [expr {($cell_area + $macro_area) / ($target_utilization - $tap_share)}]
+set tap_area   [expr {[$tap_master getWidth] * [$tap_master getHeight] / double($dbu * $dbu)}]
+set core_area  [expr {($cell_area + $macro_area) / $target_utilization}]
+foreach pass {1 2} {
+    set row_length [expr {2 * sqrt($core_area)}]
+    set tap_share  [expr {$tap_area / $row_height * (0.5 / $tap_distance + 3.0 / $row_length)}]
+    set core_area  [expr {($cell_area + $macro_area) / ($target_utilization - $tap_share)}]
+}
 
 # A 4:1 core in whole rows, and margins of the same ratio so that the
 # die is 4:1 as well

@@ -72,10 +72,14 @@ flow-place: detail_place layout_image check-floorplan
 check-floorplan: $(BUILD_DIR)/detail_place/$(DESIGN).odb
 	$(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
 
-# The check must reject a floorplan that breaks its rules
+# The check must run on a floorplan that breaks its rules and reject it.
+# A crash is no rejection, so the verdict line is required.
 check-floorplan-bad:
+	mkdir -p $(BUILD_DIR)/check_floorplan_bad
 	! CHECK_DEF=tests/cases/floorplan_bad/$(DESIGN).def CHECK_SETTINGS=tests/cases/floorplan_bad/settings.tcl \
-	  $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+	  $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl > $(BUILD_DIR)/check_floorplan_bad/check.log 2>&1
+	grep -E '^(FAIL|PASS) ' $(BUILD_DIR)/check_floorplan_bad/check.log
+	grep -q 'floorplan check: [0-9]* rules failed' $(BUILD_DIR)/check_floorplan_bad/check.log
 
 clean-flow:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/pdn $(BUILD_DIR)/scan \

@@ -41,7 +41,6 @@ set corner_tag(fast) FF
 # ------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------
-set synth_flop_cell   DFFHQNx1
 set synth_dont_use    {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
 set synth_tie_high    {TIEHIx1_ASAP7_75t_L H}
 set synth_tie_low     {TIELOx1_ASAP7_75t_L L}
@@ -58,7 +57,6 @@ set utilization_tolerance 0.01
 set outline_aspect    4.0
 set site_name         asap7sc7p5t
 set row_height        0.270
-set site_width        0.054
 set core_margin       0.54
 set tall_core_height  84.24
 
@@ -100,6 +98,7 @@ set sram_m6_strap     {width 0.288 spacing 0.096 pitch 5.4  offset 3.16}
 set min_routing_layer      M2
 set max_routing_layer      M7
 set min_clk_routing_layer  M4
+set repair_dont_use        {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 set place_density          0.62
 set place_padding          1
 set max_displacement       {20 4}

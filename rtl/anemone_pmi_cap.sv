@@ -108,20 +108,23 @@ module anemone_pmi_cap
   logic [LANES-1:0][31:0]     window_b;
   logic [REGISTERS-1:0][31:0] register_value;
   logic [REGISTERS-1:0]       lane_shift;
+  logic [REGISTERS-1:0]       late_shift;
+  logic [REGISTERS-1:0]       late_done;
   logic [REGISTERS-1:0]       register_shift;
   logic [REGISTERS-1:0]       register_done;
   logic signed [1:0][19:0]    second_re;
   logic signed [1:0][19:0]    second_im;
-  logic [1:0]                 second_shift;
-  logic [1:0]                 second_done;
 
-  // Full-array coefficient y >>> 5
+  // Full-array coefficient y >>> 5, registered before the lane rotation
+  // so that the lane inputs see only the adder
   for (genvar i = 0; i < LANES; i++) begin : g_lane
     logic [20:0] y_re;
     logic [20:0] y_im;
-    assign y_re          = {lane_h0_re[i][19], lane_h0_re[i]} + {lane_h1_re[i][19], lane_h1_re[i]};
-    assign y_im          = {lane_h0_im[i][19], lane_h0_im[i]} + {lane_h1_im[i][19], lane_h1_im[i]};
-    assign full_value[i] = {y_im[20:5], y_re[20:5]};
+    assign y_re = {lane_h0_re[i][19], lane_h0_re[i]} + {lane_h1_re[i][19], lane_h1_re[i]};
+    assign y_im = {lane_h0_im[i][19], lane_h0_im[i]} + {lane_h1_im[i][19], lane_h1_im[i]};
+    always_ff @(posedge clk) begin
+      full_value[i] <= {y_im[20:5], y_re[20:5]};
+    end
   end
 
   // Lanes from the beam's own on, one rotator per capture beam. The
@@ -162,8 +165,9 @@ module anemone_pmi_cap
   endfunction
 
   // The second half sums are rotated a cycle after their lane is taken,
-  // with the shifts of registers 9 and 11 delayed to match, because the
-  // lane selection and the negation do not fit one stage together.
+  // because the lane selection and the negation do not fit one stage
+  // together. Every register but the first half sums (8 and 10) thus
+  // shifts a cycle after its lane.
   always_ff @(posedge clk) begin
     second_re[0] <= lane_h1_re[lane_a];
     second_im[0] <= lane_h1_im[lane_a];
@@ -173,11 +177,11 @@ module anemone_pmi_cap
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      second_shift <= '0;
-      second_done  <= '0;
+      late_shift <= '0;
+      late_done  <= '0;
     end else begin
-      second_shift <= {lane_shift[11], lane_shift[9]};
-      second_done  <= {lane_shift[11], lane_shift[9]} & {2{lane_pair == 3'd7}};
+      late_shift <= lane_shift;
+      late_done  <= lane_shift & {REGISTERS{lane_pair == 3'd7}};
     end
   end
 
@@ -201,15 +205,15 @@ module anemone_pmi_cap
 
   always_comb begin
     for (int k = 0; k < REGISTERS; k++) begin
-      lane_shift[k]     = lane_valid & register_enable[k]
-                        & (lane_beam[7:LANE_BITS] == register_block[k]);
-      register_shift[k] = lane_shift[k];
-      register_done[k]  = lane_shift[k] & (lane_pair == 3'd7);
+      lane_shift[k] = lane_valid & register_enable[k]
+                    & (lane_beam[7:LANE_BITS] == register_block[k]);
     end
-    register_shift[9]  = second_shift[0];
-    register_shift[11] = second_shift[1];
-    register_done[9]   = second_done[0];
-    register_done[11]  = second_done[1];
+    register_shift     = late_shift;
+    register_done      = late_done;
+    register_shift[8]  = lane_shift[8];
+    register_shift[10] = lane_shift[10];
+    register_done[8]   = lane_shift[8] & (lane_pair == 3'd7);
+    register_done[10]  = lane_shift[10] & (lane_pair == 3'd7);
   end
 
   // ------------------------------------------------------------------
@@ -243,11 +247,44 @@ module anemone_pmi_cap
   logic [3:0]           drain_slot;
   logic [127:0]         drain_pol0;
   logic [127:0]         drain_pol1;
+  logic [4:0]           subband_index;
+  logic                 same_subband;
+  logic                 same_subband_next;
+  logic [4:0]           reads_left;
+  logic [4:0]           reads_left_next;
+  logic                 drain_hold;
+  logic                 drain_hold_next;
+
+  // Each captured subband is read 12 times by the covariance engine. A
+  // subband with the index of the one before it would overwrite words
+  // that are still to be read, so its drain waits for those reads.
+  always_comb begin
+    reads_left_next   = reads_left
+                      + (xform_start ? 5'd12 : 5'd0)
+                      - 5'(capture_read & capture_ready);
+    same_subband_next = xform_start ? (xform_context.subband == subband_index) : same_subband;
+    drain_hold_next   = same_subband_next & (reads_left_next > 5'd12);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reads_left   <= '0;
+      same_subband <= 1'b0;
+      drain_hold   <= 1'b0;
+    end else begin
+      reads_left   <= reads_left_next;
+      same_subband <= same_subband_next;
+      drain_hold   <= drain_hold_next;
+    end
+    if (xform_start) begin
+      subband_index <= xform_context.subband;
+    end
+  end
 
   // Lowest pending register first
   always_comb begin
-    drain_grant = pending & (~pending + 1'b1);
-    drain_valid = |pending;
+    drain_grant = (pending & (~pending + 1'b1)) & {REGISTERS{~drain_hold}};
+    drain_valid = |pending & ~drain_hold;
     drain_slot  = '0;
     drain_pol0  = '0;
     drain_pol1  = '0;
@@ -261,14 +298,14 @@ module anemone_pmi_cap
     pending_next = (pending & ~drain_grant) | register_done;
   end
 
-  // The covariance engine reads only while no drain is pending.
+  // The covariance engine reads in every cycle without a drain.
   always_ff @(posedge clk) begin
     if (rst) begin
       pending       <= '0;
       capture_ready <= 1'b0;
     end else begin
       pending       <= pending_next;
-      capture_ready <= ~|pending_next;
+      capture_ready <= ~(|pending_next & ~drain_hold_next);
     end
   end
 

@@ -1,9 +1,8 @@
 # ------------------------------------------------------------------
 # check_floorplan.tcl -- floorplan and scan rules on the placed design
 # ------------------------------------------------------------------
-# Reads the placed database, or CHECK_DEF with CHECK_SETTINGS, and exits
-# with status 1 when any rule fails.
 
+# The placed database, or a DEF with its own settings
 set settings flow/settings.tcl
 if {[info exists ::env(CHECK_SETTINGS)]} { set settings $::env(CHECK_SETTINGS) }
 source $settings

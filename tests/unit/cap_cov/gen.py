@@ -193,6 +193,16 @@ def main():
                             track_b=track_b, latency=latency, result=projected_lanes(rng)))
     write_case("collision", records, least_waits=40)
 
+    # One-subband reports back to back, so that a subband follows one of
+    # the same index and its drain must wait for the reads before it
+    records = []
+    for report, (block, latency) in enumerate([(0, 2), (1, 5), (9, 2), (20, 16), (2, 9)]):
+        t, m = block & 3, block >> 2
+        track_a, track_b = tracks(1, beam(t, m), beam(t + 12, m), rng)
+        records.append(dict(subband=0, resource=1, first=report == 0, track_a=track_a,
+                            track_b=track_b, latency=latency, result=projected_lanes(rng)))
+    write_case("repeat", records)
+
 
 if __name__ == "__main__":
     main()

@@ -26,7 +26,7 @@ else
 fi
 
 status=0
-for name in ${CASES:-first_report same_block dense_block random reset collision}; do
+for name in ${CASES:-first_report same_block dense_block random reset collision repeat}; do
   $simulate +case="$name" > "$build/$name.log" 2>&1 || true
   grep -v -e '^- ' -e 'finish' "$build/$name.log"
   tail -n 5 "$build/$name.log" | grep -q '^PASS' || status=1
