@@ -17,6 +17,7 @@
     "rtl/anemone_pmi_ebuf.sv",
     "rtl/anemone_pmi_out.sv",
     "rtl/anemone_pmi_proj.sv",
+    "rtl/anemone_pmi_proj_compressor.sv",
     "rtl/anemone_pmi_proj_element.sv",
     "rtl/anemone_pmi_proj_lanes.sv",
     "rtl/anemone_pmi_proj_operands.sv",

@@ -18,7 +18,11 @@ odb::dbDoubleProperty_create [ord::get_db_block] start_utilization $start_utiliz
 
 # Keep the placer's own summary for the report
 utl::teeStringBegin
-global_placement -timing_driven -density $place_density \
+if {[info exists ::env(PLACE_TIMING_DRIVEN)]} {
+    set place_timing_driven $::env(PLACE_TIMING_DRIVEN)
+}
+set placer_mode [expr {$place_timing_driven ? "-timing_driven" : "-disable_timing_driven"}]
+global_placement $placer_mode -density $place_density \
     -pad_left $place_padding -pad_right $place_padding
 set placer_log [utl::teeStringEnd]
 set overflow "unknown"

@@ -173,10 +173,10 @@ module anemone_pmi_proj
   end
 
   // ------------------------------------------------------------------
-  // Stages 7 and 8: half sums, beam magnitudes
+  // Stage 7: half sums and beam values
   // ------------------------------------------------------------------
-  logic [LANES-1:0][19:0] magnitude_re;
-  logic [LANES-1:0][19:0] magnitude_im;
+  logic signed [LANES-1:0][20:0] value_re;
+  logic signed [LANES-1:0][20:0] value_im;
 
   anemone_pmi_proj_lanes u_lanes (
     .clk         (datapath_clk),
@@ -189,8 +189,8 @@ module anemone_pmi_proj
     .h0_im       (lane_h0_im),
     .h1_re       (lane_h1_re),
     .h1_im       (lane_h1_im),
-    .magnitude_re(magnitude_re),
-    .magnitude_im(magnitude_im)
+    .value_re    (value_re),
+    .value_im    (value_im)
   );
 
   assign lane_valid = tag_valid[7];
@@ -198,14 +198,14 @@ module anemone_pmi_proj
   assign lane_pair  = tag_count[7][2:0];
 
   // ------------------------------------------------------------------
-  // Stages 9 and 10: squares, pair sums and power words
+  // Stages 8 to 10: squares, pair sums and power words
   // ------------------------------------------------------------------
   anemone_pmi_proj_power u_power (
     .clk         (clk),
     .datapath_clk(datapath_clk),
     .rst         (rst),
-    .magnitude_re(magnitude_re),
-    .magnitude_im(magnitude_im),
+    .value_re    (value_re),
+    .value_im    (value_im),
     .pair_valid  (tag_valid[9]),
     .pair_first  (tag_count[9][2:0] == 3'd0),
     .pair_last   (tag_count[9][2:0] == 3'd7),

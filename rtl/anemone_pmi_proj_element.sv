@@ -18,15 +18,17 @@ module anemone_pmi_proj_element #(
   output logic signed [17:0] odd_im
 );
 
-  localparam logic signed [15:0] R45 = 16'sd11585;
+  localparam int R45       = 11585;
+  localparam int UNIT      = 16384;
+  localparam int SUM_BITS  = 32;
+  localparam int DIGITS    = 8;
 
   // Twiddle table from its entries k = 0 to 8, by symmetry
-  function automatic logic signed [15:0] cosine(input int k);
+  function automatic int cosine(input int k);
     int quarter;
     int octant;
-    logic signed [15:0] table_cos [0:8];
-    table_cos = '{16'sd16384, 16'sd16069, 16'sd15137, 16'sd13623, 16'sd11585,
-                  16'sd9102, 16'sd6270, 16'sd3196, 16'sd0};
+    int table_cos [0:8];
+    table_cos = '{16384, 16069, 15137, 13623, 11585, 9102, 6270, 3196, 0};
     quarter = (k % 32) / 8;
     octant  = (k % 32) % 8;
     case (quarter)
@@ -37,8 +39,149 @@ module anemone_pmi_proj_element #(
     endcase
   endfunction
 
-  function automatic logic signed [15:0] sine(input int k);
+  function automatic int sine(input int k);
     return cosine(k + 24);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Constant products as rows of canonical signed digits
+  // ------------------------------------------------------------------
+  // A product sum v0 K0 + v1 K1 with constant K is the sum of one row
+  // per nonzero digit of K. A row holds +-v shifted to its digit, with
+  // the sign bit flipped so that it is unsigned, and the constants that
+  // this leaves are gathered into one correction row.
+  typedef struct packed {
+    logic       present;
+    logic       negative;
+    logic [4:0] position;
+  } digit_t;
+
+  function automatic digit_t csd_digit(input int value, input int index);
+    int     rest;
+    int     found;
+    int     step;
+    digit_t digit;
+    digit = '0;
+    rest  = (value < 0) ? -value : value;
+    found = 0;
+    for (int position = 0; position < 17; position++) begin
+      if (rest % 2 != 0) begin
+        step = 2 - (rest % 4);
+        if (found == index) begin
+          digit.present  = 1'b1;
+          digit.negative = (step < 0) != (value < 0);
+          digit.position = 5'(position);
+        end
+        found++;
+        rest = rest - step;
+      end
+      rest = rest / 2;
+    end
+    return digit;
+  endfunction
+
+  function automatic int csd_count(input int value);
+    int count;
+    count = 0;
+    for (int index = 0; index < DIGITS; index++) begin
+      count += int'(csd_digit(value, index).present);
+    end
+    return count;
+  endfunction
+
+  // Row of +-v 2^position for a signed source of 'bits' bits
+  function automatic logic [SUM_BITS-1:0] digit_row(input logic [18:0] v, input int bits, input digit_t digit);
+    logic [18:0] flipped;
+    flipped = '0;
+    for (int i = 0; i < bits; i++) begin
+      flipped[i] = v[i] ^ digit.negative ^ (i == bits - 1);
+    end
+    return digit.present ? (SUM_BITS'(flipped) << digit.position) : '0;
+  endfunction
+
+  // Constant left by that row
+  function automatic logic [SUM_BITS-1:0] digit_correction(input int bits, input digit_t digit);
+    logic [SUM_BITS-1:0] correction;
+    correction = '0;
+    if (digit.present) begin
+      correction = -(SUM_BITS'(1) << (bits - 1 + int'(digit.position)));
+      if (digit.negative) begin
+        correction = correction + (SUM_BITS'(1) << digit.position);
+      end
+    end
+    return correction;
+  endfunction
+
+  // Digit 'index' of the pair (K0, K1): first the digits of K0, then K1
+  function automatic digit_t pair_digit(input int k0, input int k1, input int index);
+    int first;
+    first = csd_count(k0);
+    return (index < first) ? csd_digit(k0, index) : csd_digit(k1, index - first);
+  endfunction
+
+  // Rows of the pre-twiddle, the most digits over the four t
+  function automatic int slot_count();
+    int count;
+    int digits;
+    count = 0;
+    for (int t = 0; t < 4; t++) begin
+      digits = csd_count(cosine((t * N1) % 32)) + csd_count(sine((t * N1) % 32));
+      count  = (digits > count) ? digits : count;
+    end
+    return count;
+  endfunction
+
+  localparam int R_SLOTS = csd_count(R45);
+
+  function automatic logic [SUM_BITS-1:0] r_correction();
+    logic [SUM_BITS-1:0] correction;
+    correction = '0;
+    for (int slot = 0; slot < R_SLOTS; slot++) begin
+      correction = correction + digit_correction(19, csd_digit(R45, slot));
+    end
+    return correction;
+  endfunction
+
+  localparam int SLOTS = slot_count();
+
+  // Digits and corrections of each t, re from (C, -S) and im from (S, C)
+  typedef digit_t [3:0][SLOTS-1:0] z_digits_t;
+  typedef logic [3:0][SUM_BITS-1:0] z_corrections_t;
+
+  function automatic z_digits_t z_digits(input logic imaginary);
+    z_digits_t digits;
+    int        k;
+    for (int t = 0; t < 4; t++) begin
+      k = (t * N1) % 32;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        digits[t][slot] = imaginary ? pair_digit(sine(k), cosine(k), slot) : pair_digit(cosine(k), -sine(k), slot);
+      end
+    end
+    return digits;
+  endfunction
+
+  function automatic z_corrections_t z_corrections(input logic imaginary);
+    z_corrections_t corrections;
+    z_digits_t      digits;
+    digits = z_digits(imaginary);
+    for (int t = 0; t < 4; t++) begin
+      corrections[t] = '0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        corrections[t] = corrections[t] + digit_correction(18, digits[t][slot]);
+      end
+    end
+    return corrections;
+  endfunction
+
+  // Slots below this take xr, the others xi
+  function automatic logic [3:0][4:0] z_first(input logic imaginary);
+    logic [3:0][4:0] first;
+    int              k;
+    for (int t = 0; t < 4; t++) begin
+      k = (t * N1) % 32;
+      first[t] = 5'(csd_count(imaginary ? sine(k) : cosine(k)));
+    end
+    return first;
   endfunction
 
   // ------------------------------------------------------------------
@@ -69,43 +212,57 @@ module anemone_pmi_proj_element #(
   assign h1_re = column1[15:0];
   assign h1_im = column1[31:16];
 
-  // re and im of j^(m >> 1) h1, and for odd m the R45 inputs (a - b, a + b)
+  // re and im of j^(m >> 1) h1, and for odd m the R45 inputs (a - b, a + b).
+  // The terms are chosen by m ahead of one adder per part.
+  typedef struct packed {
+    logic use_a;
+    logic negate_a;
+    logic use_b;
+    logic negate_b;
+  } terms_t;
+
+  terms_t terms_re;
+  terms_t terms_im;
+
   always_comb begin
     case (m)
       3'd0: begin
-        combine_re = combine(h1_re, 1'b1, 1'b0, h1_im, 1'b0, 1'b0);
-        combine_im = combine(h1_re, 1'b0, 1'b0, h1_im, 1'b1, 1'b0);
+        terms_re = '{1'b1, 1'b0, 1'b0, 1'b0};
+        terms_im = '{1'b0, 1'b0, 1'b1, 1'b0};
       end
       3'd1: begin
-        combine_re = combine(h1_re, 1'b1, 1'b0, h1_im, 1'b1, 1'b1);
-        combine_im = combine(h1_re, 1'b1, 1'b0, h1_im, 1'b1, 1'b0);
+        terms_re = '{1'b1, 1'b0, 1'b1, 1'b1};
+        terms_im = '{1'b1, 1'b0, 1'b1, 1'b0};
       end
       3'd2: begin
-        combine_re = combine(h1_re, 1'b0, 1'b0, h1_im, 1'b1, 1'b1);
-        combine_im = combine(h1_re, 1'b1, 1'b0, h1_im, 1'b0, 1'b0);
+        terms_re = '{1'b0, 1'b0, 1'b1, 1'b1};
+        terms_im = '{1'b1, 1'b0, 1'b0, 1'b0};
       end
       3'd3: begin
-        combine_re = combine(h1_re, 1'b1, 1'b1, h1_im, 1'b1, 1'b1);
-        combine_im = combine(h1_re, 1'b1, 1'b0, h1_im, 1'b1, 1'b1);
+        terms_re = '{1'b1, 1'b1, 1'b1, 1'b1};
+        terms_im = '{1'b1, 1'b0, 1'b1, 1'b1};
       end
       3'd4: begin
-        combine_re = combine(h1_re, 1'b1, 1'b1, h1_im, 1'b0, 1'b0);
-        combine_im = combine(h1_re, 1'b0, 1'b0, h1_im, 1'b1, 1'b1);
+        terms_re = '{1'b1, 1'b1, 1'b0, 1'b0};
+        terms_im = '{1'b0, 1'b0, 1'b1, 1'b1};
       end
       3'd5: begin
-        combine_re = combine(h1_re, 1'b1, 1'b1, h1_im, 1'b1, 1'b0);
-        combine_im = combine(h1_re, 1'b1, 1'b1, h1_im, 1'b1, 1'b1);
+        terms_re = '{1'b1, 1'b1, 1'b1, 1'b0};
+        terms_im = '{1'b1, 1'b1, 1'b1, 1'b1};
       end
       3'd6: begin
-        combine_re = combine(h1_re, 1'b0, 1'b0, h1_im, 1'b1, 1'b0);
-        combine_im = combine(h1_re, 1'b1, 1'b1, h1_im, 1'b0, 1'b0);
+        terms_re = '{1'b0, 1'b0, 1'b1, 1'b0};
+        terms_im = '{1'b1, 1'b1, 1'b0, 1'b0};
       end
       default: begin
-        combine_re = combine(h1_re, 1'b1, 1'b0, h1_im, 1'b1, 1'b0);
-        combine_im = combine(h1_re, 1'b1, 1'b1, h1_im, 1'b1, 1'b0);
+        terms_re = '{1'b1, 1'b0, 1'b1, 1'b0};
+        terms_im = '{1'b1, 1'b1, 1'b1, 1'b0};
       end
     endcase
   end
+
+  assign combine_re = combine(h1_re, terms_re.use_a, terms_re.negate_a, h1_im, terms_re.use_b, terms_re.negate_b);
+  assign combine_im = combine(h1_re, terms_im.use_a, terms_im.negate_a, h1_im, terms_im.use_b, terms_im.negate_b);
 
   logic signed [15:0] s1_h0_re;
   logic signed [15:0] s1_h0_im;
@@ -120,36 +277,109 @@ module anemone_pmi_proj_element #(
   end
 
   // ------------------------------------------------------------------
-  // Stage 2: r(h1), R45 for odd m
+  // Stage 2: rows of x = (h0 2^14 + r(h1) 2^14) >> 14 in carry-save form
   // ------------------------------------------------------------------
-  logic signed [32:0] r45_combine_re;
-  logic signed [32:0] r45_combine_im;
-  logic signed [15:0] s2_h0_re;
-  logic signed [15:0] s2_h0_im;
-  logic signed [17:0] s2_r_re;
-  logic signed [17:0] s2_r_im;
+  // For odd m the combined value is scaled by 11585 instead of 2^14,
+  // which is R45 with its rounding. The 14 low bits only pass on their
+  // carry, so the stage keeps the upper bits and that one carry.
+  localparam int X_SLOTS = 1 + csd_count(R45);
 
-  assign r45_combine_re = 33'(s1_combine_re) * 33'(R45);
-  assign r45_combine_im = 33'(s1_combine_im) * 33'(R45);
+  typedef digit_t [X_SLOTS-1:0] x_digits_t;
+
+  function automatic x_digits_t x_digits(input int scale);
+    x_digits_t digits;
+    for (int slot = 0; slot < X_SLOTS; slot++) begin
+      digits[slot] = pair_digit(UNIT, scale, slot);
+    end
+    return digits;
+  endfunction
+
+  function automatic logic [SUM_BITS-1:0] x_correction(input int scale);
+    logic [SUM_BITS-1:0] correction;
+    correction = digit_correction(16, pair_digit(UNIT, scale, 0));
+    for (int slot = 1; slot < X_SLOTS; slot++) begin
+      correction = correction + digit_correction(18, pair_digit(UNIT, scale, slot));
+    end
+    return correction;
+  endfunction
+
+  localparam x_digits_t           EVEN_DIGITS     = x_digits(UNIT);
+  localparam x_digits_t           ODD_DIGITS      = x_digits(R45);
+  localparam logic [SUM_BITS-1:0] EVEN_CORRECTION = x_correction(UNIT);
+  localparam logic [SUM_BITS-1:0] ODD_CORRECTION  = x_correction(R45);
+
+  logic [X_SLOTS:0][SUM_BITS-1:0] x_rows_re;
+  logic [X_SLOTS:0][SUM_BITS-1:0] x_rows_im;
+
+  always_comb begin
+    x_rows_re[0] = digit_row(19'(s1_h0_re), 16, EVEN_DIGITS[0]);
+    x_rows_im[0] = digit_row(19'(s1_h0_im), 16, EVEN_DIGITS[0]);
+    for (int slot = 1; slot < X_SLOTS; slot++) begin
+      x_rows_re[slot] = odd_m ? digit_row(19'(s1_combine_re), 18, ODD_DIGITS[slot])
+                              : digit_row(19'(s1_combine_re), 18, EVEN_DIGITS[slot]);
+      x_rows_im[slot] = odd_m ? digit_row(19'(s1_combine_im), 18, ODD_DIGITS[slot])
+                              : digit_row(19'(s1_combine_im), 18, EVEN_DIGITS[slot]);
+    end
+    x_rows_re[X_SLOTS] = odd_m ? ODD_CORRECTION : EVEN_CORRECTION;
+    x_rows_im[X_SLOTS] = odd_m ? ODD_CORRECTION : EVEN_CORRECTION;
+  end
+
+  logic [SUM_BITS-1:0] x_sum_re;
+  logic [SUM_BITS-1:0] x_carry_re;
+  logic [SUM_BITS-1:0] x_sum_im;
+  logic [SUM_BITS-1:0] x_carry_im;
+
+  anemone_pmi_proj_compressor #(
+    .ROWS (X_SLOTS + 1),
+    .WIDTH(SUM_BITS)
+  ) u_x_re (
+    .rows (x_rows_re),
+    .sum  (x_sum_re),
+    .carry(x_carry_re)
+  );
+
+  anemone_pmi_proj_compressor #(
+    .ROWS (X_SLOTS + 1),
+    .WIDTH(SUM_BITS)
+  ) u_x_im (
+    .rows (x_rows_im),
+    .sum  (x_sum_im),
+    .carry(x_carry_im)
+  );
+
+  logic [17:0] s2_sum_re;
+  logic [17:0] s2_carry_re;
+  logic        s2_low_re;
+  logic [17:0] s2_sum_im;
+  logic [17:0] s2_carry_im;
+  logic        s2_low_im;
 
   always_ff @(posedge clk) begin
-    s2_h0_re <= s1_h0_re;
-    s2_h0_im <= s1_h0_im;
-    s2_r_re  <= odd_m ? r45_combine_re[31:14] : s1_combine_re;
-    s2_r_im  <= odd_m ? r45_combine_im[31:14] : s1_combine_im;
+    logic [14:0] low_re;
+    logic [14:0] low_im;
+    low_re = 15'(x_sum_re[13:0]) + 15'(x_carry_re[13:0]);
+    low_im = 15'(x_sum_im[13:0]) + 15'(x_carry_im[13:0]);
+    s2_sum_re   <= x_sum_re[31:14];
+    s2_carry_re <= x_carry_re[31:14];
+    s2_low_re   <= low_re[14];
+    s2_sum_im   <= x_sum_im[31:14];
+    s2_carry_im <= x_carry_im[31:14];
+    s2_low_im   <= low_im[14];
   end
 
   // ------------------------------------------------------------------
-  // Stage 3: x = h0 + r(h1), and xr + xi for the three-product twiddle
+  // Stage 3: x = h0 + r(h1)
   // ------------------------------------------------------------------
   logic signed [17:0] s3_x_re;
   logic signed [17:0] s3_x_im;
-  logic signed [18:0] s3_x_sum;
 
   always_ff @(posedge clk) begin
-    s3_x_re  <= 18'(s2_h0_re) + s2_r_re;
-    s3_x_im  <= 18'(s2_h0_im) + s2_r_im;
-    s3_x_sum <= 19'(s2_h0_re) + 19'(s2_h0_im) + 19'(s2_r_re) + 19'(s2_r_im);
+    logic [18:0] total_re;
+    logic [18:0] total_im;
+    total_re = {s2_sum_re, 1'b1} + {s2_carry_re, s2_low_re};
+    total_im = {s2_sum_im, 1'b1} + {s2_carry_im, s2_low_im};
+    s3_x_re <= total_re[18:1];
+    s3_x_im <= total_im[18:1];
   end
 
   // ------------------------------------------------------------------
@@ -233,47 +463,87 @@ module anemone_pmi_proj_element #(
 
   end else begin : g_twiddle
 
-    // Three products, k1 = C (xr + xi), k2 = xi (C + S) and
-    // k3 = xr (S - C), give re = k1 - k2 and im = k1 + k3 exactly.
-    function automatic logic [47:0] coefficients(input int k);
-      return {cosine(k), 16'(cosine(k) + sine(k)), 16'(sine(k) - cosine(k))};
-    endfunction
+    // Stage 4: re = xr C - xi S and im = xr S + xi C for the k = t n1
+    // of the block, as rows selected by t, kept in carry-save form
+    localparam z_digits_t       RE_DIGITS      = z_digits(1'b0);
+    localparam z_digits_t       IM_DIGITS      = z_digits(1'b1);
+    localparam z_corrections_t  RE_CORRECTIONS = z_corrections(1'b0);
+    localparam z_corrections_t  IM_CORRECTIONS = z_corrections(1'b1);
+    localparam logic [3:0][4:0] RE_FIRST       = z_first(1'b0);
+    localparam logic [3:0][4:0] IM_FIRST       = z_first(1'b1);
 
-    // The coefficients take four values, selected by t, which keeps each
-    // product down to a choice of four constant multiplications.
-    logic signed [15:0] coef_cos;
-    logic signed [15:0] coef_sum;
-    logic signed [15:0] coef_difference;
+    logic [SLOTS:0][SUM_BITS-1:0] z_rows_re;
+    logic [SLOTS:0][SUM_BITS-1:0] z_rows_im;
+    logic [SLOTS:0][SUM_BITS-1:0] t_rows_re [4];
+    logic [SLOTS:0][SUM_BITS-1:0] t_rows_im [4];
 
-    always_comb begin
-      case (t_product)
-        2'd0:    {coef_cos, coef_sum, coef_difference} = coefficients(0);
-        2'd1:    {coef_cos, coef_sum, coef_difference} = coefficients(N1);
-        2'd2:    {coef_cos, coef_sum, coef_difference} = coefficients(2 * N1);
-        default: {coef_cos, coef_sum, coef_difference} = coefficients(3 * N1);
-      endcase
+    for (genvar t = 0; t < 4; t++) begin : g_t
+      for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+        assign t_rows_re[t][slot] = digit_row((slot < RE_FIRST[t]) ? 19'(s3_x_re) : 19'(s3_x_im), 18, RE_DIGITS[t][slot]);
+        assign t_rows_im[t][slot] = digit_row((slot < IM_FIRST[t]) ? 19'(s3_x_re) : 19'(s3_x_im), 18, IM_DIGITS[t][slot]);
+      end
+      assign t_rows_re[t][SLOTS] = RE_CORRECTIONS[t];
+      assign t_rows_im[t][SLOTS] = IM_CORRECTIONS[t];
     end
 
-    // Products alone in their stage
-    logic signed [33:0] s4_k1;
-    logic signed [33:0] s4_k2;
-    logic signed [33:0] s4_k3;
+    assign z_rows_re = t_rows_re[t_product];
+    assign z_rows_im = t_rows_im[t_product];
+
+    logic [SUM_BITS-1:0] z_sum_re;
+    logic [SUM_BITS-1:0] z_carry_re;
+    logic [SUM_BITS-1:0] z_sum_im;
+    logic [SUM_BITS-1:0] z_carry_im;
+
+    anemone_pmi_proj_compressor #(
+      .ROWS (SLOTS + 1),
+      .WIDTH(SUM_BITS)
+    ) u_z_re (
+      .rows (z_rows_re),
+      .sum  (z_sum_re),
+      .carry(z_carry_re)
+    );
+
+    anemone_pmi_proj_compressor #(
+      .ROWS (SLOTS + 1),
+      .WIDTH(SUM_BITS)
+    ) u_z_im (
+      .rows (z_rows_im),
+      .sum  (z_sum_im),
+      .carry(z_carry_im)
+    );
+
+    logic [17:0] s4_sum_re;
+    logic [17:0] s4_carry_re;
+    logic        s4_low_re;
+    logic [17:0] s4_sum_im;
+    logic [17:0] s4_carry_im;
+    logic        s4_low_im;
 
     always_ff @(posedge clk) begin
-      s4_k1 <= s3_x_sum * coef_cos;
-      s4_k2 <= s3_x_im * coef_sum;
-      s4_k3 <= s3_x_re * coef_difference;
+      logic [14:0] low_re;
+      logic [14:0] low_im;
+      low_re = 15'(z_sum_re[13:0]) + 15'(z_carry_re[13:0]);
+      low_im = 15'(z_sum_im[13:0]) + 15'(z_carry_im[13:0]);
+      s4_sum_re   <= z_sum_re[31:14];
+      s4_carry_re <= z_carry_re[31:14];
+      s4_low_re   <= low_re[14];
+      s4_sum_im   <= z_sum_im[31:14];
+      s4_carry_im <= z_carry_im[31:14];
+      s4_low_im   <= low_im[14];
     end
 
-    logic signed [33:0] z_full_re;
-    logic signed [33:0] z_full_im;
+    // Stage 5: z
     logic signed [17:0] z_next_re;
     logic signed [17:0] z_next_im;
 
-    assign z_full_re = s4_k1 - s4_k2;
-    assign z_full_im = s4_k1 + s4_k3;
-    assign z_next_re = z_full_re[31:14];
-    assign z_next_im = z_full_im[31:14];
+    always_comb begin
+      logic [18:0] total_re;
+      logic [18:0] total_im;
+      total_re  = {s4_sum_re, 1'b1} + {s4_carry_re, s4_low_re};
+      total_im  = {s4_sum_im, 1'b1} + {s4_carry_im, s4_low_im};
+      z_next_re = total_re[18:1];
+      z_next_im = total_im[18:1];
+    end
 
     always_ff @(posedge clk) begin
       s5_z_re <= z_next_re;
@@ -309,15 +579,52 @@ module anemone_pmi_proj_element #(
         endcase
       end
 
-      logic signed [32:0] r45_re;
-      logic signed [32:0] r45_im;
+      // Stage 6: R45 as constant rows and one add
 
-      assign r45_re = 33'(s5_in_re) * 33'(R45);
-      assign r45_im = 33'(s5_in_im) * 33'(R45);
+      logic [R_SLOTS:0][SUM_BITS-1:0] r_rows_re;
+      logic [R_SLOTS:0][SUM_BITS-1:0] r_rows_im;
+
+      localparam logic [SUM_BITS-1:0] R_CORRECTION = r_correction();
+
+      for (genvar slot = 0; slot < R_SLOTS; slot++) begin : g_slot
+        localparam digit_t DIGIT = csd_digit(R45, slot);
+        assign r_rows_re[slot] = digit_row(s5_in_re, 19, DIGIT);
+        assign r_rows_im[slot] = digit_row(s5_in_im, 19, DIGIT);
+      end
+
+      assign r_rows_re[R_SLOTS] = R_CORRECTION;
+      assign r_rows_im[R_SLOTS] = R_CORRECTION;
+
+      logic [SUM_BITS-1:0] r_sum_re;
+      logic [SUM_BITS-1:0] r_carry_re;
+      logic [SUM_BITS-1:0] r_sum_im;
+      logic [SUM_BITS-1:0] r_carry_im;
+
+      anemone_pmi_proj_compressor #(
+        .ROWS (R_SLOTS + 1),
+        .WIDTH(SUM_BITS)
+      ) u_r_re (
+        .rows (r_rows_re),
+        .sum  (r_sum_re),
+        .carry(r_carry_re)
+      );
+
+      anemone_pmi_proj_compressor #(
+        .ROWS (R_SLOTS + 1),
+        .WIDTH(SUM_BITS)
+      ) u_r_im (
+        .rows (r_rows_im),
+        .sum  (r_sum_im),
+        .carry(r_carry_im)
+      );
 
       always_ff @(posedge clk) begin
-        odd_re <= r45_re[31:14];
-        odd_im <= r45_im[31:14];
+        logic [SUM_BITS-1:0] total_re;
+        logic [SUM_BITS-1:0] total_im;
+        total_re = r_sum_re + r_carry_re;
+        total_im = r_sum_im + r_carry_im;
+        odd_re <= total_re[31:14];
+        odd_im <= total_im[31:14];
       end
 
     end else begin : g_even

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------
-// anemone_pmi_proj_lanes.sv -- half sums and beam magnitudes per lane
+// anemone_pmi_proj_lanes.sv -- half sums and beam values per lane
 // ----------------------------------------------------------------------
 
 module anemone_pmi_proj_lanes
@@ -15,102 +15,158 @@ module anemone_pmi_proj_lanes
   output logic signed [LANES-1:0][19:0] h0_im,
   output logic signed [LANES-1:0][19:0] h1_re,
   output logic signed [LANES-1:0][19:0] h1_im,
-  output logic        [LANES-1:0][19:0] magnitude_re,
-  output logic        [LANES-1:0][19:0] magnitude_im
+  output logic signed [LANES-1:0][20:0] value_re,
+  output logic signed [LANES-1:0][20:0] value_im
 );
 
-  // ------------------------------------------------------------------
-  // Radix-2 butterflies, by lane parity e and array half s
-  // ------------------------------------------------------------------
-  logic signed [18:0] sum_even_re     [2][2];
-  logic signed [18:0] sum_even_im     [2][2];
-  logic signed [18:0] diff_even_re    [2][2];
-  logic signed [18:0] diff_even_im    [2][2];
-  logic signed [18:0] sum_odd_re      [2][2];
-  logic signed [18:0] sum_odd_im      [2][2];
-  logic signed [18:0] diff_odd_re     [2][2];
-  logic signed [18:0] diff_odd_im     [2][2];
+  localparam int SUM_BITS = 21;
 
-  always_comb begin
-    for (int e = 0; e < 2; e++) begin
-      for (int s = 0; s < 2; s++) begin
-        logic signed [17:0] v_re [4];
-        logic signed [17:0] v_im [4];
-        for (int r = 0; r < 4; r++) begin
-          v_re[r] = (e == 0) ? z_re[4 * s + r] : odd_re[4 * s + r];
-          v_im[r] = (e == 0) ? z_im[4 * s + r] : odd_im[4 * s + r];
-        end
-        sum_even_re[e][s]  = 19'(v_re[0]) + 19'(v_re[2]);
-        sum_even_im[e][s]  = 19'(v_im[0]) + 19'(v_im[2]);
-        diff_even_re[e][s] = 19'(v_re[0]) - 19'(v_re[2]);
-        diff_even_im[e][s] = 19'(v_im[0]) - 19'(v_im[2]);
-        sum_odd_re[e][s]   = 19'(v_re[1]) + 19'(v_re[3]);
-        sum_odd_im[e][s]   = 19'(v_im[1]) + 19'(v_im[3]);
-        diff_odd_re[e][s]  = 19'(v_re[1]) - 19'(v_re[3]);
-        diff_odd_im[e][s]  = 19'(v_im[1]) - 19'(v_im[3]);
-      end
-    end
-  end
+  // Row of +-v with the sign bit flipped, so that it is unsigned. The
+  // rows of a sum leave -2^17 each, and one for each negated term, which
+  // are gathered into one correction row.
+  function automatic logic [SUM_BITS-1:0] term_row(input logic [17:0] v, input logic negative);
+    return SUM_BITS'({~v[17] ^ negative, v[16:0] ^ {17{negative}}});
+  endfunction
+
+  localparam logic [SUM_BITS-1:0] TERM_CORRECTION = SUM_BITS'(-4 * 131072);
 
   // ------------------------------------------------------------------
-  // Stage 7: H0 and H1 of each lane
+  // Stage 7: H0, H1 and y = H0 + H1 of each lane
   // ------------------------------------------------------------------
   // Lane k is beam lane i = k (LANES = 8) or 4 half + k (LANES = 4), so
-  // e = k & 1 and i' = i >> 1. Bit 1 of i' picks the sign of the
-  // second butterfly input, and bit 0 picks j D over C.
-  logic signed [LANES-1:0][19:0] half_re [2];
-  logic signed [LANES-1:0][19:0] half_im [2];
+  // e = k & 1 and i' = i >> 1, and H = sum over r of j^(i' r) u[r].
+  // Each half sum is reduced to carry-save form, and y adds the two
+  // carry-save pairs rather than the resolved half sums.
+  for (genvar k = 0; k < LANES; k++) begin : g_lane
 
-  always_comb begin
-    for (int k = 0; k < LANES; k++) begin
-      int  e;
-      int  step_low;
-      logic negate;
-      e        = k & 1;
-      step_low = (k >> 1) & 1;
-      negate   = (LANES == 8) ? 1'((k >> 2) & 1) : half;
-      for (int s = 0; s < 2; s++) begin
-        if (step_low == 0) begin
-          if (negate) begin
-            half_re[s][k] = 20'(sum_even_re[e][s]) - 20'(sum_odd_re[e][s]);
-            half_im[s][k] = 20'(sum_even_im[e][s]) - 20'(sum_odd_im[e][s]);
-          end else begin
-            half_re[s][k] = 20'(sum_even_re[e][s]) + 20'(sum_odd_re[e][s]);
-            half_im[s][k] = 20'(sum_even_im[e][s]) + 20'(sum_odd_im[e][s]);
-          end
-        end else begin
-          if (negate) begin
-            half_re[s][k] = 20'(diff_even_re[e][s]) + 20'(diff_odd_im[e][s]);
-            half_im[s][k] = 20'(diff_even_im[e][s]) - 20'(diff_odd_re[e][s]);
-          end else begin
-            half_re[s][k] = 20'(diff_even_re[e][s]) - 20'(diff_odd_im[e][s]);
-            half_im[s][k] = 20'(diff_even_im[e][s]) + 20'(diff_odd_re[e][s]);
-          end
+    localparam int E        = k & 1;
+    localparam int STEP_LOW = (k >> 1) & 1;
+
+    logic              negate;
+    logic [1:0]        step;
+    logic [SUM_BITS-1:0] half_sum_re [2];
+    logic [SUM_BITS-1:0] half_carry_re [2];
+    logic [SUM_BITS-1:0] half_sum_im [2];
+    logic [SUM_BITS-1:0] half_carry_im [2];
+
+    assign negate = (LANES == 8) ? 1'((k >> 2) & 1) : half;
+    assign step   = {negate, 1'(STEP_LOW)};
+
+    for (genvar s = 0; s < 2; s++) begin : g_half
+
+      logic [3:0][17:0] u_re;
+      logic [3:0][17:0] u_im;
+      logic [4:0][SUM_BITS-1:0] rows_re;
+      logic [4:0][SUM_BITS-1:0] rows_im;
+
+      for (genvar r = 0; r < 4; r++) begin : g_input
+        assign u_re[r] = (E == 0) ? z_re[4 * s + r] : odd_re[4 * s + r];
+        assign u_im[r] = (E == 0) ? z_im[4 * s + r] : odd_im[4 * s + r];
+      end
+
+      // j^(i' r) u[r] for r = 0 to 3: the power j^q with q = i' r mod 4
+      // takes (re, im) to (re, im), (-im, re), (-re, -im) or (im, -re).
+      always_comb begin
+        rows_re[4] = TERM_CORRECTION;
+        rows_im[4] = TERM_CORRECTION;
+        for (int r = 0; r < 4; r++) begin
+          logic [1:0] q;
+          q = 2'(int'(step) * r);
+          case (q)
+            2'd0: begin
+              rows_re[r] = term_row(u_re[r], 1'b0);
+              rows_im[r] = term_row(u_im[r], 1'b0);
+            end
+            2'd1: begin
+              rows_re[r] = term_row(u_im[r], 1'b1);
+              rows_im[r] = term_row(u_re[r], 1'b0);
+            end
+            2'd2: begin
+              rows_re[r] = term_row(u_re[r], 1'b1);
+              rows_im[r] = term_row(u_im[r], 1'b1);
+            end
+            default: begin
+              rows_re[r] = term_row(u_im[r], 1'b0);
+              rows_im[r] = term_row(u_re[r], 1'b1);
+            end
+          endcase
+          rows_re[4] = rows_re[4] + SUM_BITS'(q == 2'd1 || q == 2'd2);
+          rows_im[4] = rows_im[4] + SUM_BITS'(q == 2'd2 || q == 2'd3);
         end
       end
-    end
-  end
 
-  always_ff @(posedge clk) begin
-    h0_re <= half_re[0];
-    h0_im <= half_im[0];
-    h1_re <= half_re[1];
-    h1_im <= half_im[1];
-  end
+      anemone_pmi_proj_compressor #(
+        .ROWS (5),
+        .WIDTH(SUM_BITS)
+      ) u_half_re (
+        .rows (rows_re),
+        .sum  (half_sum_re[s]),
+        .carry(half_carry_re[s])
+      );
 
-  // ------------------------------------------------------------------
-  // Stage 8: beam value y = H0 + H1 and its magnitude per component
-  // ------------------------------------------------------------------
-  // |y| stays below 2^20 for 16-bit estimates, so 20 bits hold it.
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < LANES; k++) begin
-      logic signed [20:0] y_re;
-      logic signed [20:0] y_im;
-      y_re = 21'(signed'(h0_re[k])) + 21'(signed'(h1_re[k]));
-      y_im = 21'(signed'(h0_im[k])) + 21'(signed'(h1_im[k]));
-      magnitude_re[k] <= y_re[20] ? 20'(-y_re) : 20'(y_re);
-      magnitude_im[k] <= y_im[20] ? 20'(-y_im) : 20'(y_im);
+      anemone_pmi_proj_compressor #(
+        .ROWS (5),
+        .WIDTH(SUM_BITS)
+      ) u_half_im (
+        .rows (rows_im),
+        .sum  (half_sum_im[s]),
+        .carry(half_carry_im[s])
+      );
+
     end
+
+    logic [SUM_BITS-1:0] value_sum_re;
+    logic [SUM_BITS-1:0] value_carry_re;
+    logic [SUM_BITS-1:0] value_sum_im;
+    logic [SUM_BITS-1:0] value_carry_im;
+
+    anemone_pmi_proj_compressor #(
+      .ROWS (4),
+      .WIDTH(SUM_BITS)
+    ) u_value_re (
+      .rows ({half_sum_re[0], half_carry_re[0], half_sum_re[1], half_carry_re[1]}),
+      .sum  (value_sum_re),
+      .carry(value_carry_re)
+    );
+
+    anemone_pmi_proj_compressor #(
+      .ROWS (4),
+      .WIDTH(SUM_BITS)
+    ) u_value_im (
+      .rows ({half_sum_im[0], half_carry_im[0], half_sum_im[1], half_carry_im[1]}),
+      .sum  (value_sum_im),
+      .carry(value_carry_im)
+    );
+
+    // The half sums are held inverted, because the mapped flip-flop has
+    // only an inverted output, which then drives the ports directly.
+    logic [19:0] h0_inverted_re;
+    logic [19:0] h0_inverted_im;
+    logic [19:0] h1_inverted_re;
+    logic [19:0] h1_inverted_im;
+
+    always_ff @(posedge clk) begin
+      logic [SUM_BITS-1:0] h0_total_re;
+      logic [SUM_BITS-1:0] h0_total_im;
+      logic [SUM_BITS-1:0] h1_total_re;
+      logic [SUM_BITS-1:0] h1_total_im;
+      h0_total_re = half_sum_re[0] + half_carry_re[0];
+      h0_total_im = half_sum_im[0] + half_carry_im[0];
+      h1_total_re = half_sum_re[1] + half_carry_re[1];
+      h1_total_im = half_sum_im[1] + half_carry_im[1];
+      h0_inverted_re <= ~h0_total_re[19:0];
+      h0_inverted_im <= ~h0_total_im[19:0];
+      h1_inverted_re <= ~h1_total_re[19:0];
+      h1_inverted_im <= ~h1_total_im[19:0];
+      value_re[k]    <= value_sum_re + value_carry_re;
+      value_im[k]    <= value_sum_im + value_carry_im;
+    end
+
+    assign h0_re[k] = ~h0_inverted_re;
+    assign h0_im[k] = ~h0_inverted_im;
+    assign h1_re[k] = ~h1_inverted_re;
+    assign h1_im[k] = ~h1_inverted_im;
+
   end
 
 endmodule

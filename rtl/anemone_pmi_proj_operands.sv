@@ -14,12 +14,14 @@ module anemone_pmi_proj_operands (
 
   logic [63:0] words [64];
 
-  // Word storage, each word on its own gated clock
+  // Word storage, each word on its own gated clock. The words are held
+  // inverted, because the mapped flip-flop has only an inverted output,
+  // which then feeds the read select without an inverter per bit.
   for (genvar k = 0; k < 64; k++) begin : g_word
 
     logic        word_enable;
     logic        word_clk;
-    logic [63:0] word;
+    logic [63:0] word_inverted;
 
     assign word_enable = write && (write_index == 6'(k));
 
@@ -31,10 +33,10 @@ module anemone_pmi_proj_operands (
     );
 
     always_ff @(posedge word_clk) begin
-      word <= write_data;
+      word_inverted <= ~write_data;
     end
 
-    assign words[k] = word;
+    assign words[k] = ~word_inverted;
 
   end
 

@@ -8,8 +8,8 @@ module anemone_pmi_proj_power
   input  logic                   clk,
   input  logic                   datapath_clk,
   input  logic                   rst,
-  input  logic [LANES-1:0][19:0] magnitude_re,
-  input  logic [LANES-1:0][19:0] magnitude_im,
+  input  logic [LANES-1:0][20:0] value_re,
+  input  logic [LANES-1:0][20:0] value_im,
   input  logic                   pair_valid,
   input  logic                   pair_first,
   input  logic                   pair_last,
@@ -19,44 +19,289 @@ module anemone_pmi_proj_power
   output logic [42:0]            power_value
 );
 
-  // Sum of two unsigned squares as one partial-product tree. Row i of
-  // a square holds a[i] at bit 2i and a[i] a[k] at bit i + k + 1 for
-  // k > i.
-  function automatic logic [40:0] square_sum(input logic [19:0] a, input logic [19:0] b);
-    logic [40:0] result;
-    result = '0;
-    for (int i = 0; i < 20; i++) begin
-      result = result + (a[i] ? ((41'(a >> (i + 1)) << (2 * i + 2)) | (41'd1 << (2 * i))) : 41'd0);
-      result = result + (b[i] ? ((41'(b >> (i + 1)) << (2 * i + 2)) | (41'd1 << (2 * i))) : 41'd0);
+  localparam int POWER_BITS = 41;
+
+  // ------------------------------------------------------------------
+  // Stage 8: yr^2 + yi^2 of each lane in carry-save form
+  // ------------------------------------------------------------------
+  // |y| is taken as v + s, with v = y ^ s the ones' complement and s the
+  // sign, so that no increment precedes the squares. The square is then
+  // v^2 + s (2 v + 1). Column c of v^2 holds v[c / 2] for even c and
+  // v[i] v[k] for i < k, i + k + 1 = c. The bits of each column are
+  // packed into the lowest rows before the reduction, so that it adds
+  // no bits that are known to be zero.
+  typedef struct packed {
+    logic       present;
+    logic       imaginary;
+    logic [1:0] kind;
+    logic [4:0] first;
+    logic [4:0] second;
+  } source_t;
+
+  localparam logic [1:0] DIAGONAL = 2'd0;
+  localparam logic [1:0] PRODUCT  = 2'd1;
+  localparam logic [1:0] SIGN     = 2'd2;
+  localparam logic [1:0] SIGNED   = 2'd3;
+
+  // Bit 'index' of column c, over v (re) and then w (im)
+  function automatic source_t column_bit(input int column, input int index);
+    source_t source;
+    int      found;
+    source = '0;
+    found  = 0;
+    for (int part = 0; part < 2; part++) begin
+      if (column % 2 == 0 && column / 2 < 20) begin
+        if (found == index) begin
+          source = '{1'b1, 1'(part), DIAGONAL, 5'(column / 2), 5'd0};
+        end
+        found++;
+      end
+      for (int i = 0; i < 20; i++) begin
+        if (column - 1 - i > i && column - 1 - i < 20) begin
+          if (found == index) begin
+            source = '{1'b1, 1'(part), PRODUCT, 5'(i), 5'(column - 1 - i)};
+          end
+          found++;
+        end
+      end
+      if (column == 0) begin
+        if (found == index) begin
+          source = '{1'b1, 1'(part), SIGN, 5'd0, 5'd0};
+        end
+        found++;
+      end else if (column - 1 < 20) begin
+        if (found == index) begin
+          source = '{1'b1, 1'(part), SIGNED, 5'(column - 1), 5'd0};
+        end
+        found++;
+      end
     end
-    return result;
+    return source;
   endfunction
 
   // ------------------------------------------------------------------
-  // Stage 9: |y|^2 of each lane, alone in its stage
+  // Column reduction to two rows, Dadda schedule
   // ------------------------------------------------------------------
-  logic [LANES-1:0][40:0] pair_power;
+  // Each level brings every column down to the next height of the
+  // series 2, 3, 4, 6, 9, 13, 19, 28 with as few full and half adders
+  // as that needs. The tables below are fixed when the module is built.
+  localparam int MAX_LEVELS = 8;
+  localparam int MAX_HEIGHT = 28;
+
+  typedef logic [MAX_LEVELS:0][POWER_BITS-1:0][5:0] level_table_t;
+
+  function automatic int start_height(input int column);
+    int height;
+    height = 0;
+    for (int index = 0; index < MAX_HEIGHT; index++) begin
+      height += int'(column_bit(column, index).present);
+    end
+    return height;
+  endfunction
+
+  function automatic int target_height(input int level);
+    int series [8];
+    series = '{2, 3, 4, 6, 9, 13, 19, 28};
+    return series[level];
+  endfunction
+
+  function automatic int initial_level();
+    int tallest;
+    int level;
+    tallest = 0;
+    for (int column = 0; column < POWER_BITS; column++) begin
+      tallest = (start_height(column) > tallest) ? start_height(column) : tallest;
+    end
+    level = 0;
+    while (target_height(level + 1) < tallest) begin
+      level++;
+    end
+    return level;
+  endfunction
+
+  localparam int LEVELS = initial_level() + 1;
+
+  // Heights, full adders and half adders per level and column. Level l
+  // reduces to target_height(LEVELS - 1 - l).
+  function automatic level_table_t level_table(input int which);
+    level_table_t heights;
+    level_table_t fulls;
+    level_table_t halves;
+    int           target;
+    int           incoming;
+    int           excess;
+    int           available;
+    heights = '0;
+    fulls   = '0;
+    halves  = '0;
+    for (int column = 0; column < POWER_BITS; column++) begin
+      heights[0][column] = 6'(start_height(column));
+    end
+    for (int level = 0; level < LEVELS; level++) begin
+      target = target_height(LEVELS - 1 - level);
+      for (int column = 0; column < POWER_BITS; column++) begin
+        incoming  = (column == 0) ? 0 : int'(fulls[level][column - 1]) + int'(halves[level][column - 1]);
+        available = int'(heights[level][column]);
+        excess    = available + incoming - target;
+        for (int step = 0; step < MAX_HEIGHT; step++) begin
+          if (excess >= 2 && available >= 3) begin
+            fulls[level][column] = fulls[level][column] + 6'd1;
+            available = available - 3;
+            excess    = excess - 2;
+          end else if (excess >= 1 && available >= 2) begin
+            halves[level][column] = halves[level][column] + 6'd1;
+            available = available - 2;
+            excess    = excess - 1;
+          end
+        end
+        heights[level + 1][column] = 6'(int'(heights[level][column]) - 2 * int'(fulls[level][column]) -
+                                        int'(halves[level][column]) + incoming);
+      end
+    end
+    case (which)
+      0:       return heights;
+      1:       return fulls;
+      default: return halves;
+    endcase
+  endfunction
+
+  localparam level_table_t HEIGHTS = level_table(0);
+  localparam level_table_t FULLS   = level_table(1);
+  localparam level_table_t HALVES  = level_table(2);
+
+  logic [LANES-1:0][POWER_BITS-1:0] square_sum;
+  logic [LANES-1:0][POWER_BITS-1:0] square_carry;
+
+  for (genvar k = 0; k < LANES; k++) begin : g_square
+
+    logic [19:0] v_re;
+    logic [19:0] v_im;
+    logic        sign_re;
+    logic        sign_im;
+    logic        bits [LEVELS+1][POWER_BITS][MAX_HEIGHT];
+
+    assign sign_re = value_re[k][20];
+    assign sign_im = value_im[k][20];
+    assign v_re    = value_re[k][19:0] ^ {20{sign_re}};
+    assign v_im    = value_im[k][19:0] ^ {20{sign_im}};
+
+    // Partial products, packed into the low bits of each column
+    for (genvar column = 0; column < POWER_BITS; column++) begin : g_column
+      for (genvar index = 0; index < HEIGHTS[0][column]; index++) begin : g_bit
+        localparam source_t SOURCE = column_bit(column, index);
+
+        logic [19:0] v;
+        logic        sign;
+
+        assign v    = SOURCE.imaginary ? v_im : v_re;
+        assign sign = SOURCE.imaginary ? sign_im : sign_re;
+
+        if (SOURCE.kind == DIAGONAL) begin : g_diagonal
+          assign bits[0][column][index] = v[SOURCE.first];
+        end else if (SOURCE.kind == PRODUCT) begin : g_product
+          assign bits[0][column][index] = v[SOURCE.first] & v[SOURCE.second];
+        end else if (SOURCE.kind == SIGN) begin : g_sign
+          assign bits[0][column][index] = sign;
+        end else begin : g_signed
+          assign bits[0][column][index] = sign & v[SOURCE.first];
+        end
+      end
+    end
+
+    // A column's next bits are its full-adder sums, half-adder sums,
+    // untouched bits, then the carries from the column below.
+    for (genvar level = 0; level < LEVELS; level++) begin : g_level
+      for (genvar column = 0; column < POWER_BITS; column++) begin : g_column
+        localparam int HEIGHT = HEIGHTS[level][column];
+        localparam int FULL   = FULLS[level][column];
+        localparam int HALF   = HALVES[level][column];
+        localparam int KEPT   = HEIGHT - 2 * FULL - HALF;
+
+        for (genvar j = 0; j < FULL; j++) begin : g_full
+          logic a;
+          logic b;
+          logic c;
+          assign a = bits[level][column][3 * j];
+          assign b = bits[level][column][3 * j + 1];
+          assign c = bits[level][column][3 * j + 2];
+          assign bits[level + 1][column][j] = a ^ b ^ c;
+          if (column + 1 < POWER_BITS) begin : g_carry
+            assign bits[level + 1][column + 1][HEIGHTS[level][column + 1] - 2 * FULLS[level][column + 1] -
+                                               HALVES[level][column + 1] + j] = (a & b) | (a & c) | (b & c);
+          end
+        end
+
+        for (genvar j = 0; j < HALF; j++) begin : g_half
+          logic a;
+          logic b;
+          assign a = bits[level][column][3 * FULL + 2 * j];
+          assign b = bits[level][column][3 * FULL + 2 * j + 1];
+          assign bits[level + 1][column][FULL + j] = a ^ b;
+          if (column + 1 < POWER_BITS) begin : g_carry
+            assign bits[level + 1][column + 1][HEIGHTS[level][column + 1] - 2 * FULLS[level][column + 1] -
+                                               HALVES[level][column + 1] + FULL + j] = a & b;
+          end
+        end
+
+        for (genvar i = 3 * FULL + 2 * HALF; i < HEIGHT; i++) begin : g_keep
+          assign bits[level + 1][column][i - 2 * FULL - HALF] = bits[level][column][i];
+        end
+      end
+    end
+
+    for (genvar column = 0; column < POWER_BITS; column++) begin : g_result
+      localparam int FINAL = HEIGHTS[LEVELS][column];
+      if (FINAL > 0) begin : g_sum
+        assign square_sum[k][column] = bits[LEVELS][column][0];
+      end else begin : g_no_sum
+        assign square_sum[k][column] = 1'b0;
+      end
+      if (FINAL > 1) begin : g_carry
+        assign square_carry[k][column] = bits[LEVELS][column][1];
+      end else begin : g_no_carry
+        assign square_carry[k][column] = 1'b0;
+      end
+    end
+
+  end
+
+  logic [LANES-1:0][POWER_BITS-1:0] s8_sum;
+  logic [LANES-1:0][POWER_BITS-1:0] s8_carry;
+
+  always_ff @(posedge datapath_clk) begin
+    s8_sum   <= square_sum;
+    s8_carry <= square_carry;
+  end
+
+  // ------------------------------------------------------------------
+  // Stage 9: |y|^2 of each lane, the add alone in its stage
+  // ------------------------------------------------------------------
+  logic [LANES-1:0][POWER_BITS-1:0] pair_power;
 
   always_ff @(posedge datapath_clk) begin
     for (int k = 0; k < LANES; k++) begin
-      pair_power[k] <= square_sum(magnitude_re[k], magnitude_im[k]);
+      pair_power[k] <= s8_sum[k] + s8_carry[k];
     end
   end
 
   // ------------------------------------------------------------------
   // Stage 10: sum over the eight pairs of a block
   // ------------------------------------------------------------------
+  // The first pair loads its power after the adder, so that the add
+  // takes the accumulator straight from its register.
   logic [LANES-1:0][42:0] total;
   logic [LANES-1:0][42:0] accumulator;
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
-      total[k] = (pair_first ? 43'd0 : accumulator[k]) + 43'(pair_power[k]);
+      total[k] = accumulator[k] + 43'(pair_power[k]);
     end
   end
 
   always_ff @(posedge datapath_clk) begin
-    accumulator <= total;
+    for (int k = 0; k < LANES; k++) begin
+      accumulator[k] <= pair_first ? 43'(pair_power[k]) : total[k];
+    end
   end
 
   // ------------------------------------------------------------------

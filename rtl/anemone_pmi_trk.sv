@@ -25,7 +25,7 @@ module anemone_pmi_trk
   // lies between G and P.
   localparam int VALUE_BITS = 48;
   localparam int WRITE_BACK = 5;
-  localparam int STAGES     = WRITE_BACK + 3;
+  localparam int STAGES     = WRITE_BACK + 4;
 
   // ------------------------------------------------------------------
   // Report context, taken at the transform start
@@ -71,7 +71,7 @@ module anemone_pmi_trk
   // straight from the input when the grid values are back. The group
   // read and its write-back five cycles later fall on different
   // cycles, because groups start every four or eight cycles. Tags 5 to
-  // 8 carry the group through its write-back and the scan of its beams.
+  // 9 carry the group through its write-back and the scan of its beams.
   logic            group_start;
   logic [5:0]      tag_group [1:STAGES];
 
@@ -168,9 +168,11 @@ module anemone_pmi_trk
   // ------------------------------------------------------------------
   // Filter update G' = G + ((P - G) >>> a)
   // ------------------------------------------------------------------
-  // A first report takes G = 0 and a = 0, which writes G' = P. G is
-  // held for the add stage, because the previous group's write-back
-  // replaces the wrapper's read data in the meantime.
+  // The update is rewritten as G' = G + (P >> a) - (G >> a) - borrow,
+  // with borrow = 1 when the a low bits of P are below those of G. Its
+  // three terms are reduced to carry-save form in the read cycle, and
+  // the one carry-propagate add follows in the next stage. A first
+  // report takes G = 0 and a = 0, which writes G' = P.
   logic [3:0][VALUE_BITS-1:0] grid_value;
   logic [3:0][VALUE_BITS-1:0] group_power;
   logic [2:0]                 update_shift;
@@ -186,29 +188,42 @@ module anemone_pmi_trk
     update_shift   = first ? 3'd0 : shift;
   end
 
-  logic signed [VALUE_BITS:0]        difference [4];
-  logic        [3:0][VALUE_BITS-1:0] grid_hold;
+  logic [3:0][VALUE_BITS-1:0] partial_sum;
+  logic [3:0][VALUE_BITS-1:0] partial_carry;
 
-  always_ff @(posedge update_clk) begin
+  always_comb begin
     for (int k = 0; k < 4; k++) begin
-      difference[k] <= signed'({1'b0, group_power[k]}) - signed'({1'b0, grid_value[k]});
+      logic [6:0]            low_mask;
+      logic                  borrow;
+      logic [VALUE_BITS-1:0] power_term;
+      logic [VALUE_BITS-1:0] grid_term;
+      low_mask   = ~(7'h7f << update_shift);
+      borrow     = (group_power[k][6:0] & low_mask) < (grid_value[k][6:0] & low_mask);
+      power_term = group_power[k] >> update_shift;
+      grid_term  = ~(grid_value[k] >> update_shift);
+      partial_sum[k]   = grid_value[k] ^ power_term ^ grid_term;
+      partial_carry[k] = {(grid_value[k][VALUE_BITS-2:0] & power_term[VALUE_BITS-2:0]) |
+                          (grid_value[k][VALUE_BITS-2:0] & grid_term[VALUE_BITS-2:0]) |
+                          (power_term[VALUE_BITS-2:0] & grid_term[VALUE_BITS-2:0]), !borrow};
     end
   end
+
+  logic [3:0][VALUE_BITS-1:0] held_sum;
+  logic [3:0][VALUE_BITS-1:0] held_carry;
 
   always_ff @(posedge update_clk) begin
     if (tag_valid[3]) begin
-      grid_hold <= grid_value;
+      held_sum   <= partial_sum;
+      held_carry <= partial_carry;
     end
   end
 
-  // G' lies in [0, 2^48), so the add is taken modulo 2^48.
+  // The sum follows its held terms a cycle later without an enable, so
+  // it still holds a group until the scan of its last beam. G' lies in
+  // [0, 2^48), so the add is taken modulo 2^48.
   always_ff @(posedge update_clk) begin
-    if (tag_valid[4]) begin
-      for (int k = 0; k < 4; k++) begin
-        logic signed [VALUE_BITS:0] step;
-        step = difference[k] >>> update_shift;
-        updated[k] <= grid_hold[k] + step[VALUE_BITS-1:0];
-      end
+    for (int k = 0; k < 4; k++) begin
+      updated[k] <= held_sum[k] + held_carry[k];
     end
   end
 
@@ -216,20 +231,19 @@ module anemone_pmi_trk
   // Best two beams, one beam per cycle in beam order
   // ------------------------------------------------------------------
   // The written values stay in place until the next group's update,
-  // four cycles later, so the scan reads them from there.
+  // four cycles later, so the scan takes them from there through one
+  // register, which keeps the selection out of the compare loop.
   logic                  scan_active;
   logic [VALUE_BITS-1:0] scan_value;
   logic [7:0]            scan_beam;
 
-  always_comb begin
-    scan_active = 1'b0;
-    scan_value  = '0;
-    scan_beam   = '0;
+  always_ff @(posedge update_clk) begin
+    scan_active <= 1'b0;
     for (int j = 0; j < 4; j++) begin
       if (tag_valid[WRITE_BACK + j]) begin
-        scan_active = 1'b1;
-        scan_value  = updated[j];
-        scan_beam   = {tag_group[WRITE_BACK + j], 2'(j)};
+        scan_active <= 1'b1;
+        scan_value  <= updated[j];
+        scan_beam   <= {tag_group[WRITE_BACK + j], 2'(j)};
       end
     end
   end
@@ -241,51 +255,38 @@ module anemone_pmi_trk
   logic                  second_valid;
   logic                  above_best;
   logic                  above_second;
-  logic [7:0]            next_best_beam;
-  logic [7:0]            next_second_beam;
 
   // Beam 0 opens the scan, and strict compares keep the lower index on ties
   assign above_best   = (scan_beam == 8'd0) || (scan_value > best_value);
   assign above_second = !second_valid || (scan_value > second_value);
 
-  always_comb begin
-    if (above_best) begin
-      next_best_beam   = scan_beam;
-      next_second_beam = best_beam;
-    end else if (above_second) begin
-      next_best_beam   = best_beam;
-      next_second_beam = scan_beam;
-    end else begin
-      next_best_beam   = best_beam;
-      next_second_beam = second_beam;
-    end
-  end
-
   always_ff @(posedge update_clk) begin
     if (scan_active) begin
-      best_beam   <= next_best_beam;
-      second_beam <= next_second_beam;
       if (above_best) begin
         best_value   <= scan_value;
+        best_beam    <= scan_beam;
         second_value <= best_value;
+        second_beam  <= best_beam;
       end else if (above_second) begin
         second_value <= scan_value;
+        second_beam  <= scan_beam;
       end
-    end
-  end
-
-  always_ff @(posedge update_clk) begin
-    if (scan_active) begin
       second_valid <= (scan_beam != 8'd0);
     end
   end
 
   // ------------------------------------------------------------------
-  // Tracking state, written after the last beam
+  // Tracking state, written the cycle after the last beam
   // ------------------------------------------------------------------
   logic scan_done;
 
-  assign scan_done = scan_active && (scan_beam == 8'd255);
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      scan_done <= 1'b0;
+    end else begin
+      scan_done <= scan_active && (scan_beam == 8'd255);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -297,8 +298,8 @@ module anemone_pmi_trk
 
   always_ff @(posedge clk) begin
     if (scan_done) begin
-      track_beam_a[resource] <= next_best_beam;
-      track_beam_b[resource] <= next_second_beam;
+      track_beam_a[resource] <= best_beam;
+      track_beam_b[resource] <= second_beam;
     end
   end
 

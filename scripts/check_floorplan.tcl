@@ -2,7 +2,7 @@
 # check_floorplan.tcl -- floorplan and scan rules on the placed design
 # ------------------------------------------------------------------
 
-# The placed database, or a DEF with its own settings
+# The placed database, another database, or a DEF with its own settings
 set settings flow/settings.tcl
 if {[info exists ::env(CHECK_SETTINGS)]} { set settings $::env(CHECK_SETTINGS) }
 source $settings
@@ -17,6 +17,9 @@ foreach master [concat $macro_masters $withdrawn_masters] {
 if {[info exists ::env(CHECK_DEF)]} {
     set layout $::env(CHECK_DEF)
     read_def $layout
+} elseif {[info exists ::env(CHECK_DB)]} {
+    set layout $::env(CHECK_DB)
+    read_db $layout
 } else {
     set build_dir build
     if {[info exists ::env(BUILD_DIR)]} { set build_dir $::env(BUILD_DIR) }

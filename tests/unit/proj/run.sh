@@ -13,6 +13,7 @@ sources=(
   rtl/anemone_pmi_clock_gate.sv
   tb/models/ICGx1_ASAP7_75t_R.sv
   rtl/anemone_pmi_proj_operands.sv
+  rtl/anemone_pmi_proj_compressor.sv
   rtl/anemone_pmi_proj_element.sv
   rtl/anemone_pmi_proj_lanes.sv
   rtl/anemone_pmi_proj_power.sv

@@ -2,12 +2,13 @@
 # ----------------------------------------------------------------------
 # synth.sh -- unit cell counts from Yosys, generic and ASAP7-mapped
 # ----------------------------------------------------------------------
-# Usage: synth.sh UNIT LANES [mapped]
+# Usage: synth.sh UNIT LANES [mapped [timing]]
 set -euo pipefail
 
 unit=$1
 lanes=$2
 mode=${3:-generic}
+timing=${4:-}
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=$root/build/unit_proj/synth/${unit}_lanes${lanes}_$mode
 cd "$root"
@@ -16,7 +17,8 @@ mkdir -p "$out"
 sed "s/localparam int LANES  = 8;/localparam int LANES  = $lanes;/" rtl/anemone_pmi_pkg.sv > "$out/anemone_pmi_pkg.sv"
 
 case $unit in
-  proj) files="rtl/anemone_pmi_clock_gate.sv rtl/anemone_pmi_proj_operands.sv rtl/anemone_pmi_proj_element.sv
+  proj) files="rtl/anemone_pmi_clock_gate.sv rtl/anemone_pmi_proj_operands.sv rtl/anemone_pmi_proj_compressor.sv
+               rtl/anemone_pmi_proj_element.sv
                rtl/anemone_pmi_proj_lanes.sv rtl/anemone_pmi_proj_power.sv rtl/anemone_pmi_proj.sv" ;;
   acc)  files="rtl/anemone_pmi_sram_128x64.sv rtl/anemone_pmi_acc.sv" ;;
   trk)  files="rtl/anemone_pmi_clock_gate.sv rtl/anemone_pmi_sram_256x64.sv rtl/anemone_pmi_trk.sv" ;;
@@ -46,10 +48,20 @@ else
     done
   done
   dont_use="-dont_use *x1p*_ASAP7* -dont_use *xp*_ASAP7* -dont_use SDF* -dont_use ICG* -dont_use DFFHQx4* -dont_use DFFLQ* -dont_use DFFASRHQN* -dont_use DHL* -dont_use DLL*"
+  printf "set_driving_cell BUFx2_ASAP7_75t_L\nset_load 3.898\n" > "$out/abc.constr"
+  kogge_stone=$FLOW_HOME/platforms/common/lcu_kogge_stone.v
   script="read_verilog -sv $out/blackbox.sv; read_slang --ignore-assertions $out/anemone_pmi_pkg.sv $files --top $top;
-          synth -flatten -booth -top $top -extra-map $FLOW_HOME/platforms/common/lcu_kogge_stone.v; rename -wire;
-          dfflibmap -liberty $lib/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $dont_use; opt;
-          abc -D 850 $libs $dont_use; opt_clean; tee -o $out/stat.txt stat; write_verilog -noattr $out/netlist.v"
+          synth -flatten -booth -top $top -run :fine -extra-map $kogge_stone;
+          synth -top $top -noabc -run fine:check -extra-map $kogge_stone; rename -wire; opt -purge;
+          dfflibmap -liberty $lib/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $dont_use; opt; setundef -zero;
+          abc $libs $dont_use -constr $out/abc.constr -D 850; opt_clean -purge;
+          tee -o $out/stat.txt stat; write_verilog -noattr $out/netlist.v"
 fi
 yosys -q -l "$out/yosys.log" -p "$script" > /dev/null
 grep -E "cells$|^ +[0-9]+ +cells|DFF|dff|ICG|fakeram" "$out/stat.txt" | head -20
+
+# Register-to-register timing of the mapped netlist
+if [ "$mode" = mapped ] && [ "$timing" = timing ]; then
+  NETLIST=$out/netlist.v TOP=$top openroad -no_init -exit tests/unit/proj/timing.tcl > "$out/timing.log" 2>&1
+  grep -E "^wns|^tns" "$out/timing.log"
+fi
