@@ -25,9 +25,12 @@
     "rtl/anemone_pmi_regs.sv",
     "rtl/anemone_pmi_seq.sv",
     "rtl/anemone_pmi_sinr.sv",
+    "rtl/anemone_pmi_sinr_adder.sv",
+    "rtl/anemone_pmi_sinr_compressor.sv",
     "rtl/anemone_pmi_sinr_engine.sv",
     "rtl/anemone_pmi_sinr_fma.sv",
     "rtl/anemone_pmi_sinr_log2.sv",
+    "rtl/anemone_pmi_sinr_multiplier.sv",
     "rtl/anemone_pmi_sinr_qport.sv",
     "rtl/anemone_pmi_sinr_recip.sv",
     "rtl/anemone_pmi_sinr_tail.sv",

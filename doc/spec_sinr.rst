@@ -90,8 +90,9 @@ T[(m >>> 9) & 63] with T[i] = floor(2^23 / (64 + i + 0.5) + 0.5), which
 is close to 2^32 / m. One Newton step gives
 y = s + (((s >>> 4) ((2^32 - m s) >>> 12)) >>> 16), limited to
 2^16 .. 2^17 - 1, and the result is (0, -e - 1, y >>> 1). In hardware
-these are three stages: clamp and table, residual product, Newton
-correction.
+these are five stages: clamp and table, the residual product in
+carry-save form and its final add, and the Newton correction in the same
+two steps.
 
 **Decomposition.** For each pivot k = 1 to v in turn, with S the current
 lower triangle (A at the start) and D_i its diagonal:
@@ -139,7 +140,7 @@ share the 64 Q values of the thread, so a thread loads 24 values of A
 rank 1) and runs 110 multiply-adds, 10 reciprocals and 10 log2 terms.
 A thread starts every 12 cycles on a fixed modulo schedule with ten
 multiply-add units, two load ports, one reciprocal unit and one log2
-unit, and its four capacities are ready 81 cycles after its start.
+unit, and its four capacities are ready 87 cycles after its start.
 Every stage is held while the next thread's entries have not all
 arrived. A hold changes only when a result is ready, never its value.
 
@@ -185,7 +186,7 @@ covariance engine takes every other cycle of the port from cycle 40 to
    ==========================================  ========  =======
    Interval                                    Measured  Limit
    ==========================================  ========  =======
-   ``sinr_start`` to the last result write     293       319
+   ``sinr_start`` to the last result write     298       319
    ``tail_start`` to the last report word      76        93
    ==========================================  ========  =======
 

@@ -782,6 +782,6 @@ of setup uncertainty.
 Port budgets count from the mean clock arrival, so the port flip-flops
 sit near the mean arrival, including those of u_out at the far end of
 the tree. Every multiplier of 16 x 16 bits or more has its own stage, the
-reciprocal takes three stages, and no adder wider than 48 bits shares a
+reciprocal takes five stages, and no adder wider than 48 bits shares a
 stage with other arithmetic. Synthesis maps to RVT and LVT cells, and
 SLVT cells come in only through timing repair, within 25% of the cells.

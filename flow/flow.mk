@@ -26,26 +26,51 @@ define run_openroad
 endef
 
 # ------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------
+# A stage is redone when the content of its sources changes, not their
+# dates, because a new checkout gives every file a new date while the
+# build folder under /var/cache is kept.
+STAMPS := $(BUILD_DIR)/stamps
+
+define content_stamp
+$(STAMPS)/$(1).sha: FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call content_stamp,synth,$(DESIGN_JSON) $(FLOW_RTL) flow/synth.tcl flow/settings.tcl))
+$(eval $(call content_stamp,floorplan,flow/floorplan.tcl $(FLOW_COMMON)))
+$(eval $(call content_stamp,pdn,flow/pdn.tcl $(FLOW_COMMON)))
+$(eval $(call content_stamp,scan,flow/scan.tcl $(FLOW_COMMON)))
+$(eval $(call content_stamp,place,flow/place.tcl $(FLOW_COMMON)))
+$(eval $(call content_stamp,detail_place,flow/detail_place.tcl $(FLOW_COMMON)))
+
+.PHONY: FORCE
+FORCE:
+
+# ------------------------------------------------------------------
 # Stages
 # ------------------------------------------------------------------
-$(BUILD_DIR)/synth/$(DESIGN).v: $(DESIGN_JSON) $(FLOW_RTL) flow/synth.tcl flow/settings.tcl
+$(BUILD_DIR)/synth/$(DESIGN).v: $(STAMPS)/synth.sha
 	mkdir -p $(@D)
 	$(YOSYS) -c flow/synth.tcl > $(@D)/synth.log 2>&1 || (tail -30 $(@D)/synth.log; exit 1)
 	cat $(@D)/cells_by_unit.txt
 
-$(BUILD_DIR)/floorplan/$(DESIGN).odb: $(BUILD_DIR)/synth/$(DESIGN).v flow/floorplan.tcl $(FLOW_COMMON)
+$(BUILD_DIR)/floorplan/$(DESIGN).odb: $(BUILD_DIR)/synth/$(DESIGN).v $(STAMPS)/floorplan.sha
 	$(call run_openroad,flow/floorplan.tcl)
 
-$(BUILD_DIR)/pdn/$(DESIGN).odb: $(BUILD_DIR)/floorplan/$(DESIGN).odb flow/pdn.tcl $(FLOW_COMMON)
+$(BUILD_DIR)/pdn/$(DESIGN).odb: $(BUILD_DIR)/floorplan/$(DESIGN).odb $(STAMPS)/pdn.sha
 	$(call run_openroad,flow/pdn.tcl)
 
-$(BUILD_DIR)/scan/$(DESIGN).odb: $(BUILD_DIR)/pdn/$(DESIGN).odb flow/scan.tcl $(FLOW_COMMON)
+$(BUILD_DIR)/scan/$(DESIGN).odb: $(BUILD_DIR)/pdn/$(DESIGN).odb $(STAMPS)/scan.sha
 	$(call run_openroad,flow/scan.tcl)
 
-$(BUILD_DIR)/place/$(DESIGN).odb: $(BUILD_DIR)/scan/$(DESIGN).odb flow/place.tcl $(FLOW_COMMON)
+$(BUILD_DIR)/place/$(DESIGN).odb: $(BUILD_DIR)/scan/$(DESIGN).odb $(STAMPS)/place.sha
 	$(call run_openroad,flow/place.tcl)
 
-$(BUILD_DIR)/detail_place/$(DESIGN).odb: $(BUILD_DIR)/place/$(DESIGN).odb flow/detail_place.tcl $(FLOW_COMMON)
+$(BUILD_DIR)/detail_place/$(DESIGN).odb: $(BUILD_DIR)/place/$(DESIGN).odb $(STAMPS)/detail_place.sha
 	$(call run_openroad,flow/detail_place.tcl)
 
 $(BUILD_DIR)/detail_place/$(DESIGN).png: $(BUILD_DIR)/detail_place/$(DESIGN).odb flow/layout_image.py

@@ -21,8 +21,8 @@ utl::teeStringBegin
 if {[info exists ::env(PLACE_TIMING_DRIVEN)]} {
     set place_timing_driven $::env(PLACE_TIMING_DRIVEN)
 }
-set placer_mode [expr {$place_timing_driven ? "-timing_driven" : "-disable_timing_driven"}]
-global_placement $placer_mode -density $place_density \
+set placer_mode [expr {$place_timing_driven ? "-timing_driven" : ""}]
+global_placement {*}$placer_mode -density $place_density \
     -pad_left $place_padding -pad_right $place_padding
 set placer_log [utl::teeStringEnd]
 set overflow "unknown"

@@ -100,7 +100,10 @@ set max_routing_layer      M7
 set min_clk_routing_layer  M4
 set repair_dont_use        {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 set place_density          0.62
-set place_timing_driven    1
+# Timing-driven placement doubled the stage's time (63 minutes at
+# 258,000 cells) while the worst paths are set by logic depth, so the
+# placer runs for wire length and repair follows.
+set place_timing_driven    0
 set place_padding          1
 set max_displacement       {20 4}
 set clock_wire_layer       M5

@@ -32,42 +32,49 @@ module anemone_pmi_proj_compressor #(
 
   localparam int LEVELS = level_count();
 
-  logic [WIDTH-1:0] level_rows [LEVELS+1][ROWS];
+  // Every level keeps its rows in its own generate block. Verilator
+  // takes one array over all levels for a combinational loop and then
+  // settles it again on every assignment.
+  for (genvar level = 0; level <= LEVELS; level++) begin : g_level
 
-  for (genvar r = 0; r < ROWS; r++) begin : g_input
-    assign level_rows[0][r] = rows[r];
-  end
+    localparam int COUNT = rows_after(level);
 
-  for (genvar level = 0; level < LEVELS; level++) begin : g_level
+    logic [WIDTH-1:0] level_rows [COUNT];
 
-    localparam int COUNT  = rows_after(level);
-    localparam int GROUPS = COUNT / 3;
+    if (level == 0) begin : g_input
+      for (genvar r = 0; r < ROWS; r++) begin : g_row
+        assign level_rows[r] = rows[r];
+      end
+    end else begin : g_reduce
+      localparam int PRIOR  = rows_after(level - 1);
+      localparam int GROUPS = PRIOR / 3;
 
-    for (genvar g = 0; g < GROUPS; g++) begin : g_adder
-      logic [WIDTH-1:0] a;
-      logic [WIDTH-1:0] b;
-      logic [WIDTH-1:0] c;
-      logic [WIDTH-1:0] majority;
+      for (genvar g = 0; g < GROUPS; g++) begin : g_adder
+        logic [WIDTH-1:0] a;
+        logic [WIDTH-1:0] b;
+        logic [WIDTH-1:0] c;
+        logic [WIDTH-1:0] majority;
 
-      assign a        = level_rows[level][3 * g];
-      assign b        = level_rows[level][3 * g + 1];
-      assign c        = level_rows[level][3 * g + 2];
-      assign majority = (a & b) | (a & c) | (b & c);
+        assign a        = g_level[level - 1].level_rows[3 * g];
+        assign b        = g_level[level - 1].level_rows[3 * g + 1];
+        assign c        = g_level[level - 1].level_rows[3 * g + 2];
+        assign majority = (a & b) | (a & c) | (b & c);
 
-      assign level_rows[level + 1][2 * g]     = a ^ b ^ c;
-      assign level_rows[level + 1][2 * g + 1] = {majority[WIDTH-2:0], 1'b0};
+        assign level_rows[2 * g]     = a ^ b ^ c;
+        assign level_rows[2 * g + 1] = {majority[WIDTH-2:0], 1'b0};
+      end
+
+      for (genvar r = 3 * GROUPS; r < PRIOR; r++) begin : g_pass
+        assign level_rows[r - GROUPS] = g_level[level - 1].level_rows[r];
+      end
     end
 
-    for (genvar r = 3 * GROUPS; r < COUNT; r++) begin : g_pass
-      assign level_rows[level + 1][r - GROUPS] = level_rows[level][r];
-    end
-
   end
 
-  assign sum = level_rows[LEVELS][0];
+  assign sum = g_level[LEVELS].level_rows[0];
 
   if (rows_after(LEVELS) > 1) begin : g_two
-    assign carry = level_rows[LEVELS][1];
+    assign carry = g_level[LEVELS].level_rows[1];
   end else begin : g_one
     assign carry = '0;
   end

@@ -89,13 +89,14 @@ module anemone_pmi_proj_element #(
     return count;
   endfunction
 
-  // Row of +-v 2^position for a signed source of 'bits' bits
+  // Row of +-v 2^position for a signed source of 'bits' bits. It is
+  // written on whole words because Verilator runs a bit loop at every
+  // evaluation.
   function automatic logic [SUM_BITS-1:0] digit_row(input logic [18:0] v, input int bits, input digit_t digit);
+    logic [18:0] low;
     logic [18:0] flipped;
-    flipped = '0;
-    for (int i = 0; i < bits; i++) begin
-      flipped[i] = v[i] ^ digit.negative ^ (i == bits - 1);
-    end
+    low     = 19'((20'(1) << bits) - 20'(1));
+    flipped = (v ^ {19{digit.negative}} ^ (19'(1) << (bits - 1))) & low;
     return digit.present ? (SUM_BITS'(flipped) << digit.position) : '0;
   endfunction
 

@@ -178,7 +178,7 @@ module anemone_pmi_proj_power
     logic [19:0] v_im;
     logic        sign_re;
     logic        sign_im;
-    logic        bits [LEVELS+1][POWER_BITS][MAX_HEIGHT];
+    logic        products [POWER_BITS][MAX_HEIGHT];
 
     assign sign_re = value_re[k][20];
     assign sign_im = value_im[k][20];
@@ -197,20 +197,32 @@ module anemone_pmi_proj_power
         assign sign = SOURCE.imaginary ? sign_im : sign_re;
 
         if (SOURCE.kind == DIAGONAL) begin : g_diagonal
-          assign bits[0][column][index] = v[SOURCE.first];
+          assign products[column][index] = v[SOURCE.first];
         end else if (SOURCE.kind == PRODUCT) begin : g_product
-          assign bits[0][column][index] = v[SOURCE.first] & v[SOURCE.second];
+          assign products[column][index] = v[SOURCE.first] & v[SOURCE.second];
         end else if (SOURCE.kind == SIGN) begin : g_sign
-          assign bits[0][column][index] = sign;
+          assign products[column][index] = sign;
         end else begin : g_signed
-          assign bits[0][column][index] = sign & v[SOURCE.first];
+          assign products[column][index] = sign & v[SOURCE.first];
         end
       end
     end
 
     // A column's next bits are its full-adder sums, half-adder sums,
-    // untouched bits, then the carries from the column below.
+    // untouched bits, then the carries from the column below. Every level
+    // keeps its bits in its own generate block, because Verilator takes
+    // one array over all levels for a combinational loop.
     for (genvar level = 0; level < LEVELS; level++) begin : g_level
+
+      logic prior [POWER_BITS][MAX_HEIGHT];
+      logic bits [POWER_BITS][MAX_HEIGHT];
+
+      if (level == 0) begin : g_first
+        assign prior = products;
+      end else begin : g_later
+        assign prior = g_level[level - 1].bits;
+      end
+
       for (genvar column = 0; column < POWER_BITS; column++) begin : g_column
         localparam int HEIGHT = HEIGHTS[level][column];
         localparam int FULL   = FULLS[level][column];
@@ -221,43 +233,44 @@ module anemone_pmi_proj_power
           logic a;
           logic b;
           logic c;
-          assign a = bits[level][column][3 * j];
-          assign b = bits[level][column][3 * j + 1];
-          assign c = bits[level][column][3 * j + 2];
-          assign bits[level + 1][column][j] = a ^ b ^ c;
+          assign a = prior[column][3 * j];
+          assign b = prior[column][3 * j + 1];
+          assign c = prior[column][3 * j + 2];
+          assign bits[column][j] = a ^ b ^ c;
           if (column + 1 < POWER_BITS) begin : g_carry
-            assign bits[level + 1][column + 1][HEIGHTS[level][column + 1] - 2 * FULLS[level][column + 1] -
-                                               HALVES[level][column + 1] + j] = (a & b) | (a & c) | (b & c);
+            assign bits[column + 1][HEIGHTS[level][column + 1] - 2 * FULLS[level][column + 1] -
+                                    HALVES[level][column + 1] + j] = (a & b) | (a & c) | (b & c);
           end
         end
 
         for (genvar j = 0; j < HALF; j++) begin : g_half
           logic a;
           logic b;
-          assign a = bits[level][column][3 * FULL + 2 * j];
-          assign b = bits[level][column][3 * FULL + 2 * j + 1];
-          assign bits[level + 1][column][FULL + j] = a ^ b;
+          assign a = prior[column][3 * FULL + 2 * j];
+          assign b = prior[column][3 * FULL + 2 * j + 1];
+          assign bits[column][FULL + j] = a ^ b;
           if (column + 1 < POWER_BITS) begin : g_carry
-            assign bits[level + 1][column + 1][HEIGHTS[level][column + 1] - 2 * FULLS[level][column + 1] -
-                                               HALVES[level][column + 1] + FULL + j] = a & b;
+            assign bits[column + 1][HEIGHTS[level][column + 1] - 2 * FULLS[level][column + 1] -
+                                    HALVES[level][column + 1] + FULL + j] = a & b;
           end
         end
 
         for (genvar i = 3 * FULL + 2 * HALF; i < HEIGHT; i++) begin : g_keep
-          assign bits[level + 1][column][i - 2 * FULL - HALF] = bits[level][column][i];
+          assign bits[column][i - 2 * FULL - HALF] = prior[column][i];
         end
       end
+
     end
 
     for (genvar column = 0; column < POWER_BITS; column++) begin : g_result
       localparam int FINAL = HEIGHTS[LEVELS][column];
       if (FINAL > 0) begin : g_sum
-        assign square_sum[k][column] = bits[LEVELS][column][0];
+        assign square_sum[k][column] = g_level[LEVELS - 1].bits[column][0];
       end else begin : g_no_sum
         assign square_sum[k][column] = 1'b0;
       end
       if (FINAL > 1) begin : g_carry
-        assign square_carry[k][column] = bits[LEVELS][column][1];
+        assign square_carry[k][column] = g_level[LEVELS - 1].bits[column][1];
       end else begin : g_no_carry
         assign square_carry[k][column] = 1'b0;
       end

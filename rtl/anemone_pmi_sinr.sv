@@ -45,21 +45,79 @@ module anemone_pmi_sinr
   // ------------------------------------------------------------------
 
   function automatic logic [6:0] read_entry(input logic [6:0] index);
-    logic [5:0] position;
-    logic [5:0] entry;
-    position = (index >= 7'd34) ? 6'(index - 7'd34) : 6'(index);
-    if (position < 6'd10) begin
-      entry = position + 6'd24;
-    end else if (position < 6'd13) begin
-      entry = position - 6'd10;
-    end else begin
-      case ((position - 6'd13) / 6'd7)
-        6'd0:    entry = (position < 6'd16) ? position - 6'd10 : position - 6'd4;
-        6'd1:    entry = (position < 6'd23) ? position - 6'd14 : position - 6'd7;
-        default: entry = (position < 6'd30) ? position - 6'd18 : position - 6'd10;
-      endcase
-    end
-    return (index >= 7'd34) ? 7'(entry) + 7'd34 : 7'(entry);
+    logic [6:0] entry;
+    case (index)
+      7'd0  : entry = 7'd24;
+      7'd1  : entry = 7'd25;
+      7'd2  : entry = 7'd26;
+      7'd3  : entry = 7'd27;
+      7'd4  : entry = 7'd28;
+      7'd5  : entry = 7'd29;
+      7'd6  : entry = 7'd30;
+      7'd7  : entry = 7'd31;
+      7'd8  : entry = 7'd32;
+      7'd9  : entry = 7'd33;
+      7'd10 : entry = 7'd0;
+      7'd11 : entry = 7'd1;
+      7'd12 : entry = 7'd2;
+      7'd13 : entry = 7'd3;
+      7'd14 : entry = 7'd4;
+      7'd15 : entry = 7'd5;
+      7'd16 : entry = 7'd12;
+      7'd17 : entry = 7'd13;
+      7'd18 : entry = 7'd14;
+      7'd19 : entry = 7'd15;
+      7'd20 : entry = 7'd6;
+      7'd21 : entry = 7'd7;
+      7'd22 : entry = 7'd8;
+      7'd23 : entry = 7'd16;
+      7'd24 : entry = 7'd17;
+      7'd25 : entry = 7'd18;
+      7'd26 : entry = 7'd19;
+      7'd27 : entry = 7'd9;
+      7'd28 : entry = 7'd10;
+      7'd29 : entry = 7'd11;
+      7'd30 : entry = 7'd20;
+      7'd31 : entry = 7'd21;
+      7'd32 : entry = 7'd22;
+      7'd33 : entry = 7'd23;
+      7'd34 : entry = 7'd58;
+      7'd35 : entry = 7'd59;
+      7'd36 : entry = 7'd60;
+      7'd37 : entry = 7'd61;
+      7'd38 : entry = 7'd62;
+      7'd39 : entry = 7'd63;
+      7'd40 : entry = 7'd64;
+      7'd41 : entry = 7'd65;
+      7'd42 : entry = 7'd66;
+      7'd43 : entry = 7'd67;
+      7'd44 : entry = 7'd34;
+      7'd45 : entry = 7'd35;
+      7'd46 : entry = 7'd36;
+      7'd47 : entry = 7'd37;
+      7'd48 : entry = 7'd38;
+      7'd49 : entry = 7'd39;
+      7'd50 : entry = 7'd46;
+      7'd51 : entry = 7'd47;
+      7'd52 : entry = 7'd48;
+      7'd53 : entry = 7'd49;
+      7'd54 : entry = 7'd40;
+      7'd55 : entry = 7'd41;
+      7'd56 : entry = 7'd42;
+      7'd57 : entry = 7'd50;
+      7'd58 : entry = 7'd51;
+      7'd59 : entry = 7'd52;
+      7'd60 : entry = 7'd53;
+      7'd61 : entry = 7'd43;
+      7'd62 : entry = 7'd44;
+      7'd63 : entry = 7'd45;
+      7'd64 : entry = 7'd54;
+      7'd65 : entry = 7'd55;
+      7'd66 : entry = 7'd56;
+      7'd67 : entry = 7'd57;
+      default : entry = 7'd0;
+    endcase
+    return entry;
   endfunction
 
   // ------------------------------------------------------------------
@@ -124,37 +182,82 @@ module anemone_pmi_sinr
   logic               arrive_1;
   logic [6:0]         entry_1;
   logic [63:0]        data_1;
-  logic signed [33:0] difference_1;
-  logic signed [33:0] sum_1;
-  logic               arrive_2;
-  logic [6:0]         entry_2;
-  logic [63:0]        data_2;
-  logic signed [33:0] rotated_re_2;
-  logic signed [33:0] rotated_im_2;
-  logic signed [47:0] scaled_re;
-  logic signed [47:0] scaled_im;
-  logic [1:0]         rotated_slot;
-  logic               rotated_entry;
+  logic [33:0]        difference;
+  logic [33:0]        sum;
+  logic [33:0]        difference_1;
+  logic [33:0]        sum_1;
+
+  anemone_pmi_sinr_adder #(
+    .WIDTH(34)
+  ) u_difference (
+    .a       (34'(signed'(sinr_read_data[31:0]))),
+    .b       (~34'(signed'(sinr_read_data[63:32]))),
+    .carry_in(1'b1),
+    .sum     (difference)
+  );
+
+  anemone_pmi_sinr_adder #(
+    .WIDTH(34)
+  ) u_sum (
+    .a       (34'(signed'(sinr_read_data[31:0]))),
+    .b       (34'(signed'(sinr_read_data[63:32]))),
+    .carry_in(1'b0),
+    .sum     (sum)
+  );
 
   always_ff @(posedge clk) begin
     arrive_1     <= search_read_valid;
     entry_1      <= read_entry(returned);
     data_1       <= sinr_read_data;
-    difference_1 <= 34'(signed'(sinr_read_data[31:0])) - 34'(signed'(sinr_read_data[63:32]));
-    sum_1        <= 34'(signed'(sinr_read_data[31:0])) + 34'(signed'(sinr_read_data[63:32]));
+    difference_1 <= difference;
+    sum_1        <= sum;
   end
 
-  always_comb begin
-    scaled_re = 48'(difference_1) * 48'sd11585;
-    scaled_im = 48'(sum_1) * 48'sd11585;
+  // Times 11585 = 2^13 + 2^11 + 2^10 + 2^8 + 2^6 + 1, then >>> 14
+  logic [1:0][5:0][47:0] scale_rows;
+  logic [1:0][47:0]      scale_sum;
+  logic [1:0][47:0]      scale_carry;
+  logic [1:0][47:0]      scaled;
+
+  for (genvar k = 0; k < 2; k++) begin : g_scale
+    logic [47:0] part;
+
+    assign part = (k == 0) ? 48'(signed'(difference_1)) : 48'(signed'(sum_1));
+    assign scale_rows[k] = {part << 13, part << 11, part << 10, part << 8, part << 6, part};
+
+    anemone_pmi_sinr_compressor #(
+      .ROWS (6),
+      .WIDTH(48)
+    ) u_tree (
+      .rows (scale_rows[k]),
+      .sum  (scale_sum[k]),
+      .carry(scale_carry[k])
+    );
+
+    anemone_pmi_sinr_adder #(
+      .WIDTH(48)
+    ) u_adder (
+      .a       (scale_sum[k]),
+      .b       (scale_carry[k]),
+      .carry_in(1'b0),
+      .sum     (scaled[k])
+    );
   end
+
+  logic               arrive_2;
+  logic [6:0]         entry_2;
+  logic [63:0]        data_2;
+  logic [33:0]        rotated_re_2;
+  logic [33:0]        rotated_im_2;
+  logic [1:0]         rotated_slot;
+  logic               rotated_entry;
 
   always_ff @(posedge clk) begin
     arrive_2     <= arrive_1;
     entry_2      <= entry_1;
     data_2       <= data_1;
-    rotated_re_2 <= 34'(scaled_re >>> 14);
-    rotated_im_2 <= 34'(scaled_im >>> 14);
+    rotated_re_2 <= scaled[0][47:14];
+    rotated_im_2 <= scaled[1][47:14];
   end
 
   always_comb begin
@@ -171,13 +274,47 @@ module anemone_pmi_sinr
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (arrive_2) begin
-      entries[entry_2] <= data_2;
-      if (rotated_entry) begin
-        rotated[{entry_2 >= 7'd34, rotated_slot}] <= {rotated_im_2, rotated_re_2};
-      end
+  // Each entry is written once per subband, so each has its own clock gate
+  for (genvar e = 0; e < 68; e++) begin : g_entry
+    logic        write;
+    logic        write_clk;
+    logic [63:0] word;
+
+    assign write = arrive_2 && entry_2 == 7'(e);
+
+    anemone_pmi_clock_gate u_gate (
+      .clk      (clk),
+      .enable   (write),
+      .scan_en  (scan_en),
+      .gated_clk(write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+      word <= data_2;
     end
+
+    assign entries[e] = word;
+  end
+
+  for (genvar r = 0; r < 8; r++) begin : g_rotated
+    logic        write;
+    logic        write_clk;
+    logic [67:0] word;
+
+    assign write = arrive_2 && rotated_entry && {entry_2 >= 7'd34, rotated_slot} == 3'(r);
+
+    anemone_pmi_clock_gate u_gate (
+      .clk      (clk),
+      .enable   (write),
+      .scan_en  (scan_en),
+      .gated_clk(write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+      word <= {rotated_im_2, rotated_re_2};
+    end
+
+    assign rotated[r] = word;
   end
 
   always_ff @(posedge clk) begin
@@ -305,46 +442,45 @@ module anemone_pmi_sinr
     return count;
   endfunction
 
-  logic [25:0][11:0] best_capacity;
-  logic [25:0][1:0]  best_i2;
   logic [25:0][16:0] wideband;
   logic [179:0]      result_fields;
 
   // Candidates of a thread (beam, p, n): rank 1 with i2 = n + 2 p for p < 2,
-  // ranks 2 to 4 with i1,3 = p and i2 = n
+  // ranks 2 to 4 with i1,3 = p and i2 = n. The hypotheses of a candidate
+  // come from consecutive threads, so one running best per rank is enough.
   logic              thread_beta;
   logic [1:0]        thread_p;
   logic              thread_n;
-  logic [3:0][4:0]   update_candidate;
+  logic [3:0][2:0]   update_local;
   logic [3:0][1:0]   update_i2;
   logic [3:0]        update_valid;
   logic [3:0]        update_final;
+  logic [3:0][11:0]  running_capacity;
+  logic [3:0][1:0]   running_i2;
   logic [3:0][11:0]  final_capacity;
   logic [3:0][1:0]   final_i2;
 
   always_comb begin
-    thread_beta = emit_thread[3];
-    thread_p    = emit_thread[2:1];
-    thread_n    = emit_thread[0];
-    update_candidate[0] = 5'(thread_beta);
-    update_candidate[1] = 5'd2 + 5'({thread_beta, thread_p});
-    update_candidate[2] = 5'd10 + 5'({thread_beta, thread_p});
-    update_candidate[3] = 5'd18 + 5'({thread_beta, thread_p});
+    thread_beta     = emit_thread[3];
+    thread_p        = emit_thread[2:1];
+    thread_n        = emit_thread[0];
+    update_local[0] = 3'(thread_beta);
     update_i2[0]    = {thread_p[0], thread_n};
     update_valid[0] = !thread_p[1];
     update_final[0] = thread_p == 2'd1 && thread_n;
     for (int v = 1; v < 4; v++) begin
+      update_local[v] = {thread_beta, thread_p};
       update_i2[v]    = {1'b0, thread_n};
       update_valid[v] = 1'b1;
       update_final[v] = thread_n;
     end
     for (int v = 0; v < 4; v++) begin
-      if (update_i2[v] == 2'd0 || emit_capacity[v] > best_capacity[update_candidate[v]]) begin
+      if (update_i2[v] == 2'd0 || emit_capacity[v] > running_capacity[v]) begin
         final_capacity[v] = emit_capacity[v];
         final_i2[v]       = update_i2[v];
       end else begin
-        final_capacity[v] = best_capacity[update_candidate[v]];
-        final_i2[v]       = best_i2[update_candidate[v]];
+        final_capacity[v] = running_capacity[v];
+        final_i2[v]       = running_i2[v];
       end
     end
   end
@@ -352,7 +488,7 @@ module anemone_pmi_sinr
   // Best i2 at the emit, then the finished candidates' fields and sums
   logic              commit;
   logic [3:0]        commit_valid;
-  logic [3:0][4:0]   commit_candidate;
+  logic [3:0][2:0]   commit_local;
   logic [3:0][11:0]  commit_capacity;
   logic [3:0][1:0]   commit_i2;
 
@@ -366,22 +502,27 @@ module anemone_pmi_sinr
 
   always_ff @(posedge clk) begin
     if (emit) begin
-      for (int k = 0; k < 26; k++) begin
-        for (int v = 0; v < 4; v++) begin
-          if (update_valid[v] && update_candidate[v] == 5'(k)) begin
-            best_capacity[k] <= final_capacity[v];
-            best_i2[k]       <= final_i2[v];
-          end
-        end
-      end
       for (int v = 0; v < 4; v++) begin
-        commit_valid[v]     <= update_valid[v] && update_final[v];
-        commit_candidate[v] <= update_candidate[v];
-        commit_capacity[v]  <= final_capacity[v];
-        commit_i2[v]        <= final_i2[v];
+        if (update_valid[v]) begin
+          running_capacity[v] <= final_capacity[v];
+          running_i2[v]       <= final_i2[v];
+        end
+        commit_valid[v]    <= update_valid[v] && update_final[v];
+        commit_local[v]    <= update_local[v];
+        commit_capacity[v] <= final_capacity[v];
+        commit_i2[v]       <= final_i2[v];
       end
     end
   end
+
+  // First candidate of each rank: 0, 2, 10 and 18
+  function automatic int rank_base(input int v);
+    return (v == 0) ? 0 : 8 * v - 6;
+  endfunction
+
+  function automatic int candidate_rank(input int k);
+    return (k < 2) ? 0 : (k + 6) / 8;
+  endfunction
 
   logic [3:0][5:0]  commit_field;
   logic [3:0][16:0] commit_sum;
@@ -389,24 +530,37 @@ module anemone_pmi_sinr
   always_comb begin
     for (int v = 0; v < 4; v++) begin
       commit_field[v] = {subband_cqi(commit_capacity[v], v + 1), commit_i2[v]};
-      commit_sum[v]   = (subband.subband_first ? 17'd0 : wideband[commit_candidate[v]])
+      commit_sum[v]   = (subband.subband_first ? 17'd0 : wideband[rank_base(v) + int'(commit_local[v])])
                         + 17'(commit_capacity[v]);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == IDLE && sinr_start) begin
-      result_fields <= '0;
-    end else if (commit) begin
-      for (int k = 0; k < 26; k++) begin
-        for (int v = 0; v < 4; v++) begin
-          if (commit_valid[v] && commit_candidate[v] == 5'(k)) begin
-            result_fields[6 * k +: 6] <= commit_field[v];
-            wideband[k]               <= commit_sum[v];
-          end
-        end
-      end
+  // Every candidate is committed exactly once per subband, so its sum and
+  // field share one clock gate and need no clear
+  for (genvar k = 0; k < 26; k++) begin : g_candidate
+    localparam int RANK = candidate_rank(k);
+
+    logic        write;
+    logic        write_clk;
+    logic [16:0] sum_word;
+    logic [5:0]  field_word;
+
+    assign write = commit && commit_valid[RANK] && int'(commit_local[RANK]) == k - rank_base(RANK);
+
+    anemone_pmi_clock_gate u_gate (
+      .clk      (clk),
+      .enable   (write),
+      .scan_en  (scan_en),
+      .gated_clk(write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+      sum_word   <= commit_sum[RANK];
+      field_word <= commit_field[RANK];
     end
+
+    assign wideband[k]               = sum_word;
+    assign result_fields[6 * k +: 6] = field_word;
   end
 
   always_comb begin

@@ -86,6 +86,8 @@ module anemone_pmi_sinr_engine
   logic [3:0][33:0] floors;
   logic [3:0][24:0] floor_values;
   logic [1:0]       floor_rank;
+  logic [1:0]       floor_rank_1;
+  logic [33:0]      floor_selected;
   logic [24:0]      floor_converted;
 
   always_ff @(posedge clk) begin
@@ -95,17 +97,20 @@ module anemone_pmi_sinr_engine
   end
 
   anemone_pmi_sinr_tofloat u_floor (
-    .value (48'(floors[floor_rank])),
-    .result(floor_converted)
+    .magnitude(48'(floor_selected)),
+    .sign     (1'b0),
+    .result   (floor_converted)
   );
 
   always_ff @(posedge clk) begin
     if (start) begin
       floor_rank <= 2'd0;
     end else begin
-      floor_values[floor_rank] <= floor_converted;
-      floor_rank               <= floor_rank + 2'd1;
+      floor_rank <= floor_rank + 2'd1;
     end
+    floor_selected               <= floors[floor_rank];
+    floor_rank_1                 <= floor_rank;
+    floor_values[floor_rank_1]   <= floor_converted;
   end
 
   // ------------------------------------------------------------------
@@ -121,14 +126,32 @@ module anemone_pmi_sinr_engine
     .gated_clk(gated_clk)
   );
 
-  logic [24:0] values [VALUES];
-  logic [9:0]  terms [TERMS];
+  logic [VALUES-1:0][24:0] values;
+  logic [TERMS-1:0][9:0]   terms;
 
   // Unit outputs
   logic [FMAS-1:0][24:0] fma_result;
   logic [24:0]           recip_result;
   logic [1:0][24:0]      load_result;
   logic [9:0]            term;
+
+  // One-hot phase, one copy per multiply-add unit to keep the operand
+  // selects' fanout small
+  logic [FMAS:0][STEPS-1:0] phase_select;
+
+  for (genvar f = 0; f <= FMAS; f++) begin : g_select
+    logic [STEPS-1:0] select;
+
+    always_ff @(posedge clk) begin
+      if (start) begin
+        select <= STEPS'(1);
+      end else if (advance) begin
+        select <= {select[STEPS-2:0], select[STEPS-1]};
+      end
+    end
+
+    assign phase_select[f] = select;
+  end
 
   // Multiply-add units
   for (genvar f = 0; f < FMAS; f++) begin : g_fma
@@ -150,12 +173,12 @@ module anemone_pmi_sinr_engine
       negate_a  = 1'b0;
       negate_p  = 1'b0;
       for (int p = 0; p < STEPS; p++) begin
-        if (phase == 4'(p)) begin
-          operand_a = fma_a_zero(f, p) ? 25'd0 : values[fma_a(f, p)];
-          operand_b = values[fma_b(f, p)];
-          operand_c = values[fma_c(f, p)];
-          negate_a  = fma_negate_a(f, p);
-          negate_p  = fma_negate_p(f, p);
+        if (phase_select[f][p]) begin
+          operand_a = operand_a | (fma_a_zero(f, p) ? 25'd0 : values[fma_a(f, p)]);
+          operand_b = operand_b | values[fma_b(f, p)];
+          operand_c = operand_c | values[fma_c(f, p)];
+          negate_a  = negate_a | fma_negate_a(f, p);
+          negate_p  = negate_p | fma_negate_p(f, p);
         end
       end
     end
@@ -195,7 +218,7 @@ module anemone_pmi_sinr_engine
     log_operand   = 25'd0;
     log_floor     = 25'd0;
     for (int p = 0; p < STEPS; p++) begin
-      if (phase == 4'(p)) begin
+      if (phase_select[FMAS][p]) begin
         recip_operand = values[recip_source(p)];
         recip_floor   = floor_values[recip_rank(p) - 3'd1];
         log_operand   = values[log_source(p)];
@@ -256,32 +279,56 @@ module anemone_pmi_sinr_engine
     );
   end
 
-  // Value registers: each is written once per thread, from its unit or
-  // from the register before it in its chain
-  always_ff @(posedge gated_clk) begin
-    for (int r = 0; r < VALUES; r++) begin
-      if (phase == value_phase(r)) begin
-        if (value_source(r) == 4'd15) begin
-          values[r] <= values[(r == 0) ? 0 : r - 1];
-        end else if (value_source(r) == 4'd10) begin
-          values[r] <= recip_result;
-        end else if (value_source(r) == 4'd11) begin
-          values[r] <= load_result[0];
-        end else if (value_source(r) == 4'd12) begin
-          values[r] <= load_result[1];
-        end else begin
-          values[r] <= fma_result[value_source(r)];
-        end
-      end
-    end
+  // Value and term registers: each is written once per thread in its own
+  // phase, from its unit or from the register before it in its chain, so
+  // each phase has its own clock gate and no register needs an enable
+  logic [STEPS-1:0] phase_enable;
+  logic [STEPS-1:0] phase_clk;
+
+  for (genvar p = 0; p < STEPS; p++) begin : g_phase
+    assign phase_enable[p] = advance && phase == 4'(p);
+
+    anemone_pmi_clock_gate u_gate (
+      .clk      (clk),
+      .enable   (phase_enable[p]),
+      .scan_en  (scan_en),
+      .gated_clk(phase_clk[p])
+    );
   end
 
-  always_ff @(posedge gated_clk) begin
-    for (int r = 0; r < TERMS; r++) begin
-      if (phase == term_phase(r)) begin
-        terms[r] <= term_from_log(r) ? term : terms[(r == 0) ? 0 : r - 1];
+  for (genvar r = 0; r < VALUES; r++) begin : g_value
+    localparam int PHASE  = value_phase(r);
+    localparam int SOURCE = value_source(r);
+
+    logic [24:0] word;
+
+    always_ff @(posedge phase_clk[PHASE]) begin
+      if (SOURCE == 15) begin
+        word <= values[(r == 0) ? 0 : r - 1];
+      end else if (SOURCE == 10) begin
+        word <= recip_result;
+      end else if (SOURCE == 11) begin
+        word <= load_result[0];
+      end else if (SOURCE == 12) begin
+        word <= load_result[1];
+      end else begin
+        word <= fma_result[(SOURCE < FMAS) ? SOURCE : 0];
       end
     end
+
+    assign values[r] = word;
+  end
+
+  for (genvar r = 0; r < TERMS; r++) begin : g_term
+    localparam int PHASE = term_phase(r);
+
+    logic [9:0] word;
+
+    always_ff @(posedge phase_clk[PHASE]) begin
+      word <= term_from_log(r) ? term : terms[(r == 0) ? 0 : r - 1];
+    end
+
+    assign terms[r] = word;
   end
 
   // ------------------------------------------------------------------

@@ -12,67 +12,188 @@ module anemone_pmi_sinr_fma (
   output logic [24:0] result
 );
 
-  // Multiply
-  logic [31:0]       product_1;
-  logic signed [8:0] product_exponent_1;
-  logic              product_sign_1;
-  logic              product_zero_1;
-  logic [24:0]       addend_1;
-  logic              addend_sign_1;
+  // ------------------------------------------------------------------
+  // Partial products, and the alignment for either product exponent
+  // ------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
-    product_1          <= b[15:0] * c[15:0];
-    product_exponent_1 <= 9'(signed'(b[23:16])) + 9'(signed'(c[23:16]));
-    product_sign_1     <= b[24] ^ c[24] ^ negate_p;
-    product_zero_1     <= (b[15:0] == 16'd0) || (c[15:0] == 16'd0);
-    addend_1           <= a;
-    addend_sign_1      <= a[24] ^ negate_a;
+  logic [31:0] product_sum;
+  logic [31:0] product_carry;
+
+  anemone_pmi_sinr_multiplier u_multiplier (
+    .x    (b[15:0]),
+    .y    (c[15:0]),
+    .sum  (product_sum),
+    .carry(product_carry)
+  );
+
+  // Case k = 1 is a product of 2^31 or more, one higher in exponent. The
+  // exponent differences d = e_a - e_p and -d of both cases are formed at
+  // once, each from three exponents and a constant.
+  logic              product_zero;
+  logic              addend_zero;
+  logic [9:0]        addend_exponent;
+  logic [9:0]        factor_b;
+  logic [9:0]        factor_c;
+  logic [1:0][9:0]   product_exponent;
+  logic [1:0][9:0]   difference;
+  logic [1:0][9:0]   negated;
+  logic [9:0]        down_sum;
+  logic [9:0]        down_carry;
+  logic [9:0]        up_sum;
+  logic [9:0]        up_carry;
+  logic [1:0][9:0]   larger_exponent;
+  logic [1:0][4:0]   product_shift;
+  logic [1:0][4:0]   addend_shift;
+  logic [1:0]        product_kill;
+  logic [1:0]        addend_kill;
+
+  assign addend_exponent = 10'(signed'(a[23:16]));
+  assign factor_b        = 10'(signed'(b[23:16]));
+  assign factor_c        = 10'(signed'(c[23:16]));
+
+  // e_a - e_b - e_c - 1 - k and e_b + e_c + k - e_a
+  always_comb begin
+    down_sum   = addend_exponent ^ ~factor_b ^ ~factor_c;
+    down_carry = ((addend_exponent & ~factor_b) | (addend_exponent & ~factor_c) | (~factor_b & ~factor_c)) << 1;
+    up_sum     = ~addend_exponent ^ factor_b ^ factor_c;
+    up_carry   = ((~addend_exponent & factor_b) | (~addend_exponent & factor_c) | (factor_b & factor_c)) << 1;
   end
 
-  // Align
-  logic [17:0]       product_short;
-  logic signed [9:0] product_exponent;
-  logic signed [9:0] addend_exponent;
-  logic [17:0]       addend_short;
-  logic              addend_zero;
-  logic [17:0]       product_term;
-  logic [17:0]       addend_term;
-  logic signed [9:0] larger_exponent;
-  logic signed [9:0] product_shift;
-  logic signed [9:0] addend_shift;
+  for (genvar k = 0; k < 2; k++) begin : g_case
+    anemone_pmi_sinr_adder #(
+      .WIDTH(10)
+    ) u_product (
+      .a       (factor_b),
+      .b       (factor_c),
+      .carry_in(1'(k)),
+      .sum     (product_exponent[k])
+    );
+
+    anemone_pmi_sinr_adder #(
+      .WIDTH(10)
+    ) u_difference (
+      .a       (down_sum),
+      .b       (down_carry | 10'(1 - k)),
+      .carry_in(1'b1),
+      .sum     (difference[k])
+    );
+
+    anemone_pmi_sinr_adder #(
+      .WIDTH(10)
+    ) u_negated (
+      .a       (up_sum),
+      .b       (up_carry | 10'(k)),
+      .carry_in(1'b1),
+      .sum     (negated[k])
+    );
+  end
+
+  function automatic logic beyond_term(input logic [9:0] shift);
+    return !shift[9] && (shift[8:5] != 4'd0 || shift[4:0] > 5'd17);
+  endfunction
 
   always_comb begin
-    if (product_1[31]) begin
-      product_short    = product_1[31:14];
-      product_exponent = 10'(product_exponent_1) + 10'sd1;
-    end else begin
-      product_short    = product_1[30:13];
-      product_exponent = 10'(product_exponent_1);
+    product_zero = (b[15:0] == 16'd0) || (c[15:0] == 16'd0);
+    addend_zero  = (a[15:0] == 16'd0);
+    for (int k = 0; k < 2; k++) begin
+      logic [9:0] forward_difference;
+      logic [9:0] backward_difference;
+
+      forward_difference  = difference[k];
+      backward_difference = negated[k];
+      if (product_zero) begin
+        larger_exponent[k] = addend_exponent;
+        product_shift[k]   = 5'd0;
+        addend_shift[k]    = 5'd0;
+        product_kill[k]    = 1'b1;
+        addend_kill[k]     = addend_zero;
+      end else if (addend_zero) begin
+        larger_exponent[k] = product_exponent[k];
+        product_shift[k]   = 5'd0;
+        addend_shift[k]    = 5'd0;
+        product_kill[k]    = 1'b0;
+        addend_kill[k]     = 1'b1;
+      end else if (!forward_difference[9] && forward_difference != 10'd0) begin
+        larger_exponent[k] = addend_exponent;
+        product_shift[k]   = forward_difference[4:0];
+        addend_shift[k]    = 5'd0;
+        product_kill[k]    = beyond_term(forward_difference);
+        addend_kill[k]     = 1'b0;
+      end else begin
+        larger_exponent[k] = product_exponent[k];
+        product_shift[k]   = 5'd0;
+        addend_shift[k]    = backward_difference[4:0];
+        product_kill[k]    = 1'b0;
+        addend_kill[k]     = beyond_term(backward_difference);
+      end
     end
-    addend_zero     = (addend_1[15:0] == 16'd0);
-    addend_short    = {addend_1[15:0], 2'b00};
-    addend_exponent = 10'(signed'(addend_1[23:16]));
-    if (product_zero_1) begin
-      larger_exponent = addend_exponent;
-    end else if (addend_zero) begin
-      larger_exponent = product_exponent;
-    end else if (addend_exponent > product_exponent) begin
-      larger_exponent = addend_exponent;
-    end else begin
-      larger_exponent = product_exponent;
+  end
+
+  logic [31:0]       product_sum_1;
+  logic [31:0]       product_carry_1;
+  logic [15:0]       addend_1;
+  logic              product_sign_1;
+  logic              addend_sign_1;
+  logic [1:0][4:0]   product_shift_1;
+  logic [1:0][4:0]   addend_shift_1;
+  logic [1:0]        product_kill_1;
+  logic [1:0]        addend_kill_1;
+  logic [1:0][9:0]   larger_exponent_1;
+
+  always_ff @(posedge clk) begin
+    product_sum_1   <= product_sum;
+    product_carry_1 <= product_carry;
+    addend_1        <= a[15:0];
+    product_sign_1  <= b[24] ^ c[24] ^ negate_p;
+    addend_sign_1   <= a[24] ^ negate_a;
+    product_kill_1  <= product_kill;
+    addend_kill_1   <= addend_kill;
+    product_shift_1   <= product_shift;
+    addend_shift_1    <= addend_shift;
+    larger_exponent_1 <= larger_exponent;
+  end
+
+  // ------------------------------------------------------------------
+  // Product, then both terms aligned
+  // ------------------------------------------------------------------
+
+  logic [31:0] product;
+
+  anemone_pmi_sinr_adder #(
+    .WIDTH(32)
+  ) u_product (
+    .a       (product_sum_1),
+    .b       (product_carry_1),
+    .carry_in(1'b0),
+    .sum     (product)
+  );
+
+  // Both cases are aligned in parallel, and the product's top bit picks
+  // one at the end, because it is the adder's last bit to settle
+  logic [1:0][17:0] product_case;
+  logic [1:0][17:0] addend_case;
+  logic [17:0]      product_term;
+  logic [17:0]      addend_term;
+  logic [9:0]       larger;
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      if (product_kill_1[k]) begin
+        product_case[k] = 18'd0;
+      end else if (k == 1) begin
+        product_case[k] = product[31:14] >> product_shift_1[k];
+      end else begin
+        product_case[k] = product[30:13] >> product_shift_1[k];
+      end
+      if (addend_kill_1[k]) begin
+        addend_case[k] = 18'd0;
+      end else begin
+        addend_case[k] = {addend_1, 2'b00} >> addend_shift_1[k];
+      end
     end
-    product_shift = larger_exponent - product_exponent;
-    addend_shift  = larger_exponent - addend_exponent;
-    if (product_zero_1 || product_shift > 10'sd17) begin
-      product_term = 18'd0;
-    end else begin
-      product_term = product_short >> product_shift[4:0];
-    end
-    if (addend_zero || addend_shift > 10'sd17) begin
-      addend_term = 18'd0;
-    end else begin
-      addend_term = addend_short >> addend_shift[4:0];
-    end
+    product_term = product_case[product[31]];
+    addend_term  = addend_case[product[31]];
+    larger       = larger_exponent_1[product[31]];
   end
 
   logic [17:0]       product_term_2;
@@ -86,24 +207,74 @@ module anemone_pmi_sinr_fma (
     addend_term_2  <= addend_term;
     product_sign_2 <= product_sign_1;
     addend_sign_2  <= addend_sign_1;
-    exponent_2     <= larger_exponent;
+    exponent_2     <= larger;
   end
 
-  // Add
-  logic signed [19:0] total;
-  logic [18:0]        magnitude;
-  logic [4:0]         leading;
+  // ------------------------------------------------------------------
+  // Signed sum as a magnitude: A + P or A - P, and P - A for a negative
+  // difference
+  // ------------------------------------------------------------------
+
+  logic        subtract;
+  logic [19:0] forward;
+  logic [19:0] backward;
+  logic [18:0] magnitude;
+  logic        sign;
+  logic [4:0]  leading;
+
+  assign subtract = addend_sign_2 != product_sign_2;
+
+  anemone_pmi_sinr_adder #(
+    .WIDTH(20)
+  ) u_forward (
+    .a       (20'(addend_term_2)),
+    .b       (20'(product_term_2) ^ {20{subtract}}),
+    .carry_in(subtract),
+    .sum     (forward)
+  );
+
+  anemone_pmi_sinr_adder #(
+    .WIDTH(20)
+  ) u_backward (
+    .a       (20'(product_term_2)),
+    .b       (~20'(addend_term_2)),
+    .carry_in(1'b1),
+    .sum     (backward)
+  );
 
   always_comb begin
-    total = (addend_sign_2 ? -20'(addend_term_2) : 20'(addend_term_2))
-          + (product_sign_2 ? -20'(product_term_2) : 20'(product_term_2));
-    magnitude = total[19] ? 19'(-total) : 19'(total);
-    leading = 5'd0;
-    for (int i = 0; i < 19; i++) begin
-      if (magnitude[i]) begin
-        leading = 5'(i);
+    if (!subtract || !forward[19]) begin
+      magnitude = forward[18:0];
+      sign      = addend_sign_2;
+    end else begin
+      magnitude = backward[18:0];
+      sign      = product_sign_2;
+    end
+  end
+
+  // Leading one by a tree of pairs, on 32 bits padded with zeros
+  logic [31:0]      padded;
+  logic [31:0]      found [6];
+  logic [31:0][4:0] position [6];
+
+  always_comb begin
+    padded = 32'(magnitude);
+    for (int level = 0; level < 6; level++) begin
+      found[level]    = '0;
+      position[level] = '0;
+    end
+    found[0] = padded;
+    for (int level = 0; level < 5; level++) begin
+      for (int i = 0; i < (32 >> (level + 1)); i++) begin
+        found[level + 1][i] = found[level][2 * i + 1] || found[level][2 * i];
+        if (found[level][2 * i + 1]) begin
+          position[level + 1][i] = position[level][2 * i + 1] | (5'd1 << level);
+        end else begin
+          position[level + 1][i] = position[level][2 * i];
+        end
       end
     end
+    leading = position[5][0];
   end
 
   logic [18:0]       magnitude_3;
@@ -114,11 +285,14 @@ module anemone_pmi_sinr_fma (
   always_ff @(posedge clk) begin
     magnitude_3 <= magnitude;
     leading_3   <= leading;
-    sign_3      <= total[19];
+    sign_3      <= sign;
     exponent_3  <= exponent_2;
   end
 
+  // ------------------------------------------------------------------
   // Normalize, registered by the value register that takes the result
+  // ------------------------------------------------------------------
+
   logic [15:0]        mantissa;
   logic signed [10:0] exponent;
 

@@ -145,14 +145,40 @@ module anemone_pmi_sinr_log2 (
     return value;
   endfunction
 
-  logic signed [16:0] value_log;
-  logic signed [16:0] floor_log;
+  // G(x) = 256 e + table is a concatenation. The sum 4 - G(value) - G(floor)
+  // is formed as ~G(value) + ~G(floor) + 6.
+  logic [2:0][17:0] rows;
+  logic [17:0]      row_sum;
+  logic [17:0]      row_carry;
+  logic [17:0]      difference;
   logic signed [17:0] sum;
 
   always_comb begin
-    value_log = 17'(signed'(value[23:16])) * 17'sd256 + 17'(table_value(value[14:8]));
-    floor_log = 17'(signed'(floor_value[23:16])) * 17'sd256 + 17'(table_value(floor_value[14:8]));
-    sum       = (-18'(value_log) - 18'(floor_log) + 18'sd4) >>> 3;
+    rows[0] = ~18'(signed'({value[23:16], table_value(value[14:8])}));
+    rows[1] = ~18'(signed'({floor_value[23:16], table_value(floor_value[14:8])}));
+    rows[2] = 18'd6;
+  end
+
+  anemone_pmi_sinr_compressor #(
+    .ROWS (3),
+    .WIDTH(18)
+  ) u_rows (
+    .rows (rows),
+    .sum  (row_sum),
+    .carry(row_carry)
+  );
+
+  anemone_pmi_sinr_adder #(
+    .WIDTH(18)
+  ) u_sum (
+    .a       (row_sum),
+    .b       (row_carry),
+    .carry_in(1'b0),
+    .sum     (difference)
+  );
+
+  always_comb begin
+    sum = signed'(difference) >>> 3;
     if (value[24] || value[15:0] == 16'd0) begin
       term = 10'd1023;
     end else if (sum < 18'sd0) begin

@@ -16,38 +16,77 @@ module anemone_pmi_sinr_qport #(
   output logic [24:0]       value
 );
 
+  // ------------------------------------------------------------------
+  // Kind decode, registered
+  // ------------------------------------------------------------------
+
   // Four bits per slot: 3 imaginary part, 2:0 coefficient -2 to 2
-  logic [39:0] coefficient;
+  logic [39:0] coefficient_0;
 
   always_comb begin
     case (kind)
-      5'd0  : coefficient = 40'h2222221111;
-      5'd1  : coefficient = 40'h6266261111;
-      5'd2  : coefficient = 40'h2666621111;
-      5'd3  : coefficient = 40'h6622661111;
-      5'd4  : coefficient = 40'h0600207171;
-      5'd5  : coefficient = 40'ha8ea8a0000;
-      5'd6  : coefficient = 40'h6000027711;
-      5'd7  : coefficient = 40'h8aaaa80000;
-      5'd8  : coefficient = 40'h0026001771;
-      5'd9  : coefficient = 40'hae88ae0000;
-      5'd10 : coefficient = 40'h0062001771;
-      5'd11 : coefficient = 40'hee88aa0000;
-      5'd12 : coefficient = 40'h2000067711;
-      5'd13 : coefficient = 40'h8aeea80000;
-      5'd14 : coefficient = 40'h0200607171;
-      5'd15 : coefficient = 40'ha8ae8a0000;
-      5'd16 : coefficient = 40'h2222221111;
-      5'd17 : coefficient = 40'h6266261111;
-      5'd18 : coefficient = 40'h2666621111;
-      5'd19 : coefficient = 40'h0000000211;
-      5'd20 : coefficient = 40'h0000611000;
-      5'd21 : coefficient = 40'h7171000000;
-      5'd22 : coefficient = 40'h9f9f000000;
-      5'd23 : coefficient = 40'h0000000211;
-      default : coefficient = 40'h0;
+      5'd0  : coefficient_0 = 40'h2222221111;
+      5'd1  : coefficient_0 = 40'h6266261111;
+      5'd2  : coefficient_0 = 40'h2666621111;
+      5'd3  : coefficient_0 = 40'h6622661111;
+      5'd4  : coefficient_0 = 40'h0600207171;
+      5'd5  : coefficient_0 = 40'ha8ea8a0000;
+      5'd6  : coefficient_0 = 40'h6000027711;
+      5'd7  : coefficient_0 = 40'h8aaaa80000;
+      5'd8  : coefficient_0 = 40'h0026001771;
+      5'd9  : coefficient_0 = 40'hae88ae0000;
+      5'd10 : coefficient_0 = 40'h0062001771;
+      5'd11 : coefficient_0 = 40'hee88aa0000;
+      5'd12 : coefficient_0 = 40'h2000067711;
+      5'd13 : coefficient_0 = 40'h8aeea80000;
+      5'd14 : coefficient_0 = 40'h0200607171;
+      5'd15 : coefficient_0 = 40'ha8ae8a0000;
+      5'd16 : coefficient_0 = 40'h2222221111;
+      5'd17 : coefficient_0 = 40'h6266261111;
+      5'd18 : coefficient_0 = 40'h2666621111;
+      5'd19 : coefficient_0 = 40'h0000000211;
+      5'd20 : coefficient_0 = 40'h0000611000;
+      5'd21 : coefficient_0 = 40'h7171000000;
+      5'd22 : coefficient_0 = 40'h9f9f000000;
+      5'd23 : coefficient_0 = 40'h0000000211;
+      default : coefficient_0 = 40'h0;
     endcase
   end
+
+  // Floor of the diagonal: v sigma^2 for the rank of the kind
+  logic [33:0] floor_0;
+
+  always_comb begin
+    if (kind < 5'd4) begin
+      floor_0 = floors[3];
+    end else if (kind >= 5'd16 && kind < 5'd19) begin
+      floor_0 = floors[2];
+    end else if (kind == 5'd19 || kind == 5'd20) begin
+      floor_0 = floors[1];
+    end else if (kind == 5'd23) begin
+      floor_0 = floors[0];
+    end else begin
+      floor_0 = 34'd0;
+    end
+  end
+
+  logic [4:0]  kind_1;
+  logic        beta_1;
+  logic [1:0]  p_1;
+  logic        n_1;
+  logic [33:0] floor_1;
+
+  always_ff @(posedge clk) begin
+    kind_1      <= kind;
+    beta_1      <= beta;
+    p_1         <= p;
+    n_1         <= n;
+    floor_1     <= floor_0;
+  end
+
+  // ------------------------------------------------------------------
+  // Slot selection and signed rows
+  // ------------------------------------------------------------------
 
   // Entry of the thread's beam at a constant index. Diagonal entries are
   // real, so their imaginary halves are never read.
@@ -67,193 +106,287 @@ module anemone_pmi_sinr_qport #(
     return {35'(signed'(copy[67:34])), 35'(signed'(copy[33:0]))};
   endfunction
 
-  // Slot values {im, re} and angles for each group of kinds
-  logic [69:0] slot [10];
+  // Slot angles and conjugation by kind, for the controls of each row
   logic [2:0]  slot_angle [10];
+  logic [9:0]  slot_conjugate;
   logic [2:0]  phi;
   logic [2:0]  theta;
 
   always_comb begin
-    phi   = {1'b0, n, 1'b0};
-    theta = {1'b0, p};
+    phi            = {1'b0, n, 1'b0};
+    theta          = {1'b0, p};
+    slot_conjugate = 10'd0;
     for (int s = 0; s < 10; s++) begin
-      slot[s]       = 70'd0;
       slot_angle[s] = 3'd0;
     end
     if (kind < 5'd19) begin
-      slot[0] = beam_entry(entries, beta, 24);
-      slot[1] = beam_entry(entries, beta, 28);
-      slot[2] = beam_entry(entries, beta, 31);
-      slot[3] = beam_entry(entries, beta, 33);
-      slot[4] = beam_entry(entries, beta, 25);
-      slot[5] = beam_entry(entries, beta, 26);
-      slot[6] = beam_entry(entries, beta, 27);
-      slot[7] = beam_entry(entries, beta, 29);
-      slot[8] = beam_entry(entries, beta, 30);
-      slot[9] = beam_entry(entries, beta, 32);
       slot_angle[4] = theta;
       slot_angle[5] = phi;
       slot_angle[6] = phi + theta;
       slot_angle[7] = phi - theta;
       slot_angle[8] = phi;
       slot_angle[9] = theta;
-      // R45 copies for odd angles, ahead of the rotation by j^k
-      if (theta[0]) begin
-        slot[4] = widen(beta ? rotated[4] : rotated[0]);
-        slot[6] = widen(beta ? rotated[5] : rotated[1]);
-        slot[7] = widen(beta ? rotated[6] : rotated[2]);
-        slot[9] = widen(beta ? rotated[7] : rotated[3]);
-      end
-    end else if (!ALL_KINDS) begin
-      slot[0] = 70'd0;
     end else if (kind < 5'd23) begin
-      slot[0] = beam_entry(entries, beta, 0);
-      slot[1] = beam_entry(entries, beta, 1);
-      slot[2] = beam_entry(entries, beta, 2);
-      slot_angle[2] = phi;
-      slot_angle[5] = phi;
-      slot_angle[7] = phi;
-      slot_angle[8] = -phi;
-      case (p)
-        2'd0: begin
-          slot[3] = beam_entry(entries, beta, 0);
-          slot[4] = beam_entry(entries, beta, 1);
-          slot[5] = beam_entry(entries, beta, 2);
-          slot[6] = beam_entry(entries, beta, 0);
-          slot[7] = beam_entry(entries, beta, 2);
-          slot[8] = beam_entry(entries, beta, 2);
-          slot[8][69:35] = -slot[8][69:35];
-          slot[9] = beam_entry(entries, beta, 1);
-        end
-        2'd1: begin
-          slot[3] = beam_entry(entries, beta, 3);
-          slot[4] = beam_entry(entries, beta, 4);
-          slot[5] = beam_entry(entries, beta, 5);
-          slot[6] = beam_entry(entries, beta, 12);
-          slot[7] = beam_entry(entries, beta, 13);
-          slot[8] = beam_entry(entries, beta, 14);
-          slot[9] = beam_entry(entries, beta, 15);
-        end
-        2'd2: begin
-          slot[3] = beam_entry(entries, beta, 6);
-          slot[4] = beam_entry(entries, beta, 7);
-          slot[5] = beam_entry(entries, beta, 8);
-          slot[6] = beam_entry(entries, beta, 16);
-          slot[7] = beam_entry(entries, beta, 17);
-          slot[8] = beam_entry(entries, beta, 18);
-          slot[9] = beam_entry(entries, beta, 19);
-        end
-        default: begin
-          slot[3] = beam_entry(entries, beta, 9);
-          slot[4] = beam_entry(entries, beta, 10);
-          slot[5] = beam_entry(entries, beta, 11);
-          slot[6] = beam_entry(entries, beta, 20);
-          slot[7] = beam_entry(entries, beta, 21);
-          slot[8] = beam_entry(entries, beta, 22);
-          slot[9] = beam_entry(entries, beta, 23);
-        end
-      endcase
+      slot_angle[2]     = phi;
+      slot_angle[5]     = phi;
+      slot_angle[7]     = phi;
+      slot_angle[8]     = -phi;
+      slot_conjugate[8] = (p == 2'd0);
     end else begin
-      slot[0] = beam_entry(entries, beta, 0);
-      slot[1] = beam_entry(entries, beta, 1);
-      slot[2] = beam_entry(entries, beta, 2);
       slot_angle[2] = {p[0], n, 1'b0};
     end
   end
 
-  // Signed terms: rotated part times coefficient, one negation per term
-  logic signed [36:0] term [10];
+  // Row controls: part of j^quarter (re + j im) is re, -im, -re, im or
+  // im, re, -im, -re, then the coefficient's sign and doubling
+  logic [9:0] pick_0;
+  logic [9:0] negative_0;
+  logic [9:0] double_0;
+  logic [9:0] zero_0;
+  logic [3:0] inverted_0;
 
   always_comb begin
+    inverted_0 = 4'd0;
     for (int s = 0; s < 10; s++) begin
-      logic signed [34:0] re;
-      logic signed [34:0] im;
-      logic [1:0]         quarter;
-      logic               imaginary;
-      logic               negative;
-      logic signed [35:0] magnitude;
-      logic [2:0]         weight;
+      logic [1:0] quarter;
+      logic       imaginary;
+      logic [2:0] weight;
 
-      re        = slot[s][34:0];
-      im        = slot[s][69:35];
       quarter   = slot_angle[s][2:1];
-      imaginary = coefficient[4 * s + 3];
-      weight    = coefficient[4 * s +: 3];
-      // Part of j^quarter (re + j im): re, -im, -re, im or im, re, -im, -re
+      imaginary = coefficient_0[4 * s + 3];
+      weight    = coefficient_0[4 * s +: 3];
+      pick_0[s] = imaginary ^ quarter[0];
       case ({imaginary, quarter})
-        3'b000:  magnitude = 36'(re);
-        3'b001:  magnitude = 36'(im);
-        3'b010:  magnitude = 36'(re);
-        3'b011:  magnitude = 36'(im);
-        3'b100:  magnitude = 36'(im);
-        3'b101:  magnitude = 36'(re);
-        3'b110:  magnitude = 36'(im);
-        default: magnitude = 36'(re);
+        3'b001, 3'b010, 3'b110, 3'b111: negative_0[s] = 1'b1;
+        default:                        negative_0[s] = 1'b0;
       endcase
-      case ({imaginary, quarter})
-        3'b001, 3'b010, 3'b110, 3'b111: negative = 1'b1;
-        default:                        negative = 1'b0;
-      endcase
-      if (weight[2]) begin
-        negative = !negative;
-      end
-      if (weight == 3'd2 || weight == 3'd6) begin
-        magnitude = magnitude <<< 1;
-      end
-      if (weight == 3'd0) begin
-        term[s] = 37'sd0;
-      end else if (negative) begin
-        term[s] = -37'(magnitude);
-      end else begin
-        term[s] = 37'(magnitude);
+      // A conjugated slot negates its imaginary part
+      negative_0[s] = negative_0[s] ^ weight[2] ^ (slot_conjugate[s] && pick_0[s]);
+      double_0[s]   = (weight == 3'd2 || weight == 3'd6);
+      zero_0[s]     = (weight == 3'd0);
+      if (!zero_0[s] && negative_0[s]) begin
+        inverted_0 = inverted_0 + 4'd1;
       end
     end
   end
 
-  // Floor of the diagonal: v sigma^2 for the rank of the kind
-  logic [33:0] floor_value;
-
-  always_comb begin
-    if (kind < 5'd4) begin
-      floor_value = floors[3];
-    end else if (kind >= 5'd16 && kind < 5'd19) begin
-      floor_value = floors[2];
-    end else if (kind == 5'd19 || kind == 5'd20) begin
-      floor_value = floors[1];
-    end else if (kind == 5'd23) begin
-      floor_value = floors[0];
-    end else begin
-      floor_value = 34'd0;
-    end
-  end
-
-  // Pipeline: terms, partial sums, total, 64 total + floor
-  logic signed [36:0] term_1 [10];
-  logic [33:0]        floor_1;
-  logic signed [38:0] part_2 [3];
-  logic [33:0]        floor_2;
-  logic signed [39:0] total_3;
-  logic [33:0]        floor_3;
-  logic signed [47:0] matrix_4;
+  logic [9:0] pick_1;
+  logic [9:0] negative_1;
+  logic [9:0] double_1;
+  logic [9:0] zero_1;
+  logic [3:0] inverted_1;
 
   always_ff @(posedge clk) begin
+    pick_1     <= pick_0;
+    negative_1 <= negative_0;
+    double_1   <= double_0;
+    zero_1     <= zero_0;
+    inverted_1 <= inverted_0;
+  end
+
+  // Slot values {im, re} for each group of kinds
+  logic [69:0] slot [10];
+
+  always_comb begin
     for (int s = 0; s < 10; s++) begin
-      term_1[s] <= term[s];
+      slot[s]       = 70'd0;
     end
-    floor_1   <= floor_value;
-    part_2[0] <= (39'(term_1[0]) + 39'(term_1[1])) + (39'(term_1[2]) + 39'(term_1[3]));
-    part_2[1] <= (39'(term_1[4]) + 39'(term_1[5])) + (39'(term_1[6]) + 39'(term_1[7]));
-    part_2[2] <= 39'(term_1[8]) + 39'(term_1[9]);
-    floor_2   <= floor_1;
-    total_3   <= (40'(part_2[0]) + 40'(part_2[1])) + 40'(part_2[2]);
-    floor_3  <= floor_2;
-    matrix_4 <= (48'(total_3) <<< 6) + 48'(signed'({14'd0, floor_3}));
+    if (kind_1 < 5'd19) begin
+      slot[0] = beam_entry(entries, beta_1, 24);
+      slot[1] = beam_entry(entries, beta_1, 28);
+      slot[2] = beam_entry(entries, beta_1, 31);
+      slot[3] = beam_entry(entries, beta_1, 33);
+      slot[4] = beam_entry(entries, beta_1, 25);
+      slot[5] = beam_entry(entries, beta_1, 26);
+      slot[6] = beam_entry(entries, beta_1, 27);
+      slot[7] = beam_entry(entries, beta_1, 29);
+      slot[8] = beam_entry(entries, beta_1, 30);
+      slot[9] = beam_entry(entries, beta_1, 32);
+      // R45 copies for odd angles, ahead of the rotation by j^k
+      if (p_1[0]) begin
+        slot[4] = widen(beta_1 ? rotated[4] : rotated[0]);
+        slot[6] = widen(beta_1 ? rotated[5] : rotated[1]);
+        slot[7] = widen(beta_1 ? rotated[6] : rotated[2]);
+        slot[9] = widen(beta_1 ? rotated[7] : rotated[3]);
+      end
+    end else if (!ALL_KINDS) begin
+      slot[0] = 70'd0;
+    end else if (kind_1 < 5'd23) begin
+      slot[0] = beam_entry(entries, beta_1, 0);
+      slot[1] = beam_entry(entries, beta_1, 1);
+      slot[2] = beam_entry(entries, beta_1, 2);
+      case (p_1)
+        2'd0: begin
+          slot[3] = beam_entry(entries, beta_1, 0);
+          slot[4] = beam_entry(entries, beta_1, 1);
+          slot[5] = beam_entry(entries, beta_1, 2);
+          slot[6] = beam_entry(entries, beta_1, 0);
+          slot[7] = beam_entry(entries, beta_1, 2);
+          slot[8] = beam_entry(entries, beta_1, 2);
+          slot[9] = beam_entry(entries, beta_1, 1);
+        end
+        2'd1: begin
+          slot[3] = beam_entry(entries, beta_1, 3);
+          slot[4] = beam_entry(entries, beta_1, 4);
+          slot[5] = beam_entry(entries, beta_1, 5);
+          slot[6] = beam_entry(entries, beta_1, 12);
+          slot[7] = beam_entry(entries, beta_1, 13);
+          slot[8] = beam_entry(entries, beta_1, 14);
+          slot[9] = beam_entry(entries, beta_1, 15);
+        end
+        2'd2: begin
+          slot[3] = beam_entry(entries, beta_1, 6);
+          slot[4] = beam_entry(entries, beta_1, 7);
+          slot[5] = beam_entry(entries, beta_1, 8);
+          slot[6] = beam_entry(entries, beta_1, 16);
+          slot[7] = beam_entry(entries, beta_1, 17);
+          slot[8] = beam_entry(entries, beta_1, 18);
+          slot[9] = beam_entry(entries, beta_1, 19);
+        end
+        default: begin
+          slot[3] = beam_entry(entries, beta_1, 9);
+          slot[4] = beam_entry(entries, beta_1, 10);
+          slot[5] = beam_entry(entries, beta_1, 11);
+          slot[6] = beam_entry(entries, beta_1, 20);
+          slot[7] = beam_entry(entries, beta_1, 21);
+          slot[8] = beam_entry(entries, beta_1, 22);
+          slot[9] = beam_entry(entries, beta_1, 23);
+        end
+      endcase
+    end else begin
+      slot[0] = beam_entry(entries, beta_1, 0);
+      slot[1] = beam_entry(entries, beta_1, 1);
+      slot[2] = beam_entry(entries, beta_1, 2);
+    end
+  end
+
+
+  // Each row is the term sign-extended to 42 bits, inverted when negative.
+  // The count of inverted rows is added back in the carry-save tree.
+  logic [9:0][41:0] row;
+
+  always_comb begin
+    for (int s = 0; s < 10; s++) begin
+      logic signed [35:0] magnitude;
+
+      magnitude = pick_1[s] ? 36'(signed'(slot[s][69:35])) : 36'(signed'(slot[s][34:0]));
+      if (double_1[s]) begin
+        magnitude = magnitude <<< 1;
+      end
+      if (zero_1[s]) begin
+        row[s] = 42'd0;
+      end else if (negative_1[s]) begin
+        row[s] = ~42'(magnitude);
+      end else begin
+        row[s] = 42'(magnitude);
+      end
+    end
+  end
+
+  logic [9:0][41:0] row_2;
+  logic [3:0]       inverted_2;
+  logic [33:0]      floor_2;
+
+  always_ff @(posedge clk) begin
+    row_2      <= row;
+    inverted_2 <= inverted_1;
+    floor_2    <= floor_1;
+  end
+
+  // ------------------------------------------------------------------
+  // Sum of the rows, with the floor above its low six bits
+  // ------------------------------------------------------------------
+
+  // A = 64 (sum of terms) + floor = 64 M + floor[5:0], M the tree's sum
+  logic [11:0][41:0] tree_rows;
+  logic [41:0]       tree_sum;
+  logic [41:0]       tree_carry;
+
+  always_comb begin
+    for (int s = 0; s < 10; s++) begin
+      tree_rows[s] = row_2[s];
+    end
+    tree_rows[10] = 42'(floor_2[33:6]);
+    tree_rows[11] = 42'(inverted_2);
+  end
+
+  anemone_pmi_sinr_compressor #(
+    .ROWS (12),
+    .WIDTH(42)
+  ) u_tree (
+    .rows (tree_rows),
+    .sum  (tree_sum),
+    .carry(tree_carry)
+  );
+
+  logic [41:0] tree_sum_3;
+  logic [41:0] tree_carry_3;
+  logic [5:0]  floor_low_3;
+
+  always_ff @(posedge clk) begin
+    tree_sum_3   <= tree_sum;
+    tree_carry_3 <= tree_carry;
+    floor_low_3  <= floor_2[5:0];
+  end
+
+  // ------------------------------------------------------------------
+  // Magnitude of A: M and M - 1 formed at once
+  // ------------------------------------------------------------------
+
+  logic [41:0] before_sum;
+  logic [41:0] before_carry;
+  logic [41:0] total;
+  logic [41:0] total_less;
+  logic [47:0] magnitude;
+
+  always_comb begin
+    before_sum   = tree_sum_3 ^ tree_carry_3 ^ {42{1'b1}};
+    before_carry = (tree_sum_3 | tree_carry_3) << 1;
+  end
+
+  anemone_pmi_sinr_adder #(
+    .WIDTH(42)
+  ) u_total (
+    .a       (tree_sum_3),
+    .b       (tree_carry_3),
+    .carry_in(1'b0),
+    .sum     (total)
+  );
+
+  anemone_pmi_sinr_adder #(
+    .WIDTH(42)
+  ) u_total_less (
+    .a       (before_sum),
+    .b       (before_carry),
+    .carry_in(1'b0),
+    .sum     (total_less)
+  );
+
+  // For A < 0, -A = 64 (-M - 1) + (64 - floor[5:0]), or 64 (-M) when the
+  // low bits are zero
+  always_comb begin
+    if (!total[41]) begin
+      magnitude = {total, floor_low_3};
+    end else if (floor_low_3 == 6'd0) begin
+      magnitude = {~total_less, 6'd0};
+    end else begin
+      magnitude = {~total, 6'(-floor_low_3)};
+    end
+  end
+
+  logic [47:0] magnitude_4;
+  logic        sign_4;
+
+  always_ff @(posedge clk) begin
+    magnitude_4 <= magnitude;
+    sign_4      <= total[41];
   end
 
   // Conversion, registered by the value register that takes the result
   anemone_pmi_sinr_tofloat u_tofloat (
-    .value (matrix_4),
-    .result(value)
+    .magnitude(magnitude_4),
+    .sign     (sign_4),
+    .result   (value)
   );
 
 endmodule

@@ -41,7 +41,7 @@ module anemone_pmi_sinr_tail
   logic [4:0]  chosen;
   logic [16:0] chosen_sum;
   logic        chosen_found;
-  logic [3:0]  step;
+  logic [4:0]  step;
   logic [3:0]  wideband_cqi;
   logic        cqi_done;
   logic [4:0]  issued;
@@ -49,9 +49,7 @@ module anemone_pmi_sinr_tail
   logic [4:0]  offset_subband;
   logic [1:0]  sent;
   logic [17:0][5:0] fields;
-  logic [63:0] header_word;
-  logic [63:0] subband_word_low;
-  logic [63:0] subband_word_high;
+  logic [2:0][63:0] words;
 
   // Candidate decode
   function automatic logic [2:0] candidate_rank(input logic [4:0] candidate);
@@ -99,6 +97,7 @@ module anemone_pmi_sinr_tail
   logic [6:0]  scale;
   logic [14:0] wideband_threshold;
   logic [3:0]  word_select;
+  logic [3:0]  field_select;
   logic [5:0]  field;
 
   always_comb begin
@@ -121,8 +120,6 @@ module anemone_pmi_sinr_tail
     beam   = beta ? report_beam_b : report_beam_a;
     beam_l = {beam[2:0], beam[4:3]};
     beam_m = beam[7:5];
-    scale  = 7'(report.subbands) * 7'(rank);
-    wideband_threshold = 15'(scale) * 15'(threshold_value(step));
     if (chosen < 5'd10) begin
       word_select = 4'd0;
     end else if (chosen < 5'd20) begin
@@ -130,7 +127,13 @@ module anemone_pmi_sinr_tail
     end else begin
       word_select = 4'd2;
     end
-    field = 6'(read_data >> (6 * (chosen - 5'(10 * word_select))));
+    field = 6'(read_data >> (6 * field_select));
+  end
+
+  // Scale, threshold and field position, registered once the choice is made
+  always_ff @(posedge clk) begin
+    scale        <= 7'(report.subbands) * 7'(rank);
+    field_select <= 4'(chosen - 5'(10 * word_select));
   end
 
   // Offset of one subband against the wideband CQI
@@ -214,18 +217,23 @@ module anemone_pmi_sinr_tail
     end
   end
 
-  // Wideband CQI, one threshold a cycle
+  // Wideband CQI, one threshold a cycle: step k reads the table entry of
+  // k - 1, scales the one of k - 2 and compares the one of k - 3
+  logic [7:0] threshold_entry;
+
   always_ff @(posedge clk) begin
     if (state == SELECT) begin
-      step         <= 4'd0;
+      step         <= 5'd0;
       wideband_cqi <= 4'd0;
       cqi_done     <= 1'b0;
     end else if (state == GATHER && !cqi_done) begin
-      if (17'(wideband_threshold) <= chosen_sum) begin
+      threshold_entry    <= threshold_value(4'(step - 5'd1));
+      wideband_threshold <= 15'(scale) * 15'(threshold_entry);
+      if (step >= 5'd3 && 17'(wideband_threshold) <= chosen_sum) begin
         wideband_cqi <= wideband_cqi + 4'd1;
       end
-      step     <= step + 4'd1;
-      cqi_done <= (step == 4'd14);
+      step     <= step + 5'd1;
+      cqi_done <= (step == 5'd17);
     end
   end
 
@@ -246,29 +254,23 @@ module anemone_pmi_sinr_tail
   end
 
   // Report words
-  // Each nibble is written under a decoded constant index, because Yosys's
-  // SystemVerilog reader drops two variable part-selects into different
-  // words of one packed array under an if/else.
   always_ff @(posedge clk) begin
     if (state == GATHER) begin
-      offset_subband    <= 5'd0;
-      subband_word_low  <= 64'd0;
-      subband_word_high <= 64'd0;
+      offset_subband <= 5'd0;
+      words[1]       <= 64'd0;
+      words[2]       <= 64'd0;
     end else if (state == OFFSET) begin
       offset_subband <= offset_subband + 5'd1;
-      for (int k = 0; k < 16; k++) begin
-        if (offset_subband == 5'(k)) begin
-          subband_word_low[4 * k +: 4] <= {code, offset_field[1:0]};
-        end
-        if (offset_subband == 5'(k + 16)) begin
-          subband_word_high[4 * k +: 4] <= {code, offset_field[1:0]};
-        end
+      if (offset_subband[4]) begin
+        words[2][4 * offset_subband[3:0] +: 4] <= {code, offset_field[1:0]};
+      end else begin
+        words[1][4 * offset_subband[3:0] +: 4] <= {code, offset_field[1:0]};
       end
     end
     if (state == OFFSET) begin
-      header_word <= {31'd0, report.subbands, 1'b0, !report.first, wideband_cqi, index3,
-                      beam_m, (rank > 3'd2) ? {1'b0, beam_l[4:1]} : beam_l, 2'(rank - 3'd1),
-                      report.resource, report.tag};
+      words[0] <= {31'd0, report.subbands, 1'b0, !report.first, wideband_cqi, index3,
+                   beam_m, (rank > 3'd2) ? {1'b0, beam_l[4:1]} : beam_l, 2'(rank - 3'd1),
+                   report.resource, report.tag};
     end
   end
 
@@ -285,7 +287,7 @@ module anemone_pmi_sinr_tail
   always_ff @(posedge clk) begin
     if (state == SEND) begin
       out_index <= sent;
-      out_data  <= (sent == 2'd0) ? header_word : ((sent == 2'd1) ? subband_word_low : subband_word_high);
+      out_data  <= words[sent];
       out_last  <= send_last;
     end
   end

@@ -3,31 +3,45 @@
 // ----------------------------------------------------------------------
 
 module anemone_pmi_sinr_tofloat (
-  input  logic signed [47:0] value,
-  output logic [24:0]        result
+  input  logic [47:0] magnitude,
+  input  logic        sign,
+  output logic [24:0] result
 );
 
-  logic [47:0] magnitude;
-  logic [5:0]  leading;
-  logic [15:0] mantissa;
+  // Leading zeros by a tree of pairs, on 64 bits padded with ones
+  logic [63:0]      padded;
+  logic [63:0]      zero [7];
+  logic [63:0][5:0] count [7];
+  logic [5:0]       zeros;
+  logic [5:0]       leading;
+  logic [47:0]      shifted;
 
   always_comb begin
-    magnitude = value[47] ? 48'(-value) : 48'(value);
-    leading = 6'd0;
-    for (int i = 0; i < 48; i++) begin
-      if (magnitude[i]) begin
-        leading = 6'(i);
+    padded = {magnitude, 16'hFFFF};
+    for (int level = 0; level < 7; level++) begin
+      zero[level]  = '0;
+      count[level] = '0;
+    end
+    for (int i = 0; i < 64; i++) begin
+      zero[0][i] = !padded[i];
+    end
+    for (int level = 0; level < 6; level++) begin
+      for (int i = 0; i < (64 >> (level + 1)); i++) begin
+        zero[level + 1][i] = zero[level][2 * i + 1] && zero[level][2 * i];
+        if (zero[level][2 * i + 1]) begin
+          count[level + 1][i] = count[level][2 * i] | (6'd1 << level);
+        end else begin
+          count[level + 1][i] = count[level][2 * i + 1];
+        end
       end
     end
-    if (leading >= 6'd15) begin
-      mantissa = 16'(magnitude >> (leading - 6'd15));
-    end else begin
-      mantissa = 16'(magnitude << (6'd15 - leading));
-    end
+    zeros   = count[6][0];
+    leading = 6'd47 - zeros;
+    shifted = magnitude << zeros;
     if (magnitude == 48'd0) begin
       result = 25'd0;
     end else begin
-      result = {value[47], 2'b00, leading, mantissa};
+      result = {sign, 2'b00, leading, shifted[47:32]};
     end
   end
 
