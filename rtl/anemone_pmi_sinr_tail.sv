@@ -49,7 +49,9 @@ module anemone_pmi_sinr_tail
   logic [4:0]  offset_subband;
   logic [1:0]  sent;
   logic [17:0][5:0] fields;
-  logic [2:0][63:0] words;
+  logic [63:0] header_word;
+  logic [63:0] subband_word_low;
+  logic [63:0] subband_word_high;
 
   // Candidate decode
   function automatic logic [2:0] candidate_rank(input logic [4:0] candidate);
@@ -254,23 +256,29 @@ module anemone_pmi_sinr_tail
   end
 
   // Report words
+  // Each nibble is written under a decoded constant index, because Yosys's
+  // SystemVerilog reader drops two variable part-selects into different
+  // words of one packed array under an if/else.
   always_ff @(posedge clk) begin
     if (state == GATHER) begin
-      offset_subband <= 5'd0;
-      words[1]       <= 64'd0;
-      words[2]       <= 64'd0;
+      offset_subband    <= 5'd0;
+      subband_word_low  <= 64'd0;
+      subband_word_high <= 64'd0;
     end else if (state == OFFSET) begin
       offset_subband <= offset_subband + 5'd1;
-      if (offset_subband[4]) begin
-        words[2][4 * offset_subband[3:0] +: 4] <= {code, offset_field[1:0]};
-      end else begin
-        words[1][4 * offset_subband[3:0] +: 4] <= {code, offset_field[1:0]};
+      for (int k = 0; k < 16; k++) begin
+        if (offset_subband == 5'(k)) begin
+          subband_word_low[4 * k +: 4] <= {code, offset_field[1:0]};
+        end
+        if (offset_subband == 5'(k + 16)) begin
+          subband_word_high[4 * k +: 4] <= {code, offset_field[1:0]};
+        end
       end
     end
     if (state == OFFSET) begin
-      words[0] <= {31'd0, report.subbands, 1'b0, !report.first, wideband_cqi, index3,
-                   beam_m, (rank > 3'd2) ? {1'b0, beam_l[4:1]} : beam_l, 2'(rank - 3'd1),
-                   report.resource, report.tag};
+      header_word <= {31'd0, report.subbands, 1'b0, !report.first, wideband_cqi, index3,
+                      beam_m, (rank > 3'd2) ? {1'b0, beam_l[4:1]} : beam_l, 2'(rank - 3'd1),
+                      report.resource, report.tag};
     end
   end
 
@@ -287,7 +295,7 @@ module anemone_pmi_sinr_tail
   always_ff @(posedge clk) begin
     if (state == SEND) begin
       out_index <= sent;
-      out_data  <= words[sent];
+      out_data  <= (sent == 2'd0) ? header_word : ((sent == 2'd1) ? subband_word_low : subband_word_high);
       out_last  <= send_last;
     end
   end
