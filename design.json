@@ -86,6 +86,7 @@
       "+case=onesub",
       "+case=malformed",
       "+case=codebook",
+      "+case=extremes",
       "+test=regport +seed=1",
       "+test=regport +seed=2 +verilator+rand+reset+2 +verilator+seed+2"
     ],

@@ -315,7 +315,9 @@ proc edge_span {region {from 0.0} {to 1.0}} {
     return [format "%.3f-%.3f" [expr {$x0 + $from * ($x1 - $x0)}] [expr {$x0 + $to * ($x1 - $x0)}]]
 }
 
-set_io_pin_constraint -region top:[edge_span projection] \
+# The span stops short of its ends, because the macros beside it snap
+# to the placement grid and can reach a little into the region.
+set_io_pin_constraint -region top:[edge_span projection 0.02 0.98] \
     -pin_names [ports {est_valid est_ready est_sop est_eop est_data*}]
 set_io_pin_constraint -region bottom:[edge_span east 0.5 1.0] \
     -pin_names [ports {rpt_valid rpt_ready rpt_last rpt_data*}]

@@ -106,5 +106,7 @@ set place_density          0.62
 set place_timing_driven    0
 set place_padding          1
 set max_displacement       {20 4}
+set repair_tns_percent     20
+set repair_passes          4
 set clock_wire_layer       M5
 set signal_wire_layer      M3

@@ -536,6 +536,20 @@ def case_resets(lanes):
     last = Segment(stream.beats, lanes=lanes).run().reports[-1].done_edge
     accesses = [Access(0, False, ID, check=True), Access(last + 300, False, STATUS, check=True)]
     specs.append(SegmentSpec(stream, accesses=accesses))
+
+    # One array position per resource, each tie of beam powers read back from the next report
+    for group in range(4):
+        stream = Stream(1212 + group)
+        rng = stream.rng
+        for resource in range(4):
+            position = 4 * group + resource
+            values = [[(int(rng.choice(full)), int(rng.choice(full))) for _ in range(2)] for _ in range(4)]
+            channel = single_port(values, position >> 1, position & 1)
+            stream.frame(0x10 + resource, resource, [channel], int(rng.choice([1, 3000])))
+        for resource in range(4):
+            channels, noise = random_channels(rng, *geometry(rng), 1, snr_db=float(rng.uniform(0, 20)), peak=30000.0)
+            stream.frame(0x20 + resource, resource, channels, noise)
+        specs.append(SegmentSpec(stream))
     return specs
 
 
@@ -672,6 +686,147 @@ def case_codebook(lanes):
     return [SegmentSpec(stream, expect=expect)]
 
 
+def single_port(values, n1=0, n2=0):
+    # Estimates on one array position alone, which gives many beams exactly the same power
+    channel = np.zeros((4, 32, 2), dtype=np.int64)
+    for rx in range(4):
+        for pol in range(2):
+            channel[rx, 16 * pol + 2 * n1 + n2] = values[rx][pol]
+    return channel
+
+
+def scaled(h, peak):
+    # Like quantize, but the peak is the share of full scale kept across subbands
+    return quantize(h, 32767.0 * peak)
+
+
+def case_extremes(lanes):
+    stream = Stream(1010)
+    rng = stream.rng
+    full = [32767, -32768, 32767, -32767]
+    tag = iter(range(0xE0, 0x100))
+
+    # Resource 0: every beam of equal power, full-scale values with every sign pattern
+    signs = [(sr, si) for sr in (1, -1) for si in (1, -1)]
+    for count in (2, 1, 17, 2, 1):
+        channels = []
+        for _ in range(count):
+            picks = rng.integers(0, 4, size=(4, 2, 2))
+            values = [[(full[picks[rx, pol, 0]], full[picks[rx, pol, 1]]) for pol in range(2)] for rx in range(4)]
+            channels.append(single_port(values))
+        for rx, (sr, si) in enumerate(signs):
+            channels[0][rx, 0] = (sr * 32767, si * 32767)
+        stream.frame(next(tag), 0, channels, int(rng.choice([1, 700, 1 << 20])))
+
+    # Resource 1: beam (31, 7) strong in the first of three subbands only, then (27, 7)
+    first = [scaled(np.conj(beam_vector(31, 7))[None, :] * np.ones((4, 1)), 1.0)]
+    for _ in range(2):
+        first.append(scaled(0.65 * np.conj(beam_vector(27, 7))[None, :] * np.ones((4, 1)), 0.65))
+    stream.frame(next(tag), 1, first, 5000)
+
+    # Back-to-back short reports on capture beams in the last transform block
+    for k in range(10):
+        count = [1, 1, 2, 1, 2, 1, 1, 1, 2, 1][k]
+        channels = []
+        for s in range(count):
+            phase = 1j ** ((k + s) % 4)
+            h = np.zeros((4, 32), dtype=complex)
+            for rx in range(4):
+                weight = np.exp(2j * np.pi * rng.uniform())
+                h[rx] = weight * np.conj(beam_vector(31, 7)) * np.where(POL == 1, phase, 1)
+                second = (27, 7) if k < 5 else (15, 7)
+                h[rx] += 0.8 * weight * np.conj(beam_vector(*second)) * rng.uniform(0.3, 1.0)
+            channels.append(scaled(h, float(rng.uniform(0.2, 1.0))))
+        stream.frame(next(tag), 1, channels, noise_for(channels[0], float(rng.uniform(0, 30))))
+
+    # Resource 2: a strong single beam with noise variance 1 saturates every layer term
+    beam = (int(rng.integers(0, 32)), int(rng.integers(0, 8)))
+    for count, noise in ((18, 1), (3, 2), (2, 1)):
+        channels = []
+        for s in range(count):
+            h = np.zeros((4, 32), dtype=complex)
+            cophase = 1j ** int(rng.integers(0, 4))
+            for rx in range(4):
+                h[rx] = np.exp(2j * np.pi * rng.uniform()) * np.conj(beam_vector(*beam)) * np.where(POL == 1, cophase, 1)
+            channels.append(scaled(h, float(rng.uniform(0.05, 1.0))))
+        stream.frame(next(tag), 2, channels, noise)
+
+    # Resource 3: random full-scale estimates, then very large noise variances
+    for count, noise in ((18, None), (2, 0xFFFFFFFF), (1, 0x80000000)):
+        channels = [rng.integers(-32768, 32768, size=(4, 32, 2)) for _ in range(count)]
+        if noise is None:
+            noise = noise_for(channels[0], 10)
+        stream.frame(next(tag), 3, channels, noise)
+
+    # Ranks 3 and 4 with every p and cophasing on the tracked half-array beam (lh, m) = (5, 3)
+    track = [scaled(np.conj(beam_vector(10, 3))[None, :] * np.ones((4, 1)), 0.8)]
+    stream.frame(next(tag), 3, track, 3000)
+    theta = np.exp(1j * np.pi / 4)
+    ranked = []
+    for rank in (4, 3):
+        for p in range(4):
+            channels = []
+            for n in range(2):
+                t = theta ** p
+                phi = 1j ** n
+                columns = np.array([[1, 1, 1, 1], [t, -t, t, -t], [phi, phi, -phi, -phi],
+                                    [phi * t, -phi * t, -phi * t, phi * t]])[:, :rank]
+                # Unequal layer gains, because equal ones make every p of rank 4 alike
+                mixing = np.eye(4, rank) * [1.0, 0.7, 0.5, 0.35][:rank]
+                mixing = mixing + 0.02 * (rng.normal(size=(4, rank)) + 1j * rng.normal(size=(4, rank)))
+                h = half_array_channel(5, 3, mixing @ columns.conj().T)
+                channels.append(scaled(h + 0.02 * rays(rng, [(10, 3)], [1.0]), float(rng.uniform(0.3, 1.0))))
+            ranked.append(next(tag))
+            stream.frame(ranked[-1], 3, channels, noise_for(channels[0], float(rng.uniform(20, 35))))
+
+    def expect(reports):
+        ties = all(reports[k]["next"] == ((0, 0), (4, 0)) for k in range(0xE0, 0xE5))
+        ranks = [(reports[k]["rank"], reports[k]["candidate"]) for k in ranked]
+        return (ties and reports[0xE5]["next"][0] == (31, 7)
+                and ranks == [(4, 18 + p) for p in range(4)] + [(3, 10 + p) for p in range(4)])
+
+    specs = [SegmentSpec(stream, expect=expect)]
+
+    # Rank 1 alone, so that the chosen candidate carries the saturated terms
+    stream = Stream(1111)
+    rng = stream.rng
+    beam = (int(rng.integers(0, 32)), int(rng.integers(0, 8)))
+
+    def strong(count):
+        channels = []
+        for _ in range(count):
+            h = np.zeros((4, 32), dtype=complex)
+            cophase = 1j ** int(rng.integers(0, 4))
+            for rx in range(4):
+                h[rx] = np.exp(2j * np.pi * rng.uniform()) * np.conj(beam_vector(*beam)) * np.where(POL == 1, cophase, 1)
+            channels.append(scaled(h, float(rng.uniform(0.05, 1.0))))
+        return channels
+
+    stream.frame(0x01, 2, strong(1), 1)
+    probe = Segment(stream.beats, lanes=lanes).run()
+    mask_write = probe.reports[0].done_edge + 200
+    first_gap = mask_write + 400 - probe.schedule.beat_edges[len(stream.beats) - 1]
+    for tag, (count, noise) in enumerate(((18, 1), (3, 2), (2, 1), (1, 1)), start=0x02):
+        stream.frame(tag, 2, strong(count), noise, gap=first_gap if tag == 0x02 else 0)
+    accesses = [Access(mask_write, True, RANK_MASK, 0b0001)]
+    specs.append(SegmentSpec(stream, accesses=accesses))
+
+    # One array position per resource, each tie of beam powers read back from the next report
+    for group in range(4):
+        stream = Stream(1212 + group)
+        rng = stream.rng
+        for resource in range(4):
+            position = 4 * group + resource
+            values = [[(int(rng.choice(full)), int(rng.choice(full))) for _ in range(2)] for _ in range(4)]
+            channel = single_port(values, position >> 1, position & 1)
+            stream.frame(0x10 + resource, resource, [channel], int(rng.choice([1, 3000])))
+        for resource in range(4):
+            channels, noise = random_channels(rng, *geometry(rng), 1, snr_db=float(rng.uniform(0, 20)), peak=30000.0)
+            stream.frame(0x20 + resource, resource, channels, noise)
+        specs.append(SegmentSpec(stream))
+    return specs
+
+
 CASES = [
     ("workload", case_workload),
     ("stalls", case_stalls),
@@ -682,6 +837,7 @@ CASES = [
     ("onesub", case_onesub),
     ("malformed", case_malformed),
     ("codebook", case_codebook),
+    ("extremes", case_extremes),
 ]
 
 

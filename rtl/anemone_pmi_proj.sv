@@ -102,13 +102,9 @@ module anemone_pmi_proj
   endfunction
 
   logic [7:0] read_beam;
-  logic [7:0] combine_beam;
-  logic [7:0] twiddle_beam;
   logic [7:0] lanes_beam;
 
   assign read_beam    = block_beam(count);
-  assign combine_beam = block_beam(tag_count[1]);
-  assign twiddle_beam = block_beam(tag_count[3]);
   assign lanes_beam   = block_beam(tag_count[6]);
 
   // ------------------------------------------------------------------
@@ -154,7 +150,24 @@ module anemone_pmi_proj
   logic signed [7:0][17:0] odd_re;
   logic signed [7:0][17:0] odd_im;
 
+  // Each element takes its own registered copy of the twiddle and
+  // column selects, because one copy fans out to every bit of all eight
+  // elements and missed timing through its buffer tree.
+  logic [7:0] early_combine_beam;
+  logic [7:0] early_twiddle_beam;
+
+  assign early_combine_beam = block_beam(count);
+  assign early_twiddle_beam = block_beam(tag_count[2]);
+
   for (genvar n1 = 0; n1 < 8; n1++) begin : g_element
+    logic       local_odd_m;
+    logic [1:0] local_t;
+
+    always_ff @(posedge clk) begin
+      local_odd_m <= early_combine_beam[5];
+      local_t     <= early_twiddle_beam[4:3];
+    end
+
     anemone_pmi_proj_element #(
       .N1(n1)
     ) u_element (
@@ -162,9 +175,9 @@ module anemone_pmi_proj
       .column0      (pair_words[64 * n1 +: 32]),
       .column1      (pair_words[64 * n1 + 32 +: 32]),
       .m            (read_beam[7:5]),
-      .odd_m        (combine_beam[5]),
-      .t_prepare    (twiddle_beam[4:3]),
-      .t_product    (twiddle_beam[4:3]),
+      .odd_m        (local_odd_m),
+      .t_prepare    (local_t),
+      .t_product    (local_t),
       .z_re         (z_re[n1]),
       .z_im         (z_im[n1]),
       .odd_re       (odd_re[n1]),
