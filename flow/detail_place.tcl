@@ -12,10 +12,6 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
     -clock $min_clk_routing_layer-$max_routing_layer
 dont_use_cells
 
-# Setup repair on the placed wires, with the slow and fast corners
-# loaded, before the cells are legalized.
-estimate_parasitics -placement
-repair_timing -setup -repair_tns $repair_tns_percent -max_passes $repair_passes
 detailed_placement -max_displacement $max_displacement
 optimize_mirroring
 check_placement -verbose -report_file_name $build_dir/$stage/check_placement.txt

@@ -46,6 +46,7 @@ $(eval $(call content_stamp,pdn,flow/pdn.tcl $(FLOW_COMMON)))
 $(eval $(call content_stamp,scan,flow/scan.tcl $(FLOW_COMMON)))
 $(eval $(call content_stamp,place,flow/place.tcl $(FLOW_COMMON)))
 $(eval $(call content_stamp,detail_place,flow/detail_place.tcl $(FLOW_COMMON)))
+$(eval $(call content_stamp,repair,flow/repair.tcl $(FLOW_COMMON)))
 
 .PHONY: FORCE
 FORCE:
@@ -73,6 +74,11 @@ $(BUILD_DIR)/place/$(DESIGN).odb: $(BUILD_DIR)/scan/$(DESIGN).odb $(STAMPS)/plac
 $(BUILD_DIR)/detail_place/$(DESIGN).odb: $(BUILD_DIR)/place/$(DESIGN).odb $(STAMPS)/detail_place.sha
 	$(call run_openroad,flow/detail_place.tcl)
 
+# Setup repair is a stage of its own, outside the CI part of the flow,
+# because it takes far longer than placement at this size.
+$(BUILD_DIR)/repair/$(DESIGN).odb: $(BUILD_DIR)/detail_place/$(DESIGN).odb $(STAMPS)/repair.sha
+	$(call run_openroad,flow/repair.tcl)
+
 $(BUILD_DIR)/detail_place/$(DESIGN).png: $(BUILD_DIR)/detail_place/$(DESIGN).odb flow/layout_image.py
 	$(PYTHON_EXE) flow/layout_image.py $(basename $<).def $@ > $(@D)/layout_image.log 2>&1 \
 	  || (tail -30 $(@D)/layout_image.log; exit 1)
@@ -80,7 +86,7 @@ $(BUILD_DIR)/detail_place/$(DESIGN).png: $(BUILD_DIR)/detail_place/$(DESIGN).odb
 # ------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------
-.PHONY: synth floorplan pdn scan place detail_place layout_image flow-place check-floorplan \
+.PHONY: synth floorplan pdn scan place detail_place repair layout_image flow-place check-floorplan \
         check-floorplan-bad clean-flow
 
 synth:        $(BUILD_DIR)/synth/$(DESIGN).v
@@ -89,6 +95,7 @@ pdn:          $(BUILD_DIR)/pdn/$(DESIGN).odb
 scan:         $(BUILD_DIR)/scan/$(DESIGN).odb
 place:        $(BUILD_DIR)/place/$(DESIGN).odb
 detail_place: $(BUILD_DIR)/detail_place/$(DESIGN).odb
+repair:       $(BUILD_DIR)/repair/$(DESIGN).odb
 layout_image: $(BUILD_DIR)/detail_place/$(DESIGN).png
 
 # The CI part of the flow: through placement, then the floorplan check

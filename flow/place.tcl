@@ -16,10 +16,6 @@ dont_use_cells
 set start_utilization [design_utilization]
 odb::dbDoubleProperty_create [ord::get_db_block] start_utilization $start_utilization
 
-# ABC's buffer chains go, so that repair_design can build trees that
-# follow the placement.
-remove_buffers
-
 # Keep the placer's own summary for the report
 utl::teeStringBegin
 if {[info exists ::env(PLACE_TIMING_DRIVEN)]} {

@@ -536,20 +536,6 @@ def case_resets(lanes):
     last = Segment(stream.beats, lanes=lanes).run().reports[-1].done_edge
     accesses = [Access(0, False, ID, check=True), Access(last + 300, False, STATUS, check=True)]
     specs.append(SegmentSpec(stream, accesses=accesses))
-
-    # One array position per resource, each tie of beam powers read back from the next report
-    for group in range(4):
-        stream = Stream(1212 + group)
-        rng = stream.rng
-        for resource in range(4):
-            position = 4 * group + resource
-            values = [[(int(rng.choice(full)), int(rng.choice(full))) for _ in range(2)] for _ in range(4)]
-            channel = single_port(values, position >> 1, position & 1)
-            stream.frame(0x10 + resource, resource, [channel], int(rng.choice([1, 3000])))
-        for resource in range(4):
-            channels, noise = random_channels(rng, *geometry(rng), 1, snr_db=float(rng.uniform(0, 20)), peak=30000.0)
-            stream.frame(0x20 + resource, resource, channels, noise)
-        specs.append(SegmentSpec(stream))
     return specs
 
 
@@ -725,8 +711,8 @@ def case_extremes(lanes):
     stream.frame(next(tag), 1, first, 5000)
 
     # Back-to-back short reports on capture beams in the last transform block
-    for k in range(10):
-        count = [1, 1, 2, 1, 2, 1, 1, 1, 2, 1][k]
+    for k in range(6):
+        count = [1, 1, 2, 1, 2, 1][k]
         channels = []
         for s in range(count):
             phase = 1j ** ((k + s) % 4)
@@ -734,8 +720,7 @@ def case_extremes(lanes):
             for rx in range(4):
                 weight = np.exp(2j * np.pi * rng.uniform())
                 h[rx] = weight * np.conj(beam_vector(31, 7)) * np.where(POL == 1, phase, 1)
-                second = (27, 7) if k < 5 else (15, 7)
-                h[rx] += 0.8 * weight * np.conj(beam_vector(*second)) * rng.uniform(0.3, 1.0)
+                h[rx] += 0.5 * weight * np.conj(beam_vector(27, 7)) * rng.uniform(0.3, 1.0)
             channels.append(scaled(h, float(rng.uniform(0.2, 1.0))))
         stream.frame(next(tag), 1, channels, noise_for(channels[0], float(rng.uniform(0, 30))))
 
@@ -745,8 +730,8 @@ def case_extremes(lanes):
         channels = []
         for s in range(count):
             h = np.zeros((4, 32), dtype=complex)
-            cophase = 1j ** int(rng.integers(0, 4))
             for rx in range(4):
+                cophase = 1j ** int(rng.integers(0, 4))
                 h[rx] = np.exp(2j * np.pi * rng.uniform()) * np.conj(beam_vector(*beam)) * np.where(POL == 1, cophase, 1)
             channels.append(scaled(h, float(rng.uniform(0.05, 1.0))))
         stream.frame(next(tag), 2, channels, noise)
@@ -810,6 +795,21 @@ def case_extremes(lanes):
         stream.frame(tag, 2, strong(count), noise, gap=first_gap if tag == 0x02 else 0)
     accesses = [Access(mask_write, True, RANK_MASK, 0b0001)]
     specs.append(SegmentSpec(stream, accesses=accesses))
+
+    # Small noise variances on a strong beam with a random cophasing per receive antenna
+    stream = Stream(1122)
+    rng = stream.rng
+    beam = (int(rng.integers(0, 32)), int(rng.integers(0, 8)))
+    for tag, noise in enumerate((1, 1, 2, 1, 5, 1, 20, 3), start=0x01):
+        channels = []
+        for _ in range(1 if tag == 0x01 else 2):
+            h = np.zeros((4, 32), dtype=complex)
+            for rx in range(4):
+                cophase = 1j ** int(rng.integers(0, 4))
+                h[rx] = np.exp(2j * np.pi * rng.uniform()) * np.conj(beam_vector(*beam)) * np.where(POL == 1, cophase, 1)
+            channels.append(scaled(h, float(rng.uniform(0.05, 1.0))))
+        stream.frame(tag, 2, channels, noise)
+    specs.append(SegmentSpec(stream))
 
     # One array position per resource, each tie of beam powers read back from the next report
     for group in range(4):

@@ -1,0 +1,25 @@
+.. ----------------------------------------------------------------------
+.. README.rst -- table of the implementation runs
+.. ----------------------------------------------------------------------
+
+====
+Runs
+====
+
+Each row is one run of the flow, with the commit it ran on. Slack is at
+SS with 5% OCV and 35 ps of setup uncertainty, hold at FF, both with
+ideal clocks, since no clock tree is built yet. Overflow is the global
+placer's final overflow, because no global route has run yet. No run has
+reached routing, so there is no DRC count.
+
+.. table::
+
+   ===  =======  ============  ========  ===========  =========  ========  =====  ============
+   Run  Commit   Stage         WNS (ps)  TNS (ns)     Hold (ps)  Overflow  DRC    Area (um2)
+   ===  =======  ============  ========  ===========  =========  ========  =====  ============
+   r01  a1b093c  synthesis     -         -            -          -         -      37,135
+   r02  a1b093c  placement     -677.3    -759.7       -12.5      0.0998    -      35,149
+   r03  14fc4bb  detail place  -594.2    -226.0       -12.2      0.0995    -      30,675
+   ===  =======  ============  ========  ===========  =========  ========  =====  ============
+
+Area is the standard-cell area without the 7,404 um2 of the macros.
