@@ -25,8 +25,8 @@ specification unless another document is named.
          with i1,3 as a beam offset, which a gNB decodes             theta_p (section 4.7), half sums captured        against the codebook, bench case
          as another precoder                                          (section 4.5), 4x4 Gram entries (section 4.6)    ``codebook`` (RI = 3 and 4)
    R2    Q without the 1/v normalization: a beam with     high      c = 1 / (v P sigma^2) (section 4.8)              model capacity test, bench case ``codebook``
-         polarization powers A and 0.01 A, A/sigma^2 = 1,                                                             (rank 1 must win)
-         reports RI = 2
+         polarization powers A and 0.01 A and                                                                         (rank 1 must win)
+         A/sigma^2 = 1 reports RI = 2
    R3    Sum of LDL pivots gives log2 det (Shannon), not  medium    inverse diagonal by back-substitution            model test against a direct inverse
          the MMSE term of each layer                                 (section 4.8)
    R4    One beam in two capture slots: beams (5, 2) and  medium    every distinct beam captured once, slot map      bench case ``codebook``, first report of

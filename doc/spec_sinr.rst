@@ -36,8 +36,8 @@ The formats are listed in the next table.
 **Floating point.** A working value is (s, e, m) with the value
 (-1)^s m 2^(e - 15), an exponent e from -128 to 127 and a mantissa m from
 2^15 to 2^16 - 1, or zero (s = e = m = 0). An integer x with its highest
-set bit h of |x| becomes m = |x| >>> (h - 15) for h >= 15, else
-|x| << (15 - h), e = h and s the sign of x. Every rounding truncates the
+set bit h of abs(x) becomes m = abs(x) >>> (h - 15) for h >= 15, else
+abs(x) << (15 - h), e = h and s the sign of x. Every rounding truncates the
 magnitude, so it rounds toward zero. A result whose exponent would be
 below -128 is zero, and one above 127 becomes (s, 127, 2^16 - 1).
 
@@ -81,8 +81,8 @@ p = P >>> 13 with e_p = e_b + e_c, so that its value is p 2^(e_p - 17). If
 b or c is zero the result is a. If a is zero the result is p normalized.
 Otherwise E = max(e_a, e_p), the terms 4 m_a >>> min(E - e_a, 31) and
 p >>> min(E - e_p, 31) are added with their signs into t, and t is
-normalized: with h the highest set bit of |t|, m = |t| >>> (h - 15) or
-|t| << (15 - h), e = E + h - 17, and t = 0 gives zero.
+normalized: with h the highest set bit of abs(t), m = abs(t) >>> (h - 15) or
+abs(t) << (15 - h), e = E + h - 17, and t = 0 gives zero.
 
 **Reciprocal.** recip(D) first replaces a pivot D below F = float(v sigma^2)
 by F, comparing sign, exponent and mantissa. The seed is
@@ -112,7 +112,7 @@ Re N_ik = fma(fma(Re N_ik, -Re L_ij, Re N_jk), Im L_ij, Im N_jk) and
 Im N_ik = fma(fma(Im N_ik, -Re L_ij, Im N_jk), -Im L_ij, Re N_jk).
 Then x_k starts at r_k and takes, for i = k + 1 to v in turn,
 x_k = fma(x_k, fma(fma(0, Re N_ik, Re N_ik), Im N_ik, Im N_ik), r_i),
-which is [A^-1]_kk = sum over i >= k of |N_ik|^2 / D_i.
+which is [A^-1]_kk = sum over i >= k of abs(N_ik)^2 / D_i.
 
 **Layer term.** With G(x) = 256 e + G_T[(m >>> 8) & 127] and
 G_T[i] = floor(256 log2(1 + (i + 0.5) / 128) + 0.5), the term of layer k

@@ -266,18 +266,17 @@ is a half-array port.
 
 .. table::
 
-   ========  =====================================  ============================
-   e         Entry                                  Use
-   ========  =====================================  ============================
-   3f + 0    R((f, 0), (f, 0)), f = 0 to 3          rank 1 and 2
-   3f + 1    R((f, 1), (f, 1))
-   3f + 2    R((f, 0), (f, 1))
-   12 + 4(f - 1) + 2 pa + pb
-             R((0, pa), (f, pb)), f = 1 to 3        rank 2 cross terms
-   24 to 33  R(u, u') for u <= u' in the order      rank 3 and 4
-             (0,0) (0,1) (0,2) (0,3) (1,1) (1,2)
-             (1,3) (2,2) (2,3) (3,3)
-   ========  =====================================  ============================
+   ==========================  =====================================  ==================
+   e                           Entry                                  Use
+   ==========================  =====================================  ==================
+   3f + 0                      R((f, 0), (f, 0)), f = 0 to 3          rank 1 and 2
+   3f + 1                      R((f, 1), (f, 1))
+   3f + 2                      R((f, 0), (f, 1))
+   12 + 4(f - 1) + 2 pa + pb   R((0, pa), (f, pb)), f = 1 to 3        rank 2 cross terms
+   24 to 33                    R(u, u') for u <= u' in the order      rank 3 and 4
+                               (0,0) (0,1) (0,2) (0,3) (1,1) (1,2)
+                               (1,3) (2,2) (2,3) (3,3)
+   ==========================  =====================================  ==================
 
 The diagonal entries are real. Their imaginary part is stored as 0.
 
@@ -354,7 +353,7 @@ The capacity of a hypothesis is the sum over its layers k of
 -log2 [(I + Q)^-1]_kk. It is computed from the decomposition
 I + Q = L D L^H with one reciprocal per pivot, the diagonal of the
 inverse by back-substitution,
-[(I + Q)^-1]_kk = sum over j >= k of |(L^-1)_jk|^2 / D_j,
+[(I + Q)^-1]_kk = sum over j >= k of abs((L^-1)_jk)^2 / D_j,
 and a log2 table. Section 4.8.1 fixes every number format, rounding and
 saturation, and the reference model follows it bit for bit.
 
@@ -584,15 +583,15 @@ and valid in cycle c + 3.
 
 .. table::
 
-   ======================  ===============  ================================  ================
-   Instance                Macro            Content                           Address
-   ======================  ===============  ================================  ================
-   u_ebuf.u_ram            fakeram7_128x64  estimates, two subband slots      64 slot + word
-   u_acc.u_ram_even, _odd  fakeram7_128x64  report power of even, odd beams   b >> 1
-   u_trk.u_grid_0 to _3    fakeram_256x64   grid value G of beams b & 3 = k   64 resource + g
-   u_cap.u_ram_pol0, _pol1 fakeram_256x128  captured coefficients             12 s + slot
-   u_cov.u_ram             fakeram_256x64   covariance slots, result area     see below
-   ======================  ===============  ================================  ================
+   ========================  ===============  ================================  ================
+   Instance                  Macro            Content                           Address
+   ========================  ===============  ================================  ================
+   u_ebuf.u_ram              fakeram7_128x64  estimates, two subband slots      64 slot + word
+   u_acc.u_ram_even, _odd    fakeram7_128x64  report power of even, odd beams   b >> 1
+   u_trk.u_grid_0 to _3      fakeram_256x64   grid value G of beams b & 3 = k   64 resource + g
+   u_cap.u_ram_pol0, _pol1   fakeram_256x128  captured coefficients             12 s + slot
+   u_cov.u_ram               fakeram_256x64   covariance slots, result area     see below
+   ========================  ===============  ================================  ================
 
 The covariance RAM holds two covariance slots and the result area. The
 entries of subband s are at 68 (s & 1) + e. The result area holds three
@@ -623,16 +622,16 @@ from ``xform_start`` of the report's first subband on.
 
 .. table::
 
-   ==================================  =========  ==========================================
-   Signal                              Edge       Receivers
-   ==================================  =========  ==========================================
-   load_start, load_slot               P          u_ebuf
-   xform_start, xform_context          P + 64     u_proj, u_acc, u_trk, u_cap
-   cov_start, cov_context              P + PERIOD u_cap, u_cov
-   sinr_start, sinr_context            P + 2 PER. u_sinr
-   tail_start, tail_context            P + 3 PER. u_sinr (last subband of a valid report)
-   report_ready, report_ready_buffer   E          u_out
-   ==================================  =========  ==========================================
+   ==================================  ============  ==========================================
+   Signal                              Edge          Receivers
+   ==================================  ============  ==========================================
+   load_start, load_slot               P             u_ebuf
+   xform_start, xform_context          P + 64        u_proj, u_acc, u_trk, u_cap
+   cov_start, cov_context              P + PERIOD    u_cap, u_cov
+   sinr_start, sinr_context            P + 2 PERIOD  u_sinr
+   tail_start, tail_context            P + 3 PERIOD  u_sinr (last subband of a valid report)
+   report_ready, report_ready_buffer   E             u_out
+   ==================================  ============  ==========================================
 
 7.2 Data paths between units
 ----------------------------

@@ -88,14 +88,15 @@ outputs during and after each reset.
    +case=malformed                     every frame error, stray beats, a held header             S3, S5
    +case=codebook                      directed beams and channels, RI = 1 to 4                  R1, R2, R4, R5,
                                                                                                  S1, S2
-   +case=extremes                      full-scale estimates and beam-power ties, saturating    R1, R5, R14
+   +case=extremes                      full-scale estimates and beam-power ties, saturating      R1, R5, R14
                                        and very large noise, every p of ranks 3 and 4, S = 17
                                        and 18, back-to-back short reports
-   +test=regport +seed=1               register map, access types, unmapped addresses, counters, R8, S4
-                                       ENABLE, rank restriction, clears; each reset alone and
-                                       both at 40 ns in every reg_clk cycle of a read and a
-                                       write, an access in the first cycle after each reset,
-                                       a request held across a core reset, a core reset with a
+   +test=regport +seed=1               register map, access types, unmapped addresses,           R8, S4
+                                       counters, ENABLE, rank restriction, clears,
+                                       each reset alone and both at 40 ns in every
+                                       reg_clk cycle of a read and a write, an access
+                                       in the first cycle after each reset, a request
+                                       held across a core reset, a core reset with a
                                        report word waiting
    +test=regport +seed=2 ...           the same from a random start state and another phase      R8, S4
    ==================================  ========================================================  ==================
