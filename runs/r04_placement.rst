@@ -28,6 +28,11 @@ covariance RAMs east of it.
    hold_wns_fast                -12.2 ps
    start_utilization            0.5309
 
+A second run of the same commit, in a clean clone by ``.ci/run`` on 4
+threads, reached detailed placement in 24.5 minutes of flow time and gave
+-695.1 ps, so placement results at this size differ between runs by
+about 2% of the period.
+
 The worst paths are still the twiddle selects of u_proj, now from one
 stage tag through 13 levels of BUFx2 before the element's row logic:
 
