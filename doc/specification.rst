@@ -105,6 +105,12 @@ the minimum. Both minimums are 40 ns (8 reg_clk periods, 35 clk periods).
 A reset pulse of that length, alone or with the other reset, at any
 point of a transfer, leaves the block in its reset state.
 
+At power-up both resets must be asserted together for at least the
+minimum length. A domain that has never been reset holds unknown
+handshake levels, and the other domain would take them as an access,
+so a reset of one domain alone is defined only once both domains have
+been reset.
+
 After ``rst_n`` is sampled high at clk edge 0 (the first rising edge
 with ``rst_n`` high), the synchronizer releases the core reset after
 edge 1, and ``est_ready`` is first high in the cycle after edge 2, so
