@@ -44,3 +44,4 @@ mutants:
 
 include tests/reset/reset.mk
 -include flow/flow.mk
+include flow/signoff.mk
