@@ -4,7 +4,7 @@
 source flow/common.tcl
 set stage detail_place
 file mkdir $build_dir/$stage
-load_stage place
+load_stage stitch
 check_constraints $stage
 
 set_wire_models

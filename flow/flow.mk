@@ -45,6 +45,7 @@ $(eval $(call content_stamp,floorplan,flow/floorplan.tcl $(FLOW_COMMON)))
 $(eval $(call content_stamp,pdn,flow/pdn.tcl $(FLOW_COMMON)))
 $(eval $(call content_stamp,scan,flow/scan.tcl $(FLOW_COMMON)))
 $(eval $(call content_stamp,place,flow/place.tcl $(FLOW_COMMON)))
+$(eval $(call content_stamp,stitch,flow/stitch.tcl scripts/scan_check.tcl $(FLOW_COMMON)))
 $(eval $(call content_stamp,detail_place,flow/detail_place.tcl $(FLOW_COMMON)))
 $(eval $(call content_stamp,repair,flow/repair.tcl $(FLOW_COMMON)))
 
@@ -71,7 +72,11 @@ $(BUILD_DIR)/scan/$(DESIGN).odb: $(BUILD_DIR)/pdn/$(DESIGN).odb $(STAMPS)/scan.s
 $(BUILD_DIR)/place/$(DESIGN).odb: $(BUILD_DIR)/scan/$(DESIGN).odb $(STAMPS)/place.sha
 	$(call run_openroad,flow/place.tcl)
 
-$(BUILD_DIR)/detail_place/$(DESIGN).odb: $(BUILD_DIR)/place/$(DESIGN).odb $(STAMPS)/detail_place.sha
+# Chains are stitched by location once the cells are placed
+$(BUILD_DIR)/stitch/$(DESIGN).odb: $(BUILD_DIR)/place/$(DESIGN).odb $(STAMPS)/stitch.sha
+	$(call run_openroad,flow/stitch.tcl)
+
+$(BUILD_DIR)/detail_place/$(DESIGN).odb: $(BUILD_DIR)/stitch/$(DESIGN).odb $(STAMPS)/detail_place.sha
 	$(call run_openroad,flow/detail_place.tcl)
 
 # Setup repair is a stage of its own, outside the CI part of the flow,
@@ -86,14 +91,15 @@ $(BUILD_DIR)/detail_place/$(DESIGN).png: $(BUILD_DIR)/detail_place/$(DESIGN).odb
 # ------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------
-.PHONY: synth floorplan pdn scan place detail_place repair layout_image flow-place check-floorplan \
-        check-floorplan-bad clean-flow
+.PHONY: synth floorplan pdn scan place stitch detail_place repair layout_image flow-place check-floorplan \
+        check-floorplan-bad scan-shift scan-shift-bad scan-check-bad clean-flow
 
 synth:        $(BUILD_DIR)/synth/$(DESIGN).v
 floorplan:    $(BUILD_DIR)/floorplan/$(DESIGN).odb
 pdn:          $(BUILD_DIR)/pdn/$(DESIGN).odb
 scan:         $(BUILD_DIR)/scan/$(DESIGN).odb
 place:        $(BUILD_DIR)/place/$(DESIGN).odb
+stitch:       $(BUILD_DIR)/stitch/$(DESIGN).odb
 detail_place: $(BUILD_DIR)/detail_place/$(DESIGN).odb
 repair:       $(BUILD_DIR)/repair/$(DESIGN).odb
 layout_image: $(BUILD_DIR)/detail_place/$(DESIGN).png
@@ -103,6 +109,7 @@ flow-place: detail_place layout_image check-floorplan
 
 check-floorplan: $(BUILD_DIR)/detail_place/$(DESIGN).odb
 	$(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+	tclsh scripts/scan_check.tcl $(BUILD_DIR)/stitch/scan_chains.txt $(BUILD_DIR)/stitch/scan_flops.txt
 
 # The check must run on a floorplan that breaks its rules and reject it.
 # A crash is no rejection, so the verdict line is required.
@@ -113,6 +120,21 @@ check-floorplan-bad:
 	grep -E '^(FAIL|PASS) ' $(BUILD_DIR)/check_floorplan_bad/check.log
 	grep -q 'floorplan check: [0-9]* rules failed' $(BUILD_DIR)/check_floorplan_bad/check.log
 
+# Scan shift through every chain of the stitched netlist, and the same
+# run on a netlist with one chain broken, which must fail
+scan-shift: $(BUILD_DIR)/stitch/$(DESIGN).odb
+	$(PYTHON) tests/scan/scan_shift.py
+
+scan-shift-bad: $(BUILD_DIR)/stitch/$(DESIGN).odb
+	! $(PYTHON) tests/scan/scan_shift.py --break-file tests/cases/scan_shift_bad/break.txt \
+	  --work $(BUILD_DIR)/scan_shift_bad > $(BUILD_DIR)/scan_shift_bad.log 2>&1
+	grep -E '^(ERROR|chain  7|scan shift)' $(BUILD_DIR)/scan_shift_bad.log
+	grep -q '^scan shift: 15 passed, 1 failed$$' $(BUILD_DIR)/scan_shift_bad.log
+
+# The chain rules on chain lists that break them
+scan-check-bad:
+	bash tests/scan/check_cases.sh
+
 clean-flow:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/pdn $(BUILD_DIR)/scan \
-	  $(BUILD_DIR)/place $(BUILD_DIR)/detail_place
+	  $(BUILD_DIR)/place $(BUILD_DIR)/stitch $(BUILD_DIR)/detail_place
