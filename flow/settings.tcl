@@ -44,7 +44,7 @@ set corner_tag(fast) FF
 set synth_dont_use    {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
 set synth_tie_high    {TIEHIx1_ASAP7_75t_L H}
 set synth_tie_low     {TIELOx1_ASAP7_75t_L L}
-set synth_delay_ps    850
+set synth_delay_ps    700
 set synth_driver_cell BUFx2_ASAP7_75t_L
 set synth_load_ff     3.898
 set synth_units       {u_regs u_seq u_ebuf u_proj u_acc u_trk u_cap u_cov u_sinr u_out}

@@ -31,7 +31,7 @@ module anemone_pmi_proj
 
   localparam int CYCLES      = 2048 / LANES;
   localparam int COUNT_BITS  = (LANES > 4) ? 8 : 9;
-  localparam int STAGES      = 9;
+  localparam int STAGES      = 10;
   localparam int START_INDEX = 56;
 
   // ------------------------------------------------------------------
@@ -39,10 +39,11 @@ module anemone_pmi_proj
   // ------------------------------------------------------------------
   // Reading starts two cycles after operand word 56, so pair 7 of the
   // first block is read the cycle after word 63 is written. The file
-  // takes writes of the next subband only after the last read.
+  // takes writes of the next subband only after the last read. Each
+  // element registers its own pair select from the next count.
   logic                  running;
   logic [COUNT_BITS-1:0] count;
-  logic [7:0]            read_select;
+  logic [COUNT_BITS-1:0] count_next;
   logic                  start;
 
   assign start = operand_valid && (operand_index == 6'(START_INDEX));
@@ -57,18 +58,22 @@ module anemone_pmi_proj
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (start) begin
-      count       <= '0;
-      read_select <= 8'b0000_0001;
+      count_next = '0;
     end else if (running) begin
-      count       <= count + 1'b1;
-      read_select <= {read_select[6:0], read_select[7]};
+      count_next = count + 1'b1;
+    end else begin
+      count_next = count;
     end
   end
 
+  always_ff @(posedge clk) begin
+    count <= count_next;
+  end
+
   // The transform needs no context. Its start follows the operands,
-  // which must arrive at most six cycles after their reads so that
+  // which must arrive at most five cycles after their reads so that
   // the last power word still falls inside the window.
   assert property (@(posedge clk) disable iff (rst) xform_start |-> $past(running));
 
@@ -102,19 +107,25 @@ module anemone_pmi_proj
   endfunction
 
   logic [7:0] read_beam;
+  logic [7:0] next_beam;
+  logic [7:0] twiddle_beam;
   logic [7:0] lanes_beam;
 
   assign read_beam    = block_beam(count);
+  assign next_beam    = block_beam(count_next);
+  assign twiddle_beam = block_beam(tag_count[2]);
   assign lanes_beam   = block_beam(tag_count[6]);
 
   // ------------------------------------------------------------------
   // Datapath clock, open while the pipeline holds a pair
   // ------------------------------------------------------------------
+  // It also opens at the start, when the elements take the select of
+  // the first pair.
   logic datapath_busy;
   logic datapath_clk;
 
   always_comb begin
-    datapath_busy = running;
+    datapath_busy = start | running;
     for (int k = 1; k <= STAGES; k++) begin
       datapath_busy = datapath_busy | tag_valid[k];
     end
@@ -130,7 +141,7 @@ module anemone_pmi_proj
   // ------------------------------------------------------------------
   // Operand file
   // ------------------------------------------------------------------
-  logic [511:0] pair_words;
+  logic [63:0][63:0] words;
 
   anemone_pmi_proj_operands u_operands (
     .clk        (clk),
@@ -138,72 +149,64 @@ module anemone_pmi_proj
     .write      (operand_valid),
     .write_index(operand_index),
     .write_data (operand_data),
-    .read_select(read_select),
-    .read_data  (pair_words)
+    .words      (words)
   );
 
   // ------------------------------------------------------------------
   // Stages 1 to 6: one element per n1
   // ------------------------------------------------------------------
+  // Each element reads its own words 8 p + n1 and registers its own
+  // copies of the selects from the sequence.
   logic signed [7:0][17:0] z_re;
   logic signed [7:0][17:0] z_im;
   logic signed [7:0][17:0] odd_re;
   logic signed [7:0][17:0] odd_im;
 
-  // Each element takes its own registered copy of the twiddle and
-  // column selects, because one copy fans out to every bit of all eight
-  // elements and missed timing through its buffer tree.
-  logic [7:0] early_combine_beam;
-  logic [7:0] early_twiddle_beam;
-
-  assign early_combine_beam = block_beam(count);
-  assign early_twiddle_beam = block_beam(tag_count[2]);
-
   for (genvar n1 = 0; n1 < 8; n1++) begin : g_element
-    logic       local_odd_m;
-    logic [1:0] local_t;
+    logic [7:0][63:0] element_words;
 
-    always_ff @(posedge clk) begin
-      local_odd_m <= early_combine_beam[5];
-      local_t     <= early_twiddle_beam[4:3];
+    for (genvar p = 0; p < 8; p++) begin : g_pair
+      assign element_words[p] = words[8 * p + n1];
     end
 
     anemone_pmi_proj_element #(
       .N1(n1)
     ) u_element (
-      .clk          (datapath_clk),
-      .column0      (pair_words[64 * n1 +: 32]),
-      .column1      (pair_words[64 * n1 + 32 +: 32]),
-      .m            (read_beam[7:5]),
-      .odd_m        (local_odd_m),
-      .t_prepare    (local_t),
-      .t_product    (local_t),
-      .z_re         (z_re[n1]),
-      .z_im         (z_im[n1]),
-      .odd_re       (odd_re[n1]),
-      .odd_im       (odd_im[n1])
+      .clk      (datapath_clk),
+      .words    (element_words),
+      .pair_next(count_next[2:0]),
+      .m_next   (next_beam[7:5]),
+      .odd_m    (read_beam[5]),
+      .block_t  (twiddle_beam[4:3]),
+      .z_re     (z_re[n1]),
+      .z_im     (z_im[n1]),
+      .odd_re   (odd_re[n1]),
+      .odd_im   (odd_im[n1])
     );
   end
 
   // ------------------------------------------------------------------
-  // Stage 7: half sums and beam values
+  // Stage 7: half sums
   // ------------------------------------------------------------------
-  logic signed [LANES-1:0][20:0] value_re;
-  logic signed [LANES-1:0][20:0] value_im;
+  logic signed [3:0][17:0] r45_re;
+  logic signed [3:0][17:0] r45_im;
+
+  for (genvar n1 = 1; n1 < 8; n1 += 2) begin : g_r45
+    assign r45_re[n1 >> 1] = odd_re[n1];
+    assign r45_im[n1 >> 1] = odd_im[n1];
+  end
 
   anemone_pmi_proj_lanes u_lanes (
-    .clk         (datapath_clk),
-    .z_re        (z_re),
-    .z_im        (z_im),
-    .odd_re      (odd_re),
-    .odd_im      (odd_im),
-    .half        (lanes_beam[2]),
-    .h0_re       (lane_h0_re),
-    .h0_im       (lane_h0_im),
-    .h1_re       (lane_h1_re),
-    .h1_im       (lane_h1_im),
-    .value_re    (value_re),
-    .value_im    (value_im)
+    .clk   (datapath_clk),
+    .z_re  (z_re),
+    .z_im  (z_im),
+    .odd_re(r45_re),
+    .odd_im(r45_im),
+    .half  (lanes_beam[2]),
+    .h0_re (lane_h0_re),
+    .h0_im (lane_h0_im),
+    .h1_re (lane_h1_re),
+    .h1_im (lane_h1_im)
   );
 
   assign lane_valid = tag_valid[7];
@@ -211,18 +214,20 @@ module anemone_pmi_proj
   assign lane_pair  = tag_count[7][2:0];
 
   // ------------------------------------------------------------------
-  // Stages 8 to 10: squares, pair sums and power words
+  // Stages 8 to 11: beam values, squares, pair sums and power words
   // ------------------------------------------------------------------
   anemone_pmi_proj_power u_power (
     .clk         (clk),
     .datapath_clk(datapath_clk),
     .rst         (rst),
-    .value_re    (value_re),
-    .value_im    (value_im),
-    .pair_valid  (tag_valid[9]),
-    .pair_first  (tag_count[9][2:0] == 3'd0),
-    .pair_last   (tag_count[9][2:0] == 3'd7),
-    .block_beam  (block_beam(tag_count[9])),
+    .h0_re       (lane_h0_re),
+    .h0_im       (lane_h0_im),
+    .h1_re       (lane_h1_re),
+    .h1_im       (lane_h1_im),
+    .pair_valid  (tag_valid[10]),
+    .pair_first  (tag_count[10][2:0] == 3'd0),
+    .pair_last   (tag_count[10][2:0] == 3'd7),
+    .block_beam  (block_beam(tag_count[10])),
     .power_valid (power_valid),
     .power_beam  (power_beam),
     .power_value (power_value)

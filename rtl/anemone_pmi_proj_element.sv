@@ -6,12 +6,11 @@ module anemone_pmi_proj_element #(
   parameter int N1 = 0
 ) (
   input  logic               clk,
-  input  logic [31:0]        column0,
-  input  logic [31:0]        column1,
-  input  logic [2:0]         m,
+  input  logic [7:0][63:0]   words,
+  input  logic [2:0]         pair_next,
+  input  logic [2:0]         m_next,
   input  logic               odd_m,
-  input  logic [1:0]         t_prepare,
-  input  logic [1:0]         t_product,
+  input  logic [1:0]         block_t,
   output logic signed [17:0] z_re,
   output logic signed [17:0] z_im,
   output logic signed [17:0] odd_re,
@@ -201,18 +200,6 @@ module anemone_pmi_proj_element #(
     return term_a + term_b + 18'(use_a && negate_a) + 18'(use_b && negate_b);
   endfunction
 
-  logic signed [15:0] h0_re;
-  logic signed [15:0] h0_im;
-  logic signed [15:0] h1_re;
-  logic signed [15:0] h1_im;
-  logic signed [17:0] combine_re;
-  logic signed [17:0] combine_im;
-
-  assign h0_re = column0[15:0];
-  assign h0_im = column0[31:16];
-  assign h1_re = column1[15:0];
-  assign h1_im = column1[31:16];
-
   // re and im of j^(m >> 1) h1, and for odd m the R45 inputs (a - b, a + b).
   // The terms are chosen by m ahead of one adder per part.
   typedef struct packed {
@@ -222,10 +209,9 @@ module anemone_pmi_proj_element #(
     logic negate_b;
   } terms_t;
 
-  terms_t terms_re;
-  terms_t terms_im;
-
-  always_comb begin
+  function automatic terms_t m_terms(input logic [2:0] m, input logic imaginary);
+    terms_t terms_re;
+    terms_t terms_im;
     case (m)
       3'd0: begin
         terms_re = '{1'b1, 1'b0, 1'b0, 1'b0};
@@ -260,7 +246,48 @@ module anemone_pmi_proj_element #(
         terms_im = '{1'b1, 1'b1, 1'b1, 1'b0};
       end
     endcase
+    return imaginary ? terms_im : terms_re;
+  endfunction
+
+  // Pair select and terms of the pair read in this cycle, one select
+  // copy per column. Every select of the element is a register of its
+  // own, kept through synthesis, because flat synthesis merges equal
+  // registers and one merged copy then drives all eight elements.
+  logic [1:0][7:0] read_select;
+  terms_t          terms_re;
+  terms_t          terms_im;
+
+  (* keep *) always_ff @(posedge clk) begin
+    read_select[0] <= 8'(1) << pair_next;
+    read_select[1] <= 8'(1) << pair_next;
+    terms_re       <= m_terms(m_next, 1'b0);
+    terms_im       <= m_terms(m_next, 1'b1);
   end
+
+  // Pair read, one-hot select
+  logic [31:0] column0;
+  logic [31:0] column1;
+
+  always_comb begin
+    column0 = '0;
+    column1 = '0;
+    for (int p = 0; p < 8; p++) begin
+      column0 = column0 | (words[p][31:0] & {32{read_select[0][p]}});
+      column1 = column1 | (words[p][63:32] & {32{read_select[1][p]}});
+    end
+  end
+
+  logic signed [15:0] h0_re;
+  logic signed [15:0] h0_im;
+  logic signed [15:0] h1_re;
+  logic signed [15:0] h1_im;
+  logic signed [17:0] combine_re;
+  logic signed [17:0] combine_im;
+
+  assign h0_re = column0[15:0];
+  assign h0_im = column0[31:16];
+  assign h1_re = column1[15:0];
+  assign h1_im = column1[31:16];
 
   assign combine_re = combine(h1_re, terms_re.use_a, terms_re.negate_a, h1_im, terms_re.use_b, terms_re.negate_b);
   assign combine_im = combine(h1_re, terms_im.use_a, terms_im.negate_a, h1_im, terms_im.use_b, terms_im.negate_b);
@@ -309,6 +336,24 @@ module anemone_pmi_proj_element #(
   localparam logic [SUM_BITS-1:0] EVEN_CORRECTION = x_correction(UNIT);
   localparam logic [SUM_BITS-1:0] ODD_CORRECTION  = x_correction(R45);
 
+  // Copies of odd m, each selecting a group of rows of one part
+  localparam int ODD_GROUPS = 3;
+
+  logic [ODD_GROUPS-1:0] odd_m_re;
+  logic [ODD_GROUPS-1:0] odd_m_im;
+
+  // One register a copy, because synthesis narrows a register whose
+  // bits all repeat one input, as it does a sign extension.
+  for (genvar g = 0; g < ODD_GROUPS; g++) begin : g_odd_m
+    (* keep *) always_ff @(posedge clk) begin
+      odd_m_re[g] <= odd_m;
+    end
+
+    (* keep *) always_ff @(posedge clk) begin
+      odd_m_im[g] <= odd_m;
+    end
+  end
+
   logic [X_SLOTS:0][SUM_BITS-1:0] x_rows_re;
   logic [X_SLOTS:0][SUM_BITS-1:0] x_rows_im;
 
@@ -316,13 +361,13 @@ module anemone_pmi_proj_element #(
     x_rows_re[0] = digit_row(19'(s1_h0_re), 16, EVEN_DIGITS[0]);
     x_rows_im[0] = digit_row(19'(s1_h0_im), 16, EVEN_DIGITS[0]);
     for (int slot = 1; slot < X_SLOTS; slot++) begin
-      x_rows_re[slot] = odd_m ? digit_row(19'(s1_combine_re), 18, ODD_DIGITS[slot])
-                              : digit_row(19'(s1_combine_re), 18, EVEN_DIGITS[slot]);
-      x_rows_im[slot] = odd_m ? digit_row(19'(s1_combine_im), 18, ODD_DIGITS[slot])
-                              : digit_row(19'(s1_combine_im), 18, EVEN_DIGITS[slot]);
+      x_rows_re[slot] = odd_m_re[slot * ODD_GROUPS / (X_SLOTS + 1)] ? digit_row(19'(s1_combine_re), 18, ODD_DIGITS[slot])
+                                                                    : digit_row(19'(s1_combine_re), 18, EVEN_DIGITS[slot]);
+      x_rows_im[slot] = odd_m_im[slot * ODD_GROUPS / (X_SLOTS + 1)] ? digit_row(19'(s1_combine_im), 18, ODD_DIGITS[slot])
+                                                                    : digit_row(19'(s1_combine_im), 18, EVEN_DIGITS[slot]);
     end
-    x_rows_re[X_SLOTS] = odd_m ? ODD_CORRECTION : EVEN_CORRECTION;
-    x_rows_im[X_SLOTS] = odd_m ? ODD_CORRECTION : EVEN_CORRECTION;
+    x_rows_re[X_SLOTS] = odd_m_re[ODD_GROUPS - 1] ? ODD_CORRECTION : EVEN_CORRECTION;
+    x_rows_im[X_SLOTS] = odd_m_im[ODD_GROUPS - 1] ? ODD_CORRECTION : EVEN_CORRECTION;
   end
 
   logic [SUM_BITS-1:0] x_sum_re;
@@ -406,36 +451,36 @@ module anemone_pmi_proj_element #(
       s6_z_im <= s5_z_im;
     end
 
-    assign odd_re = s6_z_re;
-    assign odd_im = s6_z_im;
-
   end else if (N1 == 4) begin : g_eighth
 
-    // T(4 t) is 1, T(4), j or j T(4), and x T(4) is exactly R45(x)
+    // T(4 t) is 1, T(4), j or j T(4), and x T(4) is exactly R45(x).
+    // Each part has its own copy of t.
+    logic [1:0] t_re;
+    logic [1:0] t_im;
+
+    (* keep *) always_ff @(posedge clk) begin
+      t_re <= block_t;
+      t_im <= block_t;
+    end
+
     logic signed [18:0] s4_in_re;
     logic signed [18:0] s4_in_im;
     logic               s4_rotate;
 
     always_ff @(posedge clk) begin
-      case (t_prepare)
-        2'd0: begin
-          s4_in_re <= 19'(s3_x_re);
-          s4_in_im <= 19'(s3_x_im);
-        end
-        2'd1: begin
-          s4_in_re <= 19'(s3_x_re) - 19'(s3_x_im);
-          s4_in_im <= 19'(s3_x_re) + 19'(s3_x_im);
-        end
-        2'd2: begin
-          s4_in_re <= -19'(s3_x_im);
-          s4_in_im <= 19'(s3_x_re);
-        end
-        default: begin
-          s4_in_re <= -19'(s3_x_re) - 19'(s3_x_im);
-          s4_in_im <= 19'(s3_x_re) - 19'(s3_x_im);
-        end
+      case (t_re)
+        2'd0:    s4_in_re <= 19'(s3_x_re);
+        2'd1:    s4_in_re <= 19'(s3_x_re) - 19'(s3_x_im);
+        2'd2:    s4_in_re <= -19'(s3_x_im);
+        default: s4_in_re <= -19'(s3_x_re) - 19'(s3_x_im);
       endcase
-      s4_rotate <= t_prepare[0];
+      case (t_im)
+        2'd0:    s4_in_im <= 19'(s3_x_im);
+        2'd1:    s4_in_im <= 19'(s3_x_re) + 19'(s3_x_im);
+        2'd2:    s4_in_im <= 19'(s3_x_re);
+        default: s4_in_im <= 19'(s3_x_re) - 19'(s3_x_im);
+      endcase
+      s4_rotate <= t_re[0];
     end
 
     logic signed [32:0] r45_re;
@@ -456,12 +501,6 @@ module anemone_pmi_proj_element #(
       s6_z_im <= s5_z_im;
     end
 
-    // Odd lanes take j^2 z = -z
-    always_ff @(posedge clk) begin
-      odd_re <= -s5_z_re;
-      odd_im <= -s5_z_im;
-    end
-
   end else begin : g_twiddle
 
     // Stage 4: re = xr C - xi S and im = xr S + xi C for the k = t n1
@@ -473,22 +512,49 @@ module anemone_pmi_proj_element #(
     localparam logic [3:0][4:0] RE_FIRST       = z_first(1'b0);
     localparam logic [3:0][4:0] IM_FIRST       = z_first(1'b1);
 
-    logic [SLOTS:0][SUM_BITS-1:0] z_rows_re;
-    logic [SLOTS:0][SUM_BITS-1:0] z_rows_im;
-    logic [SLOTS:0][SUM_BITS-1:0] t_rows_re [4];
-    logic [SLOTS:0][SUM_BITS-1:0] t_rows_im [4];
+    // Copies of t, each selecting a group of rows of one part
+    localparam int T_GROUPS = 6;
 
-    for (genvar t = 0; t < 4; t++) begin : g_t
-      for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
-        assign t_rows_re[t][slot] = digit_row((slot < RE_FIRST[t]) ? 19'(s3_x_re) : 19'(s3_x_im), 18, RE_DIGITS[t][slot]);
-        assign t_rows_im[t][slot] = digit_row((slot < IM_FIRST[t]) ? 19'(s3_x_re) : 19'(s3_x_im), 18, IM_DIGITS[t][slot]);
-      end
-      assign t_rows_re[t][SLOTS] = RE_CORRECTIONS[t];
-      assign t_rows_im[t][SLOTS] = IM_CORRECTIONS[t];
+    logic [T_GROUPS-1:0][1:0] t_re;
+    logic [T_GROUPS-1:0][1:0] t_im;
+
+    (* keep *) always_ff @(posedge clk) begin
+      t_re <= {T_GROUPS{block_t}};
+      t_im <= {T_GROUPS{block_t}};
     end
 
-    assign z_rows_re = t_rows_re[t_product];
-    assign z_rows_im = t_rows_im[t_product];
+    logic [SLOTS:0][SUM_BITS-1:0] z_rows_re;
+    logic [SLOTS:0][SUM_BITS-1:0] z_rows_im;
+    logic [3:0][SLOTS:0][SUM_BITS-1:0] t_rows_re;
+    logic [3:0][SLOTS:0][SUM_BITS-1:0] t_rows_im;
+
+    for (genvar k = 0; k < 4; k++) begin : g_t
+      for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+        assign t_rows_re[k][slot] = digit_row((slot < RE_FIRST[k]) ? 19'(s3_x_re) : 19'(s3_x_im), 18, RE_DIGITS[k][slot]);
+        assign t_rows_im[k][slot] = digit_row((slot < IM_FIRST[k]) ? 19'(s3_x_re) : 19'(s3_x_im), 18, IM_DIGITS[k][slot]);
+      end
+      assign t_rows_re[k][SLOTS] = RE_CORRECTIONS[k];
+      assign t_rows_im[k][SLOTS] = IM_CORRECTIONS[k];
+    end
+
+    for (genvar slot = 0; slot <= SLOTS; slot++) begin : g_select
+      localparam int GROUP = slot * T_GROUPS / (SLOTS + 1);
+
+      always_comb begin
+        case (t_re[GROUP])
+          2'd0:    z_rows_re[slot] = t_rows_re[0][slot];
+          2'd1:    z_rows_re[slot] = t_rows_re[1][slot];
+          2'd2:    z_rows_re[slot] = t_rows_re[2][slot];
+          default: z_rows_re[slot] = t_rows_re[3][slot];
+        endcase
+        case (t_im[GROUP])
+          2'd0:    z_rows_im[slot] = t_rows_im[0][slot];
+          2'd1:    z_rows_im[slot] = t_rows_im[1][slot];
+          2'd2:    z_rows_im[slot] = t_rows_im[2][slot];
+          default: z_rows_im[slot] = t_rows_im[3][slot];
+        endcase
+      end
+    end
 
     logic [SUM_BITS-1:0] z_sum_re;
     logic [SUM_BITS-1:0] z_carry_re;
@@ -628,21 +694,14 @@ module anemone_pmi_proj_element #(
         odd_im <= total_im[31:14];
       end
 
-    end else begin : g_even
-
-      // Even n1 rotates by j^(n1 >> 1) only
-      always_ff @(posedge clk) begin
-        if (N1 == 2) begin
-          odd_re <= -s5_z_im;
-          odd_im <= s5_z_re;
-        end else begin
-          odd_re <= s5_z_im;
-          odd_im <= -s5_z_re;
-        end
-      end
-
     end
 
+  end
+
+  // The lanes turn z of an even n1 by j^(n1 >> 1) themselves
+  if (N1 % 2 == 0) begin : g_even
+    assign odd_re = '0;
+    assign odd_im = '0;
   end
 
   assign z_re = s6_z_re;

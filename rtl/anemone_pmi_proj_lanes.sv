@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------
-// anemone_pmi_proj_lanes.sv -- half sums and beam values per lane
+// anemone_pmi_proj_lanes.sv -- half sums of every lane
 // ----------------------------------------------------------------------
 
 module anemone_pmi_proj_lanes
@@ -8,18 +8,16 @@ module anemone_pmi_proj_lanes
   input  logic                          clk,
   input  logic signed [7:0][17:0]       z_re,
   input  logic signed [7:0][17:0]       z_im,
-  input  logic signed [7:0][17:0]       odd_re,
-  input  logic signed [7:0][17:0]       odd_im,
+  input  logic signed [3:0][17:0]       odd_re,
+  input  logic signed [3:0][17:0]       odd_im,
   input  logic                          half,
   output logic signed [LANES-1:0][19:0] h0_re,
   output logic signed [LANES-1:0][19:0] h0_im,
   output logic signed [LANES-1:0][19:0] h1_re,
-  output logic signed [LANES-1:0][19:0] h1_im,
-  output logic signed [LANES-1:0][20:0] value_re,
-  output logic signed [LANES-1:0][20:0] value_im
+  output logic signed [LANES-1:0][19:0] h1_im
 );
 
-  localparam int SUM_BITS = 21;
+  localparam int SUM_BITS = 20;
 
   // Row of +-v with the sign bit flipped, so that it is unsigned. The
   // rows of a sum leave -2^17 each, and one for each negated term, which
@@ -31,12 +29,10 @@ module anemone_pmi_proj_lanes
   localparam logic [SUM_BITS-1:0] TERM_CORRECTION = SUM_BITS'(-4 * 131072);
 
   // ------------------------------------------------------------------
-  // Stage 7: H0, H1 and y = H0 + H1 of each lane
+  // Stage 7: H0 and H1 of each lane
   // ------------------------------------------------------------------
   // Lane k is beam lane i = k (LANES = 8) or 4 half + k (LANES = 4), so
   // e = k & 1 and i' = i >> 1, and H = sum over r of j^(i' r) u[r].
-  // Each half sum is reduced to carry-save form, and y adds the two
-  // carry-save pairs rather than the resolved half sums.
   for (genvar k = 0; k < LANES; k++) begin : g_lane
 
     localparam int E        = k & 1;
@@ -59,19 +55,34 @@ module anemone_pmi_proj_lanes
       logic [4:0][SUM_BITS-1:0] rows_re;
       logic [4:0][SUM_BITS-1:0] rows_im;
 
+      // Odd lanes take u of an odd n1 = 4 s + r from the element's R45
+      // output (odd_re[n1 >> 1]), and of an even n1 from z, which their
+      // rotation turns by j^(n1 >> 1) as well.
       for (genvar r = 0; r < 4; r++) begin : g_input
-        assign u_re[r] = (E == 0) ? z_re[4 * s + r] : odd_re[4 * s + r];
-        assign u_im[r] = (E == 0) ? z_im[4 * s + r] : odd_im[4 * s + r];
+        localparam int N1 = 4 * s + r;
+
+        if (E == 1 && N1 % 2 == 1) begin : g_odd
+          assign u_re[r] = odd_re[N1 >> 1];
+          assign u_im[r] = odd_im[N1 >> 1];
+        end else begin : g_z
+          assign u_re[r] = z_re[N1];
+          assign u_im[r] = z_im[N1];
+        end
       end
 
-      // j^(i' r) u[r] for r = 0 to 3: the power j^q with q = i' r mod 4
-      // takes (re, im) to (re, im), (-im, re), (-re, -im) or (im, -re).
+      function automatic logic [1:0] extra_turn(input int r);
+        return (E == 1 && r % 2 == 0) ? 2'((4 * s + r) >> 1) : 2'd0;
+      endfunction
+
+      // j^(i' r) u[r] for r = 0 to 3: the power j^q with q = i' r mod 4,
+      // and the extra turn of an odd lane, takes (re, im) to (re, im),
+      // (-im, re), (-re, -im) or (im, -re).
       always_comb begin
         rows_re[4] = TERM_CORRECTION;
         rows_im[4] = TERM_CORRECTION;
         for (int r = 0; r < 4; r++) begin
           logic [1:0] q;
-          q = 2'(int'(step) * r);
+          q = 2'(int'(step) * r) + extra_turn(r);
           case (q)
             2'd0: begin
               rows_re[r] = term_row(u_re[r], 1'b0);
@@ -115,29 +126,6 @@ module anemone_pmi_proj_lanes
 
     end
 
-    logic [SUM_BITS-1:0] value_sum_re;
-    logic [SUM_BITS-1:0] value_carry_re;
-    logic [SUM_BITS-1:0] value_sum_im;
-    logic [SUM_BITS-1:0] value_carry_im;
-
-    anemone_pmi_proj_compressor #(
-      .ROWS (4),
-      .WIDTH(SUM_BITS)
-    ) u_value_re (
-      .rows ({half_sum_re[0], half_carry_re[0], half_sum_re[1], half_carry_re[1]}),
-      .sum  (value_sum_re),
-      .carry(value_carry_re)
-    );
-
-    anemone_pmi_proj_compressor #(
-      .ROWS (4),
-      .WIDTH(SUM_BITS)
-    ) u_value_im (
-      .rows ({half_sum_im[0], half_carry_im[0], half_sum_im[1], half_carry_im[1]}),
-      .sum  (value_sum_im),
-      .carry(value_carry_im)
-    );
-
     // The half sums are held inverted, because the mapped flip-flop has
     // only an inverted output, which then drives the ports directly.
     logic [19:0] h0_inverted_re;
@@ -158,8 +146,6 @@ module anemone_pmi_proj_lanes
       h0_inverted_im <= ~h0_total_im[19:0];
       h1_inverted_re <= ~h1_total_re[19:0];
       h1_inverted_im <= ~h1_total_im[19:0];
-      value_re[k]    <= value_sum_re + value_carry_re;
-      value_im[k]    <= value_sum_im + value_carry_im;
     end
 
     assign h0_re[k] = ~h0_inverted_re;

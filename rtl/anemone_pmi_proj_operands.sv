@@ -3,20 +3,18 @@
 // ----------------------------------------------------------------------
 
 module anemone_pmi_proj_operands (
-  input  logic         clk,
-  input  logic         scan_en,
-  input  logic         write,
-  input  logic [5:0]   write_index,
-  input  logic [63:0]  write_data,
-  input  logic [7:0]   read_select,
-  output logic [511:0] read_data
+  input  logic              clk,
+  input  logic              scan_en,
+  input  logic              write,
+  input  logic [5:0]        write_index,
+  input  logic [63:0]       write_data,
+  output logic [63:0][63:0] words
 );
-
-  logic [63:0] words [64];
 
   // Word storage, each word on its own gated clock. The words are held
   // inverted, because the mapped flip-flop has only an inverted output,
-  // which then feeds the read select without an inverter per bit.
+  // which then feeds the elements' read selects without an inverter per
+  // bit. Each element reads its own eight words.
   for (genvar k = 0; k < 64; k++) begin : g_word
 
     logic        word_enable;
@@ -38,16 +36,6 @@ module anemone_pmi_proj_operands (
 
     assign words[k] = ~word_inverted;
 
-  end
-
-  // Pair read, one-hot select
-  always_comb begin
-    read_data = '0;
-    for (int p = 0; p < 8; p++) begin
-      for (int o = 0; o < 8; o++) begin
-        read_data[64 * o +: 64] = read_data[64 * o +: 64] | (words[8 * p + o] & {64{read_select[p]}});
-      end
-    end
   end
 
 endmodule

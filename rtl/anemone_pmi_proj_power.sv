@@ -8,8 +8,10 @@ module anemone_pmi_proj_power
   input  logic                   clk,
   input  logic                   datapath_clk,
   input  logic                   rst,
-  input  logic [LANES-1:0][20:0] value_re,
-  input  logic [LANES-1:0][20:0] value_im,
+  input  logic [LANES-1:0][19:0] h0_re,
+  input  logic [LANES-1:0][19:0] h0_im,
+  input  logic [LANES-1:0][19:0] h1_re,
+  input  logic [LANES-1:0][19:0] h1_im,
   input  logic                   pair_valid,
   input  logic                   pair_first,
   input  logic                   pair_last,
@@ -22,28 +24,47 @@ module anemone_pmi_proj_power
   localparam int POWER_BITS = 41;
 
   // ------------------------------------------------------------------
-  // Stage 8: yr^2 + yi^2 of each lane in carry-save form
+  // Stage 8: y = H0 + H1 of each lane
   // ------------------------------------------------------------------
-  // |y| is taken as v + s, with v = y ^ s the ones' complement and s the
-  // sign, so that no increment precedes the squares. The square is then
-  // v^2 + s (2 v + 1). Column c of v^2 holds v[c / 2] for even c and
-  // v[i] v[k] for i < k, i + k + 1 = c. The bits of each column are
-  // packed into the lowest rows before the reduction, so that it adds
-  // no bits that are known to be zero.
+  // The beam values are added here rather than with the half sums, so
+  // that the half sums fill their stage alone.
+  logic [LANES-1:0][20:0] s8_value_re;
+  logic [LANES-1:0][20:0] s8_value_im;
+
+  always_ff @(posedge datapath_clk) begin
+    for (int k = 0; k < LANES; k++) begin
+      s8_value_re[k] <= {h0_re[k][19], h0_re[k]} + {h1_re[k][19], h1_re[k]};
+      s8_value_im[k] <= {h0_im[k][19], h0_im[k]} + {h1_im[k][19], h1_im[k]};
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Stage 9: yr^2 + yi^2 of each lane in carry-save form
+  // ------------------------------------------------------------------
+  // With y = u - 2^20 s, u = y[19:0] and s = y[20], the square is
+  // u^2 + 2^40 s - 2^21 s u. Column c of u^2 holds u[c / 2] for even c
+  // and u[i] u[k] for i < k, i + k + 1 = c. The negative term is
+  // written as ~(s & u[i]) in column 21 + i, which leaves 2^21 - 2^41
+  // for each part. Sums are taken modulo 2^41, so the constants of the
+  // two parts come to one bit in column 22. No sign fans out to an
+  // inversion of the value before the squares. The bits of each column
+  // are packed into the lowest rows before the reduction, so that it
+  // adds no bits that are known to be zero.
   typedef struct packed {
     logic       present;
     logic       imaginary;
-    logic [1:0] kind;
+    logic [2:0] kind;
     logic [4:0] first;
     logic [4:0] second;
   } source_t;
 
-  localparam logic [1:0] DIAGONAL = 2'd0;
-  localparam logic [1:0] PRODUCT  = 2'd1;
-  localparam logic [1:0] SIGN     = 2'd2;
-  localparam logic [1:0] SIGNED   = 2'd3;
+  localparam logic [2:0] DIAGONAL = 3'd0;
+  localparam logic [2:0] PRODUCT  = 3'd1;
+  localparam logic [2:0] SIGN     = 3'd2;
+  localparam logic [2:0] NEGATED  = 3'd3;
+  localparam logic [2:0] CONSTANT = 3'd4;
 
-  // Bit 'index' of column c, over v (re) and then w (im)
+  // Bit 'index' of column c, over the real part and then the imaginary
   function automatic source_t column_bit(input int column, input int index);
     source_t source;
     int      found;
@@ -64,17 +85,24 @@ module anemone_pmi_proj_power
           found++;
         end
       end
-      if (column == 0) begin
+      if (column == 40) begin
         if (found == index) begin
           source = '{1'b1, 1'(part), SIGN, 5'd0, 5'd0};
         end
         found++;
-      end else if (column - 1 < 20) begin
+      end
+      if (column >= 21 && column - 21 < 20) begin
         if (found == index) begin
-          source = '{1'b1, 1'(part), SIGNED, 5'(column - 1), 5'd0};
+          source = '{1'b1, 1'(part), NEGATED, 5'(column - 21), 5'd0};
         end
         found++;
       end
+    end
+    if (column == 22) begin
+      if (found == index) begin
+        source = '{1'b1, 1'b0, CONSTANT, 5'd0, 5'd0};
+      end
+      found++;
     end
     return source;
   endfunction
@@ -174,36 +202,38 @@ module anemone_pmi_proj_power
 
   for (genvar k = 0; k < LANES; k++) begin : g_square
 
-    logic [19:0] v_re;
-    logic [19:0] v_im;
+    logic [19:0] u_re;
+    logic [19:0] u_im;
     logic        sign_re;
     logic        sign_im;
     logic        products [POWER_BITS][MAX_HEIGHT];
 
-    assign sign_re = value_re[k][20];
-    assign sign_im = value_im[k][20];
-    assign v_re    = value_re[k][19:0] ^ {20{sign_re}};
-    assign v_im    = value_im[k][19:0] ^ {20{sign_im}};
+    assign sign_re = s8_value_re[k][20];
+    assign sign_im = s8_value_im[k][20];
+    assign u_re    = s8_value_re[k][19:0];
+    assign u_im    = s8_value_im[k][19:0];
 
     // Partial products, packed into the low bits of each column
     for (genvar column = 0; column < POWER_BITS; column++) begin : g_column
       for (genvar index = 0; index < HEIGHTS[0][column]; index++) begin : g_bit
         localparam source_t SOURCE = column_bit(column, index);
 
-        logic [19:0] v;
+        logic [19:0] u;
         logic        sign;
 
-        assign v    = SOURCE.imaginary ? v_im : v_re;
+        assign u    = SOURCE.imaginary ? u_im : u_re;
         assign sign = SOURCE.imaginary ? sign_im : sign_re;
 
         if (SOURCE.kind == DIAGONAL) begin : g_diagonal
-          assign products[column][index] = v[SOURCE.first];
+          assign products[column][index] = u[SOURCE.first];
         end else if (SOURCE.kind == PRODUCT) begin : g_product
-          assign products[column][index] = v[SOURCE.first] & v[SOURCE.second];
+          assign products[column][index] = u[SOURCE.first] & u[SOURCE.second];
         end else if (SOURCE.kind == SIGN) begin : g_sign
           assign products[column][index] = sign;
-        end else begin : g_signed
-          assign products[column][index] = sign & v[SOURCE.first];
+        end else if (SOURCE.kind == NEGATED) begin : g_negated
+          assign products[column][index] = ~(sign & u[SOURCE.first]);
+        end else begin : g_constant
+          assign products[column][index] = 1'b1;
         end
       end
     end
@@ -278,27 +308,27 @@ module anemone_pmi_proj_power
 
   end
 
-  logic [LANES-1:0][POWER_BITS-1:0] s8_sum;
-  logic [LANES-1:0][POWER_BITS-1:0] s8_carry;
+  logic [LANES-1:0][POWER_BITS-1:0] s9_sum;
+  logic [LANES-1:0][POWER_BITS-1:0] s9_carry;
 
   always_ff @(posedge datapath_clk) begin
-    s8_sum   <= square_sum;
-    s8_carry <= square_carry;
+    s9_sum   <= square_sum;
+    s9_carry <= square_carry;
   end
 
   // ------------------------------------------------------------------
-  // Stage 9: |y|^2 of each lane, the add alone in its stage
+  // Stage 10: |y|^2 of each lane, the add alone in its stage
   // ------------------------------------------------------------------
   logic [LANES-1:0][POWER_BITS-1:0] pair_power;
 
   always_ff @(posedge datapath_clk) begin
     for (int k = 0; k < LANES; k++) begin
-      pair_power[k] <= s8_sum[k] + s8_carry[k];
+      pair_power[k] <= s9_sum[k] + s9_carry[k];
     end
   end
 
   // ------------------------------------------------------------------
-  // Stage 10: sum over the eight pairs of a block
+  // Stage 11: sum over the eight pairs of a block
   // ------------------------------------------------------------------
   // The first pair loads its power after the adder, so that the add
   // takes the accumulator straight from its register.

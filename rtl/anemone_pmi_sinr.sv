@@ -485,12 +485,34 @@ module anemone_pmi_sinr
     end
   end
 
+  // First candidate of each rank: 0, 2, 10 and 18
+  function automatic int rank_base(input int v);
+    return (v == 0) ? 0 : 8 * v - 6;
+  endfunction
+
+  // Wideband sum before this subband, read at the emit. A candidate's sum
+  // is written once per subband and emits are at least twelve cycles
+  // apart, so the sum cannot change before the commit that adds to it.
+  logic [3:0][16:0] previous_sum;
+
+  always_comb begin
+    for (int v = 0; v < 4; v++) begin
+      previous_sum[v] = 17'd0;
+      for (int k = 0; k < 8; k++) begin
+        if (!subband.subband_first && k < ((v == 0) ? 2 : 8) && int'(update_local[v]) == k) begin
+          previous_sum[v] = wideband[rank_base(v) + k];
+        end
+      end
+    end
+  end
+
   // Best i2 at the emit, then the finished candidates' fields and sums
   logic              commit;
   logic [3:0]        commit_valid;
   logic [3:0][2:0]   commit_local;
   logic [3:0][11:0]  commit_capacity;
   logic [3:0][1:0]   commit_i2;
+  logic [3:0][16:0]  commit_previous;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -511,14 +533,10 @@ module anemone_pmi_sinr
         commit_local[v]    <= update_local[v];
         commit_capacity[v] <= final_capacity[v];
         commit_i2[v]       <= final_i2[v];
+        commit_previous[v] <= previous_sum[v];
       end
     end
   end
-
-  // First candidate of each rank: 0, 2, 10 and 18
-  function automatic int rank_base(input int v);
-    return (v == 0) ? 0 : 8 * v - 6;
-  endfunction
 
   function automatic int candidate_rank(input int k);
     return (k < 2) ? 0 : (k + 6) / 8;
@@ -530,8 +548,7 @@ module anemone_pmi_sinr
   always_comb begin
     for (int v = 0; v < 4; v++) begin
       commit_field[v] = {subband_cqi(commit_capacity[v], v + 1), commit_i2[v]};
-      commit_sum[v]   = (subband.subband_first ? 17'd0 : wideband[rank_base(v) + int'(commit_local[v])])
-                        + 17'(commit_capacity[v]);
+      commit_sum[v]   = commit_previous[v] + 17'(commit_capacity[v]);
     end
   end
 

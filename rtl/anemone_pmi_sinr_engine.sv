@@ -87,8 +87,10 @@ module anemone_pmi_sinr_engine
   logic [3:0][24:0] floor_values;
   logic [1:0]       floor_rank;
   logic [1:0]       floor_rank_1;
+  logic [1:0]       floor_rank_2;
   logic [33:0]      floor_selected;
   logic [24:0]      floor_converted;
+  logic [24:0]      floor_converted_2;
 
   always_ff @(posedge clk) begin
     for (int v = 0; v < 4; v++) begin
@@ -102,15 +104,20 @@ module anemone_pmi_sinr_engine
     .result   (floor_converted)
   );
 
+  // The floor values sit by the reciprocal and log2 units, so the
+  // conversion is registered before it travels there. A thread's first
+  // use comes long after the floors of a new subband have settled.
   always_ff @(posedge clk) begin
     if (start) begin
       floor_rank <= 2'd0;
     end else begin
       floor_rank <= floor_rank + 2'd1;
     end
-    floor_selected               <= floors[floor_rank];
-    floor_rank_1                 <= floor_rank;
-    floor_values[floor_rank_1]   <= floor_converted;
+    floor_selected             <= floors[floor_rank];
+    floor_rank_1               <= floor_rank;
+    floor_converted_2          <= floor_converted;
+    floor_rank_2               <= floor_rank_1;
+    floor_values[floor_rank_2] <= floor_converted_2;
   end
 
   // ------------------------------------------------------------------

@@ -26,38 +26,48 @@ module anemone_pmi_sinr_fma (
     .carry(product_carry)
   );
 
-  // Case k = 1 is a product of 2^31 or more, one higher in exponent. The
-  // exponent differences d = e_a - e_p and -d of both cases are formed at
-  // once, each from three exponents and a constant.
+  // Case k = 1 is a product of 2^31 or more, one higher in exponent. With
+  // d = e_a - e_b - e_c >= 1 both cases shift product bits 31 to 13 right
+  // by d, so only the other alignments wait for the product's top bit. The
+  // exponent differences are formed from three exponents and a constant.
   logic              product_zero;
   logic              addend_zero;
   logic [9:0]        addend_exponent;
   logic [9:0]        factor_b;
   logic [9:0]        factor_c;
   logic [1:0][9:0]   product_exponent;
-  logic [1:0][9:0]   difference;
+  logic [9:0]        difference;
   logic [1:0][9:0]   negated;
   logic [9:0]        down_sum;
   logic [9:0]        down_carry;
   logic [9:0]        up_sum;
   logic [9:0]        up_carry;
+  logic              addend_larger;
   logic [1:0][9:0]   larger_exponent;
-  logic [1:0][4:0]   product_shift;
-  logic [1:0][4:0]   addend_shift;
-  logic [1:0]        product_kill;
-  logic [1:0]        addend_kill;
+  logic [4:0]        product_shift;
+  logic              product_kill;
+  logic [1:0][17:0]  addend_case;
 
   assign addend_exponent = 10'(signed'(a[23:16]));
   assign factor_b        = 10'(signed'(b[23:16]));
   assign factor_c        = 10'(signed'(c[23:16]));
 
-  // e_a - e_b - e_c - 1 - k and e_b + e_c + k - e_a
+  // e_a - e_b - e_c and e_b + e_c + k - e_a
   always_comb begin
     down_sum   = addend_exponent ^ ~factor_b ^ ~factor_c;
     down_carry = ((addend_exponent & ~factor_b) | (addend_exponent & ~factor_c) | (~factor_b & ~factor_c)) << 1;
     up_sum     = ~addend_exponent ^ factor_b ^ factor_c;
     up_carry   = ((~addend_exponent & factor_b) | (~addend_exponent & factor_c) | (factor_b & factor_c)) << 1;
   end
+
+  anemone_pmi_sinr_adder #(
+    .WIDTH(10)
+  ) u_difference (
+    .a       (down_sum),
+    .b       (down_carry | 10'd1),
+    .carry_in(1'b1),
+    .sum     (difference)
+  );
 
   for (genvar k = 0; k < 2; k++) begin : g_case
     anemone_pmi_sinr_adder #(
@@ -67,15 +77,6 @@ module anemone_pmi_sinr_fma (
       .b       (factor_c),
       .carry_in(1'(k)),
       .sum     (product_exponent[k])
-    );
-
-    anemone_pmi_sinr_adder #(
-      .WIDTH(10)
-    ) u_difference (
-      .a       (down_sum),
-      .b       (down_carry | 10'(1 - k)),
-      .carry_in(1'b1),
-      .sum     (difference[k])
     );
 
     anemone_pmi_sinr_adder #(
@@ -92,69 +93,57 @@ module anemone_pmi_sinr_fma (
     return !shift[9] && (shift[8:5] != 4'd0 || shift[4:0] > 5'd17);
   endfunction
 
+  // The addend of both cases is aligned here, so that the product's top
+  // bit, the adder's last bit to settle, only picks one in the next stage.
+  // A zero product leaves the addend's exponent and alignment.
   always_comb begin
-    product_zero = (b[15:0] == 16'd0) || (c[15:0] == 16'd0);
-    addend_zero  = (a[15:0] == 16'd0);
+    product_zero  = (b[15:0] == 16'd0) || (c[15:0] == 16'd0);
+    addend_zero   = (a[15:0] == 16'd0);
+    addend_larger = product_zero || (!addend_zero && !difference[9] && difference != 10'd0);
+    product_shift = difference[4:0];
+    product_kill  = product_zero || difference[8:5] != 4'd0 || difference[4:0] > 5'd18;
     for (int k = 0; k < 2; k++) begin
-      logic [9:0] forward_difference;
       logic [9:0] backward_difference;
 
-      forward_difference  = difference[k];
       backward_difference = negated[k];
-      if (product_zero) begin
+      if (addend_larger) begin
         larger_exponent[k] = addend_exponent;
-        product_shift[k]   = 5'd0;
-        addend_shift[k]    = 5'd0;
-        product_kill[k]    = 1'b1;
-        addend_kill[k]     = addend_zero;
-      end else if (addend_zero) begin
-        larger_exponent[k] = product_exponent[k];
-        product_shift[k]   = 5'd0;
-        addend_shift[k]    = 5'd0;
-        product_kill[k]    = 1'b0;
-        addend_kill[k]     = 1'b1;
-      end else if (!forward_difference[9] && forward_difference != 10'd0) begin
-        larger_exponent[k] = addend_exponent;
-        product_shift[k]   = forward_difference[4:0];
-        addend_shift[k]    = 5'd0;
-        product_kill[k]    = beyond_term(forward_difference);
-        addend_kill[k]     = 1'b0;
+        addend_case[k]     = {a[15:0], 2'b00};
       end else begin
         larger_exponent[k] = product_exponent[k];
-        product_shift[k]   = 5'd0;
-        addend_shift[k]    = backward_difference[4:0];
-        product_kill[k]    = 1'b0;
-        addend_kill[k]     = beyond_term(backward_difference);
+        if (beyond_term(backward_difference)) begin
+          addend_case[k] = 18'd0;
+        end else begin
+          addend_case[k] = {a[15:0], 2'b00} >> backward_difference[4:0];
+        end
       end
     end
   end
 
   logic [31:0]       product_sum_1;
   logic [31:0]       product_carry_1;
-  logic [15:0]       addend_1;
   logic              product_sign_1;
   logic              addend_sign_1;
-  logic [1:0][4:0]   product_shift_1;
-  logic [1:0][4:0]   addend_shift_1;
-  logic [1:0]        product_kill_1;
-  logic [1:0]        addend_kill_1;
+  logic              addend_larger_1;
+  logic [4:0]        product_shift_1;
+  logic              product_kill_1;
+  logic [1:0][17:0]  addend_case_1;
   logic [1:0][9:0]   larger_exponent_1;
 
   always_ff @(posedge clk) begin
-    product_sum_1   <= product_sum;
-    product_carry_1 <= product_carry;
-    addend_1        <= a[15:0];
-    product_sign_1  <= b[24] ^ c[24] ^ negate_p;
-    addend_sign_1   <= a[24] ^ negate_a;
-    product_kill_1  <= product_kill;
-    addend_kill_1   <= addend_kill;
+    product_sum_1     <= product_sum;
+    product_carry_1   <= product_carry;
+    product_sign_1    <= b[24] ^ c[24] ^ negate_p;
+    addend_sign_1     <= a[24] ^ negate_a;
+    addend_larger_1   <= addend_larger;
+    product_kill_1    <= product_kill;
     product_shift_1   <= product_shift;
-    addend_shift_1    <= addend_shift;
+    addend_case_1     <= addend_case;
     larger_exponent_1 <= larger_exponent;
   end
 
   // ------------------------------------------------------------------
-  // Product, then both terms aligned
+  // Product and its alignment
   // ------------------------------------------------------------------
 
   logic [31:0] product;
@@ -168,32 +157,20 @@ module anemone_pmi_sinr_fma (
     .sum     (product)
   );
 
-  // Both cases are aligned in parallel, and the product's top bit picks
-  // one at the end, because it is the adder's last bit to settle
-  logic [1:0][17:0] product_case;
-  logic [1:0][17:0] addend_case;
-  logic [17:0]      product_term;
-  logic [17:0]      addend_term;
-  logic [9:0]       larger;
+  logic [17:0] product_term;
+  logic [17:0] addend_term;
+  logic [9:0]  larger;
 
   always_comb begin
-    for (int k = 0; k < 2; k++) begin
-      if (product_kill_1[k]) begin
-        product_case[k] = 18'd0;
-      end else if (k == 1) begin
-        product_case[k] = product[31:14] >> product_shift_1[k];
-      end else begin
-        product_case[k] = product[30:13] >> product_shift_1[k];
-      end
-      if (addend_kill_1[k]) begin
-        addend_case[k] = 18'd0;
-      end else begin
-        addend_case[k] = {addend_1, 2'b00} >> addend_shift_1[k];
-      end
+    if (!addend_larger_1) begin
+      product_term = product[31] ? product[31:14] : product[30:13];
+    end else if (product_kill_1) begin
+      product_term = 18'd0;
+    end else begin
+      product_term = 18'(product[31:13] >> product_shift_1);
     end
-    product_term = product_case[product[31]];
-    addend_term  = addend_case[product[31]];
-    larger       = larger_exponent_1[product[31]];
+    addend_term = addend_case_1[product[31]];
+    larger      = larger_exponent_1[product[31]];
   end
 
   logic [17:0]       product_term_2;

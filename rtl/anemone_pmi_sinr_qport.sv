@@ -382,11 +382,23 @@ module anemone_pmi_sinr_qport #(
     sign_4      <= total[41];
   end
 
-  // Conversion, registered by the value register that takes the result
+  // ------------------------------------------------------------------
+  // Conversion, registered next to the port
+  // ------------------------------------------------------------------
+
+  // The value registers that take a load are spread over the whole value
+  // file, so the conversion ends in a register and the long wires to them
+  // get a stage without logic.
+  logic [24:0] converted;
+
   anemone_pmi_sinr_tofloat u_tofloat (
     .magnitude(magnitude_4),
     .sign     (sign_4),
-    .result   (value)
+    .result   (converted)
   );
+
+  always_ff @(posedge clk) begin
+    value <= converted;
+  end
 
 endmodule

@@ -224,12 +224,10 @@ module anemone_pmi_sinr_recip (
   end
 
   // ------------------------------------------------------------------
-  // Newton step, registered by the value register that takes the result
+  // Newton step
   // ------------------------------------------------------------------
 
-  logic [34:0]        total;
-  logic signed [18:0] estimate;
-  logic [16:0]        bounded;
+  logic [34:0] total;
 
   anemone_pmi_sinr_adder #(
     .WIDTH(35)
@@ -240,16 +238,33 @@ module anemone_pmi_sinr_recip (
     .sum     (total)
   );
 
+  // The result exponent -e - 1 is the complement of e
+  logic signed [18:0] estimate_5;
+  logic [7:0]         exponent_5;
+
+  always_ff @(posedge clk) begin
+    estimate_5 <= total[34:16];
+    exponent_5 <= ~exponent_4;
+  end
+
+  // ------------------------------------------------------------------
+  // Limit, registered by the value register that takes the result
+  // ------------------------------------------------------------------
+
+  // The value registers that take a reciprocal are spread over the whole
+  // value file, so the add ends in a register and this stage, with the
+  // long wires to them, holds only the limit.
+  logic [16:0] bounded;
+
   always_comb begin
-    estimate = 19'(signed'(total[34:16]));
-    if (estimate < 19'sd65536) begin
+    if (estimate_5 < 19'sd65536) begin
       bounded = 17'd65536;
-    end else if (estimate > 19'sd131071) begin
+    end else if (estimate_5 > 19'sd131071) begin
       bounded = 17'd131071;
     end else begin
-      bounded = estimate[16:0];
+      bounded = estimate_5[16:0];
     end
-    result = {1'b0, 8'(-exponent_4 - 8'sd1), bounded[16:1]};
+    result = {1'b0, exponent_5, bounded[16:1]};
   end
 
 endmodule

@@ -38,13 +38,17 @@ module anemone_pmi_sinr_tail
   logic [7:0]  report_beam_a;
   logic [7:0]  report_beam_b;
   logic [4:0]  scan;
+  logic [16:0] scan_sum;
+  logic [16:0] candidate_sum;
+  logic        candidate_allowed;
   logic [4:0]  chosen;
   logic [16:0] chosen_sum;
   logic        chosen_found;
   logic [4:0]  step;
   logic [3:0]  wideband_cqi;
   logic        cqi_done;
-  logic [4:0]  issued;
+  logic [4:0]  reads_left;
+  logic        gather_first;
   logic [4:0]  returned;
   logic [4:0]  offset_subband;
   logic [1:0]  sent;
@@ -101,6 +105,16 @@ module anemone_pmi_sinr_tail
   logic [3:0]  word_select;
   logic [3:0]  field_select;
   logic [5:0]  field;
+
+  // Sum of the scanned candidate by a constant-index decode, zero past the last
+  always_comb begin
+    scan_sum = 17'd0;
+    for (int k = 0; k < 26; k++) begin
+      if (scan == 5'(k)) begin
+        scan_sum = wideband[k];
+      end
+    end
+  end
 
   always_comb begin
     scan_rank    = candidate_rank(scan);
@@ -161,8 +175,7 @@ module anemone_pmi_sinr_tail
 
   assign send_last    = (sent == 2'd2) || (sent == 2'd1 && report.subbands <= 5'd16);
   assign busy         = (state != IDLE);
-  assign read_want    = (state == GATHER) && (issued != report.subbands);
-  assign read_address = 8'd136 + 8'(3 * issued) + 8'(word_select);
+  assign read_want    = (reads_left != 5'd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -177,7 +190,7 @@ module anemone_pmi_sinr_tail
           end
         end
         SELECT: begin
-          if (scan == 5'd25) begin
+          if (scan == 5'd26) begin
             state <= GATHER;
           end
         end
@@ -201,19 +214,23 @@ module anemone_pmi_sinr_tail
     end
   end
 
-  // Snapshot and selection
+  // Snapshot and selection. Each sum is registered and compared in the
+  // next cycle, so the scan runs to 26 to compare the last candidate.
   always_ff @(posedge clk) begin
     if (state == IDLE && tail_start) begin
-      report        <= tail_context;
-      report_beam_a <= beam_a;
-      report_beam_b <= beam_b;
-      scan          <= 5'd0;
-      chosen_found  <= 1'b0;
+      report            <= tail_context;
+      report_beam_a     <= beam_a;
+      report_beam_b     <= beam_b;
+      scan              <= 5'd0;
+      candidate_allowed <= 1'b0;
+      chosen_found      <= 1'b0;
     end else if (state == SELECT) begin
-      scan <= scan + 5'd1;
-      if (scan_allowed && (!chosen_found || wideband[scan] > chosen_sum)) begin
-        chosen       <= scan;
-        chosen_sum   <= wideband[scan];
+      scan              <= scan + 5'd1;
+      candidate_sum     <= scan_sum;
+      candidate_allowed <= scan_allowed;
+      if (candidate_allowed && (!chosen_found || candidate_sum > chosen_sum)) begin
+        chosen       <= scan - 5'd1;
+        chosen_sum   <= candidate_sum;
         chosen_found <= 1'b1;
       end
     end
@@ -239,15 +256,35 @@ module anemone_pmi_sinr_tail
     end
   end
 
-  // Result words of the chosen candidate
+  // Result words of the chosen candidate. The reads start one cycle into
+  // the gather, from registers, because the covariance port's request
+  // select sits far from the report context.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reads_left   <= 5'd0;
+      gather_first <= 1'b0;
+    end else begin
+      gather_first <= (state == SELECT && scan == 5'd26);
+      if (gather_first) begin
+        reads_left <= report.subbands;
+      end else if (read_issued) begin
+        reads_left <= reads_left - 5'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (gather_first) begin
+      read_address <= 8'd136 + 8'(word_select);
+    end else if (read_issued) begin
+      read_address <= read_address + 8'd3;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (state == SELECT) begin
-      issued   <= 5'd0;
       returned <= 5'd0;
     end else begin
-      if (read_issued) begin
-        issued <= issued + 5'd1;
-      end
       if (read_valid) begin
         fields[returned] <= field;
         returned         <= returned + 5'd1;

@@ -20,7 +20,7 @@ from anemone_pmi_model import sinr  # noqa: E402
 STEPS = 12
 UNITS = {'load': 2, 'fma': 10, 'recip': 1, 'log': 1}
 # Cycle after the issue cycle in which the unit's last stage presents the result
-OUTPUT = {'load': 4, 'fma': 4, 'recip': 5, 'log': 1}
+OUTPUT = {'load': 5, 'fma': 4, 'recip': 6, 'log': 1}
 SOURCE_CHAIN = 15
 SOURCE_RECIP = 10
 SOURCE_LOAD = 11
