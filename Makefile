@@ -23,7 +23,7 @@ cases:
 cases-check:
 	rm -rf build/cases
 	$(PYTHON) model/generate_cases.py --lanes $(LANES) --out build/cases
-	diff -r -x 'unit_*' -x floorplan_bad -x reset_bad -x 'scan_*' tests/cases build/cases > build/cases.diff || (head -20 build/cases.diff; exit 1)
+	diff -r -x 'unit_*' -x '*_bad' -x scan_check tests/cases build/cases > build/cases.diff || (head -20 build/cases.diff; exit 1)
 
 # ----------------------------------------------------------------------
 # Unit and top-level simulation

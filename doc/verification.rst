@@ -85,9 +85,11 @@ outputs during and after each reset.
    +case=registers_free                a write in the free window, either outcome accepted       R6
    +case=resets                        each reset alone and both together in mid-traffic         R8, R14
    +case=onesub                        one-subband reports                                       R14
-   +case=malformed                     every frame error, stray beats, a held header             S3, S5
-   +case=codebook                      directed beams and channels, RI = 1 to 4                  R1, R2, R4, R5,
-                                                                                                 S1, S2
+   +case=malformed                     every frame error, stray beats, a held header, an early   S3, S5
+                                       est_eop while both subband slots are full
+   +case=codebook                      directed beams and channels, RI = 1 to 4, and rank-4      R1, R2, R4, R5,
+                                       channels whose first pivot or first product sits on a     S1, S2
+                                       rounding edge of the reciprocal or the log2 table
    +case=extremes                      full-scale estimates and beam-power ties, saturating      R1, R5, R14
                                        and very large noise, every p of ranks 3 and 4, S = 17
                                        and 18, back-to-back short reports

@@ -582,6 +582,12 @@ def case_malformed(lanes):
     stream.frame(0x11, 3, one, noise)
     stream.frame(0x12, 0, one, noise)
 
+    # Early est_eop once the first subband is full while the report before it still waits for its
+    # last projection, so that the invalid frame drops the newer of two full slots
+    stream.frame(0x13, 1, two, noise, gap=3000)
+    stream.frame(0x14, 2, two, noise, eop_at=16, cut=17)
+    stream.frame(0x15, 2, one, noise)
+
     reports = {report.tag: report for report in Segment(stream.beats, lanes=lanes).run().reports}
     ready = [(1, reports[0x0F].end_edge - 10), (0, 1500)]
     accesses = [Access(reports[0x0D].header_edge - 1500, True, CLEAR, 0b0100)]
@@ -669,7 +675,65 @@ def case_codebook(lanes):
                 and reports[0x05]["a"] == (6, 1) and reports[0x05]["rank"] == 4
                 and reports[0x07]["a"] == (2, 5) and reports[0x07]["candidate"] == 11)
 
-    return [SegmentSpec(stream, expect=expect)]
+    return [SegmentSpec(stream, expect=expect), rank4_edges(lanes, 818, PIVOT_EDGES),
+            rank4_edges(lanes, 828, PRODUCT_EDGES)]
+
+
+# Half-array coefficients c[u][rx] (u = 2 pol + half) and noise variances of
+# rank 4 reports. In the first table the first pivot of the chosen
+# hypothesis lies where the last correction bit of the Newton step decides
+# the rounding of its reciprocal. In the second the first multiply-add of
+# that hypothesis (L = m / D) has a product whose bits below the 18 that it
+# keeps are under 64, so that an error in a low partial product row
+# changes L. In both a layer term lies on a log2 table bin edge, so one LSB
+# there changes the reported i2 or CQI.
+PIVOT_EDGES = [
+    ([[(257, 871), (372, 541), (92, 372), (-171, -948)], [(-93, -590), (982, 292), (585, -667), (652, -434)],
+      [(333, 556), (-21, 637), (257, 318), (-579, -413)], [(-711, 167), (-576, 399), (683, 859), (71, 75)]],
+     7760552),
+    ([[(56, 8), (65, 17), (30, 23), (27, 46)], [(41, -46), (-55, 0), (52, -61), (47, -47)],
+      [(20, -20), (85, -99), (-17, 35), (32, 25)], [(73, -54), (-26, -23), (70, -15), (46, 84)]],
+     137794),
+    ([[(97, 61), (274, 30), (130, 79), (94, 175)], [(-19, 149), (202, 125), (-297, 268), (-256, 226)],
+      [(97, -137), (-241, -149), (118, 42), (-66, -247)], [(-276, -277), (-94, 252), (40, 0), (273, -51)]],
+     682190),
+]
+
+PRODUCT_EDGES = [
+    ([[(-433, 459), (690, -281), (371, -239), (-791, -743)], [(236, 140), (184, 757), (-254, 238), (245, -779)],
+      [(810, -194), (-349, 510), (-419, 528), (140, 565)], [(-960, 973), (502, 266), (-525, 4), (823, -74)]],
+     49699),
+    ([[(570, 505), (161, -690), (953, 856), (323, -679)], [(-516, -982), (-658, 484), (79, 389), (435, 663)],
+      [(220, 714), (285, 700), (-523, 514), (465, 407)], [(-985, -895), (314, 306), (940, -933), (244, -909)]],
+     92817),
+]
+
+
+def half_port_channel(coefficients):
+    # Estimates of 32 c on ports (pol, n1 = 4 half, n2 = 0), which beam (0, 0) captures as half sums c
+    channel = np.zeros((4, 32, 2), dtype=np.int64)
+    for u, row in enumerate(coefficients):
+        for rx, (re, im) in enumerate(row):
+            channel[rx, 16 * (u >> 1) + 8 * (u & 1)] = (32 * re, 32 * im)
+    return channel
+
+
+def rank4_edges(lanes, seed, table):
+    # A report of resource 3 first, then rank 4 alone for first reports of resources 0 to 2
+    stream = Stream(seed)
+    rng = stream.rng
+    channels, noise = random_channels(rng, *geometry(rng), 1, snr_db=15)
+    stream.frame(0x08, 3, channels, noise)
+    probe = Segment(stream.beats, lanes=lanes).run()
+    mask_write = probe.reports[0].done_edge + 200
+    gap = mask_write + 400 - probe.schedule.beat_edges[len(stream.beats) - 1]
+    for resource, (coefficients, noise) in enumerate(table):
+        stream.frame(0x09 + resource, resource, [half_port_channel(coefficients)], noise, gap=gap if resource == 0 else 0)
+
+    def expect(reports):
+        return all(reports[0x09 + k]["rank"] == 4 and reports[0x09 + k]["first"] for k in range(len(table)))
+
+    return SegmentSpec(stream, accesses=[Access(mask_write, True, RANK_MASK, 0b1000)], expect=expect)
 
 
 def single_port(values, n1=0, n2=0):

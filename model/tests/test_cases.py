@@ -11,7 +11,7 @@ import pytest
 MODEL = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 COMMITTED = os.path.join(os.path.dirname(MODEL), "tests", "cases")
 CASES = ["workload", "stalls", "backpressure", "registers", "registers_free", "resets", "onesub",
-         "malformed", "codebook"]
+         "malformed", "codebook", "extremes"]
 WIDTHS = {"beats.hex": 69, "ready.hex": 5, "regs.hex": 28, "words.hex": 17, "counts.hex": 8, "meta.hex": 8}
 META_LINES = {"beats.hex": 0, "ready.hex": 1, "regs.hex": 2, "words.hex": 3, "counts.hex": 4}
 
