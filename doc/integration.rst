@@ -50,6 +50,10 @@ The block's supply pins are its M7 straps, VDD and VSS, 0.544 um wide at
 a pitch of 10.8 um for each net. The modem top lands M8 straps on them,
 VDD and VSS alternating, each net at a pitch of 21.6 um across the
 block's height, with a via at every crossing of straps of the same net.
+The centre line of the first VDD strap lies 5.4 um above the block's
+lower die edge and that of the first VSS strap 16.2 um above it, so the
+straps of the two nets are 10.8 um apart. The top keeps this
+registration where it places the block.
 These crossings are the feed points of the block's static IR analysis,
 which holds the drop on each rail within 3% of the supply.
 

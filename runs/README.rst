@@ -21,6 +21,7 @@ reached routing, so there is no DRC count.
    r02  a1b093c  placement     -677.3    -759.7       -12.5      0.0998    -      35,149
    r03  14fc4bb  detail place  -594.2    -226.0       -12.2      0.0995    -      30,675
    r04  62fc444  detail place  -682.3    -265.6       -12.2      0.0992    -      30,695
+   r06  cd27167  detail place  -36.7     -0.062       -12.4      0.0988    -      31,137
    ===  =======  ============  ========  ===========  =========  ========  =====  ============
 
 Area is the standard-cell area without the 7,404 um2 of the macros. Run

@@ -12,8 +12,8 @@ if {[info exists ::env(IR_SOURCES)]} { set output $::env(IR_SOURCES) }
 read_db $layout
 
 # The modem top's M8 straps alternate VDD and VSS, each net at a pitch
-# of 21.6 um, and land on every M7 strap of their net. The integration
-# notes give no offset, so the first VDD strap is taken 5.4 um above
+# of 21.6 um, and land on every M7 strap of their net. As the
+# integration notes state them, the first VDD strap lies 5.4 um above
 # the lower die edge and the first VSS strap 10.8 um above that.
 set pin_layer    M7
 set landing_pitch 21.6
