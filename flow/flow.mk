@@ -17,6 +17,7 @@ FLOW_RTL    := $(shell python3 -c 'import json, os, sys; path = sys.argv[1]; \
                  print(" ".join(os.path.join(os.path.dirname(path), f) for f in json.load(open(path))["files"]))' \
                  $(DESIGN_JSON))
 FLOW_COMMON := flow/settings.tcl flow/common.tcl constraints/$(DESIGN)_func.sdc
+BACK_END    := flow/backend_settings.tcl
 
 # Each stage restarts from the checkpoint of the one before it
 define run_openroad
@@ -59,6 +60,10 @@ $(BUILD_DIR)/synth/$(DESIGN).v: $(STAMPS)/synth.sha
 	mkdir -p $(@D)
 	$(YOSYS) -c flow/synth.tcl > $(@D)/synth.log 2>&1 || (tail -30 $(@D)/synth.log; exit 1)
 	cat $(@D)/cells_by_unit.txt
+
+# The sign-off comparisons read the netlist with the RTL's bus ports
+$(BUILD_DIR)/synth/$(DESIGN)_ports.v: $(BUILD_DIR)/synth/$(DESIGN).v flow/bus_ports.py
+	python3 flow/bus_ports.py $< --top $(DESIGN) --out $@
 
 $(BUILD_DIR)/floorplan/$(DESIGN).odb: $(BUILD_DIR)/synth/$(DESIGN).v $(STAMPS)/floorplan.sha
 	$(call run_openroad,flow/floorplan.tcl)
@@ -138,3 +143,67 @@ scan-check-bad:
 clean-flow:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/pdn $(BUILD_DIR)/scan \
 	  $(BUILD_DIR)/place $(BUILD_DIR)/stitch $(BUILD_DIR)/detail_place
+
+# ------------------------------------------------------------------
+# Clock tree, routing and hand-off
+# ------------------------------------------------------------------
+# The stage that the clock tree starts from
+CTS_INPUT      ?= detail_place
+export CTS_INPUT
+
+FINAL          := $(BUILD_DIR)/final/$(DESIGN)
+FLOW_HOME      ?= /opt/orfs/flow
+PLATFORM_DIR   := $(FLOW_HOME)/platforms/asap7
+STREAM_LEFS    := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                  $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
+                  $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                  $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+STREAM_GDS     := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+                  $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+
+$(eval $(call content_stamp,cts,flow/cts.tcl flow/clock_tree.tcl $(FLOW_COMMON) $(BACK_END)))
+$(eval $(call content_stamp,global_route,flow/global_route.tcl flow/routing.tcl $(FLOW_COMMON) $(BACK_END)))
+$(eval $(call content_stamp,detail_route,flow/detail_route.tcl flow/routing.tcl $(FLOW_COMMON) $(BACK_END)))
+$(eval $(call content_stamp,names,flow/names.tcl flow/settings.tcl))
+$(eval $(call content_stamp,final,flow/finish.tcl $(FLOW_COMMON) $(BACK_END)))
+$(eval $(call content_stamp,views,flow/timing_model.tcl flow/stream_gds.py $(FLOW_COMMON) $(BACK_END)))
+
+$(BUILD_DIR)/cts/$(DESIGN).odb: $(BUILD_DIR)/$(CTS_INPUT)/$(DESIGN).odb $(STAMPS)/cts.sha
+	$(call run_openroad,flow/cts.tcl)
+
+$(BUILD_DIR)/global_route/$(DESIGN).odb: $(BUILD_DIR)/cts/$(DESIGN).odb $(STAMPS)/global_route.sha
+	$(call run_openroad,flow/global_route.tcl)
+
+$(BUILD_DIR)/detail_route/$(DESIGN).odb: $(BUILD_DIR)/global_route/$(DESIGN).odb $(STAMPS)/detail_route.sha
+	$(call run_openroad,flow/detail_route.tcl)
+
+$(BUILD_DIR)/names/$(DESIGN).odb: $(BUILD_DIR)/detail_route/$(DESIGN).odb $(STAMPS)/names.sha
+	$(call run_openroad,flow/names.tcl)
+
+$(FINAL).odb: $(BUILD_DIR)/names/$(DESIGN).odb $(STAMPS)/final.sha
+	$(call run_openroad,flow/finish.tcl)
+
+# The SRAMs have no layout in the kit and stay black boxes
+$(FINAL).gds: $(FINAL).odb $(STAMPS)/views.sha
+	$(PYTHON_EXE) flow/stream_gds.py --def $(FINAL).def --top $(DESIGN) \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(STREAM_LEFS)) \
+	  $(addprefix --gds ,$(STREAM_GDS)) --black-box 'fakeram*' --out $@ \
+	  > $(@D)/stream_gds.log 2>&1 || (tail -30 $(@D)/stream_gds.log; exit 1)
+
+# One session a corner
+$(FINAL)_%.lib: $(FINAL).odb $(STAMPS)/views.sha
+	TIMING_MODEL_CORNER=$* $(OPENROAD) -exit -no_init flow/timing_model.tcl > $(@D)/timing_model_$*.log 2>&1 \
+	  || (tail -30 $(@D)/timing_model_$*.log; exit 1)
+
+.PHONY: cts global_route detail_route final views clean-back-end
+
+cts:          $(BUILD_DIR)/cts/$(DESIGN).odb
+global_route: $(BUILD_DIR)/global_route/$(DESIGN).odb
+detail_route: $(BUILD_DIR)/detail_route/$(DESIGN).odb
+final:        $(FINAL).odb
+views:        $(FINAL).gds $(FINAL)_slow.lib $(FINAL)_fast.lib
+
+clean-back-end:
+	rm -rf $(BUILD_DIR)/cts $(BUILD_DIR)/global_route $(BUILD_DIR)/detail_route $(BUILD_DIR)/names $(BUILD_DIR)/final

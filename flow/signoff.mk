@@ -10,7 +10,7 @@ SIGNOFF_CONFIG ?= signoff/anemone_pmi.toml
 SIGNOFF_CORES  ?= 4
 SIGNOFF_ARGS   ?=
 
-SYNTH_NETLIST ?= $(BUILD_DIR)/synth/$(DESIGN).v
+SYNTH_NETLIST ?= $(BUILD_DIR)/synth/$(DESIGN)_ports.v
 FINAL_GDS  ?= $(BUILD_DIR)/final/$(DESIGN).gds
 FINAL_ODB  ?= $(BUILD_DIR)/final/$(DESIGN).odb
 FINAL_SPEF ?= $(BUILD_DIR)/final/$(DESIGN).spef
@@ -62,7 +62,7 @@ signoff:
 	echo "make signoff: every step passed"
 
 # Every stage from synthesis to the GDS
-signoff-build: $(FINAL_GDS) $(FINAL_ODB)
+signoff-build: $(FINAL_GDS) $(FINAL_ODB) $(SYNTH_NETLIST)
 
 signoff-run:
 	mkdir -p $(dir $(SIGNOFF_OUT))

@@ -1,0 +1,75 @@
+# ------------------------------------------------------------------
+# backend_settings.tcl -- settings of the clock tree, routing and
+# hand-off stages, kept apart from settings.tcl so that a change here
+# does not redo synthesis and placement
+# ------------------------------------------------------------------
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+# Stage that the tree starts from; make passes CTS_INPUT
+set cts_input             detail_place
+set clock_gate_pattern    ICGx*_ASAP7_75t_*
+
+# Trunk along the centre line, in um. Its longest unbuffered wire is
+# the step from the middle to a quarter of the outline.
+set clock_trunk_buffer    BUFx16f_ASAP7_75t_L
+set clock_trunk_spacing   135
+set clock_tap_columns     8
+set clock_tap_rows        2
+
+# Tree below the taps
+set clock_tree_buffers    {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer     BUFx16f_ASAP7_75t_L
+set clock_buffer_patterns {BUF* HB*}
+
+# Branch balance after the tree: delay cells with a first estimate of
+# their delay in a chain at the slow corner, in ps, on the long side.
+# The hold buffer is barred from repair but serves here as a coarse
+# delay.
+set clock_delay_cells     {HB4xp67_ASAP7_75t_L 65 BUFx2_ASAP7_75t_L 26}
+set clock_balance_rounds  6
+
+# SRAM clock pins join the register tree this far ahead of the
+# registers that feed them, in ps at the fast corner, where their hold
+# is shortest
+set sram_clock_pin        clk
+set sram_clock_buffer     BUFx4f_ASAP7_75t_L
+set sram_buffer_delay     12
+set sram_clock_lead       50
+set sram_join_distance    60
+set sram_lead_tolerance   5
+
+# Timing repair after the tree, with both corners loaded. The placed
+# design misses setup by tens of ps only, so setup repair works on the
+# worst fifth of the failing endpoints as well as the worst one.
+set cts_setup_tns_percent 20
+set cts_setup_passes      4
+set cts_setup_iterations  30
+set cts_hold_margin       10
+set cts_hold_cells        {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}
+set cts_max_displacement  {100 20}
+
+# ------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------
+# Pin access over 240,000 cells takes most of the stage on 4 threads
+set global_route_threads    12
+set global_route_iterations 100
+set antenna_iterations      5
+set global_route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+
+# ------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------
+set detail_route_threads    12
+set detail_route_iterations 64
+set rcx_rules               $platform_dir/rcx_patterns.rules
+
+# ------------------------------------------------------------------
+# Finish and hand-off views
+# ------------------------------------------------------------------
+set fill_cells       {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set physical_cells   {FILLER* TAPCELL*}
+set klayout_tech     $platform_dir/KLayout/asap7.lyt
+set macro_gds        {}

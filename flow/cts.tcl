@@ -1,0 +1,112 @@
+# ------------------------------------------------------------------
+# cts.tcl -- clock trunk and tree, SRAM clocks, timing repair
+# ------------------------------------------------------------------
+source flow/common.tcl
+source flow/backend_settings.tcl
+source flow/clock_tree.tcl
+set stage cts
+file mkdir $build_dir/$stage
+if {[info exists ::env(CTS_INPUT)]} {
+    set cts_input $::env(CTS_INPUT)
+}
+load_stage $cts_input
+check_constraints $stage
+
+set_wire_models
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+    -clock $min_clk_routing_layer-$max_routing_layer
+dont_use_cells
+set start [clock seconds]
+proc elapsed {step} {
+    puts [format "%-28s %6d s" $step [expr {[clock seconds] - $::start}]]
+}
+
+# SRAM clock pins stay off the tree builder
+set srams [disconnect_macro_clocks clk]
+
+# Gate copies, trunk and taps
+clock_regions
+set gate_copies [split_clock_gates]
+set taps [build_clock_trunk clk]
+detailed_placement -max_displacement $max_displacement
+elapsed trunk
+
+# Trees below the taps, the gates and reg_clk
+set clock_nets [concat $taps [gated_clock_nets] [[ord::get_db_block] findNet reg_clk]]
+clock_tree_synthesis -clk_nets [join [lmap net $clock_nets {$net getName}]] \
+    -buf_list $clock_tree_buffers -root_buf $clock_root_buffer -sink_clustering_enable
+detailed_placement -max_displacement $max_displacement
+elapsed tree
+
+# Propagated clocks from here on
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+set delay_cells [balance_clock_branches slow]
+elapsed balance
+set sram_leads [join_macro_clocks $srams clk fast]
+detailed_placement -max_displacement $max_displacement
+elapsed srams
+
+# The tree before repair, for trials of repair alone
+write_db $build_dir/$stage/clock_tree.odb
+
+# Timing repair
+estimate_parasitics -placement
+repair_design
+elapsed design_repair
+repair_timing -setup -repair_tns $cts_setup_tns_percent -max_passes $cts_setup_passes \
+    -max_iterations $cts_setup_iterations
+elapsed setup_repair
+
+# Hold repair may use the hold buffers, which are barred elsewhere.
+# Setup is already missed on many paths, so hold repair may worsen it.
+unset_dont_use [get_lib_cells $cts_hold_cells]
+set cells_before [llength [[ord::get_db_block] getInsts]]
+repair_timing -hold -hold_margin $cts_hold_margin -allow_setup_violations
+set hold_buffers [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]
+dont_use_cells
+elapsed hold_repair
+
+# Hold buffers crowd the input registers at the north edge, so they
+# may move further than cells did before
+detailed_placement -max_displacement $cts_max_displacement
+optimize_mirroring
+check_placement -verbose -report_file_name $build_dir/$stage/check_placement.txt
+global_connect
+check_supplies
+
+# Clock reports
+estimate_parasitics -placement
+set clock_figures {}
+foreach scene $corners {
+    foreach clock {clk reg_clk} {
+        set latencies [clock_latencies $clock $scene]
+        set low  [tcl::mathfunc::min {*}$latencies]
+        set high [tcl::mathfunc::max {*}$latencies]
+        lappend clock_figures "insertion_${clock}_$scene" [format "%.1f ps" [mean $latencies]]
+        lappend clock_figures "skew_${clock}_$scene" [format "%.1f ps (%.1f to %.1f)" [expr {$high - $low}] $low $high]
+    }
+}
+set report [open $build_dir/$stage/sram_clocks.txt w]
+puts $report [format "%-28s %s" SRAM "lead at fast (ps)"]
+dict for {name lead} $sram_leads {
+    puts $report [format "%-28s %.1f" $name $lead]
+}
+close $report
+report_clock_skew -scenes slow > $build_dir/$stage/clock_skew.txt
+report_clock_skew -scenes fast >> $build_dir/$stage/clock_skew.txt
+report_checks -path_delay max -scenes slow -group_path_count 10 -format end \
+    > $build_dir/$stage/setup_endpoints.txt
+report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} \
+    > $build_dir/$stage/setup_path.txt
+report_checks -path_delay min -scenes fast -group_path_count 10 -format end \
+    > $build_dir/$stage/hold_endpoints.txt
+report_checks -path_delay min -scenes fast -format full_clock_expanded -fields {slew cap fanout} \
+    > $build_dir/$stage/hold_path.txt
+elapsed reports
+
+write_db $build_dir/$stage/$design_name.odb
+stage_report $stage [concat [list gate_copies $gate_copies clock_delay_cells $delay_cells \
+    hold_buffers $hold_buffers] $clock_figures]

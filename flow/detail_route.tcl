@@ -1,0 +1,36 @@
+# ------------------------------------------------------------------
+# detail_route.tcl -- detailed routing and its DRC count
+# ------------------------------------------------------------------
+source flow/common.tcl
+source flow/backend_settings.tcl
+source flow/routing.tcl
+set stage detail_route
+file mkdir $build_dir/$stage
+set ::clock_tree_built 1
+load_stage global_route
+check_constraints $stage
+
+set block [ord::get_db_block]
+set overflow [odb::dbIntProperty_find $block global_route_overflow]
+if {$overflow eq "NULL" || [$overflow getValue] != 0} {
+    error "the global route has overflow or none was recorded"
+}
+
+set_wire_models
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+    -clock $min_clk_routing_layer-$max_routing_layer
+set_thread_count $detail_route_threads
+
+detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+    -droute_end_iter $detail_route_iterations \
+    -output_drc $build_dir/$stage/drc.rpt -output_maze $build_dir/$stage/maze.log \
+    -drc_report_iter_step 5 -verbose 1
+
+set violations [drc_markers $build_dir/$stage/drc.rpt]
+set antennas [check_antennas -report_file $build_dir/$stage/antennas.txt]
+
+# Extraction drops the router's patches, so the database is written
+# first
+write_db $build_dir/$stage/$design_name.odb
+extract_parasitics -ext_model_file $rcx_rules
+stage_report $stage [list drc_violations $violations antenna_violations $antennas]
