@@ -22,6 +22,7 @@ reached routing, so there is no DRC count.
    r03  14fc4bb  detail place  -594.2    -226.0       -12.2      0.0995    -      30,675
    r04  62fc444  detail place  -682.3    -265.6       -12.2      0.0992    -      30,695
    r06  cd27167  detail place  -36.7     -0.062       -12.4      0.0988    -      31,137
+   r07  b88c483  detail place  -96.3     -2.972       -12.6      0.0987    -      31,130
    ===  =======  ============  ========  ===========  =========  ========  =====  ============
 
 Area is the standard-cell area without the 7,404 um2 of the macros. Run
