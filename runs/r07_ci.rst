@@ -58,11 +58,12 @@ The same RTL and flow scripts as r06 gave a different placed result:
    Overflow (placer)     0.0988      0.0987
    ====================  ==========  ==========
 
-The synthesized netlists have the same cell count (201,647) and differ
-from line 116,705 on, starting with net names in u_seq. The r06 build
-folder's settings file held extra back-end sections, so the two runs did
-not read byte-identical settings, and whether synthesis itself varies
-between runs is not settled by these two runs. The worst r07 path is in
+The synthesized netlists have the same cell count (201,647) and the
+same count of every cell type, and differ from line 116,705 on, starting
+with net names in u_seq. A third synthesis of commit b88c483 in another
+build folder also differed from r07's netlist at that line, so synthesis
+of one commit does not repeat its net numbering, and placement follows
+the netlist's order. The cause inside Yosys has not been found. The worst r07 path is in
 u_sinr, from a multiply-add's leading-zero register through an AO21x1
 that drives six loads at a slew of 273 ps:
 
