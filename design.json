@@ -87,7 +87,7 @@
       "+case=malformed",
       "+case=codebook",
       "+case=extremes",
-      "+test=regport +seed=1",
+      "+test=regport +seed=1 +verilator+rand+reset+1",
       "+test=regport +seed=2 +verilator+rand+reset+2 +verilator+seed+2"
     ],
     "timescale": "1ns/1ps"

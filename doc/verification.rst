@@ -93,13 +93,14 @@ outputs during and after each reset.
    +case=extremes                      full-scale estimates and beam-power ties, saturating      R1, R5, R14
                                        and very large noise, every p of ranks 3 and 4, S = 17
                                        and 18, back-to-back short reports
-   +test=regport +seed=1               register map, access types, unmapped addresses,           R8, S4
+   +test=regport +seed=1 ...           register map, access types, unmapped addresses,           R8, S4
                                        counters, ENABLE, rank restriction, clears,
                                        each reset alone and both at 40 ns in every
                                        reg_clk cycle of a read and a write, an access
                                        in the first cycle after each reset, a request
                                        held across a core reset, a core reset with a
-                                       report word waiting
+                                       report word waiting, from a start state of all
+                                       ones
    +test=regport +seed=2 ...           the same from a random start state and another phase      R8, S4
    ==================================  ========================================================  ==================
 

@@ -49,8 +49,11 @@ module anemone_pmi_trk
   logic            update_clk;
   logic            tag_valid [1:STAGES];
 
+  // The clock also runs in reset to clear scan_active, which has no
+  // reset of its own. A power-up value of 1 would otherwise end a scan
+  // in the first cycle after reset and mark its resource as tracked.
   always_comb begin
-    update_busy = final_valid;
+    update_busy = rst || final_valid;
     for (int k = 1; k <= STAGES; k++) begin
       update_busy = update_busy || tag_valid[k];
     end
