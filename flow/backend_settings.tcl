@@ -23,19 +23,31 @@ set clock_tree_buffers    {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer     BUFx16f_ASAP7_75t_L
 set clock_buffer_patterns {BUF* HB*}
 
-# Branch balance after the tree: delay cells with a first estimate of
-# their delay in a chain at the slow corner, in ps, on the long side.
-# The hold buffer is barred from repair but serves here as a coarse
-# delay.
-set clock_delay_cells     {HB4xp67_ASAP7_75t_L 65 BUFx2_ASAP7_75t_L 26}
-set clock_balance_rounds  6
+# Branch balance after the tree. Delay cells, with a first estimate of
+# their delay in a chain at each corner in ps (slow, fast), are mixed so
+# that one chain fits both corners. The hold buffers are barred from
+# repair but serve here.
+set clock_delay_masters {
+    BUFx2_ASAP7_75t_L   {24 13}
+    BUFx2_ASAP7_75t_R   {29 15}
+    HB1xp67_ASAP7_75t_L {32 17}
+    HB2xp67_ASAP7_75t_L {45 24}
+    HB4xp67_ASAP7_75t_L {75 41}
+    HB4xp67_ASAP7_75t_R {104 53}
+}
+set clock_delay_max_cells   6
+set clock_delay_cell_charge 1.0
+set clock_balance_tolerance 3.0
+set clock_balance_rounds    8
+set clock_balance_settled   3
 
 # SRAM clock pins join the register tree this far ahead of the
 # registers that feed them, in ps at the fast corner, where their hold
 # is shortest
 set sram_clock_pin        clk
 set sram_clock_buffer     BUFx4f_ASAP7_75t_L
-set sram_buffer_delay     12
+set sram_buffer_delay     30
+set sram_join_margin      10
 set sram_clock_lead       50
 set sram_join_distance    60
 set sram_lead_tolerance   5

@@ -117,25 +117,6 @@ proc clock_buffer {name master x y input_net} {
     return $output_net
 }
 
-# Loads of a clock net, through buffers, down to registers, gates and
-# macros
-proc clock_sinks {net} {
-    set sinks {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { continue }
-        set inst [$iterm getInst]
-        if {[is_clock_buffer $inst]} {
-            set output [[$inst findITerm Y] getNet]
-            if {$output ne "NULL"} {
-                lappend sinks {*}[clock_sinks $output]
-            }
-        } else {
-            lappend sinks $iterm
-        }
-    }
-    return $sinks
-}
-
 proc is_clock_buffer {inst} {
     set name [[$inst getMaster] getName]
     foreach pattern $::clock_buffer_patterns {
@@ -160,7 +141,9 @@ proc clock_gates {} {
     return $gates
 }
 
-# The tree builder's dummy loads are sinks too, on their input A
+# Clock pin of a register, neither a gate nor an SRAM. The tree
+# builder's dummy loads take the clock on their input A, so they are
+# left out too.
 proc is_register_clock {iterm} {
     set inst [$iterm getInst]
     return [expr {[[$iterm getMTerm] getName] eq "CLK" && ![is_clock_gate $inst] && ![[$inst getMaster] isBlock]}]
@@ -236,6 +219,30 @@ proc split_clock_gates {} {
         }
     }
     return $copies
+}
+
+# Buffers and gates of the tree below a port, delay cells included
+proc clock_tree_cells {port} {
+    return [clock_cells_below [[[ord::get_db_block] findBTerm $port] getNet]]
+}
+
+proc clock_cells_below {net} {
+    set cells {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { continue }
+        set inst [$iterm getInst]
+        if {[is_clock_gate $inst]} {
+            set output [[$inst findITerm GCLK] getNet]
+        } elseif {[is_clock_buffer $inst]} {
+            set output [[$inst findITerm Y] getNet]
+        } else {
+            continue
+        }
+        if {$output ne "NULL"} {
+            lappend cells $inst {*}[clock_cells_below $output]
+        }
+    }
+    return $cells
 }
 
 # Output nets of the clock gates
@@ -360,6 +367,15 @@ proc update_arrivals {} {
     sta::worst_slack_cmd max
 }
 
+# The search for an arrival at one pin stops at that pin's level, so
+# asking at every clock pin below the tree times the clock network
+# without the data paths, after an edit too
+proc update_clock_arrivals {} {
+    foreach pin $::clock_probe_pins {
+        get_property [get_pins $pin] arrival_max_rise
+    }
+}
+
 # Late arrival of the rising clock edge at a pin in one scene, in ps
 proc clock_arrival {pin_name scene} {
     set vertex [lindex [[get_pins $pin_name] vertices] 0]
@@ -379,17 +395,6 @@ proc mean {values} {
     return [expr {[llength $values] ? [tcl::mathop::+ {*}$values] / double([llength $values]) : 0.0}]
 }
 
-# Mean clock arrival over the registers below a net
-proc branch_latency {net scene} {
-    set arrivals {}
-    foreach iterm [clock_sinks $net] {
-        if {[is_register_clock $iterm]} {
-            lappend arrivals [clock_arrival [iterm_name $iterm] $scene]
-        }
-    }
-    return [mean $arrivals]
-}
-
 # Arrival at every register clock pin of a clock, with its spread
 proc clock_latencies {clock scene} {
     update_arrivals
@@ -406,127 +411,324 @@ proc clock_latencies {clock scene} {
 }
 
 # ------------------------------------------------------------------
+# Clock map
+# ------------------------------------------------------------------
+# Register clock pins below each point that is balanced: the input of
+# a register tap or the clock pin of a gate. Delay cells go in front of
+# these pins, so the map holds while they are added. The gates below
+# each gate tap are listed by the tap's input.
+proc map_clock_tree {port} {
+    set ::clock_branches  {}
+    set ::clock_gate_taps {}
+    map_clock_net [[[ord::get_db_block] findBTerm $port] getNet] "" ""
+}
+
+proc map_clock_net {net branch gate_tap} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { continue }
+        set inst [$iterm getInst]
+        set name [$inst getName]
+        if {[is_clock_gate $inst]} {
+            dict set ::clock_branches $name/CLK {}
+            if {$gate_tap ne ""} {
+                dict lappend ::clock_gate_taps $gate_tap $name/CLK
+            }
+            map_clock_net [[$inst findITerm GCLK] getNet] $name/CLK ""
+        } elseif {[is_clock_buffer $inst]} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output eq "NULL"} { continue }
+            if {[string match clock_register_tap_* $name]} {
+                dict set ::clock_branches $name/A {}
+                map_clock_net $output $name/A ""
+            } elseif {[string match clock_gate_tap_* $name]} {
+                map_clock_net $output "" $name/A
+            } else {
+                map_clock_net $output $branch $gate_tap
+            }
+        } elseif {$branch ne "" && [is_register_clock $iterm]} {
+            dict lappend ::clock_branches $branch [iterm_name $iterm]
+        }
+    }
+}
+
+proc find_iterm {pin_name} {
+    set split [string last / $pin_name]
+    set inst  [[ord::get_db_block] findInst [string range $pin_name 0 $split-1]]
+    if {$inst eq "NULL"} {
+        return ""
+    }
+    return [$inst findITerm [string range $pin_name $split+1 end]]
+}
+
+proc mean_arrival {pins scene} {
+    return [mean [lmap pin $pins {clock_arrival $pin $scene}]]
+}
+
+# ------------------------------------------------------------------
+# Delay chains
+# ------------------------------------------------------------------
+# Delay cells are made and removed in the database directly, in front
+# of one pin. Each lands on the pin, so a long wire ahead of the pin
+# stays driven by the strong cell that drove it before, and the
+# legalizer moves the chain aside later.
+proc insert_delay {pin_name master} {
+    set block [ord::get_db_block]
+    set iterm [find_iterm $pin_name]
+    while {[$block findInst clock_delay_[incr ::clock_delay_count]] ne "NULL"} {}
+    lassign [box_centre [$iterm getBBox]] x y
+    set input  [$iterm getNet]
+    set output [clock_buffer clock_delay_$::clock_delay_count $master $x $y $input]
+    $iterm disconnect
+    $iterm connect $output
+}
+
+# Delay cells in front of a pin, the one next to the pin first
+proc delay_chain {pin_name} {
+    set chain {}
+    set net [[find_iterm $pin_name] getNet]
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match clock_delay_* [[$driver getInst] getName]]} {
+            break
+        }
+        lappend chain [$driver getInst]
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $chain
+}
+
+proc remove_delays {pin_name} {
+    set chain [delay_chain $pin_name]
+    if {![llength $chain]} {
+        return
+    }
+    set iterm [find_iterm $pin_name]
+    set input [[[lindex $chain end] findITerm A] getNet]
+    $iterm disconnect
+    foreach inst $chain {
+        set net [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+    }
+    $iterm connect $input
+}
+
+proc chain_masters {pin_name} {
+    return [lsort [lmap inst [delay_chain $pin_name] {[$inst getMaster] getName}]]
+}
+
+# Delay of the chain in front of a pin, in ps
+proc chain_delay {pin_name scene} {
+    set chain [delay_chain $pin_name]
+    if {![llength $chain]} {
+        return 0.0
+    }
+    return [expr {[clock_arrival $pin_name $scene] - [clock_arrival [[lindex $chain end] getName]/A $scene]}]
+}
+
+# Mean delay of each master at each scene over the chains placed so
+# far, in place of its first estimate
+proc measure_delay_steps {pins} {
+    set delays {}
+    foreach pin $pins {
+        if {[find_iterm $pin] eq ""} { continue }
+        foreach inst [delay_chain $pin] {
+            set name [$inst getName]
+            foreach scene $::corners {
+                dict lappend delays [[$inst getMaster] getName]/$scene \
+                    [expr {[clock_arrival $name/Y $scene] - [clock_arrival $name/A $scene]}]
+            }
+        }
+    }
+    dict for {key values} $delays {
+        dict set ::clock_delay_steps $key [mean $values]
+    }
+}
+
+# Every mix of delay cells up to a count, as its masters and its delay
+# at each scene, fewest cells first
+proc delay_mixes {} {
+    set masters [dict keys $::clock_delay_masters]
+    set mixes {}
+    foreach counts [count_mixes [llength $masters] $::clock_delay_max_cells] {
+        set cells {}
+        set delays [lrepeat [llength $::corners] 0.0]
+        foreach master $masters count $counts {
+            for {set i 0} {$i < $count} {incr i} {
+                lappend cells $master
+                set delays [lmap delay $delays scene $::corners {
+                    expr {$delay + [dict get $::clock_delay_steps $master/$scene]}
+                }]
+            }
+        }
+        lappend mixes [list [llength $cells] [lsort $cells] {*}$delays]
+    }
+    return [lsort -integer -index 0 $mixes]
+}
+
+proc count_mixes {kinds left} {
+    if {$kinds == 0} {
+        return {{}}
+    }
+    set mixes {}
+    for {set count 0} {$count <= $left} {incr count} {
+        foreach rest [count_mixes [expr {$kinds - 1}] [expr {$left - $count}]] {
+            lappend mixes [concat $count $rest]
+        }
+    }
+    return $mixes
+}
+
+# Mix closest to the wanted delay at each scene. The error is the
+# worse of the scenes, plus a small charge for each cell; scenes given
+# a zero weight are left out. With a ceiling, no scene may exceed its
+# wanted delay.
+proc best_mix {mixes wanted weights {ceiling 0}} {
+    set best {}
+    set best_error 1e9
+    foreach mix $mixes {
+        set cells [lindex $mix 0]
+        set error [expr {$cells * $::clock_delay_cell_charge}]
+        if {$error >= $best_error} {
+            break
+        }
+        set fits 1
+        foreach delay [lrange $mix 2 end] want $wanted weight $weights {
+            if {$ceiling && $delay > $want} {
+                set fits 0
+                break
+            }
+            set error [expr {max($error, $weight * abs($want - $delay) + $cells * $::clock_delay_cell_charge)}]
+        }
+        if {$fits && $error < $best_error} {
+            set best $mix
+            set best_error $error
+        }
+    }
+    return [list $best $best_error]
+}
+
+# Chain in front of a pin replaced by a mix of cells
+proc build_chain {pin_name cells} {
+    remove_delays $pin_name
+    foreach master $cells {
+        insert_delay $pin_name $master
+    }
+}
+
+# ------------------------------------------------------------------
 # Balance
 # ------------------------------------------------------------------
-# Delay cells ahead of a pin, one at a time, so that each lands next
-# to the one before. The coarse cells go first. Counts are rounded
-# down, so that a branch never passes the latest one, except for the
-# fine cell in a last round.
-proc delay_plan {delay {nearest 0}} {
-    set plan {}
-    foreach {cell step} $::clock_delay_steps {
-        set count [expr {int(floor($delay / $step))}]
-        if {$nearest && $cell eq [lindex $::clock_delay_steps end-1]} {
-            set count [expr {int(floor($delay / $step + 0.5))}]
+# Branch latency without the delay cells in front of the branch and in
+# front of its gate tap, at each scene
+proc branch_bases {} {
+    set bases {}
+    set tap_of {}
+    dict for {tap gates} $::clock_gate_taps {
+        foreach gate $gates {
+            dict set tap_of $gate $tap
         }
-        lappend plan $cell $count
-        set delay [expr {$delay - $count * $step}]
+    }
+    dict for {pin registers} $::clock_branches {
+        if {![llength $registers]} { continue }
+        set base {}
+        foreach scene $::corners {
+            set latency [expr {[mean_arrival $registers $scene] - [chain_delay $pin $scene]}]
+            if {[dict exists $tap_of $pin]} {
+                set latency [expr {$latency - [chain_delay [dict get $tap_of $pin] $scene]}]
+            }
+            lappend base $latency
+        }
+        dict set bases $pin $base
+    }
+    return $bases
+}
+
+# Chains for one pass over the branches, as pins and their new mixes.
+# Every branch is brought to the latest branch's latency at both scenes
+# by its own chain, rebuilt where a new mix is closer by more than the
+# tolerance. On the first pass the gates of a gate tap share a chain
+# ahead of the tap, as long as the shortest of theirs at both scenes.
+proc balance_plan {mixes first} {
+    set bases   [branch_bases]
+    set targets {}
+    foreach index [lsearch -all $::corners *] {
+        lappend targets [tcl::mathfunc::max {*}[lmap base [dict values $bases] {lindex $base $index}]]
+    }
+    set weights [lrepeat [llength $::corners] 1.0]
+    set plan {}
+
+    # Shared chains ahead of the gate taps. A chain that makes one of
+    # its gates late is rebuilt shorter.
+    set tap_of {}
+    set tap_delays {}
+    dict for {tap gates} $::clock_gate_taps {
+        set balanced {}
+        foreach gate $gates {
+            dict set tap_of $gate $tap
+            if {[dict exists $bases $gate]} {
+                lappend balanced $gate
+            }
+        }
+        if {![llength $balanced]} { continue }
+        set delays [lmap scene $::corners {chain_delay $tap $scene}]
+        set wanted {}
+        set late 0
+        foreach index [lsearch -all $::corners *] target $targets delay $delays {
+            set shortest [tcl::mathfunc::min {*}[lmap gate $balanced {
+                expr {$target - [lindex [dict get $bases $gate] $index]}
+            }]]
+            lappend wanted [expr {$shortest - $::clock_delay_cell_charge}]
+            if {$delay > $shortest + $::clock_balance_tolerance} {
+                set late 1
+            }
+        }
+        dict set tap_delays $tap $delays
+        if {$first || $late} {
+            set mix [lindex [best_mix $mixes $wanted $weights 1] 0]
+            if {[lindex $mix 1] ne [chain_masters $tap]} {
+                lappend plan $tap [lindex $mix 1]
+                dict set tap_delays $tap [lrange $mix 2 end]
+            }
+        }
+    }
+
+    # Chains of the branches
+    dict for {pin base} $bases {
+        set tap_delay [lrepeat [llength $::corners] 0.0]
+        if {[dict exists $tap_of $pin] && [dict exists $tap_delays [dict get $tap_of $pin]]} {
+            set tap_delay [dict get $tap_delays [dict get $tap_of $pin]]
+        }
+        set wanted {}
+        set error 0.0
+        foreach scene $::corners target $targets latency $base extra $tap_delay {
+            set want [expr {$target - $latency - $extra}]
+            lappend wanted $want
+            set error [expr {max($error, abs($want - [chain_delay $pin $scene]))}]
+        }
+        lassign [best_mix $mixes $wanted $weights] mix mix_error
+        if {$mix_error + $::clock_balance_tolerance < $error && [lindex $mix 1] ne [chain_masters $pin]} {
+            lappend plan $pin [lindex $mix 1]
+        }
     }
     return $plan
 }
 
-# Delay that a plan adds, by the present estimates
-proc plan_delay {plan} {
-    set delay 0.0
-    foreach {cell count} $plan {
-        set delay [expr {$delay + $count * [dict get $::clock_delay_steps $cell]}]
-    }
-    return $delay
-}
-
-proc delay_pin {pin_name delay {nearest 0}} {
-    set added 0
-    foreach {cell count} [delay_plan $delay $nearest] {
-        for {set i 0} {$i < $count} {incr i} {
-            insert_buffer -load_pins [get_pins $pin_name] -buffer_cell $cell \
-                -buffer_name clock_delay -net_name clock_delay
-        }
-        incr added $count
-    }
-    return $added
-}
-
-# Mean delay of each kind of delay cell placed so far, in place of its
-# first estimate
-proc measure_delay_steps {scene} {
-    set delays {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match clock_delay* [$inst getName]]} {
-            set name [$inst getName]
-            dict lappend delays [[$inst getMaster] getName] \
-                [expr {[clock_arrival $name/Y $scene] - [clock_arrival $name/A $scene]}]
-        }
-    }
-    set steps {}
-    foreach {cell step} $::clock_delay_cells {
-        if {[dict exists $delays $cell]} {
-            set step [mean [dict get $delays $cell]]
-        }
-        lappend steps $cell $step
-    }
-    set ::clock_delay_steps $steps
-}
-
-proc balance_clock_branches {scene} {
-    set block [ord::get_db_block]
-    set ::clock_delay_count 0
-    set ::clock_delay_steps $::clock_delay_cells
-    for {set round 0} {$round < $::clock_balance_rounds} {incr round} {
-        update_arrivals
-        set latency {}
-        set gate_taps {}
-        foreach inst [$block getInsts] {
-            set name [$inst getName]
-            if {[string match clock_register_tap_* $name]} {
-                dict set latency $name/A [branch_latency [[$inst findITerm Y] getNet] $scene]
-            } elseif {[string match clock_gate_tap_* $name]} {
-                set gates {}
-                foreach iterm [clock_sinks [[$inst findITerm Y] getNet]] {
-                    set gate [$iterm getInst]
-                    if {![is_clock_gate $gate]} { continue }
-                    dict set gates [$gate getName]/CLK [branch_latency [[$gate findITerm GCLK] getNet] $scene]
-                }
-                dict set gate_taps $name/A $gates
-                set latency [dict merge $latency $gates]
+# Spread of the register arrivals of the map at each scene
+proc branch_spread {} {
+    set spread {}
+    foreach scene $::corners {
+        set arrivals {}
+        foreach registers [dict values $::clock_branches] {
+            foreach register $registers {
+                lappend arrivals [clock_arrival $register $scene]
             }
         }
-        set target [tcl::mathfunc::max {*}[dict values $latency]]
-
-        # Delay shared by the gates of a region goes ahead of their tap
-        set delays {}
-        dict for {name value} $latency {
-            dict set delays $name [expr {$target - $value}]
-        }
-        set last [expr {$round == $::clock_balance_rounds - 1}]
-        dict for {tap gates} $gate_taps {
-            set shared [tcl::mathfunc::min {*}[lmap value [dict values $gates] {expr {$target - $value}}]]
-            dict set delays $tap $shared
-            set shared [plan_delay [delay_plan $shared $last]]
-            foreach gate [dict keys $gates] {
-                dict set delays $gate [expr {[dict get $delays $gate] - $shared}]
-            }
-        }
-
-        set added 0
-        dict for {pin delay} $delays {
-            incr added [delay_pin $pin $delay $last]
-        }
-        incr ::clock_delay_count $added
-        puts [format "clock balance round %d: branches %.1f to %.1f ps, %d delay cells added, steps %s" \
-                  $round [tcl::mathfunc::min {*}[dict values $latency]] $target $added $::clock_delay_steps]
-        # Once no whole cell fits, the last round rounds the fine cells
-        if {$added == 0} {
-            if {$last} {
-                break
-            }
-            set round [expr {$::clock_balance_rounds - 2}]
-            continue
-        }
-        estimate_parasitics -placement
-        update_arrivals
-        measure_delay_steps $scene
+        set low  [tcl::mathfunc::min {*}$arrivals]
+        set high [tcl::mathfunc::max {*}$arrivals]
+        lappend spread [format "%s %.1f ps (%.1f to %.1f)" $scene [expr {$high - $low}] $low $high]
     }
-    return $::clock_delay_count
+    return [join $spread ", "]
 }
 
 # ------------------------------------------------------------------
@@ -569,14 +771,14 @@ proc driving_registers {net depth} {
 }
 
 # Joining points for an SRAM clock: outputs of the trunk and of the
-# tree builder's buffers. Delay cells are too weak to take the extra
-# wire, and the SRAM buffers are leaves.
+# tree builder's buffers, as instance names. Delay cells are too weak
+# to take the extra wire, and the SRAM buffers are leaves.
 proc sram_join_points {port} {
     set points {}
     foreach driver [ungated_clock_drivers [[[ord::get_db_block] findBTerm $port] getNet]] {
         set name [[$driver getInst] getName]
-        if {![string match clock_delay* $name] && ![string match clock_sram_* $name]} {
-            lappend points $driver
+        if {![string match clock_delay_* $name] && ![string match clock_sram_* $name]} {
+            lappend points $name
         }
     }
     return $points
@@ -584,106 +786,166 @@ proc sram_join_points {port} {
 
 # Latest joining point near a pin whose edge arrives by a time
 proc sram_join_point {points x y latest scene} {
+    set block [ord::get_db_block]
     set best ""
-    foreach driver $points {
-        lassign [inst_centre [$driver getInst]] driver_x driver_y
-        if {abs($driver_x - $x) + abs($driver_y - $y) > $::sram_join_distance} { continue }
-        set arrival [clock_arrival [iterm_name $driver] $scene]
+    foreach point $points {
+        lassign [inst_centre [$block findInst $point]] point_x point_y
+        if {abs($point_x - $x) + abs($point_y - $y) > $::sram_join_distance} { continue }
+        set arrival [clock_arrival $point/Y $scene]
         if {$arrival > $latest} { continue }
         if {$best eq "" || $arrival > $best_arrival} {
-            set best $driver
+            set best $point
             set best_arrival $arrival
         }
     }
     return $best
 }
 
-# Each SRAM clock pin gets a buffer of its own beside the pin, driven
-# from the latest joining point that is early enough, and delay cells
-# make up the rest of the lead over the registers that feed the SRAM.
-# The buffer's delay is first estimated, then measured, and the point
-# chosen again. Returns the lead of each SRAM.
-proc join_macro_clocks {macros port scene} {
-    set block  [ord::get_db_block]
-    set points [sram_join_points $port]
-    set targets {}
-    set buffer_delays {}
-    set buffers {}
-    update_arrivals
+# Registers that feed each SRAM, by SRAM
+proc sram_registers {macros} {
+    set block [ord::get_db_block]
+    set feeds {}
     foreach name $macros {
-        set macro [$block findInst $name]
         set registers {}
-        foreach iterm [$macro getITerms] {
+        foreach iterm [[$block findInst $name] getITerms] {
             if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
                 lappend registers {*}[driving_registers [$iterm getNet] 3]
             }
         }
-        set arrivals {}
-        foreach register [lsort -unique $registers] {
-            lappend arrivals [clock_arrival $register/CLK $scene]
-        }
-        if {![llength $arrivals]} {
+        if {![llength $registers]} {
             error "no register drives $name"
         }
-        dict set targets $name [expr {[mean $arrivals] - $::sram_clock_lead}]
-        dict set buffer_delays $name $::sram_buffer_delay
+        dict set feeds $name [lmap register [lsort -unique $registers] {string cat $register /CLK}]
     }
+    return $feeds
+}
 
-    for {set round 0} {$round < 3} {incr round} {
-        set moved 0
-        dict for {name target} $targets {
-            set clock_pin [[$block findInst $name] findITerm $::sram_clock_pin]
-            if {$round > 0} {
-                set late [expr {[clock_arrival $name/$::sram_clock_pin $scene] - $target}]
-                if {$late < $::sram_lead_tolerance} { continue }
-            }
-            lassign [box_centre [$clock_pin getBBox]] pin_x pin_y
-            set point [sram_join_point $points $pin_x $pin_y [expr {$target - [dict get $buffer_delays $name]}] $scene]
-            if {$point eq ""} {
-                error "no clock buffer within $::sram_join_distance um of $name is early enough"
-            }
-            if {![dict exists $buffers $name]} {
-                set buffer "clock_sram_[incr ::clock_sram_count]"
-                clock_buffer $buffer $::sram_clock_buffer $pin_x $pin_y [$point getNet]
-                $clock_pin connect [$block findNet $buffer]
-                dict set buffers $name $buffer
-            } else {
-                set input [[$block findInst [dict get $buffers $name]] findITerm A]
-                $input disconnect
-                $input connect [$point getNet]
-            }
-            incr moved
+# Each SRAM clock pin gets a buffer of its own beside the pin, driven
+# from the latest joining point that is early enough, and a chain in
+# front of the buffer makes up the rest of the lead over the registers
+# that feed the SRAM. A buffer that comes out late even without a chain
+# moves to an earlier point. Returns the edits as SRAMs with a point to
+# join or a mix for the chain.
+proc join_plan {feeds mixes scene} {
+    set block   [ord::get_db_block]
+    set weights [lmap corner $::corners {expr {$corner eq $scene ? 1.0 : 0.0}}]
+    set plan {}
+    dict for {name registers} $feeds {
+        set target [expr {[mean_arrival $registers $scene] - $::sram_clock_lead}]
+        set buffer [$block findInst clock_sram_$name]
+        if {$buffer eq "NULL"} {
+            lassign [box_centre [[[$block findInst $name] findITerm $::sram_clock_pin] getBBox]] pin_x pin_y
+            set latest [expr {$target - $::sram_buffer_delay - $::sram_join_margin}]
+            lappend plan $name [list point [sram_join_point $::sram_points $pin_x $pin_y $latest $scene]]
+            continue
         }
-        if {$moved == 0} {
-            break
+
+        set input  clock_sram_$name/A
+        set chain  [chain_delay $input $scene]
+        set want   [expr {$target - [clock_arrival $name/$::sram_clock_pin $scene] + $chain}]
+        if {$want < -$::sram_lead_tolerance} {
+            set driver [[[lindex [concat [delay_chain $input] $buffer] end] findITerm A] getNet]
+            set latest [expr {[clock_arrival [iterm_name [$driver getFirstOutput]] $scene] + $want - $::sram_join_margin}]
+            lassign [inst_centre $buffer] pin_x pin_y
+            lappend plan $name [list point [sram_join_point $::sram_points $pin_x $pin_y $latest $scene]]
+            continue
         }
-        estimate_parasitics -placement
-        update_arrivals
-        dict for {name buffer} $buffers {
-            set driver [[[[$block findInst $buffer] findITerm A] getNet] getFirstOutput]
-            dict set buffer_delays $name [expr {[clock_arrival $name/$::sram_clock_pin $scene]
-                                                - [clock_arrival [iterm_name $driver] $scene]}]
+        set wanted [lmap corner $::corners {expr {$corner eq $scene ? $want : 0.0}}]
+        lassign [best_mix $mixes $wanted $weights] mix mix_error
+        if {$mix_error + $::clock_balance_tolerance < abs($want - $chain) && [lindex $mix 1] ne [chain_masters $input]} {
+            lappend plan $name [list chain [lindex $mix 1]]
         }
     }
+    return $plan
+}
 
-    # Delay cells for the rest, at the corner's own steps
-    for {set round 0} {$round < $::clock_balance_rounds} {incr round} {
-        measure_delay_steps $scene
-        set added 0
-        dict for {name target} $targets {
-            set short [expr {$target - [clock_arrival $name/$::sram_clock_pin $scene]}]
-            incr added [delay_pin [dict get $buffers $name]/A $short 1]
-        }
-        if {$added == 0} {
-            break
-        }
-        estimate_parasitics -placement
-        update_arrivals
+proc join_sram {name point} {
+    set block [ord::get_db_block]
+    if {$point eq ""} {
+        error "no clock buffer within $::sram_join_distance um of $name is early enough"
     }
+    set point_net [[[$block findInst $point] findITerm Y] getNet]
+    set buffer    [$block findInst clock_sram_$name]
+    if {$buffer eq "NULL"} {
+        set clock_pin [[$block findInst $name] findITerm $::sram_clock_pin]
+        lassign [box_centre [$clock_pin getBBox]] pin_x pin_y
+        clock_buffer clock_sram_$name $::sram_clock_buffer $pin_x $pin_y $point_net
+        $clock_pin connect [$block findNet clock_sram_$name]
+        return
+    }
+    remove_delays clock_sram_$name/A
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect $point_net
+}
 
+# Lead of each SRAM clock over the mean of its registers, in ps
+proc sram_leads {feeds scene} {
     set leads {}
-    dict for {name target} $targets {
-        dict set leads $name [expr {$target + $::sram_clock_lead - [clock_arrival $name/$::sram_clock_pin $scene]}]
+    dict for {name registers} $feeds {
+        dict set leads $name [expr {[mean_arrival $registers $scene] - [clock_arrival $name/$::sram_clock_pin $scene]}]
     }
     return $leads
+}
+
+# ------------------------------------------------------------------
+# Balance and joins together
+# ------------------------------------------------------------------
+# Every pass is planned from one timing of the placed tree, then the
+# chains and joins are made, legalized, and the wires estimated again.
+# The SRAMs join from the second pass on, once the branches are near
+# their latency, and their targets follow the registers on every pass,
+# since the joins load the tree.
+proc balance_clock_tree {port feeds scene} {
+    set ::clock_delay_steps {}
+    dict for {master delays} $::clock_delay_masters {
+        foreach corner $::corners delay $delays {
+            dict set ::clock_delay_steps $master/$corner $delay
+        }
+    }
+    set macros [dict keys $feeds]
+    set ::sram_points [sram_join_points $port]
+    set ::clock_probe_pins [concat {*}[dict values $::clock_branches] \
+                                [lmap name $macros {string cat $name / $::sram_clock_pin}]]
+    set pins [concat [dict keys $::clock_branches] [dict keys $::clock_gate_taps] \
+                  [lmap name $macros {string cat clock_sram_$name /A}]]
+    update_clock_arrivals
+    for {set pass 0} {$pass < $::clock_balance_rounds} {incr pass} {
+        if {$pass > 0} {
+            measure_delay_steps $pins
+        }
+        set mixes  [delay_mixes]
+        set chains [balance_plan $mixes [expr {$pass == 0}]]
+        set joins  {}
+        if {$pass > 0} {
+            set joins [join_plan $feeds $mixes $scene]
+        }
+        foreach {pin cells} $chains {
+            build_chain $pin $cells
+        }
+        foreach {name edit} $joins {
+            lassign $edit kind value
+            if {$kind eq "point"} {
+                join_sram $name $value
+            } else {
+                build_chain clock_sram_$name/A $value
+            }
+        }
+        set changed [expr {[llength $chains] / 2}]
+        set joined  [expr {[llength $joins] / 2}]
+        if {$changed + $joined > 0} {
+            detailed_placement -max_displacement $::max_displacement
+            estimate_parasitics -placement
+        }
+        update_clock_arrivals
+        puts "clock balance pass $pass: $changed branch chains and $joined SRAM clocks changed, [branch_spread]"
+        if {$pass > 1 && $changed + $joined <= $::clock_balance_settled} {
+            break
+        }
+    }
+    set cells 0
+    foreach pin $pins {
+        incr cells [llength [delay_chain $pin]]
+    }
+    return $cells
 }

@@ -43,14 +43,21 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
-set delay_cells [balance_clock_branches slow]
+# Branch balance and SRAM joins
+map_clock_tree clk
+set sram_feeds  [sram_registers $srams]
+set delay_cells [balance_clock_tree clk $sram_feeds fast]
 elapsed balance
-set sram_leads [join_macro_clocks $srams clk fast]
-detailed_placement -max_displacement $max_displacement
-elapsed srams
 
 # The tree before repair, for trials of repair alone
 write_db $build_dir/$stage/clock_tree.odb
+
+# Clock cells stay where the balance measured them, while repair and
+# the hold buffers move other cells
+set clock_cells [concat [clock_tree_cells clk] [clock_tree_cells reg_clk]]
+foreach inst $clock_cells {
+    $inst setPlacementStatus FIRM
+}
 
 # Timing repair
 estimate_parasitics -placement
@@ -74,6 +81,9 @@ elapsed hold_repair
 detailed_placement -max_displacement $cts_max_displacement
 optimize_mirroring
 check_placement -verbose -report_file_name $build_dir/$stage/check_placement.txt
+foreach inst $clock_cells {
+    $inst setPlacementStatus PLACED
+}
 global_connect
 check_supplies
 
@@ -91,7 +101,7 @@ foreach scene $corners {
 }
 set report [open $build_dir/$stage/sram_clocks.txt w]
 puts $report [format "%-28s %s" SRAM "lead at fast (ps)"]
-dict for {name lead} $sram_leads {
+dict for {name lead} [sram_leads $sram_feeds fast] {
     puts $report [format "%-28s %.1f" $name $lead]
 }
 close $report
