@@ -7,10 +7,12 @@ Runs
 ====
 
 Each row is one run of the flow, with the commit it ran on. Slack is at
-SS with 5% OCV and 35 ps of setup uncertainty, hold at FF, both with
-ideal clocks, since no clock tree is built yet. Overflow is the global
-placer's final overflow, because no global route has run yet. No run has
-reached routing, so there is no DRC count.
+SS with 5% OCV and 35 ps of setup uncertainty, hold at FF with 8 ps,
+with ideal clocks up to detailed placement and propagated clocks after
+the tree. Overflow is the global placer's final overflow up to detailed
+placement and the global router's after it. No run has finished
+detailed routing yet, so there is no DRC count. Run r08 started from
+the placement of r06.
 
 .. table::
 
@@ -23,6 +25,8 @@ reached routing, so there is no DRC count.
    r04  62fc444  detail place  -682.3    -265.6       -12.2      0.0992    -      30,695
    r06  cd27167  detail place  -36.7     -0.062       -12.4      0.0988    -      31,137
    r07  b88c483  detail place  -96.3     -2.972       -12.6      0.0987    -      31,130
+   r08  593a420  clock tree    -12.6     -0.013       -66.5      -         -      34,312
+   r08  a1b9f67  global route  -47.8     -3.234       -76.9      0         -      34,981
    ===  =======  ============  ========  ===========  =========  ========  =====  ============
 
 Area is the standard-cell area without the 7,404 um2 of the macros. Run

@@ -10,29 +10,33 @@ per-subband i2 and CQI by MMSE capacity. It is one flat level,
 `anemone_pmi`, on ASAP7 at 860.16 MHz with ten SRAM macros, and it is
 not signed off.
 
-![Placed layout, run r04](runs/r04_placement.png)
+![Placed layout, run r06](runs/r06_placement.png)
 
 ## Targets and results
 
-The figures below come from commit 62fc444 and the runs named in the
-last column (records in `runs/`). Slack is from placement with ideal
-clocks, because no clock tree is built yet.
+The function figures come from commit fa37f31 (run r09), the layout
+figures from the RTL of commit cd27167 (runs r06 to r08), as the last
+column names. Records are in `runs/`.
 
 | Target | Specification | Measured | State | Run |
 |---|---|---|---|---|
-| Clock | 860.16 MHz, 1162.5 ps at SS 0.63 V 100 C | setup WNS -682.3 ps, TNS -265.6 ns after placement | open | r04 |
-| Hold | at FF, 8 ps uncertainty | WNS -12.2 ps after placement, ideal clocks | open | r04 |
-| Cells | about 49,000 placed | 199,903 synthesized, 209,617 placed (LANES = 8) | missed | r01, r04 |
-| Logic size (sign-off) | at most 147,000 (1.5 x 98,000) | 189,380 | open | r03 |
-| Outline | 4:1 | core 533.5 x 133.4 um (4.00), die 537.8 x 134.5 um | met | r04 |
-| Starting utilization | 53% | 53.1% | met | r04 |
-| Report cycles | 18-subband report within 24,000 | 7,332 (longest of the workload run) | met | r05 |
-| Cycle counts | equal to the model's in every run | equal in all 12 runs | met | r05 |
-| Mutants | 26 of 30 and 14 of 20 | 24 of 30 and 20 of 20 | open | r05 |
-| SLVT share | at most 25% of cells | 0% (synthesis maps LVT and RVT only, no repair yet) | not measured after repair | r04 |
-| Clock skew | 80 ps | no clock tree yet | open | - |
+| Clock, placed | 860.16 MHz, 1162.5 ps at SS; placed WNS within 5% (-58 ps) | -36.7 ps in r06, -96.3 ps in r07 (same RTL, synthesis numbering differs) | met in r06, missed in r07 | r06, r07 |
+| Clock, after the tree | setup at SS, hold at FF | setup -12.6 ps, hold -66.5 ps at the input ports (estimated parasitics) | open | r08 |
+| Clock skew | 80 ps over each domain's flip-flops at each corner | clk 49.5 ps (SS), 40.8 ps (FF); reg_clk 8.7 ps, 2.5 ps after the tree | met at the tree, final not built | r08 |
+| SRAM clock lead (R13) | about 50 ps ahead of their input flip-flops | 51 to 57 ps for nine SRAMs, 16 ps for u_trk.u_grid_2 | open for one SRAM | r08 |
+| Global route (R10) | no overflow before detailed routing | 0 overflow, M2 45.7% and M3 42.0% used | met | r08 |
+| Cells | about 49,000 placed | 201,779 synthesized, 211,382 placed, 238,371 after the tree (LANES = 8) | missed | r06, r08, r09 |
+| Logic size (sign-off) | at most 147,000 (1.5 x 98,000) | 190,520 | open | r08 |
+| Outline | 4:1 | core 536.8 x 134.2 um (4.00) | met | r06 |
+| Starting utilization | 53% | 53.0% | met | r06 |
+| Report cycles | 18-subband report within 24,000 | 7,332 (longest of the workload run) | met | r09 |
+| Cycle counts | equal to the model's in every run | equal in all 12 runs | met | r09 |
+| Coverage | 90% of lines and branches | 99.92% of lines, 99.90% of branches | met | r09 |
+| Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20 | met | r09 |
+| Gate-level runs | every run on both netlists | synthesized netlist of fa37f31: 12 of 12 | open on the final netlist | r09 |
+| SLVT share | at most 25% of cells | not measured on a final netlist | open | - |
 | Static IR drop | 3% per rail | not run | open | - |
-| Routing, DRC, LVS, GDS | clean | not built | open | - |
+| Routing, DRC, LVS, GDS | clean | detailed route not finished | open | - |
 
 ## State
 
@@ -40,41 +44,60 @@ Closed: the specification, interface, verification plan and review
 table; the bit-exact reference model with LANES as a parameter and its
 generated cases; the RTL of every unit with its unit testbench; the
 self-checking top-level testbench, whose twelve runs pass with cycle
-counts equal to the model's; the constraints of both modes; and the flow
-from synthesis to detailed placement on the designed floorplan, whose
-floorplan check and `signoff --early` pass.
+counts equal to the model's; coverage and mutants over the limits; the
+constraints of both modes; the flow from synthesis through scan
+stitching, the clock tree and global routing on the designed floorplan;
+the four-state reset simulation, the scan shift simulation through all
+16 chains and the post-layout own checks, each seen to fail on a bad
+input.
 
 Open, with figures in `signoff/pending`:
 
-- Placed timing is far from the period. The worst paths are the twiddle
-  selects of u_proj, which synthesis merges into one register and ABC
-  drives through a chain of 13 buffers (run r04).
-- The design is about four times its planned size. u_proj (84,000
-  cells) and u_sinr (76,000) are far above their plans of 11,000 and
-  16,000 (runs r01 and r03).
-- Two of the 30 mutants in the all draw still survive beyond the bar.
-- The clock tree, routing, GDS, hand-off views, power, IR, coverage, the
-  scan shift and four-state reset simulations, and every sign-off check
-  after placement are not built yet. RTL freeze is not declared.
+- No detailed route, GDS or whole sign-off run has completed yet, so
+  every check after placement is open. The stages exist (`make
+  detail_route`, `final`, `views`, `signoff`) and have run as far as
+  global routing.
+- The routed chain (r08) is of the RTL before the reset fix of r09, so
+  its final netlist fails gate-level runs from all ones. The next chain
+  starts from commit fa37f31 or later.
+- signoff's rtl check found registers of the synthesized netlist whose
+  next state differs from the RTL (581 registers, mostly in u_cov and
+  u_sinr) while equiv against the synthesized netlist passes. The cause
+  is under study.
+- Hold at the estimate input ports stays at -66 to -77 ps after the
+  tree's repair. The flow reads the SDC before it estimates parasitics,
+  so the port budgets' reference register sits about 56 ps ahead of the
+  mean arrival at FF (r08); the repair after routing is not built yet.
+- scan_en reached the router unbuffered (35,390 pins), because the SDC
+  holds it at 0; the global route stage now buffers it (r08). The
+  placement stages still see it unbuffered.
+- The design is about four times its planned size (u_proj and u_sinr).
+- Synthesis of one commit does not repeat its net numbering, so two
+  runs of the same commit place differently (r06, r07).
+- RTL freeze is not declared.
 
 ## Use
 
 The test command is `bash .ci/run`. It installs the Python packages that
 the model imports, runs the model tests, checks that the committed cases
-equal the generator's output, runs the unit testbenches, runs `signoff`
-on the lock, design, bench and mutants, runs the flow through placement
-with the floorplan check (and its rejection of a bad input), and runs
-`signoff --early` on the placed database. It ends with a line
-`N passed, M failed`.
+equal the generator's output, runs the unit testbenches and the
+four-state reset simulation, runs `signoff` on the lock, design, bench,
+mutants and coverage, runs the flow through detailed placement with the
+floorplan check, runs the own checks and the scan chain check on their
+bad inputs, and runs `signoff --early` on the placed database. It ends
+with a line `N passed, M failed`.
 
 | Command | What it does |
 |---|---|
 | `make model-test` | reference model tests (pytest) |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make unit` | unit testbenches of every unit |
-| `make function` | `signoff` on lock, design and bench |
+| `make four-state` | four-state reset simulation in Icarus |
 | `make flow-place` | synthesis to detailed placement, picture, floorplan check |
-| `make synth`, `floorplan`, `pdn`, `scan`, `place`, `detail_place` | one stage each, from the previous checkpoint in `build/` |
+| `make synth`, `floorplan`, `pdn`, `scan`, `place`, `stitch`, `detail_place` | one stage each, from the previous checkpoint in `build/` |
+| `make cts`, `global_route`, `detail_route`, `final`, `views` | clock tree, routing, fill and hand-off views |
+| `make scan-shift` | scan shift simulation through every chain |
+| `make signoff` | every stage to the GDS, the whole `signoff` run and the own checks |
 
 The project needs the machine's `signoff` command (the sign-off of
 every check it makes), Yosys with read_slang, OpenROAD, Verilator,
