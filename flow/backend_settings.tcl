@@ -81,7 +81,7 @@ set rcx_rules               $platform_dir/rcx_patterns.rules
 # ------------------------------------------------------------------
 # Finish and hand-off views
 # ------------------------------------------------------------------
-set fill_cells       {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set fill_cells       {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 set physical_cells   {FILLER* TAPCELL*}
 set klayout_tech     $platform_dir/KLayout/asap7.lyt
 set macro_gds        {}

@@ -21,8 +21,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
     -clock $min_clk_routing_layer-$max_routing_layer
 set_thread_count $detail_route_threads
 
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-    -droute_end_iter $detail_route_iterations \
+detailed_route -droute_end_iter $detail_route_iterations \
     -output_drc $build_dir/$stage/drc.rpt -output_maze $build_dir/$stage/maze.log \
     -drc_report_iter_step 5 -verbose 1
 
