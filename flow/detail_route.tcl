@@ -22,7 +22,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
 set_thread_count $detail_route_threads
 
 detailed_route -droute_end_iter $detail_route_iterations \
-    -output_drc $build_dir/$stage/drc.rpt -output_maze $build_dir/$stage/maze.log \
+    -output_drc $build_dir/$stage/drc.rpt \
     -drc_report_iter_step 5 -verbose 1
 
 set violations [drc_markers $build_dir/$stage/drc.rpt]

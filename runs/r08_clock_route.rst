@@ -138,9 +138,39 @@ parasitics is -47.8 ps (u_sinr engine and u_proj power paths) and hold
 -76.9 ps at the estimate inputs, both left to an ECO on the routed
 database.
 
+Detailed route
+==============
+
+Detailed routing of the global-route database did not finish. The first
+attempt stopped at once, because the router refuses its own layer flags
+(DRT-0509). The second grew to 46 GB within iteration 0 with the maze
+log switched on and was stopped. The third, without the maze log, was
+killed by the kernel for lack of memory at 45 GB, 18 minutes in:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 10% with 0 violations.
+       elapsed time = 00:02:13, memory = 23356.45 (MB).
+       Completing 20% with 0 violations.
+       elapsed time = 00:05:12, memory = 40744.33 (MB).
+   Command terminated by signal 9
+   Out of memory: Killed process 18506 (openroad.bin) anon-rss:44995268kB
+
+Pin access took 9.5 minutes on 12 threads and track assignment used
+about 6 GB. The memory of iteration 0 grows with the share of the die
+already routed, about 17 GB for each tenth, so routing the whole design
+would take several times the 48 GB of this machine. The cause is the
+design's size: 241,480 cells and 1.93 m of global wire, against about
+49,000 planned cells. No GDS, final netlist or sign-off run of the
+routed design exists.
+
 Open after this run
 ===================
 
+- Detailed routing needs more memory than the machine has at this size;
+  the design must shrink toward its planned size, or the routing be
+  split.
 - Repair after routing (setup, the input hold, slew) as an ECO stage.
 - The SDC is read before the parasitics are estimated, so the port
   budgets' reference register is off the mean by tens of ps; the stages
