@@ -43,8 +43,10 @@ foreach unit $synth_units {
     dict set unit_modules $unit [lindex $found 0]
 }
 
-# Generic synthesis, each unit flat inside
-synth -top $design_name -flatten -booth -run :fine \
+# Generic synthesis, each unit flat inside. Table registers stay flip-flops
+# (-nordff), because memory_dff would fold them into the table's read port
+# and leave nothing to pair with the RTL's registers.
+synth -top $design_name -flatten -booth -nordff -run :fine \
     -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 synth -top $design_name -noabc -run fine:check \
     -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v

@@ -82,14 +82,19 @@ module anemone_pmi_cap
       register_enable <= {4'hf, next_role_used};
     end
     if (setup) begin
-      capture_slot_map <= next_slot_map;
-      lane_a           <= beam_a[LANE_BITS-1:0];
-      lane_b           <= beam_b[LANE_BITS-1:0];
+      capture_slot_map[7:4] <= next_slot_map[7:4];
+      lane_a                <= beam_a[LANE_BITS-1:0];
+      lane_b                <= beam_b[LANE_BITS-1:0];
       // (-j)^lh with lh & 3 = {l[2], l[1]} = {b[0], b[4]}
-      rotation_a       <= {beam_a[0], beam_a[4]};
-      rotation_b       <= {beam_b[0], beam_b[4]};
+      rotation_a            <= {beam_a[0], beam_a[4]};
+      rotation_b            <= {beam_b[0], beam_b[4]};
     end
   end
+
+  // Beam A's roles always take slots 0 to 3, so only B's entries are
+  // registers. Synthesis turns a flip-flop loaded with a constant into
+  // that constant, which an RTL flip-flop without reset does not match.
+  assign capture_slot_map[3:0] = {3'd3, 3'd2, 3'd1, 3'd0};
 
   for (genvar k = 0; k < REGISTERS; k++) begin : g_table
     always_ff @(posedge clk) begin

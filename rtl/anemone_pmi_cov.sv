@@ -187,11 +187,14 @@ module anemone_pmi_cov
     end
   end
 
+  // Entries 0 to 3 are the capture unit's constants and are not held.
+  assign slot_map[3:0] = capture_slot_map[3:0];
+
   always_ff @(posedge clk) begin
     if (cov_start) begin
-      capture_base <= {3'd0, cov_context.subband} * 8'd12;
-      entry_base   <= cov_context.subband[0] ? 7'd68 : 7'd0;
-      slot_map     <= capture_slot_map;
+      capture_base  <= {3'd0, cov_context.subband} * 8'd12;
+      entry_base    <= cov_context.subband[0] ? 7'd68 : 7'd0;
+      slot_map[7:4] <= capture_slot_map[7:4];
     end
   end
 

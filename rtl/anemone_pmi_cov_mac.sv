@@ -85,8 +85,8 @@ module anemone_pmi_cov_mac (
   logic [3:0][7:0]               address_pipe;
   logic [33:0]                   partial_sum [4];
   logic [33:0]                   partial_carry [4];
-  logic [WIDTH-1:0]              product_sum [4];
-  logic [WIDTH-1:0]              product_carry [4];
+  logic [3:0][WIDTH-1:0]         product_sum;
+  logic [3:0][WIDTH-1:0]         product_carry;
   logic [ROWS-1:0][WIDTH-1:0]    rows_re;
   logic [ROWS-1:0][WIDTH-1:0]    rows_im;
   logic [1:0][WIDTH-1:0]         next_re;

@@ -70,6 +70,9 @@ module anemone_pmi_sinr_qport #(
     end
   end
 
+  // Kept out of FSM extraction, because a recoded register no longer
+  // pairs with the RTL's in the equivalence check against the RTL
+  (* fsm_encoding = "none" *)
   logic [4:0]  kind_1;
   logic        beta_1;
   logic [1:0]  p_1;

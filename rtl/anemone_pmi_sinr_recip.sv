@@ -111,15 +111,19 @@ module anemone_pmi_sinr_recip (
     seed    = below_floor ? seed_value(floor_value[14:9]) : seed_value(pivot[14:9]);
   end
 
+  // Every seed lies in [2^16, 2^17), so its leading one is not stored
   logic [15:0]       mantissa_1;
   logic signed [7:0] exponent_1;
+  logic [15:0]       seed_low_1;
   logic [16:0]       seed_1;
 
   always_ff @(posedge clk) begin
     mantissa_1 <= clamped[15:0];
     exponent_1 <= clamped[23:16];
-    seed_1     <= seed;
+    seed_low_1 <= seed[15:0];
   end
+
+  assign seed_1 = {1'b1, seed_low_1};
 
   // ------------------------------------------------------------------
   // Residual 2^32 - m seed in carry-save form
@@ -149,13 +153,13 @@ module anemone_pmi_sinr_recip (
 
   logic [25:0]       residual_sum_2;
   logic [25:0]       residual_carry_2;
-  logic [16:0]       seed_2;
+  logic [15:0]       seed_low_2;
   logic signed [7:0] exponent_2;
 
   always_ff @(posedge clk) begin
     residual_sum_2   <= residual_sum;
     residual_carry_2 <= residual_carry;
-    seed_2           <= seed_1;
+    seed_low_2       <= seed_low_1;
     exponent_2       <= exponent_1;
   end
 
@@ -175,14 +179,17 @@ module anemone_pmi_sinr_recip (
   );
 
   logic [13:0]       residual_3;
+  logic [15:0]       seed_low_3;
   logic [16:0]       seed_3;
   logic signed [7:0] exponent_3;
 
   always_ff @(posedge clk) begin
     residual_3 <= residual_full[25:12];
-    seed_3     <= seed_2;
+    seed_low_3 <= seed_low_2;
     exponent_3 <= exponent_2;
   end
+
+  assign seed_3 = {1'b1, seed_low_3};
 
   // ------------------------------------------------------------------
   // Correction seed + (seed >>> 4) residual >>> 16 in carry-save form

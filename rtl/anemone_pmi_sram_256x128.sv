@@ -17,8 +17,9 @@ module anemone_pmi_sram_256x128 (
   logic [127:0] write_data_q;
   logic [127:0] macro_data;
 
-  // Input registers beside the macro
-  always_ff @(posedge clk) begin
+  // Input registers beside the macro, kept through synthesis because
+  // flat synthesis merges the equal registers of macros that share inputs
+  (* keep *) always_ff @(posedge clk) begin
     enable_q     <= enable;
     write_q      <= write;
     address_q    <= address;
