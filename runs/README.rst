@@ -27,7 +27,10 @@ the placement of r06.
    r07  b88c483  detail place  -96.3     -2.972       -12.6      0.0987    -      31,130
    r08  593a420  clock tree    -12.6     -0.013       -66.5      -         -      34,312
    r08  a1b9f67  global route  -47.8     -3.234       -76.9      0         -      34,981
+   r10  9b0c9d3  detail place  -55.2     -0.419       -12.5      -         -      31,143
    ===  =======  ============  ========  ===========  =========  ========  =====  ============
 
-Area is the standard-cell area without the 7,404 um2 of the macros. Run
+Area is the standard-cell area without the 7,404 um2 of the macros. The
+r10 row is the placement of the RTL before its last change (the
+reciprocal's seed registers), in a build folder of its own. Run
 r05 holds the testbench and mutant runs of the signoff command.

@@ -70,3 +70,16 @@ and every register after them differed. The seed registers now hold bits
 15 to 0 and the leading one is added where the seed is used. That last
 change passed the bench, coverage and mutants again (below); the rtl
 check has not been run on it, since that needs a new placement.
+
+After the reciprocal change (commit 9b0c9d3):
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed      bench_report_cycles 7332
+   PASS  coverage     3 of 3 items passed        lines 99.92%, branches 99.90%
+   PASS  mutants      2 of 2 items passed        28 of 30 (93.3%), control 20 of 20
+   tests/unit/sinr                               BENCH PASS
+
+Survivors in the all draw: 4 (u_cov.wait_count in the read-window
+compare) and 25 (a zero flag of the float conversion), both survivors
+before these changes too.

@@ -14,29 +14,30 @@ not signed off.
 
 ## Targets and results
 
-The function figures come from commit fa37f31 (run r09), the layout
-figures from the RTL of commit cd27167 (runs r06 to r08), as the last
-column names. Records are in `runs/`.
+The function figures come from commit 9b0c9d3 (run r10), the clock tree
+and route figures from the RTL of commit cd27167 (runs r06 to r08), as
+the last column names. Records are in `runs/`.
 
 | Target | Specification | Measured | State | Run |
 |---|---|---|---|---|
-| Clock, placed | 860.16 MHz, 1162.5 ps at SS; placed WNS within 5% (-58 ps) | -36.7 ps in r06, -96.3 ps in r07 (same RTL, synthesis numbering differs) | met in r06, missed in r07 | r06, r07 |
+| Clock, placed | 860.16 MHz, 1162.5 ps at SS; placed WNS within 5% (-58 ps) | -36.7 ps in r06, -96.3 ps in r07 (same RTL, synthesis numbering differs), -55.2 ps in r10 | met in r06 and r10, missed in r07 | r06, r07, r10 |
 | Clock, after the tree | setup at SS, hold at FF | setup -12.6 ps, hold -66.5 ps at the input ports (estimated parasitics) | open | r08 |
 | Clock skew | 80 ps over each domain's flip-flops at each corner | clk 49.5 ps (SS), 40.8 ps (FF); reg_clk 8.7 ps, 2.5 ps after the tree | met at the tree, final not built | r08 |
 | SRAM clock lead (R13) | about 50 ps ahead of their input flip-flops | 51 to 57 ps for nine SRAMs, 16 ps for u_trk.u_grid_2 | open for one SRAM | r08 |
 | Global route (R10) | no overflow before detailed routing | 0 overflow, M2 45.7% and M3 42.0% used | met | r08 |
-| Cells | about 49,000 placed | 201,779 synthesized, 211,382 placed, 238,371 after the tree (LANES = 8) | missed | r06, r08, r09 |
-| Logic size (sign-off) | at most 147,000 (1.5 x 98,000) | 190,520 | open | r08 |
+| Cells | about 49,000 placed | 201,717 synthesized, 211,500 placed (r10); 241,480 after the tree and route (r08); LANES = 8 | missed | r08, r10 |
+| Logic size (sign-off) | at most 147,000 (1.5 x 98,000) | 190,560 | open | r10 |
 | Outline | 4:1 | core 536.8 x 134.2 um (4.00) | met | r06 |
 | Starting utilization | 53% | 53.0% | met | r06 |
-| Report cycles | 18-subband report within 24,000 | 7,332 (longest of the workload run) | met | r09 |
-| Cycle counts | equal to the model's in every run | equal in all 12 runs | met | r09 |
-| Coverage | 90% of lines and branches | 99.92% of lines, 99.90% of branches | met | r09 |
-| Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20 | met | r09 |
+| Report cycles | 18-subband report within 24,000 | 7,332 (longest of the workload run) | met | r10 |
+| Cycle counts | equal to the model's in every run | equal in all 12 runs | met | r10 |
+| Coverage | 90% of lines and branches | 99.92% of lines, 99.90% of branches | met | r10 |
+| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | met | r10 |
 | Gate-level runs | every run on both netlists | synthesized netlist of fa37f31: 12 of 12 | open on the final netlist | r09 |
+| Netlist against RTL (rtl check) | every register pairs | 68 of 35,820 differ on r10's placement, cause removed since | open | r10 |
 | SLVT share | at most 25% of cells | not measured on a final netlist | open | - |
 | Static IR drop | 3% per rail | not run | open | - |
-| Routing, DRC, LVS, GDS | clean | detailed route not finished | open | - |
+| Routing, DRC, LVS, GDS | clean | detailed route ran out of the machine's 48 GB in its first iteration | open | r08 |
 
 ## State
 
@@ -53,28 +54,33 @@ input.
 
 Open, with figures in `signoff/pending`:
 
-- No detailed route, GDS or whole sign-off run has completed yet, so
-  every check after placement is open. The stages exist (`make
-  detail_route`, `final`, `views`, `signoff`) and have run as far as
-  global routing.
-- The routed chain (r08) is of the RTL before the reset fix of r09, so
-  its final netlist fails gate-level runs from all ones. The next chain
-  starts from commit fa37f31 or later.
-- signoff's rtl check found registers of the synthesized netlist whose
-  next state differs from the RTL (581 registers, mostly in u_cov and
-  u_sinr) while equiv against the synthesized netlist passes. The cause
-  is under study.
+- Detailed routing does not fit the machine. At 241,480 cells the router
+  reached 40.7 GB at a fifth of its first iteration and was killed for
+  lack of memory (r08); a run with 48 GB of swap added was still in that
+  iteration when the session's runs ended. So no GDS, final netlist or
+  whole sign-off run exists, and every check after placement is open.
+  The stages exist (`make detail_route`, `final`, `views`, `signoff`);
+  the final stage and the GDS stream were tried on the global-route
+  database, where signoff's placement, grid and macros checks passed.
+- The design is about four times its planned size (u_proj 85,131 and
+  u_sinr 76,235 synthesized cells against 11,000 and 16,000), which is
+  the cause of the routing memory.
+- The clock tree and route of r08 are of the RTL before the fixes of
+  r09 (reset of the tracking scan flag) and r10 (registers paired with
+  the RTL). The next chain starts from commit 9b0c9d3 or later, with the
+  reworked clock balance of commit c4f664e.
+- The rtl check has not run on the last change of r10 (68 registers
+  differed before it, all behind the reciprocal's constant seed bit).
 - Hold at the estimate input ports stays at -66 to -77 ps after the
   tree's repair. The flow reads the SDC before it estimates parasitics,
   so the port budgets' reference register sits about 56 ps ahead of the
-  mean arrival at FF (r08); the repair after routing is not built yet.
-- scan_en reached the router unbuffered (35,390 pins), because the SDC
-  holds it at 0; the global route stage now buffers it (r08). The
-  placement stages still see it unbuffered.
-- The design is about four times its planned size (u_proj and u_sinr).
+  mean arrival at FF (r08). No repair after routing exists yet.
+- scan_en is buffered only at global route (r08), because the SDC holds
+  it at 0 and the resizer leaves such a net alone.
 - Synthesis of one commit does not repeat its net numbering, so two
   runs of the same commit place differently (r06, r07).
-- RTL freeze is not declared.
+- RTL freeze is not declared: the routed runs whose reports would call
+  for the last RTL changes have not run.
 
 ## Use
 
