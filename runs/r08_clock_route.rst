@@ -157,10 +157,28 @@ killed by the kernel for lack of memory at 45 GB, 18 minutes in:
    Command terminated by signal 9
    Out of memory: Killed process 18506 (openroad.bin) anon-rss:44995268kB
 
+A fourth attempt ran with a 48 GB swap file added. Its first
+iteration went on past the physical memory, with the router's resident
+size held near 45 GB and the rest in swap, and was stopped at 70% after
+31 minutes, to leave the machine to other runs:
+
+.. code-block:: text
+
+       Completing 20% with 0 violations.
+       elapsed time = 00:04:55, memory = 40772.36 (MB).
+       Completing 30% with 15858 violations.
+       elapsed time = 00:08:18, memory = 44946.57 (MB).
+       Completing 50% with 27938 violations.
+       elapsed time = 00:19:34, memory = 41203.46 (MB).
+       Completing 70% with 30167 violations.
+       elapsed time = 00:30:44, memory = 45364.02 (MB).
+   Swap in use at 70%: 26 GB
+
 Pin access took 9.5 minutes on 12 threads and track assignment used
 about 6 GB. The memory of iteration 0 grows with the share of the die
-already routed, about 17 GB for each tenth, so routing the whole design
-would take several times the 48 GB of this machine. The cause is the
+already routed, about 17 GB for each of the first two tenths and about
+71 GB in all at 70%, so the first iteration alone needs well over the
+machine's 48 GB, and once it swaps a tenth takes about twice as long. The cause is the
 design's size: 241,480 cells and 1.93 m of global wire, against about
 49,000 planned cells. No GDS, final netlist or sign-off run of the
 routed design exists.

@@ -56,8 +56,9 @@ Open, with figures in `signoff/pending`:
 
 - Detailed routing does not fit the machine. At 241,480 cells the router
   reached 40.7 GB at a fifth of its first iteration and was killed for
-  lack of memory (r08); a run with 48 GB of swap added was still in that
-  iteration when the session's runs ended. So no GDS, final netlist or
+  lack of memory (r08); with a 48 GB swap file it held 71 GB at 70% of
+  that iteration, with 30,167 violations, and was stopped after 31
+  minutes. So no GDS, final netlist or
   whole sign-off run exists, and every check after placement is open.
   The stages exist (`make detail_route`, `final`, `views`, `signoff`);
   the final stage and the GDS stream were tried on the global-route
