@@ -28,6 +28,7 @@ the placement of r06.
    r08  593a420  clock tree    -12.6     -0.013       -66.5      -         -      34,312
    r08  a1b9f67  global route  -47.8     -3.234       -76.9      0         -      34,981
    r10  9b0c9d3  detail place  -55.2     -0.419       -12.5      -         -      31,143
+   r11  51285b1  detail place  -283.5    -4.237       -12.2      -         -      31,115
    ===  =======  ============  ========  ===========  =========  ========  =====  ============
 
 Area is the standard-cell area without the 7,404 um2 of the macros. The

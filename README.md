@@ -20,7 +20,7 @@ the last column names. Records are in `runs/`.
 
 | Target | Specification | Measured | State | Run |
 |---|---|---|---|---|
-| Clock, placed | 860.16 MHz, 1162.5 ps at SS; placed WNS within 5% (-58 ps) | -36.7 ps in r06, -96.3 ps in r07 (same RTL, synthesis numbering differs), -55.2 ps in r10 | met in r06 and r10, missed in r07 | r06, r07, r10 |
+| Clock, placed | 860.16 MHz, 1162.5 ps at SS; placed WNS within 5% (-58 ps) | -36.7 and -96.3 ps for one RTL (r06, r07), -55.2 and -283.5 ps for the next (r10, r11); the worst r11 paths are the core reset's net across the die | met in two of four runs, open | r06, r07, r10, r11 |
 | Clock, after the tree | setup at SS, hold at FF | setup -12.6 ps, hold -66.5 ps at the input ports (estimated parasitics) | open | r08 |
 | Clock skew | 80 ps over each domain's flip-flops at each corner | clk 49.5 ps (SS), 40.8 ps (FF); reg_clk 8.7 ps, 2.5 ps after the tree | met at the tree, final not built | r08 |
 | SRAM clock lead (R13) | about 50 ps ahead of their input flip-flops | 51 to 57 ps for nine SRAMs, 16 ps for u_trk.u_grid_2 | open for one SRAM | r08 |
@@ -79,7 +79,10 @@ Open, with figures in `signoff/pending`:
 - scan_en is buffered only at global route (r08), because the SDC holds
   it at 0 and the resizer leaves such a net alone.
 - Synthesis of one commit does not repeat its net numbering, so two
-  runs of the same commit place differently (r06, r07).
+  runs of the same commit place differently (r06, r07). The core
+  reset's single-cycle net across the die sets the worst placed paths
+  in r11 (-283.5 ps); a registered reset copy in each unit would cut it,
+  but changes the reset latency in the interface notes and is not made.
 - RTL freeze is not declared: the routed runs whose reports would call
   for the last RTL changes have not run.
 
