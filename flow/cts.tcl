@@ -38,10 +38,13 @@ clock_tree_synthesis -clk_nets [join [lmap net $clock_nets {$net getName}]] \
 detailed_placement -max_displacement $max_displacement
 elapsed tree
 
-# Propagated clocks from here on
+# Propagated clocks from here on. The port budgets take their clock
+# from the register nearest the mean arrival when the SDC is read, so
+# it is read once the clock wires have parasitics.
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+read_constraints
 
 # Branch balance and SRAM joins
 map_clock_tree clk
@@ -59,8 +62,9 @@ foreach inst $clock_cells {
     $inst setPlacementStatus FIRM
 }
 
-# Timing repair
+# Timing repair, with the port reference taken on the balanced tree
 estimate_parasitics -placement
+read_constraints
 repair_design
 elapsed design_repair
 repair_timing -setup -repair_tns $cts_setup_tns_percent -max_passes $cts_setup_passes \

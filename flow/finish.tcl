@@ -37,6 +37,7 @@ write_verilog -include_pwr_gnd ${final}_physical.v
 # Parasitics and final timing
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $final.spef
+read_constraints
 report_checks -path_delay max -scenes slow -group_path_count 10 -format end \
     > $build_dir/$stage/setup_endpoints.txt
 report_checks -path_delay min -scenes fast -group_path_count 10 -format end \

@@ -22,7 +22,7 @@ BACK_END    := flow/backend_settings.tcl
 # Each stage restarts from the checkpoint of the one before it
 define run_openroad
 	mkdir -p $(@D)
-	$(OPENROAD) -exit -no_init $(1) > $(@D)/$(notdir $(basename $(1))).log 2>&1 \
+	$(2) $(OPENROAD) -exit -no_init $(1) > $(@D)/$(notdir $(basename $(1))).log 2>&1 \
 	  || (tail -30 $(@D)/$(notdir $(basename $(1))).log; exit 1)
 endef
 
@@ -166,6 +166,7 @@ STREAM_GDS     := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
 $(eval $(call content_stamp,cts,flow/cts.tcl flow/clock_tree.tcl $(FLOW_COMMON) $(BACK_END)))
 $(eval $(call content_stamp,global_route,flow/global_route.tcl flow/routing.tcl $(FLOW_COMMON) $(BACK_END)))
 $(eval $(call content_stamp,detail_route,flow/detail_route.tcl flow/routing.tcl $(FLOW_COMMON) $(BACK_END)))
+$(eval $(call content_stamp,eco,flow/eco.tcl flow/routing.tcl $(FLOW_COMMON) $(BACK_END)))
 $(eval $(call content_stamp,names,flow/names.tcl flow/settings.tcl))
 $(eval $(call content_stamp,final,flow/finish.tcl $(FLOW_COMMON) $(BACK_END)))
 $(eval $(call content_stamp,views,flow/timing_model.tcl flow/stream_gds.py $(FLOW_COMMON) $(BACK_END)))
@@ -176,8 +177,22 @@ $(BUILD_DIR)/cts/$(DESIGN).odb: $(BUILD_DIR)/$(CTS_INPUT)/$(DESIGN).odb $(STAMPS
 $(BUILD_DIR)/global_route/$(DESIGN).odb: $(BUILD_DIR)/cts/$(DESIGN).odb $(STAMPS)/global_route.sha
 	$(call run_openroad,flow/global_route.tcl)
 
+# The detailed router frees each worker's grid, but under the C
+# library's allocator that memory stays with the process: 41 GB at a
+# fifth of the first iteration. With jemalloc the same point takes
+# 10 GB (Debian package libjemalloc2).
+JEMALLOC ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+
 $(BUILD_DIR)/detail_route/$(DESIGN).odb: $(BUILD_DIR)/global_route/$(DESIGN).odb $(STAMPS)/detail_route.sha
-	$(call run_openroad,flow/detail_route.tcl)
+	@test -f $(JEMALLOC) || (echo "$(JEMALLOC) is missing: apt-get install libjemalloc2"; exit 1)
+	$(call run_openroad,flow/detail_route.tcl,LD_PRELOAD=$(JEMALLOC))
+
+# Repair on the routed parasitics, and the detailed router again on
+# the nets that it changed. The stage is not yet part of the chain to
+# the final database.
+$(BUILD_DIR)/eco/$(DESIGN).odb: $(BUILD_DIR)/detail_route/$(DESIGN).odb $(STAMPS)/eco.sha
+	@test -f $(JEMALLOC) || (echo "$(JEMALLOC) is missing: apt-get install libjemalloc2"; exit 1)
+	$(call run_openroad,flow/eco.tcl,LD_PRELOAD=$(JEMALLOC))
 
 $(BUILD_DIR)/names/$(DESIGN).odb: $(BUILD_DIR)/detail_route/$(DESIGN).odb $(STAMPS)/names.sha
 	$(call run_openroad,flow/names.tcl)
@@ -197,13 +212,15 @@ $(FINAL)_%.lib: $(FINAL).odb $(STAMPS)/views.sha
 	TIMING_MODEL_CORNER=$* $(OPENROAD) -exit -no_init flow/timing_model.tcl > $(@D)/timing_model_$*.log 2>&1 \
 	  || (tail -30 $(@D)/timing_model_$*.log; exit 1)
 
-.PHONY: cts global_route detail_route final views clean-back-end
+.PHONY: cts global_route detail_route eco names final views clean-back-end
 
 cts:          $(BUILD_DIR)/cts/$(DESIGN).odb
 global_route: $(BUILD_DIR)/global_route/$(DESIGN).odb
 detail_route: $(BUILD_DIR)/detail_route/$(DESIGN).odb
+eco:          $(BUILD_DIR)/eco/$(DESIGN).odb
 final:        $(FINAL).odb
 views:        $(FINAL).gds $(FINAL)_slow.lib $(FINAL)_fast.lib
 
 clean-back-end:
-	rm -rf $(BUILD_DIR)/cts $(BUILD_DIR)/global_route $(BUILD_DIR)/detail_route $(BUILD_DIR)/names $(BUILD_DIR)/final
+	rm -rf $(BUILD_DIR)/cts $(BUILD_DIR)/global_route $(BUILD_DIR)/detail_route $(BUILD_DIR)/eco $(BUILD_DIR)/names \
+	  $(BUILD_DIR)/final

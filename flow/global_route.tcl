@@ -23,6 +23,7 @@ foreach {layer adjustment} $global_route_adjustments {
 # passes and break the slew limit in shift.
 set_thread_count $global_route_threads
 estimate_parasitics -placement
+read_constraints
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
@@ -55,6 +56,7 @@ if {$antennas > 0} {
 }
 
 estimate_parasitics -global_routing
+read_constraints
 report_checks -path_delay max -scenes slow -group_path_count 10 -format end \
     > $build_dir/$stage/setup_endpoints.txt
 report_checks -path_delay max -scenes slow -fields {slew cap fanout} \

@@ -1,0 +1,115 @@
+# ------------------------------------------------------------------
+# eco.tcl -- timing repair on the routed database
+# ------------------------------------------------------------------
+source flow/common.tcl
+source flow/backend_settings.tcl
+source flow/routing.tcl
+set stage eco
+file mkdir $build_dir/$stage
+set ::clock_tree_built 1
+load_stage detail_route
+check_constraints $stage
+
+set_wire_models
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+    -clock $min_clk_routing_layer-$max_routing_layer
+dont_use_cells
+set_thread_count $detail_route_threads
+set block [ord::get_db_block]
+
+proc worst_slacks {} {
+    set slacks {}
+    foreach {corner side} {slow max fast min} {
+        lappend slacks [format %.1f [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]]
+    }
+    return $slacks
+}
+
+# Routed parasitics, and the port reference read on them
+extract_parasitics -ext_model_file $rcx_rules
+read_constraints
+lassign [worst_slacks] setup_before hold_before
+puts "routed: setup $setup_before ps at SS, hold $hold_before ps at FF"
+report_checks -path_delay max -scenes slow -group_path_count 10 -format end \
+    > $build_dir/$stage/setup_endpoints_before.txt
+report_checks -path_delay min -scenes fast -group_path_count 10 -format end \
+    > $build_dir/$stage/hold_endpoints_before.txt
+
+# Cells as routed, to find what the repair changes
+set routed {}
+foreach inst [$block getInsts] {
+    dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# ------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------
+# Nets that the repair touches get new global routes, and the other
+# nets keep their wires
+set eco_setup_tns_percent 20
+set eco_setup_passes      4
+set eco_hold_margin       5
+set eco_max_displacement  {40 10}
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns $eco_setup_tns_percent -max_passes $eco_setup_passes
+unset_dont_use [get_lib_cells $cts_hold_cells]
+repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations
+dont_use_cells
+
+# Only new and changed cells move in legalization
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $routed $name] ||
+        [dict get $routed $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+        lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement -max_displacement $eco_max_displacement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+global_route -end_incremental
+global_connect
+check_supplies
+
+# The wires of every net on a new, resized or moved cell are redone by
+# the detailed router
+set rerouted 0
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rerouted
+        }
+    }
+}
+puts "eco: [llength $changed] cells new or changed, $rerouted nets to reroute"
+
+detailed_route -droute_end_iter $detail_route_iterations \
+    -output_drc $build_dir/$stage/drc.rpt -drc_report_iter_step 5 -verbose 1
+set violations [drc_markers $build_dir/$stage/drc.rpt]
+set antennas [check_antennas -report_file $build_dir/$stage/antennas.txt]
+
+# Extraction drops the router's patches, so the database is written
+# first
+write_db $build_dir/$stage/$design_name.odb
+extract_parasitics -ext_model_file $rcx_rules
+read_constraints
+report_checks -path_delay max -scenes slow -group_path_count 10 -format end \
+    > $build_dir/$stage/setup_endpoints.txt
+report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} \
+    > $build_dir/$stage/setup_path.txt
+report_checks -path_delay min -scenes fast -group_path_count 10 -format end \
+    > $build_dir/$stage/hold_endpoints.txt
+stage_report $stage [list setup_wns_routed "$setup_before ps" hold_wns_routed "$hold_before ps" \
+    cells_changed [llength $changed] nets_rerouted $rerouted drc_violations $violations \
+    antenna_violations $antennas]
