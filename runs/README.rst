@@ -29,6 +29,8 @@ the placement of r06.
    r08  a1b9f67  global route  -47.8     -3.234       -76.9      0         -      34,981
    r10  9b0c9d3  detail place  -55.2     -0.419       -12.5      -         -      31,143
    r11  51285b1  detail place  -283.5    -4.237       -12.2      -         -      31,115
+   r12  d702309  detail place  -1.3      -0.001       -12.3      0.0984    -      31,134
+   r12  194a867  clock tree    -32.8     -0.951       -62.4      -         -      34,209
    ===  =======  ============  ========  ===========  =========  ========  =====  ============
 
 Area is the standard-cell area without the 7,404 um2 of the macros. The
