@@ -35,6 +35,10 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
     -clock $min_clk_routing_layer-$max_routing_layer
 set_thread_count $detail_route_threads
 
+# Six iterations bound the stage to a few hours. The first alone was on
+# course for 45 minutes in a trial, and the violations left after the
+# last are counted in the stage report.
+set detail_route_iterations 6
 detailed_route -droute_end_iter $detail_route_iterations \
     -output_drc $build_dir/$stage/drc.rpt \
     -drc_report_iter_step 5 -verbose 1
