@@ -722,7 +722,7 @@ the capture RAMs that take its coefficients.
    ========================  ================================================  =======================
    Region (west to east)     Contents                                          Pins
    ========================  ================================================  =======================
-   west edge                 u_regs, reset synchronizers, clock entry          register port, clocks,
+   west edge                 u_regs, register reset synchronizer, clock entry  register port, clocks,
                                                                                resets, scan
    tracking                  accumulator pair in one column, the grid quad
                              with u_trk between its banks
@@ -733,6 +733,12 @@ the capture RAMs that take its coefficients.
    east                      u_sinr, u_out                                     report stream below
                                                                                u_out
    ========================  ================================================  =======================
+
+The core reset synchronizer is fixed at the middle of the core before
+placement. Its output reaches every core flip-flop within one cycle,
+and from the middle the farthest of them is half the 537 um outline
+away. The input ``rst_n`` arrives at 30% of the period, which leaves
+most of the cycle for the wire from the west edge to the first stage.
 
 Macros keep upright orientations (R0, MY, MX, R180), because their pins
 and supply stripes are on M4 along one vertical edge. Signals cross
