@@ -120,8 +120,13 @@ module anemone_pmi_sinr_fma (
     end
   end
 
-  logic [31:0]       product_sum_1;
-  logic [31:0]       product_carry_1;
+  // Carry bits 0, 2, 4 and 6 of the product tree are always 0, so they are
+  // not stored, and product_carry_low_1 holds carry bits 5, 3 and 1. With
+  // no carry out of bit 0, sum bit 0 reaches only product bit 0, which is
+  // unused, so it is not stored either.
+  logic [31:1]       product_sum_1;
+  logic [31:7]       product_carry_high_1;
+  logic [2:0]        product_carry_low_1;
   logic              product_sign_1;
   logic              addend_sign_1;
   logic              addend_larger_1;
@@ -131,15 +136,16 @@ module anemone_pmi_sinr_fma (
   logic [1:0][9:0]   larger_exponent_1;
 
   always_ff @(posedge clk) begin
-    product_sum_1     <= product_sum;
-    product_carry_1   <= product_carry;
-    product_sign_1    <= b[24] ^ c[24] ^ negate_p;
-    addend_sign_1     <= a[24] ^ negate_a;
-    addend_larger_1   <= addend_larger;
-    product_kill_1    <= product_kill;
-    product_shift_1   <= product_shift;
-    addend_case_1     <= addend_case;
-    larger_exponent_1 <= larger_exponent;
+    product_sum_1        <= product_sum[31:1];
+    product_carry_high_1 <= product_carry[31:7];
+    product_carry_low_1  <= {product_carry[5], product_carry[3], product_carry[1]};
+    product_sign_1       <= b[24] ^ c[24] ^ negate_p;
+    addend_sign_1        <= a[24] ^ negate_a;
+    addend_larger_1      <= addend_larger;
+    product_kill_1       <= product_kill;
+    product_shift_1      <= product_shift;
+    addend_case_1        <= addend_case;
+    larger_exponent_1    <= larger_exponent;
   end
 
   // ------------------------------------------------------------------
@@ -151,8 +157,9 @@ module anemone_pmi_sinr_fma (
   anemone_pmi_sinr_adder #(
     .WIDTH(32)
   ) u_product (
-    .a       (product_sum_1),
-    .b       (product_carry_1),
+    .a       ({product_sum_1, 1'b0}),
+    .b       ({product_carry_high_1, 1'b0, product_carry_low_1[2], 1'b0, product_carry_low_1[1], 1'b0,
+               product_carry_low_1[0], 1'b0}),
     .carry_in(1'b0),
     .sum     (product)
   );

@@ -151,16 +151,23 @@ module anemone_pmi_sinr_recip (
     .carry(residual_carry)
   );
 
-  logic [25:0]       residual_sum_2;
-  logic [25:0]       residual_carry_2;
+  // Carry bits 0, 1 and 3 of this tree are always 0 and bit 6 is always 1,
+  // so they are not stored. With no carry below bit 2, sum bits 1 and 0
+  // cannot reach the used bits and are not stored either.
+  logic [25:2]       residual_sum_2;
+  logic [25:7]       residual_carry_high_2;
+  logic [5:4]        residual_carry_middle_2;
+  logic              residual_carry_low_2;
   logic [15:0]       seed_low_2;
   logic signed [7:0] exponent_2;
 
   always_ff @(posedge clk) begin
-    residual_sum_2   <= residual_sum;
-    residual_carry_2 <= residual_carry;
-    seed_low_2       <= seed_low_1;
-    exponent_2       <= exponent_1;
+    residual_sum_2          <= residual_sum[25:2];
+    residual_carry_high_2   <= residual_carry[25:7];
+    residual_carry_middle_2 <= residual_carry[5:4];
+    residual_carry_low_2    <= residual_carry[2];
+    seed_low_2              <= seed_low_1;
+    exponent_2              <= exponent_1;
   end
 
   // ------------------------------------------------------------------
@@ -172,8 +179,8 @@ module anemone_pmi_sinr_recip (
   anemone_pmi_sinr_adder #(
     .WIDTH(26)
   ) u_residual_add (
-    .a       (residual_sum_2),
-    .b       (residual_carry_2),
+    .a       ({residual_sum_2, 2'b00}),
+    .b       ({residual_carry_high_2, 1'b1, residual_carry_middle_2, 1'b0, residual_carry_low_2, 2'b00}),
     .carry_in(1'b0),
     .sum     (residual_full)
   );
@@ -245,12 +252,14 @@ module anemone_pmi_sinr_recip (
     .sum     (total)
   );
 
-  // The result exponent -e - 1 is the complement of e
-  logic signed [18:0] estimate_5;
+  // The estimate is stored halved, as total bits 34 to 17, because bit 16
+  // lies below the result's last bit. The result exponent -e - 1 is the
+  // complement of e.
+  logic signed [17:0] estimate_5;
   logic [7:0]         exponent_5;
 
   always_ff @(posedge clk) begin
-    estimate_5 <= total[34:16];
+    estimate_5 <= total[34:17];
     exponent_5 <= ~exponent_4;
   end
 
@@ -261,17 +270,17 @@ module anemone_pmi_sinr_recip (
   // The value registers that take a reciprocal are spread over the whole
   // value file, so the add ends in a register and this stage, with the
   // long wires to them, holds only the limit.
-  logic [16:0] bounded;
+  logic [15:0] bounded;
 
   always_comb begin
-    if (estimate_5 < 19'sd65536) begin
-      bounded = 17'd65536;
-    end else if (estimate_5 > 19'sd131071) begin
-      bounded = 17'd131071;
+    if (estimate_5 < 18'sd32768) begin
+      bounded = 16'd32768;
+    end else if (estimate_5 > 18'sd65535) begin
+      bounded = 16'd65535;
     end else begin
-      bounded = estimate_5[16:0];
+      bounded = estimate_5[15:0];
     end
-    result = {1'b0, exponent_5, bounded[16:1]};
+    result = {1'b0, exponent_5, bounded};
   end
 
 endmodule
