@@ -10,8 +10,9 @@ Each row is one run of the flow, with the commit it ran on. Slack is at
 SS with 5% OCV and 35 ps of setup uncertainty, hold at FF with 8 ps,
 with ideal clocks up to detailed placement and propagated clocks after
 the tree. Overflow is the global placer's final overflow up to detailed
-placement and the global router's after it. No run has finished
-detailed routing yet, so there is no DRC count. Run r08 started from
+placement and the global router's after it. The DRC count of r13 is
+the detailed router's after its iteration 0, from a run stopped in
+iteration 1, which wrote no database. Run r08 started from
 the placement of r06.
 
 .. table::
@@ -31,6 +32,8 @@ the placement of r06.
    r11  51285b1  detail place  -283.5    -4.237       -12.2      -         -      31,115
    r12  d702309  detail place  -1.3      -0.001       -12.3      0.0984    -      31,134
    r12  194a867  clock tree    -32.8     -0.951       -62.4      -         -      34,209
+   r13  194a867  global route  -115.8    -15.677      -77.4      0         -      34,877
+   r13  971a93f  detail route  -         -            -          -         247,226  -
    ===  =======  ============  ========  ===========  =========  ========  =====  ============
 
 Area is the standard-cell area without the 7,404 um2 of the macros. The
