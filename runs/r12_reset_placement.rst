@@ -106,6 +106,25 @@ the only misses. The RTL change that stops registering those bits is
 left for the next chain, since this one was already in detailed
 routing.
 
+Early sign-off
+==============
+
+``signoff run --early`` on the global placement (build/place), as CI
+runs it, passed:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  placement    2 of 2 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          21 of 21 items passed
+   figures: timed_endpoints=1.4195e+05 exceptions=15 excepted_endpoints=274
+
+The floorplan and scan chain checks of ``make check-floorplan`` passed
+on the detailed placement (utilization 0.5305, 4.000 outline, 34,961
+scan flip-flops in 16 chains of 2,327 to 2,328 in the core domain).
+
 Not checked here
 ================
 

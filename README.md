@@ -10,34 +10,41 @@ per-subband i2 and CQI by MMSE capacity. It is one flat level,
 `anemone_pmi`, on ASAP7 at 860.16 MHz with ten SRAM macros, and it is
 not signed off.
 
-![Placed layout, run r06](runs/r06_placement.png)
+![Placed layout, run r12](runs/r12_placement.png)
 
 ## Targets and results
 
-The function figures come from commit 9b0c9d3 (run r10), the clock tree
-and route figures from the RTL of commit cd27167 (runs r06 to r08), as
-the last column names. Records are in `runs/`.
+The layout figures come from the chain of runs r12 and r13 on the RTL
+of commit 9b0c9d3, with the flow of commits d702309 to 971a93f, and
+the function figures from the same RTL (r10). Commit 7641c92 changes
+the RTL once more (registers of the reciprocal and the FMAs), and its
+bench, coverage and mutant runs passed; no layout of it exists yet. The
+last column names the run. Records are in `runs/`.
 
 | Target | Specification | Measured | State | Run |
 |---|---|---|---|---|
-| Clock, placed | 860.16 MHz, 1162.5 ps at SS; placed WNS within 5% (-58 ps) | -36.7 and -96.3 ps for one RTL (r06, r07), -55.2 and -283.5 ps for the next (r10, r11); the worst r11 paths are the core reset's net across the die | met in two of four runs, open | r06, r07, r10, r11 |
-| Clock, after the tree | setup at SS, hold at FF | setup -12.6 ps, hold -66.5 ps at the input ports (estimated parasitics) | open | r08 |
-| Clock skew | 80 ps over each domain's flip-flops at each corner | clk 49.5 ps (SS), 40.8 ps (FF); reg_clk 8.7 ps, 2.5 ps after the tree | met at the tree, final not built | r08 |
-| SRAM clock lead (R13) | about 50 ps ahead of their input flip-flops | 51 to 57 ps for nine SRAMs, 16 ps for u_trk.u_grid_2 | open for one SRAM | r08 |
-| Global route (R10) | no overflow before detailed routing | 0 overflow, M2 45.7% and M3 42.0% used | met | r08 |
-| Cells | about 49,000 placed | 201,717 synthesized, 211,500 placed (r10); 241,480 after the tree and route (r08); LANES = 8 | missed | r08, r10 |
+| Clock, placed | 860.16 MHz, 1162.5 ps at SS; placed WNS within 5% (-58 ps) | -1.3 ps with the core reset synchronizer at the middle of the core; earlier placements of one RTL spread from -36.7 to -283.5 ps with it left to the placer | met in r12 | r06 to r12 |
+| Clock, after the tree | setup at SS, hold at FF | setup -32.8 ps, hold -62.4 ps at the estimate inputs (estimated parasitics) | open | r12 |
+| Clock, routed | setup at SS, hold at FF, with extracted parasitics | not measured: no routed database was written; -115.8 ps setup and -77.4 ps hold at global-route parasitics | open | r13 |
+| Clock skew | 80 ps over each domain's flip-flops at each corner | clk 53.2 ps (SS), 38.5 ps (FF); reg_clk 10.0 ps, 2.4 ps after the tree (estimated wires); at global route one u_sinr path sees 110 ps between launch and capture | met at the tree, open after routing | r12, r13 |
+| SRAM clock lead (R13) | about 50 ps ahead of their input flip-flops | 49.7 to 58.0 ps for all ten at FF, after the tree | met at the tree | r12 |
+| Global route (R10) | no overflow before detailed routing | 0 overflow, M2 45.7% used, 1.93 m of wire | met | r12 |
+| Detailed route | no violation | iteration 0 ended with 247,226 violations after 79 minutes, under 35 GB resident; iteration 1 was stopped at 10% for time, so no routed database was written | open | r13 |
+| Cells | about 49,000 placed | 201,812 synthesized, 211,526 placed, 240,263 after the tree and route; LANES = 8 | missed | r12 |
 | Logic size (sign-off) | at most 147,000 (1.5 x 98,000) | 190,560 | open | r10 |
-| Outline | 4:1 | core 536.8 x 134.2 um (4.00) | met | r06 |
-| Starting utilization | 53% | 53.0% | met | r06 |
+| Outline | 4:1 | core 536.8 x 134.2 um (4.00) | met | r12 |
+| Starting utilization | 53% | 53.05% | met | r12 |
 | Report cycles | 18-subband report within 24,000 | 7,332 (longest of the workload run) | met | r10 |
 | Cycle counts | equal to the model's in every run | equal in all 12 runs | met | r10 |
 | Coverage | 90% of lines and branches | 99.92% of lines, 99.90% of branches | met | r10 |
 | Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | met | r10 |
-| Gate-level runs | every run on both netlists | synthesized netlist of fa37f31: 12 of 12 | open on the final netlist | r09 |
-| Netlist against RTL (rtl check) | every register pairs | 68 of 35,820 differ on r10's placement, cause removed since | open | r10 |
+| Netlist against RTL (rtl check) | every register pairs | 14 of 35,820 differ on r12's placement, behind bits that synthesis removes; commit 7641c92 stops registering them, not yet checked | open | r12 |
+| Structure | netlist rules of the sign-off command | passed on r12's placement | met before routing | r12 |
+| Early sign-off | `signoff --early` on the placed database | lock, placement, exceptions, constrained and sdc passed on the global placement of r12 | met | r12 |
 | SLVT share | at most 25% of cells | not measured on a final netlist | open | - |
 | Static IR drop | 3% per rail | not run | open | - |
-| Routing, DRC, LVS, GDS | clean | detailed route ran out of the machine's 48 GB in its first iteration | open | r08 |
+| DRC, LVS, GDS | clean | no final database or GDS yet | open | - |
+| Whole sign-off run | SIGNOFF PASS in func and shift at SS, TT and FF | not run: no final database | open | - |
 
 ## State
 
@@ -47,42 +54,38 @@ generated cases; the RTL of every unit with its unit testbench; the
 self-checking top-level testbench, whose twelve runs pass with cycle
 counts equal to the model's; coverage and mutants over the limits; the
 constraints of both modes; the flow from synthesis through scan
-stitching, the clock tree and global routing on the designed floorplan;
-the four-state reset simulation, the scan shift simulation through all
-16 chains and the post-layout own checks, each seen to fail on a bad
-input.
+stitching, the clock tree and global routing on the designed floorplan,
+with placed setup slack of -1.3 ps at SS (r12); the four-state reset
+simulation, the scan shift simulation through all 16 chains and the
+post-layout own checks, each seen to fail on a bad input.
 
 Open, with figures in `signoff/pending`:
 
-- Detailed routing does not fit the machine. At 241,480 cells the router
-  reached 40.7 GB at a fifth of its first iteration and was killed for
-  lack of memory (r08); with a 48 GB swap file it held 71 GB at 70% of
-  that iteration, with 30,167 violations, and was stopped after 31
-  minutes. So no GDS, final netlist or
-  whole sign-off run exists, and every check after placement is open.
-  The stages exist (`make detail_route`, `final`, `views`, `signoff`);
-  the final stage and the GDS stream were tried on the global-route
-  database, where signoff's placement, grid and macros checks passed.
-- The design is about four times its planned size (u_proj 85,131 and
-  u_sinr 76,235 synthesized cells against 11,000 and 16,000), which is
-  the cause of the routing memory.
-- The clock tree and route of r08 are of the RTL before the fixes of
-  r09 (reset of the tracking scan flag) and r10 (registers paired with
-  the RTL). The next chain starts from commit 9b0c9d3 or later, with the
-  reworked clock balance of commit c4f664e.
-- The rtl check has not run on the last change of r10 (68 registers
-  differed before it, all behind the reciprocal's constant seed bit).
-- Hold at the estimate input ports stays at -66 to -77 ps after the
-  tree's repair. The flow reads the SDC before it estimates parasitics,
-  so the port budgets' reference register sits about 56 ps ahead of the
-  mean arrival at FF (r08). No repair after routing exists yet.
-- scan_en is buffered only at global route (r08), because the SDC holds
-  it at 0 and the resizer leaves such a net alone.
-- Synthesis of one commit does not repeat its net numbering, so two
-  runs of the same commit place differently (r06, r07). The core
-  reset's single-cycle net across the die sets the worst placed paths
-  in r11 (-283.5 ps); a registered reset copy in each unit would cut it,
-  but changes the reset latency in the interface notes and is not made.
+- No routed database exists yet, so there is no final netlist, GDS or
+  whole sign-off run, and every check after placement is open. The
+  detailed router now fits the machine: under jemalloc and on gcells of
+  half the global router's pitch its resident size stayed under 35 GB
+  in 30-second samples, where it had been killed at 45 GB (r08). Its
+  iteration 0 took 79 minutes on twelve threads and left 247,226
+  violations (r13), and the stage is bounded to iterations 0 and 1, so
+  the route will be dirty until the stage's time allows more iterations
+  and an ECO.
+- The design is about four times its planned size (u_proj 84,523 and
+  u_sinr 76,132 synthesized cells against 11,000 and 16,000), which is
+  what makes routing this slow.
+- Setup misses by 32.8 ps after the tree and by 115.8 ps at global route
+  (u_sinr engine, where the branch skew grew on routed clock wires),
+  and hold by 62 to 77 ps at the estimate inputs. The tree stage's hold
+  repair used only BUFx2 cells (18,340 of them) although the delay cells
+  were freed before it. The ECO stage (`make eco`) frees them before its
+  first repair, but it has not run, and it is not yet in the chain to
+  the final database.
+- Placed slack of -1.3 ps comes from one placement (r12). Synthesis
+  still varies its net numbering between runs, so the next clean
+  placement will differ.
+- The rtl check has not run on commit 7641c92, the last RTL change.
+- Two mutants of the all draw survive (a covariance read-window compare
+  and a zero flag of the float conversion); they have no better test.
 - RTL freeze is not declared: the routed runs whose reports would call
   for the last RTL changes have not run.
 
@@ -106,12 +109,14 @@ with a line `N passed, M failed`.
 | `make flow-place` | synthesis to detailed placement, picture, floorplan check |
 | `make synth`, `floorplan`, `pdn`, `scan`, `place`, `stitch`, `detail_place` | one stage each, from the previous checkpoint in `build/` |
 | `make cts`, `global_route`, `detail_route`, `final`, `views` | clock tree, routing, fill and hand-off views |
+| `make eco` | repair on the routed database and detailed route of the changed nets (not yet in the chain) |
 | `make scan-shift` | scan shift simulation through every chain |
 | `make signoff` | every stage to the GDS, the whole `signoff` run and the own checks |
 
 The project needs the machine's `signoff` command (the sign-off of
 every check it makes), Yosys with read_slang, OpenROAD, Verilator,
-Icarus Verilog, KLayout's Python module and the ASAP7 platform of
+Icarus Verilog, KLayout's Python module, jemalloc for the detailed
+router (Debian package libjemalloc2) and the ASAP7 platform of
 OpenROAD-flow-scripts, read in place from `$FLOW_HOME`. Only `SIGNOFF
 PASS` from `signoff run signoff/anemone_pmi.toml` signs the design off.
 
