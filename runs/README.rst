@@ -34,6 +34,7 @@ the placement of r06.
    r12  194a867  clock tree    -32.8     -0.951       -62.4      -         -      34,209
    r13  194a867  global route  -115.8    -15.677      -77.4      0         -      34,877
    r13  971a93f  detail route  -         -            -          -         247,226  -
+   r14  b1ffd5e  detail place  -59.8     -0.442       -12.5      -         -      -
    ===  =======  ============  ========  ===========  =========  ========  =====  ============
 
 Area is the standard-cell area without the 7,404 um2 of the macros. The

@@ -23,7 +23,7 @@ last column names the run. Records are in `runs/`.
 
 | Target | Specification | Measured | State | Run |
 |---|---|---|---|---|
-| Clock, placed | 860.16 MHz, 1162.5 ps at SS; placed WNS within 5% (-58 ps) | -1.3 ps with the core reset synchronizer at the middle of the core; earlier placements of one RTL spread from -36.7 to -283.5 ps with it left to the placer | met in r12 | r06 to r12 |
+| Clock, placed | 860.16 MHz, 1162.5 ps at SS; placed WNS within 5% (-58 ps) | -1.3 ps (r12) and -59.8 ps (r14, clean clone) with the core reset synchronizer at the middle of the core; r14's worst paths are a weak buffer tree on a u_sinr load-port select; earlier placements spread from -36.7 to -283.5 ps | met in one of two runs, open | r12, r14 |
 | Clock, after the tree | setup at SS, hold at FF | setup -32.8 ps, hold -62.4 ps at the estimate inputs (estimated parasitics) | open | r12 |
 | Clock, routed | setup at SS, hold at FF, with extracted parasitics | not measured: no routed database was written; -115.8 ps setup and -77.4 ps hold at global-route parasitics | open | r13 |
 | Clock skew | 80 ps over each domain's flip-flops at each corner | clk 53.2 ps (SS), 38.5 ps (FF); reg_clk 10.0 ps, 2.4 ps after the tree (estimated wires); at global route one u_sinr path sees 110 ps between launch and capture | met at the tree, open after routing | r12, r13 |
@@ -80,9 +80,10 @@ Open, with figures in `signoff/pending`:
   were freed before it. The ECO stage (`make eco`) frees them before its
   first repair, but it has not run, and it is not yet in the chain to
   the final database.
-- Placed slack of -1.3 ps comes from one placement (r12). Synthesis
-  still varies its net numbering between runs, so the next clean
-  placement will differ.
+- Placed slack met the -58 ps bar in r12 (-1.3 ps) and missed it by
+  1.8 ps in the clean-clone CI run r14 (-59.8 ps), where a synthesis
+  buffer tree of BUFx2 cells on u_sinr's load-port select sets the
+  worst paths. Synthesis still varies its net numbering between runs.
 - The rtl check has not run on commit 7641c92, the last RTL change.
 - Two mutants of the all draw survive (a covariance read-window compare
   and a zero flag of the float conversion); they have no better test.
@@ -91,7 +92,9 @@ Open, with figures in `signoff/pending`:
 
 ## Use
 
-The test command is `bash .ci/run`. It installs the Python packages that
+The test command is `bash .ci/run`. Its last clean-clone run (r14,
+commit b1ffd5e) passed 11 of 11 steps in about 42 minutes. It installs
+the Python packages that
 the model imports, runs the model tests, checks that the committed cases
 equal the generator's output, runs the unit testbenches and the
 four-state reset simulation, runs `signoff` on the lock, design, bench,
