@@ -94,8 +94,7 @@ Open, with figures in `signoff/pending`:
 
 The test command is `bash .ci/run`. Its last clean-clone run (r14,
 commit b1ffd5e) passed 11 of 11 steps in about 42 minutes. It installs
-the Python packages that
-the model imports, runs the model tests, checks that the committed cases
+the Python packages that the model imports, runs the model tests, checks that the committed cases
 equal the generator's output, runs the unit testbenches and the
 four-state reset simulation, runs `signoff` on the lock, design, bench,
 mutants and coverage, runs the flow through detailed placement with the
