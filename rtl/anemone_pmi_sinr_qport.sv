@@ -73,18 +73,32 @@ module anemone_pmi_sinr_qport #(
   // Kept out of FSM extraction, because a recoded register no longer
   // pairs with the RTL's in the equivalence check against the RTL
   (* fsm_encoding = "none" *)
-  logic [4:0]  kind_1;
-  logic        beta_1;
-  logic [1:0]  p_1;
   logic        n_1;
   logic [33:0] floor_1;
 
   always_ff @(posedge clk) begin
-    kind_1      <= kind;
-    beta_1      <= beta;
-    p_1         <= p;
     n_1         <= n;
     floor_1     <= floor_0;
+  end
+
+  // Slot selects, one copy per slot, each a register of its own kept
+  // through synthesis: flat synthesis merges the equal selects of the
+  // two load ports, and one merged register then drove the slot
+  // multiplexers of both ports through five levels of buffers.
+  // rank_1: kinds 0 to 18; pair_1: kinds 19 to 22; otherwise kind 23
+  // or no kind.
+  logic [9:0]      rank_1;
+  logic [9:0]      pair_1;
+  logic [9:0]      beta_1;
+  logic [9:0][1:0] p_1;
+
+  for (genvar s = 0; s < 10; s++) begin : g_select
+    (* keep *) always_ff @(posedge clk) begin
+      rank_1[s] <= (kind < 5'd19);
+      pair_1[s] <= (kind >= 5'd19 && kind < 5'd23);
+      beta_1[s] <= beta;
+      p_1[s]    <= p;
+    end
   end
 
   // ------------------------------------------------------------------
@@ -187,82 +201,81 @@ module anemone_pmi_sinr_qport #(
     inverted_1 <= inverted_0;
   end
 
-  // Slot values {im, re} for each group of kinds
+  // Slot values {im, re} for each group of kinds. Kinds 0 to 18 read
+  // the entries of rank_index, and the slots of rotates take the R45
+  // copy rotated_copy for odd angles, ahead of the rotation by j^k.
+  // Kinds 19 to 22 read pair_index by p, and kind 23 slots 0 to 2.
+  function automatic int rank_index(input int s);
+    case (s)
+      0: return 24;
+      1: return 28;
+      2: return 31;
+      3: return 33;
+      4: return 25;
+      5: return 26;
+      6: return 27;
+      7: return 29;
+      8: return 30;
+      default: return 32;
+    endcase
+  endfunction
+
+  function automatic bit rotates(input int s);
+    return s == 4 || s == 6 || s == 7 || s == 9;
+  endfunction
+
+  function automatic int rotated_copy(input int s);
+    case (s)
+      6: return 1;
+      7: return 2;
+      9: return 3;
+      default: return 0;
+    endcase
+  endfunction
+
+  // Slots 0 to 2 read entries 0 to 2 for every p
+  function automatic int pair_index(input int p, input int s);
+    int table_0 [10];
+    int table_1 [10];
+    int table_2 [10];
+    int table_3 [10];
+    table_0 = '{0, 1, 2, 0, 1, 2, 0, 2, 2, 1};
+    table_1 = '{0, 1, 2, 3, 4, 5, 12, 13, 14, 15};
+    table_2 = '{0, 1, 2, 6, 7, 8, 16, 17, 18, 19};
+    table_3 = '{0, 1, 2, 9, 10, 11, 20, 21, 22, 23};
+    case (p)
+      0: return table_0[s];
+      1: return table_1[s];
+      2: return table_2[s];
+      default: return table_3[s];
+    endcase
+  endfunction
+
   logic [69:0] slot [10];
 
-  always_comb begin
-    for (int s = 0; s < 10; s++) begin
-      slot[s]       = 70'd0;
-    end
-    if (kind_1 < 5'd19) begin
-      slot[0] = beam_entry(entries, beta_1, 24);
-      slot[1] = beam_entry(entries, beta_1, 28);
-      slot[2] = beam_entry(entries, beta_1, 31);
-      slot[3] = beam_entry(entries, beta_1, 33);
-      slot[4] = beam_entry(entries, beta_1, 25);
-      slot[5] = beam_entry(entries, beta_1, 26);
-      slot[6] = beam_entry(entries, beta_1, 27);
-      slot[7] = beam_entry(entries, beta_1, 29);
-      slot[8] = beam_entry(entries, beta_1, 30);
-      slot[9] = beam_entry(entries, beta_1, 32);
-      // R45 copies for odd angles, ahead of the rotation by j^k
-      if (p_1[0]) begin
-        slot[4] = widen(beta_1 ? rotated[4] : rotated[0]);
-        slot[6] = widen(beta_1 ? rotated[5] : rotated[1]);
-        slot[7] = widen(beta_1 ? rotated[6] : rotated[2]);
-        slot[9] = widen(beta_1 ? rotated[7] : rotated[3]);
+  for (genvar s = 0; s < 10; s++) begin : g_slot
+    always_comb begin
+      slot[s] = 70'd0;
+      if (rank_1[s]) begin
+        if (rotates(s) && p_1[s][0]) begin
+          slot[s] = widen(beta_1[s] ? rotated[4 + rotated_copy(s)] : rotated[rotated_copy(s)]);
+        end else begin
+          slot[s] = beam_entry(entries, beta_1[s], rank_index(s));
+        end
+      end else if (!ALL_KINDS) begin
+        slot[s] = 70'd0;
+      end else if (pair_1[s]) begin
+        case (p_1[s])
+          2'd0:    slot[s] = beam_entry(entries, beta_1[s], pair_index(0, s));
+          2'd1:    slot[s] = beam_entry(entries, beta_1[s], pair_index(1, s));
+          2'd2:    slot[s] = beam_entry(entries, beta_1[s], pair_index(2, s));
+          default: slot[s] = beam_entry(entries, beta_1[s], pair_index(3, s));
+        endcase
+      end else if (s < 3) begin
+        slot[s] = beam_entry(entries, beta_1[s], s);
       end
-    end else if (!ALL_KINDS) begin
-      slot[0] = 70'd0;
-    end else if (kind_1 < 5'd23) begin
-      slot[0] = beam_entry(entries, beta_1, 0);
-      slot[1] = beam_entry(entries, beta_1, 1);
-      slot[2] = beam_entry(entries, beta_1, 2);
-      case (p_1)
-        2'd0: begin
-          slot[3] = beam_entry(entries, beta_1, 0);
-          slot[4] = beam_entry(entries, beta_1, 1);
-          slot[5] = beam_entry(entries, beta_1, 2);
-          slot[6] = beam_entry(entries, beta_1, 0);
-          slot[7] = beam_entry(entries, beta_1, 2);
-          slot[8] = beam_entry(entries, beta_1, 2);
-          slot[9] = beam_entry(entries, beta_1, 1);
-        end
-        2'd1: begin
-          slot[3] = beam_entry(entries, beta_1, 3);
-          slot[4] = beam_entry(entries, beta_1, 4);
-          slot[5] = beam_entry(entries, beta_1, 5);
-          slot[6] = beam_entry(entries, beta_1, 12);
-          slot[7] = beam_entry(entries, beta_1, 13);
-          slot[8] = beam_entry(entries, beta_1, 14);
-          slot[9] = beam_entry(entries, beta_1, 15);
-        end
-        2'd2: begin
-          slot[3] = beam_entry(entries, beta_1, 6);
-          slot[4] = beam_entry(entries, beta_1, 7);
-          slot[5] = beam_entry(entries, beta_1, 8);
-          slot[6] = beam_entry(entries, beta_1, 16);
-          slot[7] = beam_entry(entries, beta_1, 17);
-          slot[8] = beam_entry(entries, beta_1, 18);
-          slot[9] = beam_entry(entries, beta_1, 19);
-        end
-        default: begin
-          slot[3] = beam_entry(entries, beta_1, 9);
-          slot[4] = beam_entry(entries, beta_1, 10);
-          slot[5] = beam_entry(entries, beta_1, 11);
-          slot[6] = beam_entry(entries, beta_1, 20);
-          slot[7] = beam_entry(entries, beta_1, 21);
-          slot[8] = beam_entry(entries, beta_1, 22);
-          slot[9] = beam_entry(entries, beta_1, 23);
-        end
-      endcase
-    end else begin
-      slot[0] = beam_entry(entries, beta_1, 0);
-      slot[1] = beam_entry(entries, beta_1, 1);
-      slot[2] = beam_entry(entries, beta_1, 2);
     end
   end
-
 
   // Each row is the term sign-extended to 42 bits, inverted when negative.
   // The count of inverted rows is added back in the carry-save tree.
