@@ -59,7 +59,10 @@ set cts_setup_tns_percent 20
 set cts_setup_passes      4
 set cts_setup_iterations  30
 set cts_hold_margin       10
-set cts_hold_cells        {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}
+# The resizer takes its hold buffer from the lowest-leakage flavor, so
+# with only the L delay cells freed it chose BUFx2_ASAP7_75t_R (r12)
+set cts_hold_cells        {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L
+                           */HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}
 set cts_max_displacement  {100 20}
 
 # ------------------------------------------------------------------

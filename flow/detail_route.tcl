@@ -36,9 +36,10 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
 set_thread_count $detail_route_threads
 
 # The router runs iterations 0 to this number. Iteration 0 took 79
-# minutes on twelve threads and left 247,226 violations (r13), so the
-# stage stops after iteration 1 and counts what is left.
-set detail_route_iterations 1
+# minutes on twelve threads and left 247,226 violations (r13), and
+# iteration 1 reached 10% in ten minutes, so the stage stops after
+# iteration 0, writes the routed database and counts what is left.
+set detail_route_iterations 0
 detailed_route -droute_end_iter $detail_route_iterations \
     -output_drc $build_dir/$stage/drc.rpt \
     -drc_report_iter_step 5 -verbose 1
