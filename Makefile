@@ -7,7 +7,7 @@ LANES   ?= 8
 THREADS ?= 8
 CONFIG  := signoff/anemone_pmi.toml
 
-.PHONY: ci model-test cases cases-check unit function mutants early check-floorplan signoff model
+.PHONY: ci model-test cases cases-check unit function formal formal-bad mutants early check-floorplan signoff model
 
 # ----------------------------------------------------------------------
 # Reference model and generated cases
@@ -34,6 +34,16 @@ unit:
 
 function:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff_function
+
+# Property proofs of single units, and the same proof with a claim one
+# bit too strong, which must fail
+formal:
+	cd tests/formal && sby -f -d $(CURDIR)/build/formal/qport_magnitude_bound qport_magnitude.sby bound
+
+formal-bad:
+	! (cd tests/formal && sby -f -d $(CURDIR)/build/formal/qport_magnitude_wide qport_magnitude.sby wide) \
+	  > build/formal_wide.log 2>&1
+	grep -q 'returned FAIL' build/formal_wide.log
 
 mutants:
 	signoff run $(CONFIG) --only mutants --out build/signoff_mutants

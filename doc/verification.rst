@@ -128,3 +128,38 @@ The testbench reads the case files as follows.
   format of ``words.hex`` and ``counts.hex``. The testbench then accepts a
   segment that matches either list, which covers a write in the free
   window of the interface document (section 6.1).
+
+5 Mutants that the testbench does not catch
+===========================================
+
+Two mutants of the sign-off command's all draw pass every run. Each was
+examined, and neither can be caught by a run of the top-level
+testbench, for the reasons below.
+
+.. table::
+
+   ======  ================================================  ==========================================================
+   Mutant  Change                                            Reason and check
+   ======  ================================================  ==========================================================
+   4       bit 2 of u_cov.wait_count inverted in the         The covariance reads of a subband start 36 cycles after
+           compare that opens the capture read window        its start in place of 40. The last capture write of the
+                                                             subband ends by cycle 14, and reads wait for pending
+                                                             writes, so every read returns the same word. Only the 68
+                                                             covariance writes move up to four cycles earlier. In a
+                                                             trial of all twelve runs on a copy of the RTL with the mutant,
+                                                             the ports were equal cycle by cycle with and without the
+                                                             mutant, and the search ended 300 cycles after its
+                                                             start against 298, inside its window of 319. This rests
+                                                             on those figures, not on a proof. The capture and
+                                                             covariance unit testbench (``tests/unit/cap_cov``), which
+                                                             checks the read window itself, fails the mutant in all
+                                                             seven of its cases.
+   25      u_tofloat.zero[443] of load port 1 stuck at 1,    The flag is the inverse of bit 43 of the 48-bit
+           a zero flag of the float conversion               magnitude of A, which is never set: A = 64 M + floor,
+                                                             where M is a sum of ten rows of at most twice a 34-bit
+                                                             part, so that the magnitude stays below 2^43. The proof
+                                                             ``tests/formal/qport_magnitude.sby`` (``make formal``)
+                                                             shows bits 47 to 43 zero from the fourth clock edge on,
+                                                             for every input and any start state. The same proof for
+                                                             bit 42 fails (``make formal-bad``).
+   ======  ================================================  ==========================================================
