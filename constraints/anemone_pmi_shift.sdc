@@ -6,7 +6,7 @@
 # Clocks
 # ------------------------------------------------------------------
 # Both clock ports carry the tester's 100 MHz shift clock. The chains
-# never mix the two domains, so the two clocks need no exception.
+# never mix the two domains, so no shift path crosses between them.
 create_clock -name clk     -period 10000 [get_ports clk]
 create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 set_clock_uncertainty -setup 35 [all_clocks]
@@ -77,3 +77,47 @@ set_input_delay  {*}$register_outside -min 0    $register_inputs
 set register_outputs [get_ports {reg_ack reg_rdata* scan_out[0]}]
 set_output_delay {*}$register_outside -max 3000 $register_outputs
 set_output_delay {*}$register_outside -min 0    $register_outputs
+
+# ------------------------------------------------------------------
+# Crossings between clk and reg_clk
+# ------------------------------------------------------------------
+# The functional crossings take the exceptions of the functional mode.
+# With scan_en high every flip-flop samples its scan input, so these
+# paths carry no shift data. Timed as paths between two clocks of one
+# phase, they missed hold by up to 449 ps at SS, the difference of the
+# two trees' insertion delays (r15).
+
+# Request level into the core synchronizer
+set_max_delay 1162.5 -ignore_clock_latency \
+    -from [get_cells u_regs.request_level*] -to [get_cells u_regs.u_request_sync.stage1*]
+set_false_path -hold \
+    -from [get_cells u_regs.request_level*] -to [get_cells u_regs.u_request_sync.stage1*]
+
+# Acknowledge level into the register side synchronizer
+set_max_delay 1162.5 -ignore_clock_latency \
+    -from [get_cells u_regs.core_ack*] -to [get_cells u_regs.u_ack_sync.stage1*]
+set_false_path -hold \
+    -from [get_cells u_regs.core_ack*] -to [get_cells u_regs.u_ack_sync.stage1*]
+
+# Address, data and direction hold registers
+set register_hold [get_cells {u_regs.hold_write* u_regs.hold_address* u_regs.hold_data*}]
+set_max_delay 1162.5 -ignore_clock_latency -from $register_hold -to [get_clocks clk]
+set_false_path -hold -from $register_hold -to [get_clocks clk]
+
+# Read data hold register
+set_max_delay 1162.5 -ignore_clock_latency \
+    -from [get_cells u_regs.read_hold*] -to [get_cells u_regs.reg_rdata*]
+set_false_path -hold \
+    -from [get_cells u_regs.read_hold*] -to [get_cells u_regs.reg_rdata*]
+
+# Core reset state into the register side
+set_max_delay 1162.5 -ignore_clock_latency \
+    -from [get_cells u_core_reset_sync.q*] -to [get_cells u_core_reset_to_register.stage1*]
+set_false_path -hold \
+    -from [get_cells u_core_reset_sync.q*] -to [get_cells u_core_reset_to_register.stage1*]
+
+# Register side reset state into the core
+set_max_delay 1162.5 -ignore_clock_latency \
+    -from [get_cells u_register_reset_sync.q*] -to [get_cells u_register_reset_to_core.stage1*]
+set_false_path -hold \
+    -from [get_cells u_register_reset_sync.q*] -to [get_cells u_register_reset_to_core.stage1*]
