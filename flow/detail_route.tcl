@@ -4,6 +4,7 @@
 source flow/common.tcl
 source flow/backend_settings.tcl
 source flow/routing.tcl
+source flow/parasitics.tcl
 set stage detail_route
 file mkdir $build_dir/$stage
 set ::clock_tree_built 1
@@ -50,5 +51,6 @@ set antennas [check_antennas -report_file $build_dir/$stage/antennas.txt]
 # Extraction drops the router's patches, so the database is written
 # first
 write_db $build_dir/$stage/$design_name.odb
-extract_parasitics -ext_model_file $rcx_rules
+routed_parasitics $build_dir/$stage/$design_name.spef
+read_constraints
 stage_report $stage [list drc_violations $violations antenna_violations $antennas]

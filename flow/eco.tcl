@@ -4,6 +4,7 @@
 source flow/common.tcl
 source flow/backend_settings.tcl
 source flow/routing.tcl
+source flow/parasitics.tcl
 set stage eco
 file mkdir $build_dir/$stage
 set ::clock_tree_built 1
@@ -31,7 +32,7 @@ proc worst_slacks {} {
 }
 
 # Routed parasitics, and the port reference read on them
-extract_parasitics -ext_model_file $rcx_rules
+routed_parasitics $build_dir/$stage/routed.spef
 read_constraints
 lassign [worst_slacks] setup_before hold_before
 puts "routed: setup $setup_before ps at SS, hold $hold_before ps at FF"
@@ -105,7 +106,7 @@ set antennas [check_antennas -report_file $build_dir/$stage/antennas.txt]
 # Extraction drops the router's patches, so the database is written
 # first
 write_db $build_dir/$stage/$design_name.odb
-extract_parasitics -ext_model_file $rcx_rules
+routed_parasitics $build_dir/$stage/$design_name.spef
 read_constraints
 report_checks -path_delay max -scenes slow -group_path_count 10 -format end \
     > $build_dir/$stage/setup_endpoints.txt

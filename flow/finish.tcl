@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 source flow/common.tcl
 source flow/backend_settings.tcl
+source flow/parasitics.tcl
 set stage final
 file mkdir $build_dir/$stage
 set ::clock_tree_built 1
@@ -35,8 +36,7 @@ write_verilog -remove_cells [lsort -unique $physical] $final.v
 write_verilog -include_pwr_gnd ${final}_physical.v
 
 # Parasitics and final timing
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $final.spef
+routed_parasitics $final.spef
 read_constraints
 report_checks -path_delay max -scenes slow -group_path_count 10 -format end \
     > $build_dir/$stage/setup_endpoints.txt
