@@ -10,32 +10,41 @@ Each row is one run of the flow, with the commit it ran on. Slack is at
 SS with 5% OCV and 35 ps of setup uncertainty, hold at FF with 8 ps,
 with ideal clocks up to detailed placement and propagated clocks after
 the tree. Overflow is the global placer's final overflow up to detailed
-placement and the global router's after it. The DRC count of r13 is
-the detailed router's after its iteration 0, from a run stopped in
-iteration 1, which wrote no database. Run r08 started from
-the placement of r06.
+placement and the global router's after it. The DRC counts of r13 and
+r15 are the detailed router's after its iteration 0; r13 was stopped in
+iteration 1 and wrote no database. The r15 row gives the slack and
+TNS of the whole sign-off run on that layout, with extracted
+parasitics (hold at FF). Run r08 started from the placement of r06,
+r15 from the global route of r13 (RTL of 9b0c9d3), and r17 from the
+placement of r16.
 
 .. table::
 
-   ===  =======  ============  ========  ===========  =========  ========  =====  ============
-   Run  Commit   Stage         WNS (ps)  TNS (ns)     Hold (ps)  Overflow  DRC    Area (um2)
-   ===  =======  ============  ========  ===========  =========  ========  =====  ============
-   r01  a1b093c  synthesis     -         -            -          -         -      37,135
-   r02  a1b093c  placement     -677.3    -759.7       -12.5      0.0998    -      35,149
-   r03  14fc4bb  detail place  -594.2    -226.0       -12.2      0.0995    -      30,675
-   r04  62fc444  detail place  -682.3    -265.6       -12.2      0.0992    -      30,695
-   r06  cd27167  detail place  -36.7     -0.062       -12.4      0.0988    -      31,137
-   r07  b88c483  detail place  -96.3     -2.972       -12.6      0.0987    -      31,130
-   r08  593a420  clock tree    -12.6     -0.013       -66.5      -         -      34,312
-   r08  a1b9f67  global route  -47.8     -3.234       -76.9      0         -      34,981
-   r10  9b0c9d3  detail place  -55.2     -0.419       -12.5      -         -      31,143
-   r11  51285b1  detail place  -283.5    -4.237       -12.2      -         -      31,115
-   r12  d702309  detail place  -1.3      -0.001       -12.3      0.0984    -      31,134
-   r12  194a867  clock tree    -32.8     -0.951       -62.4      -         -      34,209
-   r13  194a867  global route  -115.8    -15.677      -77.4      0         -      34,877
-   r13  971a93f  detail route  -         -            -          -         247,226  -
-   r14  b1ffd5e  detail place  -59.8     -0.442       -12.5      -         -      -
-   ===  =======  ============  ========  ===========  =========  ========  =====  ============
+   ===  =======  ============  ========  ========  =========  ========  =======  ==========
+   Run  Commit   Stage         WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC      Area (um2)
+   ===  =======  ============  ========  ========  =========  ========  =======  ==========
+   r01  a1b093c  synthesis     -         -         -          -         -        37,135
+   r02  a1b093c  placement     -677.3    -759.7    -12.5      0.0998    -        35,149
+   r03  14fc4bb  detail place  -594.2    -226.0    -12.2      0.0995    -        30,675
+   r04  62fc444  detail place  -682.3    -265.6    -12.2      0.0992    -        30,695
+   r06  cd27167  detail place  -36.7     -0.062    -12.4      0.0988    -        31,137
+   r07  b88c483  detail place  -96.3     -2.972    -12.6      0.0987    -        31,130
+   r08  593a420  clock tree    -12.6     -0.013    -66.5      -         -        34,312
+   r08  a1b9f67  global route  -47.8     -3.234    -76.9      0         -        34,981
+   r10  9b0c9d3  detail place  -55.2     -0.419    -12.5      -         -        31,143
+   r11  51285b1  detail place  -283.5    -4.237    -12.2      -         -        31,115
+   r12  d702309  detail place  -1.3      -0.001    -12.3      0.0984    -        31,134
+   r12  194a867  clock tree    -32.8     -0.951    -62.4      -         -        34,209
+   r13  194a867  global route  -115.8    -15.677   -77.4      0         -        34,877
+   r13  971a93f  detail route  -         -         -          -         247,226  -
+   r14  b1ffd5e  detail place  -59.8     -0.442    -12.5      -         -        -
+   r15  dccbf14  detail route  -112.7    -13.43    -64.4      -         247,226  34,877
+   r16  02a88c3  detail place  -42.3     -0.125    -12.4      0.0998    -        31,294
+   r17  dccbf14  clock tree    -8.1      -0.016    -27.1      -         -        34,825
+   r17  dccbf14  global route  -163.9    -4.292    -55.4      0         -        35,495
+   r18  f7bbf71  detail place  -50.9     -0.132    -12.6      -         -        -
+   r18  8ea493c  detail place  -10.1     -0.014    -12.3      -         -        -
+   ===  =======  ============  ========  ========  =========  ========  =======  ==========
 
 Area is the standard-cell area without the 7,404 um2 of the macros. The
 r10 row is the placement of the RTL before its last change (the

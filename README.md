@@ -10,41 +10,48 @@ per-subband i2 and CQI by MMSE capacity. It is one flat level,
 `anemone_pmi`, on ASAP7 at 860.16 MHz with ten SRAM macros, and it is
 not signed off.
 
-![Placed layout, run r12](runs/r12_placement.png)
+![Placed layout, run r16](runs/r16_placement.png)
 
 ## Targets and results
 
-The layout figures come from the chain of runs r12 and r13 on the RTL
-of commit 9b0c9d3, with the flow of commits d702309 to 971a93f, and
-the function figures from the same RTL (r10). Commit 7641c92 changes
-the RTL once more (registers of the reciprocal and the FMAs), and its
-bench, coverage and mutant runs passed; no layout of it exists yet. The
-last column names the run. Records are in `runs/`.
+Two database chains give the layout figures. The first (runs r12, r13
+and r15) is the RTL of commit 9b0c9d3: it was routed through iteration
+0 of the detailed router, filled, streamed to GDS and run through the
+whole sign-off command once (r15). The second (r16 and r17, and the
+clean-clone CI run r18) is the RTL of commit 02a88c3, which gives each
+slot of u_sinr's load ports its own select registers and includes the
+constant-register change of commit 7641c92; it reaches global route.
+The figures below are at commit 8ea493c or earlier; later commits
+change records only. The last column names the run, whose record is in
+`runs/`.
 
 | Target | Specification | Measured | State | Run |
 |---|---|---|---|---|
-| Clock, placed | 860.16 MHz, 1162.5 ps at SS; placed WNS within 5% (-58 ps) | -1.3 ps (r12) and -59.8 ps (r14, clean clone) with the core reset synchronizer at the middle of the core; r14's worst paths are a weak buffer tree on a u_sinr load-port select; earlier placements spread from -36.7 to -283.5 ps | met in one of two runs, open | r12, r14 |
-| Clock, after the tree | setup at SS, hold at FF | setup -32.8 ps, hold -62.4 ps at the estimate inputs (estimated parasitics) | open | r12 |
-| Clock, routed | setup at SS, hold at FF, with extracted parasitics | not measured: no routed database was written; -115.8 ps setup and -77.4 ps hold at global-route parasitics | open | r13 |
-| Clock skew | 80 ps over each domain's flip-flops at each corner | clk 53.2 ps (SS), 38.5 ps (FF); reg_clk 10.0 ps, 2.4 ps after the tree (estimated wires); at global route one u_sinr path sees 110 ps between launch and capture | met at the tree, open after routing | r12, r13 |
+| Clock, placed | 860.16 MHz, 1162.5 ps at SS; placed WNS within 5% (-58 ps) | -42.3 ps (r16) and -50.9 ps (r18, clean clone), both on the RTL of 02a88c3; worst path an adder of u_proj's lanes into u_proj.u_power.s8_value_re[40] over 130 ps of wire | met in both placements | r16, r18 |
+| Clock, after the tree | setup at SS, hold at FF | setup -8.1 ps, hold -27.1 ps (estimated parasitics) | open | r17 |
+| Clock, routed | setup at SS, hold at FF, with extracted parasitics | sign-off on the routed first chain: setup -112.7 ps (the merged load-port select that 02a88c3 removes), hold -82.8 ps at SS and -64.4 ps at FF (estimate inputs), shift-mode hold -448.8 ps at crossings (exceptions added in 5bcf255); second chain -163.9 ps setup at global route | open | r15, r17 |
+| Clock skew | 80 ps over each domain's flip-flops at each corner | clk 51.4 ps (SS), 40.4 ps (FF); reg_clk 11.5 ps, 3.6 ps after the tree (estimated wires); 145 ps between two branches inside one u_proj element at global route | met at the tree, open after routing | r17 |
 | SRAM clock lead (R13) | about 50 ps ahead of their input flip-flops | 49.7 to 58.0 ps for all ten at FF, after the tree | met at the tree | r12 |
-| Global route (R10) | no overflow before detailed routing | 0 overflow, M2 45.7% used, 1.93 m of wire | met | r12 |
-| Detailed route | no violation | iteration 0 ended with 247,226 violations after 79 minutes, under 35 GB resident; iteration 1 was stopped at 10% for time, so no routed database was written | open | r13 |
-| Cells | about 49,000 placed | 201,812 synthesized, 211,526 placed, 240,263 after the tree and route; LANES = 8 | missed | r12 |
-| Logic size (sign-off) | at most 147,000 (1.5 x 98,000) | 190,560 | open | r10 |
-| Outline | 4:1 | core 536.8 x 134.2 um (4.00) | met | r12 |
-| Starting utilization | 53% | 53.05% | met | r12 |
-| Report cycles | 18-subband report within 24,000 | 7,332 (longest of the workload run) | met | r10 |
-| Cycle counts | equal to the model's in every run | equal in all 12 runs | met | r10 |
-| Coverage | 90% of lines and branches | 99.92% of lines, 99.90% of branches | met | r10 |
-| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | met | r10 |
-| Netlist against RTL (rtl check) | every register pairs | 14 of 35,820 differ on r12's placement, behind bits that synthesis removes; commit 7641c92 stops registering them, not yet checked | open | r12 |
-| Structure | netlist rules of the sign-off command | passed on r12's placement | met before routing | r12 |
-| Early sign-off | `signoff --early` on the placed database | lock, placement, exceptions, constrained and sdc passed on the global placement of r12 | met | r12 |
-| SLVT share | at most 25% of cells | not measured on a final netlist | open | - |
-| Static IR drop | 3% per rail | not run | open | - |
-| DRC, LVS, GDS | clean | no final database or GDS yet | open | - |
-| Whole sign-off run | SIGNOFF PASS in func and shift at SS, TT and FF | not run: no final database | open | - |
+| Global route (R10) | no overflow before detailed routing | 0 overflow, M2 46.4% used, 1.91 m of wire | met | r17 |
+| Detailed route | no violation | 247,226 violations after iteration 0 (74 minutes on 12 threads, 46.3 GB peak); the stage stops there | open | r15 |
+| Cells | about 49,000 placed | 203,039 synthesized and 212,836 placed (r18), 240,746 after the tree and global route (r17); LANES = 8 | missed | r17, r18 |
+| Logic size (sign-off) | at most 147,000 (1.5 x 98,000) | 190,660 | open | r15 |
+| Outline | 4:1 | core 537.8 x 134.5 um (4.00) | met | r16 |
+| Starting utilization | 53% | 53.01% | met | r16 |
+| Report cycles | 18-subband report within 24,000 | 7,332 (longest of the workload run) | met | r16 |
+| Cycle counts | equal to the model's in every run | equal in all 12 runs (bench 16 of 16) | met | r16 |
+| Coverage | 90% of lines and branches | 99.92% of lines, 99.90% of branches | met | r16 |
+| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20; survivor 25 proved equivalent, survivor 4 caught by a unit testbench only | met | r16 |
+| Netlist against RTL (rtl check) | every register pairs | passed on the global route of r17 | met before routing | r17 |
+| Equivalence | final netlist equal to the synthesized one | passed on the routed first chain (r15) and the global route of r17 | met | r15, r17 |
+| Gate-level simulation | bench on the synthesized and final netlists | passed on the routed first chain | met | r15 |
+| Structure, crossings | netlist rules, clock-domain crossings | passed on the routed first chain | met | r15 |
+| Early sign-off | `signoff --early` on the placed database | passed (r18, and r16 with the shift exceptions) | met | r16, r18 |
+| SLVT share | at most 25% of cells | 0% (0 of 231,972 cells) on the routed first chain | met | r15 |
+| Static IR drop | 3% per rail | see r15 | open | r15 |
+| DRC, LVS | clean | 75,028 deck violations, 8,672 LVS shorts, from the unfinished route | open | r15 |
+| Antennas | none | none on the routed first chain | met | r15 |
+| Whole sign-off run | SIGNOFF PASS in func and shift at SS, TT and FF | run once on the routed first chain: SIGNOFF OPEN, with the misses above | open | r15 |
 
 ## State
 
@@ -52,51 +59,47 @@ Closed: the specification, interface, verification plan and review
 table; the bit-exact reference model with LANES as a parameter and its
 generated cases; the RTL of every unit with its unit testbench; the
 self-checking top-level testbench, whose twelve runs pass with cycle
-counts equal to the model's; coverage and mutants over the limits; the
-constraints of both modes; the flow from synthesis through scan
-stitching, the clock tree and global routing on the designed floorplan,
-with placed setup slack of -1.3 ps at SS (r12); the four-state reset
-simulation, the scan shift simulation through all 16 chains and the
-post-layout own checks, each seen to fail on a bad input.
+counts equal to the model's; coverage and mutants over the limits,
+with both surviving mutants answered (a proof for one, a unit testbench
+and a written argument for the other); the constraints of both modes;
+the flow from synthesis through scan stitching, the clock tree, global
+and detailed routing, fill, the final database and the GDS on the
+designed floorplan; placed setup slack within 5% of the period in two
+placements of the current RTL; the four-state reset simulation, the
+scan shift simulation through all 16 chains and the own post-layout
+checks, each seen to fail on a bad input.
 
 Open, with figures in `signoff/pending`:
 
-- No routed database exists yet, so there is no final netlist, GDS or
-  whole sign-off run, and every check after placement is open. The
-  detailed router now fits the machine: under jemalloc and on gcells of
-  half the global router's pitch its resident size stayed under 35 GB
-  in 30-second samples, where it had been killed at 45 GB (r08). Its
-  iteration 0 took 79 minutes on twelve threads and left 247,226
-  violations (r13), and the stage is bounded to iterations 0 and 1, so
-  the route will be dirty until the stage's time allows more iterations
-  and an ECO.
-- The design is about four times its planned size (u_proj 84,523 and
-  u_sinr 76,132 synthesized cells against 11,000 and 16,000), which is
+- The detailed route does not end clean. Its iteration 0 takes 74 to 79
+  minutes and leaves 247,226 violations, and each later iteration
+  about 100 minutes, so the stage stops after iteration 0. DRC, LVS,
+  routing and slack fail on that layout.
+- The design is about four times its planned size (u_proj 85,131 and
+  u_sinr 78,353 synthesized cells against 11,000 and 16,000), which is
   what makes routing this slow.
-- Setup misses by 32.8 ps after the tree and by 115.8 ps at global route
-  (u_sinr engine, where the branch skew grew on routed clock wires),
-  and hold by 62 to 77 ps at the estimate inputs. The tree stage's hold
-  repair used only BUFx2 cells (18,340 of them) although the delay cells
-  were freed before it. The ECO stage (`make eco`) frees them before its
-  first repair, but it has not run, and it is not yet in the chain to
-  the final database.
-- Placed slack met the -58 ps bar in r12 (-1.3 ps) and missed it by
-  1.8 ps in the clean-clone CI run r14 (-59.8 ps), where a synthesis
-  buffer tree of BUFx2 cells on u_sinr's load-port select sets the
-  worst paths. Synthesis still varies its net numbering between runs.
-- The rtl check has not run on commit 7641c92, the last RTL change.
-- Two mutants of the all draw survive (a covariance read-window compare
-  and a zero flag of the float conversion); they have no better test.
-- RTL freeze is not declared: the routed runs whose reports would call
-  for the last RTL changes have not run.
+- The routed figures of the current RTL: the second chain reaches global
+  route, where setup misses by 163.9 ps through 145 ps of branch skew
+  inside one u_proj element. Its detailed route, final database and
+  sign-off have not run.
+- The ECO stage (`make eco`) has not run, and it is not in the chain to
+  the final database. Hold at the estimate inputs and slew at SS wait
+  for it.
+- The flow's routed reports were 266 ps too good against sign-off in
+  r15, where extraction ran in a session with both corners; the routed
+  stages now read their SPEF back for each corner, which matched
+  sign-off on that layout.
+- RTL freeze is not declared: the current RTL has no routed sign-off
+  run yet.
 
 ## Use
 
-The test command is `bash .ci/run`. Its last clean-clone run (r14,
-commit b1ffd5e) passed 11 of 11 steps in about 42 minutes. It installs
-the Python packages that the model imports, runs the model tests, checks that the committed cases
-equal the generator's output, runs the unit testbenches and the
-four-state reset simulation, runs `signoff` on the lock, design, bench,
+The test command is `bash .ci/run`. Its last clean-clone run (r18,
+commit 8ea493c) passed 13 of 13 steps in about 33 minutes. It installs
+the Python packages that the model imports, runs the model tests,
+checks that the committed cases equal the generator's output, runs the
+unit testbenches, the four-state reset simulation and the property
+proof with its bad claim, runs `signoff` on the lock, design, bench,
 mutants and coverage, runs the flow through detailed placement with the
 floorplan check, runs the own checks and the scan chain check on their
 bad inputs, and runs `signoff --early` on the placed database. It ends
@@ -108,6 +111,7 @@ with a line `N passed, M failed`.
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make unit` | unit testbenches of every unit |
 | `make four-state` | four-state reset simulation in Icarus |
+| `make formal`, `formal-bad` | property proof of the load port's magnitude bound, and a claim one bit too strong that must fail |
 | `make flow-place` | synthesis to detailed placement, picture, floorplan check |
 | `make synth`, `floorplan`, `pdn`, `scan`, `place`, `stitch`, `detail_place` | one stage each, from the previous checkpoint in `build/` |
 | `make cts`, `global_route`, `detail_route`, `final`, `views` | clock tree, routing, fill and hand-off views |
@@ -117,7 +121,7 @@ with a line `N passed, M failed`.
 
 The project needs the machine's `signoff` command (the sign-off of
 every check it makes), Yosys with read_slang, OpenROAD, Verilator,
-Icarus Verilog, KLayout's Python module, jemalloc for the detailed
+Icarus Verilog, SymbiYosys with ABC, KLayout's Python module, jemalloc for the detailed
 router (Debian package libjemalloc2) and the ASAP7 platform of
 OpenROAD-flow-scripts, read in place from `$FLOW_HOME`. Only `SIGNOFF
 PASS` from `signoff run signoff/anemone_pmi.toml` signs the design off.
