@@ -30,7 +30,7 @@ change records only. The last column names the run, whose record is in
 | Clock, placed | 860.16 MHz, 1162.5 ps at SS; placed WNS within 5% (-58 ps) | -42.3 ps (r16) and -50.9 ps (r18, clean clone), both on the RTL of 02a88c3; worst path an adder of u_proj's lanes into u_proj.u_power.s8_value_re[40] over 130 ps of wire | met in both placements | r16, r18 |
 | Clock, after the tree | setup at SS, hold at FF | setup -8.1 ps, hold -27.1 ps (estimated parasitics) | open | r17 |
 | Clock, routed | setup at SS, hold at FF, with extracted parasitics | sign-off on the routed first chain: setup -112.7 ps (the merged load-port select that 02a88c3 removes), hold -82.8 ps at SS and -64.4 ps at FF (estimate inputs), shift-mode hold -448.8 ps at crossings (exceptions added in 5bcf255); second chain -163.9 ps setup at global route | open | r15, r17 |
-| Clock skew | 80 ps over each domain's flip-flops at each corner | clk 51.4 ps (SS), 40.4 ps (FF); reg_clk 11.5 ps, 3.6 ps after the tree (estimated wires); 145 ps between two branches inside one u_proj element at global route | met at the tree, open after routing | r17 |
+| Clock skew | 80 ps over each domain's flip-flops at each corner | routed first chain: clk 91.2 ps at SS, 71.7 ps at TT, 67.8 ps at FF, reg_clk 10.2 ps at SS; second chain after the tree: clk 51.4 ps (SS) and 40.4 ps (FF) on estimated wires, with 145 ps between two branches inside one u_proj element at global route | open | r15, r17 |
 | SRAM clock lead (R13) | about 50 ps ahead of their input flip-flops | 49.7 to 58.0 ps for all ten at FF, after the tree | met at the tree | r12 |
 | Global route (R10) | no overflow before detailed routing | 0 overflow, M2 46.4% used, 1.91 m of wire | met | r17 |
 | Detailed route | no violation | 247,226 violations after iteration 0 (74 minutes on 12 threads, 46.3 GB peak); the stage stops there | open | r15 |
@@ -48,7 +48,7 @@ change records only. The last column names the run, whose record is in
 | Structure, crossings | netlist rules, clock-domain crossings | passed on the routed first chain | met | r15 |
 | Early sign-off | `signoff --early` on the placed database | passed (r18, and r16 with the shift exceptions) | met | r16, r18 |
 | SLVT share | at most 25% of cells | 0% (0 of 231,972 cells) on the routed first chain | met | r15 |
-| Static IR drop | 3% per rail | see r15 | open | r15 |
+| Static IR drop | 3% per rail | 1.88% on VDD, 1.57% on VSS, fed at the 300 landing points of each rail, on the routed first chain | met | r15 |
 | DRC, LVS | clean | 75,028 deck violations, 8,672 LVS shorts, from the unfinished route | open | r15 |
 | Antennas | none | none on the routed first chain | met | r15 |
 | Whole sign-off run | SIGNOFF PASS in func and shift at SS, TT and FF | run once on the routed first chain: SIGNOFF OPEN, with the misses above | open | r15 |
