@@ -51,9 +51,19 @@ Sign-off run
 ============
 
 ``signoff run signoff/anemone_pmi.toml -j 10`` on the final database,
-the GDS and the synthesized netlist. Checks that failed only because a
-pending row no longer had a miss under it passed in substance; their
-rows are removed.
+the GDS and the synthesized netlist, in both modes at SS, TT and FF,
+took 2 hours 36 minutes, most of it in the routing check. Its verdict
+was SIGNOFF FAIL, with ten checks failing only because a pending row no
+longer had a miss under it; those passed in substance, and their rows
+are removed.
+
+.. code-block:: text
+
+   SIGNOFF FAIL anemone_pmi (not signed off): 10 passed; failed: gatesim, equiv,
+   placement, macros, grid, antenna, power, ir, corners, parasitics; open: size, rtl,
+   routing, drc, lvs, slack, clocks, electrical, record; not applicable: lock,
+   frozen, rebuilt, levels, faults
+
 
 .. table::
 
@@ -69,24 +79,31 @@ rows are removed.
    equiv         pass      final netlist equal to the synthesized one (scan_en = 0)
    rtl           open      the same 14 of 35,820 registers as r12 (RTL of 9b0c9d3)
    structure     pass      7 of 7
-   size          open      190,660 logic cells against 147,000
+   size          open      190,656 logic cells against 147,000
    crossings     pass      9 of 9
    placement     pass      4 of 4
    antenna       pass      no violation
-   drc           open      3 of 29 rules pass; 75,028 violations in the deck's list
+   routing       open      3 of 46 items; 124,371 violations in sign-off's own check, 26,854 shorts
+   drc           open      3 of 29 rules; 3,237 violations of classes that stock blocks lack, 71,791 of theirs
    lvs           open      8,672 shorts, every other item passes
    parasitics    pass      3 of 3
    corners       pass      11 of 11
    slack         open      setup -112.7 ps at SS, hold -82.8 ps (func) and -448.8 ps (shift)
    electrical    open      1,867 slew misses at SS, one capacitance miss
    grid          pass      7 of 7
-   power         pass      4 of 4
+   power         pass      4 of 4 (137.5 mW over the workload, 58.5 mW of it in the SRAMs)
    ir            pass      static drop 1.88% on VDD and 1.57% on VSS, fed at 300 points each
    macros        pass      15 of 15
    clocks        open      clock pin slew at TT 94.3 ps against 60 at 44 of 34,961 pins
    sdc           pass      21 of 21
    constrained   pass      19 of 19
    exceptions    pass      3 of 3
+   goals         pass      1 of 1
+   record        open      runs/signoff.csv has no row yet
+   levels        N/A       no hardened block
+   faults        N/A       none listed
+   frozen        N/A       nothing frozen
+   rebuilt       N/A       no committed view listed
    ============  ========  ================================================================
 
 Setup at SS misses at 402 endpoints. The worst paths are those of r14:
@@ -106,10 +123,13 @@ session with both corners defined had annotated the slow corner
 wrongly. The detailed route, ECO and final stages now write the SPEF
 and read it back for each corner (commit 8ea493c).
 
-DRC and LVS follow from the unfinished route: the deck's largest
-classes are via enclosures (V4.M5.AUX.2 19,642, V6.M7.AUX.2 10,636,
-V2.M3.AUX.2 9,942, V5.M6.AUX.2 7,616) and M1 spacing (8,250), and LVS
-finds 8,672 shorts, as the router's 23,207 M2 shorts lead one to expect.
+DRC and LVS follow from the unfinished route. Of the deck's 75,028
+markers, 71,791 are of classes that stock blocks have as well (the
+largest are via enclosures, V4.M5.AUX.2 with 19,642 and V6.M7.AUX.2
+with 10,636, and M1 spacing with 8,250); the 3,237 others are metal
+spacing and bends on M2 to M7, most of them in the patch near
+(390, 100) um. LVS finds 8,672 shorts, as the router's 23,207 M2
+shorts lead one to expect.
 
 Own checks
 ==========

@@ -35,7 +35,7 @@ change records only. The last column names the run, whose record is in
 | Global route (R10) | no overflow before detailed routing | 0 overflow, M2 46.4% used, 1.91 m of wire | met | r17 |
 | Detailed route | no violation | 247,226 violations after iteration 0 (74 minutes on 12 threads, 46.3 GB peak); the stage stops there | open | r15 |
 | Cells | about 49,000 placed | 203,039 synthesized and 212,836 placed (r18), 240,746 after the tree and global route (r17); LANES = 8 | missed | r17, r18 |
-| Logic size (sign-off) | at most 147,000 (1.5 x 98,000) | 190,660 | open | r15 |
+| Logic size (sign-off) | at most 147,000 (1.5 x 98,000) | 190,656 | open | r15 |
 | Outline | 4:1 | core 537.8 x 134.5 um (4.00) | met | r16 |
 | Starting utilization | 53% | 53.01% | met | r16 |
 | Report cycles | 18-subband report within 24,000 | 7,332 (longest of the workload run) | met | r16 |
@@ -49,9 +49,11 @@ change records only. The last column names the run, whose record is in
 | Early sign-off | `signoff --early` on the placed database | passed (r18, and r16 with the shift exceptions) | met | r16, r18 |
 | SLVT share | at most 25% of cells | 0% (0 of 231,972 cells) on the routed first chain | met | r15 |
 | Static IR drop | 3% per rail | 1.88% on VDD, 1.57% on VSS, fed at the 300 landing points of each rail, on the routed first chain | met | r15 |
-| DRC, LVS | clean | 75,028 deck violations, 8,672 LVS shorts, from the unfinished route | open | r15 |
+| DRC, LVS | clean | 3,237 deck violations of classes that stock blocks lack (71,791 of theirs), 8,672 LVS shorts, from the unfinished route | open | r15 |
+| Routing | no violation | sign-off's own check counts 124,371 violations, 26,854 of them shorts | open | r15 |
+| Power | from the workload's activity | 137.5 mW at TT, 58.5 mW of it in the SRAMs (their Liberty only, an estimate) | measured | r15 |
 | Antennas | none | none on the routed first chain | met | r15 |
-| Whole sign-off run | SIGNOFF PASS in func and shift at SS, TT and FF | run once on the routed first chain: SIGNOFF OPEN, with the misses above | open | r15 |
+| Whole sign-off run | SIGNOFF PASS in func and shift at SS, TT and FF | run once on the routed first chain, in both modes at all three corners: SIGNOFF FAIL, of which ten checks only for pending rows that had no miss left (now removed); open size, rtl, routing, drc, lvs, slack, clocks, electrical and record | open | r15 |
 
 ## State
 
