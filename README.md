@@ -64,9 +64,11 @@ self-checking top-level testbench, whose twelve runs pass with cycle
 counts equal to the model's; coverage and mutants over the limits,
 with both surviving mutants answered (a proof for one, a unit testbench
 and a written argument for the other); the constraints of both modes;
-the flow from synthesis through scan stitching, the clock tree, global
-and detailed routing, fill, the final database and the GDS on the
-designed floorplan; placed setup slack within 5% of the period in two
+the flow's stages from synthesis through scan stitching, the clock
+tree, global and detailed routing, fill and the final database to the
+GDS on the designed floorplan, each run on the full design (the
+detailed route stops after its first iteration, so its result is not
+clean); placed setup slack within 5% of the period in two
 placements of the current RTL; the four-state reset simulation, the
 scan shift simulation through all 16 chains and the own post-layout
 checks, each seen to fail on a bad input.
