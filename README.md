@@ -92,7 +92,11 @@ Open, with figures in `signoff/pending`:
 - The flow's routed reports were 266 ps too good against sign-off in
   r15, where extraction ran in a session with both corners; the routed
   stages now read their SPEF back for each corner, which matched
-  sign-off on that layout.
+  sign-off on the final database. Before the names stage, where clock
+  tree nets still share their buffers' names, the read-back cannot
+  place pins of those nets (STA-1652 in the detailed route stage of the
+  current RTL's chain), so the detailed route and ECO stages still lack
+  parasitics on those nets.
 - RTL freeze is not declared: the current RTL has no routed sign-off
   run yet.
 
