@@ -98,6 +98,10 @@ foreach inst $changed {
 }
 puts "eco: [llength $changed] cells new or changed, $rerouted nets to reroute"
 
+# As in the detailed route stage, the router stops after iteration 0:
+# the routed database comes from a route that did not end clean, and
+# each later iteration takes about 100 minutes over the whole block
+set detail_route_iterations 0
 detailed_route -droute_end_iter $detail_route_iterations \
     -output_drc $build_dir/$stage/drc.rpt -drc_report_iter_step 5 -verbose 1
 set violations [drc_markers $build_dir/$stage/drc.rpt]

@@ -167,7 +167,7 @@ $(eval $(call content_stamp,cts,flow/cts.tcl flow/clock_tree.tcl $(FLOW_COMMON) 
 $(eval $(call content_stamp,global_route,flow/global_route.tcl flow/routing.tcl $(FLOW_COMMON) $(BACK_END)))
 $(eval $(call content_stamp,detail_route,flow/detail_route.tcl flow/routing.tcl flow/parasitics.tcl $(FLOW_COMMON) $(BACK_END)))
 $(eval $(call content_stamp,eco,flow/eco.tcl flow/routing.tcl flow/parasitics.tcl $(FLOW_COMMON) $(BACK_END)))
-$(eval $(call content_stamp,names,flow/names.tcl flow/settings.tcl))
+$(eval $(call content_stamp,names,flow/names.tcl flow/parasitics.tcl flow/settings.tcl))
 $(eval $(call content_stamp,final,flow/finish.tcl flow/parasitics.tcl $(FLOW_COMMON) $(BACK_END)))
 $(eval $(call content_stamp,views,flow/timing_model.tcl flow/stream_gds.py $(FLOW_COMMON) $(BACK_END)))
 

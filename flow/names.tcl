@@ -2,6 +2,7 @@
 # names.tcl -- port and net names for the hand-off netlists
 # ------------------------------------------------------------------
 source flow/settings.tcl
+source flow/parasitics.tcl
 set build_dir $::env(BUILD_DIR)
 set stage names
 file mkdir $build_dir/$stage
@@ -24,16 +25,8 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-# The clock tree names each buffer's output net after the buffer, and
-# a Verilog netlist cannot hold a cell and a net of one name
-set nets 0
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$block findInst $name] ne "NULL"} {
-        $net rename ${name}_net
-        incr nets
-    }
-}
+# Clock nets that share their buffer's name (parasitics.tcl)
+set nets [unique_net_names]
 
 write_db $build_dir/$stage/$design_name.odb
 set report [open $build_dir/$stage/report.txt w]
