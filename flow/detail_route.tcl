@@ -41,11 +41,12 @@ set_thread_count $detail_route_threads
 # iteration 1 reached 10% in ten minutes, so the stage stops after
 # iteration 0, writes the routed database and counts what is left.
 set detail_route_iterations 0
+utl::teeStringBegin
 detailed_route -droute_end_iter $detail_route_iterations \
     -output_drc $build_dir/$stage/drc.rpt \
     -drc_report_iter_step 5 -verbose 1
-
-set violations [drc_markers $build_dir/$stage/drc.rpt]
+set violations [router_violations [utl::teeStringEnd]]
+set markers [drc_markers $build_dir/$stage/drc.rpt]
 set antennas [check_antennas -report_file $build_dir/$stage/antennas.txt]
 
 # Extraction drops the router's patches, so the database is written
@@ -53,4 +54,4 @@ set antennas [check_antennas -report_file $build_dir/$stage/antennas.txt]
 write_db $build_dir/$stage/$design_name.odb
 routed_parasitics $build_dir/$stage/$design_name.spef
 read_constraints
-stage_report $stage [list drc_violations $violations antenna_violations $antennas]
+stage_report $stage [list drc_violations $violations drc_report_markers $markers antenna_violations $antennas]

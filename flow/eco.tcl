@@ -102,9 +102,11 @@ puts "eco: [llength $changed] cells new or changed, $rerouted nets to reroute"
 # the routed database comes from a route that did not end clean, and
 # each later iteration takes about 100 minutes over the whole block
 set detail_route_iterations 0
+utl::teeStringBegin
 detailed_route -droute_end_iter $detail_route_iterations \
     -output_drc $build_dir/$stage/drc.rpt -drc_report_iter_step 5 -verbose 1
-set violations [drc_markers $build_dir/$stage/drc.rpt]
+set violations [router_violations [utl::teeStringEnd]]
+set markers [drc_markers $build_dir/$stage/drc.rpt]
 set antennas [check_antennas -report_file $build_dir/$stage/antennas.txt]
 
 # Extraction drops the router's patches, so the database is written
@@ -120,4 +122,4 @@ report_checks -path_delay min -scenes fast -group_path_count 10 -format end \
     > $build_dir/$stage/hold_endpoints.txt
 stage_report $stage [list setup_wns_routed "$setup_before ps" hold_wns_routed "$hold_before ps" \
     cells_changed [llength $changed] nets_rerouted $rerouted drc_violations $violations \
-    antenna_violations $antennas]
+    drc_report_markers $markers antenna_violations $antennas]

@@ -24,10 +24,25 @@ proc global_route_wire_length {log} {
     return $length
 }
 
+# The router's own count after its last iteration, from its log. Its
+# DRC report holds at most 10,000 markers of each type (66,004 markers
+# where the router counted 239,534 in r19).
+proc router_violations {log} {
+    set count ""
+    foreach line [split $log "\n"] {
+        regexp {DRT-0199\]\s+Number of violations = (\d+)} $line -> count
+    }
+    if {$count eq ""} {
+        error "no violation count in the detailed router's log"
+    }
+    return $count
+}
+
 # Markers in the router's DRC report, one per violation entry
 proc drc_markers {report} {
+    # A missing report is no count of zero
     if {![file exists $report]} {
-        return 0
+        error "no router violation report $report"
     }
     set count 0
     set file [open $report]
