@@ -889,14 +889,41 @@ proc sram_leads {feeds scene} {
 }
 
 # ------------------------------------------------------------------
+# Wire estimates while the tree is edited
+# ------------------------------------------------------------------
+# The tree stage balances on placement estimates. The global route
+# stage balances again on the routed guides: edits are then made
+# between the router's incremental start and end, and the parasitics
+# come from the guides.
+set ::clock_wire_estimate placement
+
+proc clock_edits_begin {} {
+    if {$::clock_wire_estimate eq "global_routing"} {
+        global_route -start_incremental
+    }
+}
+
+proc clock_edits_end {} {
+    if {$::clock_wire_estimate eq "global_routing"} {
+        global_route -end_incremental
+        estimate_parasitics -global_routing
+    } else {
+        estimate_parasitics -placement
+    }
+}
+
+# ------------------------------------------------------------------
 # Balance and joins together
 # ------------------------------------------------------------------
 # Every pass is planned from one timing of the placed tree, then the
 # chains and joins are made, legalized, and the wires estimated again.
 # The SRAMs join from the second pass on, once the branches are near
 # their latency, and their targets follow the registers on every pass,
-# since the joins load the tree.
-proc balance_clock_tree {port feeds scene} {
+# since the joins load the tree. A balance of a built tree (fresh 0)
+# measures its delay cells and may change the SRAM joins from the
+# first pass on, and keeps the chains ahead of the gate taps unless one
+# makes a gate late.
+proc balance_clock_tree {port feeds scene {fresh 1}} {
     set ::clock_delay_steps {}
     dict for {master delays} $::clock_delay_masters {
         foreach corner $::corners delay $delays {
@@ -911,31 +938,32 @@ proc balance_clock_tree {port feeds scene} {
                   [lmap name $macros {string cat clock_sram_$name /A}]]
     update_clock_arrivals
     for {set pass 0} {$pass < $::clock_balance_rounds} {incr pass} {
-        if {$pass > 0} {
+        if {$pass > 0 || !$fresh} {
             measure_delay_steps $pins
         }
         set mixes  [delay_mixes]
-        set chains [balance_plan $mixes [expr {$pass == 0}]]
+        set chains [balance_plan $mixes [expr {$fresh && $pass == 0}]]
         set joins  {}
-        if {$pass > 0} {
+        if {$pass > 0 || !$fresh} {
             set joins [join_plan $feeds $mixes $scene]
-        }
-        foreach {pin cells} $chains {
-            build_chain $pin $cells
-        }
-        foreach {name edit} $joins {
-            lassign $edit kind value
-            if {$kind eq "point"} {
-                join_sram $name $value
-            } else {
-                build_chain clock_sram_$name/A $value
-            }
         }
         set changed [expr {[llength $chains] / 2}]
         set joined  [expr {[llength $joins] / 2}]
         if {$changed + $joined > 0} {
+            clock_edits_begin
+            foreach {pin cells} $chains {
+                build_chain $pin $cells
+            }
+            foreach {name edit} $joins {
+                lassign $edit kind value
+                if {$kind eq "point"} {
+                    join_sram $name $value
+                } else {
+                    build_chain clock_sram_$name/A $value
+                }
+            }
             detailed_placement -max_displacement $::max_displacement
-            estimate_parasitics -placement
+            clock_edits_end
         }
         update_clock_arrivals
         puts "clock balance pass $pass: $changed branch chains and $joined SRAM clocks changed, [branch_spread]"

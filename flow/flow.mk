@@ -164,7 +164,7 @@ STREAM_GDS     := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
                   $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 
 $(eval $(call content_stamp,cts,flow/cts.tcl flow/clock_tree.tcl $(FLOW_COMMON) $(BACK_END)))
-$(eval $(call content_stamp,global_route,flow/global_route.tcl flow/routing.tcl $(FLOW_COMMON) $(BACK_END)))
+$(eval $(call content_stamp,global_route,flow/global_route.tcl flow/routing.tcl flow/clock_tree.tcl $(FLOW_COMMON) $(BACK_END)))
 $(eval $(call content_stamp,detail_route,flow/detail_route.tcl flow/routing.tcl flow/parasitics.tcl $(FLOW_COMMON) $(BACK_END)))
 $(eval $(call content_stamp,eco,flow/eco.tcl flow/routing.tcl flow/parasitics.tcl $(FLOW_COMMON) $(BACK_END)))
 $(eval $(call content_stamp,names,flow/names.tcl flow/parasitics.tcl flow/settings.tcl))

@@ -4,6 +4,7 @@
 source flow/common.tcl
 source flow/backend_settings.tcl
 source flow/routing.tcl
+source flow/clock_tree.tcl
 set stage global_route
 file mkdir $build_dir/$stage
 set ::clock_tree_built 1
@@ -33,6 +34,33 @@ puts "scan_en drives $scan_enable_loads pins after repair"
 
 # The router's summary holds the overflow. Pin access is left to the
 # detailed router, since at 240,000 cells it takes half an hour.
+utl::teeStringBegin
+global_route -congestion_iterations $global_route_iterations -allow_congestion \
+    -congestion_report_file $build_dir/$stage/congestion.rpt -verbose
+set router_log [utl::teeStringEnd]
+
+# The tree stage balanced the clock branches on placement estimates,
+# and on the guides of r17 two branches of one projection element
+# differed by 145 ps. The branches and SRAM clocks are balanced again
+# on the guides, and the design is routed again from the start, since
+# the overflow is read from the router's summary.
+set ::clock_wire_estimate global_routing
+estimate_parasitics -global_routing
+read_constraints
+clock_regions
+map_clock_tree clk
+set srams {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend srams [$inst getName]
+    }
+}
+update_arrivals
+set spread_before [branch_spread]
+set delay_cells [balance_clock_tree clk [sram_registers $srams] fast 0]
+set spread_after [branch_spread]
+puts "clock balance on the guides: before $spread_before; after $spread_after"
+check_placement -verbose -report_file_name $build_dir/$stage/check_placement_balance.txt
 utl::teeStringBegin
 global_route -congestion_iterations $global_route_iterations -allow_congestion \
     -congestion_report_file $build_dir/$stage/congestion.rpt -verbose
@@ -68,7 +96,8 @@ report_checks -path_delay min -scenes fast -group_path_count 10 -format end \
 odb::dbIntProperty_create [ord::get_db_block] global_route_overflow $overflow
 write_db $build_dir/$stage/$design_name.odb
 stage_report $stage [list overflow $overflow scan_enable_loads $scan_enable_loads antenna_violations $antennas \
-    wire_length_um [global_route_wire_length $router_log]]
+    wire_length_um [global_route_wire_length $router_log] clock_delay_cells $delay_cells \
+    branch_spread_before $spread_before branch_spread_after $spread_after]
 if {$overflow > 0} {
     error "global route left $overflow overflow, see $build_dir/$stage/congestion.rpt"
 }
