@@ -217,6 +217,8 @@ foreach bterm [dict values [dict get $scan_ports out]] {
     lappend old_out_nets [$bterm getNet]
 }
 
+set scan_out_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+if {$scan_out_master eq "NULL"} { error "no BUFx2_ASAP7_75t_R for the scan outputs" }
 set wire 0.0
 dict for {chain insts} $order {
     set net [[dict get $scan_ports in $chain] getNet]
@@ -235,9 +237,19 @@ dict for {chain insts} $order {
         set wire [expr {$wire + abs($x - $px) + abs($y - $py)}]
         set previous [list $x $y]
     }
+    # A buffer of its own drives each scan output, beside the chain's
+    # last flop, so that the port meets no logic (sign-off's electrical
+    # check found all 16 scan outputs on bare flop outputs in r15 and
+    # r19)
     set out [dict get $scan_ports out $chain]
     $out disconnect
-    $out connect $net
+    set buffer [odb::dbInst_create $block $scan_out_master scan_out_buffer_$chain]
+    [$buffer findITerm A] connect $net
+    set port_net [odb::dbNet_create $block scan_out_buffer_${chain}_net]
+    [$buffer findITerm Y] connect $port_net
+    $out connect $port_net
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
 }
 
 # The scan outputs were tied low until now. A tie cell left with no
