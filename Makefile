@@ -7,7 +7,7 @@ LANES   ?= 8
 THREADS ?= 8
 CONFIG  := signoff/anemone_pmi.toml
 
-.PHONY: ci model-test cases cases-check unit function formal formal-bad mutants early check-floorplan signoff model
+.PHONY: ci model-test cases cases-check unit function formal formal-bad mutants rtl-freeze rtl-freeze-bad early check-floorplan signoff model
 
 # ----------------------------------------------------------------------
 # Reference model and generated cases
@@ -47,6 +47,18 @@ formal-bad:
 
 mutants:
 	signoff run $(CONFIG) --only mutants --out build/signoff_mutants
+
+# RTL freeze: every source as listed at freeze, and a list that
+# differs from the sources in three ways, which must fail on each
+rtl-freeze:
+	$(PYTHON) scripts/rtl_freeze.py check rtl/freeze.sha256
+
+rtl-freeze-bad:
+	mkdir -p build
+	! $(PYTHON) scripts/rtl_freeze.py check tests/cases/rtl_freeze_bad/freeze.sha256 > build/rtl_freeze_bad.log
+	cat build/rtl_freeze_bad.log
+	test $$(grep -c '^FAIL ' build/rtl_freeze_bad.log) -eq 3
+	grep -q '^rtl freeze: 3 differences$$' build/rtl_freeze_bad.log
 
 # ----------------------------------------------------------------------
 # Own checks and flow
