@@ -47,13 +47,16 @@ placement of r16.
    r19  8ea493c  detail route  -130.4    -1.831    -25.7      -         239,534  35,495
    r19  9cb2532  final         -145.6    -1.749    -59.2      -         239,534  35,252
    r20  8fec31a  global route  -148.3    -4.753    -48.4      0         -        35,502
+   r21  7c48334  eco repair    +0.3      -         +5.0       -         -        -
    ===  =======  ============  ========  ========  =========  ========  =======  ==========
 
 The r19 rows are the chain of r17 (RTL of 02a88c3): its detailed
 route row has the stage's own report, whose read-back lacked the
 parasitics of 885 clock nets (record r19), and its final row the whole
 sign-off run (hold at FF). r20 is the global route stage of 8fec31a on
-the clock tree of r17. Area is the standard-cell area without the 7,404 um2 of the macros. The
+the clock tree of r17. r21 gives the ECO stage's own figures after its
+repair on the routed database of r19, before a detailed route that was
+killed for memory. Area is the standard-cell area without the 7,404 um2 of the macros. The
 r10 row is the placement of the RTL before its last change (the
 reciprocal's seed registers), in a build folder of its own. Run
 r05 holds the testbench and mutant runs of the signoff command.

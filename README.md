@@ -29,7 +29,7 @@ commit 8fec31a. The last column names the run, whose record is in
 |---|---|---|---|---|
 | Clock, placed | 860.16 MHz, 1162.5 ps at SS; placed WNS within 5% (-58 ps) | -42.3 ps (r16) and -50.9 ps (r18, clean clone) | met | r16, r18 |
 | Clock, after the tree | setup at SS, hold at FF | setup -8.1 ps, hold -27.1 ps (estimated parasitics) | open | r17 |
-| Clock, routed | setup at SS, hold at each corner, with extracted parasitics | sign-off: setup -145.6 ps at SS (+246.7 at TT, +356.1 at FF) inside one u_proj element, between two tap regions; hold -34.2 ps at SS (est_data inputs), -47.7 ps at TT and -59.2 ps at FF (u_cap slot shift registers); shift mode equal to func | open | r19 |
+| Clock, routed | setup at SS, hold at each corner, with extracted parasitics | ECO repair not routed (r21); sign-off: setup -145.6 ps at SS (+246.7 at TT, +356.1 at FF) inside one u_proj element, between two tap regions; hold -34.2 ps at SS (est_data inputs), -47.7 ps at TT and -59.2 ps at FF (u_cap slot shift registers); shift mode equal to func | open | r19 |
 | Clock skew | 80 ps over each domain's flip-flops at each corner | clk 126.4 ps at SS, 108.6 at TT, 101.9 at FF; reg_clk 11.7 ps at SS; the global route stage's new balance on the guides cut the branch spread from 107.0 to 64.2 ps at SS (not yet routed) | open | r19, r20 |
 | Clock pin slew | 60 ps at TT | 162.6 ps at 47 of 35,013 pins | open | r19 |
 | SRAM clock lead (R13) | about 50 ps ahead of their input flip-flops | 49.7 to 58.0 ps after the tree (r12); 62.4 to 120.9 ps at SS on the routed layout | met at the tree, open routed | r12, r19 |
@@ -101,9 +101,10 @@ Open, with figures in `signoff/pending`:
   stage now balances them again on the router's guides (commit 8fec31a,
   r20), which has not been routed in detail.
 - The ECO stage: its repair on the routed parasitics of r19 reached
-  +0.3 ps setup and +5.0 ps hold in its own timing, but its detailed
-  route (record r21) is the open part; see that record for where it
-  stands.
+  +0.3 ps setup and +5.0 ps hold in its own timing (1,257 cells new or
+  changed), but its detailed route was killed for memory three times,
+  at 49 GB on twelve and on eight threads (r21), so the stage has no
+  routed database and stays out of the chain to the final database.
 - The 16 scan outputs now get a port buffer in the stitch stage (commit
   9f70657); no routed run has it yet.
 - The IR check has not run with the 350 VDD feed points that the
