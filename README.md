@@ -21,9 +21,9 @@ filled, streamed to GDS and run through the whole sign-off command once
 in both modes at SS, TT and FF (r19: SIGNOFF OPEN, every miss listed in
 `signoff/pending`). The first chain (r12 to r15) is the RTL of commit
 9b0c9d3 and is superseded. The figures below come from commit 9cb2532
-or earlier, as each run record says; r20 ran the global route stage of
-commit 8fec31a. The last column names the run, whose record is in
-`runs/`.
+or earlier, as each run record says, except r20 (the global route
+stage of commit 8fec31a) and r21 (the ECO stage of commit eb3fef4). The
+last column names the run, whose record is in `runs/`.
 
 | Target | Specification | Measured | State | Run |
 |---|---|---|---|---|
