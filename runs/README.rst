@@ -48,6 +48,7 @@ placement of r16.
    r19  9cb2532  final         -145.6    -1.749    -59.2      -         239,534  35,252
    r20  8fec31a  global route  -148.3    -4.753    -48.4      0         -        35,502
    r21  eb3fef4  eco repair    +0.3      -         +5.0       -         -        -
+   r22  55def57  detail place  -97.9     -4.063    -12.2      -         -        -
    ===  =======  ============  ========  ========  =========  ========  =======  ==========
 
 The r19 rows are the chain of r17 (RTL of 02a88c3): its detailed

@@ -27,7 +27,7 @@ last column names the run, whose record is in `runs/`.
 
 | Target | Specification | Measured | State | Run |
 |---|---|---|---|---|
-| Clock, placed | 860.16 MHz, 1162.5 ps at SS; placed WNS within 5% (-58 ps) | -42.3 ps (r16) and -50.9 ps (r18, clean clone) | met | r16, r18 |
+| Clock, placed | 860.16 MHz, 1162.5 ps at SS; placed WNS within 5% (-58 ps) | -42.3 ps (r16), -50.9 and -10.1 ps (r18, clean clones), -97.9 ps (r22, clean clone of 55def57, worst path in u_trk); the synthesis of the same RTL differs between runs | met in three of four placements, not repeatable | r16, r18, r22 |
 | Clock, after the tree | setup at SS, hold at FF | setup -8.1 ps, hold -27.1 ps (estimated parasitics) | open | r17 |
 | Clock, routed | setup at SS, hold at each corner, with extracted parasitics | ECO repair not routed (r21); sign-off: setup -145.6 ps at SS (+246.7 at TT, +356.1 at FF) inside one u_proj element, between two tap regions; hold -34.2 ps at SS (est_data inputs), -47.7 ps at TT and -59.2 ps at FF (u_cap slot shift registers); shift mode equal to func | open | r19 |
 | Clock skew | 80 ps over each domain's flip-flops at each corner | clk 126.4 ps at SS, 108.6 at TT, 101.9 at FF; reg_clk 11.7 ps at SS; the global route stage's new balance on the guides cut the branch spread from 107.0 to 64.2 ps at SS (not yet routed) | open | r19, r20 |
@@ -81,7 +81,7 @@ the flow's stages from synthesis through scan stitching, the clock
 tree, global and detailed routing, fill and the final database to the
 GDS on the designed floorplan, each run on the full design of the
 frozen RTL; a whole sign-off run of that routed layout in both modes at
-all three corners (r19); placed setup slack within 5% of the period;
+all three corners (r19);
 the four-state reset simulation, the scan shift simulation through all
 16 chains and the own post-layout checks, each seen to fail on a bad
 input and each run by `make signoff`; RTL freeze.
@@ -93,6 +93,10 @@ Open, with figures in `signoff/pending`:
   about 100 minutes, so the stage stops after iteration 0. DRC, LVS,
   routing and much of the slack, clock slew and slew misses follow
   from that layout.
+- Placed setup slack is not repeatable: four clean placements of the
+  frozen RTL gave -10.1 to -97.9 ps against the -58 ps bar (r16, r18,
+  r22), and Yosys writes a different netlist for the same RTL from run
+  to run (equal cell counts); the cause inside Yosys is not found.
 - The design is about four times its planned size (u_proj 85,131 and
   u_sinr 78,353 synthesized cells against 11,000 and 16,000), which is
   what makes routing this slow.
@@ -112,9 +116,9 @@ Open, with figures in `signoff/pending`:
 
 ## Use
 
-The test command is `bash .ci/run`. Its last clean-clone run (r18,
-commit 8ea493c) passed 13 of 13 steps in about 33 minutes; the two RTL
-freeze steps were added after it. It installs the Python packages that
+The test command is `bash .ci/run`. Its last clean-clone run (r22,
+commit 55def57) passed 15 of 15 steps in 31.5 minutes; later commits
+change records and the README only. It installs the Python packages that
 the model imports, runs the model tests, checks the RTL against its
 list at freeze and that a bad list fails, checks that the committed
 cases equal the generator's output, runs the unit testbenches, the
