@@ -66,7 +66,21 @@ loads at 237 ps of slew that the placement's repair left in place:
 
 So the placed slack of this RTL is not repeatable: four clean runs of
 the same RTL and placement stages gave -10.1 to -97.9 ps, and only the
-synthesis output is seen to differ between them. Its cause inside
-Yosys is not found; r11 recorded the same spread on an older RTL.
+synthesis output is seen to differ between them; r11 recorded the same
+spread on an older RTL.
+
+Synthesis run twice at once from one checkout (``make synth`` in two
+build folders) wrote logs that differ only in their paths and times,
+and netlists that differ in 245,039 lines of ``diff``. With every
+generated number of the form ``_N_`` replaced by one token, the two
+netlists are equal line by line. The structure and its order are the
+same; only the generated names of nets and cells differ, first in
+u_seq (``_870_`` against ``_871_``). These names come from
+``rename -enumerate -pattern _%_`` per unit in ``flow/synth.tcl``, so
+the order in which that pass meets the private names varies between
+runs, and the placement stages, which gave four results for one
+structure, depend on the names. Not yet tried: names given in an order
+that does not vary (for example sorted by the driving cell's
+connections) before the netlist is written.
 
 .. image:: r22_placement.png
