@@ -76,9 +76,10 @@ generated number of the form ``_N_`` replaced by one token, the two
 netlists are equal line by line. The structure and its order are the
 same; only the generated names of nets and cells differ, first in
 u_seq (``_870_`` against ``_871_``). These names come from
-``rename -enumerate -pattern _%_`` per unit in ``flow/synth.tcl``, so
-the order in which that pass meets the private names varies between
-runs, and the placement stages, which gave four results for one
+``rename -enumerate -pattern _%_`` per unit in ``flow/synth.tcl``; since
+the structure is the same, the order in which that pass meets the
+private names must vary between runs (inferred, not traced inside
+Yosys). The placement stages, which gave four results for one
 structure, depend on the names. Not yet tried: names given in an order
 that does not vary (for example sorted by the driving cell's
 connections) before the netlist is written.

@@ -96,9 +96,9 @@ Open, with figures in `signoff/pending`:
 - Placed setup slack is not repeatable: four clean placements of the
   frozen RTL gave -10.1 to -97.9 ps against the -58 ps bar (r16, r18,
   r22). Two syntheses of the same RTL give netlists equal line by line
-  except for the generated names of nets and cells (`rename -enumerate`
-  in `flow/synth.tcl` numbers them in an order that varies), and the
-  placement stages depend on those names.
+  except for the generated names of nets and cells (numbered by `rename
+  -enumerate` in `flow/synth.tcl`, in an order that must vary; not
+  traced inside Yosys), and the placement stages depend on those names.
 - The design is about four times its planned size (u_proj 85,131 and
   u_sinr 78,353 synthesized cells against 11,000 and 16,000), which is
   what makes routing this slow.
