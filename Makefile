@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------
 
 PYTHON  ?= python3
-LANES   ?= 8
+LANES   ?= 4
 THREADS ?= 8
 CONFIG  := signoff/anemone_pmi.toml
 

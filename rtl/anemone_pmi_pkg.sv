@@ -5,7 +5,7 @@
 package anemone_pmi_pkg;
 
   // Sizing
-  localparam int LANES  = 8;
+  localparam int LANES  = 4;
   localparam int PERIOD = 64 + 2048 / LANES;
   localparam int TAIL   = 3 * PERIOD + 96;
 

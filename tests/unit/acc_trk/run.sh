@@ -23,9 +23,9 @@ sources=(
 
 status=0
 for lanes in 8 4; do
-  # The package is built at LANES = 8, so LANES = 4 uses an edited copy.
+  # Each LANES value builds from an edited copy of the package.
   mkdir -p "$build/lanes$lanes"
-  sed "s/localparam int LANES  = 8;/localparam int LANES  = $lanes;/" rtl/anemone_pmi_pkg.sv > "$build/lanes$lanes/anemone_pmi_pkg.sv"
+  sed -E "s/localparam int LANES  = [48];/localparam int LANES  = $lanes;/" rtl/anemone_pmi_pkg.sv > "$build/lanes$lanes/anemone_pmi_pkg.sv"
   grep -q "LANES  = $lanes;" "$build/lanes$lanes/anemone_pmi_pkg.sv"
 
   verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 4 \

@@ -6,11 +6,16 @@
 import argparse
 import os
 import random
+import re
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "..", "model"))
 
 from anemone_pmi_model.schedule import Beat, Schedule  # noqa: E402
+
+PACKAGE = os.path.join(os.path.dirname(__file__), "..", "..", "..", "rtl", "anemone_pmi_pkg.sv")
+with open(PACKAGE) as package:
+    LANES = int(re.search(r"LANES\s*=\s*(\d+)", package.read()).group(1))
 
 
 def header(rng, tag, resource, subbands, noise):
@@ -87,7 +92,7 @@ def main():
         rng = random.Random(args.seed * 100003 + index)
         beats = stream(rng)
         ready = ready_runs(rng)
-        schedule = Schedule(beats, ready, lanes=8).run()
+        schedule = Schedule(beats, ready, lanes=LANES).run()
         counts = [report.cycles for report in schedule.reports if report.done_edge is not None]
         folder = os.path.join(args.out, f"fuzz{index}", "seg0")
         os.makedirs(folder, exist_ok=True)
