@@ -296,24 +296,29 @@ module front_tb;
   // Cases, with every edge worked out by hand from the schedule rules
   // ------------------------------------------------------------------
 
+  // A lone first frame: header transferred at 3 and decoded at 4, data
+  // beats every four cycles from 5, the slot's last write at 69, so the
+  // first projection starts at 70.
+  localparam int FIRST_LOAD = 70;
+
   task automatic setup_case();
     case (test_name)
 
-      // Header at 3, beats every 4 cycles, slot full at 69, P = 70,
-      // E = 70 + 1056, two words.
+      // E = P + TAIL, two words
       "one_subband": begin
         add_frame(8'h11, 0, 1);
         expect_transfers = {3};
         for (int j = 0; j < 16; j++) expect_transfers.push_back(5 + 4 * j);
-        expect_load    = {70};
-        expect_tail    = {70 + 960};
-        expect_ready   = {1125};
-        expect_present = {1126};
-        expect_count   = {1128 - 3};
+        expect_load    = {FIRST_LOAD};
+        expect_tail    = {FIRST_LOAD + 3 * PERIOD};
+        expect_ready   = {FIRST_LOAD + TAIL - 1};
+        expect_present = {FIRST_LOAD + TAIL};
+        expect_count   = {FIRST_LOAD + TAIL + 2 - 3};
       end
 
-      // The second subband waits for the load at 70 to 133, the third
-      // fills at once, and the starts follow PERIOD apart.
+      // The second subband's first beat waits for the load at 70 to 133
+      // and writes from 134, the third fills at once, and the starts
+      // follow PERIOD apart.
       "three_subbands": begin
         add_frame(8'h12, 1, 3);
         expect_transfers = {3};
@@ -321,15 +326,15 @@ module front_tb;
         expect_transfers.push_back(69);
         for (int m = 1; m < 16; m++) expect_transfers.push_back(133 + 4 * m);
         for (int m = 0; m < 16; m++) expect_transfers.push_back(197 + 4 * m);
-        expect_load    = {70, 390, 710};
-        expect_tail    = {710 + 960};
-        expect_ready   = {1765};
-        expect_present = {1766};
-        expect_count   = {1768 - 3};
+        expect_load    = {FIRST_LOAD, FIRST_LOAD + PERIOD, FIRST_LOAD + 2 * PERIOD};
+        expect_tail    = {FIRST_LOAD + 5 * PERIOD};
+        expect_ready   = {FIRST_LOAD + 2 * PERIOD + TAIL - 1};
+        expect_present = {FIRST_LOAD + 2 * PERIOD + TAIL};
+        expect_count   = {FIRST_LOAD + 2 * PERIOD + TAIL + 2 - 3};
       end
 
       // A (S = 1) then B (S = 2) with no gap: B's header two cycles
-      // after A's last beat, its subbands at 390 and 710.
+      // after A's last beat, its subbands one and two periods after A's.
       "back_to_back": begin
         add_frame(8'h21, 0, 1);
         add_frame(8'h22, 1, 2);
@@ -339,16 +344,17 @@ module front_tb;
         expect_transfers.push_back(71);
         for (int j = 1; j < 16; j++) expect_transfers.push_back(133 + 4 * j);
         for (int m = 0; m < 16; m++) expect_transfers.push_back(197 + 4 * m);
-        expect_load    = {70, 390, 710};
-        expect_tail    = {70 + 960, 710 + 960};
-        expect_ready   = {1125, 1765};
-        expect_present = {1126, 1766};
-        expect_count   = {1128 - 3, 1768 - 69};
+        expect_load    = {FIRST_LOAD, FIRST_LOAD + PERIOD, FIRST_LOAD + 2 * PERIOD};
+        expect_tail    = {FIRST_LOAD + 3 * PERIOD, FIRST_LOAD + 5 * PERIOD};
+        expect_ready   = {FIRST_LOAD + TAIL - 1, FIRST_LOAD + 2 * PERIOD + TAIL - 1};
+        expect_present = {FIRST_LOAD + TAIL, FIRST_LOAD + 2 * PERIOD + TAIL};
+        expect_count   = {FIRST_LOAD + TAIL + 2 - 3, FIRST_LOAD + 2 * PERIOD + TAIL + 2 - 69};
         track_valid    = 4'b0010;
       end
 
-      // S = 19 is refused at decode (d = 4, E = 6); its beats are
-      // dropped one per two cycles up to est_eop.
+      // S = 19 is refused at decode (d = 4, E = 6), and its beats are
+      // dropped one per two cycles up to est_eop. The good frame's
+      // header follows at 11 and its slot fills at 77.
       "bad_header": begin
         add_header(8'h31, 2, 19, 7);
         add_data(3, 2);
@@ -356,10 +362,10 @@ module front_tb;
         expect_transfers = {3, 5, 7, 9, 11};
         for (int j = 0; j < 16; j++) expect_transfers.push_back(13 + 4 * j);
         expect_load    = {78};
-        expect_tail    = {78 + 960};
-        expect_ready   = {1133};
-        expect_present = {6, 1134};
-        expect_count   = {7 - 3, 1136 - 11};
+        expect_tail    = {78 + 3 * PERIOD};
+        expect_ready   = {78 + TAIL - 1};
+        expect_present = {6, 78 + TAIL};
+        expect_count   = {7 - 3, 78 + TAIL + 2 - 11};
       end
 
       // est_eop on the sixth beat: discarded at d = 26, E = 28. The
@@ -373,15 +379,21 @@ module front_tb;
         expect_transfers.push_back(27);
         for (int j = 0; j < 16; j++) expect_transfers.push_back(29 + 4 * j);
         expect_load    = {94};
-        expect_tail    = {94 + 960};
-        expect_ready   = {1149};
-        expect_present = {28, 1150};
-        expect_count   = {29 - 3, 1152 - 27};
+        expect_tail    = {94 + 3 * PERIOD};
+        expect_ready   = {94 + TAIL - 1};
+        expect_present = {28, 94 + TAIL};
+        expect_count   = {29 - 3, 94 + TAIL + 2 - 27};
       end
 
-      // C arrives inside B's frame while A and B hold both buffers:
-      // B ends at d = 146, C waits until A's last word (1128) has gone.
+      // C arrives inside B's frame while A and B hold both buffers. B
+      // ends at d = 146 and is presented after A's last word, at
+      // 72 + TAIL. A still counts as outstanding at that edge, so C is
+      // decoded one edge later and its beats follow from 74 + TAIL.
       "held_header": begin
+        int a_last;
+        int c_load;
+        a_last = FIRST_LOAD + TAIL + 2;
+        c_load = a_last + 67;
         add_frame(8'h51, 0, 1);
         add_header(8'h52, 1, 1, 9);
         add_data(3, -1);
@@ -389,19 +401,22 @@ module front_tb;
         expect_transfers = {3};
         for (int j = 0; j < 16; j++) expect_transfers.push_back(5 + 4 * j);
         expect_transfers = {expect_transfers, 69, 71, 137, 141, 145};
-        for (int j = 0; j < 16; j++) expect_transfers.push_back(1130 + 4 * j);
-        expect_load    = {70, 1195};
-        expect_tail    = {70 + 960, 1195 + 960};
-        expect_ready   = {1125, 2250};
-        expect_present = {1126, 1128, 2251};
-        expect_count   = {1128 - 3, 1129 - 69, 2253 - 145};
+        for (int j = 0; j < 16; j++) expect_transfers.push_back(a_last + 2 + 4 * j);
+        expect_load    = {FIRST_LOAD, c_load};
+        expect_tail    = {FIRST_LOAD + 3 * PERIOD, c_load + 3 * PERIOD};
+        expect_ready   = {FIRST_LOAD + TAIL - 1, c_load + TAIL - 1};
+        expect_present = {FIRST_LOAD + TAIL, a_last, c_load + TAIL};
+        expect_count   = {a_last - 3, a_last + 1 - 69, c_load + TAIL + 2 - 145};
         hold_from      = 145;
-        hold_to        = 1128;
+        hold_to        = a_last;
       end
 
-      // rpt_ready low until cycle 1800: A's words go at 1801 and 1802,
-      // and B, ready at 1766, is presented at n = 1802.
+      // rpt_ready stays low until 34 cycles after B is ready. A's words
+      // go at the first two edges after that, and B is presented at the
+      // edge of A's last word (n), not at its own E.
       "report_stall": begin
+        int b_ready;
+        b_ready = FIRST_LOAD + 2 * PERIOD + TAIL;
         add_frame(8'h61, 0, 1);
         add_frame(8'h62, 1, 2);
         expect_transfers = {3};
@@ -410,12 +425,12 @@ module front_tb;
         expect_transfers.push_back(71);
         for (int j = 1; j < 16; j++) expect_transfers.push_back(133 + 4 * j);
         for (int m = 0; m < 16; m++) expect_transfers.push_back(197 + 4 * m);
-        expect_load    = {70, 390, 710};
-        expect_tail    = {70 + 960, 710 + 960};
-        expect_ready   = {1125, 1765};
-        expect_present = {1126, 1802};
-        expect_count   = {1802 - 3, 1804 - 69};
-        stall_until    = 1800;
+        stall_until    = b_ready + 34;
+        expect_load    = {FIRST_LOAD, FIRST_LOAD + PERIOD, FIRST_LOAD + 2 * PERIOD};
+        expect_tail    = {FIRST_LOAD + 3 * PERIOD, FIRST_LOAD + 5 * PERIOD};
+        expect_ready   = {FIRST_LOAD + TAIL - 1, b_ready - 1};
+        expect_present = {FIRST_LOAD + TAIL, stall_until + 2};
+        expect_count   = {stall_until + 2 - 3, stall_until + 4 - 69};
       end
 
       default: begin

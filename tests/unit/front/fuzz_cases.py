@@ -86,13 +86,14 @@ def main():
     parser.add_argument("--count", type=int, default=50)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", default="build/unit_front/fuzz")
+    parser.add_argument("--lanes", type=int, default=LANES, choices=[4, 8])
     args = parser.parse_args()
 
     for index in range(args.count):
         rng = random.Random(args.seed * 100003 + index)
         beats = stream(rng)
         ready = ready_runs(rng)
-        schedule = Schedule(beats, ready, lanes=LANES).run()
+        schedule = Schedule(beats, ready, lanes=args.lanes).run()
         counts = [report.cycles for report in schedule.reports if report.done_edge is not None]
         folder = os.path.join(args.out, f"fuzz{index}", "seg0")
         os.makedirs(folder, exist_ok=True)
