@@ -2,7 +2,11 @@
 # test_schedule.py -- control schedule on hand-computed cases
 # ----------------------------------------------------------------------
 
-from anemone_pmi_model.schedule import Beat, Schedule
+import pytest
+
+from anemone_pmi_model.schedule import Beat, Schedule, period, tail
+
+LANES = pytest.mark.parametrize("lanes", [4, 8])
 
 
 def frame(tag, resource, subbands, noise=1000, eop_at=None, gap=0):
@@ -13,69 +17,76 @@ def frame(tag, resource, subbands, noise=1000, eop_at=None, gap=0):
     return beats
 
 
-def test_single_one_subband_report():
-    # Header at 3, beats at 5 + 4 j, last write 69, load at 70, end at 70 + 1056
-    run = Schedule(frame(1, 0, 1), []).run()
+@LANES
+def test_single_one_subband_report(lanes):
+    # Header at 3, beats at 5 + 4 j, last write 69, load at 70, end at 70 + TAIL
+    run = Schedule(frame(1, 0, 1), [], lanes).run()
     report = run.reports[0]
     assert run.beat_edges[:3] == [3, 5, 9]
     assert run.beat_edges[-1] == 65
     assert (report.header_edge, report.decode_edge) == (3, 4)
     assert report.starts == [70]
-    assert report.end_edge == 1126
-    assert report.word_edges == [1127, 1128]
-    assert report.cycles == 1125
+    assert report.end_edge == 70 + tail(lanes)
+    assert report.word_edges == [71 + tail(lanes), 72 + tail(lanes)]
+    assert report.cycles == 69 + tail(lanes)
 
 
-def test_two_back_to_back_reports():
+@LANES
+def test_two_back_to_back_reports(lanes):
     # The second report's beats wait for the first load (70 to 133) and its
-    # load for the period: 70 + 320 = 390
-    run = Schedule(frame(1, 0, 1) + frame(2, 1, 1), []).run()
+    # load for the period
+    run = Schedule(frame(1, 0, 1) + frame(2, 1, 1), [], lanes).run()
     first, second = run.reports
-    assert first.cycles == 1125
+    end = 70 + period(lanes) + tail(lanes)
+    assert first.cycles == 69 + tail(lanes)
     assert (second.header_edge, second.decode_edge) == (69, 70)
     assert run.beat_edges[18] == 71
     assert run.beat_edges[19] == 137
-    assert second.starts == [390]
-    assert second.word_edges == [1447, 1448]
-    assert second.cycles == 1379
+    assert second.starts == [70 + period(lanes)]
+    assert second.word_edges == [end + 1, end + 2]
+    assert second.cycles == end + 2 - 69
 
 
-def test_eighteen_subbands():
-    run = Schedule(frame(1, 0, 18), []).run()
+@LANES
+def test_eighteen_subbands(lanes):
+    run = Schedule(frame(1, 0, 18), [], lanes).run()
     report = run.reports[0]
-    assert report.starts == [70 + 320 * k for k in range(18)]
-    assert report.word_edges == [6567, 6568, 6569]
-    assert report.cycles == 6566
-    run = Schedule(frame(1, 0, 18), [], lanes=4).run()
-    assert run.reports[0].starts == [70 + 576 * k for k in range(18)]
-    assert run.reports[0].cycles == 70 + 576 * 17 + 3 * 576 + 96 + 3 - 3
+    end = 70 + 17 * period(lanes) + tail(lanes)
+    assert report.starts == [70 + period(lanes) * k for k in range(18)]
+    assert report.word_edges == [end + 1, end + 2, end + 3]
+    assert report.cycles == end
+    assert report.cycles == {8: 6566, 4: 11686}[lanes]
 
 
-def test_held_header_under_backpressure():
-    run = Schedule(frame(1, 0, 1) + frame(2, 1, 1) + frame(3, 2, 1), [(0, 5000)]).run()
+@LANES
+def test_held_header_under_backpressure(lanes):
+    run = Schedule(frame(1, 0, 1) + frame(2, 1, 1) + frame(3, 2, 1), [(0, 5000)], lanes).run()
     first, second, third = run.reports
+    end = 5069 + tail(lanes)
     assert first.word_edges == [5001, 5002]
     assert second.word_edges == [5003, 5004]
     assert (third.header_edge, third.decode_edge) == (197, 5003)
     assert third.starts == [5069]
-    assert third.word_edges == [6126, 6127]
-    assert [r.cycles for r in run.reports] == [4999, 4935, 5930]
+    assert third.word_edges == [end + 1, end + 2]
+    assert [r.cycles for r in run.reports] == [4999, 4935, end + 2 - 197]
 
 
-def test_ready_gaps_delay_words():
-    run = Schedule(frame(1, 0, 1), [(1, 1127), (0, 3)]).run()
-    assert run.reports[0].word_edges == [1127, 1131]
+@LANES
+def test_ready_gaps_delay_words(lanes):
+    run = Schedule(frame(1, 0, 1), [(1, 71 + tail(lanes)), (0, 3)], lanes).run()
+    assert run.reports[0].word_edges == [71 + tail(lanes), 75 + tail(lanes)]
 
 
-def test_early_eop_and_stray_beat():
+@LANES
+def test_early_eop_and_stray_beat(lanes):
     beats = frame(1, 0, 1, eop_at=4)[:6] + [Beat(0, 0, 0, 0)] + frame(2, 0, 1)
-    run = Schedule(beats, []).run()
+    run = Schedule(beats, [], lanes).run()
     bad, good = run.reports
     assert not bad.valid and bad.error == "eop"
     assert bad.error_edge == run.beat_edges[5] + 1
     assert bad.end_edge == bad.error_edge + 2
     assert bad.word_edges == [bad.error_edge + 3]
-    assert good.valid and good.cycles == 1125
+    assert good.valid and good.cycles == 69 + tail(lanes)
     names = [name for _, name, _ in run.events]
     assert names.count("STRAY_BEATS") == 1 and names.count("FRAME_ERRORS") == 1
 
@@ -90,8 +101,9 @@ def test_header_inside_frame():
     assert bad.word_edges == [transfer + 4]
 
 
-def test_disabled_header_waits():
-    run = Schedule(frame(1, 0, 1), [], enable=lambda cycle: cycle >= 500).run()
+@LANES
+def test_disabled_header_waits(lanes):
+    run = Schedule(frame(1, 0, 1), [], lanes, enable=lambda cycle: cycle >= 500).run()
     report = run.reports[0]
     assert report.header_edge == 3 and report.decode_edge == 501
-    assert report.cycles == 1125 + 497
+    assert report.cycles == 69 + tail(lanes) + 497
