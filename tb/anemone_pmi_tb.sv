@@ -19,9 +19,12 @@ module anemone_pmi_tb;
   localparam real CORE_TO_REG_NS = 25.0;
   localparam real WATCHDOG_NS    = 400000.0;
 
-  // Times in clk cycles
+  // Times in clk cycles. The quiet time after a segment's last word is
+  // longer than the report tail at either lane count (1824 cycles at
+  // LANES = 4), so that a report made from a projection still running at
+  // that word is seen.
   localparam int  WATCHDOG_CYCLES = 30000;
-  localparam int  TAIL_CYCLES     = 1500;
+  localparam int  TAIL_CYCLES     = 2000;
 
   // Register map
   localparam logic [7:0] ID           = 8'h00;
