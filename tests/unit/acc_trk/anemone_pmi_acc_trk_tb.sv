@@ -11,7 +11,8 @@ module anemone_pmi_acc_trk_tb;
   localparam int MAX_SUBBANDS = 128;
   localparam int FIRST_START  = 20;
 
-  // Beam b leaves the projection at P + POWER_DELAY + b at LANES = 8
+  // Beam b leaves the projection at P + POWER_DELAY + b at LANES = 8, and
+  // four beams in eight cycles at LANES = 4
   localparam int POWER_DELAY  = 77;
 
   // ------------------------------------------------------------------
