@@ -67,11 +67,14 @@ j >> 2 and ports 8 (j & 3) + k. Port p is polarization p >> 4 with
 array indices n1 = (p & 15) >> 1 and n2 = p & 1.
 
 ``est_ready`` is high only when the input register can take a beat. At
-full rate a data beat is taken every four cycles. A header is taken only
-while fewer than two reports are outstanding, and a header that arrives
-inside a frame ends that frame and is then held in the input register,
-with ``est_ready`` low, until a report buffer is free. The
-specification (section 5) gives every rule of ``est_ready`` exactly.
+full rate a data beat is taken every four cycles. The estimate RAM holds
+two subbands that wait for the projection, which takes a subband every
+576 cycles at LANES = 4, so once both are full a long frame is taken at
+16 data beats per 576 cycles. A header is taken only while fewer than
+two reports are outstanding, and a header that arrives inside a frame
+ends that frame and is then held in the input register, with
+``est_ready`` low, until a report buffer is free. The specification
+(section 5) gives every rule of ``est_ready`` exactly.
 
 3 Report stream
 ===============

@@ -22,7 +22,7 @@ greatest MMSE capacity.
 The block is one flat level, ``anemone_pmi``, in the ASAP7 kit with ten
 SRAM macros. Its core clock is 860.16 MHz. The sizing parameter
 ``LANES`` is the number of beams that the projection produces per cycle
-and is 8 in the built design. The reference model takes it as a
+and is 4 in the built design. The reference model takes it as a
 parameter (4 or 8).
 
 The units form a pipeline of subbands, in the order of the data flow.
@@ -457,7 +457,7 @@ start), the first edge at which all of the following hold:
 
 - the slot's last write was at an edge before P,
 - P >= P' + PERIOD, where P' is the previous projection start and
-  PERIOD = 64 + 2048 / LANES (320 at LANES = 8),
+  PERIOD = 64 + 2048 / LANES (576 at LANES = 4),
 - no data beat is part way through its four writes at edge P.
 
 The load reads the 64 words of the slot at edges P to P + 63, and the
@@ -470,7 +470,7 @@ projection period.
 --------------
 
 A report of S subbands whose last subband started at P_last is ready at
-edge E = P_last + TAIL, with TAIL = 3 PERIOD + 96 (1056 at LANES = 8).
+edge E = P_last + TAIL, with TAIL = 3 PERIOD + 96 (1824 at LANES = 4).
 A report that is invalid because of a header field or a frame error
 found at edge d (section 5.5) is ready at edge E = d + 2.
 
@@ -484,6 +484,17 @@ preceding cycle.
 
 The cycle count of a report is the edge of its last transfer minus the
 edge of its header's transfer.
+
+With the estimate stream at full rate and ``rpt_ready`` high, a single
+18-subband report has its header at edge 3, its first projection at 70
+and its last at 70 + 17 PERIOD. Its three words are transferred at
+E + 1 to E + 3, so it takes 70 + 17 PERIOD + TAIL = 11,686 cycles. A
+report that follows another 18-subband report back to back has its
+header transferred 127 cycles after the start of subband 15 of the
+report before it, and its first projection starts one period after that
+report's last, which is 3 PERIOD - 127 cycles after its header. It takes
+23 PERIOD - 28 = 13,220 cycles (7,332 at LANES = 8), the longest count
+of a sustained workload. Both are within the limit of 24,000 cycles.
 
 5.4 Report context
 ------------------

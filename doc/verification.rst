@@ -14,7 +14,9 @@ specification with ``LANES`` as a parameter. It gives every report word
 and every report's cycle count, following the schedule of the
 specification (section 5), which was written for the single grid macro
 that held a four-beam group in one word. It writes the stimulus and the
-expected results of each testbench run to ``tests/cases/``.
+expected results of each testbench run to ``tests/cases/``, at the
+``LANES`` of the RTL package (4). The report words do not depend on
+``LANES``, and the cycle counts do.
 
 The testbench ``tb/anemone_pmi_tb.sv`` is self-checking and is written
 from the specification and the interface document. It reads a case,
@@ -77,8 +79,8 @@ outputs during and after each reset.
    ==================================  ========================================================  ==================
    Run                                 Coverage                                                  Findings
    ==================================  ========================================================  ==================
-   +case=workload                      back-to-back 18-subband reports on all four resources,    R4, R14
-                                       the report_cycles figure, power activity
+   +case=workload                      back-to-back 18-subband reports on all four resources,    R4, R14, R15,
+                                       the report_cycles figure, power activity                  R19
    +case=stalls                        random gaps on the estimate stream, random rpt_ready      R14
    +case=backpressure                  report-stream stall longer than two reports               R7
    +case=registers                     register traffic and clears during reports, ENABLE        R6
@@ -88,11 +90,12 @@ outputs during and after each reset.
    +case=malformed                     every frame error, stray beats, a held header, an early   S3, S5
                                        est_eop while both subband slots are full
    +case=codebook                      directed beams and channels, RI = 1 to 4, and rank-4      R1, R2, R4, R5,
-                                       channels whose first pivot or first product sits on a     S1, S2
-                                       rounding edge of the reciprocal or the log2 table
+                                       channels whose first pivot or first product sits on a     R16, S1, S2
+                                       rounding edge of the reciprocal or the log2 table, two
+                                       of them back to back in one covariance slot
    +case=extremes                      full-scale estimates and beam-power ties, saturating      R1, R5, R14
                                        and very large noise, every p of ranks 3 and 4, S = 17
-                                       and 18, back-to-back short reports
+                                       and 18, back-to-back short reports of odd and even S
    +test=regport +seed=1 ...           register map, access types, unmapped addresses,           R8, S4
                                        counters, ENABLE, rank restriction, clears,
                                        each reset alone and both at 40 ns in every
@@ -103,6 +106,24 @@ outputs during and after each reset.
                                        ones
    +test=regport +seed=2 ...           the same from a random start state and another phase      R8, S4
    ==================================  ========================================================  ==================
+
+The workload run prints ``FIGURE report_cycles 13220``, its longest
+count. Every report after the first has that count, which is the
+model's count of a report that follows another 18-subband report back
+to back (specification, section 5.3).
+
+Finding R16 is covered by the codebook run. In its segments 1 and 2 the
+one-subband rank 4 reports of resources 0 and 1 follow back to back, so
+the second report projects its subband one period after the first and
+both subbands use covariance slot 0. The second report's entries are
+then written while the first report's search runs, and a search that
+read an entry late would score the second report's channel. The
+generator stops if the two reports are no longer back to back, and the
+model test ``model/tests/test_back_to_back.py`` shows that the first
+report's words change when its search takes the half-array entries
+(24 to 33 of each beam) from the second report. The stalls, onesub,
+resets and extremes runs hold further pairs of this kind, with S = 1, 3
+and 17.
 
 4 Reading of the case files
 ===========================
@@ -132,9 +153,9 @@ The testbench reads the case files as follows.
 5 Mutants that the testbench does not catch
 ===========================================
 
-Two mutants of the sign-off command's all draw pass every run. Each was
-examined, and neither can be caught by a run of the top-level
-testbench, for the reasons below.
+Two mutants of the sign-off command's all draw pass every run at
+LANES = 4, as they did at LANES = 8. Each was examined, and neither can
+be caught by a run of the top-level testbench, for the reasons below.
 
 .. table::
 
@@ -142,24 +163,30 @@ testbench, for the reasons below.
    Mutant  Change                                            Reason and check
    ======  ================================================  ==========================================================
    4       bit 2 of u_cov.wait_count inverted in the         The covariance reads of a subband start 36 cycles after
-           compare that opens the capture read window        its start in place of 40. The last capture write of the
-                                                             subband ends by cycle 14, and reads wait for pending
-                                                             writes, so every read returns the same word. Only the 68
-                                                             covariance writes move up to four cycles earlier. In a
-                                                             trial of all twelve runs on a copy of the RTL with the mutant,
-                                                             the ports were equal cycle by cycle with and without the
-                                                             mutant, and the search ended 300 cycles after its
-                                                             start against 298, inside its window of 319. This rests
-                                                             on those figures, not on a proof. The capture and
-                                                             covariance unit testbench (``tests/unit/cap_cov``), which
-                                                             checks the read window itself, fails the mutant in all
-                                                             seven of its cases.
-   25      u_tofloat.zero[443] of load port 1 stuck at 1,    The flag is the inverse of bit 43 of the 48-bit
+           compare that opens the capture read window        its start in place of 40. The last capture write of a
+                                                             subband comes by cycle 15 of the window at LANES = 4 (P +
+                                                             591 in the unit testbench) and by cycle 14 at LANES = 8,
+                                                             and reads wait for pending writes, so every read returns
+                                                             the same word. Only the 68 covariance writes move up to
+                                                             four cycles earlier. In a trial of all twelve runs at
+                                                             LANES = 8 on a copy of the RTL with the mutant, the
+                                                             ports were equal cycle by cycle with and without the
+                                                             mutant, and the search ended 300 cycles after its start
+                                                             against 298, inside its window of 319. The window is
+                                                             575 cycles at LANES = 4. This rests on those figures,
+                                                             not on a proof. The capture and covariance unit
+                                                             testbench (``tests/unit/cap_cov``), which checks the
+                                                             read window itself, fails the mutant at LANES = 4 with
+                                                             reads outside the window, in six cases that pass
+                                                             without it. Its seventh case (collision) fails at
+                                                             LANES = 4 with or without the mutant.
+   24      u_tofloat.zero[443] of load port 1 stuck at 1,    The flag is the inverse of bit 43 of the 48-bit
            a zero flag of the float conversion               magnitude of A, which is never set: A = 64 M + floor,
                                                              where M is a sum of ten rows of at most twice a 34-bit
                                                              part, so that the magnitude stays below 2^43. The proof
                                                              ``tests/formal/qport_magnitude.sby`` (``make formal``)
                                                              shows bits 47 to 43 zero from the fourth clock edge on,
                                                              for every input and any start state. The same proof for
-                                                             bit 42 fails (``make formal-bad``).
+                                                             bit 42 fails (``make formal-bad``). Neither depends on
+                                                             LANES.
    ======  ================================================  ==========================================================
