@@ -79,7 +79,11 @@ foreach file $liberty_files {
 }
 abc {*}$liberty_args {*}$dont_use_args -constr $constraint_file -D $synth_delay_ps
 
+# splitnets adds the bit wires in an order that differs from run to run,
+# and the cell names below are numbered in object order, so every
+# split is followed by a sort on name
 splitnets
+yosys sort
 opt_clean -purge
 hilomap -singleton -hicell {*}$synth_tie_high -locell {*}$synth_tie_low
 
@@ -118,6 +122,7 @@ setattr -mod -unset keep_hierarchy
 flatten
 opt_clean -purge
 splitnets -ports
+yosys sort
 check -assert -mapped
 tee -q -o $out_dir/stat.txt stat {*}$liberty_args
 write_verilog -noattr -noexpr -nohex -nodec $out_dir/$design_name.v
