@@ -68,8 +68,6 @@ set cts_max_displacement  {100 20}
 # ------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------
-# Pin access over 240,000 cells takes most of the stage on 4 threads
-set global_route_threads    12
 set global_route_iterations 100
 set antenna_iterations      5
 set global_route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
@@ -77,7 +75,6 @@ set global_route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 # ------------------------------------------------------------------
 # Detailed route
 # ------------------------------------------------------------------
-set detail_route_threads    12
 set detail_route_iterations 64
 set rcx_rules               $platform_dir/rcx_patterns.rules
 

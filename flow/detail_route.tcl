@@ -34,7 +34,6 @@ puts "detailed route gcells: [llength [$grid getGridX]] x [llength [$grid getGri
 set_wire_models
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
     -clock $min_clk_routing_layer-$max_routing_layer
-set_thread_count $detail_route_threads
 
 # The router runs iterations 0 to this number. Iteration 0 took 79
 # minutes on twelve threads and left 247,226 violations (r13), and

@@ -14,7 +14,6 @@ check_constraints $stage
 set_wire_models
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
     -clock $min_clk_routing_layer-$max_routing_layer
-set_thread_count $detail_route_threads
 
 # The delay cells are freed before the resizer's first command. The
 # tree stage freed them only before its hold repair, and none was used

@@ -10,6 +10,11 @@ OPENROAD    ?= openroad
 PYTHON_EXE  ?= /opt/eda/bin/python3
 export BUILD_DIR DESIGN_JSON
 
+# Every stage runs on THREADS threads (settings.tcl), and Yosys's own
+# pool would otherwise take the machine's core count
+export THREADS
+export YOSYS_MAX_THREADS := $(THREADS)
+
 # Yosys's ABC hangs with a long TMPDIR
 export TMPDIR := /tmp
 
@@ -128,10 +133,10 @@ check-floorplan-bad:
 # Scan shift through every chain of the stitched netlist, and the same
 # run on a netlist with one chain broken, which must fail
 scan-shift: $(BUILD_DIR)/stitch/$(DESIGN).odb
-	$(PYTHON) tests/scan/scan_shift.py
+	$(PYTHON) tests/scan/scan_shift.py --threads $(THREADS)
 
 scan-shift-bad: $(BUILD_DIR)/stitch/$(DESIGN).odb
-	! $(PYTHON) tests/scan/scan_shift.py --break-file tests/cases/scan_shift_bad/break.txt \
+	! $(PYTHON) tests/scan/scan_shift.py --threads $(THREADS) --break-file tests/cases/scan_shift_bad/break.txt \
 	  --work $(BUILD_DIR)/scan_shift_bad > $(BUILD_DIR)/scan_shift_bad.log 2>&1
 	grep -E '^(ERROR|chain  7|scan shift)' $(BUILD_DIR)/scan_shift_bad.log
 	grep -q '^scan shift: 15 passed, 1 failed$$' $(BUILD_DIR)/scan_shift_bad.log

@@ -22,7 +22,6 @@ foreach {layer adjustment} $global_route_adjustments {
 # Scan enable tree. The SDC holds scan_en at 0, which keeps the resizer
 # off its net, and unbuffered its 35,000 loads stall the router's maze
 # passes and break the slew limit in shift.
-set_thread_count $global_route_threads
 estimate_parasitics -placement
 read_constraints
 unset_case_analysis [get_ports scan_en]

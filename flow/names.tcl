@@ -4,6 +4,7 @@
 source flow/settings.tcl
 source flow/parasitics.tcl
 set build_dir $::env(BUILD_DIR)
+set_thread_count $thread_count
 set stage names
 file mkdir $build_dir/$stage
 read_db $build_dir/detail_route/$design_name.odb

@@ -9,7 +9,12 @@ set design_name   anemone_pmi
 set platform_dir  $::env(FLOW_HOME)/platforms/asap7
 set lib_dir       $platform_dir/lib/NLDM
 set lef_dir       $platform_dir/lef
-set thread_count  4
+
+# Thread count of every tool, from make's THREADS
+if {![info exists ::env(THREADS)]} {
+    error "THREADS is not set (the stages run through make)"
+}
+set thread_count  $::env(THREADS)
 
 set tech_lef      $lef_dir/asap7_tech_1x_201209.lef
 set macro_masters {fakeram7_128x64 fakeram_256x64 fakeram_256x128}

@@ -28,7 +28,7 @@ set sources  {}
 foreach file [dict get $design files] {
     lappend sources [file join $root $file]
 }
-read_slang -D SYNTHESIS --ignore-assertions --keep-hierarchy --top $design_name {*}$sources
+read_slang -D SYNTHESIS --ignore-assertions --keep-hierarchy --threads $thread_count --top $design_name {*}$sources
 setattr -unset init
 hierarchy -check -top $design_name
 
