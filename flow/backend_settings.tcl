@@ -75,7 +75,17 @@ set global_route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 # ------------------------------------------------------------------
 # Detailed route
 # ------------------------------------------------------------------
-set detail_route_iterations 64
+# Each global route gcell is split into this many parts along each axis
+# before the detailed route, and every guide still ends on a gcell edge.
+# The router's memory follows the size of its workers, which are seven
+# gcells square. On the global router's own 0.57 um gcells its resident
+# size passed 43 GB and kept rising, while on half that pitch it peaked
+# at 33 GB (r13).
+set detail_route_gcell_split 2
+
+# An empty value lets the router iterate until it converges. A number
+# stops it after that iteration, for trials only.
+set detail_route_end_iteration {}
 set rcx_rules               $platform_dir/rcx_patterns.rules
 
 # ------------------------------------------------------------------

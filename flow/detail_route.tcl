@@ -17,34 +17,14 @@ if {$overflow eq "NULL" || [$overflow getValue] != 0} {
     error "the global route has overflow or none was recorded"
 }
 
-# The router's memory follows the size of its workers, which are seven
-# gcells square. On the global router's 0.57 um gcells it passed 43 GB
-# in its second batch of workers. On gcells of half the pitch, on whose
-# edges every guide still ends, it peaked at 33 GB.
-set grid [$block getGCellGrid]
-set lines_x [$grid getGridX]
-set lines_y [$grid getGridY]
-$grid resetGrid
-foreach axis {X Y} lines [list $lines_x $lines_y] {
-    set step [expr {[lindex $lines 1] - [lindex $lines 0]}]
-    $grid addGridPattern$axis [lindex $lines 0] [expr {2 * [llength $lines]}] [expr {$step / 2}]
-}
-puts "detailed route gcells: [llength [$grid getGridX]] x [llength [$grid getGridY]]"
+split_gcells
 
 set_wire_models
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
     -clock $min_clk_routing_layer-$max_routing_layer
 
-# The router runs iterations 0 to this number. Iteration 0 took 79
-# minutes on twelve threads and left 247,226 violations (r13), and
-# iteration 1 reached 10% in ten minutes, so the stage stops after
-# iteration 0, writes the routed database and counts what is left.
-set detail_route_iterations 0
-utl::teeStringBegin
-detailed_route -droute_end_iter $detail_route_iterations \
-    -output_drc $build_dir/$stage/drc.rpt \
-    -drc_report_iter_step 5 -verbose 1
-set violations [router_violations [utl::teeStringEnd]]
+set router_log [route_in_detail $build_dir/$stage/drc.rpt]
+set violations [router_violations $router_log]
 set markers [drc_markers $build_dir/$stage/drc.rpt]
 set antennas [check_antennas -report_file $build_dir/$stage/antennas.txt]
 
@@ -53,4 +33,6 @@ set antennas [check_antennas -report_file $build_dir/$stage/antennas.txt]
 write_db $build_dir/$stage/$design_name.odb
 routed_parasitics $build_dir/$stage/$design_name.spef
 read_constraints
-stage_report $stage [list drc_violations $violations drc_report_markers $markers antenna_violations $antennas]
+stage_report $stage [list threads $thread_count drc_violations $violations drc_report_markers $markers \
+    antenna_violations $antennas router_iterations [router_iterations $router_log] \
+    router_peak_figure [router_peak $router_log]]

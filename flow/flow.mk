@@ -24,11 +24,20 @@ FLOW_RTL    := $(shell python3 -c 'import json, os, sys; path = sys.argv[1]; \
 FLOW_COMMON := flow/settings.tcl flow/common.tcl constraints/$(DESIGN)_func.sdc
 BACK_END    := flow/backend_settings.tcl
 
-# Each stage restarts from the checkpoint of the one before it
+# Peak resident memory and run time of a stage, from /usr/bin/time -v
+define stage_usage
+	awk -F': ' '/Maximum resident set size/ {printf "%-28s %.1f GB\n", "peak_memory", $$2 / 1048576} \
+	  /Elapsed \(wall clock\)/ {printf "%-28s %s\n", "run_time", $$2}' $(1)
+endef
+
+# Each stage restarts from the checkpoint of the one before it. A stage
+# that is killed still leaves its peak memory in its .time file.
 define run_openroad
 	mkdir -p $(@D)
-	$(2) $(OPENROAD) -exit -no_init $(1) > $(@D)/$(notdir $(basename $(1))).log 2>&1 \
-	  || (tail -30 $(@D)/$(notdir $(basename $(1))).log; exit 1)
+	$(2) /usr/bin/time -v -o $(@D)/$(notdir $(basename $(1))).time \
+	  $(OPENROAD) -exit -no_init $(1) > $(@D)/$(notdir $(basename $(1))).log 2>&1 \
+	  || (tail -30 $(@D)/$(notdir $(basename $(1))).log; $(call stage_usage,$(@D)/$(notdir $(basename $(1))).time); exit 1)
+	$(call stage_usage,$(@D)/$(notdir $(basename $(1))).time) >> $(@D)/report.txt
 endef
 
 # ------------------------------------------------------------------
@@ -63,8 +72,10 @@ FORCE:
 # ------------------------------------------------------------------
 $(BUILD_DIR)/synth/$(DESIGN).v: $(STAMPS)/synth.sha
 	mkdir -p $(@D)
-	$(YOSYS) -c flow/synth.tcl > $(@D)/synth.log 2>&1 || (tail -30 $(@D)/synth.log; exit 1)
-	cat $(@D)/cells_by_unit.txt
+	/usr/bin/time -v -o $(@D)/synth.time $(YOSYS) -c flow/synth.tcl > $(@D)/synth.log 2>&1 \
+	  || (tail -30 $(@D)/synth.log; exit 1)
+	$(call stage_usage,$(@D)/synth.time) > $(@D)/report.txt
+	cat $(@D)/cells_by_unit.txt $(@D)/report.txt
 
 # The sign-off comparisons read the netlist with the RTL's bus ports
 $(BUILD_DIR)/synth/$(DESIGN)_ports.v: $(BUILD_DIR)/synth/$(DESIGN).v flow/bus_ports.py
