@@ -3,7 +3,6 @@
 # ------------------------------------------------------------------
 source flow/common.tcl
 source flow/backend_settings.tcl
-source flow/routing.tcl
 source flow/parasitics.tcl
 set stage eco
 file mkdir $build_dir/$stage
@@ -97,28 +96,13 @@ foreach inst $changed {
 }
 puts "eco: [llength $changed] cells new or changed, $rerouted nets to reroute"
 
-# As in the detailed route stage, the router stops after iteration 0:
-# the routed database comes from a route that did not end clean, and
-# each later iteration takes about 100 minutes over the whole block
-set detail_route_iterations 0
-utl::teeStringBegin
-detailed_route -droute_end_iter $detail_route_iterations \
-    -output_drc $build_dir/$stage/drc.rpt -drc_report_iter_step 5 -verbose 1
-set violations [router_violations [utl::teeStringEnd]]
-set markers [drc_markers $build_dir/$stage/drc.rpt]
-set antennas [check_antennas -report_file $build_dir/$stage/antennas.txt]
-
-# Extraction drops the router's patches, so the database is written
-# first
+# The detailed route runs in a process of its own (eco_route.tcl),
+# because beside the resizer's timing of this session it was killed for
+# memory three times (r21)
 write_db $build_dir/$stage/$design_name.odb
-routed_parasitics $build_dir/$stage/$design_name.spef
-read_constraints
 report_checks -path_delay max -scenes slow -group_path_count 10 -format end \
     > $build_dir/$stage/setup_endpoints.txt
-report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} \
-    > $build_dir/$stage/setup_path.txt
 report_checks -path_delay min -scenes fast -group_path_count 10 -format end \
     > $build_dir/$stage/hold_endpoints.txt
 stage_report $stage [list setup_wns_routed "$setup_before ps" hold_wns_routed "$hold_before ps" \
-    cells_changed [llength $changed] nets_rerouted $rerouted drc_violations $violations \
-    drc_report_markers $markers antenna_violations $antennas]
+    cells_changed [llength $changed] nets_rerouted $rerouted]

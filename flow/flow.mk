@@ -182,7 +182,8 @@ STREAM_GDS     := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
 $(eval $(call content_stamp,cts,flow/cts.tcl flow/clock_tree.tcl $(FLOW_COMMON) $(BACK_END)))
 $(eval $(call content_stamp,global_route,flow/global_route.tcl flow/routing.tcl flow/clock_tree.tcl $(FLOW_COMMON) $(BACK_END)))
 $(eval $(call content_stamp,detail_route,flow/detail_route.tcl flow/routing.tcl flow/parasitics.tcl $(FLOW_COMMON) $(BACK_END)))
-$(eval $(call content_stamp,eco,flow/eco.tcl flow/routing.tcl flow/parasitics.tcl $(FLOW_COMMON) $(BACK_END)))
+$(eval $(call content_stamp,eco,flow/eco.tcl flow/parasitics.tcl $(FLOW_COMMON) $(BACK_END)))
+$(eval $(call content_stamp,eco_route,flow/eco_route.tcl flow/routing.tcl flow/parasitics.tcl $(FLOW_COMMON) $(BACK_END)))
 $(eval $(call content_stamp,names,flow/names.tcl flow/parasitics.tcl flow/settings.tcl))
 $(eval $(call content_stamp,final,flow/finish.tcl flow/parasitics.tcl $(FLOW_COMMON) $(BACK_END)))
 $(eval $(call content_stamp,views,flow/timing_model.tcl flow/stream_gds.py $(FLOW_COMMON) $(BACK_END)))
@@ -203,14 +204,16 @@ $(BUILD_DIR)/detail_route/$(DESIGN).odb: $(BUILD_DIR)/global_route/$(DESIGN).odb
 	@test -f $(JEMALLOC) || (echo "$(JEMALLOC) is missing: apt-get install libjemalloc2"; exit 1)
 	$(call run_openroad,flow/detail_route.tcl,LD_PRELOAD=$(JEMALLOC))
 
-# Repair on the routed parasitics, and the detailed router again on
-# the nets that it changed. The stage is not yet part of the chain to
-# the final database.
+# Repair on the routed parasitics, then the detailed router in a
+# process of its own on the nets that the repair changed
 $(BUILD_DIR)/eco/$(DESIGN).odb: $(BUILD_DIR)/detail_route/$(DESIGN).odb $(STAMPS)/eco.sha
-	@test -f $(JEMALLOC) || (echo "$(JEMALLOC) is missing: apt-get install libjemalloc2"; exit 1)
-	$(call run_openroad,flow/eco.tcl,LD_PRELOAD=$(JEMALLOC))
+	$(call run_openroad,flow/eco.tcl)
 
-$(BUILD_DIR)/names/$(DESIGN).odb: $(BUILD_DIR)/detail_route/$(DESIGN).odb $(STAMPS)/names.sha
+$(BUILD_DIR)/eco_route/$(DESIGN).odb: $(BUILD_DIR)/eco/$(DESIGN).odb $(STAMPS)/eco_route.sha
+	@test -f $(JEMALLOC) || (echo "$(JEMALLOC) is missing: apt-get install libjemalloc2"; exit 1)
+	$(call run_openroad,flow/eco_route.tcl,LD_PRELOAD=$(JEMALLOC))
+
+$(BUILD_DIR)/names/$(DESIGN).odb: $(BUILD_DIR)/eco_route/$(DESIGN).odb $(STAMPS)/names.sha
 	$(call run_openroad,flow/names.tcl)
 
 $(FINAL).odb: $(BUILD_DIR)/names/$(DESIGN).odb $(STAMPS)/final.sha
@@ -228,15 +231,16 @@ $(FINAL)_%.lib: $(FINAL).odb $(STAMPS)/views.sha
 	TIMING_MODEL_CORNER=$* $(OPENROAD) -exit -no_init flow/timing_model.tcl > $(@D)/timing_model_$*.log 2>&1 \
 	  || (tail -30 $(@D)/timing_model_$*.log; exit 1)
 
-.PHONY: cts global_route detail_route eco names final views clean-back-end
+.PHONY: cts global_route detail_route eco eco_route names final views clean-back-end
 
 cts:          $(BUILD_DIR)/cts/$(DESIGN).odb
 global_route: $(BUILD_DIR)/global_route/$(DESIGN).odb
 detail_route: $(BUILD_DIR)/detail_route/$(DESIGN).odb
 eco:          $(BUILD_DIR)/eco/$(DESIGN).odb
+eco_route:    $(BUILD_DIR)/eco_route/$(DESIGN).odb
 final:        $(FINAL).odb
 views:        $(FINAL).gds $(FINAL)_slow.lib $(FINAL)_fast.lib
 
 clean-back-end:
-	rm -rf $(BUILD_DIR)/cts $(BUILD_DIR)/global_route $(BUILD_DIR)/detail_route $(BUILD_DIR)/eco $(BUILD_DIR)/names \
-	  $(BUILD_DIR)/final
+	rm -rf $(BUILD_DIR)/cts $(BUILD_DIR)/global_route $(BUILD_DIR)/detail_route $(BUILD_DIR)/eco \
+	  $(BUILD_DIR)/eco_route $(BUILD_DIR)/names $(BUILD_DIR)/final
