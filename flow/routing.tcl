@@ -75,7 +75,7 @@ proc drc_markers {report} {
 # Router gcells, each global route gcell split into
 # detail_route_gcell_split parts along each axis. The global router's
 # pitch is kept on the block, because the ECO's incremental global route
-# puts its own grid back and the split is then made again.
+# may lay its own grid again, which is then split again.
 proc split_gcells {} {
     set block [ord::get_db_block]
     set grid  [$block getGCellGrid]
