@@ -10,6 +10,11 @@ OPENROAD    ?= openroad
 PYTHON_EXE  ?= /opt/eda/bin/python3
 export BUILD_DIR DESIGN_JSON
 
+# Every stage runs on THREADS threads (settings.tcl), and Yosys's own
+# pool would otherwise take the machine's core count
+export THREADS
+export YOSYS_MAX_THREADS := $(THREADS)
+
 # Yosys's ABC hangs with a long TMPDIR
 export TMPDIR := /tmp
 
@@ -19,11 +24,20 @@ FLOW_RTL    := $(shell python3 -c 'import json, os, sys; path = sys.argv[1]; \
 FLOW_COMMON := flow/settings.tcl flow/common.tcl constraints/$(DESIGN)_func.sdc
 BACK_END    := flow/backend_settings.tcl
 
-# Each stage restarts from the checkpoint of the one before it
+# Peak resident memory and run time of a stage, from /usr/bin/time -v
+define stage_usage
+	awk -F': ' '/Maximum resident set size/ {printf "%-28s %.1f GB\n", "peak_memory", $$2 / 1048576} \
+	  /Elapsed \(wall clock\)/ {printf "%-28s %s\n", "run_time", $$2}' $(1)
+endef
+
+# Each stage restarts from the checkpoint of the one before it. A stage
+# that is killed still leaves its peak memory in its .time file.
 define run_openroad
 	mkdir -p $(@D)
-	$(2) $(OPENROAD) -exit -no_init $(1) > $(@D)/$(notdir $(basename $(1))).log 2>&1 \
-	  || (tail -30 $(@D)/$(notdir $(basename $(1))).log; exit 1)
+	$(2) /usr/bin/time -v -o $(@D)/$(notdir $(basename $(1))).time \
+	  $(OPENROAD) -exit -no_init $(1) > $(@D)/$(notdir $(basename $(1))).log 2>&1 \
+	  || (tail -30 $(@D)/$(notdir $(basename $(1))).log; $(call stage_usage,$(@D)/$(notdir $(basename $(1))).time); exit 1)
+	$(call stage_usage,$(@D)/$(notdir $(basename $(1))).time) >> $(@D)/report.txt
 endef
 
 # ------------------------------------------------------------------
@@ -58,8 +72,10 @@ FORCE:
 # ------------------------------------------------------------------
 $(BUILD_DIR)/synth/$(DESIGN).v: $(STAMPS)/synth.sha
 	mkdir -p $(@D)
-	$(YOSYS) -c flow/synth.tcl > $(@D)/synth.log 2>&1 || (tail -30 $(@D)/synth.log; exit 1)
-	cat $(@D)/cells_by_unit.txt
+	/usr/bin/time -v -o $(@D)/synth.time $(YOSYS) -c flow/synth.tcl > $(@D)/synth.log 2>&1 \
+	  || (tail -30 $(@D)/synth.log; exit 1)
+	$(call stage_usage,$(@D)/synth.time) > $(@D)/report.txt
+	cat $(@D)/cells_by_unit.txt $(@D)/report.txt
 
 # The sign-off comparisons read the netlist with the RTL's bus ports
 $(BUILD_DIR)/synth/$(DESIGN)_ports.v: $(BUILD_DIR)/synth/$(DESIGN).v flow/bus_ports.py
@@ -128,10 +144,10 @@ check-floorplan-bad:
 # Scan shift through every chain of the stitched netlist, and the same
 # run on a netlist with one chain broken, which must fail
 scan-shift: $(BUILD_DIR)/stitch/$(DESIGN).odb
-	$(PYTHON) tests/scan/scan_shift.py
+	$(PYTHON) tests/scan/scan_shift.py --threads $(THREADS)
 
 scan-shift-bad: $(BUILD_DIR)/stitch/$(DESIGN).odb
-	! $(PYTHON) tests/scan/scan_shift.py --break-file tests/cases/scan_shift_bad/break.txt \
+	! $(PYTHON) tests/scan/scan_shift.py --threads $(THREADS) --break-file tests/cases/scan_shift_bad/break.txt \
 	  --work $(BUILD_DIR)/scan_shift_bad > $(BUILD_DIR)/scan_shift_bad.log 2>&1
 	grep -E '^(ERROR|chain  7|scan shift)' $(BUILD_DIR)/scan_shift_bad.log
 	grep -q '^scan shift: 15 passed, 1 failed$$' $(BUILD_DIR)/scan_shift_bad.log
@@ -166,7 +182,8 @@ STREAM_GDS     := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
 $(eval $(call content_stamp,cts,flow/cts.tcl flow/clock_tree.tcl $(FLOW_COMMON) $(BACK_END)))
 $(eval $(call content_stamp,global_route,flow/global_route.tcl flow/routing.tcl flow/clock_tree.tcl $(FLOW_COMMON) $(BACK_END)))
 $(eval $(call content_stamp,detail_route,flow/detail_route.tcl flow/routing.tcl flow/parasitics.tcl $(FLOW_COMMON) $(BACK_END)))
-$(eval $(call content_stamp,eco,flow/eco.tcl flow/routing.tcl flow/parasitics.tcl $(FLOW_COMMON) $(BACK_END)))
+$(eval $(call content_stamp,eco,flow/eco.tcl flow/parasitics.tcl $(FLOW_COMMON) $(BACK_END)))
+$(eval $(call content_stamp,eco_route,flow/eco_route.tcl flow/routing.tcl flow/parasitics.tcl $(FLOW_COMMON) $(BACK_END)))
 $(eval $(call content_stamp,names,flow/names.tcl flow/parasitics.tcl flow/settings.tcl))
 $(eval $(call content_stamp,final,flow/finish.tcl flow/parasitics.tcl $(FLOW_COMMON) $(BACK_END)))
 $(eval $(call content_stamp,views,flow/timing_model.tcl flow/stream_gds.py $(FLOW_COMMON) $(BACK_END)))
@@ -187,14 +204,16 @@ $(BUILD_DIR)/detail_route/$(DESIGN).odb: $(BUILD_DIR)/global_route/$(DESIGN).odb
 	@test -f $(JEMALLOC) || (echo "$(JEMALLOC) is missing: apt-get install libjemalloc2"; exit 1)
 	$(call run_openroad,flow/detail_route.tcl,LD_PRELOAD=$(JEMALLOC))
 
-# Repair on the routed parasitics, and the detailed router again on
-# the nets that it changed. The stage is not yet part of the chain to
-# the final database.
+# Repair on the routed parasitics, then the detailed router in a
+# process of its own on the nets that the repair changed
 $(BUILD_DIR)/eco/$(DESIGN).odb: $(BUILD_DIR)/detail_route/$(DESIGN).odb $(STAMPS)/eco.sha
-	@test -f $(JEMALLOC) || (echo "$(JEMALLOC) is missing: apt-get install libjemalloc2"; exit 1)
-	$(call run_openroad,flow/eco.tcl,LD_PRELOAD=$(JEMALLOC))
+	$(call run_openroad,flow/eco.tcl)
 
-$(BUILD_DIR)/names/$(DESIGN).odb: $(BUILD_DIR)/detail_route/$(DESIGN).odb $(STAMPS)/names.sha
+$(BUILD_DIR)/eco_route/$(DESIGN).odb: $(BUILD_DIR)/eco/$(DESIGN).odb $(STAMPS)/eco_route.sha
+	@test -f $(JEMALLOC) || (echo "$(JEMALLOC) is missing: apt-get install libjemalloc2"; exit 1)
+	$(call run_openroad,flow/eco_route.tcl,LD_PRELOAD=$(JEMALLOC))
+
+$(BUILD_DIR)/names/$(DESIGN).odb: $(BUILD_DIR)/eco_route/$(DESIGN).odb $(STAMPS)/names.sha
 	$(call run_openroad,flow/names.tcl)
 
 $(FINAL).odb: $(BUILD_DIR)/names/$(DESIGN).odb $(STAMPS)/final.sha
@@ -212,15 +231,16 @@ $(FINAL)_%.lib: $(FINAL).odb $(STAMPS)/views.sha
 	TIMING_MODEL_CORNER=$* $(OPENROAD) -exit -no_init flow/timing_model.tcl > $(@D)/timing_model_$*.log 2>&1 \
 	  || (tail -30 $(@D)/timing_model_$*.log; exit 1)
 
-.PHONY: cts global_route detail_route eco names final views clean-back-end
+.PHONY: cts global_route detail_route eco eco_route names final views clean-back-end
 
 cts:          $(BUILD_DIR)/cts/$(DESIGN).odb
 global_route: $(BUILD_DIR)/global_route/$(DESIGN).odb
 detail_route: $(BUILD_DIR)/detail_route/$(DESIGN).odb
 eco:          $(BUILD_DIR)/eco/$(DESIGN).odb
+eco_route:    $(BUILD_DIR)/eco_route/$(DESIGN).odb
 final:        $(FINAL).odb
 views:        $(FINAL).gds $(FINAL)_slow.lib $(FINAL)_fast.lib
 
 clean-back-end:
-	rm -rf $(BUILD_DIR)/cts $(BUILD_DIR)/global_route $(BUILD_DIR)/detail_route $(BUILD_DIR)/eco $(BUILD_DIR)/names \
-	  $(BUILD_DIR)/final
+	rm -rf $(BUILD_DIR)/cts $(BUILD_DIR)/global_route $(BUILD_DIR)/detail_route $(BUILD_DIR)/eco \
+	  $(BUILD_DIR)/eco_route $(BUILD_DIR)/names $(BUILD_DIR)/final
