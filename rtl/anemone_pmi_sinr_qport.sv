@@ -2,9 +2,7 @@
 // anemone_pmi_sinr_qport.sv -- one value of A = 64 Q + v sigma^2 I
 // ----------------------------------------------------------------------
 
-module anemone_pmi_sinr_qport #(
-  parameter bit ALL_KINDS = 1'b1
-) (
+module anemone_pmi_sinr_qport (
   input  logic              clk,
   input  logic [4:0]        kind,
   input  logic              beta,
@@ -82,9 +80,9 @@ module anemone_pmi_sinr_qport #(
   end
 
   // Slot selects, one copy per slot, each a register of its own kept
-  // through synthesis: flat synthesis merges the equal selects of the
-  // two load ports, and one merged register then drove the slot
-  // multiplexers of both ports through five levels of buffers.
+  // through synthesis. Flat synthesis would merge the copies, and one
+  // register would then drive all ten slot multiplexers through a
+  // buffer tree.
   // rank_1: kinds 0 to 18; pair_1: kinds 19 to 22; otherwise kind 23
   // or no kind.
   logic [9:0]      rank_1;
@@ -262,8 +260,6 @@ module anemone_pmi_sinr_qport #(
         end else begin
           slot[s] = beam_entry(entries, beta_1[s], rank_index(s));
         end
-      end else if (!ALL_KINDS) begin
-        slot[s] = 70'd0;
       end else if (pair_1[s]) begin
         case (p_1[s])
           2'd0:    slot[s] = beam_entry(entries, beta_1[s], pair_index(0, s));
