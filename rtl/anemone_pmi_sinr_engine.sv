@@ -256,26 +256,26 @@ module anemone_pmi_sinr_engine
   );
 
   // Load port: the A value of a kind for the thread of its stage
-  logic [4:0] load_kind_now;
-  logic [4:0] load_thread;
+  logic [4:0] port_kind;
+  logic [4:0] port_thread;
 
   always_comb begin
-    load_kind_now = 5'd31;
-    load_thread   = 5'd0;
+    port_kind   = 5'd31;
+    port_thread = 5'd0;
     for (int p = 0; p < STEPS; p++) begin
       if (phase == PHASE_BITS'(p)) begin
-        load_kind_now = load_kind(p);
-        load_thread   = newest - 5'(load_stage(p));
+        port_kind   = load_kind(p);
+        port_thread = newest - 5'(load_stage(p));
       end
     end
   end
 
   anemone_pmi_sinr_qport u_qport (
     .clk    (gated_clk),
-    .kind   (load_kind_now),
-    .beta   (load_thread[3]),
-    .p      (load_thread[2:1]),
-    .n      (load_thread[0]),
+    .kind   (port_kind),
+    .beta   (port_thread[3]),
+    .p      (port_thread[2:1]),
+    .n      (port_thread[0]),
     .entries(entries),
     .rotated(rotated),
     .floors (floors),

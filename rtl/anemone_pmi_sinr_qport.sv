@@ -2,7 +2,9 @@
 // anemone_pmi_sinr_qport.sv -- one value of A = 64 Q + v sigma^2 I
 // ----------------------------------------------------------------------
 
-module anemone_pmi_sinr_qport (
+module anemone_pmi_sinr_qport #(
+  parameter bit ALL_KINDS = 1'b1
+) (
   input  logic              clk,
   input  logic [4:0]        kind,
   input  logic              beta,
@@ -260,6 +262,8 @@ module anemone_pmi_sinr_qport (
         end else begin
           slot[s] = beam_entry(entries, beta_1[s], rank_index(s));
         end
+      end else if (!ALL_KINDS) begin
+        slot[s] = 70'd0;
       end else if (pair_1[s]) begin
         case (p_1[s])
           2'd0:    slot[s] = beam_entry(entries, beta_1[s], pair_index(0, s));
