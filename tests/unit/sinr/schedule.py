@@ -27,14 +27,8 @@ SOURCE_LOAD = UNITS['fma'] + 1
 SOURCE_CHAIN = UNITS['fma'] + 2
 
 
-def thread_loads():
-    """Load kinds: (rank of the A matrix, index in its load order)."""
-    kinds = [(4, k) for k in range(16)] + [(3, k) for k in range(3)]
-    kinds += [(2, k) for k in range(4)] + [(1, 0)]
-    return kinds
-
-
 def graph():
+    # Load kinds: 0 to 15 rank 4, 16 to 18 the rank 3 diagonal, 19 to 22 rank 2, 23 rank 1
     ops = [{'kind': 'load', 'dst': ('L', k), 'src': [], 'load': k} for k in range(24)]
     inputs = {
         4: {v: ('L', v) for v in range(16)},
