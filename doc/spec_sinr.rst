@@ -219,9 +219,11 @@ capacity, wideband sum and result word equals the model's.
 
 Under the alternate grant the timing holds, but the window with the
 18-subband tail and the shared slot gives wrong capacities. The tail
-holds the port for its 18 reads until about cycle 63, and by then the
-covariance engine has written entries 3 to 23 of beam A, which the
-search has not yet read. The tail cannot give up port cycles without
+holds the port for its 18 reads until about cycle 63. By then the
+covariance engine has started to write the next subband's entries, and
+it stays ahead of the search for the rest of the window, so 44 entries
+(4 to 23 of each beam) are read after they were overwritten. The tail
+cannot give up port cycles without
 passing its limit of 93, so no order of the reads meets both. The unit
 is therefore correct only while the covariance engine leaves the port
 free before cycle 40 of the window, which ``u_cov`` does, since it takes
