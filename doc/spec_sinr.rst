@@ -198,34 +198,33 @@ subband's slot. The 1-subband and the 17-subband report are each
 followed by a report whose first subband uses the same slot, and the
 first of these windows also carries the tail of the 18-subband report.
 Outside the covariance writes the grant drops for single cycles at
-random, about one cycle in eight (mixed), or every other cycle
-(alternate).
+random, about one cycle in eight (mixed), or every other cycle from
+cycle 40 to the end of the window (alternate), which is the least grant
+that section 7.2 allows.
 
 .. table::
 
    ===============================================  =====  =========  =====
    Interval                                         Mixed  Alternate  Limit
    ===============================================  =====  =========  =====
-   ``sinr_start`` to the last result write          486    495        575
-   the same, in the window with the 18-subband      481    495        575
+   ``sinr_start`` to the last result write          486    487        575
+   the same, in the window with the 18-subband      481    483        575
    tail and the covariance writes
-   ``tail_start`` to the last report word           82     92         93
+   ``tail_start`` to the last report word           82     82         93
    ===============================================  =====  =========  =====
 
 The search reads every entry once, before the covariance engine can
-overwrite it with the next subband's value. Under the mixed grant every
+overwrite it with the next subband's value. Under both grants every
 entry of the shared-slot windows is read before it is written, and every
 capacity, wideband sum and result word equals the model's.
 
-Under the alternate grant the timing holds, but the window with the
-18-subband tail and the shared slot gives wrong capacities. The tail
-holds the port for its 18 reads until about cycle 63. By then the
-covariance engine has started to write the next subband's entries, and
-it stays ahead of the search for the rest of the window, so 44 entries
-(4 to 23 of each beam) are read after they were overwritten. The tail
-cannot give up port cycles without
-passing its limit of 93, so no order of the reads meets both. The unit
-is therefore correct only while the covariance engine leaves the port
-free before cycle 40 of the window, which ``u_cov`` does, since it takes
-the port for its own writes alone. A grant of at least every other
-cycle, as section 7.2 states it, is not enough.
+The search depends on a free port before cycle 40 of the window. With
+the grant low every other cycle of the whole window, the tail holds the
+port for its 18 reads until about cycle 63, the covariance engine starts
+on the next subband's entries meanwhile and stays ahead of the search,
+and 44 entries (4 to 23 of each beam) of the window with the 18-subband
+tail and the shared slot are read after they were overwritten. The tail
+cannot give up port cycles without passing its limit of 93, so no read
+order meets both. ``u_cov`` takes the port for its own writes alone, so
+section 7.2 states the grant that way, and the unit testbench runs this
+pattern as one that must fail.

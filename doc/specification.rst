@@ -678,7 +678,12 @@ update, within its window.
 ``sinr_write_data[63:0]`` from ``u_sinr`` are taken in a cycle in which
 ``sinr_grant`` (a flip-flop of ``u_cov``) is 1, and a read returns
 ``sinr_read_data[63:0]`` with ``sinr_read_valid`` a fixed number of
-cycles later. ``sinr_grant`` is 1 at least every other cycle.
+cycles later. ``sinr_grant`` falls only in the cycle after one in which
+``u_cov`` has a covariance entry waiting to be written, so it is never
+0 for two cycles in a row, and it stays 1 before cycle 40 of each SINR
+window, where the covariance engine's first write of the next subband
+can come. The search relies on both, because it must read each entry
+of its slot before the next subband's value overwrites it.
 
 ``u_seq`` takes ``track_beam_a`` and ``track_beam_b`` of the report's
 resource at the transform start of each subband and passes them to

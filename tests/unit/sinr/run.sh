@@ -28,9 +28,17 @@ else
   SIMULATE="$BUILD/obj/sinr_tb"
 fi
 
-# Mixed grant gaps, then the grant low every other cycle of the window
+# Mixed grant gaps, then the grant low every other cycle from the
+# covariance engine's first write
 for GRANT in "" +alternate; do
   $SIMULATE $GRANT | tee "$BUILD/run$GRANT.log"
   grep -q '^BENCH PASS' "$BUILD/run$GRANT.log"
   ! grep -q 'BENCH FAIL' "$BUILD/run$GRANT.log"
 done
+
+# A grant low every other cycle of the whole window lies outside the
+# interface, and the search must then be seen reading overwritten entries
+$SIMULATE +alternate_whole > "$BUILD/run+alternate_whole.log" || true
+grep -q 'after the next subband wrote it' "$BUILD/run+alternate_whole.log"
+! grep -q '^BENCH PASS' "$BUILD/run+alternate_whole.log"
+echo "grant outside the interface: $(grep -c 'after the next subband wrote it' "$BUILD/run+alternate_whole.log") overwritten entries read, as expected"

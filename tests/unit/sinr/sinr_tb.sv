@@ -30,10 +30,12 @@ module sinr_tb;
   logic [64:0]  report_words [MAX_WORDS];
   logic [31:0]  meta [2];
 
-  // Grant pattern: 0 mixes random single gaps with the covariance
-  // engine's every other cycle, 1 drops the grant every other cycle for
-  // the whole window
+  // Grant pattern: mixed gaps, every other cycle from the covariance
+  // engine's first write to the end of the window (the interface's worst
+  // case), or every other cycle over the whole window, which the
+  // interface does not allow and which must fail
   bit alternate = 1'b0;
+  bit alternate_whole = 1'b0;
 
   // Unit under test
   logic        sinr_start = 1'b0;
@@ -121,7 +123,7 @@ module sinr_tb;
     lfsr <= {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]};
     if (rst) begin
       sinr_grant <= 1'b0;
-    end else if (alternate || cov_window) begin
+    end else if (alternate_whole || (alternate && window_cycle >= COV_FIRST) || cov_window) begin
       sinr_grant <= !sinr_grant;
     end else begin
       sinr_grant <= !sinr_grant || (lfsr[2:0] != 3'd0);
@@ -282,9 +284,12 @@ module sinr_tb;
     string    grant_name;
 
     grant_name = "mixed";
-    if ($test$plusargs("alternate")) begin
+    if ($test$plusargs("alternate_whole")) begin
+      alternate_whole = 1'b1;
+      grant_name      = "every other cycle of the window";
+    end else if ($test$plusargs("alternate")) begin
       alternate  = 1'b1;
-      grant_name = "every other cycle";
+      grant_name = "every other cycle from the first covariance write";
     end
     $readmemh({CASE, "meta.hex"}, meta);
     $readmemh({CASE, "contexts.hex"}, contexts);
