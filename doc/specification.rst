@@ -210,8 +210,29 @@ is computed as follows.
    the array halves n1 = 0 to 3 and n1 = 4 to 7 of the same beam.
 
 The beam power is the sum over the eight pairs of yr^2 + yi^2, a 43-bit
-unsigned value. With LANES = 4 a block holds the lanes i = 0 to 3 or 4
-to 7 of the same (t, m), and the arithmetic is unchanged.
+unsigned value.
+
+The transform takes one pair in each cycle, and the blocks follow each
+other in beam index order. At LANES = 8 a block takes the pairs 0 to 7
+in eight cycles, each with all eight lanes. At LANES = 4 a block takes
+16 cycles, in which each pair gives the lanes i = 0 to 3 (half 0) and
+then the lanes i = 4 to 7 (half 1) in consecutive cycles. The
+pre-twiddle values z[n1] of a pair then serve both of its cycles, so
+four pre-twiddle elements suffice: element e makes z[e] in half 0 and
+z[e + 4] in half 1. The arithmetic is the same at both lane counts.
+Transform cycle c of a subband (c = 0 to 2048 / LANES - 1) takes the
+pair and lanes given below.
+
+.. table::
+
+   =====  ======  ==============  ======================
+   LANES  Block   Pair            Beam of lane 0
+   =====  ======  ==============  ======================
+   8      c >> 3  c & 7           8 (c >> 3)
+   4      c >> 4  (c >> 1) & 7    8 (c >> 4) + 4 (c & 1)
+   =====  ======  ==============  ======================
+
+Lane k then carries beam (beam of lane 0) + k.
 
 4.4 Accumulation and tracking
 -----------------------------
@@ -647,12 +668,15 @@ one per cycle, as ``operand_valid``, ``operand_index[5:0]`` and
 ``operand_data[63:0]``. Words 8 p to 8 p + 7 form pair p.
 
 ``u_proj`` sends each beam power to ``u_acc`` as ``power_valid``,
-``power_beam[7:0]`` and ``power_value[42:0]``, in beam order, and the
-lanes of every pair to ``u_cap`` as ``lane_valid``, ``lane_beam[7:0]``
-(the beam of lane 0), ``lane_pair[2:0]`` and, for each lane, the half
-sums ``lane_h0_re``, ``lane_h0_im``, ``lane_h1_re`` and ``lane_h1_im``
-(each ``logic signed [LANES-1:0][19:0]``). Within a block the pairs
-arrive in order 0 to 7.
+``power_beam[7:0]`` and ``power_value[42:0]``, in beam order. The
+eight power words of a block leave in consecutive cycles, and the blocks
+follow each other every 64 / LANES cycles. The lanes of every transform
+cycle go to ``u_cap`` as ``lane_valid``, ``lane_beam[7:0]`` (the beam
+of lane 0), ``lane_pair[2:0]`` and, for each lane, the half sums
+``lane_h0_re``, ``lane_h0_im``, ``lane_h1_re`` and ``lane_h1_im`` (each
+``logic signed [LANES-1:0][19:0]``), in the order of section 4.3. Each
+set of LANES beams therefore gets the pairs in order 0 to 7, and at
+LANES = 4 the two halves of a block alternate.
 
 ``u_acc`` passes each report power of the last subband to ``u_trk`` as
 ``final_valid``, ``final_beam[7:0]`` and ``final_power[63:0]``.

@@ -31,16 +31,22 @@ module anemone_pmi_proj
 
   localparam int CYCLES      = 2048 / LANES;
   localparam int COUNT_BITS  = (LANES > 4) ? 8 : 9;
-  localparam int STAGES      = 10;
-  localparam int START_INDEX = 56;
+  localparam int ELEMENTS    = LANES;
+  localparam int LANE_STAGE  = (LANES == 8) ? 7 : 8;
+  localparam int STAGES      = LANE_STAGE + 3;
+  localparam int START_INDEX = (LANES == 8) ? 56 : 55;
 
   // ------------------------------------------------------------------
   // Transform sequence
   // ------------------------------------------------------------------
-  // Reading starts two cycles after operand word 56, so pair 7 of the
-  // first block is read the cycle after word 63 is written. The file
-  // takes writes of the next subband only after the last read. Each
-  // element registers its own pair select from the next count.
+  // At LANES = 8 a block is eight counts, one per pair. At LANES = 4 it
+  // is sixteen, and each pair takes lanes 0 to 3 (half 0) and then
+  // lanes 4 to 7 (half 1) in consecutive counts. The element reading
+  // pair 7 of the first block in half 1 must see word 63, which is
+  // written 8 cycles after word 55 at LANES = 4 and 7 cycles after
+  // word 56 at LANES = 8. The file takes writes of the next subband
+  // only after the last read. Each element registers its own selects
+  // from the next count.
   logic                  running;
   logic [COUNT_BITS-1:0] count;
   logic [COUNT_BITS-1:0] count_next;
@@ -101,20 +107,27 @@ module anemone_pmi_proj
     end
   end
 
-  // Beam of lane 0 of a count's block, whose bits hold m, t and half
+  // Fields of a count: pair, half and the beam of lane 0, whose bits
+  // hold m, t and the half
+  function automatic logic [2:0] count_pair(input logic [COUNT_BITS-1:0] value);
+    return (LANES == 8) ? value[2:0] : value[3:1];
+  endfunction
+
+  function automatic logic count_half(input logic [COUNT_BITS-1:0] value);
+    return (LANES == 8) ? 1'b0 : value[0];
+  endfunction
+
   function automatic logic [7:0] block_beam(input logic [COUNT_BITS-1:0] value);
-    return 8'((int'(value) >> 3) * LANES);
+    return (LANES == 8) ? {value[7:3], 3'd0} : {value[8:4], value[0], 2'd0};
   endfunction
 
   logic [7:0] read_beam;
   logic [7:0] next_beam;
   logic [7:0] twiddle_beam;
-  logic [7:0] lanes_beam;
 
   assign read_beam    = block_beam(count);
   assign next_beam    = block_beam(count_next);
   assign twiddle_beam = block_beam(tag_count[2]);
-  assign lanes_beam   = block_beam(tag_count[6]);
 
   // ------------------------------------------------------------------
   // Datapath clock, open while the pipeline holds a pair
@@ -153,81 +166,109 @@ module anemone_pmi_proj
   );
 
   // ------------------------------------------------------------------
-  // Stages 1 to 6: one element per n1
+  // Stages 1 to 6: one element per n1, or per n1 and n1 + 4
   // ------------------------------------------------------------------
   // Each element reads its own words 8 p + n1 and registers its own
   // copies of the selects from the sequence.
-  logic signed [7:0][17:0] z_re;
-  logic signed [7:0][17:0] z_im;
-  logic signed [7:0][17:0] odd_re;
-  logic signed [7:0][17:0] odd_im;
+  localparam int SHARED = (LANES == 8) ? 0 : 1;
+  localparam int WORDS  = 8 * (SHARED + 1);
 
-  for (genvar n1 = 0; n1 < 8; n1++) begin : g_element
-    logic [7:0][63:0] element_words;
+  logic signed [ELEMENTS-1:0][17:0]   z_re;
+  logic signed [ELEMENTS-1:0][17:0]   z_im;
+  logic signed [ELEMENTS/2-1:0][17:0] odd_re;
+  logic signed [ELEMENTS/2-1:0][17:0] odd_im;
 
-    for (genvar p = 0; p < 8; p++) begin : g_pair
-      assign element_words[p] = words[8 * p + n1];
+  for (genvar e = 0; e < ELEMENTS; e++) begin : g_element
+    logic [WORDS-1:0][63:0] element_words;
+    logic signed [17:0]     element_odd_re;
+    logic signed [17:0]     element_odd_im;
+
+    for (genvar w = 0; w < WORDS; w++) begin : g_word
+      assign element_words[w] = words[8 * (w % 8) + e + 4 * (w / 8)];
     end
 
     anemone_pmi_proj_element #(
-      .N1(n1)
+      .N1    (e),
+      .SHARED(SHARED),
+      .WORDS (WORDS)
     ) u_element (
-      .clk      (datapath_clk),
-      .words    (element_words),
-      .pair_next(count_next[2:0]),
-      .m_next   (next_beam[7:5]),
-      .odd_m    (read_beam[5]),
-      .block_t  (twiddle_beam[4:3]),
-      .z_re     (z_re[n1]),
-      .z_im     (z_im[n1]),
-      .odd_re   (odd_re[n1]),
-      .odd_im   (odd_im[n1])
+      .clk        (datapath_clk),
+      .words      (element_words),
+      .pair_next  (count_pair(count_next)),
+      .half_next  (count_half(count_next)),
+      .m_next     (next_beam[7:5]),
+      .odd_m      (read_beam[5]),
+      .block_t    (twiddle_beam[4:3]),
+      .block_half (count_half(tag_count[2])),
+      .rotate_half(count_half(tag_count[3])),
+      .z_re       (z_re[e]),
+      .z_im       (z_im[e]),
+      .odd_re     (element_odd_re),
+      .odd_im     (element_odd_im)
     );
+
+    if (e % 2 == 1) begin : g_odd
+      assign odd_re[e >> 1] = element_odd_re;
+      assign odd_im[e >> 1] = element_odd_im;
+    end
   end
 
   // ------------------------------------------------------------------
-  // Stage 7: half sums
+  // Stage 7 (LANES = 8) or 8 (LANES = 4): half sums
   // ------------------------------------------------------------------
-  logic signed [3:0][17:0] r45_re;
-  logic signed [3:0][17:0] r45_im;
+  // At LANES = 4 the elements' first half is held from the count of
+  // half 0, and the lanes of count c are formed when the elements hold
+  // the second half of its pair, one stage later than at LANES = 8.
+  logic hold_clk;
 
-  for (genvar n1 = 1; n1 < 8; n1 += 2) begin : g_r45
-    assign r45_re[n1 >> 1] = odd_re[n1];
-    assign r45_im[n1 >> 1] = odd_im[n1];
+  if (LANES == 4) begin : g_hold
+    anemone_pmi_clock_gate u_hold_gate (
+      .clk      (clk),
+      .enable   (tag_valid[6] && !count_half(tag_count[6])),
+      .scan_en  (scan_en),
+      .gated_clk(hold_clk)
+    );
+  end else begin : g_no_hold
+    assign hold_clk = 1'b0;
   end
 
-  anemone_pmi_proj_lanes u_lanes (
-    .clk   (datapath_clk),
-    .z_re  (z_re),
-    .z_im  (z_im),
-    .odd_re(r45_re),
-    .odd_im(r45_im),
-    .half  (lanes_beam[2]),
-    .h0_re (lane_h0_re),
-    .h0_im (lane_h0_im),
-    .h1_re (lane_h1_re),
-    .h1_im (lane_h1_im)
+  anemone_pmi_proj_lanes #(
+    .ELEMENTS(ELEMENTS)
+  ) u_lanes (
+    .clk      (datapath_clk),
+    .hold_clk (hold_clk),
+    .z_re     (z_re),
+    .z_im     (z_im),
+    .odd_re   (odd_re),
+    .odd_im   (odd_im),
+    .half_next(count_half(tag_count[LANE_STAGE - 2])),
+    .h0_re    (lane_h0_re),
+    .h0_im    (lane_h0_im),
+    .h1_re    (lane_h1_re),
+    .h1_im    (lane_h1_im)
   );
 
-  assign lane_valid = tag_valid[7];
-  assign lane_beam  = block_beam(tag_count[7]);
-  assign lane_pair  = tag_count[7][2:0];
+  assign lane_valid = tag_valid[LANE_STAGE];
+  assign lane_beam  = block_beam(tag_count[LANE_STAGE]);
+  assign lane_pair  = count_pair(tag_count[LANE_STAGE]);
 
   // ------------------------------------------------------------------
-  // Stages 8 to 11: beam values, squares, pair sums and power words
+  // Beam values, squares, pair sums and power words
   // ------------------------------------------------------------------
   anemone_pmi_proj_power u_power (
     .clk         (clk),
     .datapath_clk(datapath_clk),
     .rst         (rst),
+    .scan_en     (scan_en),
     .h0_re       (lane_h0_re),
     .h0_im       (lane_h0_im),
     .h1_re       (lane_h1_re),
     .h1_im       (lane_h1_im),
-    .pair_valid  (tag_valid[10]),
-    .pair_first  (tag_count[10][2:0] == 3'd0),
-    .pair_last   (tag_count[10][2:0] == 3'd7),
-    .block_beam  (block_beam(tag_count[10])),
+    .pair_valid  (tag_valid[STAGES]),
+    .pair_first  (count_pair(tag_count[STAGES]) == 3'd0),
+    .pair_last   (count_pair(tag_count[STAGES]) == 3'd7),
+    .pair_half   (count_half(tag_count[STAGES])),
+    .block_beam  (block_beam(tag_count[STAGES])),
     .power_valid (power_valid),
     .power_beam  (power_beam),
     .power_value (power_value)

@@ -3,18 +3,23 @@
 // ----------------------------------------------------------------------
 
 module anemone_pmi_proj_element #(
-  parameter int N1 = 0
+  parameter int N1     = 0,
+  parameter int SHARED = 0,
+  parameter int WORDS  = 8 * (SHARED + 1)
 ) (
-  input  logic               clk,
-  input  logic [7:0][63:0]   words,
-  input  logic [2:0]         pair_next,
-  input  logic [2:0]         m_next,
-  input  logic               odd_m,
-  input  logic [1:0]         block_t,
-  output logic signed [17:0] z_re,
-  output logic signed [17:0] z_im,
-  output logic signed [17:0] odd_re,
-  output logic signed [17:0] odd_im
+  input  logic                   clk,
+  input  logic [WORDS-1:0][63:0] words,
+  input  logic [2:0]             pair_next,
+  input  logic                   half_next,
+  input  logic [2:0]             m_next,
+  input  logic                   odd_m,
+  input  logic [1:0]             block_t,
+  input  logic                   block_half,
+  input  logic                   rotate_half,
+  output logic signed [17:0]     z_re,
+  output logic signed [17:0]     z_im,
+  output logic signed [17:0]     odd_re,
+  output logic signed [17:0]     odd_im
 );
 
   localparam int R45       = 11585;
@@ -119,13 +124,84 @@ module anemone_pmi_proj_element #(
     return (index < first) ? csd_digit(k0, index) : csd_digit(k1, index - first);
   endfunction
 
-  // Rows of the pre-twiddle, the most digits over the four t
+  // ------------------------------------------------------------------
+  // Twiddle rows of the phases
+  // ------------------------------------------------------------------
+  // A phase is (half, t). A shared element takes n1 = N1 in half 0 and
+  // n1 = N1 + 4 in half 1, so its phases need up to seven distinct
+  // twiddles k = t n1 mod 32. Each distinct k is one row of digits.
+  localparam int PHASES = 4 * (SHARED + 1);
+
+  function automatic int phase_k(input int phase);
+    return ((phase % 4) * (N1 + 4 * (phase / 4))) % 32;
+  endfunction
+
+  function automatic int row_count();
+    int count;
+    bit seen;
+    count = 0;
+    for (int phase = 0; phase < PHASES; phase++) begin
+      seen = 1'b0;
+      for (int prior = 0; prior < phase; prior++) begin
+        seen = seen | (phase_k(prior) == phase_k(phase));
+      end
+      count += seen ? 0 : 1;
+    end
+    return count;
+  endfunction
+
+  localparam int ROWS = row_count();
+
+  // Row of a phase, rows numbered in order of first use
+  function automatic int phase_row(input int phase);
+    int row;
+    int first_phase [PHASES];
+    row = 0;
+    for (int prior = 0; prior < PHASES; prior++) begin
+      first_phase[prior] = -1;
+    end
+    for (int prior = 0; prior < PHASES; prior++) begin
+      for (int earlier = 0; earlier < prior; earlier++) begin
+        if (first_phase[prior] < 0 && phase_k(earlier) == phase_k(prior)) begin
+          first_phase[prior] = first_phase[earlier];
+        end
+      end
+      if (first_phase[prior] < 0) begin
+        first_phase[prior] = row;
+        row++;
+      end
+    end
+    return first_phase[phase];
+  endfunction
+
+  function automatic int row_k(input int row);
+    int k;
+    k = 0;
+    for (int phase = PHASES - 1; phase >= 0; phase--) begin
+      if (phase_row(phase) == row) begin
+        k = phase_k(phase);
+      end
+    end
+    return k;
+  endfunction
+
+  typedef logic [PHASES-1:0][ROWS-1:0] row_select_t;
+
+  function automatic row_select_t row_selects();
+    row_select_t selects;
+    for (int phase = 0; phase < PHASES; phase++) begin
+      selects[phase] = ROWS'(1) << phase_row(phase);
+    end
+    return selects;
+  endfunction
+
+  // Pre-twiddle slots, the most digits over the rows
   function automatic int slot_count();
     int count;
     int digits;
     count = 0;
-    for (int t = 0; t < 4; t++) begin
-      digits = csd_count(cosine((t * N1) % 32)) + csd_count(sine((t * N1) % 32));
+    for (int row = 0; row < ROWS; row++) begin
+      digits = csd_count(cosine(row_k(row))) + csd_count(sine(row_k(row)));
       count  = (digits > count) ? digits : count;
     end
     return count;
@@ -144,17 +220,17 @@ module anemone_pmi_proj_element #(
 
   localparam int SLOTS = slot_count();
 
-  // Digits and corrections of each t, re from (C, -S) and im from (S, C)
-  typedef digit_t [3:0][SLOTS-1:0] z_digits_t;
-  typedef logic [3:0][SUM_BITS-1:0] z_corrections_t;
+  // Digits and corrections of each row, re from (C, -S) and im from (S, C)
+  typedef digit_t [ROWS-1:0][SLOTS-1:0] z_digits_t;
+  typedef logic [ROWS-1:0][SUM_BITS-1:0] z_corrections_t;
 
   function automatic z_digits_t z_digits(input logic imaginary);
     z_digits_t digits;
     int        k;
-    for (int t = 0; t < 4; t++) begin
-      k = (t * N1) % 32;
+    for (int row = 0; row < ROWS; row++) begin
+      k = row_k(row);
       for (int slot = 0; slot < SLOTS; slot++) begin
-        digits[t][slot] = imaginary ? pair_digit(sine(k), cosine(k), slot) : pair_digit(cosine(k), -sine(k), slot);
+        digits[row][slot] = imaginary ? pair_digit(sine(k), cosine(k), slot) : pair_digit(cosine(k), -sine(k), slot);
       end
     end
     return digits;
@@ -164,24 +240,34 @@ module anemone_pmi_proj_element #(
     z_corrections_t corrections;
     z_digits_t      digits;
     digits = z_digits(imaginary);
-    for (int t = 0; t < 4; t++) begin
-      corrections[t] = '0;
+    for (int row = 0; row < ROWS; row++) begin
+      corrections[row] = '0;
       for (int slot = 0; slot < SLOTS; slot++) begin
-        corrections[t] = corrections[t] + digit_correction(18, digits[t][slot]);
+        corrections[row] = corrections[row] + digit_correction(18, digits[row][slot]);
       end
     end
     return corrections;
   endfunction
 
   // Slots below this take xr, the others xi
-  function automatic logic [3:0][4:0] z_first(input logic imaginary);
-    logic [3:0][4:0] first;
-    int              k;
-    for (int t = 0; t < 4; t++) begin
-      k = (t * N1) % 32;
-      first[t] = 5'(csd_count(imaginary ? sine(k) : cosine(k)));
+  function automatic logic [ROWS-1:0][4:0] z_first(input logic imaginary);
+    logic [ROWS-1:0][4:0] first;
+    int                   k;
+    for (int row = 0; row < ROWS; row++) begin
+      k = row_k(row);
+      first[row] = 5'(csd_count(imaginary ? sine(k) : cosine(k)));
     end
     return first;
+  endfunction
+
+  // Quarter turns of T(k) for the rows of an element whose k are all
+  // multiples of 4, where T(k) is j^(k / 8) or j^(k / 8) T(4)
+  function automatic logic [PHASES-1:0][1:0] eighth_turns();
+    logic [PHASES-1:0][1:0] turns;
+    for (int phase = 0; phase < PHASES; phase++) begin
+      turns[phase] = 2'(phase_k(phase) / 4);
+    end
+    return turns;
   endfunction
 
   // ------------------------------------------------------------------
@@ -249,29 +335,33 @@ module anemone_pmi_proj_element #(
     return imaginary ? terms_im : terms_re;
   endfunction
 
-  // Pair select and terms of the pair read in this cycle, one select
+  // Word select and terms of the pair read in this cycle, one select
   // copy per column. Every select of the element is a register of its
   // own, kept through synthesis, because flat synthesis merges equal
-  // registers and one merged copy then drives all eight elements.
-  logic [1:0][7:0] read_select;
-  terms_t          terms_re;
-  terms_t          terms_im;
+  // registers and one merged copy then drives all the elements. A
+  // shared element's words are 8 half + pair.
+  logic [1:0][WORDS-1:0] read_select;
+  terms_t                terms_re;
+  terms_t                terms_im;
+  logic [3:0]            read_word;
+
+  assign read_word = (SHARED != 0) ? {half_next, pair_next} : {1'b0, pair_next};
 
   (* keep *) always_ff @(posedge clk) begin
-    read_select[0] <= 8'(1) << pair_next;
-    read_select[1] <= 8'(1) << pair_next;
+    read_select[0] <= WORDS'(1) << read_word;
+    read_select[1] <= WORDS'(1) << read_word;
     terms_re       <= m_terms(m_next, 1'b0);
     terms_im       <= m_terms(m_next, 1'b1);
   end
 
-  // Pair read, one-hot select
+  // Word read, one-hot select
   logic [31:0] column0;
   logic [31:0] column1;
 
   always_comb begin
     column0 = '0;
     column1 = '0;
-    for (int p = 0; p < 8; p++) begin
+    for (int p = 0; p < WORDS; p++) begin
       column0 = column0 | (words[p][31:0] & {32{read_select[0][p]}});
       column1 = column1 | (words[p][63:32] & {32{read_select[1][p]}});
     end
@@ -431,14 +521,17 @@ module anemone_pmi_proj_element #(
   // ------------------------------------------------------------------
   // Stages 4 to 6: pre-twiddle T(t n1) and odd-lane twiddle
   // ------------------------------------------------------------------
+  logic [2:0]         phase;
   logic signed [17:0] s5_z_re;
   logic signed [17:0] s5_z_im;
   logic signed [17:0] s6_z_re;
   logic signed [17:0] s6_z_im;
 
-  if (N1 == 0) begin : g_unit
+  assign phase = {block_half & (SHARED != 0), block_t};
 
-    // T(0) = 1 for every t
+  if (ROWS == 1) begin : g_unit
+
+    // T(0) = 1 in every phase
     logic signed [17:0] s4_x_re;
     logic signed [17:0] s4_x_im;
 
@@ -451,16 +544,18 @@ module anemone_pmi_proj_element #(
       s6_z_im <= s5_z_im;
     end
 
-  end else if (N1 == 4) begin : g_eighth
+  end else if (N1 % 4 == 0) begin : g_eighth
 
-    // T(4 t) is 1, T(4), j or j T(4), and x T(4) is exactly R45(x).
-    // Each part has its own copy of t.
-    logic [1:0] t_re;
-    logic [1:0] t_im;
+    // T(k) for k = 0, 4, 8 or 12 is 1, T(4), j or j T(4), and x T(4) is
+    // exactly R45(x). Each part has its own copy of the turn.
+    localparam logic [PHASES-1:0][1:0] TURNS = eighth_turns();
+
+    logic [1:0] turn_re;
+    logic [1:0] turn_im;
 
     (* keep *) always_ff @(posedge clk) begin
-      t_re <= block_t;
-      t_im <= block_t;
+      turn_re <= TURNS[phase[$clog2(PHASES)-1:0]];
+      turn_im <= TURNS[phase[$clog2(PHASES)-1:0]];
     end
 
     logic signed [18:0] s4_in_re;
@@ -468,19 +563,19 @@ module anemone_pmi_proj_element #(
     logic               s4_rotate;
 
     always_ff @(posedge clk) begin
-      case (t_re)
+      case (turn_re)
         2'd0:    s4_in_re <= 19'(s3_x_re);
         2'd1:    s4_in_re <= 19'(s3_x_re) - 19'(s3_x_im);
         2'd2:    s4_in_re <= -19'(s3_x_im);
         default: s4_in_re <= -19'(s3_x_re) - 19'(s3_x_im);
       endcase
-      case (t_im)
+      case (turn_im)
         2'd0:    s4_in_im <= 19'(s3_x_im);
         2'd1:    s4_in_im <= 19'(s3_x_re) + 19'(s3_x_im);
         2'd2:    s4_in_im <= 19'(s3_x_re);
         default: s4_in_im <= 19'(s3_x_re) - 19'(s3_x_im);
       endcase
-      s4_rotate <= t_re[0];
+      s4_rotate <= turn_re[0];
     end
 
     logic signed [32:0] r45_re;
@@ -503,56 +598,56 @@ module anemone_pmi_proj_element #(
 
   end else begin : g_twiddle
 
-    // Stage 4: re = xr C - xi S and im = xr S + xi C for the k = t n1
-    // of the block, as rows selected by t, kept in carry-save form
-    localparam z_digits_t       RE_DIGITS      = z_digits(1'b0);
-    localparam z_digits_t       IM_DIGITS      = z_digits(1'b1);
-    localparam z_corrections_t  RE_CORRECTIONS = z_corrections(1'b0);
-    localparam z_corrections_t  IM_CORRECTIONS = z_corrections(1'b1);
-    localparam logic [3:0][4:0] RE_FIRST       = z_first(1'b0);
-    localparam logic [3:0][4:0] IM_FIRST       = z_first(1'b1);
+    // Stage 4: re = xr C - xi S and im = xr S + xi C for the k of the
+    // phase, as rows chosen by a one-hot row select, kept in carry-save
+    // form
+    localparam z_digits_t            RE_DIGITS      = z_digits(1'b0);
+    localparam z_digits_t            IM_DIGITS      = z_digits(1'b1);
+    localparam z_corrections_t       RE_CORRECTIONS = z_corrections(1'b0);
+    localparam z_corrections_t       IM_CORRECTIONS = z_corrections(1'b1);
+    localparam logic [ROWS-1:0][4:0] RE_FIRST       = z_first(1'b0);
+    localparam logic [ROWS-1:0][4:0] IM_FIRST       = z_first(1'b1);
+    localparam row_select_t          SELECTS        = row_selects();
 
-    // Copies of t, each selecting a group of rows of one part
+    // Copies of the row select, each driving a group of slots of one
+    // part. The select is decoded from the phase a cycle ahead, so the
+    // rows see only an AND-OR behind a flip-flop.
     localparam int T_GROUPS = 6;
 
-    logic [T_GROUPS-1:0][1:0] t_re;
-    logic [T_GROUPS-1:0][1:0] t_im;
+    logic [T_GROUPS-1:0][ROWS-1:0] select_re;
+    logic [T_GROUPS-1:0][ROWS-1:0] select_im;
 
     (* keep *) always_ff @(posedge clk) begin
-      t_re <= {T_GROUPS{block_t}};
-      t_im <= {T_GROUPS{block_t}};
+      select_re <= {T_GROUPS{SELECTS[phase[$clog2(PHASES)-1:0]]}};
+      select_im <= {T_GROUPS{SELECTS[phase[$clog2(PHASES)-1:0]]}};
     end
 
-    logic [SLOTS:0][SUM_BITS-1:0] z_rows_re;
-    logic [SLOTS:0][SUM_BITS-1:0] z_rows_im;
-    logic [3:0][SLOTS:0][SUM_BITS-1:0] t_rows_re;
-    logic [3:0][SLOTS:0][SUM_BITS-1:0] t_rows_im;
+    logic [SLOTS:0][SUM_BITS-1:0]           z_rows_re;
+    logic [SLOTS:0][SUM_BITS-1:0]           z_rows_im;
+    logic [ROWS-1:0][SLOTS:0][SUM_BITS-1:0] t_rows_re;
+    logic [ROWS-1:0][SLOTS:0][SUM_BITS-1:0] t_rows_im;
 
-    for (genvar k = 0; k < 4; k++) begin : g_t
+    for (genvar row = 0; row < ROWS; row++) begin : g_row
       for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
-        assign t_rows_re[k][slot] = digit_row((slot < RE_FIRST[k]) ? 19'(s3_x_re) : 19'(s3_x_im), 18, RE_DIGITS[k][slot]);
-        assign t_rows_im[k][slot] = digit_row((slot < IM_FIRST[k]) ? 19'(s3_x_re) : 19'(s3_x_im), 18, IM_DIGITS[k][slot]);
+        assign t_rows_re[row][slot] = digit_row((slot < RE_FIRST[row]) ? 19'(s3_x_re) : 19'(s3_x_im), 18,
+                                                RE_DIGITS[row][slot]);
+        assign t_rows_im[row][slot] = digit_row((slot < IM_FIRST[row]) ? 19'(s3_x_re) : 19'(s3_x_im), 18,
+                                                IM_DIGITS[row][slot]);
       end
-      assign t_rows_re[k][SLOTS] = RE_CORRECTIONS[k];
-      assign t_rows_im[k][SLOTS] = IM_CORRECTIONS[k];
+      assign t_rows_re[row][SLOTS] = RE_CORRECTIONS[row];
+      assign t_rows_im[row][SLOTS] = IM_CORRECTIONS[row];
     end
 
     for (genvar slot = 0; slot <= SLOTS; slot++) begin : g_select
       localparam int GROUP = slot * T_GROUPS / (SLOTS + 1);
 
       always_comb begin
-        case (t_re[GROUP])
-          2'd0:    z_rows_re[slot] = t_rows_re[0][slot];
-          2'd1:    z_rows_re[slot] = t_rows_re[1][slot];
-          2'd2:    z_rows_re[slot] = t_rows_re[2][slot];
-          default: z_rows_re[slot] = t_rows_re[3][slot];
-        endcase
-        case (t_im[GROUP])
-          2'd0:    z_rows_im[slot] = t_rows_im[0][slot];
-          2'd1:    z_rows_im[slot] = t_rows_im[1][slot];
-          2'd2:    z_rows_im[slot] = t_rows_im[2][slot];
-          default: z_rows_im[slot] = t_rows_im[3][slot];
-        endcase
+        z_rows_re[slot] = '0;
+        z_rows_im[slot] = '0;
+        for (int row = 0; row < ROWS; row++) begin
+          z_rows_re[slot] = z_rows_re[slot] | (t_rows_re[row][slot] & {SUM_BITS{select_re[GROUP][row]}});
+          z_rows_im[slot] = z_rows_im[slot] | (t_rows_im[row][slot] & {SUM_BITS{select_im[GROUP][row]}});
+        end
       end
     end
 
@@ -621,37 +716,52 @@ module anemone_pmi_proj_element #(
 
     if (N1 % 2 == 1) begin : g_odd
 
-      // R45 inputs of j^(n1 >> 1) z, each one signed sum of z's parts
+      // R45 inputs of j^(n1 >> 1) z, each one signed sum of z's parts.
+      // In half 1 of a shared element n1 is N1 + 4, whose turn j^2 is
+      // applied as a one's complement here and a correction of R45 in
+      // stage 6, because -R45(a) is not R45(-a) after the rounding.
+      logic [1:0]         negate;
       logic signed [18:0] s5_in_re;
       logic signed [18:0] s5_in_im;
+      logic               s5_negate;
 
-      always_ff @(posedge clk) begin
-        case (N1 >> 1)
-          0: begin
-            s5_in_re <= 19'(z_next_re) - 19'(z_next_im);
-            s5_in_im <= 19'(z_next_re) + 19'(z_next_im);
-          end
-          1: begin
-            s5_in_re <= -19'(z_next_re) - 19'(z_next_im);
-            s5_in_im <= 19'(z_next_re) - 19'(z_next_im);
-          end
-          2: begin
-            s5_in_re <= 19'(z_next_im) - 19'(z_next_re);
-            s5_in_im <= -19'(z_next_re) - 19'(z_next_im);
-          end
-          default: begin
-            s5_in_re <= 19'(z_next_re) + 19'(z_next_im);
-            s5_in_im <= 19'(z_next_im) - 19'(z_next_re);
-          end
-        endcase
+      (* keep *) always_ff @(posedge clk) begin
+        negate <= {2{rotate_half & (SHARED != 0)}};
       end
 
-      // Stage 6: R45 as constant rows and one add
+      always_ff @(posedge clk) begin
+        logic signed [18:0] in_re;
+        logic signed [18:0] in_im;
+        case ((N1 >> 1) & 3)
+          0: begin
+            in_re = 19'(z_next_re) - 19'(z_next_im);
+            in_im = 19'(z_next_re) + 19'(z_next_im);
+          end
+          1: begin
+            in_re = -19'(z_next_re) - 19'(z_next_im);
+            in_im = 19'(z_next_re) - 19'(z_next_im);
+          end
+          2: begin
+            in_re = 19'(z_next_im) - 19'(z_next_re);
+            in_im = -19'(z_next_re) - 19'(z_next_im);
+          end
+          default: begin
+            in_re = 19'(z_next_re) + 19'(z_next_im);
+            in_im = 19'(z_next_im) - 19'(z_next_re);
+          end
+        endcase
+        s5_in_re  <= in_re ^ {19{negate[0]}};
+        s5_in_im  <= in_im ^ {19{negate[1]}};
+        s5_negate <= negate[0];
+      end
 
+      // Stage 6: R45 as constant rows and one add. A one's complement
+      // input lacks 1, so R45 is added to the correction row.
       logic [R_SLOTS:0][SUM_BITS-1:0] r_rows_re;
       logic [R_SLOTS:0][SUM_BITS-1:0] r_rows_im;
 
-      localparam logic [SUM_BITS-1:0] R_CORRECTION = r_correction();
+      localparam logic [SUM_BITS-1:0] R_CORRECTION         = r_correction();
+      localparam logic [SUM_BITS-1:0] R_CORRECTION_NEGATED = r_correction() + SUM_BITS'(R45);
 
       for (genvar slot = 0; slot < R_SLOTS; slot++) begin : g_slot
         localparam digit_t DIGIT = csd_digit(R45, slot);
@@ -659,8 +769,8 @@ module anemone_pmi_proj_element #(
         assign r_rows_im[slot] = digit_row(s5_in_im, 19, DIGIT);
       end
 
-      assign r_rows_re[R_SLOTS] = R_CORRECTION;
-      assign r_rows_im[R_SLOTS] = R_CORRECTION;
+      assign r_rows_re[R_SLOTS] = s5_negate ? R_CORRECTION_NEGATED : R_CORRECTION;
+      assign r_rows_im[R_SLOTS] = s5_negate ? R_CORRECTION_NEGATED : R_CORRECTION;
 
       logic [SUM_BITS-1:0] r_sum_re;
       logic [SUM_BITS-1:0] r_carry_re;

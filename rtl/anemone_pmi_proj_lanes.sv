@@ -4,17 +4,20 @@
 
 module anemone_pmi_proj_lanes
   import anemone_pmi_pkg::*;
-(
-  input  logic                          clk,
-  input  logic signed [7:0][17:0]       z_re,
-  input  logic signed [7:0][17:0]       z_im,
-  input  logic signed [3:0][17:0]       odd_re,
-  input  logic signed [3:0][17:0]       odd_im,
-  input  logic                          half,
-  output logic signed [LANES-1:0][19:0] h0_re,
-  output logic signed [LANES-1:0][19:0] h0_im,
-  output logic signed [LANES-1:0][19:0] h1_re,
-  output logic signed [LANES-1:0][19:0] h1_im
+#(
+  parameter int ELEMENTS = 8
+) (
+  input  logic                               clk,
+  input  logic                               hold_clk,
+  input  logic signed [ELEMENTS-1:0][17:0]   z_re,
+  input  logic signed [ELEMENTS-1:0][17:0]   z_im,
+  input  logic signed [ELEMENTS/2-1:0][17:0] odd_re,
+  input  logic signed [ELEMENTS/2-1:0][17:0] odd_im,
+  input  logic                               half_next,
+  output logic signed [LANES-1:0][19:0]      h0_re,
+  output logic signed [LANES-1:0][19:0]      h0_im,
+  output logic signed [LANES-1:0][19:0]      h1_re,
+  output logic signed [LANES-1:0][19:0]      h1_im
 );
 
   localparam int SUM_BITS = 20;
@@ -28,83 +31,184 @@ module anemone_pmi_proj_lanes
 
   localparam logic [SUM_BITS-1:0] TERM_CORRECTION = SUM_BITS'(-4 * 131072);
 
+  // j^q (re + j im) as a row of each part: (re, im), (-im, re),
+  // (-re, -im) or (im, -re)
+  function automatic logic [SUM_BITS-1:0] turned_row(input logic [17:0] re, input logic [17:0] im,
+                                                     input int q, input logic imaginary);
+    case (q % 4)
+      0:       return imaginary ? term_row(im, 1'b0) : term_row(re, 1'b0);
+      1:       return imaginary ? term_row(re, 1'b0) : term_row(im, 1'b1);
+      2:       return imaginary ? term_row(im, 1'b1) : term_row(re, 1'b1);
+      default: return imaginary ? term_row(re, 1'b1) : term_row(im, 1'b0);
+    endcase
+  endfunction
+
+  function automatic logic [SUM_BITS-1:0] turned_correction(input int q, input logic imaginary);
+    return SUM_BITS'(imaginary ? (q % 4 == 2 || q % 4 == 3) : (q % 4 == 1 || q % 4 == 2));
+  endfunction
+
   // ------------------------------------------------------------------
-  // Stage 7: H0 and H1 of each lane
+  // Operands of the half sums
+  // ------------------------------------------------------------------
+  // u[n1] of the even lanes is z[n1], and of the odd lanes the element's
+  // R45 output for an odd n1 or z[n1] for an even n1 (whose turn
+  // j^(n1 >> 1) the rows apply). With eight elements all of them come
+  // straight from the elements. With four, the elements give n1 = 0 to 3
+  // in one cycle and 4 to 7 in the next, so the first half is held for
+  // the two lane cycles of its pair and the second half is held for the
+  // second of them.
+  logic [7:0][17:0] u0_re;
+  logic [7:0][17:0] u0_im;
+  logic [7:0][17:0] u1_re;
+  logic [7:0][17:0] u1_im;
+  logic [7:0][17:0] held_u0_re;
+  logic [7:0][17:0] held_u0_im;
+  logic [7:0][17:0] held_u1_re;
+  logic [7:0][17:0] held_u1_im;
+
+  if (ELEMENTS == 8) begin : g_direct
+
+    for (genvar n1 = 0; n1 < 8; n1++) begin : g_n1
+      assign u0_re[n1] = z_re[n1];
+      assign u0_im[n1] = z_im[n1];
+      assign u1_re[n1] = (n1 % 2 == 1) ? odd_re[n1 >> 1] : z_re[n1];
+      assign u1_im[n1] = (n1 % 2 == 1) ? odd_im[n1 >> 1] : z_im[n1];
+    end
+
+    assign held_u0_re = u0_re;
+    assign held_u0_im = u0_im;
+    assign held_u1_re = u1_re;
+    assign held_u1_im = u1_im;
+
+  end else begin : g_held
+
+    logic [3:0][17:0] first_z_re;
+    logic [3:0][17:0] first_z_im;
+    logic [1:0][17:0] first_odd_re;
+    logic [1:0][17:0] first_odd_im;
+    logic [3:0][17:0] second_z_re;
+    logic [3:0][17:0] second_z_im;
+    logic [1:0][17:0] second_odd_re;
+    logic [1:0][17:0] second_odd_im;
+
+    always_ff @(posedge hold_clk) begin
+      first_z_re   <= z_re;
+      first_z_im   <= z_im;
+      first_odd_re <= odd_re;
+      first_odd_im <= odd_im;
+    end
+
+    always_ff @(posedge clk) begin
+      second_z_re   <= z_re;
+      second_z_im   <= z_im;
+      second_odd_re <= odd_re;
+      second_odd_im <= odd_im;
+    end
+
+    // Lanes of half 0 take the second half from the elements, lanes of
+    // half 1 from its register.
+    for (genvar n1 = 0; n1 < 8; n1++) begin : g_n1
+      localparam int E = n1 % 4;
+
+      if (n1 < 4) begin : g_first
+        assign u0_re[n1]      = first_z_re[E];
+        assign u0_im[n1]      = first_z_im[E];
+        assign u1_re[n1]      = (n1 % 2 == 1) ? first_odd_re[E >> 1] : first_z_re[E];
+        assign u1_im[n1]      = (n1 % 2 == 1) ? first_odd_im[E >> 1] : first_z_im[E];
+        assign held_u0_re[n1] = u0_re[n1];
+        assign held_u0_im[n1] = u0_im[n1];
+        assign held_u1_re[n1] = u1_re[n1];
+        assign held_u1_im[n1] = u1_im[n1];
+      end else begin : g_second
+        assign u0_re[n1]      = z_re[E];
+        assign u0_im[n1]      = z_im[E];
+        assign u1_re[n1]      = (n1 % 2 == 1) ? odd_re[E >> 1] : z_re[E];
+        assign u1_im[n1]      = (n1 % 2 == 1) ? odd_im[E >> 1] : z_im[E];
+        assign held_u0_re[n1] = second_z_re[E];
+        assign held_u0_im[n1] = second_z_im[E];
+        assign held_u1_re[n1] = (n1 % 2 == 1) ? second_odd_re[E >> 1] : second_z_re[E];
+        assign held_u1_im[n1] = (n1 % 2 == 1) ? second_odd_im[E >> 1] : second_z_im[E];
+      end
+    end
+
+  end
+
+  // ------------------------------------------------------------------
+  // H0 and H1 of each lane
   // ------------------------------------------------------------------
   // Lane k is beam lane i = k (LANES = 8) or 4 half + k (LANES = 4), so
-  // e = k & 1 and i' = i >> 1, and H = sum over r of j^(i' r) u[r].
+  // e = k & 1 and i' = i >> 1, and H = sum over r of j^(i' r) u[r]. At
+  // LANES = 4 each row is one of two fixed turns of one of two sources,
+  // chosen by a registered copy of the half.
   for (genvar k = 0; k < LANES; k++) begin : g_lane
 
-    localparam int E        = k & 1;
-    localparam int STEP_LOW = (k >> 1) & 1;
+    localparam int E     = k & 1;
+    localparam int STEP0 = k >> 1;
+    localparam int STEP1 = (LANES == 8) ? (k >> 1) : (k >> 1) + 2;
 
-    logic              negate;
-    logic [1:0]        step;
+    logic [1:0][1:0]     half;
     logic [SUM_BITS-1:0] half_sum_re [2];
     logic [SUM_BITS-1:0] half_carry_re [2];
     logic [SUM_BITS-1:0] half_sum_im [2];
     logic [SUM_BITS-1:0] half_carry_im [2];
 
-    assign negate = (LANES == 8) ? 1'((k >> 2) & 1) : half;
-    assign step   = {negate, 1'(STEP_LOW)};
+    // One copy of the half for each part of each half sum
+    if (LANES == 4) begin : g_phase
+      (* keep *) always_ff @(posedge clk) begin
+        half <= {4{half_next}};
+      end
+    end else begin : g_single
+      assign half = '0;
+    end
 
     for (genvar s = 0; s < 2; s++) begin : g_half
 
-      logic [3:0][17:0] u_re;
-      logic [3:0][17:0] u_im;
       logic [4:0][SUM_BITS-1:0] rows_re;
       logic [4:0][SUM_BITS-1:0] rows_im;
+      logic [SUM_BITS-1:0]      correction0_re;
+      logic [SUM_BITS-1:0]      correction0_im;
+      logic [SUM_BITS-1:0]      correction1_re;
+      logic [SUM_BITS-1:0]      correction1_im;
 
-      // Odd lanes take u of an odd n1 = 4 s + r from the element's R45
-      // output (odd_re[n1 >> 1]), and of an even n1 from z, which their
-      // rotation turns by j^(n1 >> 1) as well.
-      for (genvar r = 0; r < 4; r++) begin : g_input
-        localparam int N1 = 4 * s + r;
-
-        if (E == 1 && N1 % 2 == 1) begin : g_odd
-          assign u_re[r] = odd_re[N1 >> 1];
-          assign u_im[r] = odd_im[N1 >> 1];
-        end else begin : g_z
-          assign u_re[r] = z_re[N1];
-          assign u_im[r] = z_im[N1];
-        end
-      end
-
-      function automatic logic [1:0] extra_turn(input int r);
-        return (E == 1 && r % 2 == 0) ? 2'((4 * s + r) >> 1) : 2'd0;
+      // Turn q = i' r plus, for an odd lane and an even n1, n1 >> 1
+      function automatic int turn(input int step, input int r);
+        return step * r + ((E == 1 && r % 2 == 0) ? ((4 * s + r) >> 1) : 0);
       endfunction
 
-      // j^(i' r) u[r] for r = 0 to 3: the power j^q with q = i' r mod 4,
-      // and the extra turn of an odd lane, takes (re, im) to (re, im),
-      // (-im, re), (-re, -im) or (im, -re).
       always_comb begin
-        rows_re[4] = TERM_CORRECTION;
-        rows_im[4] = TERM_CORRECTION;
+        correction0_re = TERM_CORRECTION;
+        correction0_im = TERM_CORRECTION;
+        correction1_re = TERM_CORRECTION;
+        correction1_im = TERM_CORRECTION;
         for (int r = 0; r < 4; r++) begin
-          logic [1:0] q;
-          q = 2'(int'(step) * r) + extra_turn(r);
-          case (q)
-            2'd0: begin
-              rows_re[r] = term_row(u_re[r], 1'b0);
-              rows_im[r] = term_row(u_im[r], 1'b0);
-            end
-            2'd1: begin
-              rows_re[r] = term_row(u_im[r], 1'b1);
-              rows_im[r] = term_row(u_re[r], 1'b0);
-            end
-            2'd2: begin
-              rows_re[r] = term_row(u_re[r], 1'b1);
-              rows_im[r] = term_row(u_im[r], 1'b1);
-            end
-            default: begin
-              rows_re[r] = term_row(u_im[r], 1'b0);
-              rows_im[r] = term_row(u_re[r], 1'b1);
-            end
-          endcase
-          rows_re[4] = rows_re[4] + SUM_BITS'(q == 2'd1 || q == 2'd2);
-          rows_im[4] = rows_im[4] + SUM_BITS'(q == 2'd2 || q == 2'd3);
+          correction0_re = correction0_re + turned_correction(turn(STEP0, r), 1'b0);
+          correction0_im = correction0_im + turned_correction(turn(STEP0, r), 1'b1);
+          correction1_re = correction1_re + turned_correction(turn(STEP1, r), 1'b0);
+          correction1_im = correction1_im + turned_correction(turn(STEP1, r), 1'b1);
         end
       end
+
+      for (genvar r = 0; r < 4; r++) begin : g_row
+        localparam int N1 = 4 * s + r;
+
+        logic [17:0] now_re;
+        logic [17:0] now_im;
+        logic [17:0] held_re;
+        logic [17:0] held_im;
+
+        assign now_re  = (E == 1) ? u1_re[N1] : u0_re[N1];
+        assign now_im  = (E == 1) ? u1_im[N1] : u0_im[N1];
+        assign held_re = (E == 1) ? held_u1_re[N1] : held_u0_re[N1];
+        assign held_im = (E == 1) ? held_u1_im[N1] : held_u0_im[N1];
+
+        assign rows_re[r] = half[s][0] ? turned_row(held_re, held_im, turn(STEP1, r), 1'b0)
+                                    : turned_row(now_re, now_im, turn(STEP0, r), 1'b0);
+        assign rows_im[r] = half[s][1] ? turned_row(held_re, held_im, turn(STEP1, r), 1'b1)
+                                    : turned_row(now_re, now_im, turn(STEP0, r), 1'b1);
+      end
+
+      assign rows_re[4] = half[s][0] ? correction1_re : correction0_re;
+      assign rows_im[4] = half[s][1] ? correction1_im : correction0_im;
 
       anemone_pmi_proj_compressor #(
         .ROWS (5),

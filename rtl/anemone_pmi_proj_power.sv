@@ -8,6 +8,7 @@ module anemone_pmi_proj_power
   input  logic                   clk,
   input  logic                   datapath_clk,
   input  logic                   rst,
+  input  logic                   scan_en,
   input  logic [LANES-1:0][19:0] h0_re,
   input  logic [LANES-1:0][19:0] h0_im,
   input  logic [LANES-1:0][19:0] h1_re,
@@ -15,6 +16,7 @@ module anemone_pmi_proj_power
   input  logic                   pair_valid,
   input  logic                   pair_first,
   input  logic                   pair_last,
+  input  logic                   pair_half,
   input  logic [7:0]             block_beam,
   output logic                   power_valid,
   output logic [7:0]             power_beam,
@@ -331,43 +333,96 @@ module anemone_pmi_proj_power
   // Stage 11: sum over the eight pairs of a block
   // ------------------------------------------------------------------
   // The first pair loads its power after the adder, so that the add
-  // takes the accumulator straight from its register.
+  // takes the running sum straight from its register. At LANES = 4 the
+  // two halves of a block alternate, so each lane keeps two sums, and
+  // the one that the add takes is the sum of the same half two cycles
+  // earlier.
   logic [LANES-1:0][42:0] total;
-  logic [LANES-1:0][42:0] accumulator;
+  logic [LANES-1:0][42:0] sum_now;
+  logic [LANES-1:0][42:0] sum_prior;
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
-      total[k] = accumulator[k] + 43'(pair_power[k]);
+      total[k] = sum_prior[k] + 43'(pair_power[k]);
     end
   end
 
   always_ff @(posedge datapath_clk) begin
     for (int k = 0; k < LANES; k++) begin
-      accumulator[k] <= pair_first ? 43'(pair_power[k]) : total[k];
+      sum_now[k] <= pair_first ? 43'(pair_power[k]) : total[k];
     end
+  end
+
+  if (LANES == 4) begin : g_two_sums
+    always_ff @(posedge datapath_clk) begin
+      sum_prior <= sum_now;
+    end
+  end else begin : g_one_sum
+    assign sum_prior = sum_now;
   end
 
   // ------------------------------------------------------------------
   // Power words, one beam per cycle in beam order
   // ------------------------------------------------------------------
-  // Entry 0 of the shift register is the output word.
-  localparam int COUNT_BITS = (LANES > 4) ? 3 : 2;
+  // Entry 0 of the word buffer is the output word, and the block's eight
+  // words leave in consecutive cycles. At LANES = 4 the half 0 sums load
+  // entries 0 to 3 a cycle before the half 1 sums are done. The buffer
+  // shifts in that cycle, so the half 1 sums load entries 3 to 6 and
+  // seven entries suffice.
+  localparam int ENTRIES = (LANES == 8) ? 8 : 7;
 
-  logic [LANES-1:0][42:0]  shift_value;
-  logic [COUNT_BITS-1:0]   remaining;
-  logic                    load;
-  logic                    shift;
+  logic [ENTRIES-1:0][42:0] buffer;
+  logic [2:0]               remaining;
+  logic                     load_first;
+  logic                     load_second;
+  logic                     buffer_enable;
+  logic                     buffer_clk;
 
-  assign load  = pair_valid && pair_last;
-  assign shift = (remaining != 0);
+  assign load_first    = pair_valid && pair_last && !pair_half;
+  assign load_second   = pair_valid && pair_last && pair_half && (LANES == 4);
+  assign buffer_enable = load_first || load_second || power_valid;
+
+  anemone_pmi_clock_gate u_buffer_gate (
+    .clk      (clk),
+    .enable   (buffer_enable),
+    .scan_en  (scan_en),
+    .gated_clk(buffer_clk)
+  );
+
+  if (LANES == 8) begin : g_eight_words
+
+    always_ff @(posedge buffer_clk) begin
+      for (int k = 0; k < 8; k++) begin
+        buffer[k] <= load_first ? total[k] : buffer[(k + 1) % 8];
+      end
+    end
+
+  end else begin : g_seven_words
+
+    always_ff @(posedge buffer_clk) begin
+      for (int k = 0; k < 3; k++) begin
+        buffer[k] <= load_first ? total[k] : buffer[k + 1];
+      end
+      if (load_first) begin
+        buffer[3] <= total[3];
+      end else if (load_second) begin
+        buffer[3] <= total[0];
+      end else begin
+        buffer[3] <= buffer[4];
+      end
+      for (int k = 4; k < 6; k++) begin
+        buffer[k] <= load_second ? total[k - 3] : buffer[k + 1];
+      end
+      buffer[6] <= total[3];
+    end
+
+  end
 
   always_ff @(posedge clk) begin
-    if (load) begin
-      shift_value <= total;
-      power_beam  <= block_beam;
-    end else if (shift) begin
-      shift_value <= shift_value >> 43;
-      power_beam  <= power_beam + 1'b1;
+    if (load_first) begin
+      power_beam <= block_beam;
+    end else if (power_valid) begin
+      power_beam <= power_beam + 1'b1;
     end
   end
 
@@ -375,15 +430,15 @@ module anemone_pmi_proj_power
     if (rst) begin
       power_valid <= 1'b0;
       remaining   <= '0;
-    end else if (load) begin
+    end else if (load_first) begin
       power_valid <= 1'b1;
-      remaining   <= COUNT_BITS'(LANES - 1);
+      remaining   <= 3'd7;
     end else begin
-      power_valid <= shift;
-      remaining   <= shift ? remaining - 1'b1 : remaining;
+      power_valid <= (remaining != 0);
+      remaining   <= remaining - 3'(remaining != 0);
     end
   end
 
-  assign power_value = shift_value[0];
+  assign power_value = buffer[0];
 
 endmodule

@@ -139,10 +139,14 @@ def project_subband(estimates):
 
 
 def transform_order(lanes):
-    # Per transform cycle: pair and the beams of its lanes
+    # Per transform cycle: pair and the beams of its lanes. At 8 lanes a
+    # block of 8 beams takes the pairs in order; at 4 lanes each pair
+    # takes beams 0 to 3 and then 4 to 7 of the block in consecutive cycles.
     order = []
+    halves = PAIRS // lanes
     for cycle in range(2048 // lanes):
-        block = cycle // PAIRS
-        pair = cycle % PAIRS
-        order.append((pair, list(range(block * lanes, block * lanes + lanes))))
+        block, step = divmod(cycle, PAIRS * halves)
+        pair, half = divmod(step, halves)
+        first = PAIRS * block + lanes * half
+        order.append((pair, list(range(first, first + lanes))))
     return order

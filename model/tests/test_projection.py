@@ -90,16 +90,27 @@ def test_word_widths_at_full_scale():
 def test_transform_order(lanes):
     order = transform_order(lanes)
     assert len(order) == 2048 // lanes
-    beams = []
+    seen = {}
     for cycle, (pair, lane_beams) in enumerate(order):
-        assert pair == cycle % 8
-        if pair == 0:
-            beams.extend(lane_beams)
-        for lane, b in enumerate(lane_beams):
-            assert b == lane_beams[0] + lane
-            l, m = beam_lm(b)
-            assert beam_lm(lane_beams[0])[1] == m
-    assert beams == list(range(256))
+        block = cycle // 16 if lanes == 4 else cycle // 8
+        assert lane_beams == list(range(lane_beams[0], lane_beams[0] + lanes))
+        assert lane_beams[0] // 8 == block
+        assert len({beam_lm(b)[1] for b in lane_beams}) == 1
+        seen.setdefault(lane_beams[0], []).append(pair)
+    # Every group of lanes takes the eight pairs once, in order
+    assert sorted(seen) == list(range(0, 256, lanes))
+    assert all(pairs == list(range(8)) for pairs in seen.values())
+
+
+def test_transform_order_shares_pretwiddles():
+    # At 4 lanes the two halves of a pair follow each other, so one set
+    # of pre-twiddle values z[0..7] serves both lane cycles.
+    order = transform_order(4)
+    assert order[:4] == [(0, [0, 1, 2, 3]), (0, [4, 5, 6, 7]), (1, [0, 1, 2, 3]), (1, [4, 5, 6, 7])]
+    for cycle in range(0, len(order), 2):
+        (pair0, beams0), (pair1, beams1) = order[cycle], order[cycle + 1]
+        assert pair0 == pair1 and beams1[0] == beams0[0] + 4
+    assert transform_order(8)[:2] == [(0, list(range(8))), (1, list(range(8)))]
 
 
 def literal_half_sums(estimates, rx, pol, b):

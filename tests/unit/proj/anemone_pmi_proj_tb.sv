@@ -71,6 +71,7 @@ module anemone_pmi_proj_tb;
   logic [63:0] operands   [MAX_SUBBANDS * 64];
   logic [42:0] powers     [MAX_SUBBANDS * 256];
   logic [79:0] lanes      [MAX_SUBBANDS * 2048];
+  logic [11:0] order      [LANE_CYCLES];
   int          subbands;
   int          latency;
   int          start [MAX_SUBBANDS];
@@ -94,6 +95,7 @@ module anemone_pmi_proj_tb;
     $readmemh({cases, "/operands.hex"}, operands);
     $readmemh({cases, "/power.hex"}, powers);
     $readmemh({cases, "/lanes.hex"}, lanes);
+    $readmemh($sformatf("%s/order%0d.hex", cases, LANES), order);
     subbands = count_file[0];
 
     // Back to back, except a gap before the fourth subband
@@ -132,8 +134,13 @@ module anemone_pmi_proj_tb;
   // ------------------------------------------------------------------
   // Checks: values, order, counts and the output window
   // ------------------------------------------------------------------
+  // The lanes follow the model's transform order. The power words of a
+  // block of eight beams leave in eight consecutive cycles, and blocks
+  // follow each other every 64 / LANES cycles, which is the rate that
+  // the accumulators and the tracking filter are built for.
   int power_subband = 0;
   int power_next    = 0;
+  int power_first   = 0;
   int lane_subband  = 0;
   int lane_next     = 0;
 
@@ -162,8 +169,15 @@ module anemone_pmi_proj_tb;
   always @(negedge clk) begin
     if (!rst && power_valid) begin
       check_window("power", power_subband);
+      if (power_next == 0) begin
+        power_first = cycle;
+      end
       if (power_beam != 8'(power_next)) begin
         $display("ERROR power beam %0d, expected %0d (subband %0d)", power_beam, power_next, power_subband);
+        errors++;
+      end else if (cycle != power_first + (power_next / 8) * (64 / LANES) + power_next % 8) begin
+        $display("ERROR power of beam %0d subband %0d at cycle %0d, expected %0d", power_next, power_subband,
+                 cycle, power_first + (power_next / 8) * (64 / LANES) + power_next % 8);
         errors++;
       end else if (power_value !== powers[256 * power_subband + power_next]) begin
         $display("ERROR power of beam %0d subband %0d: %0d, expected %0d", power_next, power_subband,
@@ -178,22 +192,22 @@ module anemone_pmi_proj_tb;
     end
 
     if (!rst && lane_valid) begin
-      int block;
+      int beam;
       int pair;
       check_window("lanes", lane_subband);
-      block = lane_next / 8;
-      pair  = lane_next % 8;
-      if (lane_beam != 8'(block * LANES) || lane_pair != 3'(pair)) begin
-        $display("ERROR lane beam %0d pair %0d, expected %0d and %0d", lane_beam, lane_pair, block * LANES, pair);
+      beam = int'(order[lane_next][7:0]);
+      pair = int'(order[lane_next][10:8]);
+      if (lane_beam != 8'(beam) || lane_pair != 3'(pair)) begin
+        $display("ERROR lane beam %0d pair %0d, expected %0d and %0d", lane_beam, lane_pair, beam, pair);
         errors++;
       end else begin
         for (int k = 0; k < LANES; k++) begin
           logic [79:0] expected;
-          expected = lanes[(256 * lane_subband + block * LANES + k) * 8 + pair];
+          expected = lanes[(256 * lane_subband + beam + k) * 8 + pair];
           if (lane_h0_re[k] !== field(expected, 0) || lane_h0_im[k] !== field(expected, 1) ||
               lane_h1_re[k] !== field(expected, 2) || lane_h1_im[k] !== field(expected, 3)) begin
             $display("ERROR half sums of beam %0d pair %0d subband %0d: %0d %0d %0d %0d, expected %0d %0d %0d %0d",
-                     block * LANES + k, pair, lane_subband,
+                     beam + k, pair, lane_subband,
                      $signed(lane_h0_re[k]), $signed(lane_h0_im[k]), $signed(lane_h1_re[k]), $signed(lane_h1_im[k]),
                      $signed(field(expected, 0)), $signed(field(expected, 1)),
                      $signed(field(expected, 2)), $signed(field(expected, 3)));

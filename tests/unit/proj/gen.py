@@ -106,6 +106,11 @@ def main():
                 (h0_re, h0_im), (h1_re, h1_im) = result["half"][(beam, pair >> 1, pair & 1)]
                 lanes.append(to_hex(h0_re, 20) + to_hex(h0_im, 20) + to_hex(h1_re, 20) + to_hex(h1_im, 20))
 
+    # Lane order of each lane count: pair and the beam of lane 0 per cycle
+    for lane_count in (4, 8):
+        order = [MARK] + [to_hex(pair << 8 | beams[0], 12) for pair, beams in projection.transform_order(lane_count)]
+        (out / f"order{lane_count}.hex").write_text("\n".join(order) + "\n")
+
     (out / "operands.hex").write_text("\n".join(operands) + "\n")
     (out / "power.hex").write_text("\n".join(powers) + "\n")
     (out / "lanes.hex").write_text("\n".join(lanes) + "\n")
