@@ -27,7 +27,7 @@ module cap_cov_tb;
   logic [35:0]        slot_maps  [MAX_SUBBANDS];
   logic [255:0]       slot_words [MAX_SUBBANDS * 12];
   logic [63:0]        entries    [MAX_SUBBANDS * 68];
-  logic [LANES*80-1:0] lanes     [MAX_SUBBANDS * CYCLES];
+  logic [LANES*80+11:0] lanes    [MAX_SUBBANDS * CYCLES];
   int                 count;
   int                 reset_subband = -1;
   int                 reset_cycle = -1;
@@ -208,12 +208,12 @@ module cap_cov_tb;
       end
       if (offset >= 64 + int'(subbands[n][7:0]) && offset < 64 + int'(subbands[n][7:0]) + CYCLES) begin
         int index;
-        logic [LANES*80-1:0] line;
+        logic [LANES*80+11:0] line;
         index = offset - 64 - int'(subbands[n][7:0]);
         line  = lanes[n * CYCLES + index];
         lane_valid <= 1'b1;
-        lane_beam  <= 8'((index / 8) * LANES);
-        lane_pair  <= 3'(index % 8);
+        lane_beam  <= line[LANES * 80 +: 8];
+        lane_pair  <= line[LANES * 80 + 8 +: 3];
         for (int i = 0; i < LANES; i++) begin
           lane_h0_re[i] <= line[80 * i +: 20];
           lane_h0_im[i] <= line[80 * i + 20 +: 20];

@@ -53,16 +53,17 @@ def random_lanes(rng, extreme):
 
 
 def lane_lines(result):
+    # Half sums of every lane, then the pair and the beam of lane 0 on top
     lines = []
     for pair, beams in projection.transform_order(LANES):
         rx, pol = pair >> 1, pair & 1
-        word = 0
+        word = (pair << 8 | beams[0]) << (80 * LANES)
         for lane, beam in enumerate(beams):
             (h0_re, h0_im), (h1_re, h1_im) = result["half"][(beam, rx, pol)]
             field = (mask(h0_re, 20) | mask(h0_im, 20) << 20
                      | mask(h1_re, 20) << 40 | mask(h1_im, 20) << 60)
             word |= field << (80 * lane)
-        lines.append(f"{word:0{LANES * 20}x}")
+        lines.append(f"{word:0{LANES * 20 + 3}x}")
     return lines
 
 
@@ -183,9 +184,14 @@ def main():
 
     # The next subband drains a block of slots while the covariance
     # engine waits for a word: (block, latency) puts the drain three
-    # cycles ahead of each read request of the subband before it.
+    # cycles ahead of each read request of the subband before it. The
+    # drain of block B starts 64 + latency + (64 / LANES) B + 64 / LANES - 1
+    # cycles after the subband's start, and the reads of the subband
+    # before it start near 40, 52, 76, 100, 124, 160, 168, 192, 216 and
+    # 240 cycles after that start.
     records = []
-    targets = [(0, 2), (0, 2), (2, 9), (5, 9), (10, 5), (11, 5), (14, 5), (17, 5), (20, 5)]
+    targets = {8: [(0, 2), (0, 2), (2, 9), (5, 9), (10, 5), (11, 5), (14, 5), (17, 5), (20, 5)],
+               4: [(0, 2), (0, 2), (1, 2), (2, 10), (4, 14), (5, 6), (6, 14), (8, 6), (9, 14)]}[LANES]
     for subband, (block, latency) in enumerate(targets):
         t, m = block & 3, block >> 2
         track_a, track_b = tracks(0, beam(t, m), beam(t + 12, m), rng)
