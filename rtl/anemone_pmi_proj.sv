@@ -33,7 +33,7 @@ module anemone_pmi_proj
   localparam int COUNT_BITS  = (LANES > 4) ? 8 : 9;
   localparam int ELEMENTS    = LANES;
   localparam int LANE_STAGE  = (LANES == 8) ? 7 : 8;
-  localparam int STAGES      = LANE_STAGE + 3;
+  localparam int STAGES      = LANE_STAGE + 2;
   localparam int START_INDEX = (LANES == 8) ? 56 : 55;
 
   // ------------------------------------------------------------------

@@ -220,44 +220,188 @@ module anemone_pmi_proj_element #(
 
   localparam int SLOTS = slot_count();
 
-  // Digits and corrections of each row, re from (C, -S) and im from (S, C)
-  typedef digit_t [ROWS-1:0][SLOTS-1:0] z_digits_t;
-  typedef logic [ROWS-1:0][SUM_BITS-1:0] z_corrections_t;
+  // ------------------------------------------------------------------
+  // Digits of the rows placed in slots
+  // ------------------------------------------------------------------
+  // Row digits come from (C, -S) for re and (S, C) for im, the first
+  // from xr and the second from xi. A digit equal to one that another
+  // row already has in some slot takes that slot, and any other digit
+  // prefers a slot whose digits share its source and position, so that
+  // each slot chooses among few distinct terms.
+  typedef struct packed {
+    logic   source;
+    digit_t digit;
+  } z_digit_t;
 
-  function automatic z_digits_t z_digits(input logic imaginary);
-    z_digits_t digits;
-    int        k;
-    for (int row = 0; row < ROWS; row++) begin
-      k = row_k(row);
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        digits[row][slot] = imaginary ? pair_digit(sine(k), cosine(k), slot) : pair_digit(cosine(k), -sine(k), slot);
-      end
-    end
-    return digits;
+  typedef z_digit_t [ROWS-1:0][SLOTS-1:0] z_table_t;
+
+  function automatic z_digit_t row_digit(input int row, input logic imaginary, input int index);
+    int       k;
+    int       k0;
+    int       k1;
+    z_digit_t result;
+    k             = row_k(row);
+    k0            = imaginary ? sine(k) : cosine(k);
+    k1            = imaginary ? cosine(k) : -sine(k);
+    result.source = (index >= csd_count(k0));
+    result.digit  = pair_digit(k0, k1, index);
+    return result;
   endfunction
 
-  function automatic z_corrections_t z_corrections(input logic imaginary);
-    z_corrections_t corrections;
-    z_digits_t      digits;
-    digits = z_digits(imaginary);
-    for (int row = 0; row < ROWS; row++) begin
-      corrections[row] = '0;
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        corrections[row] = corrections[row] + digit_correction(18, digits[row][slot]);
-      end
-    end
-    return corrections;
+  function automatic int row_digits(input int row);
+    return csd_count(cosine(row_k(row))) + csd_count(sine(row_k(row)));
   endfunction
 
-  // Slots below this take xr, the others xi
-  function automatic logic [ROWS-1:0][4:0] z_first(input logic imaginary);
-    logic [ROWS-1:0][4:0] first;
-    int                   k;
-    for (int row = 0; row < ROWS; row++) begin
-      k = row_k(row);
-      first[row] = 5'(csd_count(imaginary ? sine(k) : cosine(k)));
+  function automatic z_table_t z_table(input logic imaginary);
+    z_table_t         placement;
+    logic [ROWS-1:0]  placed;
+    logic [SLOTS-1:0] used;
+    logic [SLOTS-1:0] done;
+    z_digit_t         wanted;
+    int               row;
+    int               most;
+    int               found;
+    int               score;
+    int               best_score;
+    placement = '0;
+    placed    = '0;
+    for (int pass = 0; pass < ROWS; pass++) begin
+      row  = 0;
+      most = -1;
+      for (int candidate = 0; candidate < ROWS; candidate++) begin
+        if (!placed[candidate] && row_digits(candidate) > most) begin
+          row  = candidate;
+          most = row_digits(candidate);
+        end
+      end
+      used = '0;
+      done = '0;
+      for (int index = 0; index < SLOTS; index++) begin
+        wanted = row_digit(row, imaginary, index);
+        found  = -1;
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          for (int other = 0; other < ROWS; other++) begin
+            if (found < 0 && wanted.digit.present && !used[slot] && placed[other]
+                && placement[other][slot] == wanted) begin
+              found = slot;
+            end
+          end
+        end
+        if (found >= 0) begin
+          placement[row][found] = wanted;
+          used[found]           = 1'b1;
+          done[index]           = 1'b1;
+        end
+      end
+      for (int index = 0; index < SLOTS; index++) begin
+        wanted = row_digit(row, imaginary, index);
+        if (wanted.digit.present && !done[index]) begin
+          found      = -1;
+          best_score = 3;
+          for (int slot = 0; slot < SLOTS; slot++) begin
+            score = 2;
+            for (int other = 0; other < ROWS; other++) begin
+              if (placed[other] && placement[other][slot].digit.present
+                  && placement[other][slot].source == wanted.source) begin
+                if (placement[other][slot].digit.position == wanted.digit.position) begin
+                  score = 0;
+                end else if (score > 1) begin
+                  score = 1;
+                end
+              end
+            end
+            if (!used[slot] && score < best_score) begin
+              found      = slot;
+              best_score = score;
+            end
+          end
+          placement[row][found] = wanted;
+          used[found]           = 1'b1;
+        end
+      end
+      placed[row] = 1'b1;
+    end
+    return placement;
+  endfunction
+
+  // Distinct terms of each slot, and the select bit of each (slot, term)
+  // in one vector, in which slot s starts at option_offset(s)
+  function automatic bit first_of_kind(input z_table_t placement, input int row, input int slot);
+    bit first;
+    first = placement[row][slot].digit.present;
+    for (int prior = 0; prior < row; prior++) begin
+      first = first && (placement[prior][slot] != placement[row][slot]);
     end
     return first;
+  endfunction
+
+  function automatic int option_of(input z_table_t placement, input int row, input int slot);
+    int first;
+    int option;
+    first = row;
+    for (int prior = row - 1; prior >= 0; prior--) begin
+      if (placement[prior][slot] == placement[row][slot]) begin
+        first = prior;
+      end
+    end
+    option = 0;
+    for (int prior = 0; prior < first; prior++) begin
+      option += int'(first_of_kind(placement, prior, slot));
+    end
+    return placement[row][slot].digit.present ? option : -1;
+  endfunction
+
+  function automatic int option_count(input z_table_t placement, input int slot);
+    int count;
+    count = 0;
+    for (int row = 0; row < ROWS; row++) begin
+      count = (option_of(placement, row, slot) + 1 > count) ? option_of(placement, row, slot) + 1 : count;
+    end
+    return count;
+  endfunction
+
+  function automatic int option_offset(input z_table_t placement, input int slot);
+    int offset;
+    offset = 0;
+    for (int prior = 0; prior < slot; prior++) begin
+      offset += option_count(placement, prior);
+    end
+    return offset;
+  endfunction
+
+  function automatic logic [SUM_BITS-1:0] row_correction(input z_table_t placement, input int row);
+    logic [SUM_BITS-1:0] correction;
+    correction = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      correction = correction + digit_correction(18, placement[row][slot].digit);
+    end
+    return correction;
+  endfunction
+
+  typedef logic [PHASES-1:0][SLOTS*ROWS-1:0] option_select_t;
+  typedef logic [ROWS-1:0][SUM_BITS-1:0]     row_corrections_t;
+
+  function automatic option_select_t phase_options(input z_table_t placement);
+    option_select_t options;
+    int             row;
+    options = '0;
+    for (int phase = 0; phase < PHASES; phase++) begin
+      row = phase_row(phase);
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (placement[row][slot].digit.present) begin
+          options[phase][option_offset(placement, slot) + option_of(placement, row, slot)] = 1'b1;
+        end
+      end
+    end
+    return options;
+  endfunction
+
+  function automatic row_corrections_t corrections(input z_table_t placement);
+    row_corrections_t result;
+    for (int row = 0; row < ROWS; row++) begin
+      result[row] = row_correction(placement, row);
+    end
+    return result;
   endfunction
 
   // Quarter turns of T(k) for the rows of an element whose k are all
@@ -599,55 +743,78 @@ module anemone_pmi_proj_element #(
   end else begin : g_twiddle
 
     // Stage 4: re = xr C - xi S and im = xr S + xi C for the k of the
-    // phase, as rows chosen by a one-hot row select, kept in carry-save
-    // form
-    localparam z_digits_t            RE_DIGITS      = z_digits(1'b0);
-    localparam z_digits_t            IM_DIGITS      = z_digits(1'b1);
-    localparam z_corrections_t       RE_CORRECTIONS = z_corrections(1'b0);
-    localparam z_corrections_t       IM_CORRECTIONS = z_corrections(1'b1);
-    localparam logic [ROWS-1:0][4:0] RE_FIRST       = z_first(1'b0);
-    localparam logic [ROWS-1:0][4:0] IM_FIRST       = z_first(1'b1);
-    localparam row_select_t          SELECTS        = row_selects();
+    // phase, as rows of digits kept in carry-save form. Each slot takes
+    // one of its distinct terms by a registered one-hot select, decoded
+    // from the phase a cycle ahead, so the rows see only an AND-OR
+    // behind a flip-flop of low fanout.
+    localparam z_table_t RE_TABLE   = z_table(1'b0);
+    localparam z_table_t IM_TABLE   = z_table(1'b1);
+    localparam int       RE_OPTIONS = option_offset(RE_TABLE, SLOTS);
+    localparam int       IM_OPTIONS = option_offset(IM_TABLE, SLOTS);
 
-    // Copies of the row select, each driving a group of slots of one
-    // part. The select is decoded from the phase a cycle ahead, so the
-    // rows see only an AND-OR behind a flip-flop.
-    localparam int T_GROUPS = 6;
+    localparam option_select_t   RE_SELECTS     = phase_options(RE_TABLE);
+    localparam option_select_t   IM_SELECTS     = phase_options(IM_TABLE);
+    localparam row_corrections_t RE_CORRECTIONS = corrections(RE_TABLE);
+    localparam row_corrections_t IM_CORRECTIONS = corrections(IM_TABLE);
+    localparam row_select_t      ROW_SELECTS    = row_selects();
 
-    logic [T_GROUPS-1:0][ROWS-1:0] select_re;
-    logic [T_GROUPS-1:0][ROWS-1:0] select_im;
+    logic [RE_OPTIONS-1:0] option_re;
+    logic [IM_OPTIONS-1:0] option_im;
+    logic [ROWS-1:0]       correction_re;
+    logic [ROWS-1:0]       correction_im;
 
     (* keep *) always_ff @(posedge clk) begin
-      select_re <= {T_GROUPS{SELECTS[phase[$clog2(PHASES)-1:0]]}};
-      select_im <= {T_GROUPS{SELECTS[phase[$clog2(PHASES)-1:0]]}};
+      option_re     <= RE_SELECTS[phase[$clog2(PHASES)-1:0]][RE_OPTIONS-1:0];
+      option_im     <= IM_SELECTS[phase[$clog2(PHASES)-1:0]][IM_OPTIONS-1:0];
+      correction_re <= ROW_SELECTS[phase[$clog2(PHASES)-1:0]];
+      correction_im <= ROW_SELECTS[phase[$clog2(PHASES)-1:0]];
     end
 
-    logic [SLOTS:0][SUM_BITS-1:0]           z_rows_re;
-    logic [SLOTS:0][SUM_BITS-1:0]           z_rows_im;
-    logic [ROWS-1:0][SLOTS:0][SUM_BITS-1:0] t_rows_re;
-    logic [ROWS-1:0][SLOTS:0][SUM_BITS-1:0] t_rows_im;
+    logic [SLOTS:0][SUM_BITS-1:0] z_rows_re;
+    logic [SLOTS:0][SUM_BITS-1:0] z_rows_im;
 
-    for (genvar row = 0; row < ROWS; row++) begin : g_row
-      for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
-        assign t_rows_re[row][slot] = digit_row((slot < RE_FIRST[row]) ? 19'(s3_x_re) : 19'(s3_x_im), 18,
-                                                RE_DIGITS[row][slot]);
-        assign t_rows_im[row][slot] = digit_row((slot < IM_FIRST[row]) ? 19'(s3_x_re) : 19'(s3_x_im), 18,
-                                                IM_DIGITS[row][slot]);
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+      localparam int RE_FIRST = option_offset(RE_TABLE, slot);
+      localparam int RE_COUNT = option_count(RE_TABLE, slot);
+      localparam int IM_FIRST = option_offset(IM_TABLE, slot);
+      localparam int IM_COUNT = option_count(IM_TABLE, slot);
+
+      logic [RE_COUNT-1:0][SUM_BITS-1:0] terms_re;
+      logic [IM_COUNT-1:0][SUM_BITS-1:0] terms_im;
+
+      for (genvar row = 0; row < ROWS; row++) begin : g_row
+        localparam z_digit_t RE_DIGIT = RE_TABLE[row][slot];
+        localparam z_digit_t IM_DIGIT = IM_TABLE[row][slot];
+
+        if (RE_DIGIT.digit.present && first_of_kind(RE_TABLE, row, slot)) begin : g_re
+          assign terms_re[option_of(RE_TABLE, row, slot)] =
+            digit_row(RE_DIGIT.source ? 19'(s3_x_im) : 19'(s3_x_re), 18, RE_DIGIT.digit);
+        end
+
+        if (IM_DIGIT.digit.present && first_of_kind(IM_TABLE, row, slot)) begin : g_im
+          assign terms_im[option_of(IM_TABLE, row, slot)] =
+            digit_row(IM_DIGIT.source ? 19'(s3_x_im) : 19'(s3_x_re), 18, IM_DIGIT.digit);
+        end
       end
-      assign t_rows_re[row][SLOTS] = RE_CORRECTIONS[row];
-      assign t_rows_im[row][SLOTS] = IM_CORRECTIONS[row];
-    end
-
-    for (genvar slot = 0; slot <= SLOTS; slot++) begin : g_select
-      localparam int GROUP = slot * T_GROUPS / (SLOTS + 1);
 
       always_comb begin
         z_rows_re[slot] = '0;
         z_rows_im[slot] = '0;
-        for (int row = 0; row < ROWS; row++) begin
-          z_rows_re[slot] = z_rows_re[slot] | (t_rows_re[row][slot] & {SUM_BITS{select_re[GROUP][row]}});
-          z_rows_im[slot] = z_rows_im[slot] | (t_rows_im[row][slot] & {SUM_BITS{select_im[GROUP][row]}});
+        for (int option = 0; option < RE_COUNT; option++) begin
+          z_rows_re[slot] = z_rows_re[slot] | (terms_re[option] & {SUM_BITS{option_re[RE_FIRST + option]}});
         end
+        for (int option = 0; option < IM_COUNT; option++) begin
+          z_rows_im[slot] = z_rows_im[slot] | (terms_im[option] & {SUM_BITS{option_im[IM_FIRST + option]}});
+        end
+      end
+    end
+
+    always_comb begin
+      z_rows_re[SLOTS] = '0;
+      z_rows_im[SLOTS] = '0;
+      for (int row = 0; row < ROWS; row++) begin
+        z_rows_re[SLOTS] = z_rows_re[SLOTS] | (RE_CORRECTIONS[row] & {SUM_BITS{correction_re[row]}});
+        z_rows_im[SLOTS] = z_rows_im[SLOTS] | (IM_CORRECTIONS[row] & {SUM_BITS{correction_im[row]}});
       end
     end
 

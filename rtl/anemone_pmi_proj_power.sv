@@ -23,10 +23,10 @@ module anemone_pmi_proj_power
   output logic [42:0]            power_value
 );
 
-  localparam int POWER_BITS = 41;
+  localparam int POWER_BITS = 43;
 
   // ------------------------------------------------------------------
-  // Stage 8: y = H0 + H1 of each lane
+  // Beam values y = H0 + H1 of each lane
   // ------------------------------------------------------------------
   // The beam values are added here rather than with the half sums, so
   // that the half sums fill their stage alone.
@@ -41,17 +41,18 @@ module anemone_pmi_proj_power
   end
 
   // ------------------------------------------------------------------
-  // Stage 9: yr^2 + yi^2 of each lane in carry-save form
+  // Squares yr^2 + yi^2 of each lane in carry-save form
   // ------------------------------------------------------------------
   // With y = u - 2^20 s, u = y[19:0] and s = y[20], the square is
   // u^2 + 2^40 s - 2^21 s u. Column c of u^2 holds u[c / 2] for even c
   // and u[i] u[k] for i < k, i + k + 1 = c. The negative term is
   // written as ~(s & u[i]) in column 21 + i, which leaves 2^21 - 2^41
-  // for each part. Sums are taken modulo 2^41, so the constants of the
-  // two parts come to one bit in column 22. No sign fans out to an
-  // inversion of the value before the squares. The bits of each column
-  // are packed into the lowest rows before the reduction, so that it
-  // adds no bits that are known to be zero.
+  // for each part. Sums are taken modulo 2^43, the width of the block
+  // sums, so the constants of the two parts come to one bit in column 22
+  // and one in column 42. No sign fans out to an inversion of the value
+  // before the squares. The bits of each column are packed into the
+  // lowest rows before the reduction, so that it adds no bits that are
+  // known to be zero.
   typedef struct packed {
     logic       present;
     logic       imaginary;
@@ -100,7 +101,7 @@ module anemone_pmi_proj_power
         found++;
       end
     end
-    if (column == 22) begin
+    if (column == 22 || column == 42) begin
       if (found == index) begin
         source = '{1'b1, 1'b0, CONSTANT, 5'd0, 5'd0};
       end
@@ -319,38 +320,31 @@ module anemone_pmi_proj_power
   end
 
   // ------------------------------------------------------------------
-  // Stage 10: |y|^2 of each lane, the add alone in its stage
+  // Sums over the eight pairs of a block
   // ------------------------------------------------------------------
-  logic [LANES-1:0][POWER_BITS-1:0] pair_power;
-
-  always_ff @(posedge datapath_clk) begin
-    for (int k = 0; k < LANES; k++) begin
-      pair_power[k] <= s9_sum[k] + s9_carry[k];
-    end
-  end
-
-  // ------------------------------------------------------------------
-  // Stage 11: sum over the eight pairs of a block
-  // ------------------------------------------------------------------
-  // The first pair loads its power after the adder, so that the add
-  // takes the running sum straight from its register. At LANES = 4 the
-  // two halves of a block alternate, so each lane keeps two sums, and
-  // the one that the add takes is the sum of the same half two cycles
-  // earlier.
+  // The pair's square in carry-save form and the running sum go through
+  // one row of full adders and one add. The first pair of a block adds
+  // to zero. At LANES = 4 the two halves of a block alternate, so each
+  // lane keeps two sums, and the add takes the sum of the same half two
+  // cycles earlier.
   logic [LANES-1:0][42:0] total;
   logic [LANES-1:0][42:0] sum_now;
   logic [LANES-1:0][42:0] sum_prior;
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
-      total[k] = sum_prior[k] + 43'(pair_power[k]);
+      logic [42:0] prior;
+      logic [42:0] row_sum;
+      logic [42:0] row_carry;
+      prior     = sum_prior[k] & {43{!pair_first}};
+      row_sum   = prior ^ s9_sum[k] ^ s9_carry[k];
+      row_carry = (prior & s9_sum[k]) | (prior & s9_carry[k]) | (s9_sum[k] & s9_carry[k]);
+      total[k]  = row_sum + {row_carry[41:0], 1'b0};
     end
   end
 
   always_ff @(posedge datapath_clk) begin
-    for (int k = 0; k < LANES; k++) begin
-      sum_now[k] <= pair_first ? 43'(pair_power[k]) : total[k];
-    end
+    sum_now <= total;
   end
 
   if (LANES == 4) begin : g_two_sums
