@@ -41,12 +41,14 @@ module anemone_pmi_proj
   // ------------------------------------------------------------------
   // At LANES = 8 a block is eight counts, one per pair. At LANES = 4 it
   // is sixteen, and each pair takes lanes 0 to 3 (half 0) and then
-  // lanes 4 to 7 (half 1) in consecutive counts. The element reading
-  // pair 7 of the first block in half 1 must see word 63, which is
-  // written 8 cycles after word 55 at LANES = 4 and 7 cycles after
-  // word 56 at LANES = 8. The file takes writes of the next subband
-  // only after the last read. Each element registers its own selects
-  // from the next count.
+  // lanes 4 to 7 (half 1) in consecutive counts. Reading starts two
+  // cycles after operand word 56 at LANES = 8, so pair 7 of the first
+  // block is read the cycle after word 63 is written. At LANES = 4 it
+  // starts a cycle earlier, because the lanes come a stage later, so
+  // the first lanes reach the capture in the same cycle at both lane
+  // counts, after the two cycles of setup that the capture needs. The
+  // file takes writes of the next subband only after the last read.
+  // Each element registers its own selects from the next count.
   logic                  running;
   logic [COUNT_BITS-1:0] count;
   logic [COUNT_BITS-1:0] count_next;
@@ -85,7 +87,7 @@ module anemone_pmi_proj
 
   // Stage tags: valid, then the transform count of the data
   logic                  tag_valid [1:STAGES];
-  logic [COUNT_BITS-1:0] tag_count [1:STAGES];
+  logic [COUNT_BITS-1:0] tag_count [1:STAGES-1];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -102,7 +104,7 @@ module anemone_pmi_proj
 
   always_ff @(posedge clk) begin
     tag_count[1] <= count;
-    for (int k = 2; k <= STAGES; k++) begin
+    for (int k = 2; k < STAGES; k++) begin
       tag_count[k] <= tag_count[k - 1];
     end
   end
@@ -264,11 +266,11 @@ module anemone_pmi_proj
     .h0_im       (lane_h0_im),
     .h1_re       (lane_h1_re),
     .h1_im       (lane_h1_im),
-    .pair_valid  (tag_valid[STAGES]),
-    .pair_first  (count_pair(tag_count[STAGES]) == 3'd0),
-    .pair_last   (count_pair(tag_count[STAGES]) == 3'd7),
-    .pair_half   (count_half(tag_count[STAGES])),
-    .block_beam  (block_beam(tag_count[STAGES])),
+    .next_valid  (tag_valid[STAGES - 1]),
+    .next_first  (count_pair(tag_count[STAGES - 1]) == 3'd0),
+    .next_last   (count_pair(tag_count[STAGES - 1]) == 3'd7),
+    .next_half   (count_half(tag_count[STAGES - 1])),
+    .next_beam   (block_beam(tag_count[STAGES - 1])),
     .power_valid (power_valid),
     .power_beam  (power_beam),
     .power_value (power_value)

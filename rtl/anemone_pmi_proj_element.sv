@@ -483,8 +483,10 @@ module anemone_pmi_proj_element #(
   // copy per column. Every select of the element is a register of its
   // own, kept through synthesis, because flat synthesis merges equal
   // registers and one merged copy then drives all the elements. A
-  // shared element's words are 8 half + pair.
+  // shared element's words are 8 half + pair. The selects are held
+  // inverted, so that the flip-flop's inverted output gives them true.
   logic [1:0][WORDS-1:0] read_select;
+  logic [1:0][WORDS-1:0] read_select_inverted;
   terms_t                terms_re;
   terms_t                terms_im;
   logic [3:0]            read_word;
@@ -492,11 +494,13 @@ module anemone_pmi_proj_element #(
   assign read_word = (SHARED != 0) ? {half_next, pair_next} : {1'b0, pair_next};
 
   (* keep *) always_ff @(posedge clk) begin
-    read_select[0] <= WORDS'(1) << read_word;
-    read_select[1] <= WORDS'(1) << read_word;
+    read_select_inverted[0] <= ~(WORDS'(1) << read_word);
+    read_select_inverted[1] <= ~(WORDS'(1) << read_word);
     terms_re       <= m_terms(m_next, 1'b0);
     terms_im       <= m_terms(m_next, 1'b1);
   end
+
+  assign read_select = ~read_select_inverted;
 
   // Word read, one-hot select
   logic [31:0] column0;
@@ -668,8 +672,8 @@ module anemone_pmi_proj_element #(
   logic [2:0]         phase;
   logic signed [17:0] s5_z_re;
   logic signed [17:0] s5_z_im;
-  logic signed [17:0] s6_z_re;
-  logic signed [17:0] s6_z_im;
+  logic signed [17:0] s6_z_inverted_re;
+  logic signed [17:0] s6_z_inverted_im;
 
   assign phase = {block_half & (SHARED != 0), block_t};
 
@@ -684,8 +688,8 @@ module anemone_pmi_proj_element #(
       s4_x_im <= s3_x_im;
       s5_z_re <= s4_x_re;
       s5_z_im <= s4_x_im;
-      s6_z_re <= s5_z_re;
-      s6_z_im <= s5_z_im;
+      s6_z_inverted_re <= ~s5_z_re;
+      s6_z_inverted_im <= ~s5_z_im;
     end
 
   end else if (N1 % 4 == 0) begin : g_eighth
@@ -736,8 +740,8 @@ module anemone_pmi_proj_element #(
         s5_z_re <= s4_in_re[17:0];
         s5_z_im <= s4_in_im[17:0];
       end
-      s6_z_re <= s5_z_re;
-      s6_z_im <= s5_z_im;
+      s6_z_inverted_re <= ~s5_z_re;
+      s6_z_inverted_im <= ~s5_z_im;
     end
 
   end else begin : g_twiddle
@@ -760,15 +764,20 @@ module anemone_pmi_proj_element #(
 
     logic [RE_OPTIONS-1:0] option_re;
     logic [IM_OPTIONS-1:0] option_im;
+    logic [RE_OPTIONS-1:0] option_inverted_re;
+    logic [IM_OPTIONS-1:0] option_inverted_im;
     logic [ROWS-1:0]       correction_re;
     logic [ROWS-1:0]       correction_im;
 
     (* keep *) always_ff @(posedge clk) begin
-      option_re     <= RE_SELECTS[phase[$clog2(PHASES)-1:0]][RE_OPTIONS-1:0];
-      option_im     <= IM_SELECTS[phase[$clog2(PHASES)-1:0]][IM_OPTIONS-1:0];
-      correction_re <= ROW_SELECTS[phase[$clog2(PHASES)-1:0]];
-      correction_im <= ROW_SELECTS[phase[$clog2(PHASES)-1:0]];
+      option_inverted_re <= ~RE_SELECTS[phase[$clog2(PHASES)-1:0]][RE_OPTIONS-1:0];
+      option_inverted_im <= ~IM_SELECTS[phase[$clog2(PHASES)-1:0]][IM_OPTIONS-1:0];
+      correction_re      <= ROW_SELECTS[phase[$clog2(PHASES)-1:0]];
+      correction_im      <= ROW_SELECTS[phase[$clog2(PHASES)-1:0]];
     end
+
+    assign option_re = ~option_inverted_re;
+    assign option_im = ~option_inverted_im;
 
     logic [SLOTS:0][SUM_BITS-1:0] z_rows_re;
     logic [SLOTS:0][SUM_BITS-1:0] z_rows_im;
@@ -877,8 +886,8 @@ module anemone_pmi_proj_element #(
     always_ff @(posedge clk) begin
       s5_z_re <= z_next_re;
       s5_z_im <= z_next_im;
-      s6_z_re <= s5_z_re;
-      s6_z_im <= s5_z_im;
+      s6_z_inverted_re <= ~s5_z_re;
+      s6_z_inverted_im <= ~s5_z_im;
     end
 
     if (N1 % 2 == 1) begin : g_odd
@@ -962,14 +971,20 @@ module anemone_pmi_proj_element #(
         .carry(r_carry_im)
       );
 
+      logic [17:0] odd_inverted_re;
+      logic [17:0] odd_inverted_im;
+
       always_ff @(posedge clk) begin
         logic [SUM_BITS-1:0] total_re;
         logic [SUM_BITS-1:0] total_im;
         total_re = r_sum_re + r_carry_re;
         total_im = r_sum_im + r_carry_im;
-        odd_re <= total_re[31:14];
-        odd_im <= total_im[31:14];
+        odd_inverted_re <= ~total_re[31:14];
+        odd_inverted_im <= ~total_im[31:14];
       end
+
+      assign odd_re = ~odd_inverted_re;
+      assign odd_im = ~odd_inverted_im;
 
     end
 
@@ -981,7 +996,9 @@ module anemone_pmi_proj_element #(
     assign odd_im = '0;
   end
 
-  assign z_re = s6_z_re;
-  assign z_im = s6_z_im;
+  // z leaves one stage after s5, held inverted so that the flip-flop's
+  // inverted output gives it true
+  assign z_re = ~s6_z_inverted_re;
+  assign z_im = ~s6_z_inverted_im;
 
 endmodule

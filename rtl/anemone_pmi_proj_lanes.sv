@@ -146,16 +146,17 @@ module anemone_pmi_proj_lanes
     localparam int STEP0 = k >> 1;
     localparam int STEP1 = (LANES == 8) ? (k >> 1) : (k >> 1) + 2;
 
-    logic [1:0][1:0]     half;
-    logic [SUM_BITS-1:0] half_sum_re [2];
-    logic [SUM_BITS-1:0] half_carry_re [2];
-    logic [SUM_BITS-1:0] half_sum_im [2];
-    logic [SUM_BITS-1:0] half_carry_im [2];
+    logic [1:0][4:0][1:0] half;
+    logic [SUM_BITS-1:0]  half_sum_re [2];
+    logic [SUM_BITS-1:0]  half_carry_re [2];
+    logic [SUM_BITS-1:0]  half_sum_im [2];
+    logic [SUM_BITS-1:0]  half_carry_im [2];
 
-    // One copy of the half for each part of each half sum
+    // One copy of the half for each row of each part, because one copy
+    // for a whole half sum needs a buffer chain as long as the sum.
     if (LANES == 4) begin : g_phase
       (* keep *) always_ff @(posedge clk) begin
-        half <= {4{half_next}};
+        half <= {20{half_next}};
       end
     end else begin : g_single
       assign half = '0;
@@ -201,14 +202,14 @@ module anemone_pmi_proj_lanes
         assign held_re = (E == 1) ? held_u1_re[N1] : held_u0_re[N1];
         assign held_im = (E == 1) ? held_u1_im[N1] : held_u0_im[N1];
 
-        assign rows_re[r] = half[s][0] ? turned_row(held_re, held_im, turn(STEP1, r), 1'b0)
-                                    : turned_row(now_re, now_im, turn(STEP0, r), 1'b0);
-        assign rows_im[r] = half[s][1] ? turned_row(held_re, held_im, turn(STEP1, r), 1'b1)
-                                    : turned_row(now_re, now_im, turn(STEP0, r), 1'b1);
+        assign rows_re[r] = half[s][r][0] ? turned_row(held_re, held_im, turn(STEP1, r), 1'b0)
+                                          : turned_row(now_re, now_im, turn(STEP0, r), 1'b0);
+        assign rows_im[r] = half[s][r][1] ? turned_row(held_re, held_im, turn(STEP1, r), 1'b1)
+                                          : turned_row(now_re, now_im, turn(STEP0, r), 1'b1);
       end
 
-      assign rows_re[4] = half[s][0] ? correction1_re : correction0_re;
-      assign rows_im[4] = half[s][1] ? correction1_im : correction0_im;
+      assign rows_re[4] = half[s][4][0] ? correction1_re : correction0_re;
+      assign rows_im[4] = half[s][4][1] ? correction1_im : correction0_im;
 
       anemone_pmi_proj_compressor #(
         .ROWS (5),

@@ -13,11 +13,11 @@ module anemone_pmi_proj_power
   input  logic [LANES-1:0][19:0] h0_im,
   input  logic [LANES-1:0][19:0] h1_re,
   input  logic [LANES-1:0][19:0] h1_im,
-  input  logic                   pair_valid,
-  input  logic                   pair_first,
-  input  logic                   pair_last,
-  input  logic                   pair_half,
-  input  logic [7:0]             block_beam,
+  input  logic                   next_valid,
+  input  logic                   next_first,
+  input  logic                   next_last,
+  input  logic                   next_half,
+  input  logic [7:0]             next_beam,
   output logic                   power_valid,
   output logic [7:0]             power_beam,
   output logic [42:0]            power_value
@@ -330,13 +330,23 @@ module anemone_pmi_proj_power
   logic [LANES-1:0][42:0] total;
   logic [LANES-1:0][42:0] sum_now;
   logic [LANES-1:0][42:0] sum_prior;
+  logic [LANES-1:0][1:0]  keep_prior;
+  logic [7:0]             block_beam;
+
+  // The pair of this stage is decoded a cycle ahead, and every lane
+  // takes its own copies of the first-pair flag, because one flag
+  // ahead of 172 AND gates needs a buffer tree as deep as the adder.
+  (* keep *) always_ff @(posedge clk) begin
+    keep_prior <= {(2 * LANES){!next_first}};
+    block_beam <= next_beam;
+  end
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
       logic [42:0] prior;
       logic [42:0] row_sum;
       logic [42:0] row_carry;
-      prior     = sum_prior[k] & {43{!pair_first}};
+      prior     = sum_prior[k] & {{22{keep_prior[k][1]}}, {21{keep_prior[k][0]}}};
       row_sum   = prior ^ s9_sum[k] ^ s9_carry[k];
       row_carry = (prior & s9_sum[k]) | (prior & s9_carry[k]) | (s9_sum[k] & s9_carry[k]);
       total[k]  = row_sum + {row_carry[41:0], 1'b0};
@@ -347,10 +357,16 @@ module anemone_pmi_proj_power
     sum_now <= total;
   end
 
+  // The second sum is held inverted, so that it takes the first one's
+  // inverted flip-flop output and gives its own value true.
   if (LANES == 4) begin : g_two_sums
+    logic [LANES-1:0][42:0] sum_prior_inverted;
+
     always_ff @(posedge datapath_clk) begin
-      sum_prior <= sum_now;
+      sum_prior_inverted <= ~sum_now;
     end
+
+    assign sum_prior = ~sum_prior_inverted;
   end else begin : g_one_sum
     assign sum_prior = sum_now;
   end
@@ -362,19 +378,30 @@ module anemone_pmi_proj_power
   // words leave in consecutive cycles. At LANES = 4 the half 0 sums load
   // entries 0 to 3 a cycle before the half 1 sums are done. The buffer
   // shifts in that cycle, so the half 1 sums load entries 3 to 6 and
-  // seven entries suffice.
+  // seven entries suffice. Even entries are held inverted, so that each
+  // shift takes the inverted flip-flop output of the entry above.
   localparam int ENTRIES = (LANES == 8) ? 8 : 7;
 
   logic [ENTRIES-1:0][42:0] buffer;
+  logic [ENTRIES-1:0][42:0] stored;
   logic [2:0]               remaining;
-  logic                     load_first;
-  logic                     load_second;
+  logic [ENTRIES:0]         load_first;
+  logic [ENTRIES:0]         load_second;
   logic                     buffer_enable;
   logic                     buffer_clk;
 
-  assign load_first    = pair_valid && pair_last && !pair_half;
-  assign load_second   = pair_valid && pair_last && pair_half && (LANES == 4);
-  assign buffer_enable = load_first || load_second || power_valid;
+  // One copy of each load for every entry and one for the control
+  (* keep *) always_ff @(posedge clk) begin
+    if (rst) begin
+      load_first  <= '0;
+      load_second <= '0;
+    end else begin
+      load_first  <= {(ENTRIES + 1){next_valid && next_last && !next_half}};
+      load_second <= {(ENTRIES + 1){next_valid && next_last && next_half && (LANES == 4)}};
+    end
+  end
+
+  assign buffer_enable = load_first[ENTRIES] || load_second[ENTRIES] || power_valid;
 
   anemone_pmi_clock_gate u_buffer_gate (
     .clk      (clk),
@@ -383,37 +410,49 @@ module anemone_pmi_proj_power
     .gated_clk(buffer_clk)
   );
 
+  always_comb begin
+    for (int k = 0; k < ENTRIES; k++) begin
+      buffer[k] = (k % 2 == 0) ? ~stored[k] : stored[k];
+    end
+  end
+
   if (LANES == 8) begin : g_eight_words
 
     always_ff @(posedge buffer_clk) begin
       for (int k = 0; k < 8; k++) begin
-        buffer[k] <= load_first ? total[k] : buffer[(k + 1) % 8];
+        logic [42:0] next;
+        next      = load_first[k] ? total[k] : buffer[(k + 1) % 8];
+        stored[k] <= (k % 2 == 0) ? ~next : next;
       end
     end
 
   end else begin : g_seven_words
 
     always_ff @(posedge buffer_clk) begin
+      logic [6:0][42:0] next;
       for (int k = 0; k < 3; k++) begin
-        buffer[k] <= load_first ? total[k] : buffer[k + 1];
+        next[k] = load_first[k] ? total[k] : buffer[k + 1];
       end
-      if (load_first) begin
-        buffer[3] <= total[3];
-      end else if (load_second) begin
-        buffer[3] <= total[0];
+      if (load_first[3]) begin
+        next[3] = total[3];
+      end else if (load_second[3]) begin
+        next[3] = total[0];
       end else begin
-        buffer[3] <= buffer[4];
+        next[3] = buffer[4];
       end
       for (int k = 4; k < 6; k++) begin
-        buffer[k] <= load_second ? total[k - 3] : buffer[k + 1];
+        next[k] = load_second[k] ? total[k - 3] : buffer[k + 1];
       end
-      buffer[6] <= total[3];
+      next[6] = total[3];
+      for (int k = 0; k < 7; k++) begin
+        stored[k] <= (k % 2 == 0) ? ~next[k] : next[k];
+      end
     end
 
   end
 
   always_ff @(posedge clk) begin
-    if (load_first) begin
+    if (load_first[ENTRIES]) begin
       power_beam <= block_beam;
     end else if (power_valid) begin
       power_beam <= power_beam + 1'b1;
@@ -424,7 +463,7 @@ module anemone_pmi_proj_power
     if (rst) begin
       power_valid <= 1'b0;
       remaining   <= '0;
-    end else if (load_first) begin
+    end else if (load_first[ENTRIES]) begin
       power_valid <= 1'b1;
       remaining   <= 3'd7;
     end else begin
