@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------
-// anemone_pmi_proj_element.sv -- column combine and twiddles of one n1
+// anemone_pmi_proj_element.sv -- column combine and twiddles of one or two n1
 // ----------------------------------------------------------------------
 
 module anemone_pmi_proj_element #(
