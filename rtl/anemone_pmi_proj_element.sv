@@ -1,20 +1,25 @@
 // ----------------------------------------------------------------------
-// anemone_pmi_proj_element.sv -- column combine and twiddles of one n1
+// anemone_pmi_proj_element.sv -- column combine and twiddles of one or two n1
 // ----------------------------------------------------------------------
 
 module anemone_pmi_proj_element #(
-  parameter int N1 = 0
+  parameter int N1     = 0,
+  parameter int SHARED = 0,
+  parameter int WORDS  = 8 * (SHARED + 1)
 ) (
-  input  logic               clk,
-  input  logic [7:0][63:0]   words,
-  input  logic [2:0]         pair_next,
-  input  logic [2:0]         m_next,
-  input  logic               odd_m,
-  input  logic [1:0]         block_t,
-  output logic signed [17:0] z_re,
-  output logic signed [17:0] z_im,
-  output logic signed [17:0] odd_re,
-  output logic signed [17:0] odd_im
+  input  logic                   clk,
+  input  logic [WORDS-1:0][63:0] words,
+  input  logic [2:0]             pair_next,
+  input  logic                   half_next,
+  input  logic [2:0]             m_next,
+  input  logic                   odd_m,
+  input  logic [1:0]             block_t,
+  input  logic                   block_half,
+  input  logic                   rotate_half,
+  output logic signed [17:0]     z_re,
+  output logic signed [17:0]     z_im,
+  output logic signed [17:0]     odd_re,
+  output logic signed [17:0]     odd_im
 );
 
   localparam int R45       = 11585;
@@ -119,13 +124,84 @@ module anemone_pmi_proj_element #(
     return (index < first) ? csd_digit(k0, index) : csd_digit(k1, index - first);
   endfunction
 
-  // Rows of the pre-twiddle, the most digits over the four t
+  // ------------------------------------------------------------------
+  // Twiddle rows of the phases
+  // ------------------------------------------------------------------
+  // A phase is (half, t). A shared element takes n1 = N1 in half 0 and
+  // n1 = N1 + 4 in half 1, so its phases need up to seven distinct
+  // twiddles k = t n1 mod 32. Each distinct k is one row of digits.
+  localparam int PHASES = 4 * (SHARED + 1);
+
+  function automatic int phase_k(input int phase);
+    return ((phase % 4) * (N1 + 4 * (phase / 4))) % 32;
+  endfunction
+
+  function automatic int row_count();
+    int count;
+    bit seen;
+    count = 0;
+    for (int phase = 0; phase < PHASES; phase++) begin
+      seen = 1'b0;
+      for (int prior = 0; prior < phase; prior++) begin
+        seen = seen | (phase_k(prior) == phase_k(phase));
+      end
+      count += seen ? 0 : 1;
+    end
+    return count;
+  endfunction
+
+  localparam int ROWS = row_count();
+
+  // Row of a phase, rows numbered in order of first use
+  function automatic int phase_row(input int phase);
+    int row;
+    int first_phase [PHASES];
+    row = 0;
+    for (int prior = 0; prior < PHASES; prior++) begin
+      first_phase[prior] = -1;
+    end
+    for (int prior = 0; prior < PHASES; prior++) begin
+      for (int earlier = 0; earlier < prior; earlier++) begin
+        if (first_phase[prior] < 0 && phase_k(earlier) == phase_k(prior)) begin
+          first_phase[prior] = first_phase[earlier];
+        end
+      end
+      if (first_phase[prior] < 0) begin
+        first_phase[prior] = row;
+        row++;
+      end
+    end
+    return first_phase[phase];
+  endfunction
+
+  function automatic int row_k(input int row);
+    int k;
+    k = 0;
+    for (int phase = PHASES - 1; phase >= 0; phase--) begin
+      if (phase_row(phase) == row) begin
+        k = phase_k(phase);
+      end
+    end
+    return k;
+  endfunction
+
+  typedef logic [PHASES-1:0][ROWS-1:0] row_select_t;
+
+  function automatic row_select_t row_selects();
+    row_select_t selects;
+    for (int phase = 0; phase < PHASES; phase++) begin
+      selects[phase] = ROWS'(1) << phase_row(phase);
+    end
+    return selects;
+  endfunction
+
+  // Pre-twiddle slots, the most digits over the rows
   function automatic int slot_count();
     int count;
     int digits;
     count = 0;
-    for (int t = 0; t < 4; t++) begin
-      digits = csd_count(cosine((t * N1) % 32)) + csd_count(sine((t * N1) % 32));
+    for (int row = 0; row < ROWS; row++) begin
+      digits = csd_count(cosine(row_k(row))) + csd_count(sine(row_k(row)));
       count  = (digits > count) ? digits : count;
     end
     return count;
@@ -144,44 +220,198 @@ module anemone_pmi_proj_element #(
 
   localparam int SLOTS = slot_count();
 
-  // Digits and corrections of each t, re from (C, -S) and im from (S, C)
-  typedef digit_t [3:0][SLOTS-1:0] z_digits_t;
-  typedef logic [3:0][SUM_BITS-1:0] z_corrections_t;
+  // ------------------------------------------------------------------
+  // Digits of the rows placed in slots
+  // ------------------------------------------------------------------
+  // Row digits come from (C, -S) for re and (S, C) for im, the first
+  // from xr and the second from xi. A digit equal to one that another
+  // row already has in some slot takes that slot, and any other digit
+  // prefers a slot whose digits share its source and position, so that
+  // each slot chooses among few distinct terms.
+  typedef struct packed {
+    logic   source;
+    digit_t digit;
+  } z_digit_t;
 
-  function automatic z_digits_t z_digits(input logic imaginary);
-    z_digits_t digits;
-    int        k;
-    for (int t = 0; t < 4; t++) begin
-      k = (t * N1) % 32;
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        digits[t][slot] = imaginary ? pair_digit(sine(k), cosine(k), slot) : pair_digit(cosine(k), -sine(k), slot);
-      end
-    end
-    return digits;
+  typedef z_digit_t [ROWS-1:0][SLOTS-1:0] z_table_t;
+
+  function automatic z_digit_t row_digit(input int row, input logic imaginary, input int index);
+    int       k;
+    int       k0;
+    int       k1;
+    z_digit_t result;
+    k             = row_k(row);
+    k0            = imaginary ? sine(k) : cosine(k);
+    k1            = imaginary ? cosine(k) : -sine(k);
+    result.source = (index >= csd_count(k0));
+    result.digit  = pair_digit(k0, k1, index);
+    return result;
   endfunction
 
-  function automatic z_corrections_t z_corrections(input logic imaginary);
-    z_corrections_t corrections;
-    z_digits_t      digits;
-    digits = z_digits(imaginary);
-    for (int t = 0; t < 4; t++) begin
-      corrections[t] = '0;
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        corrections[t] = corrections[t] + digit_correction(18, digits[t][slot]);
-      end
-    end
-    return corrections;
+  function automatic int row_digits(input int row);
+    return csd_count(cosine(row_k(row))) + csd_count(sine(row_k(row)));
   endfunction
 
-  // Slots below this take xr, the others xi
-  function automatic logic [3:0][4:0] z_first(input logic imaginary);
-    logic [3:0][4:0] first;
-    int              k;
-    for (int t = 0; t < 4; t++) begin
-      k = (t * N1) % 32;
-      first[t] = 5'(csd_count(imaginary ? sine(k) : cosine(k)));
+  function automatic z_table_t z_table(input logic imaginary);
+    z_table_t         placement;
+    logic [ROWS-1:0]  placed;
+    logic [SLOTS-1:0] used;
+    logic [SLOTS-1:0] done;
+    z_digit_t         wanted;
+    int               row;
+    int               most;
+    int               found;
+    int               score;
+    int               best_score;
+    placement = '0;
+    placed    = '0;
+    for (int pass = 0; pass < ROWS; pass++) begin
+      row  = 0;
+      most = -1;
+      for (int candidate = 0; candidate < ROWS; candidate++) begin
+        if (!placed[candidate] && row_digits(candidate) > most) begin
+          row  = candidate;
+          most = row_digits(candidate);
+        end
+      end
+      used = '0;
+      done = '0;
+      for (int index = 0; index < SLOTS; index++) begin
+        wanted = row_digit(row, imaginary, index);
+        found  = -1;
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          for (int other = 0; other < ROWS; other++) begin
+            if (found < 0 && wanted.digit.present && !used[slot] && placed[other]
+                && placement[other][slot] == wanted) begin
+              found = slot;
+            end
+          end
+        end
+        if (found >= 0) begin
+          placement[row][found] = wanted;
+          used[found]           = 1'b1;
+          done[index]           = 1'b1;
+        end
+      end
+      for (int index = 0; index < SLOTS; index++) begin
+        wanted = row_digit(row, imaginary, index);
+        if (wanted.digit.present && !done[index]) begin
+          found      = -1;
+          best_score = 3;
+          for (int slot = 0; slot < SLOTS; slot++) begin
+            score = 2;
+            for (int other = 0; other < ROWS; other++) begin
+              if (placed[other] && placement[other][slot].digit.present
+                  && placement[other][slot].source == wanted.source) begin
+                if (placement[other][slot].digit.position == wanted.digit.position) begin
+                  score = 0;
+                end else if (score > 1) begin
+                  score = 1;
+                end
+              end
+            end
+            if (!used[slot] && score < best_score) begin
+              found      = slot;
+              best_score = score;
+            end
+          end
+          placement[row][found] = wanted;
+          used[found]           = 1'b1;
+        end
+      end
+      placed[row] = 1'b1;
+    end
+    return placement;
+  endfunction
+
+  // Distinct terms of each slot, and the select bit of each (slot, term)
+  // in one vector, in which slot s starts at option_offset(s)
+  function automatic bit first_of_kind(input z_table_t placement, input int row, input int slot);
+    bit first;
+    first = placement[row][slot].digit.present;
+    for (int prior = 0; prior < row; prior++) begin
+      first = first && (placement[prior][slot] != placement[row][slot]);
     end
     return first;
+  endfunction
+
+  function automatic int option_of(input z_table_t placement, input int row, input int slot);
+    int first;
+    int option;
+    first = row;
+    for (int prior = row - 1; prior >= 0; prior--) begin
+      if (placement[prior][slot] == placement[row][slot]) begin
+        first = prior;
+      end
+    end
+    option = 0;
+    for (int prior = 0; prior < first; prior++) begin
+      option += int'(first_of_kind(placement, prior, slot));
+    end
+    return placement[row][slot].digit.present ? option : -1;
+  endfunction
+
+  function automatic int option_count(input z_table_t placement, input int slot);
+    int count;
+    count = 0;
+    for (int row = 0; row < ROWS; row++) begin
+      count = (option_of(placement, row, slot) + 1 > count) ? option_of(placement, row, slot) + 1 : count;
+    end
+    return count;
+  endfunction
+
+  function automatic int option_offset(input z_table_t placement, input int slot);
+    int offset;
+    offset = 0;
+    for (int prior = 0; prior < slot; prior++) begin
+      offset += option_count(placement, prior);
+    end
+    return offset;
+  endfunction
+
+  function automatic logic [SUM_BITS-1:0] row_correction(input z_table_t placement, input int row);
+    logic [SUM_BITS-1:0] correction;
+    correction = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      correction = correction + digit_correction(18, placement[row][slot].digit);
+    end
+    return correction;
+  endfunction
+
+  typedef logic [PHASES-1:0][SLOTS*ROWS-1:0] option_select_t;
+  typedef logic [ROWS-1:0][SUM_BITS-1:0]     row_corrections_t;
+
+  function automatic option_select_t phase_options(input z_table_t placement);
+    option_select_t options;
+    int             row;
+    options = '0;
+    for (int phase = 0; phase < PHASES; phase++) begin
+      row = phase_row(phase);
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (placement[row][slot].digit.present) begin
+          options[phase][option_offset(placement, slot) + option_of(placement, row, slot)] = 1'b1;
+        end
+      end
+    end
+    return options;
+  endfunction
+
+  function automatic row_corrections_t corrections(input z_table_t placement);
+    row_corrections_t result;
+    for (int row = 0; row < ROWS; row++) begin
+      result[row] = row_correction(placement, row);
+    end
+    return result;
+  endfunction
+
+  // Quarter turns of T(k) for the rows of an element whose k are all
+  // multiples of 4, where T(k) is j^(k / 8) or j^(k / 8) T(4)
+  function automatic logic [PHASES-1:0][1:0] eighth_turns();
+    logic [PHASES-1:0][1:0] turns;
+    for (int phase = 0; phase < PHASES; phase++) begin
+      turns[phase] = 2'(phase_k(phase) / 4);
+    end
+    return turns;
   endfunction
 
   // ------------------------------------------------------------------
@@ -249,29 +479,37 @@ module anemone_pmi_proj_element #(
     return imaginary ? terms_im : terms_re;
   endfunction
 
-  // Pair select and terms of the pair read in this cycle, one select
+  // Word select and terms of the pair read in this cycle, one select
   // copy per column. Every select of the element is a register of its
   // own, kept through synthesis, because flat synthesis merges equal
-  // registers and one merged copy then drives all eight elements.
-  logic [1:0][7:0] read_select;
-  terms_t          terms_re;
-  terms_t          terms_im;
+  // registers and one merged copy then drives all the elements. A
+  // shared element's words are 8 half + pair. The selects are held
+  // inverted, so that the flip-flop's inverted output gives them true.
+  logic [1:0][WORDS-1:0] read_select;
+  logic [1:0][WORDS-1:0] read_select_inverted;
+  terms_t                terms_re;
+  terms_t                terms_im;
+  logic [3:0]            read_word;
+
+  assign read_word = (SHARED != 0) ? {half_next, pair_next} : {1'b0, pair_next};
 
   (* keep *) always_ff @(posedge clk) begin
-    read_select[0] <= 8'(1) << pair_next;
-    read_select[1] <= 8'(1) << pair_next;
+    read_select_inverted[0] <= ~(WORDS'(1) << read_word);
+    read_select_inverted[1] <= ~(WORDS'(1) << read_word);
     terms_re       <= m_terms(m_next, 1'b0);
     terms_im       <= m_terms(m_next, 1'b1);
   end
 
-  // Pair read, one-hot select
+  assign read_select = ~read_select_inverted;
+
+  // Word read, one-hot select
   logic [31:0] column0;
   logic [31:0] column1;
 
   always_comb begin
     column0 = '0;
     column1 = '0;
-    for (int p = 0; p < 8; p++) begin
+    for (int p = 0; p < WORDS; p++) begin
       column0 = column0 | (words[p][31:0] & {32{read_select[0][p]}});
       column1 = column1 | (words[p][63:32] & {32{read_select[1][p]}});
     end
@@ -431,14 +669,17 @@ module anemone_pmi_proj_element #(
   // ------------------------------------------------------------------
   // Stages 4 to 6: pre-twiddle T(t n1) and odd-lane twiddle
   // ------------------------------------------------------------------
+  logic [2:0]         phase;
   logic signed [17:0] s5_z_re;
   logic signed [17:0] s5_z_im;
-  logic signed [17:0] s6_z_re;
-  logic signed [17:0] s6_z_im;
+  logic signed [17:0] s6_z_inverted_re;
+  logic signed [17:0] s6_z_inverted_im;
 
-  if (N1 == 0) begin : g_unit
+  assign phase = {block_half & (SHARED != 0), block_t};
 
-    // T(0) = 1 for every t
+  if (ROWS == 1) begin : g_unit
+
+    // T(0) = 1 in every phase
     logic signed [17:0] s4_x_re;
     logic signed [17:0] s4_x_im;
 
@@ -447,20 +688,22 @@ module anemone_pmi_proj_element #(
       s4_x_im <= s3_x_im;
       s5_z_re <= s4_x_re;
       s5_z_im <= s4_x_im;
-      s6_z_re <= s5_z_re;
-      s6_z_im <= s5_z_im;
+      s6_z_inverted_re <= ~s5_z_re;
+      s6_z_inverted_im <= ~s5_z_im;
     end
 
-  end else if (N1 == 4) begin : g_eighth
+  end else if (N1 % 4 == 0) begin : g_eighth
 
-    // T(4 t) is 1, T(4), j or j T(4), and x T(4) is exactly R45(x).
-    // Each part has its own copy of t.
-    logic [1:0] t_re;
-    logic [1:0] t_im;
+    // T(k) for k = 0, 4, 8 or 12 is 1, T(4), j or j T(4), and x T(4) is
+    // exactly R45(x). Each part has its own copy of the turn.
+    localparam logic [PHASES-1:0][1:0] TURNS = eighth_turns();
+
+    logic [1:0] turn_re;
+    logic [1:0] turn_im;
 
     (* keep *) always_ff @(posedge clk) begin
-      t_re <= block_t;
-      t_im <= block_t;
+      turn_re <= TURNS[phase[$clog2(PHASES)-1:0]];
+      turn_im <= TURNS[phase[$clog2(PHASES)-1:0]];
     end
 
     logic signed [18:0] s4_in_re;
@@ -468,19 +711,19 @@ module anemone_pmi_proj_element #(
     logic               s4_rotate;
 
     always_ff @(posedge clk) begin
-      case (t_re)
+      case (turn_re)
         2'd0:    s4_in_re <= 19'(s3_x_re);
         2'd1:    s4_in_re <= 19'(s3_x_re) - 19'(s3_x_im);
         2'd2:    s4_in_re <= -19'(s3_x_im);
         default: s4_in_re <= -19'(s3_x_re) - 19'(s3_x_im);
       endcase
-      case (t_im)
+      case (turn_im)
         2'd0:    s4_in_im <= 19'(s3_x_im);
         2'd1:    s4_in_im <= 19'(s3_x_re) + 19'(s3_x_im);
         2'd2:    s4_in_im <= 19'(s3_x_re);
         default: s4_in_im <= 19'(s3_x_re) - 19'(s3_x_im);
       endcase
-      s4_rotate <= t_re[0];
+      s4_rotate <= turn_re[0];
     end
 
     logic signed [32:0] r45_re;
@@ -497,62 +740,90 @@ module anemone_pmi_proj_element #(
         s5_z_re <= s4_in_re[17:0];
         s5_z_im <= s4_in_im[17:0];
       end
-      s6_z_re <= s5_z_re;
-      s6_z_im <= s5_z_im;
+      s6_z_inverted_re <= ~s5_z_re;
+      s6_z_inverted_im <= ~s5_z_im;
     end
 
   end else begin : g_twiddle
 
-    // Stage 4: re = xr C - xi S and im = xr S + xi C for the k = t n1
-    // of the block, as rows selected by t, kept in carry-save form
-    localparam z_digits_t       RE_DIGITS      = z_digits(1'b0);
-    localparam z_digits_t       IM_DIGITS      = z_digits(1'b1);
-    localparam z_corrections_t  RE_CORRECTIONS = z_corrections(1'b0);
-    localparam z_corrections_t  IM_CORRECTIONS = z_corrections(1'b1);
-    localparam logic [3:0][4:0] RE_FIRST       = z_first(1'b0);
-    localparam logic [3:0][4:0] IM_FIRST       = z_first(1'b1);
+    // Stage 4: re = xr C - xi S and im = xr S + xi C for the k of the
+    // phase, as rows of digits kept in carry-save form. Each slot takes
+    // one of its distinct terms by a registered one-hot select, decoded
+    // from the phase a cycle ahead, so the rows see only an AND-OR
+    // behind a flip-flop of low fanout.
+    localparam z_table_t RE_TABLE   = z_table(1'b0);
+    localparam z_table_t IM_TABLE   = z_table(1'b1);
+    localparam int       RE_OPTIONS = option_offset(RE_TABLE, SLOTS);
+    localparam int       IM_OPTIONS = option_offset(IM_TABLE, SLOTS);
 
-    // Copies of t, each selecting a group of rows of one part
-    localparam int T_GROUPS = 6;
+    localparam option_select_t   RE_SELECTS     = phase_options(RE_TABLE);
+    localparam option_select_t   IM_SELECTS     = phase_options(IM_TABLE);
+    localparam row_corrections_t RE_CORRECTIONS = corrections(RE_TABLE);
+    localparam row_corrections_t IM_CORRECTIONS = corrections(IM_TABLE);
+    localparam row_select_t      ROW_SELECTS    = row_selects();
 
-    logic [T_GROUPS-1:0][1:0] t_re;
-    logic [T_GROUPS-1:0][1:0] t_im;
+    logic [RE_OPTIONS-1:0] option_re;
+    logic [IM_OPTIONS-1:0] option_im;
+    logic [RE_OPTIONS-1:0] option_inverted_re;
+    logic [IM_OPTIONS-1:0] option_inverted_im;
+    logic [ROWS-1:0]       correction_re;
+    logic [ROWS-1:0]       correction_im;
 
     (* keep *) always_ff @(posedge clk) begin
-      t_re <= {T_GROUPS{block_t}};
-      t_im <= {T_GROUPS{block_t}};
+      option_inverted_re <= ~RE_SELECTS[phase[$clog2(PHASES)-1:0]][RE_OPTIONS-1:0];
+      option_inverted_im <= ~IM_SELECTS[phase[$clog2(PHASES)-1:0]][IM_OPTIONS-1:0];
+      correction_re      <= ROW_SELECTS[phase[$clog2(PHASES)-1:0]];
+      correction_im      <= ROW_SELECTS[phase[$clog2(PHASES)-1:0]];
     end
+
+    assign option_re = ~option_inverted_re;
+    assign option_im = ~option_inverted_im;
 
     logic [SLOTS:0][SUM_BITS-1:0] z_rows_re;
     logic [SLOTS:0][SUM_BITS-1:0] z_rows_im;
-    logic [3:0][SLOTS:0][SUM_BITS-1:0] t_rows_re;
-    logic [3:0][SLOTS:0][SUM_BITS-1:0] t_rows_im;
 
-    for (genvar k = 0; k < 4; k++) begin : g_t
-      for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
-        assign t_rows_re[k][slot] = digit_row((slot < RE_FIRST[k]) ? 19'(s3_x_re) : 19'(s3_x_im), 18, RE_DIGITS[k][slot]);
-        assign t_rows_im[k][slot] = digit_row((slot < IM_FIRST[k]) ? 19'(s3_x_re) : 19'(s3_x_im), 18, IM_DIGITS[k][slot]);
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+      localparam int RE_FIRST = option_offset(RE_TABLE, slot);
+      localparam int RE_COUNT = option_count(RE_TABLE, slot);
+      localparam int IM_FIRST = option_offset(IM_TABLE, slot);
+      localparam int IM_COUNT = option_count(IM_TABLE, slot);
+
+      logic [RE_COUNT-1:0][SUM_BITS-1:0] terms_re;
+      logic [IM_COUNT-1:0][SUM_BITS-1:0] terms_im;
+
+      for (genvar row = 0; row < ROWS; row++) begin : g_row
+        localparam z_digit_t RE_DIGIT = RE_TABLE[row][slot];
+        localparam z_digit_t IM_DIGIT = IM_TABLE[row][slot];
+
+        if (RE_DIGIT.digit.present && first_of_kind(RE_TABLE, row, slot)) begin : g_re
+          assign terms_re[option_of(RE_TABLE, row, slot)] =
+            digit_row(RE_DIGIT.source ? 19'(s3_x_im) : 19'(s3_x_re), 18, RE_DIGIT.digit);
+        end
+
+        if (IM_DIGIT.digit.present && first_of_kind(IM_TABLE, row, slot)) begin : g_im
+          assign terms_im[option_of(IM_TABLE, row, slot)] =
+            digit_row(IM_DIGIT.source ? 19'(s3_x_im) : 19'(s3_x_re), 18, IM_DIGIT.digit);
+        end
       end
-      assign t_rows_re[k][SLOTS] = RE_CORRECTIONS[k];
-      assign t_rows_im[k][SLOTS] = IM_CORRECTIONS[k];
-    end
-
-    for (genvar slot = 0; slot <= SLOTS; slot++) begin : g_select
-      localparam int GROUP = slot * T_GROUPS / (SLOTS + 1);
 
       always_comb begin
-        case (t_re[GROUP])
-          2'd0:    z_rows_re[slot] = t_rows_re[0][slot];
-          2'd1:    z_rows_re[slot] = t_rows_re[1][slot];
-          2'd2:    z_rows_re[slot] = t_rows_re[2][slot];
-          default: z_rows_re[slot] = t_rows_re[3][slot];
-        endcase
-        case (t_im[GROUP])
-          2'd0:    z_rows_im[slot] = t_rows_im[0][slot];
-          2'd1:    z_rows_im[slot] = t_rows_im[1][slot];
-          2'd2:    z_rows_im[slot] = t_rows_im[2][slot];
-          default: z_rows_im[slot] = t_rows_im[3][slot];
-        endcase
+        z_rows_re[slot] = '0;
+        z_rows_im[slot] = '0;
+        for (int option = 0; option < RE_COUNT; option++) begin
+          z_rows_re[slot] = z_rows_re[slot] | (terms_re[option] & {SUM_BITS{option_re[RE_FIRST + option]}});
+        end
+        for (int option = 0; option < IM_COUNT; option++) begin
+          z_rows_im[slot] = z_rows_im[slot] | (terms_im[option] & {SUM_BITS{option_im[IM_FIRST + option]}});
+        end
+      end
+    end
+
+    always_comb begin
+      z_rows_re[SLOTS] = '0;
+      z_rows_im[SLOTS] = '0;
+      for (int row = 0; row < ROWS; row++) begin
+        z_rows_re[SLOTS] = z_rows_re[SLOTS] | (RE_CORRECTIONS[row] & {SUM_BITS{correction_re[row]}});
+        z_rows_im[SLOTS] = z_rows_im[SLOTS] | (IM_CORRECTIONS[row] & {SUM_BITS{correction_im[row]}});
       end
     end
 
@@ -615,43 +886,58 @@ module anemone_pmi_proj_element #(
     always_ff @(posedge clk) begin
       s5_z_re <= z_next_re;
       s5_z_im <= z_next_im;
-      s6_z_re <= s5_z_re;
-      s6_z_im <= s5_z_im;
+      s6_z_inverted_re <= ~s5_z_re;
+      s6_z_inverted_im <= ~s5_z_im;
     end
 
     if (N1 % 2 == 1) begin : g_odd
 
-      // R45 inputs of j^(n1 >> 1) z, each one signed sum of z's parts
+      // R45 inputs of j^(n1 >> 1) z, each one signed sum of z's parts.
+      // In half 1 of a shared element n1 is N1 + 4, whose turn j^2 is
+      // applied as a one's complement here and a correction of R45 in
+      // stage 6, because -R45(a) is not R45(-a) after the rounding.
+      logic [1:0]         negate;
       logic signed [18:0] s5_in_re;
       logic signed [18:0] s5_in_im;
+      logic               s5_negate;
 
-      always_ff @(posedge clk) begin
-        case (N1 >> 1)
-          0: begin
-            s5_in_re <= 19'(z_next_re) - 19'(z_next_im);
-            s5_in_im <= 19'(z_next_re) + 19'(z_next_im);
-          end
-          1: begin
-            s5_in_re <= -19'(z_next_re) - 19'(z_next_im);
-            s5_in_im <= 19'(z_next_re) - 19'(z_next_im);
-          end
-          2: begin
-            s5_in_re <= 19'(z_next_im) - 19'(z_next_re);
-            s5_in_im <= -19'(z_next_re) - 19'(z_next_im);
-          end
-          default: begin
-            s5_in_re <= 19'(z_next_re) + 19'(z_next_im);
-            s5_in_im <= 19'(z_next_im) - 19'(z_next_re);
-          end
-        endcase
+      (* keep *) always_ff @(posedge clk) begin
+        negate <= {2{rotate_half & (SHARED != 0)}};
       end
 
-      // Stage 6: R45 as constant rows and one add
+      always_ff @(posedge clk) begin
+        logic signed [18:0] in_re;
+        logic signed [18:0] in_im;
+        case ((N1 >> 1) & 3)
+          0: begin
+            in_re = 19'(z_next_re) - 19'(z_next_im);
+            in_im = 19'(z_next_re) + 19'(z_next_im);
+          end
+          1: begin
+            in_re = -19'(z_next_re) - 19'(z_next_im);
+            in_im = 19'(z_next_re) - 19'(z_next_im);
+          end
+          2: begin
+            in_re = 19'(z_next_im) - 19'(z_next_re);
+            in_im = -19'(z_next_re) - 19'(z_next_im);
+          end
+          default: begin
+            in_re = 19'(z_next_re) + 19'(z_next_im);
+            in_im = 19'(z_next_im) - 19'(z_next_re);
+          end
+        endcase
+        s5_in_re  <= in_re ^ {19{negate[0]}};
+        s5_in_im  <= in_im ^ {19{negate[1]}};
+        s5_negate <= negate[0];
+      end
 
+      // Stage 6: R45 as constant rows and one add. A one's complement
+      // input lacks 1, so R45 is added to the correction row.
       logic [R_SLOTS:0][SUM_BITS-1:0] r_rows_re;
       logic [R_SLOTS:0][SUM_BITS-1:0] r_rows_im;
 
-      localparam logic [SUM_BITS-1:0] R_CORRECTION = r_correction();
+      localparam logic [SUM_BITS-1:0] R_CORRECTION         = r_correction();
+      localparam logic [SUM_BITS-1:0] R_CORRECTION_NEGATED = r_correction() + SUM_BITS'(R45);
 
       for (genvar slot = 0; slot < R_SLOTS; slot++) begin : g_slot
         localparam digit_t DIGIT = csd_digit(R45, slot);
@@ -659,8 +945,8 @@ module anemone_pmi_proj_element #(
         assign r_rows_im[slot] = digit_row(s5_in_im, 19, DIGIT);
       end
 
-      assign r_rows_re[R_SLOTS] = R_CORRECTION;
-      assign r_rows_im[R_SLOTS] = R_CORRECTION;
+      assign r_rows_re[R_SLOTS] = s5_negate ? R_CORRECTION_NEGATED : R_CORRECTION;
+      assign r_rows_im[R_SLOTS] = s5_negate ? R_CORRECTION_NEGATED : R_CORRECTION;
 
       logic [SUM_BITS-1:0] r_sum_re;
       logic [SUM_BITS-1:0] r_carry_re;
@@ -685,14 +971,20 @@ module anemone_pmi_proj_element #(
         .carry(r_carry_im)
       );
 
+      logic [17:0] odd_inverted_re;
+      logic [17:0] odd_inverted_im;
+
       always_ff @(posedge clk) begin
         logic [SUM_BITS-1:0] total_re;
         logic [SUM_BITS-1:0] total_im;
         total_re = r_sum_re + r_carry_re;
         total_im = r_sum_im + r_carry_im;
-        odd_re <= total_re[31:14];
-        odd_im <= total_im[31:14];
+        odd_inverted_re <= ~total_re[31:14];
+        odd_inverted_im <= ~total_im[31:14];
       end
+
+      assign odd_re = ~odd_inverted_re;
+      assign odd_im = ~odd_inverted_im;
 
     end
 
@@ -704,7 +996,9 @@ module anemone_pmi_proj_element #(
     assign odd_im = '0;
   end
 
-  assign z_re = s6_z_re;
-  assign z_im = s6_z_im;
+  // z leaves one stage after s5, held inverted so that the flip-flop's
+  // inverted output gives it true
+  assign z_re = ~s6_z_inverted_re;
+  assign z_im = ~s6_z_inverted_im;
 
 endmodule

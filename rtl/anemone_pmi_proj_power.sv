@@ -8,23 +8,25 @@ module anemone_pmi_proj_power
   input  logic                   clk,
   input  logic                   datapath_clk,
   input  logic                   rst,
+  input  logic                   scan_en,
   input  logic [LANES-1:0][19:0] h0_re,
   input  logic [LANES-1:0][19:0] h0_im,
   input  logic [LANES-1:0][19:0] h1_re,
   input  logic [LANES-1:0][19:0] h1_im,
-  input  logic                   pair_valid,
-  input  logic                   pair_first,
-  input  logic                   pair_last,
-  input  logic [7:0]             block_beam,
+  input  logic                   next_valid,
+  input  logic                   next_first,
+  input  logic                   next_last,
+  input  logic                   next_half,
+  input  logic [7:0]             next_beam,
   output logic                   power_valid,
   output logic [7:0]             power_beam,
   output logic [42:0]            power_value
 );
 
-  localparam int POWER_BITS = 41;
+  localparam int POWER_BITS = 43;
 
   // ------------------------------------------------------------------
-  // Stage 8: y = H0 + H1 of each lane
+  // Beam values y = H0 + H1 of each lane
   // ------------------------------------------------------------------
   // The beam values are added here rather than with the half sums, so
   // that the half sums fill their stage alone.
@@ -39,17 +41,18 @@ module anemone_pmi_proj_power
   end
 
   // ------------------------------------------------------------------
-  // Stage 9: yr^2 + yi^2 of each lane in carry-save form
+  // Squares yr^2 + yi^2 of each lane in carry-save form
   // ------------------------------------------------------------------
   // With y = u - 2^20 s, u = y[19:0] and s = y[20], the square is
   // u^2 + 2^40 s - 2^21 s u. Column c of u^2 holds u[c / 2] for even c
   // and u[i] u[k] for i < k, i + k + 1 = c. The negative term is
   // written as ~(s & u[i]) in column 21 + i, which leaves 2^21 - 2^41
-  // for each part. Sums are taken modulo 2^41, so the constants of the
-  // two parts come to one bit in column 22. No sign fans out to an
-  // inversion of the value before the squares. The bits of each column
-  // are packed into the lowest rows before the reduction, so that it
-  // adds no bits that are known to be zero.
+  // for each part. Sums are taken modulo 2^43, the width of the block
+  // sums, so the constants of the two parts come to one bit in column 22
+  // and one in column 42. No sign fans out to an inversion of the value
+  // before the squares. The bits of each column are packed into the
+  // lowest rows before the reduction, so that it adds no bits that are
+  // known to be zero.
   typedef struct packed {
     logic       present;
     logic       imaginary;
@@ -98,7 +101,7 @@ module anemone_pmi_proj_power
         found++;
       end
     end
-    if (column == 22) begin
+    if (column == 22 || column == 42) begin
       if (found == index) begin
         source = '{1'b1, 1'b0, CONSTANT, 5'd0, 5'd0};
       end
@@ -317,57 +320,142 @@ module anemone_pmi_proj_power
   end
 
   // ------------------------------------------------------------------
-  // Stage 10: |y|^2 of each lane, the add alone in its stage
+  // Sums over the eight pairs of a block
   // ------------------------------------------------------------------
-  logic [LANES-1:0][POWER_BITS-1:0] pair_power;
-
-  always_ff @(posedge datapath_clk) begin
-    for (int k = 0; k < LANES; k++) begin
-      pair_power[k] <= s9_sum[k] + s9_carry[k];
-    end
-  end
-
-  // ------------------------------------------------------------------
-  // Stage 11: sum over the eight pairs of a block
-  // ------------------------------------------------------------------
-  // The first pair loads its power after the adder, so that the add
-  // takes the accumulator straight from its register.
+  // The pair's square in carry-save form and the running sum go through
+  // one row of full adders and one add. The first pair of a block adds
+  // to zero. At LANES = 4 the two halves of a block alternate, so each
+  // lane keeps two sums, and the add takes the sum of the same half two
+  // cycles earlier.
   logic [LANES-1:0][42:0] total;
-  logic [LANES-1:0][42:0] accumulator;
+  logic [LANES-1:0][42:0] sum_now;
+  logic [LANES-1:0][42:0] sum_prior;
+  logic [LANES-1:0][1:0]  keep_prior;
+  logic [7:0]             block_beam;
+
+  // The pair of this stage is decoded a cycle ahead, and every lane
+  // takes its own copies of the first-pair flag, because one flag
+  // ahead of 172 AND gates needs a buffer tree as deep as the adder.
+  (* keep *) always_ff @(posedge clk) begin
+    keep_prior <= {(2 * LANES){!next_first}};
+    block_beam <= next_beam;
+  end
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
-      total[k] = accumulator[k] + 43'(pair_power[k]);
+      logic [42:0] prior;
+      logic [42:0] row_sum;
+      logic [42:0] row_carry;
+      prior     = sum_prior[k] & {{22{keep_prior[k][1]}}, {21{keep_prior[k][0]}}};
+      row_sum   = prior ^ s9_sum[k] ^ s9_carry[k];
+      row_carry = (prior & s9_sum[k]) | (prior & s9_carry[k]) | (s9_sum[k] & s9_carry[k]);
+      total[k]  = row_sum + {row_carry[41:0], 1'b0};
     end
   end
 
   always_ff @(posedge datapath_clk) begin
-    for (int k = 0; k < LANES; k++) begin
-      accumulator[k] <= pair_first ? 43'(pair_power[k]) : total[k];
+    sum_now <= total;
+  end
+
+  // The second sum is held inverted, so that it takes the first one's
+  // inverted flip-flop output and gives its own value true.
+  if (LANES == 4) begin : g_two_sums
+    logic [LANES-1:0][42:0] sum_prior_inverted;
+
+    always_ff @(posedge datapath_clk) begin
+      sum_prior_inverted <= ~sum_now;
     end
+
+    assign sum_prior = ~sum_prior_inverted;
+  end else begin : g_one_sum
+    assign sum_prior = sum_now;
   end
 
   // ------------------------------------------------------------------
   // Power words, one beam per cycle in beam order
   // ------------------------------------------------------------------
-  // Entry 0 of the shift register is the output word.
-  localparam int COUNT_BITS = (LANES > 4) ? 3 : 2;
+  // Entry 0 of the word buffer is the output word, and the block's eight
+  // words leave in consecutive cycles. At LANES = 4 the half 0 sums load
+  // entries 0 to 3 a cycle before the half 1 sums are done. The buffer
+  // shifts in that cycle, so the half 1 sums load entries 3 to 6 and
+  // seven entries suffice. Even entries are held inverted, so that each
+  // shift takes the inverted flip-flop output of the entry above.
+  localparam int ENTRIES = (LANES == 8) ? 8 : 7;
 
-  logic [LANES-1:0][42:0]  shift_value;
-  logic [COUNT_BITS-1:0]   remaining;
-  logic                    load;
-  logic                    shift;
+  logic [ENTRIES-1:0][42:0] buffer;
+  logic [ENTRIES-1:0][42:0] stored;
+  logic [2:0]               remaining;
+  logic [ENTRIES:0]         load_first;
+  logic [ENTRIES:0]         load_second;
+  logic                     buffer_enable;
+  logic                     buffer_clk;
 
-  assign load  = pair_valid && pair_last;
-  assign shift = (remaining != 0);
+  // One copy of each load for every entry and one for the control
+  (* keep *) always_ff @(posedge clk) begin
+    if (rst) begin
+      load_first  <= '0;
+      load_second <= '0;
+    end else begin
+      load_first  <= {(ENTRIES + 1){next_valid && next_last && !next_half}};
+      load_second <= {(ENTRIES + 1){next_valid && next_last && next_half && (LANES == 4)}};
+    end
+  end
+
+  assign buffer_enable = load_first[ENTRIES] || load_second[ENTRIES] || power_valid;
+
+  anemone_pmi_clock_gate u_buffer_gate (
+    .clk      (clk),
+    .enable   (buffer_enable),
+    .scan_en  (scan_en),
+    .gated_clk(buffer_clk)
+  );
+
+  always_comb begin
+    for (int k = 0; k < ENTRIES; k++) begin
+      buffer[k] = (k % 2 == 0) ? ~stored[k] : stored[k];
+    end
+  end
+
+  if (LANES == 8) begin : g_eight_words
+
+    always_ff @(posedge buffer_clk) begin
+      for (int k = 0; k < 8; k++) begin
+        logic [42:0] next;
+        next      = load_first[k] ? total[k] : buffer[(k + 1) % 8];
+        stored[k] <= (k % 2 == 0) ? ~next : next;
+      end
+    end
+
+  end else begin : g_seven_words
+
+    always_ff @(posedge buffer_clk) begin
+      logic [6:0][42:0] next;
+      for (int k = 0; k < 3; k++) begin
+        next[k] = load_first[k] ? total[k] : buffer[k + 1];
+      end
+      if (load_first[3]) begin
+        next[3] = total[3];
+      end else if (load_second[3]) begin
+        next[3] = total[0];
+      end else begin
+        next[3] = buffer[4];
+      end
+      for (int k = 4; k < 6; k++) begin
+        next[k] = load_second[k] ? total[k - 3] : buffer[k + 1];
+      end
+      next[6] = total[3];
+      for (int k = 0; k < 7; k++) begin
+        stored[k] <= (k % 2 == 0) ? ~next[k] : next[k];
+      end
+    end
+
+  end
 
   always_ff @(posedge clk) begin
-    if (load) begin
-      shift_value <= total;
-      power_beam  <= block_beam;
-    end else if (shift) begin
-      shift_value <= shift_value >> 43;
-      power_beam  <= power_beam + 1'b1;
+    if (load_first[ENTRIES]) begin
+      power_beam <= block_beam;
+    end else if (power_valid) begin
+      power_beam <= power_beam + 1'b1;
     end
   end
 
@@ -375,15 +463,15 @@ module anemone_pmi_proj_power
     if (rst) begin
       power_valid <= 1'b0;
       remaining   <= '0;
-    end else if (load) begin
+    end else if (load_first[ENTRIES]) begin
       power_valid <= 1'b1;
-      remaining   <= COUNT_BITS'(LANES - 1);
+      remaining   <= 3'd7;
     end else begin
-      power_valid <= shift;
-      remaining   <= shift ? remaining - 1'b1 : remaining;
+      power_valid <= (remaining != 0);
+      remaining   <= remaining - 3'(remaining != 0);
     end
   end
 
-  assign power_value = shift_value[0];
+  assign power_value = buffer[0];
 
 endmodule
