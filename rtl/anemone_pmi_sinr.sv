@@ -491,7 +491,7 @@ module anemone_pmi_sinr
   endfunction
 
   // Wideband sum before this subband, read at the emit. A candidate's sum
-  // is written once per subband and emits are a whole thread interval
+  // is written once per subband and emits are at least twelve cycles
   // apart, so the sum cannot change before the commit that adds to it.
   logic [3:0][16:0] previous_sum;
 

@@ -82,9 +82,9 @@ module anemone_pmi_sinr_qport #(
   end
 
   // Slot selects, one copy per slot, each a register of its own kept
-  // through synthesis. Flat synthesis would merge the copies, and one
-  // register would then drive all ten slot multiplexers through a
-  // buffer tree.
+  // through synthesis: flat synthesis merges the equal selects of the
+  // two load ports, and one merged register then drove the slot
+  // multiplexers of both ports through five levels of buffers.
   // rank_1: kinds 0 to 18; pair_1: kinds 19 to 22; otherwise kind 23
   // or no kind.
   logic [9:0]      rank_1;

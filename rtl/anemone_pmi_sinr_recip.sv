@@ -86,9 +86,10 @@ module anemone_pmi_sinr_recip (
   // Clamp to the floor and table
   // ------------------------------------------------------------------
 
-  // Magnitudes compared as {exponent + 129, mantissa}, zero below all
-  logic [24:0] pivot_key;
-  logic [24:0] floor_key;
+  // Magnitudes compared as {exponent + 128, mantissa}, zero below all.
+  // Flipping the exponent's sign bit gives the offset without an adder.
+  logic [23:0] pivot_key;
+  logic [23:0] floor_key;
   logic        pivot_negative;
   logic        floor_negative;
   logic        below_floor;
@@ -96,11 +97,10 @@ module anemone_pmi_sinr_recip (
   logic [16:0] seed;
 
   always_comb begin
-    pivot_key      = (pivot[15:0] == 16'd0) ? 25'd0 : {9'(signed'(pivot[23:16])) + 9'd129, pivot[15:0]};
-    floor_key      = (floor_value[15:0] == 16'd0) ? 25'd0
-                                                  : {9'(signed'(floor_value[23:16])) + 9'd129, floor_value[15:0]};
-    pivot_negative = pivot[24] && pivot_key != 25'd0;
-    floor_negative = floor_value[24] && floor_key != 25'd0;
+    pivot_key      = (pivot[15:0] == 16'd0) ? 24'd0 : {~pivot[23], pivot[22:0]};
+    floor_key      = (floor_value[15:0] == 16'd0) ? 24'd0 : {~floor_value[23], floor_value[22:0]};
+    pivot_negative = pivot[24] && pivot[15:0] != 16'd0;
+    floor_negative = floor_value[24] && floor_value[15:0] != 16'd0;
     case ({pivot_negative, floor_negative})
       2'b00:   below_floor = pivot_key < floor_key;
       2'b10:   below_floor = 1'b1;
