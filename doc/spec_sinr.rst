@@ -186,8 +186,8 @@ covariance engine takes every other cycle of the port from cycle 40 to
    ==========================================  ========  =======
    Interval                                    Measured  Limit
    ==========================================  ========  =======
-   ``sinr_start`` to the last result write     298       319
-   ``tail_start`` to the last report word      76        93
+   ``sinr_start`` to the last result write     303       575
+   ``tail_start`` to the last report word      82        93
    ==========================================  ========  =======
 
 The search needs the port for its first 13 entries early in the window,
