@@ -169,7 +169,7 @@ $(eval $(call content_stamp,detail_route,flow/detail_route.tcl flow/routing.tcl 
 $(eval $(call content_stamp,eco,flow/eco.tcl flow/routing.tcl flow/parasitics.tcl $(FLOW_COMMON) $(BACK_END)))
 $(eval $(call content_stamp,names,flow/names.tcl flow/parasitics.tcl flow/settings.tcl))
 $(eval $(call content_stamp,final,flow/finish.tcl flow/parasitics.tcl $(FLOW_COMMON) $(BACK_END)))
-$(eval $(call content_stamp,views,flow/timing_model.tcl flow/stream_gds.py $(FLOW_COMMON) $(BACK_END)))
+$(eval $(call content_stamp,gds,flow/stream_gds.py))
 
 $(BUILD_DIR)/cts/$(DESIGN).odb: $(BUILD_DIR)/$(CTS_INPUT)/$(DESIGN).odb $(STAMPS)/cts.sha
 	$(call run_openroad,flow/cts.tcl)
@@ -201,16 +201,11 @@ $(FINAL).odb: $(BUILD_DIR)/names/$(DESIGN).odb $(STAMPS)/final.sha
 	$(call run_openroad,flow/finish.tcl)
 
 # The SRAMs have no layout in the kit and stay black boxes
-$(FINAL).gds: $(FINAL).odb $(STAMPS)/views.sha
+$(FINAL).gds: $(FINAL).odb $(STAMPS)/gds.sha
 	$(PYTHON_EXE) flow/stream_gds.py --def $(FINAL).def --top $(DESIGN) \
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(STREAM_LEFS)) \
 	  $(addprefix --gds ,$(STREAM_GDS)) --black-box 'fakeram*' --out $@ \
 	  > $(@D)/stream_gds.log 2>&1 || (tail -30 $(@D)/stream_gds.log; exit 1)
-
-# One session a corner
-$(FINAL)_%.lib: $(FINAL).odb $(STAMPS)/views.sha
-	TIMING_MODEL_CORNER=$* $(OPENROAD) -exit -no_init flow/timing_model.tcl > $(@D)/timing_model_$*.log 2>&1 \
-	  || (tail -30 $(@D)/timing_model_$*.log; exit 1)
 
 .PHONY: cts global_route detail_route eco names final views clean-back-end
 
@@ -219,8 +214,140 @@ global_route: $(BUILD_DIR)/global_route/$(DESIGN).odb
 detail_route: $(BUILD_DIR)/detail_route/$(DESIGN).odb
 eco:          $(BUILD_DIR)/eco/$(DESIGN).odb
 final:        $(FINAL).odb
-views:        $(FINAL).gds $(FINAL)_slow.lib $(FINAL)_fast.lib
 
 clean-back-end:
 	rm -rf $(BUILD_DIR)/cts $(BUILD_DIR)/global_route $(BUILD_DIR)/detail_route $(BUILD_DIR)/eco $(BUILD_DIR)/names \
 	  $(BUILD_DIR)/final
+
+# ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+# Every view is built from the final database into one folder, and
+# the Liberty abstract is checked against the flat routed timing.
+VIEWS         := $(BUILD_DIR)/views
+VIEWS_CORNERS := slow typical fast
+VIEWS_MODES   := func shift
+VIEWS_LIBS    := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(DESIGN)_$(corner)_max.lib $(VIEWS)/$(DESIGN)_$(corner)_min.lib)
+VIEWS_SPEF    := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef)
+VIEWS_SDC     := $(foreach mode,$(VIEWS_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc)
+VIEWS_FILES   := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_pins.txt $(VIEWS_LIBS) \
+                 $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_physical.v \
+                 $(VIEWS)/$(DESIGN)_registers.txt $(VIEWS)/$(DESIGN)_scan_chains.txt
+STA           ?= sta
+
+$(eval $(call content_stamp,views,flow/timing_model.tcl flow/views_sdc.tcl flow/pin_order.tcl \
+  scripts/views_paths.tcl flow/settings.tcl $(BACK_END) constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc))
+
+$(VIEWS)/$(DESIGN).gds: $(FINAL).gds $(FINAL).def flow/gds_check.py
+	mkdir -p $(@D)
+	$(PYTHON_EXE) flow/gds_check.py --gds $< --def $(FINAL).def --top $(DESIGN) --black-box 'fakeram*' \
+	  > $(@D)/gds_check.log 2>&1 || (cat $(@D)/gds_check.log; exit 1)
+	ln -f $< $@
+
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_pins.txt &: $(FINAL).odb $(STAMPS)/views.sha
+	mkdir -p $(VIEWS)
+	VIEWS_FINAL=$(FINAL) VIEWS_DIR=$(VIEWS) $(OPENROAD) -exit -no_init flow/pin_order.tcl > $(VIEWS)/pin_order.log 2>&1 \
+	  || (tail -30 $(VIEWS)/pin_order.log; exit 1)
+
+# One session a corner, which also writes the flat figures of the check
+$(VIEWS)/check/$(DESIGN)_%_model.lib $(VIEWS)/check/flat_%.txt $(VIEWS)/check/second_load_%.txt: \
+  $(FINAL).odb $(FINAL).spef $(STAMPS)/views.sha
+	mkdir -p $(VIEWS)/check
+	VIEWS_CORNER=$* VIEWS_FINAL=$(FINAL) VIEWS_DIR=$(VIEWS) $(OPENROAD) -exit -no_init flow/timing_model.tcl \
+	  > $(VIEWS)/timing_model_$*.log 2>&1 || (tail -30 $(VIEWS)/timing_model_$*.log; exit 1)
+
+$(VIEWS)/$(DESIGN)_%.sdc $(VIEWS)/check/interfaces_%.txt: $(FINAL).odb $(FINAL).spef $(STAMPS)/views.sha
+	mkdir -p $(VIEWS)/check
+	VIEWS_MODE=$* VIEWS_FINAL=$(FINAL) VIEWS_DIR=$(VIEWS) $(OPENROAD) -exit -no_init flow/views_sdc.tcl \
+	  > $(VIEWS)/views_sdc_$*.log 2>&1 || (tail -30 $(VIEWS)/views_sdc_$*.log; exit 1)
+
+# The max view is the model, and the min view takes each output's
+# earliest path from the flat figures
+$(VIEWS)/$(DESIGN)_%_max.lib $(VIEWS)/$(DESIGN)_%_min.lib: $(VIEWS)/check/$(DESIGN)_%_model.lib \
+  $(VIEWS)/check/flat_%.txt flow/abstract_views.py
+	$(PYTHON) flow/abstract_views.py --model $< --flat $(VIEWS)/check/flat_$*.txt \
+	  --max $(VIEWS)/$(DESIGN)_$*_max.lib --min $(VIEWS)/$(DESIGN)_$*_min.lib
+
+# The platform's extraction rules hold one process corner, so the one
+# routed extraction serves every corner under that corner's name
+$(VIEWS)/$(DESIGN)_%.spef: $(FINAL).spef
+	mkdir -p $(@D)
+	ln -f $< $@
+
+$(VIEWS)/%.v: $(BUILD_DIR)/final/%.v
+	mkdir -p $(@D)
+	ln -f $< $@
+
+$(VIEWS)/$(DESIGN)_scan_chains.txt: $(BUILD_DIR)/stitch/scan_chains.txt
+	mkdir -p $(@D)
+	ln -f $< $@
+
+$(VIEWS)/$(DESIGN)_registers.txt: doc/interface.rst rtl/$(DESIGN)_regs.sv flow/register_map.py
+	mkdir -p $(@D)
+	$(PYTHON) flow/register_map.py --interface doc/interface.rst --rtl rtl/$(DESIGN)_regs.sv --out $@.new
+	mv $@.new $@
+
+.PHONY: views views-check views-bad views-check-bad register-map-bad pin-order-bad gds-check-bad
+
+views: $(VIEWS_FILES) views-check
+
+# Each corner's abstract, timed alone in sta, against the flat figures.
+# A crash is no pass, so the verdict line is required.
+views-check: $(VIEWS_LIBS)
+	@status=0; \
+	for corner in $(VIEWS_CORNERS); do \
+	  VIEWS_CORNER=$$corner VIEWS_ABSTRACT=$(VIEWS)/$(DESIGN)_$${corner}_max.lib \
+	    VIEWS_ABSTRACT_MIN=$(VIEWS)/$(DESIGN)_$${corner}_min.lib VIEWS_FLAT=$(VIEWS)/check/flat_$$corner.txt \
+	    VIEWS_FLAT_LOAD=$(VIEWS)/check/second_load_$$corner.txt \
+	    VIEWS_WORK=$(VIEWS)/check $(STA) -no_init -no_splash -exit scripts/views_check.tcl \
+	    > $(VIEWS)/check/check_$$corner.log 2>&1; \
+	  grep -E "^($$corner|views check)" $(VIEWS)/check/check_$$corner.log; \
+	  grep -q "^views check $$corner: \([0-9]*\) of \1 figures" $(VIEWS)/check/check_$$corner.log || status=1; \
+	done; \
+	test $$status -eq 0
+
+# The max view of the slow corner with three planted faults, which the
+# check must find at both loads, and nothing else
+views-check-bad: $(VIEWS)/$(DESIGN)_slow_max.lib $(VIEWS)/$(DESIGN)_slow_min.lib $(VIEWS)/check/flat_slow.txt
+	mkdir -p $(VIEWS)/check_bad
+	$(PYTHON) tests/cases/views_bad/plant_faults.py --faults tests/cases/views_bad/faults.txt --lib $< \
+	  --out $(VIEWS)/check_bad/$(DESIGN)_slow_max.lib
+	! VIEWS_CORNER=slow VIEWS_ABSTRACT=$(VIEWS)/check_bad/$(DESIGN)_slow_max.lib \
+	  VIEWS_ABSTRACT_MIN=$(VIEWS)/$(DESIGN)_slow_min.lib VIEWS_FLAT=$(VIEWS)/check/flat_slow.txt \
+	  VIEWS_FLAT_LOAD=$(VIEWS)/check/second_load_slow.txt \
+	  VIEWS_WORK=$(VIEWS)/check_bad $(STA) -no_init -no_splash -exit scripts/views_check.tcl \
+	  > $(VIEWS)/check_bad/check.log 2>&1
+	grep -E 'FAIL|^views check' $(VIEWS)/check_bad/check.log
+	test $$(grep -c ' FAIL' $(VIEWS)/check_bad/check.log) -eq 4
+	grep -q '^slow *est_data\[0\] *setup *rise .* FAIL' $(VIEWS)/check_bad/check.log
+	grep -q '^slow *clk *insertion_max *rise .* FAIL' $(VIEWS)/check_bad/check.log
+	grep -q '^slow *rpt_valid *output_max *fall .* FAIL' $(VIEWS)/check_bad/check.log
+	grep -q '^slow *rpt_valid *output_max_12.0 *fall .* FAIL' $(VIEWS)/check_bad/check.log
+
+# The other view checks on small inputs that break their rules
+views-bad: views-check-bad register-map-bad pin-order-bad gds-check-bad
+
+register-map-bad:
+	mkdir -p $(VIEWS)/check_bad
+	! $(PYTHON) flow/register_map.py --interface tests/cases/views_bad/interface.rst --rtl rtl/$(DESIGN)_regs.sv \
+	  --out $(VIEWS)/check_bad/registers.txt > $(VIEWS)/check_bad/registers.log
+	cat $(VIEWS)/check_bad/registers.log
+	test $$(grep -c '^FAIL ' $(VIEWS)/check_bad/registers.log) -eq 4
+
+pin-order-bad:
+	mkdir -p $(VIEWS)/check_bad
+	! VIEWS_DEF=tests/cases/views_bad/pins.def VIEWS_DIR=$(VIEWS)/check_bad $(OPENROAD) -exit -no_init flow/pin_order.tcl \
+	  > $(VIEWS)/check_bad/pin_order.log 2>&1
+	grep -E '^(FAIL|pin order)' $(VIEWS)/check_bad/pin_order.log
+	test $$(grep -c '^FAIL ' $(VIEWS)/check_bad/pin_order.log) -eq 4
+
+gds-check-bad:
+	mkdir -p $(VIEWS)/check_bad
+	$(PYTHON_EXE) tests/cases/views_bad/gds_bad.py $(VIEWS)/check_bad/$(DESIGN).gds
+	! $(PYTHON_EXE) flow/gds_check.py --gds $(VIEWS)/check_bad/$(DESIGN).gds --def tests/cases/views_bad/gds.def \
+	  --top $(DESIGN) --black-box 'fakeram*' > $(VIEWS)/check_bad/gds_check.log 2>&1
+	cat $(VIEWS)/check_bad/gds_check.log
+	grep -q '^FAIL outline' $(VIEWS)/check_bad/gds_check.log
+	grep -q '^FAIL BUFx2_ASAP7_75t_R: 1 instances' $(VIEWS)/check_bad/gds_check.log
+	grep -q '^FAIL FILLER_ASAP7_75t_R: 0 instances' $(VIEWS)/check_bad/gds_check.log
+	test $$(grep -c '^FAIL nothing on' $(VIEWS)/check_bad/gds_check.log) -eq 12

@@ -127,3 +127,14 @@ ir-sources-check-bad: $(BUILD_DIR)/detail_place/$(DESIGN).odb
 	  tests/cases/ir_sources_bad/anemone_pmi.toml > $(BUILD_DIR)/ir_sources_bad/check.log
 	cat $(BUILD_DIR)/ir_sources_bad/check.log
 	test $$(grep -c '^FAIL ' $(BUILD_DIR)/ir_sources_bad/check.log) -eq 2
+
+# ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+# The views follow the sign-off run on the same final database, so a
+# view that can't be built, or an abstract that departs from the flat
+# timing, fails make signoff. The small bad inputs need no layout and
+# run in CI with the other own checks.
+OWN_CHECKS += views views-check-bad
+
+own-checks-bad: register-map-bad pin-order-bad gds-check-bad

@@ -13,8 +13,9 @@ set tolerance 5.0
 set design    anemone_pmi
 
 # Scan ports are timed in shift mode only, which the abstract does not
-# model. Their functional arcs serve no path, and at 12 fF the slow
-# abstract's scan outputs read up to 8 ps early on r19.
+# model, and their functional arcs serve no path. On r19 the scan
+# outputs are bare flip-flop outputs on long wires, and the abstract
+# read them up to 13.4 ps early at 12 fF.
 set unchecked {scan_in* scan_out*}
 
 # Paths that are printed whatever their result
