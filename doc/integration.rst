@@ -186,7 +186,9 @@ block's registers. A register of a neighbour that talks to the block
 must therefore receive its clock edge at the same time as the block's
 registers do, which is when the top's clock reaches the ``clk`` pin plus
 the mean insertion delay of the table above. The top balances its
-neighbours' port registers to that point at each corner. The spread of
+neighbours' port registers to that point at each corner, and the
+register port's master to the mean arrival of ``reg_clk`` in the same
+way. The spread of
 the block's registers about the mean is its skew, which the top can't
 change.
 
