@@ -230,7 +230,7 @@ VIEWS_MODES   := func shift
 VIEWS_LIBS    := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(DESIGN)_$(corner)_max.lib $(VIEWS)/$(DESIGN)_$(corner)_min.lib)
 VIEWS_SPEF    := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef)
 VIEWS_SDC     := $(foreach mode,$(VIEWS_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc)
-VIEWS_FILES   := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_pins.txt $(VIEWS_LIBS) \
+VIEWS_FILES   := $(VIEWS)/gds_check.log $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_pins.txt $(VIEWS_LIBS) \
                  $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_physical.v \
                  $(VIEWS)/$(DESIGN)_registers.txt $(VIEWS)/$(DESIGN)_scan_chains.txt
 STA           ?= sta
@@ -238,10 +238,15 @@ STA           ?= sta
 $(eval $(call content_stamp,views,flow/timing_model.tcl flow/views_sdc.tcl flow/pin_order.tcl \
   scripts/views_paths.tcl flow/settings.tcl $(BACK_END) constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc))
 
-$(VIEWS)/$(DESIGN).gds: $(FINAL).gds $(FINAL).def flow/gds_check.py
+$(VIEWS)/gds_check.log: $(FINAL).gds $(FINAL).def flow/gds_check.py
 	mkdir -p $(@D)
 	$(PYTHON_EXE) flow/gds_check.py --gds $< --def $(FINAL).def --top $(DESIGN) --black-box 'fakeram*' \
-	  > $(@D)/gds_check.log 2>&1 || (cat $(@D)/gds_check.log; exit 1)
+	  > $@.new 2>&1 || (cat $@.new; exit 1)
+	mv $@.new $@
+
+# A hard link keeps the final file's date, so the check comes first as
+# an order-only prerequisite rather than as a newer one.
+$(VIEWS)/$(DESIGN).gds: $(FINAL).gds | $(VIEWS)/gds_check.log
 	ln -f $< $@
 
 $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_pins.txt &: $(FINAL).odb $(STAMPS)/views.sha
@@ -287,13 +292,20 @@ $(VIEWS)/$(DESIGN)_registers.txt: doc/interface.rst rtl/$(DESIGN)_regs.sv flow/r
 	$(PYTHON) flow/register_map.py --interface doc/interface.rst --rtl rtl/$(DESIGN)_regs.sv --out $@.new
 	mv $@.new $@
 
+# Make takes the final netlists and the model sessions' files for
+# intermediates and deleted them after a run, so they are kept.
+VIEWS_KEPT := $(FINAL).v $(FINAL)_physical.v \
+              $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/check/$(DESIGN)_$(corner)_model.lib \
+                $(VIEWS)/check/flat_$(corner).txt $(VIEWS)/check/second_load_$(corner).txt)
+.SECONDARY: $(VIEWS_KEPT)
+
 .PHONY: views views-check views-bad views-check-bad register-map-bad pin-order-bad gds-check-bad
 
 views: $(VIEWS_FILES) views-check
 
 # Each corner's abstract, timed alone in sta, against the flat figures.
 # A crash is no pass, so the verdict line is required.
-views-check: $(VIEWS_LIBS)
+views-check: $(VIEWS_LIBS) $(filter $(VIEWS)/check/%,$(VIEWS_KEPT))
 	@status=0; \
 	for corner in $(VIEWS_CORNERS); do \
 	  VIEWS_CORNER=$$corner VIEWS_ABSTRACT=$(VIEWS)/$(DESIGN)_$${corner}_max.lib \
