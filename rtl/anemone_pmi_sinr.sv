@@ -179,6 +179,9 @@ module anemone_pmi_sinr
   logic [6:0]         ready_count;
   logic [67:0][63:0]  entries;
   logic [7:0][67:0]   rotated;
+  logic               arrive_0;
+  logic [6:0]         entry_0;
+  logic [63:0]        data_0;
   logic               arrive_1;
   logic [6:0]         entry_1;
   logic [63:0]        data_1;
@@ -187,11 +190,19 @@ module anemone_pmi_sinr
   logic [33:0]        difference_1;
   logic [33:0]        sum_1;
 
+  // The read data comes from the register beside the covariance RAM at
+  // the other end of the block, so it is registered here before the adds.
+  always_ff @(posedge clk) begin
+    arrive_0 <= search_read_valid;
+    entry_0  <= read_entry(returned);
+    data_0   <= sinr_read_data;
+  end
+
   anemone_pmi_sinr_adder #(
     .WIDTH(34)
   ) u_difference (
-    .a       (34'(signed'(sinr_read_data[31:0]))),
-    .b       (~34'(signed'(sinr_read_data[63:32]))),
+    .a       (34'(signed'(data_0[31:0]))),
+    .b       (~34'(signed'(data_0[63:32]))),
     .carry_in(1'b1),
     .sum     (difference)
   );
@@ -199,16 +210,16 @@ module anemone_pmi_sinr
   anemone_pmi_sinr_adder #(
     .WIDTH(34)
   ) u_sum (
-    .a       (34'(signed'(sinr_read_data[31:0]))),
-    .b       (34'(signed'(sinr_read_data[63:32]))),
+    .a       (34'(signed'(data_0[31:0]))),
+    .b       (34'(signed'(data_0[63:32]))),
     .carry_in(1'b0),
     .sum     (sum)
   );
 
   always_ff @(posedge clk) begin
-    arrive_1     <= search_read_valid;
-    entry_1      <= read_entry(returned);
-    data_1       <= sinr_read_data;
+    arrive_1     <= arrive_0;
+    entry_1      <= entry_0;
+    data_1       <= data_0;
     difference_1 <= difference;
     sum_1        <= sum;
   end
