@@ -49,6 +49,12 @@ placement of r16.
    r20  8fec31a  global route  -148.3    -4.753    -48.4      0         -        35,502
    r21  eb3fef4  eco repair    +0.3      -         +5.0       -         -        -
    r22  55def57  detail place  -97.9     -4.063    -12.2      -         -        -
+   r24  55cc458  place         -63.9     -2.069    -          -         -        -
+   r24  55cc458  detail place  -66.0     -2.388    -12.4      -         -        -
+   r24  55cc458  clock tree    -79.4     -4.616    -30.8      -         -        32,209
+   r24  55cc458  global route  -184.8    -19.537   -26.7      0         -        32,850
+   r23  18b3f5c  synthesis     -         -         -          -         -        23,499
+   r23  18b3f5c  detail place  -101.8    -1.388    -12.4      0.0986    -        26,589
    ===  =======  ============  ========  ========  =========  ========  =======  ==========
 
 The r19 rows are the chain of r17 (RTL of 02a88c3): its detailed
@@ -57,7 +63,10 @@ parasitics of 885 clock nets (record r19), and its final row the whole
 sign-off run (hold at FF). r20 is the global route stage of 8fec31a on
 the clock tree of r17. r21 gives the ECO stage's own figures after its
 repair on the routed database of r19, before a detailed route that was
-killed for memory. Area is the standard-cell area without the 7,404 um2 of the macros. The
+killed for memory. The r24 rows are the chain of commit 01227c6 (LANES =
+4 with the projection and SINR search of the frozen RTL), run to check
+repeatable synthesis and the changed stage scripts; r23 is the revised
+RTL (architecture section 9). Area is the standard-cell area without the 7,404 um2 of the macros. The
 r10 row is the placement of the RTL before its last change (the
 reciprocal's seed registers), in a build folder of its own. Run
 r05 holds the testbench and mutant runs of the signoff command.
