@@ -153,9 +153,11 @@ The testbench reads the case files as follows.
 5 Mutants that the testbench does not catch
 ===========================================
 
-Two mutants of the sign-off command's all draw pass every run at
-LANES = 4, as they did at LANES = 8. Each was examined, and neither can
-be caught by a run of the top-level testbench, for the reasons below.
+Three mutants of the sign-off command's all draw pass every run at
+LANES = 4. Mutants 4 and 25 passed at LANES = 8 as well, and neither
+can be caught by a run of the top-level testbench, for the reasons
+below. Mutant 22 came with the revised projection and has no better
+test yet.
 
 .. table::
 
@@ -178,9 +180,14 @@ be caught by a run of the top-level testbench, for the reasons below.
                                                              testbench (``tests/unit/cap_cov``), which checks the
                                                              read window itself, fails the mutant at LANES = 4 with
                                                              reads outside the window, in six cases that pass
-                                                             without it. Its seventh case (collision) fails at
-                                                             LANES = 4 with or without the mutant.
-   24      u_tofloat.zero[443] of load port 1 stuck at 1,    The flag is the inverse of bit 43 of the 48-bit
+                                                             without it.
+   22      bit 3 of the constant index of                    The index then lies outside the projection's tag
+           tag_count[LANE_STAGE] inverted, which gives       pipeline, and the top-level runs pass. The projection
+           u_cap its lane_pair                               unit testbench compares lane_pair in every cycle, but
+                                                             slang rejects the same edit in the source (a constant
+                                                             index out of range), so it has not been run against
+                                                             this mutant. Open.
+   25      u_tofloat.zero[443] of load port 1 stuck at 1,    The flag is the inverse of bit 43 of the 48-bit
            a zero flag of the float conversion               magnitude of A, which is never set: A = 64 M + floor,
                                                              where M is a sum of ten rows of at most twice a 34-bit
                                                              part, so that the magnitude stays below 2^43. The proof
