@@ -55,18 +55,18 @@ specification unless another document is named.
          eight pairs in turn for lanes 0 to 3 and then                cycles, second z register set, two power sums    power words against the model), every bench
          again for lanes 4 to 7 (block t = 1, m = 0)                  per lane, power buffer (sections 4.3, 7.2)       run at LANES = 4
    R16   A search thread that reads a covariance entry    high      read-once entry store kept, no entry read        bench case ``codebook`` (segments 1 and 2),
-         twice scores the next report's value when a                  twice (Anemone-PMI SINR search, section 3)       model test of that pair
-         one-subband report is followed back to back
+         twice scores the next report's value when a                  twice (Anemone-PMI SINR search, section 3)       model test of that pair, unit test of u_sinr
+         one-subband report is followed back to back                                                                   (shared slot 0 with an 18-subband tail)
    R17   The shared element's twiddle select grows from   medium    select from a registered one-hot phase           unit placement of u_proj (twiddle stage
          four rows to seven on the worst placed stage                                                                   +134.6 ps), placed timing of the design
    R18   Revised cell estimates were low (u_sinr keeps    medium    plan of 148,000 synthesized cells                first synthesis of the revised RTL with cells
          its entry store, u_proj measured 66,000)                                                                      by unit (runs/)
    R19   Report cycle figures understated (10,800 and     medium    11,686 alone and 13,220 back to back             bench ``workload`` (report_cycles), model
          11,900 against 11,690 and 13,220)                            (section 5.3)                                    schedule tests
-   S6    With the covariance port granted only every      high      the grant is stated as u_cov gives it, never     u_cov's grant register (section 7.2), the
-         other cycle over a whole SINR window, the                    low before cycle 40 of a window and never two    bench runs; the unit testbench case belongs
-         report tail holds the port to cycle 63 and the               cycles in a row (section 7.2)                    to the five-unit search, not yet built in
-         search reads 44 overwritten entries                                                                           (runs/)
+   S6    With the covariance port granted only every      high      the grant is stated as u_cov gives it, never     unit test of u_sinr (grant every other cycle
+         other cycle over a whole SINR window, the                    low before cycle 40 of a window and never two    from cycle 40 passes, over the whole window
+         report tail holds the port to cycle 63 and the               cycles in a row (section 7.2)                    must fail)
+         search reads 44 overwritten entries
    S1    The second half-array sum of beam 2 lh carries   high      rotate it by (-j)^lh before capture               model test of rank 3 and 4 against explicit
          exp(j pi lh / 2), so rank 3 and 4 score the                  (section 4.5)                                    codebook matrices, bench case ``codebook``
          wrong i1,3

@@ -138,11 +138,24 @@ f = p and i2 = n, and for p < 2 rank 1 with i2 = n + 2 p. Ranks 3 and 4
 share the 64 Q values of the thread, so a thread loads 24 values of A
 (16 for rank 4, the three rank 3 diagonal values, 4 for rank 2 and 1 for
 rank 1) and runs 110 multiply-adds, 10 reciprocals and 10 log2 terms.
-A thread starts every 12 cycles on a fixed modulo schedule with ten
-multiply-add units, two load ports, one reciprocal unit and one log2
-unit, and its four capacities are ready 87 cycles after its start.
-Every stage is held while the next thread's entries have not all
-arrived. A hold changes only when a result is ready, never its value.
+A thread starts every 24 cycles on a fixed modulo schedule with five
+multiply-add units, one load port, one reciprocal unit and one log2
+unit, and its four capacities are emitted 92 cycles after its first
+load. The load port takes one value in every cycle, so 24 cycles is the
+shortest interval that it allows, and the five units are busy in 110 of
+their 120 slots. Four units would need an interval of 28 cycles, and
+their schedule ends the last thread 85 cycles later, which would put
+the last result write near cycle 580 and past the window. Every stage
+is held while the
+next thread's entries have not all arrived. A hold changes only when a
+result is ready, never its value.
+
+The schedule tables are written by ``tests/unit/sinr/schedule.py`` from
+the programs of the reference model. It places the operations of one
+thread in program order, each in the first cycle after its operands in
+which a unit of its kind is free in that phase of the interval, and
+gives every value a chain of registers that is one register longer for
+every interval that the value must outlive.
 
 The unit has the ports of section 7 and two more, listed in the next
 table.
@@ -176,22 +189,42 @@ reads the chosen candidate's word of each subband, forms the offsets and
 writes the header word and ceil(S / 16) subband words to ``u_out``, with
 ``out_buffer`` = ``tail_context.buffer``.
 
-The measured times are given in the next table, from the unit testbench
-with 38 subbands in 4 reports (1, 2, 17 and 18 subbands), in which the
-covariance engine takes every other cycle of the port from cycle 40 to
-175 of each window (its own 68 writes) and single cycles elsewhere.
+The measured times are given in the next table. They come from the
+unit testbench with 41 subbands in 5 reports (18, 1, 2, 17 and 3
+subbands), back to back at PERIOD = 576. From cycle 40 to 175 of each
+window the covariance engine takes every other cycle of the port and
+writes the next subband's 68 entries, in its own order, into that
+subband's slot. The 1-subband and the 17-subband report are each
+followed by a report whose first subband uses the same slot, and the
+first of these windows also carries the tail of the 18-subband report.
+Outside the covariance writes the grant drops for single cycles at
+random, about one cycle in eight (mixed), or every other cycle from
+cycle 40 to the end of the window (alternate), which is the least grant
+that section 7.2 allows.
 
 .. table::
 
-   ==========================================  ========  =======
-   Interval                                    Measured  Limit
-   ==========================================  ========  =======
-   ``sinr_start`` to the last result write     303       575
-   ``tail_start`` to the last report word      82        93
-   ==========================================  ========  =======
+   ===============================================  =====  =========  =====
+   Interval                                         Mixed  Alternate  Limit
+   ===============================================  =====  =========  =====
+   ``sinr_start`` to the last result write          488    487        575
+   the same, in the window with the 18-subband      481    483        575
+   tail and the covariance writes
+   ``tail_start`` to the last report word           82     82         93
+   ===============================================  =====  =========  =====
 
-The search needs the port for its first 13 entries early in the window,
-when the covariance engine does not yet write. If the port were granted
-only every other cycle for the whole window, the tail would still end
-90 cycles after ``tail_start``, but in a window that also carries an
-18-subband tail the search would need 329 cycles and miss its window.
+The search reads every entry once, before the covariance engine can
+overwrite it with the next subband's value. Under both grants every
+entry of the shared-slot windows is read before it is written, and every
+capacity, wideband sum and result word equals the model's.
+
+The search depends on a free port before cycle 40 of the window. With
+the grant low every other cycle of the whole window, the tail holds the
+port for its 18 reads until about cycle 63, the covariance engine starts
+on the next subband's entries meanwhile and stays ahead of the search,
+and 44 entries (4 to 23 of each beam) of the window with the 18-subband
+tail and the shared slot are read after they were overwritten. The tail
+cannot give up port cycles without passing its limit of 93, so no read
+order meets both. ``u_cov`` takes the port for its own writes alone, so
+section 7.2 states the grant that way, and the unit testbench runs this
+pattern as one that must fail.

@@ -502,7 +502,7 @@ module anemone_pmi_sinr
   endfunction
 
   // Wideband sum before this subband, read at the emit. A candidate's sum
-  // is written once per subband and emits are at least twelve cycles
+  // is written once per subband and emits are a whole thread interval
   // apart, so the sum cannot change before the commit that adds to it.
   logic [3:0][16:0] previous_sum;
 
@@ -590,6 +590,9 @@ module anemone_pmi_sinr
     assign wideband[k]               = sum_word;
     assign result_fields[6 * k +: 6] = field_word;
   end
+
+  // Word 2 has room for candidates 26 to 29, which do not exist
+  assign result_fields[179:156] = 24'd0;
 
   always_comb begin
     for (int w = 0; w < 3; w++) begin

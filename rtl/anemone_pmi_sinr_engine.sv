@@ -18,7 +18,8 @@ module anemone_pmi_sinr_engine
   output logic [3:0][11:0]  emit_capacity
 );
 
-  localparam int THREADS = 16;
+  localparam int THREADS    = 16;
+  localparam int PHASE_BITS = $clog2(STEPS);
   localparam int EMIT_STAGE = EMIT / STEPS;
   localparam int EMIT_PHASE = EMIT % STEPS;
 
@@ -26,11 +27,11 @@ module anemone_pmi_sinr_engine
   // Thread control: a thread starts every STEPS advancing cycles
   // ------------------------------------------------------------------
 
-  logic       running;
-  logic [3:0] phase;
-  logic [4:0] newest;
-  logic       advance;
-  logic [6:0] needed;
+  logic                  running;
+  logic [PHASE_BITS-1:0] phase;
+  logic [4:0]            newest;
+  logic                  advance;
+  logic [6:0]            needed;
 
   // Entries in read order that thread newest uses, A beam then B beam
   always_comb begin
@@ -46,13 +47,13 @@ module anemone_pmi_sinr_engine
   end
 
   // Hold every stage while the next thread's entries are still arriving
-  assign advance = running && !(phase == 4'd0 && newest < 5'(THREADS) && ready_count < needed);
+  assign advance = running && !(phase == '0 && newest < 5'(THREADS) && ready_count < needed);
 
   logic [4:0] emit_index;
   logic       emit_now;
 
   assign emit_index = newest - 5'(EMIT_STAGE);
-  assign emit_now   = advance && phase == 4'(EMIT_PHASE) && newest >= 5'(EMIT_STAGE)
+  assign emit_now   = advance && phase == PHASE_BITS'(EMIT_PHASE) && newest >= 5'(EMIT_STAGE)
                       && emit_index < 5'(THREADS);
 
   always_ff @(posedge clk) begin
@@ -67,14 +68,14 @@ module anemone_pmi_sinr_engine
 
   always_ff @(posedge clk) begin
     if (start) begin
-      phase  <= 4'd0;
+      phase  <= '0;
       newest <= 5'd0;
     end else if (advance) begin
-      if (phase == 4'(STEPS - 1)) begin
-        phase  <= 4'd0;
+      if (phase == PHASE_BITS'(STEPS - 1)) begin
+        phase  <= '0;
         newest <= newest + 5'd1;
       end else begin
-        phase <= phase + 4'd1;
+        phase <= phase + 1'b1;
       end
     end
   end
@@ -139,7 +140,7 @@ module anemone_pmi_sinr_engine
   // Unit outputs
   logic [FMAS-1:0][24:0] fma_result;
   logic [24:0]           recip_result;
-  logic [1:0][24:0]      load_result;
+  logic [24:0]           load_result;
   logic [9:0]            term;
 
   // One-hot phase, one copy per multiply-add unit to keep the operand
@@ -254,37 +255,32 @@ module anemone_pmi_sinr_engine
     .term       (term)
   );
 
-  // Load ports: the A value of a kind for the thread of its stage
-  for (genvar q = 0; q < 2; q++) begin : g_load
-    logic [4:0] kind;
-    logic [4:0] thread;
+  // Load port: the A value of a kind for the thread of its stage
+  logic [4:0] port_kind;
+  logic [4:0] port_thread;
 
-    always_comb begin
-      kind   = 5'd31;
-      thread = 5'd0;
-      for (int p = 0; p < STEPS; p++) begin
-        if (phase == 4'(p)) begin
-          kind   = load_kind(q, p);
-          thread = newest - 5'(load_stage(q, p));
-        end
+  always_comb begin
+    port_kind   = 5'd31;
+    port_thread = 5'd0;
+    for (int p = 0; p < STEPS; p++) begin
+      if (phase == PHASE_BITS'(p)) begin
+        port_kind   = load_kind(p);
+        port_thread = newest - 5'(load_stage(p));
       end
     end
-
-    // Port 0 takes only rank 4 kinds 0 to 11
-    anemone_pmi_sinr_qport #(
-      .ALL_KINDS(q != 0)
-    ) u_qport (
-      .clk    (gated_clk),
-      .kind   (kind),
-      .beta   (thread[3]),
-      .p      (thread[2:1]),
-      .n      (thread[0]),
-      .entries(entries),
-      .rotated(rotated),
-      .floors (floors),
-      .value  (load_result[q])
-    );
   end
+
+  anemone_pmi_sinr_qport u_qport (
+    .clk    (gated_clk),
+    .kind   (port_kind),
+    .beta   (port_thread[3]),
+    .p      (port_thread[2:1]),
+    .n      (port_thread[0]),
+    .entries(entries),
+    .rotated(rotated),
+    .floors (floors),
+    .value  (load_result)
+  );
 
   // Value and term registers: each is written once per thread in its own
   // phase, from its unit or from the register before it in its chain, so
@@ -293,7 +289,7 @@ module anemone_pmi_sinr_engine
   logic [STEPS-1:0] phase_clk;
 
   for (genvar p = 0; p < STEPS; p++) begin : g_phase
-    assign phase_enable[p] = advance && phase == 4'(p);
+    assign phase_enable[p] = advance && phase == PHASE_BITS'(p);
 
     anemone_pmi_clock_gate u_gate (
       .clk      (clk),
@@ -310,14 +306,12 @@ module anemone_pmi_sinr_engine
     logic [24:0] word;
 
     always_ff @(posedge phase_clk[PHASE]) begin
-      if (SOURCE == 15) begin
+      if (SOURCE == SOURCE_CHAIN) begin
         word <= values[(r == 0) ? 0 : r - 1];
-      end else if (SOURCE == 10) begin
+      end else if (SOURCE == SOURCE_RECIP) begin
         word <= recip_result;
-      end else if (SOURCE == 11) begin
-        word <= load_result[0];
-      end else if (SOURCE == 12) begin
-        word <= load_result[1];
+      end else if (SOURCE == SOURCE_LOAD) begin
+        word <= load_result;
       end else begin
         word <= fma_result[(SOURCE < FMAS) ? SOURCE : 0];
       end

@@ -82,9 +82,9 @@ module anemone_pmi_sinr_qport #(
   end
 
   // Slot selects, one copy per slot, each a register of its own kept
-  // through synthesis: flat synthesis merges the equal selects of the
-  // two load ports, and one merged register then drove the slot
-  // multiplexers of both ports through five levels of buffers.
+  // through synthesis. Flat synthesis would merge the copies, and one
+  // register would then drive all ten slot multiplexers through a
+  // buffer tree.
   // rank_1: kinds 0 to 18; pair_1: kinds 19 to 22; otherwise kind 23
   // or no kind.
   logic [9:0]      rank_1;
@@ -254,11 +254,16 @@ module anemone_pmi_sinr_qport #(
   logic [69:0] slot [10];
 
   for (genvar s = 0; s < 10; s++) begin : g_slot
+    // The copy index is a localparam, not a call in the select. With line
+    // coverage on, Verilator 5.046 computes the offset of this 68-bit select
+    // before the call that sets it, so the first rotated read was wrong.
+    localparam int COPY = rotated_copy(s);
+
     always_comb begin
       slot[s] = 70'd0;
       if (rank_1[s]) begin
         if (rotates(s) && p_1[s][0]) begin
-          slot[s] = widen(beta_1[s] ? rotated[4 + rotated_copy(s)] : rotated[rotated_copy(s)]);
+          slot[s] = widen(beta_1[s] ? rotated[4 + COPY] : rotated[COPY]);
         end else begin
           slot[s] = beam_entry(entries, beta_1[s], rank_index(s));
         end

@@ -7,7 +7,8 @@ datapath of u_sinr and prints the table package of the RTL.
 
 A thread is (beam, p, n): rank 4 and rank 3 with that (p, n), rank 2 with
 f = p, and rank 1 with n + 2 (p & 1) (used for p < 2 only). Threads start
-every STEPS cycles and run through the same schedule.
+every STEPS cycles and run through the same schedule. STEPS is the smallest
+interval at which the single load port takes the 24 loads of a thread.
 """
 
 import sys
@@ -17,23 +18,17 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[3] / 'model'))
 
 from anemone_pmi_model import sinr  # noqa: E402
 
-STEPS = 12
-UNITS = {'load': 2, 'fma': 10, 'recip': 1, 'log': 1}
+STEPS = 24
+UNITS = {'load': 1, 'fma': 5, 'recip': 1, 'log': 1}
 # Cycle after the issue cycle in which the unit's last stage presents the result
 OUTPUT = {'load': 5, 'fma': 4, 'recip': 6, 'log': 1}
-SOURCE_CHAIN = 15
-SOURCE_RECIP = 10
-SOURCE_LOAD = 11
-
-
-def thread_loads():
-    """Load kinds: (rank of the A matrix, index in its load order)."""
-    kinds = [(4, k) for k in range(16)] + [(3, k) for k in range(3)]
-    kinds += [(2, k) for k in range(4)] + [(1, 0)]
-    return kinds
+SOURCE_RECIP = UNITS['fma']
+SOURCE_LOAD = UNITS['fma'] + 1
+SOURCE_CHAIN = UNITS['fma'] + 2
 
 
 def graph():
+    # Load kinds: 0 to 15 rank 4, 16 to 18 the rank 3 diagonal, 19 to 22 rank 2, 23 rank 1
     ops = [{'kind': 'load', 'dst': ('L', k), 'src': [], 'load': k} for k in range(24)]
     inputs = {
         4: {v: ('L', v) for v in range(16)},
@@ -61,45 +56,24 @@ def graph():
 
 
 def schedule(ops):
+    """List schedule in program order: each operation goes to the first
+    cycle after its operands at which a unit of its kind is free in that
+    phase of the interval."""
     producer = {op['dst']: index for index, op in enumerate(ops)}
-    successors = {index: [] for index in range(len(ops))}
-    for index, op in enumerate(ops):
-        for value in op['src']:
-            if value is not None:
-                successors[producer[value]].append(index)
-    height = {}
-    for index in reversed(range(len(ops))):
-        latency = OUTPUT[ops[index]['kind']] + 1
-        height[index] = latency + max((height[s] for s in successors[index]), default=0)
-
-    def rank_of(op):
-        return op.get('rank', thread_loads()[op['load']][0] if op['kind'] == 'load' else 0)
-
     table = {}
-    remaining = set(range(len(ops)))
-    while remaining:
-        ready = [i for i in remaining
-                 if all(v is None or 'time' in ops[producer[v]] for v in ops[i]['src'])]
-        ready.sort(key=lambda i: (-rank_of(ops[i]), -height[i], i))
-        index = ready[0]
-        op = ops[index]
+    for index, op in enumerate(ops):
         earliest = max((ops[producer[v]]['time'] + OUTPUT[ops[producer[v]]['kind']] + 1
                         for v in op['src'] if v is not None), default=0)
         time = earliest
         while True:
             used = table.setdefault((op['kind'], time % STEPS), {})
             free = [unit for unit in range(UNITS[op['kind']]) if unit not in used]
-            # Load port 0 serves kinds 0 to 11, all of rank 4, which need no
-            # selection by role, and port 1 the rest
-            if op['kind'] == 'load':
-                free = [unit for unit in free if unit == (0 if op['load'] < 12 else 1)]
             if free:
                 break
             time += 1
         op['time'] = time
         op['unit'] = free[0]
         used[free[0]] = index
-        remaining.discard(index)
     return producer
 
 
@@ -136,7 +110,7 @@ def allocate(ops, producer):
             elif op['kind'] == 'recip':
                 source = SOURCE_RECIP
             else:
-                source = SOURCE_LOAD + op['unit']
+                source = SOURCE_LOAD
             registers.append((phase, source))
     return chains, registers, terms, term_registers, emit
 
@@ -189,7 +163,7 @@ def build():
     fma = [[None] * STEPS for _ in range(UNITS['fma'])]
     recip = [None] * STEPS
     log = [None] * STEPS
-    load = [[None] * STEPS for _ in range(UNITS['load'])]
+    load = [None] * STEPS
     for op in ops:
         phase = op['time'] % STEPS
         stage = op['time'] // STEPS
@@ -204,7 +178,7 @@ def build():
         elif op['kind'] == 'log':
             log[phase] = (register_at(chains, op['src'][0], op['time']), op['rank'])
         else:
-            load[op['unit']][phase] = (op['load'], stage)
+            load[phase] = (op['load'], stage)
     term_index = {}
     for (_, rank, layer), (base, ready) in terms.items():
         term_index[(rank, layer)] = base + (emit - ready) // STEPS
@@ -226,6 +200,8 @@ def sv_array_2d(name, width, rows):
 
 
 def package(tables):
+    phase_bits = (STEPS - 1).bit_length()
+    source_bits = SOURCE_CHAIN.bit_length()
     registers = tables['registers']
     terms = tables['term_registers']
     out = []
@@ -235,18 +211,18 @@ def package(tables):
     out.append('// Written by tests/unit/sinr/schedule.py --package from the reference model.\n\n')
     out.append('package anemone_pmi_sinr_schedule_pkg;\n\n')
     out.append('  // Sizes\n')
-    out.append(f'  localparam int STEPS     = {STEPS};\n')
-    out.append(f"  localparam int FMAS      = {UNITS['fma']};\n")
-    out.append(f'  localparam int VALUES    = {len(registers)};\n')
-    out.append(f'  localparam int TERMS     = {len(terms)};\n')
-    out.append(f"  localparam int EMIT      = {tables['emit']};\n")
-    out.append('  // Value registers: write phase and source (0 to 9 multiply-add unit,\n')
-    out.append(f'  // {SOURCE_RECIP} reciprocal, {SOURCE_LOAD} and {SOURCE_LOAD + 1} load ports,'
-               f' {SOURCE_CHAIN} previous register)\n')
-    out.append(sv_array('VALUE_PHASE', 4, [p for p, _ in registers]))
-    out.append(sv_array('VALUE_SOURCE', 4, [s for _, s in registers]))
+    sizes = (('STEPS', STEPS), ('FMAS', UNITS['fma']), ('VALUES', len(registers)), ('TERMS', len(terms)),
+             ('EMIT', tables['emit']), ('SOURCE_RECIP', SOURCE_RECIP), ('SOURCE_LOAD', SOURCE_LOAD),
+             ('SOURCE_CHAIN', SOURCE_CHAIN))
+    for name, value in sizes:
+        out.append(f'  localparam int {name:<12} = {value};\n')
+    out.append('\n')
+    out.append(f"  // Value registers: write phase and source (0 to {UNITS['fma'] - 1} multiply-add unit,\n")
+    out.append(f'  // {SOURCE_RECIP} reciprocal, {SOURCE_LOAD} load port, {SOURCE_CHAIN} previous register)\n')
+    out.append(sv_array('VALUE_PHASE', phase_bits, [p for p, _ in registers]))
+    out.append(sv_array('VALUE_SOURCE', source_bits, [s for _, s in registers]))
     out.append('\n  // Term registers: write phase, and 1 for the log unit or 0 for the previous register\n')
-    out.append(sv_array('TERM_PHASE', 4, [p for p, _ in terms]))
+    out.append(sv_array('TERM_PHASE', phase_bits, [p for p, _ in terms]))
     out.append(sv_array('TERM_FROM_LOG', 1, [1 if s == 'log' else 0 for _, s in terms]))
     out.append('\n  // Multiply-add operands per unit and phase: a, a is zero, b, c, negate a, negate product\n')
     # An idle slot repeats a busy one of its unit, so it adds no operand
@@ -266,21 +242,21 @@ def package(tables):
     out.append(sv_array('RECIP_RANK', 3, [op[1] for op in recip]))
     out.append(sv_array('LOG_SOURCE', 8, [op[0] for op in log]))
     out.append(sv_array('LOG_RANK', 3, [op[1] for op in log]))
-    out.append('\n  // Load kind (31 for none) and thread stage per port and phase\n')
-    columns = [[op or (31, 0) for op in tables['load'][q]] for q in range(UNITS['load'])]
-    out.append(sv_array_2d('LOAD_KIND', 5, [[op[0] for op in column] for column in columns]))
-    out.append(sv_array_2d('LOAD_STAGE', 4, [[op[1] for op in column] for column in columns]))
+    out.append('\n  // Load kind (31 for none) and thread stage per phase\n')
+    load = [op or (31, 0) for op in tables['load']]
+    out.append(sv_array('LOAD_KIND', 5, [op[0] for op in load]))
+    out.append(sv_array('LOAD_STAGE', 4, [op[1] for op in load]))
     out.append('\n  // Term register of each (rank, layer) at the emit step, rank 1 first\n')
     order = [(r, k) for r in range(1, 5) for k in range(r)]
     out.append(sv_array('TERM_INDEX', 6, [tables['term_index'][key] for key in order]))
     out.append('\n  // Fields of the tables\n')
-    for name, width in (('VALUE_PHASE', 4), ('VALUE_SOURCE', 4), ('TERM_PHASE', 4), ('TERM_FROM_LOG', 1),
-                        ('RECIP_SOURCE', 8), ('RECIP_RANK', 3), ('LOG_SOURCE', 8), ('LOG_RANK', 3),
-                        ('TERM_INDEX', 6)):
+    for name, width in (('VALUE_PHASE', phase_bits), ('VALUE_SOURCE', source_bits), ('TERM_PHASE', phase_bits),
+                        ('TERM_FROM_LOG', 1), ('RECIP_SOURCE', 8), ('RECIP_RANK', 3), ('LOG_SOURCE', 8),
+                        ('LOG_RANK', 3), ('LOAD_KIND', 5), ('LOAD_STAGE', 4), ('TERM_INDEX', 6)):
         out.append(f"  function automatic logic [{width - 1}:0] {name.lower()}(input int i);\n"
                    f"    return {name}[{width} * i +: {width}];\n  endfunction\n\n")
     for name, width in (('FMA_A', 8), ('FMA_A_ZERO', 1), ('FMA_B', 8), ('FMA_C', 8),
-                        ('FMA_NEGATE_A', 1), ('FMA_NEGATE_P', 1), ('LOAD_KIND', 5), ('LOAD_STAGE', 4)):
+                        ('FMA_NEGATE_A', 1), ('FMA_NEGATE_P', 1)):
         out.append(f"  function automatic logic [{width - 1}:0] {name.lower()}(input int unit, input int phase);\n"
                    f"    return {name}[{width} * (STEPS * unit + phase) +: {width}];\n  endfunction\n\n")
     out[-1] = out[-1].rstrip('\n') + '\n'
