@@ -154,17 +154,19 @@ The testbench reads the case files as follows.
 ===========================================
 
 Three mutants of the sign-off command's all draw pass every run at
-LANES = 4. Mutants 4 and 25 passed at LANES = 8 as well, and neither
-can be caught by a run of the top-level testbench, for the reasons
-below. Mutant 22 came with the revised projection and has no better
-test yet.
+LANES = 4 on the revised RTL. Mutant 5 (numbered 4 before) passed at
+LANES = 8 as well and cannot be caught by a run of the top-level
+testbench, for the reason below. Mutants 8 and 22 came with the revised
+SINR search and projection and have no better test yet. Mutant 25 of
+the earlier RTL, in the second load port, is no longer drawn, since the
+revised search has one load port; its proof stays in CI.
 
 .. table::
 
    ======  ================================================  ==========================================================
    Mutant  Change                                            Reason and check
    ======  ================================================  ==========================================================
-   4       bit 2 of u_cov.wait_count inverted in the         The covariance reads of a subband start 36 cycles after
+   5       bit 2 of u_cov.wait_count inverted in the         The covariance reads of a subband start 36 cycles after
            compare that opens the capture read window        its start in place of 40. The last capture write of a
                                                              subband comes by cycle 15 of the window at LANES = 4 (P +
                                                              591 in the unit testbench) and by cycle 14 at LANES = 8,
@@ -187,6 +189,8 @@ test yet.
                                                              slang rejects the same edit in the source (a constant
                                                              index out of range), so it has not been run against
                                                              this mutant. Open.
+   8       bit 2 of ~multiple stuck at 0 in a Booth row of   Not examined yet. Open.
+           multiply-add unit 0
    25      u_tofloat.zero[443] of load port 1 stuck at 1,    The flag is the inverse of bit 43 of the 48-bit
            a zero flag of the float conversion               magnitude of A, which is never set: A = 64 M + floor,
                                                              where M is a sum of ten rows of at most twice a 34-bit

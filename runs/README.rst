@@ -55,6 +55,8 @@ placement of r16.
    r24  55cc458  global route  -184.8    -19.537   -26.7      0         -        32,850
    r23  18b3f5c  synthesis     -         -         -          -         -        23,499
    r23  18b3f5c  detail place  -101.8    -1.388    -12.4      0.0986    -        26,589
+   r23  a83f1ad  synthesis     -         -         -          -         -        20,515
+   r23  a83f1ad  detail place  -38.5     -3.113    -12.4      0.0992    -        23,341
    ===  =======  ============  ========  ========  =========  ========  =======  ==========
 
 The r19 rows are the chain of r17 (RTL of 02a88c3): its detailed
@@ -66,7 +68,8 @@ repair on the routed database of r19, before a detailed route that was
 killed for memory. The r24 rows are the chain of commit 01227c6 (LANES =
 4 with the projection and SINR search of the frozen RTL), run to check
 repeatable synthesis and the changed stage scripts; r23 is the revised
-RTL (architecture section 9). Area is the standard-cell area without the 7,404 um2 of the macros. The
+RTL (architecture section 9), first with the ten-unit SINR search
+(18b3f5c) and then as frozen (a83f1ad). Area is the standard-cell area without the 7,404 um2 of the macros. The
 r10 row is the placement of the RTL before its last change (the
 reciprocal's seed registers), in a build folder of its own. Run
 r05 holds the testbench and mutant runs of the signoff command.

@@ -16,7 +16,7 @@ LANES = 4 (four beams per cycle), and it is not signed off.
 
 The RTL was revised after its first freeze to recover size (LANES = 4,
 a projection with shared pre-twiddle elements, records r23 and r24) and
-is frozen again at commit 18b3f5c. That RTL has been synthesized and
+is frozen again at commit a83f1ad. That RTL has been synthesized and
 placed (r23); its clock tree, routing and sign-off run have not run yet.
 The routed figures below come from the superseded RTL of commit
 02a88c3 (LANES = 8, runs r16 to r21) and are kept until the revised RTL
@@ -25,16 +25,16 @@ and each record names its commit.
 
 | Target | Specification | Measured | State | Run |
 |---|---|---|---|---|
-| Cells | about 49,000 placed | 165,794 synthesized and 174,557 placed (LANES = 4, the ten-unit SINR search); 142,044 and 150,102 with the five-unit search, which is held out | missed | r23 |
-| Logic size (sign-off) | at most 147,000 (1.5 x 98,000) | 156,150 on the synthesized netlist of 18b3f5c (`signoff run --only size`); 191,681 in the whole run of the superseded RTL | open | r23, r19 |
-| Clock, placed | 860.16 MHz, 1162.5 ps at SS; placed WNS within 5% (-58 ps) | -101.8 ps (u_proj power buffer input); -85.8 ps one commit earlier (covariance read path, since registered) | missed | r23 |
+| Cells | about 49,000 placed | 142,292 synthesized and 150,371 placed (LANES = 4), about three times the estimate | missed | r23 |
+| Logic size (sign-off) | at most 147,000 (1.5 x 98,000) | 134,043 on the synthesized netlist of a83f1ad (`signoff run --only size`); 191,681 in the whole run of the superseded RTL | met | r23 |
+| Clock, placed | 860.16 MHz, 1162.5 ps at SS; placed WNS within 5% (-58 ps) | -38.5 ps, TNS -3.11 ns (worst paths into the SINR term registers) | met | r23 |
 | Repeatable runs | same netlist and placement for the same inputs | two syntheses equal byte for byte, two placements equal (-63.9 ps each) | met | r24 |
-| Outline | 4:1 | core 504.4 x 126.1 um (4.000) | met | r23 |
-| Starting utilization | 53% | 53.00% | met | r23 |
+| Outline | 4:1 | core 479.5 x 119.9 um (4.000) | met | r23 |
+| Starting utilization | 53% | 53.01% | met | r23 |
 | Report cycles | 18-subband report within 24,000 | 13,220 (longest of the workload run; 11,686 for a report alone, from the model) | met | r23 |
 | Cycle counts | equal to the model's in every run | equal in all 12 runs (bench 16 of 16) | met | r23 |
 | Coverage | 90% of lines and branches | passed (3 of 3 items) | met | r23 |
-| Mutants | 26 of 30 and 14 of 20 | passed (2 of 2 items); survivors 4, 22 and 25, survivor 22 new and without a better test yet | met | r23 |
+| Mutants | 26 of 30 and 14 of 20 | passed (2 of 2 items); survivors 5, 8 and 22, of which 8 and 22 are new and have no better test yet | met | r23 |
 | Clock, routed | setup at SS, hold at each corner, with extracted parasitics | superseded RTL: setup -145.6 ps at SS, hold -34.2, -47.7, -59.2 ps at SS, TT, FF | open | r19 |
 | Clock skew | 80 ps over each domain's flip-flops at each corner | superseded RTL: clk 126.4 ps at SS routed; tree of the r24 chain 39.4 ps at SS before routing | open | r19, r24 |
 | Clock pin slew | 60 ps at TT | superseded RTL: 162.6 ps at 47 pins | open | r19 |
@@ -50,7 +50,7 @@ and each record names its commit.
 
 ## RTL freeze
 
-RTL freeze is declared again on the revised RTL of commit 18b3f5c.
+RTL freeze is declared again on the revised RTL of commit a83f1ad.
 The change after the first freeze (commit 02a88c3) was made for the
 reasons that record r23 gives: the size check and the routing runs
 r13, r19 and r21. `rtl/freeze.sha256`, written by
@@ -77,14 +77,9 @@ input; RTL freeze on the revised RTL.
 
 Open, with figures in `signoff/pending`:
 
-- Size. With the ten-unit SINR search the design has 165,794
-  synthesized cells and the size check counts 156,150 against 147,000.
-  The five-unit search (54,242 cells against 77,878) passes its unit
-  testbench and the bench, but the coverage check's line-coverage
-  simulation gives a different first report in the registers_free run,
-  and unit simulations of it with coverage or random initial values give
-  other capacities. The cause is not found, so it is held out (r23).
-- Placed slack: -101.8 ps against the -58 ps bar (r23).
+- Cell count: 142,292 synthesized cells against the estimate of about
+  49,000; the sign-off size check passes (134,043 logic cells against
+  147,000).
 - The clock tree, routing, ECO, fill, GDS, views and sign-off run of the
   revised RTL have not run. The detailed route now runs to convergence
   and reports its peak memory, and the ECO stage repairs in one process
@@ -93,8 +88,9 @@ Open, with figures in `signoff/pending`:
 - Every routed figure in the table is of the superseded RTL: routing,
   DRC, LVS, slack, clock skew, clock pin slew and electrical are open
   there.
-- Mutant survivor 22 (an index outside the projection's tag pipeline)
-  has no better test yet.
+- Mutant survivors 8 (a Booth row bit of a multiply-add unit) and 22
+  (an index outside the projection's tag pipeline) have no better test
+  yet.
 - The IR check has not run with the 350 VDD feed points that the
   configuration holds.
 
