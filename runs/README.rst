@@ -57,6 +57,8 @@ placement of r16.
    r23  18b3f5c  detail place  -101.8    -1.388    -12.4      0.0986    -        26,589
    r23  a83f1ad  synthesis     -         -         -          -         -        20,515
    r23  a83f1ad  detail place  -38.5     -3.113    -12.4      0.0992    -        23,341
+   r25  0db989c  clock tree    -48.1     -0.835    -23.6      -         -        26,597
+   r25  0db989c  global route  -98.0     -5.943    -37.0      0         -        27,169
    ===  =======  ============  ========  ========  =========  ========  =======  ==========
 
 The r19 rows are the chain of r17 (RTL of 02a88c3): its detailed

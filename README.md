@@ -16,8 +16,9 @@ LANES = 4 (four beams per cycle), and it is not signed off.
 
 The RTL was revised after its first freeze to recover size (LANES = 4,
 a projection with shared pre-twiddle elements, records r23 and r24) and
-is frozen again at commit a83f1ad. That RTL has been synthesized and
-placed (r23); its clock tree, routing and sign-off run have not run yet.
+is frozen again at commit a83f1ad. That RTL has been synthesized,
+placed (r23), given its clock tree and routed globally (r25); its
+detailed route and sign-off run have not run yet.
 The routed figures below come from the superseded RTL of commit
 02a88c3 (LANES = 8, runs r16 to r21) and are kept until the revised RTL
 is routed. The last column names the run, whose record is in `runs/`,
@@ -36,9 +37,9 @@ and each record names its commit.
 | Coverage | 90% of lines and branches | passed (3 of 3 items) | met | r23 |
 | Mutants | 26 of 30 and 14 of 20 | passed (2 of 2 items); survivors 5, 8 and 22, of which 8 and 22 are new and have no better test yet | met | r23 |
 | Clock, routed | setup at SS, hold at each corner, with extracted parasitics | superseded RTL: setup -145.6 ps at SS, hold -34.2, -47.7, -59.2 ps at SS, TT, FF | open | r19 |
-| Clock skew | 80 ps over each domain's flip-flops at each corner | superseded RTL: clk 126.4 ps at SS routed; tree of the r24 chain 39.4 ps at SS before routing | open | r19, r24 |
+| Clock skew | 80 ps over each domain's flip-flops at each corner | tree of the revised RTL 70.9 ps at SS and 46.2 at FF on placement estimates (r25); superseded RTL 126.4 ps at SS routed | open | r25, r19 |
 | Clock pin slew | 60 ps at TT | superseded RTL: 162.6 ps at 47 pins | open | r19 |
-| Global route (R10) | no overflow before detailed routing | 0 overflow (r24 chain, 1.75 m of wire) | met | r24 |
+| Global route (R10) | no overflow before detailed routing | 0 overflow, 1.44 m of wire, setup -98.0 ps, hold -37.0 ps | met | r25 |
 | Detailed route | no violation | superseded RTL: 239,534 router violations after iteration 0; the stage now runs to convergence (not yet run) | open | r19 |
 | DRC, LVS | clean | superseded RTL: 2,462 deck violations of non-stock classes, 9,210 LVS shorts | open | r19 |
 | Electrical | slew 320 ps, Liberty capacitance, buffered ports | superseded RTL: 1,653 slew pins at SS, 2 over capacitance; scan outputs now buffered | open | r19 |
@@ -80,8 +81,9 @@ Open, with figures in `signoff/pending`:
 - Cell count: 142,292 synthesized cells against the estimate of about
   49,000; the sign-off size check passes (134,043 logic cells against
   147,000).
-- The clock tree, routing, ECO, fill, GDS, views and sign-off run of the
-  revised RTL have not run. The detailed route now runs to convergence
+- The detailed route, ECO, fill, GDS, views and sign-off run of the
+  revised RTL have not run. Its tree added 16,847 hold buffers, about
+  a tenth of the cells, whose cause has not been read (r25). The detailed route now runs to convergence
   and reports its peak memory, and the ECO stage repairs in one process
   and routes in another and is in the chain to the final database
   (r24); neither has been run.
@@ -96,7 +98,8 @@ Open, with figures in `signoff/pending`:
 
 ## Use
 
-The test command is `bash .ci/run`. It installs the Python packages that
+The test command is `bash .ci/run`. Its clean-clone run on commit
+0db989c passed 15 of 15 steps in 23 minutes (r25). It installs the Python packages that
 the model imports, runs the model tests, checks the RTL against its
 list at freeze and that a bad list fails, checks that the committed
 cases equal the generator's output, runs the unit testbenches, the
