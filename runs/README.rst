@@ -59,6 +59,7 @@ placement of r16.
    r23  a83f1ad  detail place  -38.5     -3.113    -12.4      0.0992    -        23,341
    r25  0db989c  clock tree    -48.1     -0.835    -23.6      -         -        26,597
    r25  0db989c  global route  -98.0     -5.943    -37.0      0         -        27,169
+   r26  b990bfd  detail route  -         -         -          -         -        -
    ===  =======  ============  ========  ========  =========  ========  =======  ==========
 
 The r19 rows are the chain of r17 (RTL of 02a88c3): its detailed
@@ -71,7 +72,8 @@ killed for memory. The r24 rows are the chain of commit 01227c6 (LANES =
 4 with the projection and SINR search of the frozen RTL), run to check
 repeatable synthesis and the changed stage scripts; r23 is the revised
 RTL (architecture section 9), first with the ten-unit SINR search
-(18b3f5c) and then as frozen (a83f1ad). Area is the standard-cell area without the 7,404 um2 of the macros. The
+(18b3f5c) and then as frozen (a83f1ad). r26 is a detailed route of the
+r25 global route on unsplit gcells, killed for memory in iteration 0. Area is the standard-cell area without the 7,404 um2 of the macros. The
 r10 row is the placement of the RTL before its last change (the
 reciprocal's seed registers), in a build folder of its own. Run
 r05 holds the testbench and mutant runs of the signoff command.

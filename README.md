@@ -17,8 +17,9 @@ LANES = 4 (four beams per cycle), and it is not signed off.
 The RTL was revised after its first freeze to recover size (LANES = 4,
 a projection with shared pre-twiddle elements, records r23 and r24) and
 is frozen again at commit a83f1ad. That RTL has been synthesized,
-placed (r23), given its clock tree and routed globally (r25); its
-detailed route and sign-off run have not run yet.
+placed (r23), given its clock tree and routed globally (r25); a detailed route on
+unsplit gcells ran out of memory (r26), and no detailed route or
+sign-off run of it has finished.
 The routed figures below come from the superseded RTL of commit
 02a88c3 (LANES = 8, runs r16 to r21) and are kept until the revised RTL
 is routed. The last column names the run, whose record is in `runs/`,
@@ -40,7 +41,7 @@ and each record names its commit.
 | Clock skew | 80 ps over each domain's flip-flops at each corner | tree of the revised RTL 70.9 ps at SS and 46.2 at FF on placement estimates (r25); superseded RTL 126.4 ps at SS routed | open | r25, r19 |
 | Clock pin slew | 60 ps at TT | superseded RTL: 162.6 ps at 47 pins | open | r19 |
 | Global route (R10) | no overflow before detailed routing | 0 overflow, 1.44 m of wire, setup -98.0 ps, hold -37.0 ps | met | r25 |
-| Detailed route | no violation | superseded RTL: 239,534 router violations after iteration 0; the stage now runs to convergence (not yet run) | open | r19 |
+| Detailed route | no violation | revised RTL on the global router's gcells: killed for memory at 49 GB in iteration 0 on 6 and on 12 threads (33,004 violations at 90%), so the half-pitch split stays; superseded RTL: 239,534 router violations after iteration 0 | open | r26, r19 |
 | DRC, LVS | clean | superseded RTL: 2,462 deck violations of non-stock classes, 9,210 LVS shorts | open | r19 |
 | Electrical | slew 320 ps, Liberty capacitance, buffered ports | superseded RTL: 1,653 slew pins at SS, 2 over capacitance; scan outputs now buffered | open | r19 |
 | SLVT share | at most 25% of cells | 0% | met | r19 |
@@ -81,8 +82,11 @@ Open, with figures in `signoff/pending`:
 - Cell count: 142,292 synthesized cells against the estimate of about
   49,000; the sign-off size check passes (134,043 logic cells against
   147,000).
-- The detailed route, ECO, fill, GDS, views and sign-off run of the
-  revised RTL have not run. Its tree added 16,847 hold buffers, about
+- The detailed route of the revised RTL on the global router's gcells
+  was killed for memory at 49 GB in its first iteration, on six and on
+  twelve threads (r26); with the half-pitch split it has not run. The
+  ECO, fill, GDS, views and sign-off run of the revised RTL have not
+  run. Its tree added 16,847 hold buffers, about
   a tenth of the cells, whose cause has not been read (r25). The detailed route now runs to convergence
   and reports its peak memory, and the ECO stage repairs in one process
   and routes in another and is in the chain to the final database
