@@ -49,6 +49,7 @@ signoff:
 	}; \
 	step build $(MAKE) --no-print-directory signoff-build; \
 	step signoff $(MAKE) --no-print-directory signoff-run; \
+	step views $(MAKE) --no-print-directory $(addprefix -o ,$(SIGNOFF_BUILT)) views; \
 	for check in $(OWN_CHECKS); do \
 	  step $$check $(MAKE) --no-print-directory $(addprefix -o ,$(SIGNOFF_BUILT)) $$check; \
 	done; \
