@@ -685,7 +685,7 @@ def case_codebook(lanes):
                 and reports[0x07]["a"] == (2, 5) and reports[0x07]["candidate"] == 11)
 
     return [SegmentSpec(stream, expect=expect), rank4_edges(lanes, 818, PIVOT_EDGES),
-            rank4_edges(lanes, 828, PRODUCT_EDGES)]
+            rank4_edges(lanes, 828, PRODUCT_EDGES), rank4_edges(lanes, 838, ROW_EDGES)]
 
 
 # Half-array coefficients c[u][rx] (u = 2 pol + half) and noise variances of
@@ -715,6 +715,21 @@ PRODUCT_EDGES = [
     ([[(570, 505), (161, -690), (953, 856), (323, -679)], [(-516, -982), (-658, 484), (79, 389), (435, 663)],
       [(220, 714), (285, 700), (-523, 514), (465, 407)], [(-985, -895), (314, 306), (940, -933), (244, -909)]],
      92817),
+]
+
+# Rank 4 reports as above, in which the two cophasings of the chosen
+# candidate tie. For n = 1 a multiply-add that forms L = m / D on the first
+# multiply-add unit of the search schedule has a product whose bits below
+# the 16 that it keeps are under 64 and whose third Booth row is
+# negative. An error in the low bits of that row then lowers L by one LSB,
+# and the capacity that follows decides i2.
+ROW_EDGES = [
+    ([[(-9, -51), (1, 126), (-1, -2), (4, -6)], [(-163, -116), (27, 85), (2, -4), (3, -4)],
+      [(-1, -3), (1, -3), (-14, -60), (63, -19)], [(-3, 2), (7, 3), (113, -119), (128, 64)]],
+     6134),
+    ([[(98, 174), (150, -34), (5, 1), (-6, 2)], [(27, -7), (28, -8), (-2, 0), (-1, 2)],
+      [(0, 5), (5, -5), (-112, 41), (14, -14)], [(1, -3), (-5, 0), (31, -11), (-74, 103)]],
+     4347),
 ]
 
 
