@@ -7,7 +7,7 @@ LANES   ?= 4
 THREADS ?= 8
 CONFIG  := signoff/anemone_pmi.toml
 
-.PHONY: ci model-test cases cases-check unit function formal formal-bad mutants rtl-freeze rtl-freeze-bad early check-floorplan signoff model
+.PHONY: ci model-test cases cases-check unit unit-bad function formal formal-bad mutants rtl-freeze rtl-freeze-bad early check-floorplan signoff model
 
 # ----------------------------------------------------------------------
 # Reference model and generated cases
@@ -31,6 +31,11 @@ cases-check:
 
 unit:
 	for test in tests/unit/*/run.sh; do bash $$test || exit 1; done
+
+# The projection unit test on a design whose lane pair is read outside
+# the tag pipeline, which must fail on the lane pair
+unit-bad:
+	bash tests/unit/proj/lane_pair_bad.sh
 
 function:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff_function
