@@ -92,7 +92,9 @@ outputs during and after each reset.
    +case=codebook                      directed beams and channels, RI = 1 to 4, and rank-4      R1, R2, R4, R5,
                                        channels whose first pivot or first product sits on a     R16, S1, S2
                                        rounding edge of the reciprocal or the log2 table, two
-                                       of them back to back in one covariance slot
+                                       of them back to back in one covariance slot, and rank-4
+                                       channels whose two cophasings tie while a product of
+                                       multiply-add unit 0 sits on its truncation edge
    +case=extremes                      full-scale estimates and beam-power ties, saturating      R1, R5, R14
                                        and very large noise, every p of ranks 3 and 4, S = 17
                                        and 18, back-to-back short reports of odd and even S
@@ -153,13 +155,23 @@ The testbench reads the case files as follows.
 5 Mutants that the testbench does not catch
 ===========================================
 
-Three mutants of the sign-off command's all draw pass every run at
-LANES = 4 on the revised RTL. Mutant 5 (numbered 4 before) passed at
-LANES = 8 as well and cannot be caught by a run of the top-level
-testbench, for the reason below. Mutants 8 and 22 came with the revised
-SINR search and projection and have no better test yet. Mutant 25 of
-the earlier RTL, in the second load port, is no longer drawn, since the
-revised search has one load port; its proof stays in CI.
+The sign-off command's all draw on the revised RTL left three mutants
+that passed every run at LANES = 4, numbers 5, 8 and 22. The codebook
+run now catches mutant 8. Mutants 5 and 22 still pass every run of the
+top-level testbench, for the reasons below, and a unit testbench
+catches each of them. Mutant 25 of the earlier RTL, in the second load
+port, is no longer drawn, since the revised search has one load port,
+and its proof stays in CI.
+
+The draw was run again on commit ab7362e (``signoff run
+signoff/anemone_pmi.toml --only mutants``, 353 s on four jobs) and drew
+the same mutants as before. It caught 28 of the 30 (93.3%, mutant 0
+being proved equivalent and replaced) and 20 of the 20 in control
+logic, against 27 of 30 and 20 of 20 before, and its survivors are 5
+and 22. The twelve runs of the top-level testbench took 20.7 s of
+simulation together, against 21.2 s before.
+
+The table gives each of these mutants and the check that covers it.
 
 .. table::
 
@@ -183,14 +195,65 @@ revised search has one load port; its proof stays in CI.
                                                              read window itself, fails the mutant at LANES = 4 with
                                                              reads outside the window, in six cases that pass
                                                              without it.
-   22      bit 3 of the constant index of                    The index then lies outside the projection's tag
-           tag_count[LANE_STAGE] inverted, which gives       pipeline, and the top-level runs pass. The projection
-           u_cap its lane_pair                               unit testbench compares lane_pair in every cycle, but
-                                                             slang rejects the same edit in the source (a constant
-                                                             index out of range), so it has not been run against
-                                                             this mutant. Open.
-   8       bit 2 of ~multiple stuck at 0 in a Booth row of   Not examined yet. Open.
-           multiply-add unit 0
+   22      bit 3 of the constant index of                    The index becomes 0, outside the tag pipeline (indices 1
+           tag_count[LANE_STAGE] inverted, which gives       to 9), so lane_pair has no defined value. Verilator gives
+           u_cap its lane_pair                               the read a fixed value drawn from its seed, and at the
+                                                             seed of the sign-off runs (1) its pair field is 7. With
+                                                             any other pair field no assembly register is ever marked
+                                                             done, the capture RAMs are never written and every report
+                                                             is wrong, so the onesub run fails the mutant at seeds 2 to
+                                                             8. With 7 every lane cycle of a used register marks it
+                                                             done, and its word is drained after each of the eight
+                                                             pairs instead of after pair 7 alone. The drains of pairs 0
+                                                             to 6 write partial words to the address that the drain
+                                                             after pair 7 later overwrites. The covariance engine reads
+                                                             a subband's words only from P + PERIOD + 40 on, after its
+                                                             last lane (P + PERIOD + 16), and waits while a drain is
+                                                             pending, so every read returns the same word as without
+                                                             the mutant. Subbands of equal index hold their drains as
+                                                             before. The extra drains, at most 84 a subband, only hold
+                                                             off the capture reads of the subband before. In the
+                                                             capture and covariance unit testbench with lane_pair held
+                                                             at 7, all seven cases pass, the held-off cycles rise from
+                                                             at most 40 to 160, the latest capture read moves from P +
+                                                             823 to P + 830 and the latest entry write from P + 864 to
+                                                             P + 871, against windows that end at P + 1104 and P +
+                                                             1152. Later entry writes move the cycles in which
+                                                             sinr_grant falls, but it still never falls two cycles in a
+                                                             row and stays 1 before cycle 40, which is all that the
+                                                             search relies on. On a copy of the RTL with lane_pair tied
+                                                             to 7, every output of all twelve top-level runs was equal
+                                                             cycle by cycle to that of the RTL, with 4.0 to 5.5 times
+                                                             the capture writes, the latest entry write 267 cycles
+                                                             before its search window (295 without) and the latest
+                                                             result write unchanged at cycle 480 of 576. This rests on
+                                                             those figures and the bounds above, not on a proof. The
+                                                             projection unit testbench compares lane_pair in every lane
+                                                             cycle, and ``make unit-bad``
+                                                             (``tests/unit/proj/lane_pair_bad.sh``) runs it on Yosys's
+                                                             reading of u_proj with the address of that $memrd_v2 set
+                                                             to 0, at four Verilator seeds and once with the read taken
+                                                             as all ones (pair 7). Every run fails, on 3,584 of 4,096
+                                                             lane cycles.
+   8       bit 2 of ~multiple stuck at 0 in Booth row 2 of   A negative row 2 whose multiple has bit 2 clear loses 64
+           the multiplier of multiply-add unit 0             from the product. The unit keeps the top 16 bits of the
+                                                             product when the addend is zero, and 18 before a sum, so
+                                                             the result changes only when the product's bits below
+                                                             those are under 64. In the reference model's search of
+                                                             every subband of the ten cases, 54,497 of the 190,256
+                                                             multiply-adds of unit 0 had such a row and 1,443 results
+                                                             changed, but no report field did. Segment 3 of the
+                                                             codebook case (``ROW_EDGES`` in the generator) adds two
+                                                             rank 4 reports, found by a search of the model with the
+                                                             mutant's product error applied to unit 0, in which the two
+                                                             cophasings of the chosen candidate tie (capacity 414 and
+                                                             544 in 1/32 bit/s/Hz). For n = 1, multiply-adds on unit 0
+                                                             that form L = m / D have products such as 7D078000h and
+                                                             4F5B803Fh under a negative row, so the mutant lowers L by
+                                                             one LSB, raises that capacity by one and changes i2 from 0
+                                                             to 1. The draw's run of mutant 8 fails at segment 3,
+                                                             report word 3, and either report alone fails it (tried
+                                                             with the two in both orders).
    25      u_tofloat.zero[443] of load port 1 stuck at 1,    The flag is the inverse of bit 43 of the 48-bit
            a zero flag of the float conversion               magnitude of A, which is never set: A = 64 M + floor,
                                                              where M is a sum of ten rows of at most twice a 34-bit

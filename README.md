@@ -36,7 +36,7 @@ and each record names its commit.
 | Report cycles | 18-subband report within 24,000 | 13,220 (longest of the workload run; 11,686 for a report alone, from the model) | met | r23 |
 | Cycle counts | equal to the model's in every run | equal in all 12 runs (bench 16 of 16) | met | r23 |
 | Coverage | 90% of lines and branches | passed (3 of 3 items) | met | r23 |
-| Mutants | 26 of 30 and 14 of 20 | passed (2 of 2 items); survivors 5, 8 and 22, of which 8 and 22 are new and have no better test yet | met | r23 |
+| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 on commit ab7362e; survivors 5 and 22, out of reach of the top-level runs and caught by unit testbenches (verification plan, section 5) | met | ab7362e |
 | Clock, routed | setup at SS, hold at each corner, with extracted parasitics | superseded RTL: setup -145.6 ps at SS, hold -34.2, -47.7, -59.2 ps at SS, TT, FF | open | r19 |
 | Clock skew | 80 ps over each domain's flip-flops at each corner | tree of the revised RTL 70.9 ps at SS and 46.2 at FF on placement estimates (r25); superseded RTL 126.4 ps at SS routed | open | r25, r19 |
 | Clock pin slew | 60 ps at TT | superseded RTL: 162.6 ps at 47 pins | open | r19 |
@@ -94,9 +94,6 @@ Open, with figures in `signoff/pending`:
 - Every routed figure in the table is of the superseded RTL: routing,
   DRC, LVS, slack, clock skew, clock pin slew and electrical are open
   there.
-- Mutant survivors 8 (a Booth row bit of a multiply-add unit) and 22
-  (an index outside the projection's tag pipeline) have no better test
-  yet.
 - The IR check has not run with the 350 VDD feed points that the
   configuration holds.
 
@@ -120,6 +117,7 @@ a line `N passed, M failed`.
 | `make rtl-freeze`, `rtl-freeze-bad` | RTL sources against their list at freeze, and a bad list that must fail |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make unit` | unit testbenches of every unit |
+| `make unit-bad` | the projection unit testbench on a lane pair read outside the tag pipeline, which must fail |
 | `make four-state` | four-state reset simulation in Icarus |
 | `make formal`, `formal-bad` | property proof of the load port's magnitude bound, and a claim one bit too strong that must fail |
 | `make flow-place` | synthesis to detailed placement, picture, floorplan check |
