@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ----------------------------------------------------------------------
-# lane_pair_bad.sh -- projection unit test on a lane pair read outside
+# lane_pair_bad.sh -- projection unit test on an out-of-range lane pair read
 # ----------------------------------------------------------------------
 set -euo pipefail
 
@@ -72,7 +72,7 @@ for variant in outside ones; do
     rtl/anemone_pmi_pkg.sv tb/models/ICGx1_ASAP7_75t_R.sv "$folder/design.v" \
     tests/unit/proj/anemone_pmi_proj_tb.sv > "$folder/verilator.log" 2>&1
 
-  # Every run must fail on the lane pair.
+  # Every run must fail on the lane pair
   seeds="1 2 3 4"
   if [ $variant = ones ]; then
     seeds=1
