@@ -142,6 +142,11 @@ puts "  by input only ([llength $input_only]): [first_items $input_only]"
 # ends lie near the west edge where its ports are.
 set column_width 2.0
 
+# Three windows to each of the clock tree's eight tap columns
+set scan_windows 24
+set core_x [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+set scan_window_width [expr {double([[$block getCoreArea] dx]) / $dbu / $scan_windows}]
+
 proc location {inst} {
     lassign [$inst getLocation] x y
     return [list $inst [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
@@ -161,13 +166,70 @@ proc columns {flops direction} {
     return $order
 }
 
+# Flops behind one clock gate stay together within a window of the
+# chain. A hop between two gated branches meets their skew at hold, and
+# in r25 15,477 of 17,077 such hops took a hold buffer, against 346 of
+# 12,731 hops inside one branch. Groups taken over a whole trip left
+# 1,914 such hops but tripled the scan wire, and windows of a third of
+# a tap column leave 4,504 for 1.8 times the wire (r27).
+proc clock_groups {flops} {
+    set groups [dict create]
+    foreach flop $flops {
+        dict lappend groups [[[lindex $flop 0] findITerm CLK] getNet] $flop
+    }
+    return [dict values $groups]
+}
+
+# One trip from the west edge, window by window. In each window the
+# next group is the one with an end nearest the chain's last flop, run
+# in columns from that end.
+proc trip {flops} {
+    set windows [dict create]
+    foreach flop $flops {
+        dict lappend windows [expr {int(floor(([lindex $flop 1] - $::core_x) / $::scan_window_width))}] $flop
+    }
+    set position 0.0
+    set order {}
+    foreach window [lsort -integer [dict keys $windows]] {
+        set groups {}
+        foreach group [clock_groups [dict get $windows $window]] {
+            set xs [lmap flop $group {lindex $flop 1}]
+            lappend groups [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] $group]
+        }
+        incr ::clock_group_count [llength $groups]
+        while {[llength $groups]} {
+            set best 0
+            set best_distance Inf
+            set index 0
+            foreach group $groups {
+                lassign $group west east
+                set distance [expr {min(abs($west - $position), abs($east - $position))}]
+                if {$distance < $best_distance} {
+                    set best $index
+                    set best_distance $distance
+                }
+                incr index
+            }
+            lassign [lindex $groups $best] west east members
+            set groups [lreplace $groups $best $best]
+            if {abs($west - $position) <= abs($east - $position)} {
+                set order [concat $order [columns $members increasing]]
+                set position $east
+            } else {
+                set order [concat $order [columns $members decreasing]]
+                set position $west
+            }
+        }
+    }
+    return $order
+}
+
 proc out_and_back {insts} {
     set flops {}
     foreach inst $insts { lappend flops [location $inst] }
     set flops [lsort -real -decreasing -index 2 $flops]
     set half  [expr {([llength $flops] + 1) / 2}]
-    return [concat [columns [lrange $flops 0 $half-1] increasing] \
-                   [columns [lrange $flops $half end] decreasing]]
+    return [concat [trip [lrange $flops 0 $half-1]] [lreverse [trip [lrange $flops $half end]]]]
 }
 
 # A first stage at the tail trades places with the nearest flop before it
@@ -195,6 +257,7 @@ foreach inst $flops {
     }
 }
 
+set clock_group_count 0
 set order [dict create 0 [safe_tail [out_and_back $register_flops]]]
 set core_flops  [lsort -real -decreasing -index 2 $core_flops]
 set core_chains [expr {$scan_chain_count - 1}]
@@ -220,10 +283,15 @@ foreach bterm [dict values [dict get $scan_ports out]] {
 set scan_out_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 if {$scan_out_master eq "NULL"} { error "no BUFx2_ASAP7_75t_R for the scan outputs" }
 set wire 0.0
+set group_hops 0
 dict for {chain insts} $order {
     set net [[dict get $scan_ports in $chain] getNet]
     set previous [lrange [location [lindex $insts 0]] 1 2]
+    set previous_clock [[[lindex $insts 0] findITerm CLK] getNet]
     foreach inst $insts {
+        set clock [[$inst findITerm CLK] getNet]
+        if {$clock ne $previous_clock} { incr group_hops }
+        set previous_clock $clock
         set scan_input [$inst findITerm SI]
         $scan_input disconnect
         $scan_input connect $net
@@ -355,4 +423,5 @@ if {[scan_check $list_file $flops_file]} {
 write_db $build_dir/$stage/$design_name.odb
 write_verilog $build_dir/$stage/$design_name.v
 stage_report $stage [list chain_lengths [join $lengths /] scan_wire_um [format %.0f $wire] \
+    clock_groups $clock_group_count clock_group_hops $group_hops \
     removed_ties $removed_ties repair_cells $repair_buffers]
