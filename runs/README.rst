@@ -60,6 +60,8 @@ placement of r16.
    r25  0db989c  clock tree    -48.1     -0.835    -23.6      -         -        26,597
    r25  0db989c  global route  -98.0     -5.943    -37.0      0         -        27,169
    r26  b990bfd  detail route  -         -         -          -         -        -
+   r27  db686ea  clock tree    -48.4     -0.816    +6.3       -         -        25,532
+   r27  db686ea  global route  -94.3     -5.661    -10.4      0         -        26,101
    ===  =======  ============  ========  ========  =========  ========  =======  ==========
 
 The r19 rows are the chain of r17 (RTL of 02a88c3): its detailed
@@ -73,7 +75,9 @@ killed for memory. The r24 rows are the chain of commit 01227c6 (LANES =
 repeatable synthesis and the changed stage scripts; r23 is the revised
 RTL (architecture section 9), first with the ten-unit SINR search
 (18b3f5c) and then as frozen (a83f1ad). r26 is a detailed route of the
-r25 global route on unsplit gcells, killed for memory in iteration 0. Area is the standard-cell area without the 7,404 um2 of the macros. The
+r25 global route on unsplit gcells, killed for memory in iteration 0.
+r27 is the chain order that keeps each clock gate's flops together, run
+from the placement of r23. Area is the standard-cell area without the 7,404 um2 of the macros. The
 r10 row is the placement of the RTL before its last change (the
 reciprocal's seed registers), in a build folder of its own. Run
 r05 holds the testbench and mutant runs of the signoff command.
