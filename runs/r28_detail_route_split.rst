@@ -1,0 +1,69 @@
+.. ----------------------------------------------------------------------
+.. r28_detail_route_split.rst -- detailed route on the split gcells
+.. ----------------------------------------------------------------------
+
+==============================================
+r28 Detailed route of the revised RTL, split
+==============================================
+
+The detailed route stage of commit 5e06cd3 ran on the global route of
+r25 (RTL of a83f1ad, 176,593 cells, chain order before r27) with
+``make detail_route THREADS=14``, on the half-pitch gcells that the flow
+keeps (1,696 x 424 router gcells), under jemalloc and without an
+iteration cap. During iterations 0 to 2 the tree and global route of
+r27 (run twice) and a clean-clone CI run shared the machine with it at
+a lower priority, which lengthened those iterations.
+
+Iterations
+==========
+
+The router's own lines:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+   [INFO DRT-0199]   Number of violations = 193130.
+   [INFO DRT-0267] cpu time = 09:29:34, elapsed time = 00:47:25, memory = 6239.54 (MB), peak = 40822.66 (MB)
+   [INFO DRT-0195] Start 1st optimization iteration.
+   [INFO DRT-0199]   Number of violations = 17886.
+   [INFO DRT-0267] cpu time = 17:17:52, elapsed time = 01:20:21, memory = 6102.13 (MB), peak = 43094.42 (MB)
+   [INFO DRT-0195] Start 2nd optimization iteration.
+   [INFO DRT-0199]   Number of violations = 10294.
+   [INFO DRT-0267] cpu time = 09:34:36, elapsed time = 00:46:37, memory = 8325.75 (MB), peak = 43094.42 (MB)
+
+.. table::
+
+   =========  ===========  ==========  ============
+   Iteration  Violations   Wall time   Peak (GB)
+   =========  ===========  ==========  ============
+   0          193,130      47:25       40.8
+   1          17,886       1:20:21     43.1
+   2          10,294       46:37       43.1
+   =========  ===========  ==========  ============
+
+After iteration 2 the violations lie mostly on M2 to M4: eolKeepOut
+2,232 on M2, Metal Spacing 1,380 on M3, shorts 611 on M2 and 598 on M3.
+The router's wire is 1.145 m (M2 281 mm, M3 441 mm, M4 242 mm), 21%
+below the global router's estimate.
+
+Diagnosis
+=========
+
+On these gcells the route fits in memory, with peaks of 40.8 and 43.1
+GB, against 49 GB and an out-of-memory kill on the global router's own
+gcells (r26), so the split stays. Its first iteration leaves 193,130
+violations against about 33,000 at 90% on the unsplit gcells. The
+likely cause, not measured, is the size of the router's workers, which
+are seven gcells square and so half as wide here.
+Iteration 1 cleared nine tenths of them, iteration 2 two fifths of the
+rest, so the route converges slowly on about 10,000 violations, most of
+them end-of-line keep-outs and spacing on M2 and M3.
+
+Not run
+=======
+
+The route had not converged when the session ended, and no routed
+database was written. The ECO, names, fill, GDS, views and the whole
+sign-off run of this RTL have not run. No DRC report exists for any
+iteration (the router writes one every fifth), so the violations have
+not been placed on the die.

@@ -17,9 +17,13 @@ LANES = 4 (four beams per cycle), and it is not signed off.
 The RTL was revised after its first freeze to recover size (LANES = 4,
 a projection with shared pre-twiddle elements, records r23 and r24) and
 is frozen again at commit a83f1ad. That RTL has been synthesized,
-placed (r23), given its clock tree and routed globally (r25); a detailed route on
-unsplit gcells ran out of memory (r26), and no detailed route or
-sign-off run of it has finished.
+placed (r23), given its clock tree and routed globally (r25). A detailed
+route on unsplit gcells ran out of memory (r26); on the split gcells it
+fits in memory and stood at 10,294 violations after three iterations
+(r28), so no detailed route or sign-off run of it has finished. The
+scan chain order of r27 cuts the tree's hold buffers from 16,847 to
+6,417 and is in the flow from commit db686ea; no detailed route of it
+has run.
 The routed figures below come from the superseded RTL of commit
 02a88c3 (LANES = 8, runs r16 to r21) and are kept until the revised RTL
 is routed. The last column names the run, whose record is in `runs/`,
@@ -36,12 +40,13 @@ and each record names its commit.
 | Report cycles | 18-subband report within 24,000 | 13,220 (longest of the workload run; 11,686 for a report alone, from the model) | met | r23 |
 | Cycle counts | equal to the model's in every run | equal in all 12 runs (bench 16 of 16) | met | r23 |
 | Coverage | 90% of lines and branches | passed (3 of 3 items) | met | r23 |
-| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 on commit ab7362e; survivors 5 and 22, out of reach of the top-level runs and caught by unit testbenches (verification plan, section 5) | met | ab7362e |
+| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 on commit ab7362e and in CI on 54847f9; survivors 5 and 22, out of reach of the top-level runs and caught by unit testbenches (verification plan, section 5) | met | r29 |
 | Clock, routed | setup at SS, hold at each corner, with extracted parasitics | superseded RTL: setup -145.6 ps at SS, hold -34.2, -47.7, -59.2 ps at SS, TT, FF | open | r19 |
 | Clock skew | 80 ps over each domain's flip-flops at each corner | tree of the revised RTL 70.9 ps at SS and 46.2 at FF on placement estimates (r25); superseded RTL 126.4 ps at SS routed | open | r25, r19 |
 | Clock pin slew | 60 ps at TT | superseded RTL: 162.6 ps at 47 pins | open | r19 |
-| Global route (R10) | no overflow before detailed routing | 0 overflow, 1.44 m of wire, setup -98.0 ps, hold -37.0 ps | met | r25 |
-| Detailed route | no violation | revised RTL on the global router's gcells: killed for memory at 49 GB in iteration 0 on 6 and on 12 threads (33,004 violations at 90%), so the half-pitch split stays; superseded RTL: 239,534 router violations after iteration 0 | open | r26, r19 |
+| Global route (R10) | no overflow before detailed routing | 0 overflow, 1.46 m of wire, setup -94.3 ps, hold -10.4 ps, 166,142 cells (chain order of r27); 1.44 m, -98.0 ps, -37.0 ps, 176,593 cells before it (r25) | met | r27, r25 |
+| Detailed route | no violation | revised RTL (r25 global route) on the split gcells: 193,130, 17,886 and 10,294 router violations after iterations 0 to 2, peak 43.1 GB on 14 threads, not converged when stopped; on the global router's gcells killed for memory at 49 GB (r26) | open | r28, r26 |
+| Hold buffers | none asked; a tenth of the cells before r27 | 6,417 after the tree with chains kept within clock gate groups, against 16,847 (15,477 of them on hops between gated branches) | measured | r27 |
 | DRC, LVS | clean | superseded RTL: 2,462 deck violations of non-stock classes, 9,210 LVS shorts | open | r19 |
 | Electrical | slew 320 ps, Liberty capacitance, buffered ports | superseded RTL: 1,653 slew pins at SS, 2 over capacitance; scan outputs now buffered | open | r19 |
 | SLVT share | at most 25% of cells | 0% | met | r19 |
@@ -82,15 +87,19 @@ Open, with figures in `signoff/pending`:
 - Cell count: 142,292 synthesized cells against the estimate of about
   49,000; the sign-off size check passes (134,043 logic cells against
   147,000).
-- The detailed route of the revised RTL on the global router's gcells
-  was killed for memory at 49 GB in its first iteration, on six and on
-  twelve threads (r26); with the half-pitch split it has not run. The
-  ECO, fill, GDS, views and sign-off run of the revised RTL have not
-  run. Its tree added 16,847 hold buffers, about
-  a tenth of the cells, whose cause has not been read (r25). The detailed route now runs to convergence
-  and reports its peak memory, and the ECO stage repairs in one process
-  and routes in another and is in the chain to the final database
-  (r24); neither has been run.
+- The detailed route of the revised RTL does not converge within a
+  working day on this machine: on the global router's gcells it was
+  killed for memory at 49 GB in its first iteration (r26), and on the
+  half-pitch split it fits (peak 43.1 GB) but stood at 10,294
+  violations after three iterations and 2 h 55 min (r28), mostly
+  end-of-line keep-outs and spacing on M2 and M3, which have not been
+  placed on the die. The ECO, fill, GDS, views and sign-off run of the
+  revised RTL have not run, and the ECO stage's two processes have not
+  run at this size.
+- The tree's hold buffers were traced to scan hops between gated clock
+  branches (r27). The grouped chain order cuts them from 16,847 to
+  6,417 and the cells after global route from 176,593 to 166,142; that
+  chain has not been routed in detail.
 - Every routed figure in the table is of the superseded RTL: routing,
   DRC, LVS, slack, clock skew, clock pin slew and electrical are open
   there.
@@ -100,11 +109,13 @@ Open, with figures in `signoff/pending`:
 ## Use
 
 The test command is `bash .ci/run`. Its clean-clone run on commit
-0db989c passed 15 of 15 steps in 23 minutes (r25). It installs the Python packages that
-the model imports, runs the model tests, checks the RTL against its
-list at freeze and that a bad list fails, checks that the committed
-cases equal the generator's output, runs the unit testbenches, the
-four-state reset simulation and the property proof with its bad claim,
+54847f9 passed 16 of 16 steps in 47 minutes beside a detailed route
+(r29); on 0db989c, alone, 15 of 15 took 23 minutes (r25). It installs
+the Python packages that the model imports, runs the model tests,
+checks the RTL against its list at freeze and that a bad list fails,
+checks that the committed cases equal the generator's output, runs the
+unit testbenches and the projection unit testbench on a bad lane pair,
+which must fail, the four-state reset simulation and the property proof with its bad claim,
 runs `signoff` on the lock, design, bench, mutants and coverage, runs
 the flow through detailed placement with the floorplan check, runs the
 own checks, the view checks and the scan chain check on their bad
