@@ -46,6 +46,31 @@ After iteration 2 the violations lie mostly on M2 to M4: eolKeepOut
 The router's wire is 1.145 m (M2 281 mm, M3 441 mm, M4 242 mm), 21%
 below the global router's estimate.
 
+The router's report after iteration 5 (773 violations) puts 680 of
+them in one 40 x 30 um tile, and most in 24 x 14 um around (340, 100)
+um, on M2 to M4:
+
+.. image:: r28_drc_iteration5.png
+
+.. code-block:: text
+
+   violation types   Lef58EolKeepOut 244, Short 221, Metal Spacing 191,
+                     Lef58CutSpacingTable 57, Lef58SpacingEndOfLine 52
+   most named nets   clknet_0_u_sinr.u_engine.g_phase[*].u_gate.gated_clk_5_1 (75)
+                     clknet_0_u_sinr.u_engine.g_phase[*].u_gate.gated_clk (47)
+                     u_sinr.u_engine.g_phase[*].u_gate.gated_clk (39)
+
+On the global route database that area (x 328 to 352 um, y 92 to 106
+um) holds 20 of the SINR search's 24 phase clock gates, the roots of
+their gated trees (63 BUFx16f, 32 BUFx12 and 11 BUFx10 cells), 103 hold
+buffers and 225 flip-flops, at 65% cell density against 58% over the
+core. The tree stage moves every gate (and each copy) to the middle of its
+registers, and the registers of the phase gates are spread over the
+same part of the SINR search, so that the gates, and the upper levels
+of their twenty trees with their clock wires, meet in one spot. Copies
+of these gates over smaller areas, each with a local tree, would spread
+them; that change has not been made or run.
+
 Diagnosis
 =========
 
