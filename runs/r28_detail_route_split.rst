@@ -39,6 +39,19 @@ The router's own lines:
    0          193,130      47:25       40.8
    1          17,886       1:20:21     43.1
    2          10,294       46:37       43.1
+   3          2,277        26:56       43.1
+   4          1,042        13:15       43.1
+   5          773          10:05       43.1
+   6          564          7:46        43.1
+   7          420          5:31        43.1
+   8          371          6:25        43.1
+   9          287          6:48        43.1
+   10         181          5:42        43.1
+   11         78           5:34        43.1
+   12         17           12:44       43.1
+   13         10           3:54        43.1
+   14         10           2:31        43.1
+   15         10           2:29        43.1
    =========  ===========  ==========  ============
 
 After iteration 2 the violations lie mostly on M2 to M4: eolKeepOut
@@ -80,15 +93,39 @@ gcells (r26), so the split stays. Its first iteration leaves 193,130
 violations against about 33,000 at 90% on the unsplit gcells. The
 likely cause, not measured, is the size of the router's workers, which
 are seven gcells square and so half as wide here.
-Iteration 1 cleared nine tenths of them, iteration 2 two fifths of the
-rest, so the route converges slowly on about 10,000 violations, most of
-them end-of-line keep-outs and spacing on M2 and M3.
+Iteration 1 cleared nine tenths of them and iteration 2 two fifths of
+the rest. Iterations 3 to 13 took 1 h 45 min to bring them from 10,294
+to 10, and those ten stay. Memory falls to 6 GB once the violations are
+few.
+
+The last ten
+============
+
+From iteration 13 on, the same ten violations stay, all on M3 to V4:
+
+.. code-block:: text
+
+   Metal Spacing  inst:u_acc.u_ram_even.u_macro net:u_acc.u_ram_odd.macro_data[0]   (37.000, 60.480) M4
+   Metal Spacing  inst:u_trk.u_grid_2.u_macro net:u_trk.u_grid_3.macro_data[0]      (97.200, 42.576) M4
+   Metal Spacing  inst:u_trk.u_grid_0.u_macro net:u_trk.u_grid_1.macro_data[0]      (72.424, 42.576) M4
+   Metal Spacing  net:VDD net:clknet_0_u_sinr.u_engine.g_phase[3].u_gate.gated_clk  (326.600, 98.562) M4
+   Short          net:VSS net:clknet_0_u_sinr.u_engine.g_phase[4].u_gate.gated_clk  (337.208, 98.268) M4
+   ...
+
+Three are at the stacked SRAM pairs. The floorplan abuts the two
+SRAMs of each pair (``u_acc`` at y = 60.48 um, ``u_trk`` grids 0 and 1
+and grids 2 and 3 at y = 42.576 um), and the lowest data pin of the
+upper SRAM sits on the shared edge, so that its M4 wire cannot leave
+the pin without coming too near the lower SRAM's obstruction. No
+amount of rip-up clears that; a gap between the stacked SRAMs does.
+The other seven are wide root nets of the SINR phase gates' trees
+against the supply on M4 and M3, in the spot above, and one
+``u_sinr.u_engine.g_fma[0]`` root net.
 
 Not run
 =======
 
-The route had not converged when the session ended, and no routed
-database was written. The ECO, names, fill, GDS, views and the whole
-sign-off run of this RTL have not run. No DRC report exists for any
-iteration (the router writes one every fifth), so the violations have
-not been placed on the die.
+The router had not converged when it was stopped in iteration 16,
+after 5 h 2 min, and no routed database was written, since the stage
+writes one only when the router ends. The ECO, names, fill, GDS, views
+and the whole sign-off run of this RTL have not run.
