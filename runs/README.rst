@@ -62,7 +62,7 @@ placement of r16.
    r26  b990bfd  detail route  -         -         -          -         -        -
    r27  db686ea  clock tree    -48.4     -0.816    +6.3       -         -        25,532
    r27  db686ea  global route  -94.3     -5.661    -10.4      0         -        26,101
-   r28  5e06cd3  detail route  -         -         -          -         10       -
+   r28  5e06cd3  detail route  -82.2     -2.146    -32.9      -         3        27,169
    ===  =======  ============  ========  ========  =========  ========  =======  ==========
 
 The r19 rows are the chain of r17 (RTL of 02a88c3): its detailed
@@ -79,9 +79,9 @@ RTL (architecture section 9), first with the ten-unit SINR search
 r25 global route on unsplit gcells, killed for memory in iteration 0.
 r27 is the chain order that keeps each clock gate's flops together, run
 from the placement of r23. r28 is the detailed route of the r25 global
-route on the split gcells, whose DRC figure is the router's count from
-iteration 13 to 15; it had not converged when it was stopped, and wrote
-no database. r29 holds the
+route on the split gcells, with the stage's own timing on the routed
+parasitics and the router's final count (three violations at the
+abutted SRAM pairs). r29 holds the
 mutant draw and CI run of the new codebook segment. Area is the standard-cell area without the 7,404 um2 of the macros. The
 r10 row is the placement of the RTL before its last change (the
 reciprocal's seed registers), in a build folder of its own. Run

@@ -52,6 +52,8 @@ The router's own lines:
    13         10           3:54        43.1
    14         10           2:31        43.1
    15         10           2:29        43.1
+   16         4            -           43.1
+   18 to 60   3            -           43.1
    =========  ===========  ==========  ============
 
 After iteration 2 the violations lie mostly on M2 to M4: eolKeepOut
@@ -98,34 +100,63 @@ the rest. Iterations 3 to 13 took 1 h 45 min to bring them from 10,294
 to 10, and those ten stay. Memory falls to 6 GB once the violations are
 few.
 
-The last ten
-============
+The last three
+==============
 
-From iteration 13 on, the same ten violations stay, all on M3 to V4:
+Iteration 16 cleared the seven violations at the SINR phase gates'
+clock roots, and from iteration 18 to the router's end after iteration
+60 the same three stayed. Iterations 16 to 60 took 18 minutes
+together.
 
 .. code-block:: text
 
-   Metal Spacing  inst:u_acc.u_ram_even.u_macro net:u_acc.u_ram_odd.macro_data[0]   (37.000, 60.480) M4
-   Metal Spacing  inst:u_trk.u_grid_2.u_macro net:u_trk.u_grid_3.macro_data[0]      (97.200, 42.576) M4
-   Metal Spacing  inst:u_trk.u_grid_0.u_macro net:u_trk.u_grid_1.macro_data[0]      (72.424, 42.576) M4
-   Metal Spacing  net:VDD net:clknet_0_u_sinr.u_engine.g_phase[3].u_gate.gated_clk  (326.600, 98.562) M4
-   Short          net:VSS net:clknet_0_u_sinr.u_engine.g_phase[4].u_gate.gated_clk  (337.208, 98.268) M4
-   ...
+   violation type: Metal Spacing
+     srcs: inst:u_acc.u_ram_even.u_macro net:u_acc.u_ram_odd.macro_data\[0\]
+     bbox = (37.0000, 60.4800) - (37.0240, 60.5280) on Layer M4
+   violation type: Metal Spacing
+     srcs: inst:u_trk.u_grid_0.u_macro net:u_trk.u_grid_1.macro_data\[0\]
+     bbox = (72.4240, 42.5760) - (72.4480, 42.6240) on Layer M4
+   violation type: Metal Spacing
+     srcs: inst:u_trk.u_grid_2.u_macro net:u_trk.u_grid_3.macro_data\[0\]
+     bbox = (97.2000, 42.5760) - (97.2240, 42.6240) on Layer M4
+   [INFO DRT-0198] Complete detail routing.
+   [INFO DRT-0267] cpu time = 50:04:18, elapsed time = 05:01:40, memory = 6977.35 (MB), peak = 43094.42 (MB)
 
-Three are at the stacked SRAM pairs. The floorplan abuts the two
+All three lie at the stacked SRAM pairs. The floorplan abuts the two
 SRAMs of each pair (``u_acc`` at y = 60.48 um, ``u_trk`` grids 0 and 1
 and grids 2 and 3 at y = 42.576 um), and the lowest data pin of the
 upper SRAM sits on the shared edge, so that its M4 wire cannot leave
 the pin without coming too near the lower SRAM's obstruction. No
-amount of rip-up clears that; a gap between the stacked SRAMs does.
-The other seven are wide root nets of the SINR phase gates' trees
-against the supply on M4 and M3, in the spot above, and one
-``u_sinr.u_engine.g_fma[0]`` root net.
+amount of rip-up clears that; a gap between the stacked SRAMs does, and
+it has not been made.
+
+Routed result
+=============
+
+The stage's own report, with parasitics extracted from the routed
+layout:
+
+.. code-block:: text
+
+   cells                        176593
+   setup_wns_slow               -82.2 ps
+   setup_tns_slow               -2146.0 ps
+   hold_wns_fast                -32.9 ps
+   hold_tns_fast                -3110.3 ps
+   drc_violations               3
+   antenna_violations           0
+   run_time                     5:09:09
+   peak_memory                  42.1 GB
+
+Setup is 15.8 ps better than at global route (-98.0 ps) and its TNS a
+third. The router's wire is 1.146 m with 2,007,302 vias. Routed wire
+by layer group:
+
+.. image:: r28_route.png
 
 Not run
 =======
 
-The router had not converged when it was stopped in iteration 16,
-after 5 h 2 min, and no routed database was written, since the stage
-writes one only when the router ends. The ECO, names, fill, GDS, views
-and the whole sign-off run of this RTL have not run.
+The ECO stage started on this database; what it gave is in the README
+where it finished. Names, fill, GDS, views and the whole sign-off run
+of this RTL have not run.

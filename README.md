@@ -19,10 +19,10 @@ a projection with shared pre-twiddle elements, records r23 and r24) and
 is frozen again at commit a83f1ad. That RTL has been synthesized,
 placed (r23), given its clock tree and routed globally (r25). A detailed
 route on unsplit gcells ran out of memory (r26). On the split gcells it
-fits in memory and came down to 10 violations in 13 iterations, but
-those ten stayed, at the abutted SRAM pairs and among the SINR phase
-gates' clock roots, and the route was stopped without a database
-(r28), so no routed database or sign-off run of it exists. The
+fits in memory and ended after 5 h 9 min with three violations, all
+where the floorplan abuts the two SRAMs of a stacked pair, and setup
+-82.2 ps and hold -32.9 ps on its extracted parasitics (r28). No
+sign-off run of it exists. The
 scan chain order of r27 cuts the tree's hold buffers from 16,847 to
 6,417 and is in the flow from commit db686ea; no detailed route of it
 has run.
@@ -47,7 +47,8 @@ and each record names its commit.
 | Clock skew | 80 ps over each domain's flip-flops at each corner | tree of the revised RTL 70.9 ps at SS and 46.2 at FF on placement estimates (r25); superseded RTL 126.4 ps at SS routed | open | r25, r19 |
 | Clock pin slew | 60 ps at TT | superseded RTL: 162.6 ps at 47 pins | open | r19 |
 | Global route (R10) | no overflow before detailed routing | 0 overflow, 1.46 m of wire, setup -94.3 ps, hold -10.4 ps, 166,142 cells (chain order of r27); 1.44 m, -98.0 ps, -37.0 ps, 176,593 cells before it (r25) | met | r27, r25 |
-| Detailed route | no violation | revised RTL (r25 global route) on the split gcells: 193,130 router violations after iteration 0, 10 from iteration 13 on (three at the abutted SRAM pairs, seven at the SINR phase gates' clock roots), peak 43.1 GB on 14 threads, stopped in iteration 16 without a database; on the global router's gcells killed for memory at 49 GB (r26) | open | r28, r26 |
+| Detailed route | no violation | revised RTL (r25 global route) on the split gcells: 3 router violations at the end (M4 spacing at the three abutted SRAM pairs), from 193,130 after iteration 0; 5 h 9 min on 14 threads, peak 42.1 GB; on the global router's gcells killed for memory at 49 GB (r26) | open | r28, r26 |
+| Clock, routed (revised RTL) | setup at SS, hold at each corner | stage's own timing on the extracted parasitics of r28: setup -82.2 ps (TNS -2.15 ns) at SS, hold -32.9 ps at FF; not sign-off figures | open | r28 |
 | Hold buffers | none asked; a tenth of the cells before r27 | 6,417 after the tree with chains kept within clock gate groups, against 16,847 (15,477 of them on hops between gated branches) | measured | r27 |
 | DRC, LVS | clean | superseded RTL: 2,462 deck violations of non-stock classes, 9,210 LVS shorts | open | r19 |
 | Electrical | slew 320 ps, Liberty capacitance, buffered ports | superseded RTL: 1,653 slew pins at SS, 2 over capacitance; scan outputs now buffered | open | r19 |
@@ -89,17 +90,16 @@ Open, with figures in `signoff/pending`:
 - Cell count: 142,292 synthesized cells against the estimate of about
   49,000; the sign-off size check passes (134,043 logic cells against
   147,000).
-- The detailed route of the revised RTL has not ended. On the global
-  router's gcells it was killed for memory at 49 GB (r26). On the
-  half-pitch split it fits (peak 43.1 GB) and reached 10 violations in
-  13 iterations and 4 h 40 min, which then stayed (r28). Three lie where
-  the floorplan abuts the two SRAMs of a stacked pair (``u_acc`` and two
-  ``u_trk`` pairs), whose lowest data pin on the shared edge has no
-  legal exit, and the rest among the clock roots of the SINR phase
-  gates, twenty of which the tree stage puts in one 24 x 14 um spot.
-  Neither cause is fixed yet: a gap between stacked SRAMs and copies of
-  the phase gates over smaller areas are the next changes. The ECO,
-  fill, GDS, views and sign-off run of the revised RTL have not run.
+- The detailed route of the revised RTL ended with three violations
+  (r28, 5 h 9 min on 14 threads, peak 42.1 GB), all where the
+  floorplan abuts the two SRAMs of a stacked pair (`u_acc` and two
+  `u_trk` pairs), whose lowest data pin on the shared edge has no legal
+  exit. A gap between stacked SRAMs is the fix and has not been made.
+  Most of the router's time went to a spot where twenty SINR phase
+  clock gates and the upper levels of their trees meet; copies of those
+  gates over smaller areas would spread them, and have not been made.
+  Fill, GDS, views and the sign-off run of the revised RTL have not
+  run.
 - The tree's hold buffers were traced to scan hops between gated clock
   branches (r27). The grouped chain order cuts them from 16,847 to
   6,417 and the cells after global route from 176,593 to 166,142; that
