@@ -92,8 +92,14 @@ estimates). The worst setup paths still end at the SINR term registers
 misses at global route are scan inputs of the SINR value registers
 (-10.4 ps) and a D pin of the tracking unit's grid write data.
 
+The stitch, tree and global route stages were run a second time on the
+committed script, in the same build folder, and gave the same chains,
+reports and a global route database equal byte for byte.
+
 Not run
 =======
 
-The detailed route of this chain. The remaining 6,417 hold buffers were
-not classed by load.
+The detailed route of this chain was started on ten threads beside the
+end of r28 and stopped at 90% of its first iteration, after 55 minutes,
+with 116,855 violations (112,743 at the same point in r28) and a peak
+of 40.9 GB. The remaining 6,417 hold buffers were not classed by load.
