@@ -44,7 +44,7 @@ and each record names its commit.
 | Coverage | 90% of lines and branches | passed (3 of 3 items) | met | r23 |
 | Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 on commit ab7362e and in CI on 54847f9; survivors 5 and 22, out of reach of the top-level runs and caught by unit testbenches (verification plan, section 5) | met | r29 |
 | Clock, routed | setup at SS, hold at each corner, with extracted parasitics | superseded RTL: setup -145.6 ps at SS, hold -34.2, -47.7, -59.2 ps at SS, TT, FF | open | r19 |
-| Clock skew | 80 ps over each domain's flip-flops at each corner | tree of the revised RTL 70.9 ps at SS and 46.2 at FF on placement estimates (r25); superseded RTL 126.4 ps at SS routed | open | r25, r19 |
+| Clock skew | 80 ps over each domain's flip-flops at each corner | routed revised RTL (detailed route database of r28, extracted): clk 65.8 ps at SS, 54.8 at TT, 53.9 at FF over 29,771 flip-flops; reg_clk 12.3, 5.9, 5.2 ps; SRAM clock pins 40.5 to 92.1 ps ahead of the flip-flop mean; not yet on a final database | met on r28 | r28 |
 | Clock pin slew | 60 ps at TT | superseded RTL: 162.6 ps at 47 pins | open | r19 |
 | Global route (R10) | no overflow before detailed routing | 0 overflow, 1.46 m of wire, setup -94.3 ps, hold -10.4 ps, 166,142 cells (chain order of r27); 1.44 m, -98.0 ps, -37.0 ps, 176,593 cells before it (r25) | met | r27, r25 |
 | Detailed route | no violation | revised RTL (r25 global route) on the split gcells: 3 router violations at the end (M4 spacing at the three abutted SRAM pairs), from 193,130 after iteration 0; 5 h 9 min on 14 threads, peak 42.1 GB; on the global router's gcells killed for memory at 49 GB (r26) | open | r28, r26 |
