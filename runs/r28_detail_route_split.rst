@@ -173,9 +173,35 @@ and its extracted parasitics:
 The SRAMs' clock pins lead the flip-flops' mean arrival by 40.5 ps or
 more at every corner, as finding R13 asks.
 
+ECO repair
+==========
+
+``make eco THREADS=8`` repaired on this database's extracted parasitics
+in 6 min 4 s (peak 6.4 GB):
+
+.. code-block:: text
+
+   routed: setup -82.2 ps at SS, hold -32.9 ps at FF
+   [INFO RSZ-0034] Found 279 slew violations.
+   [INFO RSZ-0038] Inserted 253 buffers in 279 nets.
+   [INFO RSZ-0094] Found 83 endpoints with setup violations.
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0046] Found 509 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 510 hold buffers.
+   setup_wns_slow               -1.8 ps
+   hold_wns_fast                5.0 ps
+   cells_changed                941
+
+The figures after repair use estimated parasitics on the 941 new or
+changed cells' nets, whose wires the incremental global route took off,
+as in r21. The worst routed hold misses before repair were scan inputs
+of the projection's operand file (-31.4 ps), as at global route. The
+resizer could not buffer the drivers of the SINR log registers
+(RSZ-0075, 132 times), the worst setup paths since placement.
+
 Not run
 =======
 
-The ECO stage started on this database; what it gave is in the README
-where it finished. Names, fill, GDS, views and the whole sign-off run
-of this RTL have not run.
+The detailed route of the ECO's changes (``make eco_route``) started
+after the repair; the README gives its result where it finished. Names,
+fill, GDS, views and the whole sign-off run of this RTL have not run.
