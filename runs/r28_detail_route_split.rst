@@ -199,9 +199,27 @@ of the projection's operand file (-31.4 ps), as at global route. The
 resizer could not buffer the drivers of the SINR log registers
 (RSZ-0075, 132 times), the worst setup paths since placement.
 
+ECO route
+=========
+
+``make eco_route THREADS=14`` on the ECO's database was killed for
+memory in its first iteration, the fourth such end of an ECO route
+(r13, r19, r21):
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 10% with 794954 violations.
+   Out of memory: Killed process 26520 (openroad.bin) ... anon-rss:48926928kB
+   run_time                     10:37.08
+   peak_memory                  46.7 GB
+
+Nearly 800,000 violations at a tenth of the first iteration, against
+193,130 for the whole first iteration of the route from nothing, show
+that the router did not take the kept wires as they were. The cause
+has not been read.
+
 Not run
 =======
 
-The detailed route of the ECO's changes (``make eco_route``) started
-after the repair; the README gives its result where it finished. Names,
-fill, GDS, views and the whole sign-off run of this RTL have not run.
+Names, fill, GDS, views and the whole sign-off run of this RTL.

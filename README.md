@@ -98,8 +98,13 @@ Open, with figures in `signoff/pending`:
   Most of the router's time went to a spot where twenty SINR phase
   clock gates and the upper levels of their trees meet; copies of those
   gates over smaller areas would spread them, and have not been made.
-  Fill, GDS, views and the sign-off run of the revised RTL have not
-  run.
+  The ECO's repair on the routed parasitics took setup from -82.2 to
+  -1.8 ps and hold from -32.9 to +5.0 ps in its own timing (941 cells),
+  but the detailed route of its changes was killed for memory at 46.7
+  GB with 794,954 violations at a tenth of its first iteration, so the
+  router did not keep the routed wires; the cause has not been read
+  (r28). Fill, GDS, views and the sign-off run of the revised RTL have
+  not run.
 - The tree's hold buffers were traced to scan hops between gated clock
   branches (r27). The grouped chain order cuts them from 16,847 to
   6,417 and the cells after global route from 176,593 to 166,142; that
