@@ -63,6 +63,7 @@ placement of r16.
    r27  db686ea  clock tree    -48.4     -0.816    +6.3       -         -        25,532
    r27  db686ea  global route  -94.3     -5.661    -10.4      0         -        26,101
    r28  5e06cd3  detail route  -82.2     -2.146    -32.9      -         3        27,169
+   r28  5e06cd3  eco repair    -1.8      -0.002    +5.0       -         -        27,236
    ===  =======  ============  ========  ========  =========  ========  =======  ==========
 
 The r19 rows are the chain of r17 (RTL of 02a88c3): its detailed
@@ -81,7 +82,8 @@ r27 is the chain order that keeps each clock gate's flops together, run
 from the placement of r23. r28 is the detailed route of the r25 global
 route on the split gcells, with the stage's own timing on the routed
 parasitics and the router's final count (three violations at the
-abutted SRAM pairs). r29 holds the
+abutted SRAM pairs), then the ECO stage's own figures after its repair;
+the ECO route that followed was killed for memory. r29 holds the
 mutant draw and CI run of the new codebook segment. Area is the standard-cell area without the 7,404 um2 of the macros. The
 r10 row is the placement of the RTL before its last change (the
 reciprocal's seed registers), in a build folder of its own. Run
