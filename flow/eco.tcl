@@ -29,8 +29,16 @@ proc worst_slacks {} {
     return $slacks
 }
 
-# Routed parasitics, and the port reference read on them
-routed_parasitics $build_dir/$stage/routed.spef
+# Routed parasitics, and the port reference read on them. They are the
+# detailed route stage's SPEF, read for each corner. Extraction in this
+# session rewrote every routed wire that the database then kept: the
+# ECO database of r28 held 1.69 million wire entries against the routed
+# database's 9.17 million, and its ECO route began with 794,954
+# violations at a tenth of its first iteration.
+unique_net_names
+foreach corner $corners {
+    read_spef -corner $corner $build_dir/detail_route/$design_name.spef
+}
 read_constraints
 lassign [worst_slacks] setup_before hold_before
 puts "routed: setup $setup_before ps at SS, hold $hold_before ps at FF"
