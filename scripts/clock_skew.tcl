@@ -71,8 +71,20 @@ if {$spef eq "placement"} {
     estimate_parasitics -placement
     puts "note: parasitics estimated from placement"
 } elseif {$spef ne ""} {
+    # Every net of the SPEF must be a net of the layout. The detailed
+    # route database keeps the clock nets' first names while its SPEF
+    # has the unique ones (flow/parasitics.tcl), and read so, 1,000 and
+    # more clock nets went untimed and the skew of r28 read 65.8 ps at
+    # SS where the final database gives 93.4 ps (r30).
+    utl::teeStringBegin
     foreach corner $skew_corners {
         read_spef -corner $corner $spef
+    }
+    set spef_log [utl::teeStringEnd]
+    set unmatched [regexp -all -line {STA-165[0-9]\].* not found} $spef_log]
+    if {$unmatched > 0} {
+        puts "FAIL parasitics: $unmatched SPEF nets or pins are not in $layout"
+        exit 1
     }
 } else {
     puts "note: no parasitics, wires are not timed"
