@@ -18,6 +18,15 @@ set clock_trunk_spacing   135
 set clock_tap_columns     8
 set clock_tap_rows        2
 
+# A clock gate's sinks in one tap region, when more than this many, get
+# a gate copy in each third of the tap column. The thirds are the scan
+# windows of the stitch stage, so that no chain hop is added between
+# copies. In r28, 24 SINR phase gates, each with 31 to 206 sinks over
+# the whole of one tap region, stood in one 16 x 14 um spot with the
+# roots of their trees, where the detailed router spent most of its time.
+set clock_gate_split_sinks 40
+set clock_gate_column_parts 3
+
 # Tree below the taps
 set clock_tree_buffers    {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer     BUFx16f_ASAP7_75t_L

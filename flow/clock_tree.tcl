@@ -42,6 +42,13 @@ proc region_of {x y} {
     return ${column}_$band
 }
 
+# Part of a tap column, counted from its west edge
+proc column_part_of {x} {
+    set parts [expr {$::clock_tap_columns * $::clock_gate_column_parts}]
+    set part [expr {int($parts * ($x - $::clock_core_x0) / $::clock_core_width)}]
+    return [expr {min($parts - 1, max(0, $part)) % $::clock_gate_column_parts}]
+}
+
 proc region_centre {region} {
     lassign [split $region _] column band
     return [list [expr {$::clock_core_x0 + $::clock_column_width * ($column + 0.5)}] \
@@ -187,6 +194,19 @@ proc split_clock_gates {} {
             if {[$iterm isOutputSignal]} { continue }
             dict lappend groups [region_of {*}[inst_centre [$iterm getInst]]] $iterm
         }
+        # Large groups split into the thirds of their tap column
+        set split {}
+        dict for {region iterms} $groups {
+            if {[llength $iterms] <= $::clock_gate_split_sinks} {
+                dict set split $region $iterms
+                continue
+            }
+            foreach iterm $iterms {
+                set part [column_part_of [lindex [inst_centre [$iterm getInst]] 0]]
+                dict lappend split ${region}_$part $iterm
+            }
+        }
+        set groups $split
         set largest ""
         dict for {region iterms} $groups {
             if {$largest eq "" || [llength $iterms] > [llength [dict get $groups $largest]]} {

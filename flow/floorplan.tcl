@@ -140,6 +140,11 @@ set macro_width  [expr {[[$macro(grid_0) getMaster] getWidth] / double($dbu)}]
 set keep_apart   [expr {$min_row_segment + 2 * $macro_halo}]
 set back_to_back [expr {2 * $macro_halo}]
 set cap_length   [expr {[[$macro(cap_pol0) getMaster] getHeight] / double($dbu)}]
+# Macros stacked in one column stand two halos apart. Abutted, the upper
+# SRAM's lowest M4 data pin lay on the shared edge, and the detailed
+# route of r28 ended with three M4 spacing violations there, one at each
+# stacked pair. The gap is a whole number of M4 track pitches.
+set stack_gap    [expr {2 * $macro_halo}]
 set ebuf_area    [expr {([[$macro(ebuf) getMaster] getWidth] / double($dbu) + 2 * $macro_halo) * ([[$macro(ebuf) getMaster] getHeight] / double($dbu) + $macro_halo)}]
 
 if {$floorplan_case eq "tall"} {
@@ -258,14 +263,14 @@ foreach {kind name shares minimum fixed_area} $items {
         continue
     }
     set orient $minimum
-    set height 0.0
+    set height [expr {($stack_gap) * ([llength $shares] - 1)}]
     foreach role $shares {
         set height [expr {$height + [[$macro($role) getMaster] getHeight] / double($dbu)}]
     }
     set y [stack_base $height]
     foreach role $shares {
         place_role $role $x $y $orient
-        set y [expr {[[$macro($role) getBBox] yMax] / double($dbu)}]
+        set y [expr {[[$macro($role) getBBox] yMax] / double($dbu) + $stack_gap}]
     }
     dict set region_x $name [list $x [expr {$x + $macro_width}]]
     set x [expr {$x + $macro_width}]
