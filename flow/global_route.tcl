@@ -37,6 +37,8 @@ utl::teeStringBegin
 global_route -congestion_iterations $global_route_iterations -allow_congestion \
     -congestion_report_file $build_dir/$stage/congestion.rpt -verbose
 set router_log [utl::teeStringEnd]
+set overflow [global_route_overflow $router_log]
+set wire_length [global_route_wire_length $router_log]
 
 # The tree stage balanced the clock branches on placement estimates,
 # and on the guides of r17 two branches of one projection element
@@ -56,20 +58,24 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 update_arrivals
 set spread_before [branch_spread]
+# The balance's edits are routed incrementally and the other routes
+# stay as they are, so that the routes it measured are the routes that
+# the stage hands on. A second route from scratch after the balance
+# took the trunk net from clock_trunk_3 east to clock_trunk_7 through
+# M2 and M3 around the capture SRAMs (134.5 ps at FF), and left hold
+# -66.4 ps at FF between the west and east halves of the tree (r30).
+# Congestion is not allowed in the incremental routes, so an overflow
+# there stops the stage.
+grt::set_allow_congestion 0
 set delay_cells [balance_clock_tree clk [sram_registers $srams] fast 0]
 set spread_after [branch_spread]
 puts "clock balance on the guides: before $spread_before; after $spread_after"
 check_placement -verbose -report_file_name $build_dir/$stage/check_placement_balance.txt
-utl::teeStringBegin
-global_route -congestion_iterations $global_route_iterations -allow_congestion \
-    -congestion_report_file $build_dir/$stage/congestion.rpt -verbose
-set router_log [utl::teeStringEnd]
 
 # Timing is not repaired on global-route parasitics. At this size the
 # resizer reroutes the whole design after each hold buffer, and one
 # hold pass over 6,300 endpoints had not ended after 20 minutes, so the
 # repair after routing is an ECO on the routed database.
-set overflow [global_route_overflow $router_log]
 check_placement -verbose -report_file_name $build_dir/$stage/check_placement.txt
 global_connect
 check_supplies
@@ -95,7 +101,7 @@ report_checks -path_delay min -scenes fast -group_path_count 10 -format end \
 odb::dbIntProperty_create [ord::get_db_block] global_route_overflow $overflow
 write_db $build_dir/$stage/$design_name.odb
 stage_report $stage [list overflow $overflow scan_enable_loads $scan_enable_loads antenna_violations $antennas \
-    wire_length_um [global_route_wire_length $router_log] clock_delay_cells $delay_cells \
+    wire_length_um $wire_length clock_delay_cells $delay_cells \
     branch_spread_before $spread_before branch_spread_after $spread_after]
 if {$overflow > 0} {
     error "global route left $overflow overflow, see $build_dir/$stage/congestion.rpt"
