@@ -21,6 +21,17 @@ were built by ``make views`` from that final database. The block is not
 signed off (section 12). The design is being resized, and the figures of
 the resized design's final database will replace these.
 
+The resized design (RTL of commit a83f1ad) has one final database so
+far, run r30, built from a detailed route whose timing ECO is not in
+it. Its die is 483.84 x 120.96 um and its core 479.52 x 119.88 um; the
+same M8 registration gives 270 VDD and 225 VSS landings on its M7
+straps, with which its static drop was 1.571% on VDD and 1.730% on VSS.
+``make views`` built every view of that layout, and its Liberty
+abstract agrees with the flat timing within 5.0 ps at 1,908 of 1,908
+figures at each corner. Its other figures (run r30 and
+``signoff/pending``) are not yet given here, since that layout misses
+setup, hold, skew, clock slew and the slew limit.
+
 2 Hand-off views
 ================
 

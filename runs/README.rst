@@ -64,6 +64,11 @@ placement of r16.
    r27  db686ea  global route  -94.3     -5.661    -10.4      0         -        26,101
    r28  5e06cd3  detail route  -82.2     -2.146    -32.9      -         3        27,169
    r28  5e06cd3  eco repair    -1.8      -0.002    +5.0       -         -        27,236
+   r30  c2e4492  eco repair    -1.8      -0.002    +5.0       -         -        27,236
+   r30  7b53c27  final         -82.2     -2.146    -33.2      -         3        26,967
+   r30  505964d  clock tree    -92.3     -1.001    +6.8       -         -        25,740
+   r30  505964d  global route  -210.9    -12.376   -66.4      0         -        26,331
+   r30  87a4eac  global route  -163.4    -10.350   -6.6       0         -        26,331
    ===  =======  ============  ========  ========  =========  ========  =======  ==========
 
 The r19 rows are the chain of r17 (RTL of 02a88c3): its detailed
@@ -84,7 +89,14 @@ route on the split gcells, with the stage's own timing on the routed
 parasitics and the router's final count (three violations at the
 abutted SRAM pairs), then the ECO stage's own figures after its repair;
 the ECO route that followed was killed for memory. r29 holds the
-mutant draw and CI run of the new codebook segment. Area is the standard-cell area without the 7,404 um2 of the macros. The
+mutant draw and CI run of the new codebook segment. The r30 rows are
+the ECO stage rerun on the detailed route's SPEF (its ECO route did
+not finish), the whole sign-off run on the final database built from
+the r28 detailed route without its ECO (slack, hold at FF and area
+from the sign-off report, DRC the routing check's count), and a trial
+chain with the stacked SRAMs apart and large clock gate groups split,
+run to global route, the second time with the global route stage that
+keeps the clock balance's routes. Area is the standard-cell area without the 7,404 um2 of the macros. The
 r10 row is the placement of the RTL before its last change (the
 reciprocal's seed registers), in a build folder of its own. Run
 r05 holds the testbench and mutant runs of the signoff command.

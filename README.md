@@ -17,46 +17,45 @@ LANES = 4 (four beams per cycle), and it is not signed off.
 The RTL was revised after its first freeze to recover size (LANES = 4,
 a projection with shared pre-twiddle elements, records r23 and r24) and
 is frozen again at commit a83f1ad. That RTL has been synthesized,
-placed (r23), given its clock tree and routed globally (r25). A detailed
-route on unsplit gcells ran out of memory (r26). On the split gcells it
-fits in memory and ended after 5 h 9 min with three violations, all
-where the floorplan abuts the two SRAMs of a stacked pair, and setup
--82.2 ps and hold -32.9 ps on its extracted parasitics (r28). No
-sign-off run of it exists. The
-scan chain order of r27 cuts the tree's hold buffers from 16,847 to
-6,417 and is in the flow from commit db686ea; no detailed route of it
-has run.
-The routed figures below come from the superseded RTL of commit
-02a88c3 (LANES = 8, runs r16 to r21) and are kept until the revised RTL
-is routed. The last column names the run, whose record is in `runs/`,
-and each record names its commit.
+placed (r23), given its clock tree and routed globally (r25), and routed
+in detail on split gcells (r28: three violations at the abutted SRAM
+pairs, 5 h 9 min). Run r30 built names, fill, GDS and views from that
+detailed route without its timing ECO, whose own route did not finish,
+and ran the whole sign-off on it: LVS and the judged DRC rules pass,
+and routing, slack, clock skew, clock pin slew and slew stay open. The
+flow has since changed the floorplan (stacked SRAMs apart), the tree
+(large clock gate groups split) and the global route stage (the clock
+balance's routes kept); that chain has reached global route only (r30
+trial). The last column names the run, whose record is in
+`runs/`, and each record names its commit.
 
 | Target | Specification | Measured | State | Run |
 |---|---|---|---|---|
 | Cells | about 49,000 placed | 142,292 synthesized and 150,371 placed (LANES = 4), about three times the estimate | missed | r23 |
-| Logic size (sign-off) | at most 147,000 (1.5 x 98,000) | 134,043 on the synthesized netlist of a83f1ad (`signoff run --only size`); 191,681 in the whole run of the superseded RTL | met | r23 |
+| Logic size (sign-off) | at most 147,000 (1.5 x 98,000) | 134,043 logic cells (buffers and ties aside) of 142,165 synthesized, in the whole sign-off run | met | r30 |
 | Clock, placed | 860.16 MHz, 1162.5 ps at SS; placed WNS within 5% (-58 ps) | -38.5 ps, TNS -3.11 ns (worst paths into the SINR term registers) | met | r23 |
 | Repeatable runs | same netlist and placement for the same inputs | two syntheses equal byte for byte, two placements equal (-63.9 ps each) | met | r24 |
-| Outline | 4:1 | core 479.5 x 119.9 um (4.000) | met | r23 |
+| Outline | 4:1 | core 479.5 x 119.9 um (4.000); die 483.84 x 120.96 um | met | r23, r30 |
 | Starting utilization | 53% | 53.01% | met | r23 |
-| Report cycles | 18-subband report within 24,000 | 13,220 (longest of the workload run; 11,686 for a report alone, from the model) | met | r23 |
-| Cycle counts | equal to the model's in every run | equal in all 12 runs (bench 16 of 16) | met | r23 |
-| Coverage | 90% of lines and branches | passed (3 of 3 items) | met | r23 |
-| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 on commit ab7362e and in CI on 54847f9; survivors 5 and 22, out of reach of the top-level runs and caught by unit testbenches (verification plan, section 5) | met | r29 |
-| Clock, routed | setup at SS, hold at each corner, with extracted parasitics | superseded RTL: setup -145.6 ps at SS, hold -34.2, -47.7, -59.2 ps at SS, TT, FF | open | r19 |
-| Clock skew | 80 ps over each domain's flip-flops at each corner | routed revised RTL (detailed route database of r28, extracted): clk 65.8 ps at SS, 54.8 at TT, 53.9 at FF over 29,771 flip-flops; reg_clk 12.3, 5.9, 5.2 ps; SRAM clock pins 40.5 to 92.1 ps ahead of the flip-flop mean; not yet on a final database | met on r28 | r28 |
-| Clock pin slew | 60 ps at TT | superseded RTL: 162.6 ps at 47 pins | open | r19 |
-| Global route (R10) | no overflow before detailed routing | 0 overflow, 1.46 m of wire, setup -94.3 ps, hold -10.4 ps, 166,142 cells (chain order of r27); 1.44 m, -98.0 ps, -37.0 ps, 176,593 cells before it (r25) | met | r27, r25 |
-| Detailed route | no violation | revised RTL (r25 global route) on the split gcells: 3 router violations at the end (M4 spacing at the three abutted SRAM pairs), from 193,130 after iteration 0; 5 h 9 min on 14 threads, peak 42.1 GB; on the global router's gcells killed for memory at 49 GB (r26) | open | r28, r26 |
-| Clock, routed (revised RTL) | setup at SS, hold at each corner | stage's own timing on the extracted parasitics of r28: setup -82.2 ps (TNS -2.15 ns) at SS, hold -32.9 ps at FF; not sign-off figures | open | r28 |
-| Hold buffers | none asked; a tenth of the cells before r27 | 6,417 after the tree with chains kept within clock gate groups, against 16,847 (15,477 of them on hops between gated branches) | measured | r27 |
-| DRC, LVS | clean | superseded RTL: 2,462 deck violations of non-stock classes, 9,210 LVS shorts | open | r19 |
-| Electrical | slew 320 ps, Liberty capacitance, buffered ports | superseded RTL: 1,653 slew pins at SS, 2 over capacitance; scan outputs now buffered | open | r19 |
-| SLVT share | at most 25% of cells | 0% | met | r19 |
-| Static IR drop | 3% per rail | 1.918% on VDD, 1.568% on VSS (superseded layout, 300 feed points) | met | r19 |
-| Power | from the workload's activity | 138.3 mW at TT (superseded RTL, SRAMs from their typical Liberty, an estimate) | measured | r19 |
-| Hand-off views | GDS, LEF, Liberty at SS, TT, FF, netlists, SPEF, SDC, pin order, register map | built by `make views` on the superseded layout; Liberty abstract within 5 ps of flat timing at 1,908 of 1,908 figures | built | r19 layout |
-| Whole sign-off run | SIGNOFF PASS in func and shift at SS, TT and FF | superseded RTL: SIGNOFF OPEN, 21 checks passed | open | r19 |
+| Report cycles | 18-subband report within 24,000 | 13,220 (longest of the workload run; 11,686 for a report alone, from the model) | met | r23, r30 |
+| Cycle counts | equal to the model's in every run | equal in all 12 runs (bench 16 of 16) | met | r30 |
+| Coverage | 90% of lines and branches | passed (3 of 3 items) | met | r30 |
+| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20; survivors 5 and 22, out of reach of the top-level runs and caught by unit testbenches (verification plan, section 5) | met | r29, r30 |
+| Global route (R10) | no overflow before detailed routing | current flow (trial chain, commit 87a4eac): 0 overflow, setup -163.4 ps (TNS -10.35 ns), hold -6.6 ps at FF; r27 before the SRAM gap and gate split: 0 overflow, setup -94.3 ps, hold -10.4 ps | met, setup open | r30, r27 |
+| Detailed route | no violation | 3 router violations at the end (M4 spacing at the three abutted SRAM pairs, which the current floorplan keeps apart), from 193,130 after iteration 0; 5 h 9 min on 14 threads, peak 42.1 GB | open | r28 |
+| ECO | repair on the routed parasitics, route of the changed nets | repair: setup -82.2 to -1.8 ps, hold -32.9 to +5.0 ps in its own timing (941 cells); its route keeps the routed wires since commit c2e4492, but needs about 40 GB and a whole-die first iteration, and none has finished | open | r30 |
+| Clock, routed | setup at SS, hold at each corner, with extracted parasitics | setup -82.2 ps at SS (84 endpoints); hold -18.3, -26.1, -33.2 ps at SS, TT, FF, in both modes; without the ECO | open | r30 |
+| Clock skew | 80 ps over each domain's flip-flops at each corner | clk 93.4 ps at SS, 75.5 at TT, 74.2 at FF over 29,771 flip-flops; reg_clk 12.3, 5.9, 5.2 ps; the trial chain's tree 40.1 ps at SS before routing | missed at SS | r30 |
+| Clock pin slew | 60 ps at TT | 61.4 ps at 4 of 29,824 pins | open | r30 |
+| Hold buffers | none asked; a tenth of the cells before r27 | 6,417 after the tree with chains kept within clock gate groups, against 16,847 | measured | r27 |
+| DRC | clean | every judged rule passes on 128 of the die's 637 windows (61,525 markers in 16 rules that stock blocks break too, not judged) | met on r30 | r30 |
+| LVS | clean | every item passes (metal and vias traced to the cells' pins; the SRAMs as LEF black boxes) | met on r30 | r30 |
+| Electrical | slew 320 ps, Liberty capacitance, buffered ports | 1,107 pins over the slew limit at SS, 42 at TT, 6 at FF; one pin over capacitance; without the ECO's repair | open | r30 |
+| SLVT share | at most 25% of cells | 0% (0 of 169,667) | met | r30 |
+| Static IR drop | 3% per rail | 1.571% on VDD, 1.730% on VSS, fed at the layout's 270 VDD and 225 VSS landings | met | r30 |
+| Power | from the workload's activity | 111.8 mW at TT (SRAMs from their typical Liberty, an estimate) | measured | r30 |
+| Hand-off views | GDS, LEF, Liberty at SS, TT, FF, netlists, SPEF, SDC by mode, pin order, register map | built by `make views` on the r30 layout; Liberty abstract within 5 ps of flat timing at 1,908 of 1,908 figures at each corner | built | r30 |
+| Whole sign-off run | SIGNOFF PASS in func and shift at SS, TT and FF | SIGNOFF FAIL on commit 7b53c27: ir on the superseded feed points, drc and lvs on rows under which nothing failed, record against the r19 figures; open: routing, slack, clocks, electrical | open | r30 |
 
 ## RTL freeze
 
@@ -83,37 +82,45 @@ full design of an earlier RTL; repeatable synthesis and placement at a
 pinned thread count (r24); the hand-off views with their checks; the
 four-state reset simulation, the scan shift simulation through all 16
 chains and the own post-layout checks, each seen to fail on a bad
-input; RTL freeze on the revised RTL.
+input; RTL freeze on the revised RTL. On the one final database of the
+revised RTL (r30): LVS, the judged DRC rules, the IR drop with the
+layout's feed points, SLVT share, scan shift, the floorplan check and
+the views with their abstract check pass.
 
 Open, with figures in `signoff/pending`:
 
-- Cell count: 142,292 synthesized cells against the estimate of about
+- Cell count: 142,165 synthesized cells against the estimate of about
   49,000; the sign-off size check passes (134,043 logic cells against
   147,000).
-- The detailed route of the revised RTL ended with three violations
-  (r28, 5 h 9 min on 14 threads, peak 42.1 GB), all where the
-  floorplan abuts the two SRAMs of a stacked pair (`u_acc` and two
-  `u_trk` pairs), whose lowest data pin on the shared edge has no legal
-  exit. A gap between stacked SRAMs is the fix and has not been made.
-  Most of the router's time went to a spot where twenty SINR phase
-  clock gates and the upper levels of their trees meet; copies of those
-  gates over smaller areas would spread them, and have not been made.
-  The ECO's repair on the routed parasitics took setup from -82.2 to
-  -1.8 ps and hold from -32.9 to +5.0 ps in its own timing (941 cells),
-  but the detailed route of its changes was killed for memory at 46.7
-  GB with 794,954 violations at a tenth of its first iteration, so the
-  router did not keep the routed wires; the cause has not been read
-  (r28). Fill, GDS, views and the sign-off run of the revised RTL have
-  not run.
-- The tree's hold buffers were traced to scan hops between gated clock
-  branches (r27). The grouped chain order cuts them from 16,847 to
-  6,417 and the cells after global route from 176,593 to 166,142; that
-  chain has not been routed in detail.
-- Every routed figure in the table is of the superseded RTL: routing,
-  DRC, LVS, slack, clock skew, clock pin slew and electrical are open
-  there.
-- The IR check has not run with the 350 VDD feed points that the
-  configuration holds.
+- No layout of the current flow has been routed in detail. The one
+  final database of the revised RTL (r30) comes from the r28 detailed
+  route without its ECO: setup -82.2 ps at SS, hold -18.3 to -33.2 ps,
+  clock skew 93.4 ps at SS, clock pin slew 61.4 ps at TT at 4 pins,
+  1,107 pins over the slew limit at SS, and three M4 spacing violations
+  where the floorplan then abutted stacked SRAMs.
+- The ECO route: the ECO stage had rewritten every routed wire by
+  extracting in its own session (cause of the r28 failure, fixed in
+  commit c2e4492), and its route now keeps the routed wires, but it
+  stopped on a pin without an access point after 41 minutes (DRT-1231,
+  handled by a restart that has not run) and needs about 40 GB and a
+  whole-die first iteration; it was killed for memory beside the
+  sign-off run (r30). None has finished.
+- Clock skew: the own script's 65.8 ps of r28 was read with over 1,000
+  clock nets untimed; the script now rejects such a read, and the
+  final database gives 93.4 ps at SS (limit 80). The clock gate split
+  of commit 505964d gave 40.1 ps at SS after the tree in the trial
+  chain (from 70.8), not yet routed.
+- Global route of the current flow: the trial chain (r30) first had
+  setup -210.9 ps and hold -66.4 ps at FF, because the stage's second
+  global route, from scratch after the clock balance, took the trunk
+  net from clock_trunk_3 to clock_trunk_7 around the capture SRAMs on
+  M2 and M3 (134.5 ps at FF). With the balance's own routes kept
+  (commit 87a4eac) hold is -6.6 ps at FF, but setup is -163.4 ps
+  (TNS -10.35 ns), worse than r27's -94.3 ps, with one endpoint behind a
+  tree-stage hold buffer; it has not been routed in detail.
+- Every figure of the whole sign-off run that still rests on the r19
+  record (`runs/signoff.csv`) is renewed by a recorded run when one
+  lands; until then the record check fails.
 
 ## Use
 
