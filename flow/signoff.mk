@@ -94,7 +94,7 @@ clock-skew-bad:
 	test $$(grep -c '^.. reg_clk PASS ' $(BUILD_DIR)/clock_skew_bad/check.log) -eq 3
 	grep -q '^clock skew: [0-9]* results failed' $(BUILD_DIR)/clock_skew_bad/check.log
 	! SKEW_NETLIST=tests/cases/clock_skew_bad/anemone_pmi_skew.v SKEW_SDC=tests/cases/clock_skew_bad/anemone_pmi_skew.sdc \
-	  SKEW_SPEF=tests/cases/clock_skew_bad_spef/anemone_pmi_skew.spef \
+	  SKEW_SPEF=tests/cases/clock_skew_spef_bad/anemone_pmi_skew.spef \
 	  $(OPENROAD) -exit -no_init scripts/clock_skew.tcl > $(BUILD_DIR)/clock_skew_bad/spef.log 2>&1
 	grep '^FAIL parasitics: 3 SPEF nets or pins are not in ' $(BUILD_DIR)/clock_skew_bad/spef.log
 
