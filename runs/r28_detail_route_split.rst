@@ -173,6 +173,12 @@ and its extracted parasitics:
 The SRAMs' clock pins lead the flip-flops' mean arrival by 40.5 ps or
 more at every corner, as finding R13 asks.
 
+These skew figures are void (record r30): this database keeps the
+clock nets' first names while its SPEF has the unique ones, so the
+read left over 1,000 clock nets untimed (1,001 STA-1650 warnings in
+the run's log), and the script passed all the same. The final database
+of this layout gives clk 93.4 ps at SS, 75.5 ps at TT and 74.2 ps at FF.
+
 ECO repair
 ==========
 
