@@ -265,3 +265,23 @@ sign-off run.
 
 .. image:: r30_trial_placement.png
    :alt: Placement of the r30 trial chain, SRAMs in blue with the gap in each stacked pair
+
+5. Clean-clone CI
+=================
+
+``bash .ci/run`` in a clean clone with an empty HOME. On commit
+da57015 it failed its cases-check step in 16 s (``Only in tests/cases:
+clock_skew_bad_spef``: the new bad input of the clock skew check did
+not match the check's ``*_bad`` pattern), and was stopped. With the
+case renamed (commit abfddbb) it passed, beside the recorded sign-off
+run of part 2:
+
+.. code-block:: text
+
+   === flow-place passed in 632 s
+   === own-checks-reject-bad-input passed in 33 s
+   === early passed in 109 s
+   16 passed, 0 failed
+
+in 24 minutes. Its flow-place step ran the current floorplan, the SRAM
+gap included, through detailed placement with the floorplan check.
