@@ -143,6 +143,22 @@ and pending rows of that commit), 87 minutes:
                Liberty, an estimate)
    ==========  =================================================================
 
+The same run again with ``--record`` (``signoff run ... -j 8 --record``
+on commit a5aae1e, with the layout's feed points and the pending rows
+of that commit, 94 minutes), which renewed ``runs/signoff.csv`` with
+these figures:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 459 s
+   PASS  drc          3 of 3 items passed, 1217 s
+   PASS  ir           2 of 2 items passed, 4432 s
+   OPEN  routing      4 of 5 items passed, 5629 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN anemone_pmi (not signed off): 24 passed; open: routing, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every failing check of that run stands in ``signoff/pending``.
+
 Passed as well: lock, structure, design, equiv, placement, bench (16 of
 16), coverage, gatesim (24 of 24), grid, rtl, crossings, mutants,
 parasitics, corners, constrained, exceptions, sdc, macros and goals.

@@ -21,8 +21,9 @@ placed (r23), given its clock tree and routed globally (r25), and routed
 in detail on split gcells (r28: three violations at the abutted SRAM
 pairs, 5 h 9 min). Run r30 built names, fill, GDS and views from that
 detailed route without its timing ECO, whose own route did not finish,
-and ran the whole sign-off on it: LVS and the judged DRC rules pass,
-and routing, slack, clock skew, clock pin slew and slew stay open. The
+and ran the whole sign-off on it: SIGNOFF OPEN with 24 checks passed,
+LVS and the judged DRC rules among them; routing, slack, clock pin slew
+and slew stay open, and the own clock skew check fails at SS. The
 flow has since changed the floorplan (stacked SRAMs apart), the tree
 (large clock gate groups split) and the global route stage (the clock
 balance's routes kept); that chain has reached global route only (r30
@@ -55,7 +56,7 @@ trial). The last column names the run, whose record is in
 | Static IR drop | 3% per rail | 1.571% on VDD, 1.730% on VSS, fed at the layout's 270 VDD and 225 VSS landings | met | r30 |
 | Power | from the workload's activity | 111.8 mW at TT (SRAMs from their typical Liberty, an estimate) | measured | r30 |
 | Hand-off views | GDS, LEF, Liberty at SS, TT, FF, netlists, SPEF, SDC by mode, pin order, register map | built by `make views` on the r30 layout; Liberty abstract within 5 ps of flat timing at 1,908 of 1,908 figures at each corner | built | r30 |
-| Whole sign-off run | SIGNOFF PASS in func and shift at SS, TT and FF | SIGNOFF FAIL on commit 7b53c27: ir on the superseded feed points, drc and lvs on rows under which nothing failed, record against the r19 figures; open: routing, slack, clocks, electrical | open | r30 |
+| Whole sign-off run | SIGNOFF PASS in func and shift at SS, TT and FF | SIGNOFF OPEN on commit a5aae1e (recorded run): 24 passed; open: routing, slack, clocks, electrical; on a layout without its ECO | open | r30 |
 
 ## RTL freeze
 
@@ -118,9 +119,9 @@ Open, with figures in `signoff/pending`:
   (commit 87a4eac) hold is -6.6 ps at FF, but setup is -163.4 ps
   (TNS -10.35 ns), worse than r27's -94.3 ps, with one endpoint behind a
   tree-stage hold buffer; it has not been routed in detail.
-- Every figure of the whole sign-off run that still rests on the r19
-  record (`runs/signoff.csv`) is renewed by a recorded run when one
-  lands; until then the record check fails.
+- `runs/signoff.csv` holds the figures of the recorded run of r30, a
+  layout without its ECO; a recorded run of the final layout will
+  renew them.
 
 ## Use
 
