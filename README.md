@@ -10,7 +10,7 @@ per-subband i2 and CQI by MMSE capacity. It is one flat level,
 `anemone_pmi`, on ASAP7 at 860.16 MHz with ten SRAM macros, built with
 LANES = 4 (four beams per cycle), and it is not signed off.
 
-![Placement of the revised RTL, run r23: SRAMs in blue, power straps in yellow](runs/r23_placement.png)
+![Routed layout of the revised RTL, detailed route of r28, whose final database the sign-off run of r30 judged](runs/r28_route.png)
 
 ## Targets and results
 
