@@ -71,11 +71,15 @@ repair_timing -setup -repair_tns $cts_setup_tns_percent -max_passes $cts_setup_p
     -max_iterations $cts_setup_iterations
 elapsed setup_repair
 
-# Hold repair may use the hold buffers, which are barred elsewhere.
-# Setup is already missed on many paths, so hold repair may worsen it.
+# Hold repair may use the hold buffers, which are barred elsewhere. It
+# may not worsen setup: with setup violations allowed, the tree of the
+# r30 trial put a 126 ps HB4xp67 on the D pin of u_sinr g_fma[0]
+# exponent_2[0], whose setup was then the worst of the design at the
+# tree (-92.3 ps) and at global route (-163.4 ps). Hold that is left is
+# repaired on the routed parasitics, where setup is known.
 unset_dont_use [get_lib_cells $cts_hold_cells]
 set cells_before [llength [[ord::get_db_block] getInsts]]
-repair_timing -hold -hold_margin $cts_hold_margin -allow_setup_violations
+repair_timing -hold -hold_margin $cts_hold_margin
 set hold_buffers [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]
 dont_use_cells
 elapsed hold_repair
