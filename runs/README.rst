@@ -69,6 +69,8 @@ placement of r16.
    r30  505964d  clock tree    -92.3     -1.001    +6.8       -         -        25,740
    r30  505964d  global route  -210.9    -12.376   -66.4      0         -        26,331
    r30  87a4eac  global route  -163.4    -10.350   -6.6       0         -        26,331
+   r30  bda9109  clock tree    -21.7     -0.909    +6.8       -         -        25,740
+   r30  bda9109  global route  -99.1     -8.384    -6.0       0         -        26,335
    ===  =======  ============  ========  ========  =========  ========  =======  ==========
 
 The r19 rows are the chain of r17 (RTL of 02a88c3): its detailed
@@ -95,8 +97,9 @@ not finish), the whole sign-off run on the final database built from
 the r28 detailed route without its ECO (slack, hold at FF and area
 from the sign-off report, DRC the routing check's count), and a trial
 chain with the stacked SRAMs apart and large clock gate groups split,
-run to global route, the second time with the global route stage that
-keeps the clock balance's routes. Area is the standard-cell area without the 7,404 um2 of the macros. The
+run to global route, then with the global route stage that keeps the
+clock balance's routes, then also with the tree's hold repair kept from
+worsening setup. Area is the standard-cell area without the 7,404 um2 of the macros. The
 r10 row is the placement of the RTL before its last change (the
 reciprocal's seed registers), in a build folder of its own. Run
 r05 holds the testbench and mutant runs of the signoff command.

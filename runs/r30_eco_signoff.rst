@@ -282,6 +282,36 @@ sign-off run.
 .. image:: r30_trial_placement.png
    :alt: Placement of the r30 trial chain, SRAMs in blue with the gap in each stacked pair
 
+Tree hold repair that keeps setup
+---------------------------------
+
+The tree stage's hold repair ran with ``-allow_setup_violations``, and
+the worst setup endpoint of the trial, at the tree and at global route,
+was the one behind its 126 ps hold buffer. Without that option (commit
+bda9109), from the same detailed placement, ``make global_route
+THREADS=4``:
+
+.. table::
+
+   ======================  ================  ================
+   Figure                  87a4eac           bda9109
+   ======================  ================  ================
+   tree hold buffers       6,953             6,953
+   tree setup / hold       -92.3 / +6.8 ps   -21.7 / +6.8 ps
+   tree setup TNS          -1.001 ns         -0.909 ns
+   global route setup      -163.4 ps         -99.1 ps
+   global route TNS        -10.350 ns        -8.384 ns
+   global route hold (FF)  -6.6 ps           -6.0 ps
+   overflow                0                 0
+   wire                    1.470 m           1.467 m
+   delay cells             1,232             1,307
+   ======================  ================  ================
+
+The worst endpoints are now u_sinr term registers (g_term[1].word[8]
+at -99.1 ps), as in r27 (-94.3 ps), with TNS -8.38 ns against -5.66.
+This global route, in the build folder of the trial, is the starting
+point of the next detailed route; none has run on it.
+
 5. Clean-clone CI
 =================
 

@@ -25,9 +25,10 @@ and ran the whole sign-off on it: SIGNOFF OPEN with 24 checks passed,
 LVS and the judged DRC rules among them; routing, slack, clock pin slew
 and slew stay open, and the own clock skew check fails at SS. The
 flow has since changed the floorplan (stacked SRAMs apart), the tree
-(large clock gate groups split) and the global route stage (the clock
-balance's routes kept); that chain has reached global route only (r30
-trial). The last column names the run, whose record is in
+(large clock gate groups split, hold repair that keeps setup) and the
+global route stage (the clock balance's routes kept); that chain has
+reached global route only, with no overflow, setup -99.1 ps and hold
+-6.0 ps (r30 trial). The last column names the run, whose record is in
 `runs/`, and each record names its commit.
 
 | Target | Specification | Measured | State | Run |
@@ -42,7 +43,7 @@ trial). The last column names the run, whose record is in
 | Cycle counts | equal to the model's in every run | equal in all 12 runs (bench 16 of 16) | met | r30 |
 | Coverage | 90% of lines and branches | passed (3 of 3 items) | met | r30 |
 | Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20; survivors 5 and 22, out of reach of the top-level runs and caught by unit testbenches (verification plan, section 5) | met | r29, r30 |
-| Global route (R10) | no overflow before detailed routing | current flow (trial chain, commit 87a4eac): 0 overflow, setup -163.4 ps (TNS -10.35 ns), hold -6.6 ps at FF; r27 before the SRAM gap and gate split: 0 overflow, setup -94.3 ps, hold -10.4 ps | met, setup open | r30, r27 |
+| Global route (R10) | no overflow before detailed routing | current flow (trial chain, commit bda9109): 0 overflow, 1.47 m of wire, setup -99.1 ps (TNS -8.38 ns), hold -6.0 ps at FF, 167,767 cells; r27 before the SRAM gap and gate split: 0 overflow, setup -94.3 ps, hold -10.4 ps | met, setup open | r30, r27 |
 | Detailed route | no violation | 3 router violations at the end (M4 spacing at the three abutted SRAM pairs, which the current floorplan keeps apart), from 193,130 after iteration 0; 5 h 9 min on 14 threads, peak 42.1 GB | open | r28 |
 | ECO | repair on the routed parasitics, route of the changed nets | repair: setup -82.2 to -1.8 ps, hold -32.9 to +5.0 ps in its own timing (941 cells); its route keeps the routed wires since commit c2e4492, but needs about 40 GB and a whole-die first iteration, and none has finished | open | r30 |
 | Clock, routed | setup at SS, hold at each corner, with extracted parasitics | setup -82.2 ps at SS (84 endpoints); hold -18.3, -26.1, -33.2 ps at SS, TT, FF, in both modes; without the ECO | open | r30 |
@@ -116,9 +117,10 @@ Open, with figures in `signoff/pending`:
   global route, from scratch after the clock balance, took the trunk
   net from clock_trunk_3 to clock_trunk_7 around the capture SRAMs on
   M2 and M3 (134.5 ps at FF). With the balance's own routes kept
-  (commit 87a4eac) hold is -6.6 ps at FF, but setup is -163.4 ps
-  (TNS -10.35 ns), worse than r27's -94.3 ps, with one endpoint behind a
-  tree-stage hold buffer; it has not been routed in detail.
+  (commit 87a4eac) and the tree's hold repair kept from worsening setup
+  (commit bda9109), the chain's global route has no overflow, setup
+  -99.1 ps (TNS -8.38 ns, against r27's -94.3 ps and -5.66 ns) and hold
+  -6.0 ps at FF; it has not been routed in detail.
 - `runs/signoff.csv` holds the figures of the recorded run of r30, a
   layout without its ECO; a recorded run of the final layout will
   renew them.
