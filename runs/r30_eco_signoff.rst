@@ -330,4 +330,7 @@ run of part 2:
    16 passed, 0 failed
 
 in 24 minutes. Its flow-place step ran the current floorplan, the SRAM
-gap included, through detailed placement with the floorplan check.
+gap included, through detailed placement with the floorplan check. A
+second clean-clone run on commit 9fe78be, after the tree stage's hold
+repair change, passed 16 of 16 in 25 minutes alone (flow-place 617 s,
+early 111 s). Later commits change README and records only.
