@@ -71,6 +71,9 @@ placement of r16.
    r30  87a4eac  global route  -163.4    -10.350   -6.6       0         -        26,331
    r30  bda9109  clock tree    -21.7     -0.909    +6.8       -         -        25,740
    r30  bda9109  global route  -99.1     -8.384    -6.0       0         -        26,335
+   r32  9a6f86a  detail route  -         -         -          -         1,036    -
+   r32  f08d575  clock tree    -59.4     -1.541    +6.2       -         -        26,463
+   r32  f08d575  global route  -137.7    -12.785   -4.6       0         -        27,047
    ===  =======  ============  ========  ========  =========  ========  =======  ==========
 
 The r19 rows are the chain of r17 (RTL of 02a88c3): its detailed
@@ -103,3 +106,9 @@ worsening setup. Area is the standard-cell area without the 7,404 um2 of the mac
 r10 row is the placement of the RTL before its last change (the
 reciprocal's seed registers), in a build folder of its own. Run
 r05 holds the testbench and mutant runs of the signoff command.
+The r32 rows are the detailed route of the r30 trial chain's global
+route (commit bda9109's flow, stage scripts of 9a6f86a), stopped
+unfinished after iteration 9 (the router's own count, no database),
+and a trial with clock gate copies of at most 24 sinks (trial branch
+commit f08d575, not merged), run from the r30 trial chain's placement
+to global route.

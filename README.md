@@ -27,9 +27,14 @@ and slew stay open, and the own clock skew check fails at SS. The
 flow has since changed the floorplan (stacked SRAMs apart), the tree
 (large clock gate groups split, hold repair that keeps setup) and the
 global route stage (the clock balance's routes kept); that chain has
-reached global route only, with no overflow, setup -99.1 ps and hold
--6.0 ps (r30 trial). The last column names the run, whose record is in
-`runs/`, and each record names its commit.
+reached global route, with no overflow, setup -99.1 ps and hold
+-6.0 ps (r30 trial). Its detailed route (r32) was stopped unfinished
+after iteration 9 with 1,036 violations, nine tenths of
+them in one 40 x 40 um window of the SINR search where the 24 phase
+clock gates' copies and their overlapping trees meet; a finer gate
+split, tried to global route, put more clock buffers there, not fewer.
+The last column names the run, whose record is in `runs/`, and each
+record names its commit.
 
 | Target | Specification | Measured | State | Run |
 |---|---|---|---|---|
@@ -44,7 +49,7 @@ reached global route only, with no overflow, setup -99.1 ps and hold
 | Coverage | 90% of lines and branches | passed (3 of 3 items) | met | r30 |
 | Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20; survivors 5 and 22, out of reach of the top-level runs and caught by unit testbenches (verification plan, section 5) | met | r29, r30 |
 | Global route (R10) | no overflow before detailed routing | current flow (trial chain, commit bda9109): 0 overflow, 1.47 m of wire, setup -99.1 ps (TNS -8.38 ns), hold -6.0 ps at FF, 167,767 cells; r27 before the SRAM gap and gate split: 0 overflow, setup -94.3 ps, hold -10.4 ps | met, setup open | r30, r27 |
-| Detailed route | no violation | 3 router violations at the end (M4 spacing at the three abutted SRAM pairs, which the current floorplan keeps apart), from 193,130 after iteration 0; 5 h 9 min on 14 threads, peak 42.1 GB | open | r28 |
+| Detailed route | no violation | current flow: stopped unfinished after iteration 9 with 1,036 violations (200,285 after iteration 0; 1,583 of the 1,743 after iteration 5 in the SINR clock hub at x 320 to 360, y 80 to 120 um), peak 43.2 GB on 14 threads; r28 (before the SRAM gap and gate split): 3 at the end (M4 spacing at the three abutted SRAM pairs), 5 h 9 min | open | r32, r28 |
 | ECO | repair on the routed parasitics, route of the changed nets | repair: setup -82.2 to -1.8 ps, hold -32.9 to +5.0 ps in its own timing (941 cells); its route keeps the routed wires since commit c2e4492, but needs about 40 GB and a whole-die first iteration, and none has finished | open | r30 |
 | Clock, routed | setup at SS, hold at each corner, with extracted parasitics | setup -82.2 ps at SS (84 endpoints); hold -18.3, -26.1, -33.2 ps at SS, TT, FF, in both modes; without the ECO | open | r30 |
 | Clock skew | 80 ps over each domain's flip-flops at each corner | clk 93.4 ps at SS, 75.5 at TT, 74.2 at FF over 29,771 flip-flops; reg_clk 12.3, 5.9, 5.2 ps; the trial chain's tree 40.1 ps at SS before routing | missed at SS | r30 |
@@ -94,9 +99,19 @@ Open, with figures in `signoff/pending`:
 - Cell count: 142,165 synthesized cells against the estimate of about
   49,000; the sign-off size check passes (134,043 logic cells against
   147,000).
-- No layout of the current flow has been routed in detail. The one
-  final database of the revised RTL (r30) comes from the r28 detailed
-  route without its ECO: setup -82.2 ps at SS, hold -18.3 to -33.2 ps,
+- No layout of the current flow has been routed in detail. Its
+  detailed route (r32) converged too slowly to end within the session
+  (1,743 violations after iteration 5 against r28's 773) and was
+  stopped after iteration 9. Nine tenths of its violations lie
+  in the SINR clock hub: the 24 phase gates' registers are intermixed,
+  so the gate copies of each third of a tap column meet at one point,
+  and their 24 overlapping trees put 230 clock buffers among 1,330
+  flip-flops in 40 x 40 um. Copies of at most 24 sinks (trial r32, not
+  merged) gave 296 clock buffers there, since the tree builder gives
+  each copy's net a tree of its own; copies that drive their registers
+  directly, with a stronger gate and no tree of their own, have not
+  been tried. The one final database of the revised RTL (r30) comes
+  from the r28 detailed route without its ECO: setup -82.2 ps at SS, hold -18.3 to -33.2 ps,
   clock skew 93.4 ps at SS, clock pin slew 61.4 ps at TT at 4 pins,
   1,107 pins over the slew limit at SS, and three M4 spacing violations
   where the floorplan then abutted stacked SRAMs.
