@@ -18,14 +18,19 @@ set clock_trunk_spacing   135
 set clock_tap_columns     8
 set clock_tap_rows        2
 
-# A clock gate's sinks in one tap region, when more than this many, get
-# a gate copy in each third of the tap column. The thirds are the scan
-# windows of the stitch stage, so that no chain hop is added between
-# copies. In r28, 24 SINR phase gates, each with 31 to 206 sinks over
-# the whole of one tap region, stood in one 16 x 14 um spot with the
-# roots of their trees, where the detailed router spent most of its time.
-set clock_gate_split_sinks 40
-set clock_gate_column_parts 3
+# A clock gate's sinks in one tap region are halved at the median
+# until each group has at most this many sinks within this half
+# perimeter in um, and a copy of the gate of the leaf master drives each
+# group without a tree. With a tree below each copy, the copies of the
+# 24 SINR phase gates, whose registers are intermixed, met at the
+# middle of their groups: 230 clock buffers among 1,330 flip-flops in
+# 40 x 40 um (r32), where the detailed router's violations stayed.
+# The leaf master's transition at TT is 46 ps into 23 fF (24 register
+# clock pins of 0.47 fF and about 12 fF of wire), against the 60 ps
+# clock pin slew limit.
+set clock_gate_leaf_sinks  24
+set clock_gate_leaf_span   40
+set clock_gate_leaf_master ICGx5_ASAP7_75t_R
 
 # Tree below the taps
 set clock_tree_buffers    {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}

@@ -42,13 +42,6 @@ proc region_of {x y} {
     return ${column}_$band
 }
 
-# Part of a tap column, counted from its west edge
-proc column_part_of {x} {
-    set parts [expr {$::clock_tap_columns * $::clock_gate_column_parts}]
-    set part [expr {int($parts * ($x - $::clock_core_x0) / $::clock_core_width)}]
-    return [expr {min($parts - 1, max(0, $part)) % $::clock_gate_column_parts}]
-}
-
 proc region_centre {region} {
     lassign [split $region _] column band
     return [list [expr {$::clock_core_x0 + $::clock_column_width * ($column + 0.5)}] \
@@ -181,9 +174,42 @@ proc disconnect_macro_clocks {net_name} {
 # Clock gates
 # ------------------------------------------------------------------
 # A gate whose registers lie in several regions gets a copy in each,
-# so that no gated branch spans more than one tap. The copy shares the
-# enable and scan enable, and every gate moves to the middle of its
-# registers.
+# so that no gated branch spans more than one tap. Within a region the
+# registers are then halved at the median along the longer side of
+# their bounding box until a group is small and close enough for one
+# gate to drive it without a tree. Every copy shares the enable and scan
+# enable, takes the leaf gate master, and moves to the middle of its
+# registers; the tree builder then reaches the copies from the gate
+# tap as sinks.
+
+# Sinks in groups of at most limit sinks whose bounding box has at most
+# span um of half perimeter
+proc leaf_clusters {iterms limit span} {
+    set points {}
+    foreach iterm $iterms {
+        lappend points [list $iterm {*}[inst_centre [$iterm getInst]]]
+    }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $iterms] == 1 || ([llength $iterms] <= $limit && $dx + $dy <= $span)} {
+        return [list $iterms]
+    }
+    set axis [expr {$dx >= $dy ? 1 : 2}]
+    set sorted [lmap point [lsort -real -index $axis $points] {lindex $point 0}]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [leaf_clusters [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+                   [leaf_clusters [lrange $sorted $half end] $limit $span]]
+}
+proc clock_gate_leaf_master {} {
+    set master [[ord::get_db] findMaster $::clock_gate_leaf_master]
+    if {$master eq "NULL"} {
+        error "no master $::clock_gate_leaf_master"
+    }
+    return $master
+}
+
 proc split_clock_gates {} {
     set block  [ord::get_db_block]
     set copies 0
@@ -194,19 +220,17 @@ proc split_clock_gates {} {
             if {[$iterm isOutputSignal]} { continue }
             dict lappend groups [region_of {*}[inst_centre [$iterm getInst]]] $iterm
         }
-        # Large groups split into the thirds of their tap column
+        # Leaf groups within each region
         set split {}
         dict for {region iterms} $groups {
-            if {[llength $iterms] <= $::clock_gate_split_sinks} {
-                dict set split $region $iterms
-                continue
-            }
-            foreach iterm $iterms {
-                set part [column_part_of [lindex [inst_centre [$iterm getInst]] 0]]
-                dict lappend split ${region}_$part $iterm
+            set index 0
+            foreach cluster [leaf_clusters $iterms $::clock_gate_leaf_sinks $::clock_gate_leaf_span] {
+                dict set split ${region}_$index $cluster
+                incr index
             }
         }
         set groups $split
+        $gate swapMaster [clock_gate_leaf_master]
         set largest ""
         dict for {region iterms} $groups {
             if {$largest eq "" || [llength $iterms] > [llength [dict get $groups $largest]]} {
@@ -263,15 +287,6 @@ proc clock_cells_below {net} {
         }
     }
     return $cells
-}
-
-# Output nets of the clock gates
-proc gated_clock_nets {} {
-    set nets {}
-    foreach gate [clock_gates] {
-        lappend nets [[$gate findITerm GCLK] getNet]
-    }
-    return $nets
 }
 
 # ------------------------------------------------------------------

@@ -31,8 +31,9 @@ set taps [build_clock_trunk clk]
 detailed_placement -max_displacement $max_displacement
 elapsed trunk
 
-# Trees below the taps, the gates and reg_clk
-set clock_nets [concat $taps [gated_clock_nets] [[ord::get_db_block] findNet reg_clk]]
+# Trees below the taps and reg_clk. The gate copies drive their
+# registers directly and are sinks of the gate taps' trees.
+set clock_nets [concat $taps [[ord::get_db_block] findNet reg_clk]]
 clock_tree_synthesis -clk_nets [join [lmap net $clock_nets {$net getName}]] \
     -buf_list $clock_tree_buffers -root_buf $clock_root_buffer -sink_clustering_enable
 detailed_placement -max_displacement $max_displacement
