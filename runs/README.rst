@@ -74,6 +74,10 @@ placement of r16.
    r32  9a6f86a  detail route  -         -         -          -         1,036    -
    r32  f08d575  clock tree    -59.4     -1.541    +6.2       -         -        26,463
    r32  f08d575  global route  -137.7    -12.785   -4.6       0         -        27,047
+   r33  22e77f2  clock tree    -15.0     -0.633    +6.2       -         -        25,161
+   r33  22e77f2  global route  -211.6    -10.243   -16.9      0         -        25,798
+   r33  22e77f2  detail route  -185.7    -7.873    -12.2      -         0        25,798
+   r33  22e77f2  eco repair    -17.9     -0.023    +5.0       -         -        25,854
    ===  =======  ============  ========  ========  =========  ========  =======  ==========
 
 The r19 rows are the chain of r17 (RTL of 02a88c3): its detailed
@@ -112,3 +116,8 @@ unfinished after iteration 9 (the router's own count, no database),
 and a trial with clock gate copies of at most 24 sinks (trial branch
 commit f08d575, not merged), run from the r30 trial chain's placement
 to global route.
+The r33 rows are the chain of commit 22e77f2 (clock gate copies at the
+leaves, without trees of their own) from the r30 trial chain's
+placement: tree, global route, a detailed route that ended with no
+violation (slack from the stage's own extraction), and the ECO stage's
+own figures after its repair.

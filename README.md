@@ -10,7 +10,7 @@ per-subband i2 and CQI by MMSE capacity. It is one flat level,
 `anemone_pmi`, on ASAP7 at 860.16 MHz with ten SRAM macros, built with
 LANES = 4 (four beams per cycle), and it is not signed off.
 
-![Routed layout of the revised RTL, detailed route of r28, whose final database the sign-off run of r30 judged](runs/r28_route.png)
+![Routed wire of the current flow, detailed route of r33 (M1 to M3 red, M4 and M5 green, M6 and M7 blue, SRAMs outlined)](runs/r33_route.png)
 
 ## Targets and results
 
@@ -25,14 +25,15 @@ and ran the whole sign-off on it: SIGNOFF OPEN with 24 checks passed,
 LVS and the judged DRC rules among them; routing, slack, clock pin slew
 and slew stay open, and the own clock skew check fails at SS. The
 flow has since changed the floorplan (stacked SRAMs apart), the tree
-(large clock gate groups split, hold repair that keeps setup) and the
-global route stage (the clock balance's routes kept); that chain has
-reached global route, with no overflow, setup -99.1 ps and hold
--6.0 ps (r30 trial). Its detailed route (r32) was stopped unfinished
-after iteration 9 with 1,036 violations, nine tenths of
-them in one 40 x 40 um window of the SINR search where the 24 phase
-clock gates' copies and their overlapping trees meet; a finer gate
-split, tried to global route, put more clock buffers there, not fewer.
+(hold repair that keeps setup, and clock gate copies at the leaves,
+each driving its registers without a tree of its own) and the global
+route stage (the clock balance's routes kept). Run r33 took that flow
+from the r30 trial chain's placement through the detailed route, which
+ended with no violation in 1 h 27 min of router time (peak 41.8 GB on
+14 threads), against r32's 1,036 violations after 5 h 20 min with the
+gates' own trees, whose 24 overlapping roots in the SINR search held
+nine tenths of the router's violations. Its ECO repair brought setup
+from -185.7 to -17.9 ps in its own timing.
 The last column names the run, whose record is in `runs/`, and each
 record names its commit.
 
@@ -48,8 +49,8 @@ record names its commit.
 | Cycle counts | equal to the model's in every run | equal in all 12 runs (bench 16 of 16) | met | r30 |
 | Coverage | 90% of lines and branches | passed (3 of 3 items) | met | r30 |
 | Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20; survivors 5 and 22, out of reach of the top-level runs and caught by unit testbenches (verification plan, section 5) | met | r29, r30 |
-| Global route (R10) | no overflow before detailed routing | current flow (trial chain, commit bda9109): 0 overflow, 1.47 m of wire, setup -99.1 ps (TNS -8.38 ns), hold -6.0 ps at FF, 167,767 cells; r27 before the SRAM gap and gate split: 0 overflow, setup -94.3 ps, hold -10.4 ps | met, setup open | r30, r27 |
-| Detailed route | no violation | current flow: stopped unfinished after iteration 9 with 1,036 violations (200,285 after iteration 0; 1,583 of the 1,743 after iteration 5 in the SINR clock hub at x 320 to 360, y 80 to 120 um), peak 43.2 GB on 14 threads; r28 (before the SRAM gap and gate split): 3 at the end (M4 spacing at the three abutted SRAM pairs), 5 h 9 min | open | r32, r28 |
+| Global route (R10) | no overflow before detailed routing | current flow (commit 22e77f2, r33): 0 overflow, 1.45 m of wire, setup -211.6 ps (TNS -10.24 ns, the enable nets of the leaf gate copies), hold -16.9 ps at FF, 166,491 cells; bda9109 (r30 trial): 0 overflow, setup -99.1 ps | met, setup open | r33, r30 |
+| Detailed route | no violation | current flow (r33): 0 violations after iteration 9, 1 h 26 min 34 s of router time (186,875 after iteration 0), peak 41.8 GB on 14 threads, on the half-pitch gcells without an iteration cap; 1.158 m of wire; setup -185.7 ps, hold -12.2 ps on its extraction | met | r33 |
 | ECO | repair on the routed parasitics, route of the changed nets | repair: setup -82.2 to -1.8 ps, hold -32.9 to +5.0 ps in its own timing (941 cells); its route keeps the routed wires since commit c2e4492, but needs about 40 GB and a whole-die first iteration, and none has finished | open | r30 |
 | Clock, routed | setup at SS, hold at each corner, with extracted parasitics | setup -82.2 ps at SS (84 endpoints); hold -18.3, -26.1, -33.2 ps at SS, TT, FF, in both modes; without the ECO | open | r30 |
 | Clock skew | 80 ps over each domain's flip-flops at each corner | clk 93.4 ps at SS, 75.5 at TT, 74.2 at FF over 29,771 flip-flops; reg_clk 12.3, 5.9, 5.2 ps; the trial chain's tree 40.1 ps at SS before routing | missed at SS | r30 |
@@ -99,22 +100,15 @@ Open, with figures in `signoff/pending`:
 - Cell count: 142,165 synthesized cells against the estimate of about
   49,000; the sign-off size check passes (134,043 logic cells against
   147,000).
-- No layout of the current flow has been routed in detail. Its
-  detailed route (r32) converged too slowly to end within the session
-  (1,743 violations after iteration 5 against r28's 773) and was
-  stopped after iteration 9. Nine tenths of its violations lie
-  in the SINR clock hub: the 24 phase gates' registers are intermixed,
-  so the gate copies of each third of a tap column meet at one point,
-  and their 24 overlapping trees put 230 clock buffers among 1,330
-  flip-flops in 40 x 40 um. Copies of at most 24 sinks (trial r32, not
-  merged) gave 296 clock buffers there, since the tree builder gives
-  each copy's net a tree of its own; copies that drive their registers
-  directly, with a stronger gate and no tree of their own, have not
-  been tried. The one final database of the revised RTL (r30) comes
-  from the r28 detailed route without its ECO: setup -82.2 ps at SS, hold -18.3 to -33.2 ps,
-  clock skew 93.4 ps at SS, clock pin slew 61.4 ps at TT at 4 pins,
-  1,107 pins over the slew limit at SS, and three M4 spacing violations
-  where the floorplan then abutted stacked SRAMs.
+- The current flow's layout (r33) is routed in detail with no
+  violation; its ECO route, final database and sign-off are not done
+  yet (see the record of r33 for how far they went). The one final
+  database that the sign-off run has judged (r30) comes from the r28
+  detailed route of an older flow, without its ECO: setup -82.2 ps at
+  SS, hold -18.3 to -33.2 ps, clock skew 93.4 ps at SS, clock pin slew
+  61.4 ps at TT at 4 pins, 1,107 pins over the slew limit at SS, and
+  three M4 spacing violations where the floorplan then abutted stacked
+  SRAMs.
 - The ECO route: the ECO stage had rewritten every routed wire by
   extracting in its own session (cause of the r28 failure, fixed in
   commit c2e4492), and its route now keeps the routed wires, but it
@@ -127,15 +121,12 @@ Open, with figures in `signoff/pending`:
   final database gives 93.4 ps at SS (limit 80). The clock gate split
   of commit 505964d gave 40.1 ps at SS after the tree in the trial
   chain (from 70.8), not yet routed.
-- Global route of the current flow: the trial chain (r30) first had
-  setup -210.9 ps and hold -66.4 ps at FF, because the stage's second
-  global route, from scratch after the clock balance, took the trunk
-  net from clock_trunk_3 to clock_trunk_7 around the capture SRAMs on
-  M2 and M3 (134.5 ps at FF). With the balance's own routes kept
-  (commit 87a4eac) and the tree's hold repair kept from worsening setup
-  (commit bda9109), the chain's global route has no overflow, setup
-  -99.1 ps (TNS -8.38 ns, against r27's -94.3 ps and -5.66 ns) and hold
-  -6.0 ps at FF; it has not been routed in detail.
+- Global route of the current flow (r33): no overflow, setup
+  -211.6 ps at SS, whose worst paths end at the enable pins of the leaf
+  gate copies of one SINR phase gate (enable nets with slews of 314 to
+  551 ps that the tree's design repair on placement estimates left);
+  the ECO's repair on the routed parasitics brought setup to -17.9 ps
+  in its own timing (r33).
 - `runs/signoff.csv` holds the figures of the recorded run of r30, a
   layout without its ECO; a recorded run of the final layout will
   renew them.
