@@ -14,11 +14,11 @@ set_wire_models
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
     -clock $min_clk_routing_layer-$max_routing_layer
 
-# The delay cells are freed before the resizer's first command. The
-# tree stage freed them only before its hold repair, and none was used
-# there: all 18,340 hold buffers of r12 are BUFx2.
+# The hold cells are freed for the hold repair only. Freed before the
+# design repair (up to r33), they served it as repeaters: an HB1xp67
+# driving 29.6 fF at 696 ps of slew held the worst routed path of r33
+# after its ECO route (-294.1 ps).
 dont_use_cells
-unset_dont_use [get_lib_cells $cts_hold_cells]
 set block [ord::get_db_block]
 
 proc worst_slacks {} {
@@ -65,7 +65,9 @@ set eco_max_displacement  {40 10}
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns $eco_setup_tns_percent -max_passes $eco_setup_passes
+unset_dont_use [get_lib_cells $cts_hold_cells]
 repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations
+dont_use_cells
 
 # Only new and changed cells move in legalization
 set changed {}
