@@ -212,3 +212,123 @@ copies of SINR phase gate 20 (-185.7 ps), as at global route, then
 u_trk updated[92] (-87.2 ps). The figures after repair come from the
 ECO session's own timing, with estimated parasitics on the nets whose
 wires the incremental global route took off.
+
+ECO route
+=========
+
+``make eco_route THREADS=14`` on the ECO's database, alone on the
+machine. The first detailed route of the stage stopped in its first
+iteration, 5 minutes in, on a pin without an access point, and the
+stage's restart rerouted that net globally and started the detailed
+route again:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 10% with 705 violations.
+       elapsed time = 00:02:18, memory = 22931.39 (MB).
+   [ERROR DRT-1231] Pin u_sinr.u_engine.g_value\[29\].word\[17\]$_DFF_P_/SE does not have access point
+       Completing 20% with 1675 violations.
+       elapsed time = 00:05:01, memory = 38507.77 (MB).
+   eco route: restart 1, net11058 rerouted for u_sinr.u_engine.g_value\[29\].word\[17\]$_DFF_P_/SE
+   ...
+   [INFO DRT-0195] Start 0th optimization iteration.
+   [INFO DRT-0199]   Number of violations = 193746.
+   [INFO DRT-0267] cpu time = 05:31:53, elapsed time = 00:26:23, memory = 6893.65 (MB), peak = 42199.55 (MB)
+
+The second route began as a route from nothing (193,746 violations
+after its first iteration, against 186,875 for the detailed route
+stage). The restart runs in the same session as the failed route, and
+the likely cause, not checked in the database, is that the failed
+router left it without the kept wires. The restart thus costs a whole
+detailed route (about 1 h 30 min here). A restart that reads the ECO's database again
+in a new process, with the failed pin's net stripped, would keep the
+wires; it has not been written. The first route's memory rose to
+38.5 GB by a fifth of its first iteration, as in r30.
+
+The second route ran 1 h 30 min 36 s (peak 43.6 GB) and did not reach
+zero: its count fell as the detailed route stage's did until iteration
+11, then stayed at 1,675 from iteration 12 to the router's end after
+iteration 64, each of those iterations taking under a second:
+
+.. code-block:: text
+
+   iteration    0        1       2       3      4      5      6      7      8      9      10     11     12 to 64
+   violations   193,746  19,109  11,791  3,702  2,339  2,066  1,968  1,867  1,775  1,745  1,688  1,675   1,675
+
+The router's last report (1,675 markers):
+
+.. code-block:: text
+
+   violation types   Short 919, Lef58EolKeepOut 510, Metal Spacing 154,
+                     Lef58SpacingEndOfLine 56, Lef58CutSpacingTable 28, Cut Short 8
+   layers            M2 618, M3 428, M4 307, M6 224, M5 35, M1 27
+   20 um tiles       (240, 80) 240, (220, 60) 161, (220, 80) 113, (40, 40) 70
+   markers naming    a net that the resizer made (netNNNN) 943, VDD or VSS 114
+
+They lie mostly in the capture registers (u_cap, x 220 to 260 um, y 40
+to 100 um), not in the SINR hub, and more than half name a net that a
+repair made. Iterations that take no time and change nothing mean that
+the router no longer works on these markers; the cause (the ECO's
+legalized cells, their pin access, or the guides of the restart's
+incremental global route) has not been read. The detailed route stage,
+on the same layout without the ECO's 739 cells, ended with none.
+
+The stage's own timing on its extraction:
+
+.. code-block:: text
+
+   setup_wns_slow               -294.1 ps
+   setup_tns_slow               -5395.5 ps
+   hold_wns_fast                -9.0 ps
+   hold_tns_fast                -9.0 ps
+   drc_violations               1675
+   restarts                     1
+   run_time                     1:48:01
+   peak_memory                  42.5 GB
+
+Setup is worse than on the detailed route's extraction (-185.7 ps),
+although the ECO's own timing had reached -17.9 ps. The worst path
+ends in the SINR engine (floor_converted_2[1]) through a repeater that
+the ECO's design repair inserted, an HB1xp67 hold cell driving 29.6 fF
+at 696 ps of slew (323 ps of delay):
+
+.. code-block:: text
+
+     1   10.99   92.27   67.15 1466.46 ^ u_sinr._69602_/Y (OA21x2_ASAP7_75t_R)
+     1   29.60  696.45  323.00 1789.47 ^ wire11760/Y (HB1xp67_ASAP7_75t_R)
+                711.41   59.56 1849.03 ^ u_sinr.u_engine.floor_converted_2[1]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L)
+                              -294.13   slack (VIOLATED)
+
+``flow/eco.tcl`` freed the hold cells before ``repair_design``, so that
+the design repair could take them as repeaters. It now frees them only
+for the hold repair, as the tree stage does (the commit after this
+record's run; that ECO has not been run). The enable pins of the
+copies of SINR phase gate 20 follow at -266.9 to -233.8 ps: the ECO's
+own figure of -17.9 ps used estimated parasitics on the nets that it
+changed, and the routed wires of those nets came out slower; the
+enable nets have not been changed.
+
+Final database and own checks
+=============================
+
+``make build/final/anemone_pmi.gds THREADS=8`` from the ECO route's
+database (its 1,675 router violations included): the names stage
+renamed 424 port bits and no net, the final stage took 5 min 2 s
+(7.7 GB), with setup -294.1 ps and hold -9.0 ps on its own extraction
+and 914,032 cells with fill. The own checks on that database, each by
+``make THREADS=4`` with the built files kept:
+
+.. code-block:: text
+
+   PASS clock-skew        SS clk 56.7 ps (limit 80) over 29,771 flops, arrival 530.8 to 587.5 ps
+                          TT clk 37.7 ps, FF clk 37.9 ps; reg_clk 22.4, 15.5, 11.9 ps
+                          SRAM clocks 84.0 to 55.1 ps ahead of the flop mean at SS
+   PASS slvt-share        0.00% (0 of 160,142 cells), limit 25%
+   PASS check-floorplan   utilization 0.5302, outline 4.000, 10 macros, pin sides, chain rules
+   PASS ir-sources-check  every net matches the layout (225 VSS points, as configured)
+   PASS scan-shift        16 passed, 0 failed (chains of 1,984 and 1,985 flip-flops)
+   PASS four-state        no unknown control output after any reset
+
+The clock skew of r30's final database was 93.4 ps at SS; the leaf
+gate copies bring it within the limit at every corner.

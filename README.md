@@ -33,7 +33,12 @@ ended with no violation in 1 h 27 min of router time (peak 41.8 GB on
 14 threads), against r32's 1,036 violations after 5 h 20 min with the
 gates' own trees, whose 24 overlapping roots in the SINR search held
 nine tenths of the router's violations. Its ECO repair brought setup
-from -185.7 to -17.9 ps in its own timing.
+from -185.7 to -17.9 ps in its own timing, but the ECO route restarted
+from nothing after a pin without an access point and ended with 1,675
+violations, and the routed setup came out at -294.1 ps (a hold cell
+that the ECO's design repair used as a repeater; now barred, not yet
+run). On the final database built from it, the own checks pass, the
+clock skew among them (56.7 ps at SS, limit 80).
 The last column names the run, whose record is in `runs/`, and each
 record names its commit.
 
@@ -51,9 +56,9 @@ record names its commit.
 | Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20; survivors 5 and 22, out of reach of the top-level runs and caught by unit testbenches (verification plan, section 5) | met | r29, r30 |
 | Global route (R10) | no overflow before detailed routing | current flow (commit 22e77f2, r33): 0 overflow, 1.45 m of wire, setup -211.6 ps (TNS -10.24 ns, the enable nets of the leaf gate copies), hold -16.9 ps at FF, 166,491 cells; bda9109 (r30 trial): 0 overflow, setup -99.1 ps | met, setup open | r33, r30 |
 | Detailed route | no violation | current flow (r33): 0 violations after iteration 9, 1 h 26 min 34 s of router time (186,875 after iteration 0), peak 41.8 GB on 14 threads, on the half-pitch gcells without an iteration cap; 1.158 m of wire; setup -185.7 ps, hold -12.2 ps on its extraction | met | r33 |
-| ECO | repair on the routed parasitics, route of the changed nets | repair: setup -82.2 to -1.8 ps, hold -32.9 to +5.0 ps in its own timing (941 cells); its route keeps the routed wires since commit c2e4492, but needs about 40 GB and a whole-die first iteration, and none has finished | open | r30 |
+| ECO | repair on the routed parasitics, route of the changed nets | current flow (r33): repair -185.7 to -17.9 ps setup, -12.2 to +5.0 ps hold in its own timing (739 cells); its route restarted after DRT-1231 and rerouted the whole design (193,746 violations after iteration 0), ending with 1,675 violations (mostly in u_cap) after 1 h 48 min, peak 42.5 GB; setup -294.1 ps, hold -9.0 ps on its extraction | open | r33 |
 | Clock, routed | setup at SS, hold at each corner, with extracted parasitics | setup -82.2 ps at SS (84 endpoints); hold -18.3, -26.1, -33.2 ps at SS, TT, FF, in both modes; without the ECO | open | r30 |
-| Clock skew | 80 ps over each domain's flip-flops at each corner | clk 93.4 ps at SS, 75.5 at TT, 74.2 at FF over 29,771 flip-flops; reg_clk 12.3, 5.9, 5.2 ps; the trial chain's tree 40.1 ps at SS before routing | missed at SS | r30 |
+| Clock skew | 80 ps over each domain's flip-flops at each corner | clk 56.7 ps at SS, 37.7 at TT, 37.9 at FF over 29,771 flip-flops; reg_clk 22.4, 15.5, 11.9 ps (own script on the final database of the current flow) | met | r33 |
 | Clock pin slew | 60 ps at TT | 61.4 ps at 4 of 29,824 pins | open | r30 |
 | Hold buffers | none asked; a tenth of the cells before r27 | 6,417 after the tree with chains kept within clock gate groups, against 16,847 | measured | r27 |
 | DRC | clean | every judged rule passes on 128 of the die's 637 windows (61,525 markers in 16 rules that stock blocks break too, not judged) | met on r30 | r30 |
@@ -101,26 +106,30 @@ Open, with figures in `signoff/pending`:
   49,000; the sign-off size check passes (134,043 logic cells against
   147,000).
 - The current flow's layout (r33) is routed in detail with no
-  violation; its ECO route, final database and sign-off are not done
-  yet (see the record of r33 for how far they went). The one final
-  database that the sign-off run has judged (r30) comes from the r28
-  detailed route of an older flow, without its ECO: setup -82.2 ps at
-  SS, hold -18.3 to -33.2 ps, clock skew 93.4 ps at SS, clock pin slew
-  61.4 ps at TT at 4 pins, 1,107 pins over the slew limit at SS, and
-  three M4 spacing violations where the floorplan then abutted stacked
-  SRAMs.
-- The ECO route: the ECO stage had rewritten every routed wire by
-  extracting in its own session (cause of the r28 failure, fixed in
-  commit c2e4492), and its route now keeps the routed wires, but it
-  stopped on a pin without an access point after 41 minutes (DRT-1231,
-  handled by a restart that has not run) and needs about 40 GB and a
-  whole-die first iteration; it was killed for memory beside the
-  sign-off run (r30). None has finished.
-- Clock skew: the own script's 65.8 ps of r28 was read with over 1,000
-  clock nets untimed; the script now rejects such a read, and the
-  final database gives 93.4 ps at SS (limit 80). The clock gate split
-  of commit 505964d gave 40.1 ps at SS after the tree in the trial
-  chain (from 70.8), not yet routed.
+  violation, but its ECO route ended with 1,675, and its final database
+  has setup -294.1 ps at SS in the final stage's timing; the whole
+  sign-off run has not judged it. The one final database that the whole
+  sign-off run has judged (r30) comes from the r28 detailed route of an
+  older flow, without its ECO: setup -82.2 ps at SS, hold -18.3 to
+  -33.2 ps, clock skew 93.4 ps at SS, clock pin slew 61.4 ps at TT at 4
+  pins, 1,107 pins over the slew limit at SS, and three M4 spacing
+  violations where the floorplan then abutted stacked SRAMs.
+- The ECO route (r33): the first route stopped on a pin without an
+  access point (DRT-1231) 5 minutes in; the restart, in the same
+  session, rerouted the whole design, since the failed router left the
+  database without the kept wires (likely cause, not checked), and
+  ended with 1,675
+  violations that the router stopped working on from iteration 12
+  (Short 919, Lef58EolKeepOut 510; mostly in the capture registers,
+  more than half on nets that a repair made). A restart from the ECO's
+  database in a new process has not been written, and the cause of the
+  stuck markers has not been read.
+- Routed setup of the current flow: -294.1 ps at SS after the ECO
+  route, through an HB1xp67 that the ECO's design repair inserted as a
+  repeater (29.6 fF at 696 ps of slew); the ECO stage now frees the hold
+  cells for its hold repair only (commit 62d48e5, not yet run). The
+  enable pins of the leaf gate copies of SINR phase gate 20 follow at
+  -266.9 ps.
 - Global route of the current flow (r33): no overflow, setup
   -211.6 ps at SS, whose worst paths end at the enable pins of the leaf
   gate copies of one SINR phase gate (enable nets with slews of 314 to
