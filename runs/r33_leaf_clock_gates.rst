@@ -332,3 +332,51 @@ and 914,032 cells with fill. The own checks on that database, each by
 
 The clock skew of r30's final database was 93.4 ps at SS; the leaf
 gate copies bring it within the limit at every corner.
+
+Sign-off of slack, clocks and electrical
+========================================
+
+``signoff run signoff/anemone_pmi.toml --only slack,clocks,electrical
+-j 8`` on the final database (commit 62d48e5's configuration and the
+pending rows of e09e1bc), 51 minutes; the rest of the whole run (routing,
+DRC, LVS, IR and the others) was not run on this layout:
+
+.. code-block:: text
+
+   OPEN  electrical   0 of 13 items passed, 1477 s
+   OPEN  slack        31 of 36 items passed, 1479 s
+   OPEN  clocks       14 of 16 items passed, 3143 s
+   SIGNOFF PARTIAL anemone_pmi (not signed off): 0 passed; open: slack, clocks, electrical; not run: ...
+
+.. code-block:: text
+
+   slack       setup/func/SS -294.1 ps, 113 of 62,275 endpoints, 5.396 ns in all
+               (floor_selected[21] to floor_converted_2[1]); setup passes at TT
+               (+191.9 ps) and FF, and in shift mode
+               hold passes at SS (+6.6 ps); -3.1 ps at TT and -9.0 ps at FF at one
+               endpoint (u_seq.sinr_context[47] to u_seq.report_ready scan input),
+               the same in shift mode
+   clocks      slew/TT 69.49 ps (at most 60) at u_sinr.u_engine.g_value[40].word[13]
+               CLK, 66 of 29,824 pins over, both modes; the tree and port skew
+               items pass (clock skew figure 51.3 ps, port skew 25.0 ps)
+   electrical  slew over 320 ps at 252 pins at SS, 39 at TT, 12 at FF (worst the
+               ECO's repeater wire11760, 696.5 ps); capacitance over Liberty's at
+               10 pins (SS, TT) and 11 (FF), the ECO's hold cell repeaters, up to
+               29.7 fF against 23.04; port_buffers: reg_req meets logic with no
+               buffer or pad between
+
+The clock pin slew misses are on the nets that the leaf gate copies
+drive without buffers: the placement estimate of 52.2 ps came out at
+69.5 ps on the routed wires, so the leaf groups are too large for the
+ICGx5 on this layout (smaller groups or a stronger gate, not tried).
+The port reg_req already drove u_regs AND5x1 _696_ directly at global
+route; the cause has not been read.
+
+What is open
+============
+
+An ECO route that keeps the routed wires and ends clean (a restart in a
+new process, the stuck markers in the capture registers), the ECO with
+the hold cells barred from its design repair (committed, not run), the
+enable nets of the leaf gate copies, the leaf groups' clock pin slew,
+the port buffer of reg_req, and the whole sign-off run on the result.

@@ -38,7 +38,10 @@ from nothing after a pin without an access point and ended with 1,675
 violations, and the routed setup came out at -294.1 ps (a hold cell
 that the ECO's design repair used as a repeater; now barred, not yet
 run). On the final database built from it, the own checks pass, the
-clock skew among them (56.7 ps at SS, limit 80).
+clock skew among them (56.7 ps at SS, limit 80), and a sign-off run of
+slack, clocks and electrical alone gives setup -294.1 ps at SS, hold
+-9.0 ps at FF at one endpoint, clock pin slew 69.5 ps at TT and 252
+pins over the slew limit at SS.
 The last column names the run, whose record is in `runs/`, and each
 record names its commit.
 
@@ -57,13 +60,13 @@ record names its commit.
 | Global route (R10) | no overflow before detailed routing | current flow (commit 22e77f2, r33): 0 overflow, 1.45 m of wire, setup -211.6 ps (TNS -10.24 ns, the enable nets of the leaf gate copies), hold -16.9 ps at FF, 166,491 cells; bda9109 (r30 trial): 0 overflow, setup -99.1 ps | met, setup open | r33, r30 |
 | Detailed route | no violation | current flow (r33): 0 violations after iteration 9, 1 h 26 min 34 s of router time (186,875 after iteration 0), peak 41.8 GB on 14 threads, on the half-pitch gcells without an iteration cap; 1.158 m of wire; setup -185.7 ps, hold -12.2 ps on its extraction | met | r33 |
 | ECO | repair on the routed parasitics, route of the changed nets | current flow (r33): repair -185.7 to -17.9 ps setup, -12.2 to +5.0 ps hold in its own timing (739 cells); its route restarted after DRT-1231 and rerouted the whole design (193,746 violations after iteration 0), ending with 1,675 violations (mostly in u_cap) after 1 h 48 min, peak 42.5 GB; setup -294.1 ps, hold -9.0 ps on its extraction | open | r33 |
-| Clock, routed | setup at SS, hold at each corner, with extracted parasitics | setup -82.2 ps at SS (84 endpoints); hold -18.3, -26.1, -33.2 ps at SS, TT, FF, in both modes; without the ECO | open | r30 |
+| Clock, routed | setup at SS, hold at each corner, with extracted parasitics | current flow (r33, after its ECO route with 1,675 router violations): setup -294.1 ps at SS (113 endpoints, TNS -5.40 ns); hold passes at SS, -3.1 ps at TT and -9.0 ps at FF at one endpoint (u_seq report_ready scan input), in both modes | open | r33 |
 | Clock skew | 80 ps over each domain's flip-flops at each corner | clk 56.7 ps at SS, 37.7 at TT, 37.9 at FF over 29,771 flip-flops; reg_clk 22.4, 15.5, 11.9 ps (own script on the final database of the current flow) | met | r33 |
-| Clock pin slew | 60 ps at TT | 61.4 ps at 4 of 29,824 pins | open | r30 |
+| Clock pin slew | 60 ps at TT | current flow (r33): 69.5 ps at 66 of 29,824 pins, on the nets that the leaf gate copies drive without buffers (52.2 ps estimated on placement wires) | open | r33 |
 | Hold buffers | none asked; a tenth of the cells before r27 | 6,417 after the tree with chains kept within clock gate groups, against 16,847 | measured | r27 |
 | DRC | clean | every judged rule passes on 128 of the die's 637 windows (61,525 markers in 16 rules that stock blocks break too, not judged) | met on r30 | r30 |
 | LVS | clean | every item passes (metal and vias traced to the cells' pins; the SRAMs as LEF black boxes) | met on r30 | r30 |
-| Electrical | slew 320 ps, Liberty capacitance, buffered ports | 1,107 pins over the slew limit at SS, 42 at TT, 6 at FF; one pin over capacitance; without the ECO's repair | open | r30 |
+| Electrical | slew 320 ps, Liberty capacitance, buffered ports | current flow (r33): 252 pins over the slew limit at SS, 39 at TT, 12 at FF (worst at the ECO's HB1xp67 repeater wire11760, 696.5 ps); 10 to 11 pins over capacitance (those repeaters, up to 29.7 fF against 23.04) | open | r33 |
 | SLVT share | at most 25% of cells | 0% (0 of 169,667) | met | r30 |
 | Static IR drop | 3% per rail | 1.571% on VDD, 1.730% on VSS, fed at the layout's 270 VDD and 225 VSS landings | met | r30 |
 | Power | from the workload's activity | 111.8 mW at TT (SRAMs from their typical Liberty, an estimate) | measured | r30 |
