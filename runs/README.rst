@@ -78,6 +78,7 @@ placement of r16.
    r33  22e77f2  global route  -211.6    -10.243   -16.9      0         -        25,798
    r33  22e77f2  detail route  -185.7    -7.873    -12.2      -         0        25,798
    r33  22e77f2  eco repair    -17.9     -0.023    +5.0       -         -        25,854
+   r33  22e77f2  eco route     -294.1    -5.396    -9.0       -         1,675    25,854
    ===  =======  ============  ========  ========  =========  ========  =======  ==========
 
 The r19 rows are the chain of r17 (RTL of 02a88c3): its detailed
@@ -119,5 +120,7 @@ to global route.
 The r33 rows are the chain of commit 22e77f2 (clock gate copies at the
 leaves, without trees of their own) from the r30 trial chain's
 placement: tree, global route, a detailed route that ended with no
-violation (slack from the stage's own extraction), and the ECO stage's
-own figures after its repair.
+violation (slack from the stage's own extraction), the ECO stage's own
+figures after its repair, and the ECO route (slack and hold of the
+sign-off run of slack, clocks and electrical on the final database
+built from it, DRC the router's count).

@@ -337,8 +337,8 @@ Sign-off of slack, clocks and electrical
 ========================================
 
 ``signoff run signoff/anemone_pmi.toml --only slack,clocks,electrical
--j 8`` on the final database (commit 62d48e5's configuration and the
-pending rows of e09e1bc), 51 minutes; the rest of the whole run (routing,
+-j 8`` on the final database, started on commit 601d056 (configuration
+and pending rows of that commit), 51 minutes; the rest of the whole run (routing,
 DRC, LVS, IR and the others) was not run on this layout:
 
 .. code-block:: text
