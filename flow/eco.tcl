@@ -53,16 +53,84 @@ foreach inst [$block getInsts] {
     dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
+# Nets that the ECO touches get new global routes, and the other nets
+# keep their wires
+global_route -start_incremental
+
+# ------------------------------------------------------------------
+# Leaf clock gates
+# ------------------------------------------------------------------
+# A leaf gate copy drives its registers without a buffer, and on the
+# routed wires of r33 the clock pin slew at TT reached 69.5 ps against
+# the 60 ps limit at 66 pins, below 8 of the 1,875 gates (21 to 24
+# sinks each, gate output 50 to 61 ps). A copy whose sinks see more
+# than eco_leaf_slew at SS takes the stronger gate of the same
+# function, ICGx8DC: on the r33 final database at TT, the 39 gates over
+# 50 ps so swapped gave 52.4 ps at worst (STA with the gate replaced,
+# routed wires unchanged). The same sinks read 1.36 to 1.48 times their
+# TT slew at SS, so 72 ps at SS stands for about 50 at TT.
+set eco_leaf_slew   72
+set eco_leaf_master ICGx8DC_ASAP7_75t_R
+proc leaf_gate_sink_slew {inst} {
+    set worst 0.0
+    set gated [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
+    foreach pin [get_pins -of_objects $gated -filter "direction == input"] {
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > $worst} {
+            set worst $slew
+        }
+    }
+    return $worst
+}
+set leaf_gates_swapped 0
+foreach inst [get_cells -hierarchical -filter "ref_name == $clock_gate_leaf_master"] {
+    if {[leaf_gate_sink_slew $inst] > $eco_leaf_slew} {
+        replace_cell $inst $eco_leaf_master
+        incr leaf_gates_swapped
+    }
+}
+puts "eco: $leaf_gates_swapped leaf clock gates over $eco_leaf_slew ps of clock pin slew at SS take $eco_leaf_master"
+
+# ------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------
+# Every input port meets a buffer first. The flow inserts none of its
+# own, and the repairs buffered every port but reg_req, which met an
+# AND5x1 directly on the r33 layout.
+set eco_port_buffer BUFx4f_ASAP7_75t_R
+set ports_buffered 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} { continue }
+        set cell [lindex [get_lib_cells */[[[$iterm getInst] getMaster] getName]] 0]
+        if {$cell eq "" || ![get_property $cell is_buffer]} {
+            set bare 1
+        }
+    }
+    if {$bare} {
+        set name [$bterm getName]
+        set box [$bterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+        insert_buffer -buffer_cell $eco_port_buffer -net [$net getName] \
+            -buffer_name port_buffer_[regsub -all {[][]} $name _] -location [list $x $y]
+        puts "eco: buffer at port $name"
+        incr ports_buffered
+    }
+}
+
 # ------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------
-# Nets that the repair touches get new global routes, and the other
-# nets keep their wires
 set eco_setup_tns_percent 20
 set eco_setup_passes      4
 set eco_hold_margin       5
 set eco_max_displacement  {40 10}
-global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns $eco_setup_tns_percent -max_passes $eco_setup_passes
 unset_dont_use [get_lib_cells $cts_hold_cells]
@@ -71,6 +139,7 @@ dont_use_cells
 
 # Only new and changed cells move in legalization
 set changed {}
+set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $routed $name] ||
@@ -78,13 +147,14 @@ foreach inst [$block getInsts] {
         lappend changed $inst
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
+        lappend locked $inst
     }
 }
 detailed_placement -max_displacement $eco_max_displacement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
+# Only the cells locked here go back to PLACED; the tap cells stay
+# LOCKED (up to r33 they came out PLACED)
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
 }
 global_route -end_incremental
 global_connect
@@ -104,7 +174,16 @@ foreach inst $changed {
         }
     }
 }
-puts "eco: [llength $changed] cells new or changed, $rerouted nets to reroute"
+# The incremental global route has already taken the wires off every
+# net that the ECO touched (r33 and r34 found none left here), so the
+# count of signal nets without wires is the figure that the router gets
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr unrouted
+    }
+}
+puts "eco: [llength $changed] cells new or changed, wires destroyed here on $rerouted nets, $unrouted signal nets without wires"
 
 # The detailed route runs in a process of its own (eco_route.tcl),
 # because beside the resizer's timing of this session it was killed for
@@ -115,4 +194,5 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -format end \
 report_checks -path_delay min -scenes fast -group_path_count 10 -format end \
     > $build_dir/$stage/hold_endpoints.txt
 stage_report $stage [list setup_wns_routed "$setup_before ps" hold_wns_routed "$hold_before ps" \
-    cells_changed [llength $changed] nets_rerouted $rerouted]
+    cells_changed [llength $changed] nets_unrouted $unrouted \
+    leaf_gates_swapped $leaf_gates_swapped ports_buffered $ports_buffered]

@@ -22,33 +22,58 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
 #
 # A pin of a net that kept its wires can have no access point in the
 # router's new pin access: the ECO route of r30 stopped with DRT-1231
-# 41 minutes in, on a flip-flop with no new or moved cell within 3 um.
-# That net's wires are then destroyed, the global router gives it
-# routes again, and the detailed route starts over, a bounded number of
-# times. This path has not yet run to its end (r30).
-set eco_route_restarts 4
-set restarts 0
+# 41 minutes in, and that of r33 five minutes in, on a flip-flop's scan
+# enable whose cell and net the repair left as they were. A second
+# detailed route in the same session then started from the first one's
+# state, not the database: r33's restart rerouted the whole design
+# (193,746 violations after its first iteration) and stopped at 1,675.
+# So the pin is written to no_access_pins.txt and the process ends with
+# status 3; make starts the stage again in a new process, which
+# destroys the wires of each listed pin's net before the route, a
+# bounded number of times (flow.mk).
 set block [ord::get_db_block]
-while 1 {
-    if {![catch {set router_log [route_in_detail $build_dir/$stage/drc.rpt]} message]} {
-        break
-    }
-    set router_log [utl::teeStringEnd]
-    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $router_log -> pin] ||
-        [incr restarts] > $eco_route_restarts} {
-        error $message
-    }
-    set slash [string last / $pin]
-    set iterm [[$block findInst [string range $pin 0 [expr {$slash - 1}]]] \
-                   findITerm [string range $pin [expr {$slash + 1}] end]]
-    set net [$iterm getNet]
-    puts "eco route: restart $restarts, [$net getName] rerouted for $pin"
+set no_access_file $build_dir/$stage/no_access_pins.txt
+set no_access_pins {}
+if {[file exists $no_access_file]} {
+    set file [open $no_access_file]
+    set no_access_pins [split [string trim [read $file]] "\n"]
+    close $file
+}
+if {[llength $no_access_pins] > 0} {
     global_route -start_incremental
-    odb::dbWire_destroy [$net getWire]
-    $iterm disconnect
-    $iterm connect $net
+    foreach pin $no_access_pins {
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            error "no instance for the listed pin $pin"
+        }
+        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+        set net [$iterm getNet]
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        $iterm disconnect
+        $iterm connect $net
+        puts "eco route: wires of [$net getName] destroyed for $pin"
+    }
     global_route -end_incremental
     split_gcells
+}
+
+if {[catch {set router_log [route_in_detail $build_dir/$stage/drc.rpt]} message]} {
+    set router_log [utl::teeStringEnd]
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $router_log -> pin]} {
+        error $message
+    }
+    if {$pin in $no_access_pins} {
+        error "DRT-1231 again on $pin after its net's wires were destroyed"
+    }
+    set file [open $no_access_file a]
+    puts $file $pin
+    close $file
+    puts "eco route: $pin has no access point; the stage starts again"
+    exit 3
 }
 set violations [router_violations $router_log]
 set markers [drc_markers $build_dir/$stage/drc.rpt]
@@ -65,6 +90,6 @@ report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {
     > $build_dir/$stage/setup_path.txt
 report_checks -path_delay min -scenes fast -group_path_count 10 -format end \
     > $build_dir/$stage/hold_endpoints.txt
-stage_report $stage [list threads $thread_count restarts $restarts drc_violations $violations drc_report_markers $markers \
+stage_report $stage [list threads $thread_count restarts [llength $no_access_pins] drc_violations $violations drc_report_markers $markers \
     antenna_violations $antennas router_iterations [router_iterations $router_log] \
     router_peak_figure [router_peak $router_log]]
