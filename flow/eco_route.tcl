@@ -17,64 +17,29 @@ set_wire_models
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
     -clock $min_clk_routing_layer-$max_routing_layer
 
-# Nets that kept their wires stay as routed, and the router connects
-# the ones that the repair stripped.
-#
-# A pin of a net that kept its wires can have no access point in the
-# router's new pin access: the ECO route of r30 stopped with DRT-1231
-# 41 minutes in, and that of r33 five minutes in, on a flip-flop's scan
-# enable whose cell and net the repair left as they were. A second
-# detailed route in the same session then started from the first one's
-# state, not the database: r33's restart rerouted the whole design
-# (193,746 violations after its first iteration) and stopped at 1,675.
-# So the pin is written to no_access_pins.txt and the process ends with
-# status 3; make starts the stage again in a new process, which
-# destroys the wires of each listed pin's net before the route, a
-# bounded number of times (flow.mk).
+# Every signal net is routed again from its global route guides: the
+# ECO's incremental global route gave new guides to the nets that it
+# changed, and the other nets keep the guides of the global route
+# stage. A route that kept the untouched nets' wires stopped on a pin
+# without an access point (DRT-1231) whenever the router tore up such a
+# net: in r34, four starts in new processes, each with the nets of the
+# pins met before stripped, stopped on a new pin in the first or third
+# iteration (u_sinr g_value SE and D pins, then a u_cap stage D pin),
+# 2 h 18 min in all; in r30 and r33 it stopped likewise. A net whose
+# wires were destroyed routed without the error, and the detailed route
+# stage, which routes every net from its guides, has never met it.
 set block [ord::get_db_block]
-set no_access_file $build_dir/$stage/no_access_pins.txt
-set no_access_pins {}
-if {[file exists $no_access_file]} {
-    set file [open $no_access_file]
-    set no_access_pins [split [string trim [read $file]] "\n"]
-    close $file
-}
-if {[llength $no_access_pins] > 0} {
-    global_route -start_incremental
-    foreach pin $no_access_pins {
-        set slash [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-        if {$inst eq "NULL"} {
-            error "no instance for the listed pin $pin"
-        }
-        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-        set net [$iterm getNet]
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-        $iterm disconnect
-        $iterm connect $net
-        puts "eco route: wires of [$net getName] destroyed for $pin"
+set stripped 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} { continue }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr stripped
     }
-    global_route -end_incremental
-    split_gcells
 }
-
-if {[catch {set router_log [route_in_detail $build_dir/$stage/drc.rpt]} message]} {
-    set router_log [utl::teeStringEnd]
-    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $router_log -> pin]} {
-        error $message
-    }
-    if {$pin in $no_access_pins} {
-        error "DRT-1231 again on $pin after its net's wires were destroyed"
-    }
-    set file [open $no_access_file a]
-    puts $file $pin
-    close $file
-    puts "eco route: $pin has no access point; the stage starts again"
-    exit 3
-}
+puts "eco route: wires of $stripped signal nets destroyed"
+set router_log [route_in_detail $build_dir/$stage/drc.rpt]
 set violations [router_violations $router_log]
 set markers [drc_markers $build_dir/$stage/drc.rpt]
 set antennas [check_antennas -report_file $build_dir/$stage/antennas.txt]
@@ -90,6 +55,6 @@ report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {
     > $build_dir/$stage/setup_path.txt
 report_checks -path_delay min -scenes fast -group_path_count 10 -format end \
     > $build_dir/$stage/hold_endpoints.txt
-stage_report $stage [list threads $thread_count restarts [llength $no_access_pins] drc_violations $violations drc_report_markers $markers \
+stage_report $stage [list threads $thread_count nets_stripped $stripped drc_violations $violations drc_report_markers $markers \
     antenna_violations $antennas router_iterations [router_iterations $router_log] \
     router_peak_figure [router_peak $router_log]]

@@ -209,27 +209,9 @@ $(BUILD_DIR)/detail_route/$(DESIGN).odb: $(BUILD_DIR)/global_route/$(DESIGN).odb
 $(BUILD_DIR)/eco/$(DESIGN).odb: $(BUILD_DIR)/detail_route/$(DESIGN).odb $(STAMPS)/eco.sha
 	$(call run_openroad,flow/eco.tcl)
 
-# A route that ends with status 3 has listed a pin with no access
-# point (DRT-1231) and is started again in a new process, at most
-# ECO_ROUTE_STARTS times in all (eco_route.tcl). Each start keeps its
-# log and its usage line.
-ECO_ROUTE_STARTS ?= 5
-
 $(BUILD_DIR)/eco_route/$(DESIGN).odb: $(BUILD_DIR)/eco/$(DESIGN).odb $(STAMPS)/eco_route.sha
 	@test -f $(JEMALLOC) || (echo "$(JEMALLOC) is missing: apt-get install libjemalloc2"; exit 1)
-	mkdir -p $(@D)
-	rm -f $(@D)/no_access_pins.txt $(@D)/eco_route_*.log $(@D)/eco_route_*.time $(@D)/report.txt
-	start=1; while :; do \
-	  LD_PRELOAD=$(JEMALLOC) /usr/bin/time -v -o $(@D)/eco_route_$$start.time \
-	    $(OPENROAD) -exit -no_init flow/eco_route.tcl > $(@D)/eco_route_$$start.log 2>&1; status=$$?; \
-	  $(call stage_usage,$(@D)/eco_route_$$start.time) > $(@D)/usage_$$start.txt; \
-	  cp $(@D)/eco_route_$$start.log $(@D)/eco_route.log; \
-	  if [ $$status -eq 0 ]; then break; fi; \
-	  if [ $$status -ne 3 ] || [ $$start -ge $(ECO_ROUTE_STARTS) ]; then \
-	    tail -30 $(@D)/eco_route.log; cat $(@D)/usage_$$start.txt; exit 1; fi; \
-	  start=$$((start + 1)); \
-	done; \
-	for usage in $(@D)/usage_*.txt; do sed "s/^/$$(basename $$usage .txt) /" $$usage; done >> $(@D)/report.txt
+	$(call run_openroad,flow/eco_route.tcl,LD_PRELOAD=$(JEMALLOC))
 
 $(BUILD_DIR)/names/$(DESIGN).odb: $(BUILD_DIR)/eco_route/$(DESIGN).odb $(STAMPS)/names.sha
 	$(call run_openroad,flow/names.tcl)
