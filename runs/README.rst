@@ -79,6 +79,9 @@ placement of r16.
    r33  22e77f2  detail route  -185.7    -7.873    -12.2      -         0        25,798
    r33  22e77f2  eco repair    -17.9     -0.023    +5.0       -         -        25,854
    r33  22e77f2  eco route     -294.1    -5.396    -9.0       -         1,675    25,854
+   r34  8330918  eco repair    -23.7     -0.035    +5.0       -         -        25,882
+   r34  8330918  eco route     -         -         -          -         -        -
+   r34  1485efd  eco route     -54.0     -0.823    -8.8       -         0        25,882
    ===  =======  ============  ========  ========  =========  ========  =======  ==========
 
 The r19 rows are the chain of r17 (RTL of 02a88c3): its detailed
@@ -124,3 +127,9 @@ violation (slack from the stage's own extraction), the ECO stage's own
 figures after its repair, and the ECO route (slack and hold of the
 sign-off run of slack, clocks and electrical on the final database
 built from it, DRC the router's count).
+The r34 rows are the ECO stage with stronger leaf gates and port
+buffers on r33's detailed route (its own figures after repair), the
+ECO route that kept the untouched nets' wires, stopped by DRT-1231 in
+each of five starts (no database), and the ECO route of every signal
+net from its guides (the stage's own figures on its extraction, DRC
+the router's count).

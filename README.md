@@ -10,7 +10,7 @@ per-subband i2 and CQI by MMSE capacity. It is one flat level,
 `anemone_pmi`, on ASAP7 at 860.16 MHz with ten SRAM macros, built with
 LANES = 4 (four beams per cycle), and it is not signed off.
 
-![Routed wire of the current flow, detailed route of r33 (M1 to M3 red, M4 and M5 green, M6 and M7 blue, SRAMs outlined)](runs/r33_route.png)
+![Routed wire of the current flow, final database of r34 (M1 to M3 red, M4 and M5 green, M6 and M7 blue, SRAMs outlined)](runs/r34_route.png)
 
 ## Targets and results
 
@@ -31,17 +31,23 @@ route stage (the clock balance's routes kept). Run r33 took that flow
 from the r30 trial chain's placement through the detailed route, which
 ended with no violation in 1 h 27 min of router time (peak 41.8 GB on
 14 threads), against r32's 1,036 violations after 5 h 20 min with the
-gates' own trees, whose 24 overlapping roots in the SINR search held
-nine tenths of the router's violations. Its ECO repair brought setup
-from -185.7 to -17.9 ps in its own timing, but the ECO route restarted
-from nothing after a pin without an access point and ended with 1,675
-violations, and the routed setup came out at -294.1 ps (a hold cell
-that the ECO's design repair used as a repeater; now barred, not yet
-run). On the final database built from it, the own checks pass, the
-clock skew among them (56.7 ps at SS, limit 80), and a sign-off run of
-slack, clocks and electrical alone gives setup -294.1 ps at SS, hold
--9.0 ps at FF at one endpoint, clock pin slew 69.5 ps at TT and 252
-pins over the slew limit at SS.
+gates' own trees. Run r34 repeated the ECO on that detailed route
+(hold cells barred from the design repair, 50 leaf gate copies made
+ICGx8DC for clock pin slew, a buffer at every bare input port) and
+routed the ECO'd design again from its guides in a new process: no
+violation after 30 iterations, 1 h 31 min of router time, 42.0 GB. The
+ECO route that kept the untouched nets' wires had stopped on a pin
+without an access point (DRT-1231) in each of five starts. On r34's
+final database the stage's own timing gives setup -54.0 ps at SS and
+hold -8.8 ps at FF (r33: -294.1 and -9.0), and a sign-off run of slack
+and electrical alone gives the same setup and hold at SS and FF, hold
+-6.0 ps at TT, 41 pins over the slew limit at SS and every port
+buffered. The own
+clock skew check fails (127.9 ps at SS, 86.1 at TT; r33 56.7 and 37.7):
+a stronger gate loads the delay cell that ends its balance chain, and
+at u_proj word 29's gate an HB1xp67 there passes 133.7 ps of slew at
+SS into the ICGx8DC's 5.9 fF clock pin, whose registers' clock pins
+then read 95.9 ps.
 The last column names the run, whose record is in `runs/`, and each
 record names its commit.
 
@@ -59,14 +65,14 @@ record names its commit.
 | Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20; survivors 5 and 22, out of reach of the top-level runs and caught by unit testbenches (verification plan, section 5) | met | r29, r30 |
 | Global route (R10) | no overflow before detailed routing | current flow (commit 22e77f2, r33): 0 overflow, 1.45 m of wire, setup -211.6 ps (TNS -10.24 ns, the enable nets of the leaf gate copies), hold -16.9 ps at FF, 166,491 cells; bda9109 (r30 trial): 0 overflow, setup -99.1 ps | met, setup open | r33, r30 |
 | Detailed route | no violation | current flow (r33): 0 violations after iteration 9, 1 h 26 min 34 s of router time (186,875 after iteration 0), peak 41.8 GB on 14 threads, on the half-pitch gcells without an iteration cap; 1.158 m of wire; setup -185.7 ps, hold -12.2 ps on its extraction | met | r33 |
-| ECO | repair on the routed parasitics, route of the changed nets | current flow (r33): repair -185.7 to -17.9 ps setup, -12.2 to +5.0 ps hold in its own timing (739 cells); its route restarted after DRT-1231 and rerouted the whole design (193,746 violations after iteration 0), ending with 1,675 violations (mostly in u_cap) after 1 h 48 min, peak 42.5 GB; setup -294.1 ps, hold -9.0 ps on its extraction | open | r33 |
-| Clock, routed | setup at SS, hold at each corner, with extracted parasitics | current flow (r33, after its ECO route with 1,675 router violations): setup -294.1 ps at SS (113 endpoints, TNS -5.40 ns); hold passes at SS, -3.1 ps at TT and -9.0 ps at FF at one endpoint (u_seq report_ready scan input), in both modes | open | r33 |
-| Clock skew | 80 ps over each domain's flip-flops at each corner | clk 56.7 ps at SS, 37.7 at TT, 37.9 at FF over 29,771 flip-flops; reg_clk 22.4, 15.5, 11.9 ps (own script on the final database of the current flow) | met | r33 |
-| Clock pin slew | 60 ps at TT | current flow (r33): 69.5 ps at 66 of 29,824 pins, on the nets that the leaf gate copies drive without buffers (52.2 ps estimated on placement wires) | open | r33 |
+| ECO | repair on the routed parasitics, route of the changed nets | current flow (r34): repair -185.7 to -23.7 ps setup, -12.2 to +5.0 ps hold in its own timing (831 cells, 50 leaf gates made ICGx8DC, reg_req and scan_en buffered); route of every signal net from its guides in a new process: 0 violations after 30 iterations, 1 h 31 min of router time (190,024 after iteration 0), peak 42.0 GB on 14 threads; setup -54.0 ps, hold -8.8 ps at FF on its extraction. Routes that kept the untouched nets' wires stopped on DRT-1231 in five of five starts | route met, timing open | r34 |
+| Clock, routed | setup at SS, hold at each corner, with extracted parasitics | current flow (r34, sign-off run of slack and electrical on the final database after an ECO route with 0 violations): setup -54.0 ps at SS (40 endpoints, TNS -0.823 ns; enable pins of SINR phase gate 20's leaf copies), passes at TT and FF; hold -5.3 ps at SS, -6.0 at TT, -8.8 at FF (3 u_proj operand scan inputs), in both modes; r33: setup -294.1 ps | open | r34 |
+| Clock skew | 80 ps over each domain's flip-flops at each corner | current flow (r34): clk 127.9 ps at SS, 86.1 at TT, 65.5 at FF over 29,771 flip-flops (the ECO's ICGx8DC gates behind HB1xp67 delay cells); reg_clk 22.4, 15.4, 11.9 ps; r33 (the same tree with ICGx5 gates): clk 56.7, 37.7, 37.9 ps (own script on each final database) | missed (r34), met on r33 | r34, r33 |
+| Clock pin slew | 60 ps at TT | current flow (r33): 69.5 ps at 66 of 29,824 pins, on the nets that the leaf gate copies drive without buffers (52.2 ps estimated on placement wires); r34 (the ECO's 50 ICGx8DC gates): not yet judged by the sign-off run, 107.2 ps at worst at SS in a query outside the flow, against 98.8 on r33 | open | r33 |
 | Hold buffers | none asked; a tenth of the cells before r27 | 6,417 after the tree with chains kept within clock gate groups, against 16,847 | measured | r27 |
 | DRC | clean | every judged rule passes on 128 of the die's 637 windows (61,525 markers in 16 rules that stock blocks break too, not judged) | met on r30 | r30 |
 | LVS | clean | every item passes (metal and vias traced to the cells' pins; the SRAMs as LEF black boxes) | met on r30 | r30 |
-| Electrical | slew 320 ps, Liberty capacitance, buffered ports | current flow (r33): 252 pins over the slew limit at SS, 39 at TT, 12 at FF (worst at the ECO's HB1xp67 repeater wire11760, 696.5 ps); 10 to 11 pins over capacitance (those repeaters, up to 29.7 fF against 23.04) | open | r33 |
+| Electrical | slew 320 ps, Liberty capacitance, buffered ports | current flow (r34): 41 pins over the slew limit at SS (worst 332.6 ps, u_sinr u_recip seed_low_3[4] D), none at TT or FF; capacitance passes at every corner; every port buffered (the ECO buffered reg_req and scan_en); r33: 252 slew pins at SS, 10 over capacitance | open | r34 |
 | SLVT share | at most 25% of cells | 0% (0 of 169,667) | met | r30 |
 | Static IR drop | 3% per rail | 1.571% on VDD, 1.730% on VSS, fed at the layout's 270 VDD and 225 VSS landings | met | r30 |
 | Power | from the workload's activity | 111.8 mW at TT (SRAMs from their typical Liberty, an estimate) | measured | r30 |
@@ -108,40 +114,39 @@ Open, with figures in `signoff/pending`:
 - Cell count: 142,165 synthesized cells against the estimate of about
   49,000; the sign-off size check passes (134,043 logic cells against
   147,000).
-- The current flow's layout (r33) is routed in detail with no
-  violation, but its ECO route ended with 1,675, and its final database
-  has setup -294.1 ps at SS in the final stage's timing; the whole
-  sign-off run has not judged it. The one final database that the whole
-  sign-off run has judged (r30) comes from the r28 detailed route of an
-  older flow, without its ECO: setup -82.2 ps at SS, hold -18.3 to
-  -33.2 ps, clock skew 93.4 ps at SS, clock pin slew 61.4 ps at TT at 4
-  pins, 1,107 pins over the slew limit at SS, and three M4 spacing
-  violations where the floorplan then abutted stacked SRAMs.
-- The ECO route (r33): the first route stopped on a pin without an
-  access point (DRT-1231) 5 minutes in; the restart, in the same
-  session, rerouted the whole design, since the failed router left the
-  database without the kept wires (likely cause, not checked), and
-  ended with 1,675
-  violations that the router stopped working on from iteration 12
-  (Short 919, Lef58EolKeepOut 510; mostly in the capture registers,
-  more than half on nets that a repair made). A restart from the ECO's
-  database in a new process has not been written, and the cause of the
-  stuck markers has not been read.
-- Routed setup of the current flow: -294.1 ps at SS after the ECO
-  route, through an HB1xp67 that the ECO's design repair inserted as a
-  repeater (29.6 fF at 696 ps of slew); the ECO stage now frees the hold
-  cells for its hold repair only (commit 62d48e5, not yet run). The
-  enable pins of the leaf gate copies of SINR phase gate 20 follow at
-  -266.9 ps.
-- Global route of the current flow (r33): no overflow, setup
-  -211.6 ps at SS, whose worst paths end at the enable pins of the leaf
-  gate copies of one SINR phase gate (enable nets with slews of 314 to
-  551 ps that the tree's design repair on placement estimates left);
-  the ECO's repair on the routed parasitics brought setup to -17.9 ps
-  in its own timing (r33).
+- The current flow's layout (r34, final database from the ECO route of
+  commit 1485efd, stages up to the detailed route from r33) is routed
+  with no violation. The whole sign-off run has not judged it: the
+  runs of slack and electrical, and of clocks, each alone, did
+  (slack and electrical: open; the run of clocks had not ended at this
+  commit). DRC, LVS, antennas, IR with the layout's
+  feed points and the routing check have not been run on it; the one
+  final database that they judged (r30) comes from an older flow and
+  had three M4 spacing violations where the floorplan then abutted
+  stacked SRAMs (apart since commit 505964d).
+- ECO route: the stage routes every signal net again from its guides,
+  not only the changed nets. The route that kept the untouched nets'
+  wires stopped on DRT-1231 (a pin without an access point, on cells and
+  nets that the ECO had not changed) in five of five starts in new
+  processes (r34), in r33 and in r30; a whole route took 1 h 31 min.
+  Which pins lack an access point was not read from the router.
+- Routed setup at SS: -54.0 ps in the ECO route stage's timing (TNS
+  -0.823 ns), at the enable pins of the leaf gate copies of SINR phase
+  gate 20 and the u_sinr g_term registers; hold -8.8 ps at FF at three
+  scan inputs. The ECO's own timing had -23.7 ps and +5.0 ps: its
+  estimate on the changed nets is 30 ps of setup and 14 ps of hold off
+  the routed figures, and the ECO repairs with a 5 ps hold margin and
+  no setup margin.
+- Clock skew (own check) 127.9 ps at SS and 86.1 at TT on r34, against
+  56.7 and 37.7 on r33: the ECO's 50 ICGx8DC gates (5.9 fF clock pin,
+  against 2.2 for ICGx5) load the delay cells that end their balance
+  chains. The leaf groups of the tree stage (at most 24 sinks within
+  40 um) are the place to cut the clock pin slew instead; that needs
+  the tree, global route, detailed route, ECO and ECO route again
+  (about 4 h 30 min of runs) and has not been run.
 - `runs/signoff.csv` holds the figures of the recorded run of r30, a
-  layout without its ECO; a recorded run of the final layout will
-  renew them.
+  layout without its ECO, with those of slack and electrical renewed
+  by the recorded run of r34 (--only slack,electrical).
 
 ## Use
 
@@ -171,7 +176,7 @@ a line `N passed, M failed`.
 | `make flow-place` | synthesis to detailed placement, picture, floorplan check |
 | `make synth`, `floorplan`, `pdn`, `scan`, `place`, `stitch`, `detail_place` | one stage each, from the previous checkpoint in `build/` (thread count from `THREADS`) |
 | `make cts`, `global_route`, `detail_route` | clock tree and routing |
-| `make eco`, `eco_route` | repair on the routed parasitics, then the detailed route of the changed nets in a process of its own |
+| `make eco`, `eco_route` | repair on the routed parasitics, then the detailed route of every signal net from its guides, in a process of its own |
 | `make final` | names, fill and the final database, from the ECO's output |
 | `make views` | GDS, LEF, Liberty at SS, TT and FF (max and min views), netlists, SPEF, SDC by mode, pin order and register map in `build/views`, with the abstract checked against flat timing |
 | `make views-bad` | the view checks on bad inputs, which must fail |
