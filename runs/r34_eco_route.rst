@@ -253,5 +253,15 @@ Sign-off of clocks
 ==================
 
 ``signoff run signoff/anemone_pmi.toml --only clocks -j 3`` on the same
-final database, in a run of its own beside the one above, had not ended
-when this record was written; its figures are not here.
+final database, in a run of its own beside the one above, 60 min;
+SIGNOFF PARTIAL, clocks open:
+
+.. code-block:: text
+
+   port_skew/func/SS/clk fail 0.071689 ns (at most 0.058125), u_proj.u_operands.g_word[61].word_inverted[55]$_DFF_P_/CLK at 0.5898, mean 0.5181; 6 of 366 port registers over
+   slew/func/TT fail 97.989 ps (at most 60), u_proj.u_operands.g_word[29].word_inverted[37]$_DFF_P_/CLK; 67 of 29824 pins over
+   slew/shift/TT fail 97.989 ps (at most 60), the same pin
+
+r33 had 69.5 ps at 66 pins and passed port skew. The gate swap made
+both worse, for the reason above; the swap stays in the ECO stage as
+run, and the leaf groups of the tree stage are the next fix.

@@ -68,7 +68,7 @@ record names its commit.
 | ECO | repair on the routed parasitics, route of the changed nets | current flow (r34): repair -185.7 to -23.7 ps setup, -12.2 to +5.0 ps hold in its own timing (831 cells, 50 leaf gates made ICGx8DC, reg_req and scan_en buffered); route of every signal net from its guides in a new process: 0 violations after 30 iterations, 1 h 31 min of router time (190,024 after iteration 0), peak 42.0 GB on 14 threads; setup -54.0 ps, hold -8.8 ps at FF on its extraction. Routes that kept the untouched nets' wires stopped on DRT-1231 in five of five starts | route met, timing open | r34 |
 | Clock, routed | setup at SS, hold at each corner, with extracted parasitics | current flow (r34, sign-off run of slack and electrical on the final database after an ECO route with 0 violations): setup -54.0 ps at SS (40 endpoints, TNS -0.823 ns; enable pins of SINR phase gate 20's leaf copies), passes at TT and FF; hold -5.3 ps at SS, -6.0 at TT, -8.8 at FF (3 u_proj operand scan inputs), in both modes; r33: setup -294.1 ps | open | r34 |
 | Clock skew | 80 ps over each domain's flip-flops at each corner | current flow (r34): clk 127.9 ps at SS, 86.1 at TT, 65.5 at FF over 29,771 flip-flops (the ECO's ICGx8DC gates behind HB1xp67 delay cells); reg_clk 22.4, 15.4, 11.9 ps; r33 (the same tree with ICGx5 gates): clk 56.7, 37.7, 37.9 ps (own script on each final database) | missed (r34), met on r33 | r34, r33 |
-| Clock pin slew | 60 ps at TT | current flow (r33): 69.5 ps at 66 of 29,824 pins, on the nets that the leaf gate copies drive without buffers (52.2 ps estimated on placement wires); r34 (the ECO's 50 ICGx8DC gates): not yet judged by the sign-off run, 107.2 ps at worst at SS in a query outside the flow, against 98.8 on r33 | open | r33 |
+| Clock pin slew | 60 ps at TT | current flow (r34, sign-off run of clocks): 98.0 ps at 67 of 29,824 pins, below the ECO's ICGx8DC gates, which load the HB1xp67 cells ending their balance chains; port skew 71.7 ps at SS against 58.1; r33 (ICGx5 gates): 69.5 ps at 66 pins, port skew passed | open | r34, r33 |
 | Hold buffers | none asked; a tenth of the cells before r27 | 6,417 after the tree with chains kept within clock gate groups, against 16,847 | measured | r27 |
 | DRC | clean | every judged rule passes on 128 of the die's 637 windows (61,525 markers in 16 rules that stock blocks break too, not judged) | met on r30 | r30 |
 | LVS | clean | every item passes (metal and vias traced to the cells' pins; the SRAMs as LEF black boxes) | met on r30 | r30 |
@@ -118,8 +118,8 @@ Open, with figures in `signoff/pending`:
   commit 1485efd, stages up to the detailed route from r33) is routed
   with no violation. The whole sign-off run has not judged it: the
   runs of slack and electrical, and of clocks, each alone, did
-  (slack and electrical: open; the run of clocks had not ended at this
-  commit). DRC, LVS, antennas, IR with the layout's
+  (slack and electrical: open; clocks: open, clock pin slew 98.0 ps at
+  TT and port skew 71.7 ps at SS). DRC, LVS, antennas, IR with the layout's
   feed points and the routing check have not been run on it; the one
   final database that they judged (r30) comes from an older flow and
   had three M4 spacing violations where the floorplan then abutted
