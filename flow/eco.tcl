@@ -63,33 +63,128 @@ global_route -start_incremental
 # A leaf gate copy drives its registers without a buffer, and on the
 # routed wires of r33 the clock pin slew at TT reached 69.5 ps against
 # the 60 ps limit at 66 pins, below 8 of the 1,875 gates (21 to 24
-# sinks each, gate output 50 to 61 ps). A copy whose sinks see more
-# than eco_leaf_slew at SS takes the stronger gate of the same
-# function, ICGx8DC: on the r33 final database at TT, the 39 gates over
-# 50 ps so swapped gave 52.4 ps at worst (STA with the gate replaced,
-# routed wires unchanged). The same sinks read 1.36 to 1.48 times their
-# TT slew at SS, so 72 ps at SS stands for about 50 at TT.
-set eco_leaf_slew   72
-set eco_leaf_master ICGx8DC_ASAP7_75t_R
-proc leaf_gate_sink_slew {inst} {
+# sinks each). Each ICGx5 copy whose sinks see more than
+# eco_leaf_slew at SS tries the stronger gates of the same function
+# and, where the cell that drives its clock pin is a buffer or delay
+# cell with no other load, stronger drivers of that pin; the routed
+# wires of the detailed route are kept in this timing. The option
+# taken keeps every sink's arrival at SS inside the arrival window
+# that the domain's flip-flops had before, reaches eco_leaf_target at
+# the sinks if any option does (eco_leaf_cap otherwise), and moves the
+# sinks' mean arrival least. The same sinks read 1.25 to 1.33 times
+# their TT slew at SS on the r33 wires, so 62 ps at SS stands for
+# about 48 ps at TT. r34 made every such copy ICGx8DC with no other
+# choice: its HB1xp67 drivers passed 133.7 ps of slew, and the wider
+# gates were legalised up to 19 um away (u_proj word 29's from
+# (6.6, 80.7) to (22.5, 90.2) um); clock skew rose from 56.7 to
+# 127.9 ps at SS. The swapped cells now keep their places (below).
+set eco_leaf_slew    66
+set eco_leaf_target  62
+set eco_leaf_cap     70
+set eco_leaf_gates   {ICGx5_ASAP7_75t_R ICGx5p33DC_ASAP7_75t_R ICGx6p67DC_ASAP7_75t_R ICGx8DC_ASAP7_75t_R}
+set eco_leaf_drivers {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L}
+proc pin_stats {pins} {
     set worst 0.0
-    set gated [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
-    foreach pin [get_pins -of_objects $gated -filter "direction == input"] {
+    set sum 0.0
+    set n 0
+    set early 1e9
+    set late 0.0
+    foreach pin $pins {
         set slew [get_property $pin slew_max]
-        if {$slew ne "" && $slew > $worst} {
-            set worst $slew
-        }
+        set arrival [get_property $pin arrival_max_rise]
+        if {$slew eq "" || $arrival eq ""} { continue }
+        set worst [expr {max($worst, $slew)}]
+        set early [expr {min($early, $arrival)}]
+        set late  [expr {max($late, $arrival)}]
+        set sum   [expr {$sum + $arrival}]
+        incr n
     }
-    return $worst
+    if {$n == 0} { return {} }
+    return [list $worst [expr {$sum / $n}] $early $late]
+}
+proc gate_sinks {inst} {
+    set gated [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
+    return [get_pins -of_objects $gated -filter "direction == input"]
+}
+# Arrival window of each clock's flip-flops at SS, before any change
+foreach clock {clk reg_clk} {
+    set window($clock) {1e9 0.0}
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        if {[[[sta::sta_to_db_inst [sta::Pin_instance $pin]] getMaster] isBlock]} { continue }
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq ""} { continue }
+        lassign $window($clock) early late
+        set window($clock) [list [expr {min($early, $arrival)}] [expr {max($late, $arrival)}]]
+    }
+    puts [format "eco: %s flip-flop clock arrival window at SS %.1f to %.1f ps" $clock {*}$window($clock)]
 }
 set leaf_gates_swapped 0
+set leaf_drivers_swapped 0
+set leaf_cells {}
 foreach inst [get_cells -hierarchical -filter "ref_name == $clock_gate_leaf_master"] {
-    if {[leaf_gate_sink_slew $inst] > $eco_leaf_slew} {
-        replace_cell $inst $eco_leaf_master
+    set sinks [gate_sinks $inst]
+    set before [pin_stats $sinks]
+    if {$before eq "" || [lindex $before 0] <= $eco_leaf_slew} { continue }
+    set name [get_full_name $inst]
+    set clock [get_name [lindex [get_property [get_pins $name/CLK] clocks] 0]]
+    if {![info exists window($clock)]} { continue }
+    lassign $window($clock) early late
+    set clock_pin [get_pins $name/CLK]
+    set driver_pin [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
+    set driver [get_cells -of_objects $driver_pin]
+    set driver_master [get_property $driver ref_name]
+    set drivers [list $driver_master]
+    if {[llength [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == input"]] == 1 &&
+        [get_property [lindex [get_lib_cells */$driver_master] 0] is_buffer]} {
+        lappend drivers {*}$eco_leaf_drivers
+    }
+    set options {}
+    foreach gate_master $eco_leaf_gates {
+        foreach drive_master $drivers {
+            replace_cell $inst $gate_master
+            replace_cell $driver $drive_master
+            set after [pin_stats $sinks]
+            lassign $after slew mean first last
+            if {$first >= $early && $last <= $late} {
+                lappend options [list $gate_master $drive_master $slew [expr {abs($mean - [lindex $before 1])}]]
+            }
+        }
+    }
+    replace_cell $inst $clock_gate_leaf_master
+    replace_cell $driver $driver_master
+    set choice {}
+    foreach limit [list $eco_leaf_target $eco_leaf_cap] {
+        set fit {}
+        foreach option $options {
+            if {[lindex $option 2] <= $limit} { lappend fit $option }
+        }
+        if {$fit ne ""} {
+            set choice [lindex [lsort -real -index 3 $fit] 0]
+            break
+        }
+    }
+    if {$choice eq ""} {
+        set choice [lindex [lsort -real -index 2 $options] 0]
+    }
+    if {$choice eq "" || [lindex $choice 2] >= [lindex $before 0] - 2.0} {
+        puts [format "eco: leaf gate %s kept, %.1f ps at its sinks at SS, no better option in the window" $name [lindex $before 0]]
+        continue
+    }
+    lassign $choice gate_master drive_master slew shift
+    if {$gate_master ne $clock_gate_leaf_master} {
+        replace_cell $inst $gate_master
+        lappend leaf_cells [sta::sta_to_db_inst $inst]
         incr leaf_gates_swapped
     }
+    if {$drive_master ne $driver_master} {
+        replace_cell $driver $drive_master
+        lappend leaf_cells [sta::sta_to_db_inst $driver]
+        incr leaf_drivers_swapped
+    }
+    puts [format "eco: leaf gate %s %s, driver %s %s: sink slew %.1f -> %.1f ps at SS, mean arrival moved %.1f ps" \
+        $name $gate_master [get_full_name $driver] $drive_master [lindex $before 0] $slew $shift]
 }
-puts "eco: $leaf_gates_swapped leaf clock gates over $eco_leaf_slew ps of clock pin slew at SS take $eco_leaf_master"
+puts "eco: $leaf_gates_swapped leaf clock gates and $leaf_drivers_swapped of their drivers resized"
 
 # ------------------------------------------------------------------
 # Port buffers
@@ -127,17 +222,43 @@ foreach bterm [$block getBTerms] {
 # ------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------
-set eco_setup_tns_percent 20
-set eco_setup_passes      4
-set eco_hold_margin       5
+# Margins for what the ECO route costs. It routes every net again, and
+# on r34 the ECO's own timing of setup -23.7 ps and hold +5.0 ps read
+# -54.0 ps and -8.8 ps after it, and 41 pins came out 0.3% to 3.9% over
+# the 320 ps slew limit at SS. The setup margin is that cost rounded
+# up, the slew margin about twice it (percent). r34's worst hold
+# endpoints sat below a leaf gate that legalisation had moved 16 um
+# (u_proj word 53), which the gates no longer are; a 20 ps hold margin
+# found 18,289 endpoints to repair at FF (r35, stopped), against 454
+# at 5 ps, so the margin is doubled to 10 ps.
+set eco_setup_tns_percent 50
+set eco_setup_passes      6
+set eco_setup_margin      30
+set eco_hold_margin       10
+set eco_slew_margin       8
 set eco_max_displacement  {40 10}
-repair_design
-repair_timing -setup -repair_tns $eco_setup_tns_percent -max_passes $eco_setup_passes
+repair_design -slew_margin $eco_slew_margin
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $eco_setup_tns_percent -max_passes $eco_setup_passes
 unset_dont_use [get_lib_cells $cts_hold_cells]
 repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations
 dont_use_cells
 
-# Only new and changed cells move in legalization
+# Only new and changed cells move in legalization, except the resized
+# leaf clock gates and their drivers: each keeps its centre (a site or
+# a few sites off where a tap cell or another of them is in the way),
+# is locked there, and the cells under it are legalised away instead
+set leaf_rows {}
+foreach inst $leaf_cells {
+    dict set leaf_rows [lindex [$inst getLocation] 1] {}
+}
+set row_cells {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set y [$box yMin]
+    if {[dict exists $leaf_rows $y]} {
+        dict lappend row_cells $y [list [$box xMin] [$box xMax] $inst [$inst getPlacementStatus]]
+    }
+}
 set changed {}
 set locked {}
 foreach inst [$block getInsts] {
@@ -150,7 +271,65 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set leaf_boxes {}
+set leaf_unlocked 0
+foreach inst $leaf_cells {
+    lassign [dict get $routed [$inst getName]] old_master old_location
+    lassign $old_location x0 y0
+    set old_width [[[ord::get_db] findMaster $old_master] getWidth]
+    set width [[$inst getMaster] getWidth]
+    set row ""
+    foreach candidate [$block getRows] {
+        set box [$candidate getBBox]
+        if {[$box yMin] == $y0 && [$box xMin] <= $x0 && [$box xMax] >= $x0 + $old_width} {
+            set row $box
+        }
+    }
+    if {$row eq ""} {
+        error "eco: no row under [$inst getName] at $x0 $y0"
+    }
+    set start [expr {$x0 + $old_width / 2 - $width / 2}]
+    set start [expr {[$row xMin] + round(double($start - [$row xMin]) / $site_width) * $site_width}]
+    set placed ""
+    for {set step 0} {$step <= 60 && $placed eq ""} {incr step} {
+        foreach x [list [expr {$start - $step * $site_width}] [expr {$start + $step * $site_width}]] {
+            if {$x < [$row xMin] || $x + $width > [$row xMax]} { continue }
+            set free 1
+            foreach entry [dict get $row_cells $y0] {
+                lassign $entry left right other status
+                if {$other eq $inst || $right <= $x || $left >= $x + $width} { continue }
+                if {$status ni {PLACED} || $other in $leaf_cells} { set free 0; break }
+            }
+            foreach box $leaf_boxes {
+                lassign $box left right y
+                if {$y == $y0 && $right > $x && $left < $x + $width} { set free 0 }
+            }
+            if {$free} { set placed $x; break }
+        }
+    }
+    if {$placed eq ""} {
+        error "eco: no free place for [$inst getName] within 60 sites"
+    }
+    $inst setLocation $placed $y0
+    $inst setPlacementStatus LOCKED
+    lappend leaf_boxes [list $placed [expr {$placed + $width}] $y0]
+    foreach entry [dict get $row_cells $y0] {
+        lassign $entry left right other status
+        if {$other ne $inst && $status eq "PLACED" && $right > $placed && $left < $placed + $width} {
+            $other setPlacementStatus PLACED
+            incr leaf_unlocked
+        }
+    }
+    puts [format "eco: %s %s kept at %.3f %.3f um (was %.3f)" [$inst getName] [[$inst getMaster] getName] \
+        [expr {double($placed) / [$block getDbUnitsPerMicron]}] [expr {double($y0) / [$block getDbUnitsPerMicron]}] \
+        [expr {double($x0) / [$block getDbUnitsPerMicron]}]]
+}
+puts "eco: $leaf_unlocked cells under the resized leaf gates and drivers legalised away"
 detailed_placement -max_displacement $eco_max_displacement
+foreach inst $leaf_cells {
+    $inst setPlacementStatus PLACED
+}
 # Only the cells locked here go back to PLACED; the tap cells stay
 # LOCKED (up to r33 they came out PLACED)
 foreach inst $locked {
@@ -195,4 +374,5 @@ report_checks -path_delay min -scenes fast -group_path_count 10 -format end \
     > $build_dir/$stage/hold_endpoints.txt
 stage_report $stage [list setup_wns_routed "$setup_before ps" hold_wns_routed "$hold_before ps" \
     cells_changed [llength $changed] nets_unrouted $unrouted \
-    leaf_gates_swapped $leaf_gates_swapped ports_buffered $ports_buffered]
+    leaf_gates_resized $leaf_gates_swapped leaf_drivers_resized $leaf_drivers_swapped \
+    leaf_neighbours_moved $leaf_unlocked ports_buffered $ports_buffered]
