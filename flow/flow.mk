@@ -184,6 +184,7 @@ $(eval $(call content_stamp,global_route,flow/global_route.tcl flow/routing.tcl 
 $(eval $(call content_stamp,detail_route,flow/detail_route.tcl flow/routing.tcl flow/parasitics.tcl $(FLOW_COMMON) $(BACK_END)))
 $(eval $(call content_stamp,eco,flow/eco.tcl flow/parasitics.tcl $(FLOW_COMMON) $(BACK_END)))
 $(eval $(call content_stamp,eco_route,flow/eco_route.tcl flow/routing.tcl flow/parasitics.tcl $(FLOW_COMMON) $(BACK_END)))
+$(eval $(call content_stamp,eco_vt,flow/eco_vt.tcl flow/parasitics.tcl $(FLOW_COMMON) $(BACK_END)))
 $(eval $(call content_stamp,names,flow/names.tcl flow/parasitics.tcl flow/settings.tcl))
 $(eval $(call content_stamp,final,flow/finish.tcl flow/parasitics.tcl $(FLOW_COMMON) $(BACK_END)))
 $(eval $(call content_stamp,gds,flow/stream_gds.py))
@@ -213,7 +214,11 @@ $(BUILD_DIR)/eco_route/$(DESIGN).odb: $(BUILD_DIR)/eco/$(DESIGN).odb $(STAMPS)/e
 	@test -f $(JEMALLOC) || (echo "$(JEMALLOC) is missing: apt-get install libjemalloc2"; exit 1)
 	$(call run_openroad,flow/eco_route.tcl,LD_PRELOAD=$(JEMALLOC))
 
-$(BUILD_DIR)/names/$(DESIGN).odb: $(BUILD_DIR)/eco_route/$(DESIGN).odb $(STAMPS)/names.sha
+# Threshold swaps for the last misses, on the routed wires (no route)
+$(BUILD_DIR)/eco_vt/$(DESIGN).odb: $(BUILD_DIR)/eco_route/$(DESIGN).odb $(STAMPS)/eco_vt.sha
+	$(call run_openroad,flow/eco_vt.tcl)
+
+$(BUILD_DIR)/names/$(DESIGN).odb: $(BUILD_DIR)/eco_vt/$(DESIGN).odb $(STAMPS)/names.sha
 	$(call run_openroad,flow/names.tcl)
 
 $(FINAL).odb: $(BUILD_DIR)/names/$(DESIGN).odb $(STAMPS)/final.sha
@@ -226,18 +231,19 @@ $(FINAL).gds: $(FINAL).odb $(STAMPS)/gds.sha
 	  $(addprefix --gds ,$(STREAM_GDS)) --black-box 'fakeram*' --out $@ \
 	  > $(@D)/stream_gds.log 2>&1 || (tail -30 $(@D)/stream_gds.log; exit 1)
 
-.PHONY: cts global_route detail_route eco eco_route names final views clean-back-end
+.PHONY: cts global_route detail_route eco eco_route eco_vt names final views clean-back-end
 
 cts:          $(BUILD_DIR)/cts/$(DESIGN).odb
 global_route: $(BUILD_DIR)/global_route/$(DESIGN).odb
 detail_route: $(BUILD_DIR)/detail_route/$(DESIGN).odb
 eco:          $(BUILD_DIR)/eco/$(DESIGN).odb
 eco_route:    $(BUILD_DIR)/eco_route/$(DESIGN).odb
+eco_vt:       $(BUILD_DIR)/eco_vt/$(DESIGN).odb
 final:        $(FINAL).odb
 
 clean-back-end:
 	rm -rf $(BUILD_DIR)/cts $(BUILD_DIR)/global_route $(BUILD_DIR)/detail_route $(BUILD_DIR)/eco \
-	  $(BUILD_DIR)/eco_route $(BUILD_DIR)/names $(BUILD_DIR)/final
+	  $(BUILD_DIR)/eco_route $(BUILD_DIR)/eco_vt $(BUILD_DIR)/names $(BUILD_DIR)/final
 
 # ------------------------------------------------------------------
 # Hand-off views

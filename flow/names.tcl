@@ -7,7 +7,7 @@ set build_dir $::env(BUILD_DIR)
 set_thread_count $thread_count
 set stage names
 file mkdir $build_dir/$stage
-read_db $build_dir/eco_route/$design_name.odb
+read_db $build_dir/eco_vt/$design_name.odb
 set block [ord::get_db_block]
 
 # Synthesis splits the ports into escaped bit names, which a netlist
