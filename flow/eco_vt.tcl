@@ -12,6 +12,7 @@
 source flow/common.tcl
 source flow/backend_settings.tcl
 source flow/parasitics.tcl
+source flow/vt_check.tcl
 set stage eco_vt
 file mkdir $build_dir/$stage
 set ::clock_tree_built 1
@@ -42,10 +43,7 @@ lassign [worst_slacks] setup_before hold_before hold_slow_before
 puts "routed: setup $setup_before ps at SS, hold $hold_before ps at FF, $hold_slow_before ps at SS"
 
 # Cells as routed: every instance keeps its place and its function
-set routed {}
-foreach inst [$block getInsts] {
-    dict set routed [$inst getName] [list [regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] {}] [$inst getLocation] [$inst getOrient]]
-}
+set routed [vt_snapshot $block]
 
 proc flavor {master vt} {
     return [regsub {_ASAP7_75t_[A-Z]+$} $master "_ASAP7_75t_$vt"]
@@ -144,29 +142,12 @@ foreach item $left {
 # ------------------------------------------------------------------
 # Every instance kept its place and function
 # ------------------------------------------------------------------
-set swapped 0
-set problems 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $routed $name]} {
-        puts "eco_vt: new instance $name"
-        incr problems
-        continue
-    }
-    lassign [dict get $routed $name] base location orient
-    set now [[$inst getMaster] getName]
-    if {[regsub {_ASAP7_75t_[A-Z]+$} $now {}] ne $base || [$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
-        puts "eco_vt: $name changed beyond its threshold flavor ($now)"
-        incr problems
-    }
-    dict unset routed $name
+set problems [vt_problems $block $routed]
+foreach problem $problems {
+    puts "eco_vt: $problem"
 }
-foreach name [dict keys $routed] {
-    puts "eco_vt: instance $name removed"
-    incr problems
-}
-if {$problems} {
-    error "eco_vt: $problems instances changed beyond a threshold swap"
+if {[llength $problems]} {
+    error "eco_vt: [llength $problems] instances changed beyond a threshold swap"
 }
 
 lassign [worst_slacks] setup_after hold_after hold_slow_after

@@ -184,7 +184,7 @@ $(eval $(call content_stamp,global_route,flow/global_route.tcl flow/routing.tcl 
 $(eval $(call content_stamp,detail_route,flow/detail_route.tcl flow/routing.tcl flow/parasitics.tcl $(FLOW_COMMON) $(BACK_END)))
 $(eval $(call content_stamp,eco,flow/eco.tcl flow/parasitics.tcl $(FLOW_COMMON) $(BACK_END)))
 $(eval $(call content_stamp,eco_route,flow/eco_route.tcl flow/routing.tcl flow/parasitics.tcl $(FLOW_COMMON) $(BACK_END)))
-$(eval $(call content_stamp,eco_vt,flow/eco_vt.tcl flow/parasitics.tcl $(FLOW_COMMON) $(BACK_END)))
+$(eval $(call content_stamp,eco_vt,flow/eco_vt.tcl flow/vt_check.tcl flow/parasitics.tcl $(FLOW_COMMON) $(BACK_END)))
 $(eval $(call content_stamp,names,flow/names.tcl flow/parasitics.tcl flow/settings.tcl))
 $(eval $(call content_stamp,final,flow/finish.tcl flow/parasitics.tcl $(FLOW_COMMON) $(BACK_END)))
 $(eval $(call content_stamp,gds,flow/stream_gds.py))
@@ -217,6 +217,15 @@ $(BUILD_DIR)/eco_route/$(DESIGN).odb: $(BUILD_DIR)/eco/$(DESIGN).odb $(STAMPS)/e
 # Threshold swaps for the last misses, on the routed wires (no route)
 $(BUILD_DIR)/eco_vt/$(DESIGN).odb: $(BUILD_DIR)/eco_route/$(DESIGN).odb $(STAMPS)/eco_vt.sha
 	$(call run_openroad,flow/eco_vt.tcl)
+
+# The threshold-swap stage's own check, on the placed database: a swap
+# alone passes, a moved and a resized cell fail
+.PHONY: eco-vt-check-bad
+eco-vt-check-bad: $(BUILD_DIR)/detail_place/$(DESIGN).odb
+	mkdir -p $(BUILD_DIR)/eco_vt_check_bad
+	VT_DB=$< $(OPENROAD) -exit -no_init scripts/vt_check_bad.tcl > $(BUILD_DIR)/eco_vt_check_bad/check.log 2>&1; \
+	  status=$$?; grep -E '^(vt check|FAIL)' $(BUILD_DIR)/eco_vt_check_bad/check.log; test $$status -eq 0
+	grep -q '^vt check: the moved and the resized instance both fail, as they must' $(BUILD_DIR)/eco_vt_check_bad/check.log
 
 $(BUILD_DIR)/names/$(DESIGN).odb: $(BUILD_DIR)/eco_vt/$(DESIGN).odb $(STAMPS)/names.sha
 	$(call run_openroad,flow/names.tcl)
