@@ -82,6 +82,10 @@ placement of r16.
    r34  8330918  eco repair    -23.7     -0.035    +5.0       -         -        25,882
    r34  8330918  eco route     -         -         -          -         -        -
    r34  1485efd  eco route     -54.0     -0.823    -8.8       -         0        25,882
+   r35  a23389e  eco repair    -20.5     -0.028    +10.0      -         -        26,017
+   r35  a23389e  eco route     -37.8     -1.160    -7.7       -         0        26,017
+   r35  f1c5fae  eco vt        -28.1     -0.444    +1.8       -         -        26,017
+   r35  5d1ff92  final         -28.1     -0.444    +1.8       -         -        25,814
    ===  =======  ============  ========  ========  =========  ========  =======  ==========
 
 The r19 rows are the chain of r17 (RTL of 02a88c3): its detailed
@@ -133,3 +137,10 @@ ECO route that kept the untouched nets' wires, stopped by DRT-1231 in
 each of five starts (no database), and the ECO route of every signal
 net from its guides (the stage's own figures on its extraction, DRC
 the router's count).
+The r35 rows are the ECO stage with leaf gates resized in place inside
+the clock arrival window and margins for the ECO route, on r33's
+detailed route (its own figures after repair), the ECO route of every
+signal net from its guides (the stage's own figures on its extraction,
+DRC the router's count), the threshold-swap stage on that routed
+database (its own figures), and the whole sign-off run on the final
+database built from it (setup at SS; hold passes at SS, TT and FF).

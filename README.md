@@ -10,7 +10,7 @@ per-subband i2 and CQI by MMSE capacity. It is one flat level,
 `anemone_pmi`, on ASAP7 at 860.16 MHz with ten SRAM macros, built with
 LANES = 4 (four beams per cycle), and it is not signed off.
 
-![Routed wire of the current flow, final database of r34 (M1 to M3 red, M4 and M5 green, M6 and M7 blue, SRAMs outlined)](runs/r34_route.png)
+![Routed wire of the current flow, final database of r35 (M1 to M3 red, M4 and M5 green, M6 and M7 blue, SRAMs outlined)](runs/r35_route.png)
 
 ## Targets and results
 
@@ -31,23 +31,24 @@ route stage (the clock balance's routes kept). Run r33 took that flow
 from the r30 trial chain's placement through the detailed route, which
 ended with no violation in 1 h 27 min of router time (peak 41.8 GB on
 14 threads), against r32's 1,036 violations after 5 h 20 min with the
-gates' own trees. Run r34 repeated the ECO on that detailed route
-(hold cells barred from the design repair, 50 leaf gate copies made
-ICGx8DC for clock pin slew, a buffer at every bare input port) and
-routed the ECO'd design again from its guides in a new process: no
-violation after 30 iterations, 1 h 31 min of router time, 42.0 GB. The
-ECO route that kept the untouched nets' wires had stopped on a pin
-without an access point (DRT-1231) in each of five starts. On r34's
-final database the stage's own timing gives setup -54.0 ps at SS and
-hold -8.8 ps at FF (r33: -294.1 and -9.0), and a sign-off run of slack
-and electrical alone gives the same setup and hold at SS and FF, hold
--6.0 ps at TT, 41 pins over the slew limit at SS and every port
-buffered. The own
-clock skew check fails (127.9 ps at SS, 86.1 at TT; r33 56.7 and 37.7):
-a stronger gate loads the delay cell that ends its balance chain, and
-at u_proj word 29's gate an HB1xp67 there passes 133.7 ps of slew at
-SS into the ICGx8DC's 5.9 fF clock pin, whose registers' clock pins
-then read 95.9 ps.
+gates' own trees. Run r35 repeated the ECO on that detailed route:
+each leaf gate copy over 66 ps of clock pin slew at SS took the gate
+and driver sizes that keep its registers inside the domain's clock
+arrival window, in place (r34's stronger gates had been legalised up to
+19 um away and raised clock skew from 56.7 to 127.9 ps at SS), with
+setup, hold and slew margins for what the ECO route costs. The ECO'd
+design was routed again from its guides to no violation in 20
+iterations (2 h of router time, 43.1 GB), and a new stage swapped 12
+cells between LVT and RVT, which changes no wire. On that final
+database the whole sign-off run gives 24 checks passed, with slack and
+electrical open (and routing and clocks failed only on pending rows
+that had nothing left to cover, removed since): hold passes at
+every corner in both modes, the clock items pass (clock pin slew, tree
+and port skew), and routing, DRC, LVS and IR pass (the kit has no
+antenna rules; the router's own antenna check finds none); setup misses by
+28.1 ps at SS on a carry chain of u_trk, and 26 pins on the SINR gate
+copies' enable nets are over the slew limit. The own checks pass
+(clock skew 57.7 ps at SS).
 The last column names the run, whose record is in `runs/`, and each
 record names its commit.
 
@@ -64,20 +65,20 @@ record names its commit.
 | Coverage | 90% of lines and branches | passed (3 of 3 items) | met | r30 |
 | Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20; survivors 5 and 22, out of reach of the top-level runs and caught by unit testbenches (verification plan, section 5) | met | r29, r30 |
 | Global route (R10) | no overflow before detailed routing | current flow (commit 22e77f2, r33): 0 overflow, 1.45 m of wire, setup -211.6 ps (TNS -10.24 ns, the enable nets of the leaf gate copies), hold -16.9 ps at FF, 166,491 cells; bda9109 (r30 trial): 0 overflow, setup -99.1 ps | met, setup open | r33, r30 |
-| Detailed route | no violation | current flow (r33): 0 violations after iteration 9, 1 h 26 min 34 s of router time (186,875 after iteration 0), peak 41.8 GB on 14 threads, on the half-pitch gcells without an iteration cap; 1.158 m of wire; setup -185.7 ps, hold -12.2 ps on its extraction | met | r33 |
-| ECO | repair on the routed parasitics, route of the changed nets | current flow (r34): repair -185.7 to -23.7 ps setup, -12.2 to +5.0 ps hold in its own timing (831 cells, 50 leaf gates made ICGx8DC, reg_req and scan_en buffered); route of every signal net from its guides in a new process: 0 violations after 30 iterations, 1 h 31 min of router time (190,024 after iteration 0), peak 42.0 GB on 14 threads; setup -54.0 ps, hold -8.8 ps at FF on its extraction. Routes that kept the untouched nets' wires stopped on DRT-1231 in five of five starts | route met, timing open | r34 |
-| Clock, routed | setup at SS, hold at each corner, with extracted parasitics | current flow (r34, sign-off run of slack and electrical on the final database after an ECO route with 0 violations): setup -54.0 ps at SS (40 endpoints, TNS -0.823 ns; enable pins of SINR phase gate 20's leaf copies), passes at TT and FF; hold -5.3 ps at SS, -6.0 at TT, -8.8 at FF (3 u_proj operand scan inputs), in both modes; r33: setup -294.1 ps | open | r34 |
-| Clock skew | 80 ps over each domain's flip-flops at each corner | current flow (r34): clk 127.9 ps at SS, 86.1 at TT, 65.5 at FF over 29,771 flip-flops (the ECO's ICGx8DC gates behind HB1xp67 delay cells); reg_clk 22.4, 15.4, 11.9 ps; r33 (the same tree with ICGx5 gates): clk 56.7, 37.7, 37.9 ps (own script on each final database) | missed (r34), met on r33 | r34, r33 |
-| Clock pin slew | 60 ps at TT | current flow (r34, sign-off run of clocks): 98.0 ps at 67 of 29,824 pins, below the ECO's ICGx8DC gates, which load the HB1xp67 cells ending their balance chains; port skew 71.7 ps at SS against 58.1; r33 (ICGx5 gates): 69.5 ps at 66 pins, port skew passed | open | r34, r33 |
+| Detailed route | no violation | current flow (r33): 0 violations after iteration 9, 1 h 26 min 34 s of router time (186,875 after iteration 0), peak 41.8 GB on 14 threads, on the half-pitch gcells without an iteration cap; 1.158 m of wire; setup -185.7 ps, hold -12.2 ps on its extraction ; the sign-off routing check passes every item on r35's final database (after its ECO route) | met | r33, r35 |
+| ECO | repair on the routed parasitics, route of the changed nets | current flow (r35): repair -185.7 to -20.5 ps setup, -12.2 to +10.0 ps hold in its own timing with 30 ps and 10 ps margins (2,233 cells; 94 leaf gates and 39 of their drivers resized in place inside the clock arrival window; reg_req and scan_en buffered); route of every signal net from its guides in a new process: 0 violations after 20 iterations, 2 h 0 min of router time (195,188 after iteration 0), peak 43.1 GB on 14 threads, setup -37.8 ps and hold -7.7 ps at FF on its extraction; then 12 threshold swaps (no wire changed): setup -28.1 ps, hold +1.8 ps at FF. Routes that kept the untouched nets' wires stopped on DRT-1231 in five of five starts (r34) | route met, timing open | r35, r34 |
+| Clock, routed | setup at SS, hold at each corner, with extracted parasitics | current flow (r35, whole sign-off run on the final database): setup -28.1 ps at SS in func mode (46 endpoints, TNS -0.444 ns; u_trk held_sum[50] to updated[92], a 22-level carry chain of LVT cells), passes at TT and FF and in shift mode; hold passes at SS, TT and FF in both modes; r34: setup -54.0 ps, hold -8.8 ps at FF | setup open, hold met | r35 |
+| Clock skew | 80 ps over each domain's flip-flops at each corner | current flow (r35): clk 57.7 ps at SS, 38.6 at TT, 37.7 at FF over 29,771 flip-flops; reg_clk 22.4, 15.5, 11.9 ps; SRAM clock pins 52.8 to 85.4 ps ahead of the flop mean at SS (own script on the final database); r34 (ICGx8DC gates moved by legalisation): clk 127.9 ps at SS | met | r35 |
+| Clock pin slew | 60 ps at TT | current flow (r35, whole sign-off run): every clock item passes, clock pin slew at TT and port skew at SS among them, in both modes; r34: 98.0 ps at 67 pins, port skew 71.7 ps against 58.1 | met | r35 |
 | Hold buffers | none asked; a tenth of the cells before r27 | 6,417 after the tree with chains kept within clock gate groups, against 16,847 | measured | r27 |
-| DRC | clean | every judged rule passes on 128 of the die's 637 windows (61,525 markers in 16 rules that stock blocks break too, not judged) | met on r30 | r30 |
-| LVS | clean | every item passes (metal and vias traced to the cells' pins; the SRAMs as LEF black boxes) | met on r30 | r30 |
-| Electrical | slew 320 ps, Liberty capacitance, buffered ports | current flow (r34): 41 pins over the slew limit at SS (worst 332.6 ps, u_sinr u_recip seed_low_3[4] D), none at TT or FF; capacitance passes at every corner; every port buffered (the ECO buffered reg_req and scan_en); r33: 252 slew pins at SS, 10 over capacitance | open | r34 |
-| SLVT share | at most 25% of cells | 0% (0 of 169,667) | met | r30 |
-| Static IR drop | 3% per rail | 1.571% on VDD, 1.730% on VSS, fed at the layout's 270 VDD and 225 VSS landings | met | r30 |
-| Power | from the workload's activity | 111.8 mW at TT (SRAMs from their typical Liberty, an estimate) | measured | r30 |
-| Hand-off views | GDS, LEF, Liberty at SS, TT, FF, netlists, SPEF, SDC by mode, pin order, register map | built by `make views` on the r30 layout; Liberty abstract within 5 ps of flat timing at 1,908 of 1,908 figures at each corner | built | r30 |
-| Whole sign-off run | SIGNOFF PASS in func and shift at SS, TT and FF | SIGNOFF OPEN on commit a5aae1e (recorded run): 24 passed; open: routing, slack, clocks, electrical; on a layout without its ECO | open | r30 |
+| DRC | clean | current flow (r35): every judged rule passes on 128 of the die's 637 windows (62,096 markers in 15 rules that stock blocks break too, not judged) | met | r35 |
+| LVS | clean | current flow (r35): every item passes (metal and vias traced to the cells' pins; the SRAMs as LEF black boxes) | met | r35 |
+| Electrical | slew 320 ps, Liberty capacitance, buffered ports | current flow (r35): 26 pins over the slew limit at SS, TT and FF (worst u_sinr u_engine u_gate u_cell_7_1_33 ENA, 397.2 ps at SS, 411.1 ps at FF), on the enable nets of the SINR engine gate copies, whose wires set the slew; capacitance passes at every corner; every port buffered; r34: 41 pins at SS only | open | r35 |
+| SLVT share | at most 25% of cells | 0% (0 of 161,391; 48,682 LVT, 112,709 RVT) | met | r35 |
+| Static IR drop | 3% per rail | 1.34% on VDD, 1.74% on VSS, fed at the layout's 270 VDD and 225 VSS landings (own check: every feed point on a landing) | met | r35 |
+| Power | from the workload's activity | 114.35 mW at TT (SRAMs from their typical Liberty, an estimate) | measured | r35 |
+| Hand-off views | GDS, LEF, Liberty at SS, TT, FF, netlists, SPEF, SDC by mode, pin order, register map | built by `make views` on r35's final database (after the threshold swaps); Liberty abstract within 5 ps of flat timing at 1,908 of 1,908 figures at each corner (192 scan port figures not compared) | built | r35 |
+| Whole sign-off run | SIGNOFF PASS in func and shift at SS, TT and FF | SIGNOFF FAIL on r35's final database (recorded run, threshold-swap stage of commit 5d1ff92): 24 passed; open: slack (setup -28.1 ps at SS), electrical (26 slew pins); routing and clocks failed only on their pending rows, which had nothing left to cover and are removed since; a run with the renewed rows was not made | open | r35 |
 
 ## RTL freeze
 
@@ -104,49 +105,47 @@ full design of an earlier RTL; repeatable synthesis and placement at a
 pinned thread count (r24); the hand-off views with their checks; the
 four-state reset simulation, the scan shift simulation through all 16
 chains and the own post-layout checks, each seen to fail on a bad
-input; RTL freeze on the revised RTL. On the one final database of the
-revised RTL (r30): LVS, the judged DRC rules, the IR drop with the
-layout's feed points, SLVT share, scan shift, the floorplan check and
-the views with their abstract check pass.
+input; RTL freeze on the revised RTL. On the final database of the
+current flow (r35), in the whole sign-off run: routing, LVS, the judged
+DRC rules, the IR drop with the layout's feed points, the clock items,
+hold at every corner, power and the macro checks pass; and the own
+checks (clock skew, SLVT share, scan shift, four-state reset,
+floorplan, IR feed points) and the views with their abstract check
+pass.
 
 Open, with figures in `signoff/pending`:
 
 - Cell count: 142,165 synthesized cells against the estimate of about
   49,000; the sign-off size check passes (134,043 logic cells against
   147,000).
-- The current flow's layout (r34, final database from the ECO route of
-  commit 1485efd, stages up to the detailed route from r33) is routed
-  with no violation. The whole sign-off run has not judged it: the
-  runs of slack and electrical, and of clocks, each alone, did
-  (slack and electrical: open; clocks: open, clock pin slew 98.0 ps at
-  TT and port skew 71.7 ps at SS). DRC, LVS, antennas, IR with the layout's
-  feed points and the routing check have not been run on it; the one
-  final database that they judged (r30) comes from an older flow and
-  had three M4 spacing violations where the floorplan then abutted
-  stacked SRAMs (apart since commit 505964d).
+- Routed setup at SS: -28.1 ps in func mode (46 endpoints, TNS
+  -0.444 ns) on r35's final database. The worst path is a 22-level
+  carry chain in u_trk (held_sum[50] to updated[92]), all LVT, whose
+  first and last cells drive 15 and 17 fF; then the u_sinr g_term word
+  registers. The threshold-swap stage cannot mend paths that are all
+  LVT already (the flow reads no SLVT cells), and any larger cell needs
+  a route.
+- Slew: 26 pins over 320 ps at every corner, on the enable nets of the
+  SINR engine gate copies (wire-set slews, up to 411 ps at FF).
 - ECO route: the stage routes every signal net again from its guides,
-  not only the changed nets. The route that kept the untouched nets'
-  wires stopped on DRT-1231 (a pin without an access point, on cells and
-  nets that the ECO had not changed) in five of five starts in new
-  processes (r34), in r33 and in r30; a whole route took 1 h 31 min.
-  Which pins lack an access point was not read from the router.
-- Routed setup at SS: -54.0 ps in the ECO route stage's timing (TNS
-  -0.823 ns), at the enable pins of the leaf gate copies of SINR phase
-  gate 20 and the u_sinr g_term registers; hold -8.8 ps at FF at three
-  scan inputs. The ECO's own timing had -23.7 ps and +5.0 ps: its
-  estimate on the changed nets is 30 ps of setup and 14 ps of hold off
-  the routed figures, and the ECO repairs with a 5 ps hold margin and
-  no setup margin.
-- Clock skew (own check) 127.9 ps at SS and 86.1 at TT on r34, against
-  56.7 and 37.7 on r33: the ECO's 50 ICGx8DC gates (5.9 fF clock pin,
-  against 2.2 for ICGx5) load the delay cells that end their balance
-  chains. The leaf groups of the tree stage (at most 24 sinks within
-  40 um) are the place to cut the clock pin slew instead; that needs
-  the tree, global route, detailed route, ECO and ECO route again
-  (about 4 h 30 min of runs) and has not been run.
-- `runs/signoff.csv` holds the figures of the recorded run of r30, a
-  layout without its ECO, with those of slack and electrical renewed
-  by the recorded run of r34 (--only slack,electrical).
+  not only the changed nets, because the route that kept the untouched
+  nets' wires stopped on DRT-1231 (a pin without an access point, on
+  cells and nets that the ECO had not changed) in five of five starts
+  (r34), in r33 and in r30. A whole route takes about two hours, and
+  each such route gives every net new wires, so the ECO's estimate of
+  the changed nets missed the routed figures by 17 ps of setup and
+  18 ps of hold (r35; 30 and 14 ps in r34). Which pins lack an access
+  point was not read from the router.
+- The whole sign-off run with the renewed pending rows (routing and
+  clocks removed) and a `make signoff` from a clean checkout, which now
+  includes the threshold-swap stage, have not been run; the ECO route
+  alone takes about 2 h 10 min on 14 threads.
+- `doc/integration.rst` gives the figures of the r30 layout; the views
+  of r35's layout are built (above) but the notes are not renewed from
+  them.
+- `runs/signoff.csv` holds the figures of the recorded whole run of
+  r35 on the final database after the threshold swaps (stage of commit
+  5d1ff92, rerun on f1c5fae to the same database).
 
 ## Use
 
@@ -177,7 +176,9 @@ a line `N passed, M failed`.
 | `make synth`, `floorplan`, `pdn`, `scan`, `place`, `stitch`, `detail_place` | one stage each, from the previous checkpoint in `build/` (thread count from `THREADS`) |
 | `make cts`, `global_route`, `detail_route` | clock tree and routing |
 | `make eco`, `eco_route` | repair on the routed parasitics, then the detailed route of every signal net from its guides, in a process of its own |
-| `make final` | names, fill and the final database, from the ECO's output |
+| `make eco_vt` | threshold swaps between LVT and RVT on the failing setup and hold paths of the routed database, with no wire changed |
+| `make eco-vt-check-bad` | the threshold-swap stage's own check on a placed database with a moved and a resized cell, which must fail |
+| `make final` | names, fill and the final database, from the threshold-swap stage's output |
 | `make views` | GDS, LEF, Liberty at SS, TT and FF (max and min views), netlists, SPEF, SDC by mode, pin order and register map in `build/views`, with the abstract checked against flat timing |
 | `make views-bad` | the view checks on bad inputs, which must fail |
 | `make scan-shift` | scan shift simulation through every chain |
