@@ -338,6 +338,15 @@ The setup miss left is u_trk's 22-level carry chain from held_sum[50]
 buffers. Neither is within a threshold swap's reach; each needs larger
 cells or buffers and therefore another ECO route.
 
+With the renewed pending file, ``signoff run signoff/anemone_pmi.toml
+--only routing -j 4`` on the same final database, with its own output
+folder, 17 min 36 s:
+
+.. code-block:: text
+
+   PASS  routing      5 of 5 items passed, 1056 s
+   SIGNOFF PARTIAL anemone_pmi (not signed off): 1 passed
+
 Views
 =====
 
@@ -362,4 +371,6 @@ Open
 - The resizer's own threshold swap crashes in this session setup
   (GlobalRouter::addDirtyNet); the stage's own loop stands in.
 - A whole sign-off run with the renewed pending file (expected OPEN,
-  with slack and electrical) has not been run.
+  with slack and electrical) has not been run; of the two checks that
+  failed on stale rows, routing was run again alone and passes, clocks
+  was not.

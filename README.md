@@ -137,7 +137,8 @@ Open, with figures in `signoff/pending`:
   18 ps of hold (r35; 30 and 14 ps in r34). Which pins lack an access
   point was not read from the router.
 - The whole sign-off run with the renewed pending rows (routing and
-  clocks removed) and a `make signoff` from a clean checkout, which now
+  clocks removed; routing run again alone with them passes, 5 of 5
+  items) and a `make signoff` from a clean checkout, which now
   includes the threshold-swap stage, have not been run; the ECO route
   alone takes about 2 h 10 min on 14 threads.
 - `doc/integration.rst` gives the figures of the r30 layout; the views
