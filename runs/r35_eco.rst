@@ -356,6 +356,12 @@ flat timing at 1,908 of 1,908 figures at SS, TT and FF each (192
 figures of scan ports not compared). The same target on the first
 final database gave the same counts.
 
+Clean-clone CI
+==============
+
+``bash .ci/run`` in a clean clone of commit cbc1192 with an empty HOME,
+beside the routing check above: 16 passed, 0 failed, 26 min.
+
 Open
 ====
 

@@ -151,8 +151,9 @@ Open, with figures in `signoff/pending`:
 ## Use
 
 The test command is `bash .ci/run`. Its clean-clone run on commit
-9fe78be, with an empty HOME, passed 16 of 16 steps in 25 minutes
-alone, and on abfddbb in 24 minutes beside a sign-off run (r30). It installs
+cbc1192, with an empty HOME, passed 16 of 16 steps in 26 minutes (r35);
+earlier, 9fe78be in 25 minutes alone and abfddbb in 24 minutes beside
+a sign-off run (r30). It installs
 the Python packages that the model imports, runs the model tests,
 checks the RTL against its list at freeze and that a bad list fails,
 checks that the committed cases equal the generator's output, runs the
