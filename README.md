@@ -65,7 +65,7 @@ record names its commit.
 | Coverage | 90% of lines and branches | passed (3 of 3 items) | met | r30 |
 | Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20; survivors 5 and 22, out of reach of the top-level runs and caught by unit testbenches (verification plan, section 5) | met | r29, r30 |
 | Global route (R10) | no overflow before detailed routing | current flow (commit 22e77f2, r33): 0 overflow, 1.45 m of wire, setup -211.6 ps (TNS -10.24 ns, the enable nets of the leaf gate copies), hold -16.9 ps at FF, 166,491 cells; bda9109 (r30 trial): 0 overflow, setup -99.1 ps | met, setup open | r33, r30 |
-| Detailed route | no violation | current flow (r33): 0 violations after iteration 9, 1 h 26 min 34 s of router time (186,875 after iteration 0), peak 41.8 GB on 14 threads, on the half-pitch gcells without an iteration cap; 1.158 m of wire; setup -185.7 ps, hold -12.2 ps on its extraction ; the sign-off routing check passes every item on r35's final database (after its ECO route) | met | r33, r35 |
+| Detailed route | no violation | current flow (r33): 0 violations after iteration 9, 1 h 26 min 34 s of router time (186,875 after iteration 0), peak 41.8 GB on 14 threads, on the half-pitch gcells without an iteration cap; 1.158 m of wire; setup -185.7 ps, hold -12.2 ps on its extraction; the sign-off routing check passes every item on r35's final database (after its ECO route) | met | r33, r35 |
 | ECO | repair on the routed parasitics, route of the changed nets | current flow (r35): repair -185.7 to -20.5 ps setup, -12.2 to +10.0 ps hold in its own timing with 30 ps and 10 ps margins (2,233 cells; 94 leaf gates and 39 of their drivers resized in place inside the clock arrival window; reg_req and scan_en buffered); route of every signal net from its guides in a new process: 0 violations after 20 iterations, 2 h 0 min of router time (195,188 after iteration 0), peak 43.1 GB on 14 threads, setup -37.8 ps and hold -7.7 ps at FF on its extraction; then 12 threshold swaps (no wire changed): setup -28.1 ps, hold +1.8 ps at FF. Routes that kept the untouched nets' wires stopped on DRT-1231 in five of five starts (r34) | route met, timing open | r35, r34 |
 | Clock, routed | setup at SS, hold at each corner, with extracted parasitics | current flow (r35, whole sign-off run on the final database): setup -28.1 ps at SS in func mode (46 endpoints, TNS -0.444 ns; u_trk held_sum[50] to updated[92], a 22-level carry chain of LVT cells), passes at TT and FF and in shift mode; hold passes at SS, TT and FF in both modes; r34: setup -54.0 ps, hold -8.8 ps at FF | setup open, hold met | r35 |
 | Clock skew | 80 ps over each domain's flip-flops at each corner | current flow (r35): clk 57.7 ps at SS, 38.6 at TT, 37.7 at FF over 29,771 flip-flops; reg_clk 22.4, 15.5, 11.9 ps; SRAM clock pins 52.8 to 85.4 ps ahead of the flop mean at SS (own script on the final database); r34 (ICGx8DC gates moved by legalisation): clk 127.9 ps at SS | met | r35 |
