@@ -4,6 +4,8 @@
 source flow/common.tcl
 source flow/backend_settings.tcl
 source flow/parasitics.tcl
+source flow/flavors.tcl
+read_swap_libs
 set stage final
 file mkdir $build_dir/$stage
 set ::clock_tree_built 1
@@ -12,7 +14,7 @@ check_constraints $stage
 set_wire_models
 
 # Fill
-filler_placement $fill_cells
+filler_placement [concat $fill_cells $swap_fill_cells]
 check_placement -verbose -report_file_name $build_dir/$stage/check_placement.txt
 global_connect
 check_supplies

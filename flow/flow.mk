@@ -173,20 +173,22 @@ PLATFORM_DIR   := $(FLOW_HOME)/platforms/asap7
 STREAM_LEFS    := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
                   $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
                   $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
                   $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 STREAM_GDS     := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
-                  $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+                  $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
+                  $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
 $(eval $(call content_stamp,cts,flow/cts.tcl flow/clock_tree.tcl $(FLOW_COMMON) $(BACK_END)))
 $(eval $(call content_stamp,global_route,flow/global_route.tcl flow/routing.tcl flow/clock_tree.tcl $(FLOW_COMMON) $(BACK_END)))
 $(eval $(call content_stamp,detail_route,flow/detail_route.tcl flow/routing.tcl flow/parasitics.tcl $(FLOW_COMMON) $(BACK_END)))
 $(eval $(call content_stamp,eco,flow/eco.tcl flow/parasitics.tcl $(FLOW_COMMON) $(BACK_END)))
 $(eval $(call content_stamp,eco_route,flow/eco_route.tcl flow/routing.tcl flow/parasitics.tcl $(FLOW_COMMON) $(BACK_END)))
-$(eval $(call content_stamp,eco_vt,flow/eco_vt.tcl flow/vt_check.tcl flow/parasitics.tcl $(FLOW_COMMON) $(BACK_END)))
+$(eval $(call content_stamp,eco_vt,flow/eco_vt.tcl flow/vt_check.tcl flow/flavors.tcl flow/parasitics.tcl $(FLOW_COMMON) $(BACK_END)))
 $(eval $(call content_stamp,names,flow/names.tcl flow/parasitics.tcl flow/settings.tcl))
-$(eval $(call content_stamp,final,flow/finish.tcl flow/parasitics.tcl $(FLOW_COMMON) $(BACK_END)))
+$(eval $(call content_stamp,final,flow/finish.tcl flow/flavors.tcl flow/parasitics.tcl $(FLOW_COMMON) $(BACK_END)))
 $(eval $(call content_stamp,gds,flow/stream_gds.py))
 
 $(BUILD_DIR)/cts/$(DESIGN).odb: $(BUILD_DIR)/$(CTS_INPUT)/$(DESIGN).odb $(STAMPS)/cts.sha

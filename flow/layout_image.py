@@ -12,6 +12,7 @@ LEF_FILES = [
     "asap7_tech_1x_201209.lef",
     "asap7sc7p5t_28_L_1x_220121a.lef",
     "asap7sc7p5t_28_R_1x_220121a.lef",
+    "asap7sc7p5t_28_SL_1x_220121a.lef",
     "fakeram7_128x64.lef",
     "fakeram_256x64.lef",
     "fakeram_256x128.lef",

@@ -178,7 +178,7 @@ a line `N passed, M failed`.
 | `make synth`, `floorplan`, `pdn`, `scan`, `place`, `stitch`, `detail_place` | one stage each, from the previous checkpoint in `build/` (thread count from `THREADS`) |
 | `make cts`, `global_route`, `detail_route` | clock tree and routing |
 | `make eco`, `eco_route` | repair on the routed parasitics, then the detailed route of every signal net from its guides, in a process of its own |
-| `make eco_vt` | threshold swaps between LVT and RVT on the failing setup and hold paths of the routed database, with no wire changed |
+| `make eco_vt` | threshold swaps on the failing paths of the routed database (RVT to LVT and LVT to SLVT for setup, back for hold), with no wire changed |
 | `make eco-vt-check-bad` | the threshold-swap stage's own check on a placed database with a moved and a resized cell, which must fail |
 | `make final` | names, fill and the final database, from the threshold-swap stage's output |
 | `make views` | GDS, LEF, Liberty at SS, TT and FF (max and min views), netlists, SPEF, SDC by mode, pin order and register map in `build/views`, with the abstract checked against flat timing |
