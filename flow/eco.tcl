@@ -231,17 +231,47 @@ foreach bterm [$block getBTerms] {
 # (u_proj word 53), which the gates no longer are; a 20 ps hold margin
 # found 18,289 endpoints to repair at FF (r35, stopped), against 454
 # at 5 ps, so the margin is doubled to 10 ps.
+#
+# Nets that the repair makes have no routed parasitics, and the
+# session sets no estimate for them (EST-0027: wire load models, of
+# which the kit has none), so they are timed with no wire at all. On
+# r35 the enable net of the SINR engine's gate copies, which the design
+# repair had buffered with one BUFx24 for 26 loads, read 397.2 ps of
+# slew once routed on 218 um of M2 to M4. A second design repair, after
+# the timing repairs, therefore takes the placement estimate as its
+# parasitics source, set without estimating the routed nets, which keep
+# their SPEF (a trial on r35's routed database: the worst slack and an
+# untouched SRAM input's slew unchanged). That estimate takes M2's
+# resistance and capacitance, whose product is 1.53 times M3's: r35's
+# routed slews on such nets ran 1.5 to 1.8 times their placement
+# estimate on M3 (397.2 against 260.2 ps at the gate copy
+# u_cell_7_1_33), and its slew margin of 20% covers the rest. The
+# timing repairs come first, on the routed source as up to r35: under
+# the placement source every net that they touched was estimated on M2
+# again, and the setup repair went from -87.1 to -113.8 ps (r37, first
+# start, stopped before its route); the source cannot be set back (a
+# detailed routing source made the setup repair look for global routes,
+# RSZ-0074, second start).
 set eco_setup_tns_percent 50
 set eco_setup_passes      6
 set eco_setup_margin      30
 set eco_hold_margin       10
-set eco_slew_margin       8
+set eco_routed_slew_margin 8
+set eco_slew_margin       20
+set eco_estimate_layer    M2
 set eco_max_displacement  {40 10}
-repair_design -slew_margin $eco_slew_margin
+repair_design -slew_margin $eco_routed_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $eco_setup_tns_percent -max_passes $eco_setup_passes
 unset_dont_use [get_lib_cells $cts_hold_cells]
 repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations
 dont_use_cells
+lassign [worst_slacks] setup_repaired hold_repaired
+puts "eco: after the timing repairs: setup $setup_repaired ps at SS, hold $hold_repaired ps at FF"
+set_wire_rc -signal -layer $eco_estimate_layer
+est::set_parasitics_src placement
+repair_design -slew_margin $eco_slew_margin
+lassign [worst_slacks] setup_estimated hold_estimated
+puts "eco: after the design repair on estimates: setup $setup_estimated ps at SS, hold $hold_estimated ps at FF"
 
 # Only new and changed cells move in legalization, except the resized
 # leaf clock gates and their drivers: each keeps its centre (a site or
