@@ -326,7 +326,7 @@ SIGNOFF FAIL with 24 passed:
 
 Hold passes at SS, TT and FF in func and shift mode (worst +1.8 ps);
 setup passes at TT and FF and in shift mode. IR drop 1.34% on VDD and
-1.74% on VSS. The run read the pending file as it stood at its start,
+1.73% on VSS. The run read the pending file as it stood at its start,
 so routing and clocks failed on their rows, removed while it ran; with
 the renewed file, whose rows cover only slack and electrical, the
 verdict would be SIGNOFF OPEN, but that run was not made. The run

@@ -75,7 +75,7 @@ record names its commit.
 | LVS | clean | current flow (r35): every item passes (metal and vias traced to the cells' pins; the SRAMs as LEF black boxes) | met | r35 |
 | Electrical | slew 320 ps, Liberty capacitance, buffered ports | current flow (r35): 26 pins over the slew limit at SS, TT and FF (worst u_sinr u_engine u_gate u_cell_7_1_33 ENA, 397.2 ps at SS, 411.1 ps at FF), on the enable nets of the SINR engine gate copies, whose wires set the slew; capacitance passes at every corner; every port buffered; r34: 41 pins at SS only | open | r35 |
 | SLVT share | at most 25% of cells | 0% (0 of 161,391; 48,682 LVT, 112,709 RVT) | met | r35 |
-| Static IR drop | 3% per rail | 1.34% on VDD, 1.74% on VSS, fed at the layout's 270 VDD and 225 VSS landings (own check: every feed point on a landing) | met | r35 |
+| Static IR drop | 3% per rail | 1.34% on VDD, 1.73% on VSS, fed at the layout's 270 VDD and 225 VSS landings (own check: every feed point on a landing) | met | r35 |
 | Power | from the workload's activity | 114.35 mW at TT (SRAMs from their typical Liberty, an estimate) | measured | r35 |
 | Hand-off views | GDS, LEF, Liberty at SS, TT, FF, netlists, SPEF, SDC by mode, pin order, register map | built by `make views` on r35's final database (after the threshold swaps); Liberty abstract within 5 ps of flat timing at 1,908 of 1,908 figures at each corner (192 scan port figures not compared) | built | r35 |
 | Whole sign-off run | SIGNOFF PASS in func and shift at SS, TT and FF | SIGNOFF FAIL on r35's final database (recorded run, threshold-swap stage of commit 5d1ff92): 24 passed; open: slack (setup -28.1 ps at SS), electrical (26 slew pins); routing and clocks failed only on their pending rows, which had nothing left to cover and are removed since; a run with the renewed rows was not made | open | r35 |
