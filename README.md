@@ -141,9 +141,8 @@ Open, with figures in `signoff/pending`:
   items) and a `make signoff` from a clean checkout, which now
   includes the threshold-swap stage, have not been run; the ECO route
   alone takes about 2 h 10 min on 14 threads.
-- `doc/integration.rst` gives the figures of the r30 layout; the views
-  of r35's layout are built (above) but the notes are not renewed from
-  them.
+- `doc/integration.rst` gives the figures of r35's final database,
+  its views and its sign-off run.
 - `runs/signoff.csv` holds the figures of the recorded whole run of
   r35 on the final database after the threshold swaps (stage of commit
   5d1ff92, rerun on f1c5fae to the same database).
