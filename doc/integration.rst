@@ -18,13 +18,15 @@ and places, connects, powers and times the block from them.
 Every figure in these notes comes from run r35, the final database of
 the RTL of commit a83f1ad after its ECO route and the threshold-swap
 stage of commit 5d1ff92, or from the whole sign-off run of that
-database, and the views were built from it by ``make views``. The block
-is not signed off. Setup misses by 28.1 ps at SS in functional mode, at
-46 endpoints (TNS -0.444 ns), and 26 pins on the enable nets of the SINR
-engine's clock gate copies exceed the 320 ps slew limit, reaching
-397.2 ps at SS and 411.1 ps at FF. Hold at every corner, the clock
-checks, routing, DRC, LVS and the static IR drop pass. Section 12 gives
-what is open.
+database, and the views were built from it by ``make views``. Run r36
+swapped 24 LVT cells of that database to SLVT on the same wires, and
+its views, port timing and abstract checks are the same as r35's. In
+r36's whole sign-off run setup and hold pass at every corner in both
+modes (worst setup +5.2 ps at SS, worst hold +1.8 ps at FF), as do the
+clock checks, DRC, LVS and the static IR drop. The block is not signed
+off, because 26 pins on the enable nets of the SINR engine's clock gate
+copies exceed the 320 ps slew limit, reaching 397.2 ps at SS and
+411.1 ps at FF. Section 12 gives what is open.
 
 2 Hand-off views
 ================
@@ -451,25 +453,15 @@ the min clock tree path takes their pin capacitance from it.
 12 Open items
 =============
 
-The block is not signed off. The items below are open on r35.
+The block is not signed off. The items below are open on r36.
 
-- Setup misses by 28.1 ps at SS in functional mode, at 46 endpoints
-  (TNS -0.444 ns). The worst path is a 22-level carry chain of LVT
-  cells in ``u_trk`` (``held_sum[50]`` to ``updated[92]``), and the
-  next are the ``g_term`` word registers of ``u_sinr``. Setup passes at
-  TT and FF and in shift mode, and every interface of section 6.3
-  passes.
 - 26 pins exceed the 320 ps slew limit at SS, TT and FF in both modes,
   on the enable nets of the SINR engine's clock gate copies and two
   cloned buffers on them. The worst is
   ``u_sinr.u_engine.u_gate.u_cell_7_1_33/ENA``, at 397.2 ps at SS and
   411.1 ps at FF. The wires set these slews. Capacitance passes at
   every corner, and every port is buffered.
-- The recorded sign-off run on this database gave SIGNOFF FAIL, because
-  the routing and clock checks also failed on pending rows that had
-  nothing left to cover. Those rows are removed, and the routing check
-  run again alone passes, but a whole run with the renewed rows and a
-  ``make signoff`` from a clean checkout have not been made.
+- A ``make signoff`` from a clean checkout has not been made.
 - The block holds 142,165 synthesized cells (134,043 logic cells)
   against the specification's estimate of about 49,000. The sign-off
   size check, which allows 147,000 logic cells, passes.
@@ -485,6 +477,6 @@ The block is not signed off. The items below are open on r35.
 - The abstract is checked at 4 and 12 fF of output load only, and the
   min view's shift is taken at 4 fF.
 - The scan ports are left out of the abstract's check.
-- Closing setup and slew needs another ECO, which routes every signal
+- Closing the slew limit needs another ECO, which routes every signal
   net again. A later run will renew every figure in these notes if the
   layout changes.

@@ -86,6 +86,10 @@ placement of r16.
    r35  a23389e  eco route     -37.8     -1.160    -7.7       -         0        26,017
    r35  f1c5fae  eco vt        -28.1     -0.444    +1.8       -         -        26,017
    r35  5d1ff92  final         -28.1     -0.444    +1.8       -         -        25,814
+   r36  4a5fdcc  eco vt        +5.2      0.000     +1.8       -         -        26,017
+   r36  4a5fdcc  final         +5.2      0.000     +1.8       -         -        25,814
+   r37  0dc4751  eco repair    -49.5     -0.133    -10.0      -         -        26,072
+   r37  0dc4751  eco route     -         -         -          -         1        -
    ===  =======  ============  ========  ========  =========  ========  =======  ==========
 
 The r19 rows are the chain of r17 (RTL of 02a88c3): its detailed
@@ -144,3 +148,9 @@ signal net from its guides (the stage's own figures on its extraction,
 DRC the router's count), the threshold-swap stage on that routed
 database (its own figures), and the whole sign-off run on the final
 database built from it (setup at SS; hold passes at SS, TT and FF).
+The r36 rows are the threshold-swap stage with SLVT on r35's ECO route
+(its own figures) and the whole sign-off run on the final database
+built from it. The r37 rows are the ECO stage with its second design
+repair on placement estimates, on r33's detailed route (its own
+figures on those estimates), and its ECO route, stopped at one router
+violation with no database written.

@@ -10,7 +10,7 @@ per-subband i2 and CQI by MMSE capacity. It is one flat level,
 `anemone_pmi`, on ASAP7 at 860.16 MHz with ten SRAM macros, built with
 LANES = 4 (four beams per cycle), and it is not signed off.
 
-![Routed wire of the current flow, final database of r35 (M1 to M3 red, M4 and M5 green, M6 and M7 blue, SRAMs outlined)](runs/r35_route.png)
+![Routed wire of the final database of r35 and r36, which share their wires (M1 to M3 red, M4 and M5 green, M6 and M7 blue, SRAMs outlined)](runs/r35_route.png)
 
 ## Targets and results
 
@@ -39,16 +39,18 @@ arrival window, in place (r34's stronger gates had been legalised up to
 setup, hold and slew margins for what the ECO route costs. The ECO'd
 design was routed again from its guides to no violation in 20
 iterations (2 h of router time, 43.1 GB), and a new stage swapped 12
-cells between LVT and RVT, which changes no wire. On that final
-database the whole sign-off run gives 24 checks passed, with slack and
-electrical open (and routing and clocks failed only on pending rows
-that had nothing left to cover, removed since): hold passes at
-every corner in both modes, the clock items pass (clock pin slew, tree
-and port skew), and routing, DRC, LVS and IR pass (the kit has no
-antenna rules; the router's own antenna check finds none); setup misses by
-28.1 ps at SS on a carry chain of u_trk, and 26 pins on the SINR gate
-copies' enable nets are over the slew limit. The own checks pass
-(clock skew 57.7 ps at SS).
+cells between LVT and RVT, which changes no wire; setup still missed by
+28.1 ps at SS on a u_trk carry chain that was all LVT. Run r36 gave
+that stage the SLVT flavour, which the specification admits through
+timing repair: 24 LVT cells became SLVT (0.01% of the cells) on the
+same wires. The whole sign-off run on r36's final database gives
+SIGNOFF OPEN: every check passes but electrical, setup and hold at
+every corner in both modes among them, and 26 pins on the SINR gate
+copies' enable nets stay over the slew limit, on wires that no
+threshold swap changes. Run r37 found the cause (the ECO timed the nets
+that it made with no wire) and changed the ECO stage; its ECO route
+ended with one short to VDD, and it has no final database yet. The own
+checks pass on r36 (clock skew 57.7 ps at SS).
 The last column names the run, whose record is in `runs/`, and each
 record names its commit.
 
@@ -66,19 +68,19 @@ record names its commit.
 | Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20; survivors 5 and 22, out of reach of the top-level runs and caught by unit testbenches (verification plan, section 5) | met | r29, r30 |
 | Global route (R10) | no overflow before detailed routing | current flow (commit 22e77f2, r33): 0 overflow, 1.45 m of wire, setup -211.6 ps (TNS -10.24 ns, the enable nets of the leaf gate copies), hold -16.9 ps at FF, 166,491 cells; bda9109 (r30 trial): 0 overflow, setup -99.1 ps | met, setup open | r33, r30 |
 | Detailed route | no violation | current flow (r33): 0 violations after iteration 9, 1 h 26 min 34 s of router time (186,875 after iteration 0), peak 41.8 GB on 14 threads, on the half-pitch gcells without an iteration cap; 1.158 m of wire; setup -185.7 ps, hold -12.2 ps on its extraction; the sign-off routing check passes every item on r35's final database (after its ECO route) | met | r33, r35 |
-| ECO | repair on the routed parasitics, route of the changed nets | current flow (r35): repair -185.7 to -20.5 ps setup, -12.2 to +10.0 ps hold in its own timing with 30 ps and 10 ps margins (2,233 cells; 94 leaf gates and 39 of their drivers resized in place inside the clock arrival window; reg_req and scan_en buffered); route of every signal net from its guides in a new process: 0 violations after 20 iterations, 2 h 0 min of router time (195,188 after iteration 0), peak 43.1 GB on 14 threads, setup -37.8 ps and hold -7.7 ps at FF on its extraction; then 12 threshold swaps (no wire changed): setup -28.1 ps, hold +1.8 ps at FF. Routes that kept the untouched nets' wires stopped on DRT-1231 in five of five starts (r34) | route met, timing open | r35, r34 |
-| Clock, routed | setup at SS, hold at each corner, with extracted parasitics | current flow (r35, whole sign-off run on the final database): setup -28.1 ps at SS in func mode (46 endpoints, TNS -0.444 ns; u_trk held_sum[50] to updated[92], a 22-level carry chain of LVT cells), passes at TT and FF and in shift mode; hold passes at SS, TT and FF in both modes; r34: setup -54.0 ps, hold -8.8 ps at FF | setup open, hold met | r35 |
-| Clock skew | 80 ps over each domain's flip-flops at each corner | current flow (r35): clk 57.7 ps at SS, 38.6 at TT, 37.7 at FF over 29,771 flip-flops; reg_clk 22.4, 15.5, 11.9 ps; SRAM clock pins 52.8 to 85.4 ps ahead of the flop mean at SS (own script on the final database); r34 (ICGx8DC gates moved by legalisation): clk 127.9 ps at SS | met | r35 |
-| Clock pin slew | 60 ps at TT | current flow (r35, whole sign-off run): every clock item passes, clock pin slew at TT and port skew at SS among them, in both modes; r34: 98.0 ps at 67 pins, port skew 71.7 ps against 58.1 | met | r35 |
+| ECO | repair on the routed parasitics, route of the changed nets | current flow's final database (r35, r36): repair -185.7 to -20.5 ps setup, -12.2 to +10.0 ps hold in its own timing with 30 ps and 10 ps margins (2,233 cells; 94 leaf gates and 39 of their drivers resized in place inside the clock arrival window; reg_req and scan_en buffered); route of every signal net from its guides in a new process: 0 violations after 20 iterations, 2 h 0 min of router time, peak 43.1 GB on 14 threads, setup -37.8 ps and hold -7.7 ps at FF on its extraction; then threshold swaps with SLVT (no wire changed, 24 SLVT cells): setup +5.2 ps, hold +1.8 ps at FF (r36). ECO of commit 0dc4751 with a second design repair on placement estimates (r37): setup -49.5 ps, hold -10.0 ps on those estimates, 523 more buffers; its route stood at one short to VDD after 50 iterations and was stopped. Routes that kept the untouched nets' wires stopped on DRT-1231 in five of five starts (r34) | route met, timing met | r36, r37, r34 |
+| Clock, routed | setup at SS, hold at each corner, with extracted parasitics | r36, whole sign-off run on the final database: setup and hold pass at SS, TT and FF in func and shift mode (worst setup +5.2 ps at SS in func mode; worst hold +1.8 ps at FF, +8.1 ps at SS, +10.0 ps at TT); r35 before the SLVT swaps: setup -28.1 ps at SS | met | r36 |
+| Clock skew | 80 ps over each domain's flip-flops at each corner | r36 (own script on the final database): clk 57.7 ps at SS, 38.6 at TT, 37.7 at FF over 29,771 flip-flops; reg_clk 22.4, 15.5, 11.9 ps; SRAM clock pins 52.8 to 85.4 ps ahead of the flop mean at SS; r34 (ICGx8DC gates moved by legalisation): clk 127.9 ps at SS | met | r36 |
+| Clock pin slew | 60 ps at TT | r36, whole sign-off run: every clock item passes (16 of 16), clock pin slew at TT and port skew at SS among them, in both modes; r34: 98.0 ps at 67 pins | met | r36 |
 | Hold buffers | none asked; a tenth of the cells before r27 | 6,417 after the tree with chains kept within clock gate groups, against 16,847 | measured | r27 |
-| DRC | clean | current flow (r35): every judged rule passes on 128 of the die's 637 windows (62,096 markers in 15 rules that stock blocks break too, not judged) | met | r35 |
-| LVS | clean | current flow (r35): every item passes (metal and vias traced to the cells' pins; the SRAMs as LEF black boxes) | met | r35 |
-| Electrical | slew 320 ps, Liberty capacitance, buffered ports | current flow (r35): 26 pins over the slew limit at SS, TT and FF (worst u_sinr u_engine u_gate u_cell_7_1_33 ENA, 397.2 ps at SS, 411.1 ps at FF), on the enable nets of the SINR engine gate copies, whose wires set the slew; capacitance passes at every corner; every port buffered; r34: 41 pins at SS only | open | r35 |
-| SLVT share | at most 25% of cells | 0% (0 of 161,391; 48,682 LVT, 112,709 RVT) | met | r35 |
-| Static IR drop | 3% per rail | 1.34% on VDD, 1.73% on VSS, fed at the layout's 270 VDD and 225 VSS landings (own check: every feed point on a landing) | met | r35 |
-| Power | from the workload's activity | 114.35 mW at TT (SRAMs from their typical Liberty, an estimate) | measured | r35 |
-| Hand-off views | GDS, LEF, Liberty at SS, TT, FF, netlists, SPEF, SDC by mode, pin order, register map | built by `make views` on r35's final database (after the threshold swaps); Liberty abstract within 5 ps of flat timing at 1,908 of 1,908 figures at each corner (192 scan port figures not compared) | built | r35 |
-| Whole sign-off run | SIGNOFF PASS in func and shift at SS, TT and FF | SIGNOFF FAIL on r35's final database (recorded run, threshold-swap stage of commit 5d1ff92): 24 passed; open: slack (setup -28.1 ps at SS), electrical (26 slew pins); routing and clocks failed only on their pending rows, which had nothing left to cover and are removed since; a run with the renewed rows was not made | open | r35 |
+| DRC | clean | r36: every judged rule passes on 128 of the die's 637 windows (62,096 markers in 15 rules that stock blocks break too, not judged), SLVT cells included | met | r36 |
+| LVS | clean | r36: every item passes (metal and vias traced to the cells' pins; the SRAMs as LEF black boxes) | met | r36 |
+| Electrical | slew 320 ps, Liberty capacitance, buffered ports | r36: 26 pins over the slew limit at SS, TT and FF in both modes (worst u_sinr u_engine u_gate u_cell_7_1_33 ENA, 397.2 ps at SS, 411.1 ps at FF), on the enable nets of the SINR engine gate copies that r35's ECO made and timed with no wire; capacitance passes at every corner; every port buffered. The ECO of r37 repairs such nets on placement estimates; it has no routed database yet | open | r36, r37 |
+| SLVT share | at most 25% of cells | 0.01% (24 of 161,391; 48,656 LVT, 112,711 RVT) | met | r36 |
+| Static IR drop | 3% per rail | 1.34% on VDD, 1.73% on VSS, fed at the layout's 270 VDD and 225 VSS landings (own check: every feed point on a landing) | met | r36 |
+| Power | from the workload's activity | 114.35 mW (leakage 1.41 mW) at TT (SRAMs from their typical Liberty, an estimate) | measured | r36 |
+| Hand-off views | GDS, LEF, Liberty at SS, TT, FF, netlists, SPEF, SDC by mode, pin order, register map | built by `make views` on r36's final database; Liberty abstract within 5 ps of flat timing at 1,908 of 1,908 figures at each corner (192 scan port figures not compared) | built | r36 |
+| Whole sign-off run | SIGNOFF PASS in func and shift at SS, TT and FF | SIGNOFF OPEN on r36's final database (recorded run, threshold-swap stage of commit 4a5fdcc): 27 passed; open: electrical (26 slew pins, listed in `signoff/pending`) | open | r36 |
 
 ## RTL freeze
 
@@ -105,10 +107,10 @@ full design of an earlier RTL; repeatable synthesis and placement at a
 pinned thread count (r24); the hand-off views with their checks; the
 four-state reset simulation, the scan shift simulation through all 16
 chains and the own post-layout checks, each seen to fail on a bad
-input; RTL freeze on the revised RTL. On the final database of the
-current flow (r35), in the whole sign-off run: routing, LVS, the judged
-DRC rules, the IR drop with the layout's feed points, the clock items,
-hold at every corner, power and the macro checks pass; and the own
+input; RTL freeze on the revised RTL. On r36's final database, in the
+whole sign-off run: setup and hold at every corner in both modes,
+routing, LVS, the judged DRC rules, the IR drop with the layout's feed
+points, the clock items, power and the macro checks pass; and the own
 checks (clock skew, SLVT share, scan shift, four-state reset,
 floorplan, IR feed points) and the views with their abstract check
 pass.
@@ -118,15 +120,14 @@ Open, with figures in `signoff/pending`:
 - Cell count: 142,165 synthesized cells against the estimate of about
   49,000; the sign-off size check passes (134,043 logic cells against
   147,000).
-- Routed setup at SS: -28.1 ps in func mode (46 endpoints, TNS
-  -0.444 ns) on r35's final database. The worst path is a 22-level
-  carry chain in u_trk (held_sum[50] to updated[92]), all LVT, whose
-  first and last cells drive 15 and 17 fF; then the u_sinr g_term word
-  registers. The threshold-swap stage cannot mend paths that are all
-  LVT already (the flow reads no SLVT cells), and any larger cell needs
-  a route.
-- Slew: 26 pins over 320 ps at every corner, on the enable nets of the
-  SINR engine gate copies (wire-set slews, up to 411 ps at FF).
+- Slew: 26 pins over 320 ps at every corner on r36, on the enable nets
+  of the SINR engine gate copies (wire-set slews, up to 411 ps at FF).
+  r35's ECO made those nets and timed them with no wire (EST-0027).
+  The ECO stage of commit 0dc4751 adds a design repair on placement
+  estimates for such nets (r37), but its ECO route stood at one short
+  to VDD after 50 iterations and was stopped, so the fix has no routed
+  or signed-off figure yet. The committed ECO stage is therefore not
+  the one that built r36's database (commit a23389e's, r35).
 - ECO route: the stage routes every signal net again from its guides,
   not only the changed nets, because the route that kept the untouched
   nets' wires stopped on DRT-1231 (a pin without an access point, on
@@ -136,21 +137,20 @@ Open, with figures in `signoff/pending`:
   the changed nets missed the routed figures by 17 ps of setup and
   18 ps of hold (r35; 30 and 14 ps in r34). Which pins lack an access
   point was not read from the router.
-- The whole sign-off run with the renewed pending rows (routing and
-  clocks removed; routing run again alone with them passes, 5 of 5
-  items) and a `make signoff` from a clean checkout, which now
-  includes the threshold-swap stage, have not been run; the ECO route
-  alone takes about 2 h 10 min on 14 threads.
-- `doc/integration.rst` gives the figures of r35's final database,
-  its views and its sign-off run.
-- `runs/signoff.csv` holds the figures of the recorded whole run of
-  r35 on the final database after the threshold swaps (stage of commit
-  5d1ff92, rerun on f1c5fae to the same database).
+- A `make signoff` from a clean checkout, which now includes the
+  threshold-swap stage, has not been run; the ECO route alone takes
+  2 h 8 min to 4 h 28 min on 14 threads (r35, r37).
+- `doc/integration.rst` gives the figures of r35's final database and
+  its views; r36's views and port timing are the same (files compared),
+  and its sign-off run passes setup as well.
+- `runs/signoff.csv` holds the figures of the recorded whole run on
+  r36's final database.
 
 ## Use
 
 The test command is `bash .ci/run`. Its clean-clone run on commit
-cbc1192, with an empty HOME, passed 16 of 16 steps in 26 minutes (r35);
+4688a82, with an empty HOME, passed 16 of 16 steps in 37 minutes beside
+the r36 sign-off run; cbc1192 in 26 minutes (r35);
 earlier, 9fe78be in 25 minutes alone and abfddbb in 24 minutes beside
 a sign-off run (r30). It installs
 the Python packages that the model imports, runs the model tests,
