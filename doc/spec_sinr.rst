@@ -5,15 +5,17 @@
 4.8.1 Number formats
 ~~~~~~~~~~~~~~~~~~~~
 
-The search works on the integer matrix A = 64 Q + v sigma^2 I, where Q is
-W^H R W formed on the stored entries. A equals v sigma^2 (I + c Q) with
-c = 64 / (v sigma^2), so (I + c Q)^-1 = v sigma^2 A^-1 and every layer
+The search works on the matrix A = g Q + v sigma^2 I, where Q is
+W^H R W formed on the stored entries and g is 64 for ranks 1 and 2 and
+32 for ranks 3 and 4. A equals v sigma^2 (I + c Q) with
+c = g / (v sigma^2), so (I + c Q)^-1 = v sigma^2 A^-1 and every layer
 term is -log2 [A^-1]_kk - log2 (v sigma^2). The normalization c therefore
 needs no reciprocal of the noise variance. It enters as the integer
 v sigma^2 on the diagonal and as a constant offset of the log2, and the
-pivot floor D >= 1 of I + c Q becomes D >= v sigma^2. A is formed exactly
-in integers, converted to floating point, decomposed as A = L D L^H with
-one reciprocal per pivot, and the diagonal of its inverse is found by
+pivot floor D >= 1 of I + c Q becomes D >= v sigma^2. A is formed in
+integers, exactly for ranks 1 and 2 and with 8 fraction bits for ranks
+3 and 4, converted to floating point, decomposed as A = L D L^H with one
+reciprocal per pivot, and the diagonal of its inverse is found by
 back-substitution.
 
 The formats are listed in the next table.
@@ -24,8 +26,8 @@ The formats are listed in the next table.
    Quantity            Format                                         Width
    ==================  =============================================  ===========
    entry R             signed integer (section 4.6)                   32 + 32
-   rotated entry       signed integer                                 35 + 35
-   A                   signed integer                                 48
+   rotated entry       signed, 8 fraction bits (ranks 3 and 4)        39 + 39
+   A                   signed integer, or A8 (ranks 3 and 4)          48
    v sigma^2           unsigned integer                               34
    working value       floating point (sign, exponent, mantissa)      1 + 8 + 16
    layer term          unsigned, 1/32 bit/s/Hz                        10
@@ -41,13 +43,19 @@ abs(x) << (15 - h), e = h and s the sign of x. Every rounding truncates the
 magnitude, so it rounds toward zero. A result whose exponent would be
 below -128 is zero, and one above 127 becomes (s, 127, 2^16 - 1).
 
-**Rotations.** rot(z, k) multiplies z by exp(j pi k / 4) for k = 0 to 7.
-For odd k it first applies R45 (section 4.1), and then it rotates exactly
-by j^(k >>> 1). Applying R45 first lets one R45 per entry serve every
-angle.
+**Rotations.** For even k, rot(z, k) multiplies z exactly by
+j^(k >>> 1), which is all that ranks 1 and 2 need. Ranks 3 and 4 form
+every value with 8 fraction bits. For z = a + jb and k = 0 to 7,
+rot8(z, k) is close to 2^8 z exp(j pi k / 4). For odd k it is
+((a - b) K >>> 16) + j ((a + b) K >>> 16) with
+K = 11,863,283 = round(2^24 / sqrt(2)), and for even k it is
+(a << 8) + j (b << 8). Either is then rotated exactly by j^(k >>> 1).
+Taking the product with K first lets one product per entry serve every
+odd angle.
 
 **Q formation.** With e_x the entry x of the beam (section 4.6, diagonal
-entries real) and phi = 2n, the values of Q are the following.
+entries real) and phi = 2n, the values of Q, or of Q8 for ranks 3 and 4,
+are the following.
 
 .. table::
 
@@ -60,18 +68,27 @@ entries real) and phi = 2n, the values of Q are the following.
            Q_21 = conj(X_00 - rot(X_01, phi) + rot(X_10, -phi) - X_11),
            X_ab = e_12+4(f-1)+2a+b, or for f = 0 X_00 = e_0,
            X_01 = e_2, X_10 = conj(e_2), X_11 = e_1
-   3, 4    Q_kl = sum over a, b of H_ak H_bl R'_ab, R'_aa = R_aa,
-           R'_ab = rot(R_ab, t_b - t_a) for a < b and conj(R'_ba) for
+   3, 4    Q8_kl = sum over a, b of H_ak H_bl R'_ab, R'_aa = R_aa << 8,
+           R'_ab = rot8(R_ab, t_b - t_a) for a < b and conj(R'_ba) for
            a > b, with t = (0, p, phi, phi + p), angles modulo 8, R the
            half-array Gram of entries 24 to 33 and H the +-1 matrix of
            section 4.7 (rank 3 uses k, l <= 3)
    ======  ================================================================
 
-A = 64 Q + v sigma^2 I is then exact in 48 bits for any 32-bit entries.
-Its values are converted and loaded in the order A_11 to A_vv, then for
-i = 2 to v and j = 1 to i - 1 the real and imaginary parts of A_ij. The
-rank 3 and rank 4 hypotheses with the same (beam, p, n) share every
-off-diagonal value.
+For ranks 1 and 2, A = 64 Q + v sigma^2 I is exact in 41 bits for any
+32-bit entries. For ranks 3 and 4, Q8 = 2^8 Q apart from the roundings
+of rot8, and the loaded value is A8 = 32 Q8 + ((v sigma^2) << 8), which
+is 2^8 A. Because K sqrt(2) < 2^24, every part of R' is at most 2^8 B
+in magnitude with B the entry bound of section 4.6, so
+abs(Q8) <= 2^12 B < 2^41.001 and abs(A8) < 2^46.001 + 2^42 < 2^47, and
+A8 is exact in 48 bits. A8 is converted with its exponent lowered by 8,
+so its value is A8 / 2^8 truncated to 16 mantissa bits. The floor F of
+every rank is float(v sigma^2).
+
+The values are loaded in the order A_11 to A_vv, then for i = 2 to v
+and j = 1 to i - 1 the real and imaginary parts of A_ij. The rank 3 and
+rank 4 hypotheses with the same (beam, p, n) share every off-diagonal
+value.
 
 **Multiply-add.** Every arithmetic step is fma(a, b, c) = a + b c, with
 exact sign changes of a or of the product where the steps below show a
@@ -123,11 +140,34 @@ terms, at most 4092, so it always fits in 12 bits.
 **Range and accuracy.** A layer term saturates at 1023 (31.97 bit/s/Hz,
 a layer SINR above about 96 dB) and at 0 (x_k >= 1 after the offset).
 Within that range the formats resolve a single layer from -10 dB to
-+40 dB to within 1/32 bit/s/Hz of floating point. On random 4-receiver
-matrices of ranks 1 to 4 with a mean layer SINR from -10 dB to +40 dB,
-each layer stays within 2/32 bit/s/Hz of a direct matrix inverse, the
-remaining error coming from the poorly conditioned rank 3 and rank 4
-cases.
++40 dB to within 1/32 bit/s/Hz of floating point.
+
+The search was compared with the definition of section 4.8 (Q = c W^H R W
+on the stored entries with exact rotations, and an exact inverse) on
+2,000 subbands of random estimates at each of three standard deviations
+(``python3 model/tests/test_sinr_accuracy.py --draws 2000``). Each part
+of each estimate is normal, the two capture beams are drawn at random and
+the noise variance is log-uniform from 1 to 2^32. Only hypotheses whose
+mean layer SINR by the definition lies from -10 dB to +40 dB are counted.
+The next table gives, for each rank, the hypotheses with a layer more
+than 2/32 bit/s/Hz from the definition, and the largest such error.
+
+.. table::
+
+   =========  ==============  ==============  ==============  ======================
+   Deviation  Rank 1          Rank 2          Rank 3          Rank 4
+   =========  ==============  ==============  ==============  ======================
+   100        0 of 8,558      0 of 17,606     0 of 17,938     13 of 17,954 (5/32)
+   1,000      0 of 8,691      0 of 17,886     0 of 18,618     33 of 19,635 (30/32)
+   6,700      0 of 8,099      0 of 16,914     0 of 17,796     60 of 19,281 (78/32)
+   =========  ==============  ==============  ==============  ======================
+
+Every layer of ranks 1 to 3 stays within 2/32 bit/s/Hz of the definition
+in this experiment, the largest error being 1/32. Rank 4 does not. On
+106 of its 56,870 hypotheses (0.19%) a layer term is off by more than
+2/32, by up to 78/32 bit/s/Hz. An exact inverse of the same loaded
+matrix keeps every one of them within 2/32, so these errors come from
+the floating-point steps of the 16-bit working format.
 
 4.8.2 Search datapath and tail
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -135,9 +175,9 @@ cases.
 The search runs 16 threads per subband. Thread (beta, p, n), numbered
 8 beta + 2 p + n, computes rank 4 and rank 3 with (p, n), rank 2 with
 f = p and i2 = n, and for p < 2 rank 1 with i2 = n + 2 p. Ranks 3 and 4
-share the 64 Q values of the thread, so a thread loads 24 values of A
-(16 for rank 4, the three rank 3 diagonal values, 4 for rank 2 and 1 for
-rank 1) and runs 110 multiply-adds, 10 reciprocals and 10 log2 terms.
+share the off-diagonal values of the thread, so a thread loads 24 values
+of A (16 for rank 4, the three rank 3 diagonal values, 4 for rank 2 and
+1 for rank 1) and runs 110 multiply-adds, 10 reciprocals and 10 log2 terms.
 A thread starts every 24 cycles on a fixed modulo schedule with five
 multiply-add units, one load port, one reciprocal unit and one log2
 unit, and its four capacities are emitted 92 cycles after its first

@@ -155,21 +155,16 @@ The testbench reads the case files as follows.
 5 Mutants that the testbench does not catch
 ===========================================
 
-The sign-off command's all draw on the revised RTL left three mutants
-that passed every run at LANES = 4, numbers 5, 8 and 22. The codebook
-run now catches mutant 8. Mutants 5 and 22 still pass every run of the
-top-level testbench, for the reasons below, and a unit testbench
-catches each of them. Mutant 25 of the earlier RTL, in the second load
-port, is no longer drawn, since the revised search has one load port,
-and its proof stays in CI.
-
-The draw was run again on commit ab7362e (``signoff run
-signoff/anemone_pmi.toml --only mutants``, 353 s on four jobs) and drew
-the same mutants as before. It caught 28 of the 30 (93.3%, mutant 0
-being proved equivalent and replaced) and 20 of the 20 in control
-logic, against 27 of 30 and 20 of 20 before, and its survivors are 5
-and 22. The twelve runs of the top-level testbench took 20.7 s of
-simulation together, against 21.2 s before.
+The sign-off command's draw on the current RTL (``signoff run
+signoff/anemone_pmi.toml --only design,bench,mutants -j 4``, 638 s for
+the mutants) caught 28 of 30 mutants (93.3%, one other proved
+equivalent) and 18 of 20 in control logic. Its survivors are 5 and 23
+over all modules and 90 and 109 in control logic. Mutant 23 is the
+lane-pair mutant that earlier draws numbered 22. Each survivor passes
+every run of the top-level testbench for the reasons below, and a unit
+testbench catches each of them. The codebook run catches mutant 8.
+Mutant 25 of an earlier RTL, in a second load port, is no longer drawn,
+since the search has one load port, and its proof stays in CI.
 
 The table gives each of these mutants and the check that covers it.
 
@@ -195,7 +190,7 @@ The table gives each of these mutants and the check that covers it.
                                                              read window itself, fails the mutant at LANES = 4 with
                                                              reads outside the window, in six cases that pass
                                                              without it.
-   22      bit 3 of the constant index of                    The index becomes 0, outside the tag pipeline (indices 1
+   23      bit 3 of the constant index of                    The index becomes 0, outside the tag pipeline (indices 1
            tag_count[LANE_STAGE] inverted, which gives       to 9), so lane_pair has no defined value. Verilator gives
            u_cap its lane_pair                               the read a fixed value drawn from its seed, and at the
                                                              seed of the sign-off runs (1) its pair field is 7. With
@@ -239,28 +234,46 @@ The table gives each of these mutants and the check that covers it.
            the multiplier of multiply-add unit 0             from the product. The unit keeps the top 16 bits of the
                                                              product when the addend is zero, and 18 before a sum, so
                                                              the result changes only when the product's bits below
-                                                             those are under 64. In the reference model's search of
-                                                             every subband of the ten cases, 54,497 of the 190,256
-                                                             multiply-adds of unit 0 had such a row and 1,443 results
-                                                             changed, but no report field did. Segment 3 of the
-                                                             codebook case (``ROW_EDGES`` in the generator) adds two
-                                                             rank 4 reports, found by a search of the model with the
-                                                             mutant's product error applied to unit 0, in which the two
-                                                             cophasings of the chosen candidate tie (capacity 414 and
-                                                             544 in 1/32 bit/s/Hz). For n = 1, multiply-adds on unit 0
-                                                             that form L = m / D have products such as 7D078000h and
-                                                             4F5B803Fh under a negative row, so the mutant lowers L by
-                                                             one LSB, raises that capacity by one and changes i2 from 0
-                                                             to 1. The draw's run of mutant 8 fails at segment 3,
-                                                             report word 3, and either report alone fails it (tried
-                                                             with the two in both orders).
-   25      u_tofloat.zero[443] of load port 1 stuck at 1,    The flag is the inverse of bit 43 of the 48-bit
-           a zero flag of the float conversion               magnitude of A, which is never set: A = 64 M + floor,
-                                                             where M is a sum of ten rows of at most twice a 34-bit
-                                                             part, so that the magnitude stays below 2^43. The proof
+                                                             those are under 64, and in the ordinary cases no report
+                                                             field changes. Segment 3 of the codebook case
+                                                             (``ROW_EDGES`` in the generator) adds two rank 4 reports,
+                                                             found by a search of the model with the mutant's product
+                                                             error applied to unit 0, in which the two cophasings of
+                                                             the chosen candidate tie. For n = 1, a multiply-add on
+                                                             unit 0 that forms L = m / D has a product under a
+                                                             negative row, so the mutant lowers L by one LSB, raises
+                                                             that capacity by one and changes i2 from 0 to 1. The
+                                                             draw's run of mutant 8 fails at segment 3.
+   25      u_tofloat.zero[443] of load port 1 stuck at 1,    The flag is the inverse of a high bit of the magnitude
+           a zero flag of the float conversion               that the load port converts, which is never set: with the
+                                                             entry bound of section 4.6 of the specification, the
+                                                             magnitude of A8 / 32 stays below 2^42. The proof
                                                              ``tests/formal/qport_magnitude.sby`` (``make formal``)
-                                                             shows bits 47 to 43 zero from the fourth clock edge on,
-                                                             for every input and any start state. The same proof for
-                                                             bit 42 fails (``make formal-bad``). Neither depends on
-                                                             LANES.
+                                                             shows bits 47 to 42 zero from the fourth clock edge on,
+                                                             for every input within that bound and any start state.
+                                                             The same proof for bit 41 fails (``make formal-bad``).
+                                                             Neither depends on LANES.
+   90      u_regs.request_seen stuck at 0 in the term that   The core side then drops its acknowledge one cycle after
+           drops core_ack                                    raising it and performs the access again until the
+                                                             request level falls. A repeated read returns the same
+                                                             data, and a repeated write of the same value leaves the
+                                                             ports as they were, so every top-level run passes. The
+                                                             register unit testbench (``tests/unit/front``) counts
+                                                             the core's accesses and fails the mutant at every seed.
+   109     u_regs.register_reset_seen stuck at 0 in the      The core side then drops its acknowledge as soon as the
+           term that drops core_ack                          request level falls in a register-side reset. The
+                                                             shortest such pulse starts at most three clk periods
+                                                             (3.49 ns) after the reg_clk edge that raised the request
+                                                             level and ends at least two after the next reg_clk edge,
+                                                             so with the 1162.5 ps bound of the crossing path it
+                                                             reaches the acknowledge synchronizer 0.35 ns before that
+                                                             edge, and the access is not repeated. The register unit
+                                                             testbench builds with a synchronizer model that takes a
+                                                             change arriving less than 1162.5 ps before an edge at
+                                                             that edge or the next, at random, and that alone passes
+                                                             the mutant at 40 of 40 seeds. Its check that the
+                                                             acknowledge stays high until the register-side reset has
+                                                             ended and the request level has fallen (interface,
+                                                             section 6.3) fails the mutant at every seed. This rests
+                                                             on those figures, not on a proof.
    ======  ================================================  ==========================================================

@@ -138,6 +138,7 @@ module anemone_pmi_cov
   logic       issue_diagonal;
   logic       issue_first;
   logic       issue_last;
+  logic       issue_half;
   logic       issue_final;
   logic [7:0] issue_address;
 
@@ -245,6 +246,7 @@ module anemone_pmi_cov
       issue_diagonal  <= program_diagonal;
       issue_first     <= (step == 2'd0);
       issue_last      <= step_last;
+      issue_half      <= (program_entry >= 6'd24);
       issue_final     <= step_final;
       issue_address   <= {1'b0, entry_base}
                        + (operation_beta ? 8'd34 : 8'd0)
@@ -291,6 +293,7 @@ module anemone_pmi_cov
     .step_diagonal (issue_diagonal),
     .step_first    (issue_first),
     .step_last     (issue_last),
+    .step_half     (issue_half),
     .step_address  (issue_address),
     .entry_valid   (entry_valid),
     .entry_address (entry_address),

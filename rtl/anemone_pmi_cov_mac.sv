@@ -17,6 +17,7 @@ module anemone_pmi_cov_mac (
   input  logic         step_diagonal,
   input  logic         step_first,
   input  logic         step_last,
+  input  logic         step_half,
   input  logic [7:0]   step_address,
 
   output logic         entry_valid,
@@ -71,9 +72,10 @@ module anemone_pmi_cov_mac (
   // Products and carry-save accumulation
   // ------------------------------------------------------------------
 
-  // Sums are kept modulo 2^33, since the entry takes bits 32 to 1 of the
-  // exact total. Each part accumulates as a sum and a carry row, and only
-  // the last step of an entry resolves it, in two adder halves.
+  // Sums are kept modulo 2^33, since an entry takes bits 32 to 1 of the
+  // exact total, or bits 31 to 0 for a half-array entry. Each part
+  // accumulates as a sum and a carry row, and only the last step of an
+  // entry resolves it, in two adder halves.
   localparam int WIDTH = 33;
   localparam int LOW   = 17;
   localparam int ROWS  = 10;
@@ -82,6 +84,7 @@ module anemone_pmi_cov_mac (
   logic [1:0]                    diagonal_pipe;
   logic [1:0]                    first_pipe;
   logic [3:0]                    last_pipe;
+  logic [3:0]                    half_pipe;
   logic [3:0][7:0]               address_pipe;
   logic [33:0]                   partial_sum [4];
   logic [33:0]                   partial_carry [4];
@@ -95,8 +98,8 @@ module anemone_pmi_cov_mac (
   logic [1:0][WIDTH-1:0]         total_im;
   logic [LOW:0]                  low_re;
   logic [LOW:0]                  low_im;
-  logic [LOW-1:1]                resolved_low_re;
-  logic [LOW-1:1]                resolved_low_im;
+  logic [LOW-1:0]                resolved_low_re;
+  logic [LOW-1:0]                resolved_low_im;
   logic                          resolved_carry_re;
   logic                          resolved_carry_im;
   logic [1:0][WIDTH-1:LOW]       resolved_high_re;
@@ -113,6 +116,7 @@ module anemone_pmi_cov_mac (
     diagonal_pipe <= {diagonal_pipe[0], step_diagonal};
     first_pipe    <= {first_pipe[0], step_first};
     last_pipe     <= {last_pipe[2:0], step_last};
+    half_pipe     <= {half_pipe[2:0], step_half};
     address_pipe  <= {address_pipe[2:0], step_address};
   end
 
@@ -205,22 +209,27 @@ module anemone_pmi_cov_mac (
   end
 
   always_ff @(posedge clk) begin
-    resolved_low_re   <= low_re[LOW-1:1];
-    resolved_low_im   <= low_im[LOW-1:1];
+    resolved_low_re   <= low_re[LOW-1:0];
+    resolved_low_im   <= low_im[LOW-1:0];
     resolved_carry_re <= low_re[LOW];
     resolved_carry_im <= low_im[LOW];
     resolved_high_re  <= {total_re[1][WIDTH-1:LOW], total_re[0][WIDTH-1:LOW]};
     resolved_high_im  <= {total_im[1][WIDTH-1:LOW], total_im[0][WIDTH-1:LOW]};
   end
 
-  // High half, and the entry as the sum >>> 1
+  // High half, and the entry as the sum >>> 1, or the sum for a
+  // half-array entry
   always_comb begin
     high_re = resolved_high_re[0] + resolved_high_re[1] + (WIDTH - LOW)'(resolved_carry_re);
     high_im = resolved_high_im[0] + resolved_high_im[1] + (WIDTH - LOW)'(resolved_carry_im);
+    if (half_pipe[3]) begin
+      entry_data = {high_im[WIDTH-2:LOW], resolved_low_im, high_re[WIDTH-2:LOW], resolved_low_re};
+    end else begin
+      entry_data = {high_im, resolved_low_im[LOW-1:1], high_re, resolved_low_re[LOW-1:1]};
+    end
   end
 
   assign entry_valid   = valid_pipe[3] & last_pipe[3];
   assign entry_address = address_pipe[3];
-  assign entry_data    = {high_im, resolved_low_im, high_re, resolved_low_re};
 
 endmodule

@@ -45,9 +45,13 @@ module anemone_pmi_regs (
   // ------------------------------------------------------------------
 
   logic        request_level;
+  logic        request_started;
+  logic        request_performed;
   logic        ack_seen;
   logic        start;
   logic        finish;
+  logic        resume;
+  logic        answer;
   logic        hold_clock;
   logic        rdata_clock;
   logic        hold_write;
@@ -55,9 +59,13 @@ module anemone_pmi_regs (
   logic [3:0]  hold_data;
 
   // A request starts only once the previous acknowledge has fallen and
-  // the core is out of reset.
-  assign start  = reg_req & ~request_level & ~reg_ack & ~ack_seen & ~core_reset_seen;
+  // the core is out of reset. A request held through a register-side
+  // reset that the core has already performed is answered again without
+  // a new access.
+  assign start  = reg_req & ~request_level & ~reg_ack & ~request_performed & ~ack_seen & ~core_reset_seen;
   assign finish = request_level & ~reg_ack & ack_seen;
+  assign resume = reg_req & request_performed & ~reg_ack & ~reg_rst & ~core_reset_seen;
+  assign answer = finish | resume;
 
   // The request level falls as soon as the acknowledge is seen, so that
   // the core side completes its handshake whatever the master does next.
@@ -67,11 +75,33 @@ module anemone_pmi_regs (
       reg_ack       <= 1'b0;
     end else if (start) begin
       request_level <= 1'b1;
-    end else if (finish) begin
+    end else if (answer) begin
       request_level <= 1'b0;
       reg_ack       <= 1'b1;
     end else if (~reg_req) begin
       reg_ack <= 1'b0;
+    end
+  end
+
+  // The record of a held request is kept through a register-side reset
+  // and cleared only when reg_req falls. A core reset erases it unless
+  // reg_ack is high, because the core then performs the access again on
+  // the reset register values.
+  always_ff @(posedge reg_clk) begin
+    if (~reg_req) begin
+      request_started   <= 1'b0;
+      request_performed <= 1'b0;
+    end else begin
+      if (start) begin
+        request_started <= 1'b1;
+      end
+      if (finish) begin
+        request_performed <= 1'b1;
+      end else if (core_reset_seen & ~reg_ack) begin
+        request_performed <= 1'b0;
+      end else if (request_started & ack_seen) begin
+        request_performed <= 1'b1;
+      end
     end
   end
 
@@ -92,7 +122,7 @@ module anemone_pmi_regs (
 
   anemone_pmi_clock_gate u_rdata_gate (
     .clk      (reg_clk),
-    .enable   (finish),
+    .enable   (answer),
     .scan_en  (scan_en),
     .gated_clk(rdata_clock)
   );
@@ -123,12 +153,14 @@ module anemone_pmi_regs (
 
   assign access = request_seen & ~core_ack & ~register_reset_seen & ~rst;
 
+  // The acknowledge is held through a register-side reset, so that the
+  // register side sees an access that the core performed before it.
   always_ff @(posedge clk) begin
     if (rst) begin
       core_ack <= 1'b0;
     end else if (access) begin
       core_ack <= 1'b1;
-    end else if (~request_seen) begin
+    end else if (~request_seen & ~register_reset_seen) begin
       core_ack <= 1'b0;
     end
   end

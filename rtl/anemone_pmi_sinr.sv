@@ -174,82 +174,92 @@ module anemone_pmi_sinr
   // Entry store, with the R45 copies of entries 25, 27, 29 and 32
   // ------------------------------------------------------------------
 
+  localparam int PRODUCT = 55;
+
   logic [6:0]         issued;
   logic [6:0]         returned;
   logic [6:0]         ready_count;
   logic [67:0][63:0]  entries;
-  logic [7:0][67:0]   rotated;
+  logic [7:0][77:0]   rotated;
   logic               arrive_0;
   logic [6:0]         entry_0;
   logic [63:0]        data_0;
   logic               arrive_1;
   logic [6:0]         entry_1;
   logic [63:0]        data_1;
-  logic [33:0]        difference;
-  logic [33:0]        sum;
-  logic [33:0]        difference_1;
-  logic [33:0]        sum_1;
 
   // The read data comes from the register beside the covariance RAM at
-  // the other end of the block, so it is registered here before the adds.
+  // the other end of the block, so it is registered here before the
+  // products.
   always_ff @(posedge clk) begin
     arrive_0 <= search_read_valid;
     entry_0  <= read_entry(returned);
     data_0   <= sinr_read_data;
   end
 
-  anemone_pmi_sinr_adder #(
-    .WIDTH(34)
-  ) u_difference (
-    .a       (34'(signed'(data_0[31:0]))),
-    .b       (~34'(signed'(data_0[63:32]))),
-    .carry_in(1'b1),
-    .sum     (difference)
-  );
+  // Each part times K = 11,863,283 = 2^24 - 2^22 - 2^20 + 2^18 + 2^16
+  // + 2^10 + 2^8 - 2^4 + 2^2 - 1 in carry-save form, Sa for the real part
+  // a and Sb for the imaginary part b. The negative digits are inverted
+  // rows, and each row sum lacks their four ones.
+  logic [1:0][9:0][PRODUCT-1:0] part_rows;
+  logic [1:0][PRODUCT-1:0]      part_sum;
+  logic [1:0][PRODUCT-1:0]      part_carry;
 
-  anemone_pmi_sinr_adder #(
-    .WIDTH(34)
-  ) u_sum (
-    .a       (34'(signed'(data_0[31:0]))),
-    .b       (34'(signed'(data_0[63:32]))),
-    .carry_in(1'b0),
-    .sum     (sum)
-  );
+  for (genvar k = 0; k < 2; k++) begin : g_part
+    logic [PRODUCT-1:0] part;
 
-  always_ff @(posedge clk) begin
-    arrive_1     <= arrive_0;
-    entry_1      <= entry_0;
-    data_1       <= data_0;
-    difference_1 <= difference;
-    sum_1        <= sum;
-  end
-
-  // Times 11585 = 2^13 + 2^11 + 2^10 + 2^8 + 2^6 + 1, then >>> 14
-  logic [1:0][5:0][47:0] scale_rows;
-  logic [1:0][47:0]      scale_sum;
-  logic [1:0][47:0]      scale_carry;
-  logic [1:0][47:0]      scaled;
-
-  for (genvar k = 0; k < 2; k++) begin : g_scale
-    logic [47:0] part;
-
-    assign part = (k == 0) ? 48'(signed'(difference_1)) : 48'(signed'(sum_1));
-    assign scale_rows[k] = {part << 13, part << 11, part << 10, part << 8, part << 6, part};
+    assign part = PRODUCT'(signed'(data_0[32 * k +: 32]));
+    assign part_rows[k] = {part << 24, part << 18, part << 16, part << 10, part << 8, part << 2,
+                           ~(part << 22), ~(part << 20), ~(part << 4), ~part};
 
     anemone_pmi_sinr_compressor #(
-      .ROWS (6),
-      .WIDTH(48)
+      .ROWS (10),
+      .WIDTH(PRODUCT)
+    ) u_tree (
+      .rows (part_rows[k]),
+      .sum  (part_sum[k]),
+      .carry(part_carry[k])
+    );
+  end
+
+  // (a - b) K = Sa + ~Sb + 1 and (a + b) K = Sa + Sb + 8, still in
+  // carry-save form, so that the wide adder has the next stage to itself
+  logic [1:0][4:0][PRODUCT-1:0] scale_rows;
+  logic [1:0][PRODUCT-1:0]      scale_sum;
+  logic [1:0][PRODUCT-1:0]      scale_carry;
+  logic [1:0][PRODUCT-1:0]      scale_sum_1;
+  logic [1:0][PRODUCT-1:0]      scale_carry_1;
+  logic [1:0][PRODUCT-1:0]      scaled;
+
+  assign scale_rows[0] = {part_sum[0], part_carry[0], ~part_sum[1], ~part_carry[1], PRODUCT'(2)};
+  assign scale_rows[1] = {part_sum[0], part_carry[0], part_sum[1], part_carry[1], PRODUCT'(8)};
+
+  for (genvar k = 0; k < 2; k++) begin : g_scale
+    anemone_pmi_sinr_compressor #(
+      .ROWS (5),
+      .WIDTH(PRODUCT)
     ) u_tree (
       .rows (scale_rows[k]),
       .sum  (scale_sum[k]),
       .carry(scale_carry[k])
     );
+  end
 
+  always_ff @(posedge clk) begin
+    arrive_1      <= arrive_0;
+    entry_1       <= entry_0;
+    data_1        <= data_0;
+    scale_sum_1   <= scale_sum;
+    scale_carry_1 <= scale_carry;
+  end
+
+  // Then >>> 16 keeps 8 fraction bits
+  for (genvar k = 0; k < 2; k++) begin : g_round
     anemone_pmi_sinr_adder #(
-      .WIDTH(48)
+      .WIDTH(PRODUCT)
     ) u_adder (
-      .a       (scale_sum[k]),
-      .b       (scale_carry[k]),
+      .a       (scale_sum_1[k]),
+      .b       (scale_carry_1[k]),
       .carry_in(1'b0),
       .sum     (scaled[k])
     );
@@ -258,8 +268,8 @@ module anemone_pmi_sinr
   logic               arrive_2;
   logic [6:0]         entry_2;
   logic [63:0]        data_2;
-  logic [33:0]        rotated_re_2;
-  logic [33:0]        rotated_im_2;
+  logic [38:0]        rotated_re_2;
+  logic [38:0]        rotated_im_2;
   logic [1:0]         rotated_slot;
   logic               rotated_entry;
 
@@ -267,8 +277,8 @@ module anemone_pmi_sinr
     arrive_2     <= arrive_1;
     entry_2      <= entry_1;
     data_2       <= data_1;
-    rotated_re_2 <= scaled[0][47:14];
-    rotated_im_2 <= scaled[1][47:14];
+    rotated_re_2 <= scaled[0][PRODUCT-1:16];
+    rotated_im_2 <= scaled[1][PRODUCT-1:16];
   end
 
   always_comb begin
@@ -310,7 +320,7 @@ module anemone_pmi_sinr
   for (genvar r = 0; r < 8; r++) begin : g_rotated
     logic        write;
     logic        write_clk;
-    logic [67:0] word;
+    logic [77:0] word;
 
     assign write = arrive_2 && rotated_entry && {entry_2 >= 7'd34, rotated_slot} == 3'(r);
 

@@ -11,7 +11,7 @@ module anemone_pmi_sinr_engine
   input  logic              start,
   input  logic [31:0]       noise,
   input  logic [67:0][63:0] entries,
-  input  logic [7:0][67:0]  rotated,
+  input  logic [7:0][77:0]  rotated,
   input  logic [6:0]        ready_count,
   output logic              emit,
   output logic [3:0]        emit_thread,
@@ -102,6 +102,7 @@ module anemone_pmi_sinr_engine
   anemone_pmi_sinr_tofloat u_floor (
     .magnitude(48'(floor_selected)),
     .sign     (1'b0),
+    .point    (3'd0),
     .result   (floor_converted)
   );
 

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------
-// anemone_pmi_sinr_qport.sv -- one value of A = 64 Q + v sigma^2 I
+// anemone_pmi_sinr_qport.sv -- one value of A for the load port
 // ----------------------------------------------------------------------
 
 module anemone_pmi_sinr_qport #(
@@ -11,7 +11,7 @@ module anemone_pmi_sinr_qport #(
   input  logic [1:0]        p,
   input  logic              n,
   input  logic [67:0][63:0] entries,
-  input  logic [7:0][67:0]  rotated,
+  input  logic [7:0][77:0]  rotated,
   input  logic [3:0][33:0]  floors,
   output logic [24:0]       value
 );
@@ -53,8 +53,12 @@ module anemone_pmi_sinr_qport #(
     endcase
   end
 
-  // Floor of the diagonal: v sigma^2 for the rank of the kind
+  // Floor of the diagonal: v sigma^2 for the rank of the kind. Ranks 3
+  // and 4 (kinds 0 to 18) form their values with 8 fraction bits.
   logic [33:0] floor_0;
+  logic        fraction_0;
+
+  assign fraction_0 = (kind < 5'd19);
 
   always_comb begin
     if (kind < 5'd4) begin
@@ -75,10 +79,12 @@ module anemone_pmi_sinr_qport #(
   (* fsm_encoding = "none" *)
   logic        n_1;
   logic [33:0] floor_1;
+  logic        fraction_1;
 
   always_ff @(posedge clk) begin
     n_1         <= n;
     floor_1     <= floor_0;
+    fraction_1  <= fraction_0;
   end
 
   // Slot selects, one copy per slot, each a register of its own kept
@@ -105,22 +111,23 @@ module anemone_pmi_sinr_qport #(
   // Slot selection and signed rows
   // ------------------------------------------------------------------
 
-  // Entry of the thread's beam at a constant index. Diagonal entries are
-  // real, so their imaginary halves are never read.
-  function automatic logic [69:0] beam_entry(input logic [67:0][63:0] entries, input logic beta,
-                                             input int index);
+  // Entry of the thread's beam at a constant index, shifted up by the
+  // fraction bits. Diagonal entries are real, so their imaginary halves
+  // are never read.
+  function automatic logic [79:0] beam_entry(input logic [67:0][63:0] entries, input logic beta,
+                                             input int index, input int fraction);
     logic [63:0] word;
     word = beta ? entries[34 + index] : entries[index];
     if (index == 0 || index == 1 || index == 3 || index == 4 || index == 6 || index == 7
         || index == 9 || index == 10 || index == 24 || index == 28 || index == 31 || index == 33) begin
       word[63:32] = 32'd0;
     end
-    return {35'(signed'(word[63:32])), 35'(signed'(word[31:0]))};
+    return {40'(signed'(word[63:32])) << fraction, 40'(signed'(word[31:0])) << fraction};
   endfunction
 
-  // R45 copy {im, re} of 34-bit parts as a slot value
-  function automatic logic [69:0] widen(input logic [67:0] copy);
-    return {35'(signed'(copy[67:34])), 35'(signed'(copy[33:0]))};
+  // R45 copy {im, re} of 39-bit parts as a slot value
+  function automatic logic [79:0] widen(input logic [77:0] copy);
+    return {40'(signed'(copy[77:39])), 40'(signed'(copy[38:0]))};
   endfunction
 
   // Slot angles and conjugation by kind, for the controls of each row
@@ -202,9 +209,10 @@ module anemone_pmi_sinr_qport #(
   end
 
   // Slot values {im, re} for each group of kinds. Kinds 0 to 18 read
-  // the entries of rank_index, and the slots of rotates take the R45
-  // copy rotated_copy for odd angles, ahead of the rotation by j^k.
-  // Kinds 19 to 22 read pair_index by p, and kind 23 slots 0 to 2.
+  // the entries of rank_index with 8 fraction bits, and the slots of
+  // rotates take the R45 copy rotated_copy for odd angles, ahead of the
+  // rotation by j^k. Kinds 19 to 22 read pair_index by p, and kind 23
+  // slots 0 to 2.
   function automatic int rank_index(input int s);
     case (s)
       0: return 24;
@@ -251,122 +259,131 @@ module anemone_pmi_sinr_qport #(
     endcase
   endfunction
 
-  logic [69:0] slot [10];
+  logic [79:0] slot [10];
 
   for (genvar s = 0; s < 10; s++) begin : g_slot
     // The copy index is a localparam, not a call in the select. With line
-    // coverage on, Verilator 5.046 computes the offset of this 68-bit select
+    // coverage on, Verilator 5.046 computes the offset of this wide select
     // before the call that sets it, so the first rotated read was wrong.
     localparam int COPY = rotated_copy(s);
 
     always_comb begin
-      slot[s] = 70'd0;
+      slot[s] = 80'd0;
       if (rank_1[s]) begin
         if (rotates(s) && p_1[s][0]) begin
           slot[s] = widen(beta_1[s] ? rotated[4 + COPY] : rotated[COPY]);
         end else begin
-          slot[s] = beam_entry(entries, beta_1[s], rank_index(s));
+          slot[s] = beam_entry(entries, beta_1[s], rank_index(s), 8);
         end
       end else if (!ALL_KINDS) begin
-        slot[s] = 70'd0;
+        slot[s] = 80'd0;
       end else if (pair_1[s]) begin
         case (p_1[s])
-          2'd0:    slot[s] = beam_entry(entries, beta_1[s], pair_index(0, s));
-          2'd1:    slot[s] = beam_entry(entries, beta_1[s], pair_index(1, s));
-          2'd2:    slot[s] = beam_entry(entries, beta_1[s], pair_index(2, s));
-          default: slot[s] = beam_entry(entries, beta_1[s], pair_index(3, s));
+          2'd0:    slot[s] = beam_entry(entries, beta_1[s], pair_index(0, s), 0);
+          2'd1:    slot[s] = beam_entry(entries, beta_1[s], pair_index(1, s), 0);
+          2'd2:    slot[s] = beam_entry(entries, beta_1[s], pair_index(2, s), 0);
+          default: slot[s] = beam_entry(entries, beta_1[s], pair_index(3, s), 0);
         endcase
       end else if (s < 3) begin
-        slot[s] = beam_entry(entries, beta_1[s], s);
+        slot[s] = beam_entry(entries, beta_1[s], s, 0);
       end
     end
   end
 
-  // Each row is the term sign-extended to 42 bits, inverted when negative.
+  // Each row is the term sign-extended to 44 bits, inverted when negative.
   // The count of inverted rows is added back in the carry-save tree.
-  logic [9:0][41:0] row;
+  logic [9:0][43:0] row;
 
   always_comb begin
     for (int s = 0; s < 10; s++) begin
-      logic signed [35:0] magnitude;
+      logic signed [40:0] magnitude;
 
-      magnitude = pick_1[s] ? 36'(signed'(slot[s][69:35])) : 36'(signed'(slot[s][34:0]));
+      magnitude = pick_1[s] ? 41'(signed'(slot[s][79:40])) : 41'(signed'(slot[s][39:0]));
       if (double_1[s]) begin
         magnitude = magnitude <<< 1;
       end
       if (zero_1[s]) begin
-        row[s] = 42'd0;
+        row[s] = 44'd0;
       end else if (negative_1[s]) begin
-        row[s] = ~42'(magnitude);
+        row[s] = ~44'(magnitude);
       end else begin
-        row[s] = 42'(magnitude);
+        row[s] = 44'(magnitude);
       end
     end
   end
 
-  logic [9:0][41:0] row_2;
+  // Floor row: v sigma^2 above its low six bits, or 8 v sigma^2 beside
+  // a sum with 8 fraction bits
+  logic [9:0][43:0] row_2;
   logic [3:0]       inverted_2;
-  logic [33:0]      floor_2;
+  logic [43:0]      floor_row_2;
+  logic [5:0]       floor_low_2;
+  logic             fraction_2;
 
   always_ff @(posedge clk) begin
-    row_2      <= row;
-    inverted_2 <= inverted_1;
-    floor_2    <= floor_1;
+    row_2       <= row;
+    inverted_2  <= inverted_1;
+    floor_row_2 <= fraction_1 ? 44'(floor_1) << 3 : 44'(floor_1[33:6]);
+    floor_low_2 <= fraction_1 ? 6'd0 : floor_1[5:0];
+    fraction_2  <= fraction_1;
   end
 
   // ------------------------------------------------------------------
-  // Sum of the rows, with the floor above its low six bits
+  // Sum of the rows and the floor row
   // ------------------------------------------------------------------
 
-  // A = 64 (sum of terms) + floor = 64 M + floor[5:0], M the tree's sum
-  logic [11:0][41:0] tree_rows;
-  logic [41:0]       tree_sum;
-  logic [41:0]       tree_carry;
+  // Ranks 1 and 2: A = 64 M + floor[5:0]. Ranks 3 and 4: A8 = 32 M, so
+  // the port converts M with 3 fraction bits. M is the tree's sum.
+  logic [11:0][43:0] tree_rows;
+  logic [43:0]       tree_sum;
+  logic [43:0]       tree_carry;
 
   always_comb begin
     for (int s = 0; s < 10; s++) begin
       tree_rows[s] = row_2[s];
     end
-    tree_rows[10] = 42'(floor_2[33:6]);
-    tree_rows[11] = 42'(inverted_2);
+    tree_rows[10] = floor_row_2;
+    tree_rows[11] = 44'(inverted_2);
   end
 
   anemone_pmi_sinr_compressor #(
     .ROWS (12),
-    .WIDTH(42)
+    .WIDTH(44)
   ) u_tree (
     .rows (tree_rows),
     .sum  (tree_sum),
     .carry(tree_carry)
   );
 
-  logic [41:0] tree_sum_3;
-  logic [41:0] tree_carry_3;
+  logic [43:0] tree_sum_3;
+  logic [43:0] tree_carry_3;
   logic [5:0]  floor_low_3;
+  logic        fraction_3;
 
   always_ff @(posedge clk) begin
     tree_sum_3   <= tree_sum;
     tree_carry_3 <= tree_carry;
-    floor_low_3  <= floor_2[5:0];
+    floor_low_3  <= floor_low_2;
+    fraction_3   <= fraction_2;
   end
 
   // ------------------------------------------------------------------
-  // Magnitude of A: M and M - 1 formed at once
+  // Magnitude: M and M - 1 formed at once
   // ------------------------------------------------------------------
 
-  logic [41:0] before_sum;
-  logic [41:0] before_carry;
-  logic [41:0] total;
-  logic [41:0] total_less;
+  logic [43:0] before_sum;
+  logic [43:0] before_carry;
+  logic [43:0] total;
+  logic [43:0] total_less;
   logic [47:0] magnitude;
 
   always_comb begin
-    before_sum   = tree_sum_3 ^ tree_carry_3 ^ {42{1'b1}};
+    before_sum   = tree_sum_3 ^ tree_carry_3 ^ {44{1'b1}};
     before_carry = (tree_sum_3 | tree_carry_3) << 1;
   end
 
   anemone_pmi_sinr_adder #(
-    .WIDTH(42)
+    .WIDTH(44)
   ) u_total (
     .a       (tree_sum_3),
     .b       (tree_carry_3),
@@ -375,7 +392,7 @@ module anemone_pmi_sinr_qport #(
   );
 
   anemone_pmi_sinr_adder #(
-    .WIDTH(42)
+    .WIDTH(44)
   ) u_total_less (
     .a       (before_sum),
     .b       (before_carry),
@@ -383,24 +400,29 @@ module anemone_pmi_sinr_qport #(
     .sum     (total_less)
   );
 
-  // For A < 0, -A = 64 (-M - 1) + (64 - floor[5:0]), or 64 (-M) when the
-  // low bits are zero
+  // -M = ~(M - 1). For ranks 1 and 2 with A < 0,
+  // -A = 64 (-M - 1) + (64 - floor[5:0]), or 64 (-M) when the low bits
+  // are zero.
   always_comb begin
-    if (!total[41]) begin
-      magnitude = {total, floor_low_3};
+    if (fraction_3) begin
+      magnitude = total[43] ? {4'd0, ~total_less} : {4'd0, total};
+    end else if (!total[43]) begin
+      magnitude = {total[41:0], floor_low_3};
     end else if (floor_low_3 == 6'd0) begin
-      magnitude = {~total_less, 6'd0};
+      magnitude = {~total_less[41:0], 6'd0};
     end else begin
-      magnitude = {~total, 6'(-floor_low_3)};
+      magnitude = {~total[41:0], 6'(-floor_low_3)};
     end
   end
 
   logic [47:0] magnitude_4;
   logic        sign_4;
+  logic        fraction_4;
 
   always_ff @(posedge clk) begin
     magnitude_4 <= magnitude;
-    sign_4      <= total[41];
+    sign_4      <= total[43];
+    fraction_4  <= fraction_3;
   end
 
   // ------------------------------------------------------------------
@@ -415,6 +437,7 @@ module anemone_pmi_sinr_qport #(
   anemone_pmi_sinr_tofloat u_tofloat (
     .magnitude(magnitude_4),
     .sign     (sign_4),
+    .point    (fraction_4 ? 3'd3 : 3'd0),
     .result   (converted)
   );
 

@@ -5,6 +5,7 @@
 module anemone_pmi_sinr_tofloat (
   input  logic [47:0] magnitude,
   input  logic        sign,
+  input  logic [2:0]  point,
   output logic [24:0] result
 );
 
@@ -13,7 +14,7 @@ module anemone_pmi_sinr_tofloat (
   logic [63:0]      zero [7];
   logic [63:0][5:0] count [7];
   logic [5:0]       zeros;
-  logic [5:0]       leading;
+  logic [7:0]       exponent;
   logic [47:0]      shifted;
 
   always_comb begin
@@ -35,13 +36,13 @@ module anemone_pmi_sinr_tofloat (
         end
       end
     end
-    zeros   = count[6][0];
-    leading = 6'd47 - zeros;
-    shifted = magnitude << zeros;
+    zeros    = count[6][0];
+    exponent = 8'd47 - 8'(zeros) - 8'(point);
+    shifted  = magnitude << zeros;
     if (magnitude == 48'd0) begin
       result = 25'd0;
     end else begin
-      result = {sign, 2'b00, leading, shifted[47:32]};
+      result = {sign, exponent, shifted[47:32]};
     end
   end
 

@@ -9,13 +9,13 @@ def wrap32(value):
     return ((value + (1 << 31)) & 0xFFFFFFFF) - (1 << 31)
 
 
-def entry(coef_a, coef_b):
+def entry(coef_a, coef_b, shift=1):
     re = 0
     im = 0
     for (ar, ai), (br, bi) in zip(coef_a, coef_b):
         re += ar * br + ai * bi
         im += ar * bi - ai * br
-    return wrap32(re >> 1), wrap32(im >> 1)
+    return wrap32(re >> shift), wrap32(im >> shift)
 
 
 def beam_entries(full, half, beta):
@@ -28,8 +28,9 @@ def beam_entries(full, half, beta):
         for pa in range(2):
             for pb in range(2):
                 entries[12 + 4 * (f - 1) + 2 * pa + pb] = entry(full[(beta, 0, pa)], full[(beta, f, pb)])
+    # Half-array entries keep their lowest bit
     for index, (u, w) in enumerate(HALF_PAIRS):
-        entries[24 + index] = entry(half[(beta, u)], half[(beta, w)])
+        entries[24 + index] = entry(half[(beta, u)], half[(beta, w)], 0)
     return entries
 
 

@@ -7,7 +7,8 @@ import numpy as np
 MANTISSA_BITS = 16
 EXPONENT_MIN = -128
 EXPONENT_MAX = 127
-R45 = 11585
+ROTATION_K = 11863283
+FRACTION_BITS = 8
 TERM_MAX = 1023
 CAPACITY_MAX = 4095
 
@@ -58,8 +59,9 @@ def pack(sign, exponent, magnitude, point):
     return (sign, exponent, mantissa)
 
 
-def from_int(value):
-    return pack(1 if value < 0 else 0, 0, abs(value), 0)
+def from_int(value, point=0):
+    """Float of value 2^-point."""
+    return pack(1 if value < 0 else 0, 0, abs(value), point)
 
 
 def to_real(x):
@@ -125,17 +127,26 @@ def log_term(x, floor):
 
 
 # ----------------------------------------------------------------------
-# Q formation on stored entries (exact integers apart from R45)
+# Q formation on stored entries (exact integers apart from the K products)
 # ----------------------------------------------------------------------
 
 def rotate(z, k):
-    """z exp(j pi k / 4): R45 for odd k, then j^(k >> 1)."""
+    """z exp(j pi k / 4) for even k, exactly."""
     re, im = z
-    if k & 1:
-        re, im = ((re - im) * R45) >> 14, ((re + im) * R45) >> 14
     for _ in range((k >> 1) & 3):
         re, im = -im, re
     return re, im
+
+
+def rotate8(z, k):
+    """2^8 z exp(j pi k / 4): a product with K for odd k, else a shift,
+    then j^(k >> 1)."""
+    re, im = z
+    if k & 1:
+        re, im = ((re - im) * ROTATION_K) >> 16, ((re + im) * ROTATION_K) >> 16
+    else:
+        re, im = re << FRACTION_BITS, im << FRACTION_BITS
+    return rotate((re, im), k & 6)
 
 
 def conj(z):
@@ -167,17 +178,19 @@ def q_rank2(e, f, n):
 
 
 def q_rank34(e, p, n, rank):
+    """2^8 Q, with every value formed with 8 fraction bits."""
     gram = {pair: e[24 + index] for index, pair in enumerate(HALF_PAIRS)}
     angle = [0, p, 2 * n, 2 * n + p]
     rotated = {}
     for (a, b), value in gram.items():
         if a < b:
-            rotated[(a, b)] = rotate(value, (angle[b] - angle[a]) & 7)
+            rotated[(a, b)] = rotate8(value, (angle[b] - angle[a]) & 7)
     q = []
     for k in range(rank):
         row = []
         for l in range(k + 1):
-            re = sum(HADAMARD[a][k] * HADAMARD[a][l] * gram[(a, a)][0] for a in range(4))
+            re = sum(HADAMARD[a][k] * HADAMARD[a][l] * (gram[(a, a)][0] << FRACTION_BITS)
+                     for a in range(4))
             im = 0
             for (a, b), z in rotated.items():
                 re += (HADAMARD[a][k] * HADAMARD[b][l] + HADAMARD[b][k] * HADAMARD[a][l]) * z[0]
@@ -188,7 +201,8 @@ def q_rank34(e, p, n, rank):
 
 
 def q_matrix(entries, rank, beta, f_or_p, n):
-    """W^H R W on stored entries, lower triangle, diagonal real."""
+    """W^H R W on stored entries, lower triangle, diagonal real, times 2^8
+    for ranks 3 and 4."""
     e = entries[34 * beta:34 * beta + 34]
     if rank == 1:
         return q_rank1(e, n)
@@ -198,13 +212,18 @@ def q_matrix(entries, rank, beta, f_or_p, n):
 
 
 def m_values(q, floor_int):
-    """64 Q + v sigma^2 I in load order: diagonal, then (re, im) row by row."""
+    """A in load order: diagonal, then (re, im) row by row.
+
+    Ranks 1 and 2 load 64 Q + v sigma^2 I. Ranks 3 and 4 load
+    A8 = 32 Q8 + 2^8 v sigma^2 I with the point 8 bits up.
+    """
     rank = len(q)
-    values = [64 * q[k][k] + floor_int for k in range(rank)]
+    scale, point = (64, 0) if rank <= 2 else (32, FRACTION_BITS)
+    values = [scale * q[k][k] + (floor_int << point) for k in range(rank)]
     for i in range(1, rank):
         for j in range(i):
-            values += [64 * q[i][j][0], 64 * q[i][j][1]]
-    return [from_int(v) for v in values]
+            values += [scale * q[i][j][0], scale * q[i][j][1]]
+    return [from_int(v, point) for v in values]
 
 
 # ----------------------------------------------------------------------
@@ -380,7 +399,8 @@ def covariance_float(entries, rank, beta, f_or_p):
 def q_float(entries, noise, rank, beta, f_or_p, n):
     r = covariance_float(entries, rank, beta, f_or_p)
     w = precoder_float(rank, f_or_p, n)
-    return 64.0 / (rank * noise) * (w.conj().T @ r @ w)
+    scale = 64.0 if rank <= 2 else 32.0
+    return scale / (rank * noise) * (w.conj().T @ r @ w)
 
 
 def layer_bits_float(q):

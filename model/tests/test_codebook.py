@@ -56,7 +56,8 @@ def channel(rng, amplitude):
 
 
 def model_q(entries, noise, rank, beta, f_or_p, n):
-    # Q formed by the search on the stored entries, scaled by c = 64 / (v sigma^2)
+    # Q formed by the search on the stored entries, scaled by c = 64 / (v sigma^2),
+    # or for ranks 3 and 4 c = 32 / (v sigma^2) on values with 8 fraction bits
     lower = q_matrix(entries, rank, beta, f_or_p, n)
     q = np.zeros((rank, rank), dtype=complex)
     for k in range(rank):
@@ -64,7 +65,8 @@ def model_q(entries, noise, rank, beta, f_or_p, n):
         for l in range(k):
             q[k, l] = complex(*lower[k][l])
             q[l, k] = np.conj(q[k, l])
-    return 64.0 / (rank * noise) * q
+    scale = 64.0 if rank <= 2 else 32.0 / 2 ** 8
+    return scale / (rank * noise) * q
 
 
 def true_q(h, noise, rank, beam, f_or_p, n):

@@ -18,9 +18,9 @@ def quiet_entries():
 
 def random_entries(rng, amplitude):
     """Entries of section 4.6 from random captured coefficients."""
-    def r(a, b):
+    def r(a, b, shift=1):
         s = np.sum(np.conj(a) * b)
-        return entry(int(np.real(s)) >> 1, int(np.imag(s)) >> 1)
+        return entry(int(np.real(s)) >> shift, int(np.imag(s)) >> shift)
 
     def coefficient():
         return np.round((rng.normal(size=4) + 1j * rng.normal(size=4)) * amplitude)
@@ -39,7 +39,7 @@ def random_entries(rng, amplitude):
                 for pb in range(2):
                     e[12 + 4 * (f - 1) + 2 * pa + pb] = r(full[0][pa], full[f][pb])
         for index, (a, b) in enumerate(sinr.HALF_PAIRS):
-            value = r(half[a], half[b])
+            value = r(half[a], half[b], 0)
             e[24 + index] = entry(value[0]) if a == b else value
         entries += e
     return entries

@@ -109,11 +109,14 @@ module regs_tb;
   realtime     request_time;
   realtime     ack_time;
 
-  // The master drops its request as soon as its own reset arrives.
-  assign reg_req = request & reg_rst_n;
+  // The master drops its request as soon as its own reset arrives,
+  // unless it sits outside that reset and holds the request through it.
+  bit outside_master = 1'b0;
+
+  assign reg_req = request & (reg_rst_n | outside_master);
 
   always @(posedge reg_clk) begin
-    if (!reg_rst_n) begin
+    if (!reg_rst_n && !outside_master) begin
       state   <= IDLE;
       request <= 1'b0;
     end else begin
@@ -189,7 +192,16 @@ module regs_tb;
   logic previous_ack = 1'b0;
   logic previous_req = 1'b0;
 
+  int          ack_rises = 0;
+  realtime     ack_rise_time;
+  logic [31:0] ack_rise_data;
+
   always @(negedge reg_clk) begin
+    if (reg_ack && !previous_ack) begin
+      ack_rises++;
+      ack_rise_time = $realtime;
+      ack_rise_data = reg_rdata;
+    end
     if (previous_ack && !reg_ack && previous_req && reg_rst_n && !reg_rst) begin
       check(1'b0, "reg_ack fell while reg_req was high");
     end
@@ -198,6 +210,21 @@ module regs_tb;
     end
     previous_ack = reg_ack;
     previous_req = reg_req;
+  end
+
+  // The core side holds its acknowledge until the register-side reset
+  // has ended and the request level has fallen. At these clock periods
+  // the register side would take the acknowledge even without the hold,
+  // so the level is checked inside the unit.
+  logic previous_core_ack = 1'b0;
+  logic previous_core_hold = 1'b0;
+
+  always @(negedge clk) begin
+    if (previous_core_ack && !dut.core_ack && previous_core_hold) begin
+      check(1'b0, "core acknowledge fell before the register-side reset and the request ended");
+    end
+    previous_core_ack  = dut.core_ack;
+    previous_core_hold = !rst && (dut.request_seen || register_reset_seen);
   end
 
   // Accesses performed by the core, by address
@@ -222,8 +249,13 @@ module regs_tb;
   // clear_set pulses
   logic [3:0] clear_seen = 4'h0;
 
+  int         clear_pulses [4] = '{0, 0, 0, 0};
+
   always @(negedge clk) begin
     clear_seen |= clear_set;
+    for (int r = 0; r < 4; r++) begin
+      if (clear_set[r]) clear_pulses[r]++;
+    end
   end
 
   task automatic pulse(ref logic event_line, input int count);
@@ -412,6 +444,159 @@ module regs_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Requests held through a register-side reset
+  // ------------------------------------------------------------------
+
+  // The master sits outside the register reset and keeps reg_req high
+  // until it sees reg_ack. The core performs the CLEAR write, and a
+  // reset of the minimum length starts 1 ns later. The reset can be
+  // sampled one edge after the acknowledge, which may then rise before
+  // the reset acts, and the master takes it there.
+  task automatic held_clear();
+    int      count_before;
+    int      pulses_before;
+    int      rises_before;
+    realtime reset_action;
+    realtime reset_end;
+    count_before   = accesses[3];
+    pulses_before  = clear_pulses[2];
+    outside_master = 1'b1;
+    launch(1'b1, 8'h03, 32'h4);
+    wait (dut.access);
+    @(posedge clk);
+    #1;
+    rises_before = ack_rises;
+    reg_rst_n    = 1'b0;
+    fork
+      #40;
+      begin
+        wait (reg_rst);
+        @(posedge reg_clk);
+        reset_action = $realtime;
+      end
+    join
+    reg_rst_n = 1'b1;
+    reset_end = $realtime;
+    finish_access();
+    #40;
+    outside_master = 1'b0;
+    check(accesses[3] == count_before + 1,
+          $sformatf("held CLEAR performed %0d times", accesses[3] - count_before));
+    check(clear_pulses[2] == pulses_before + 1,
+          $sformatf("held CLEAR set the pending clear %0d times", clear_pulses[2] - pulses_before));
+    check(ack_rises == rises_before + 1,
+          $sformatf("held CLEAR acknowledged %0d times", ack_rises - rises_before));
+    check(ack_rise_time > reset_end || ack_rise_time < reset_action,
+          $sformatf("held CLEAR acknowledged at %0.1f ns in a reset from %0.1f to %0.1f ns",
+                    ack_rise_time, reset_action, reset_end));
+  endtask
+
+  // A counter clear held through the reset, with an error counted in
+  // the reset after the core performed the clear
+  task automatic held_counter_clear();
+    write(8'h09, 32'd0);
+    pulse(header_error, 3);
+    read_check(8'h09, 32'd3, "HDR_ERRORS before a held clear");
+    outside_master = 1'b1;
+    launch(1'b1, 8'h09, 32'd0);
+    wait (dut.access);
+    @(posedge clk);
+    #1;
+    reg_rst_n = 1'b0;
+    fork
+      #40;
+      pulse(header_error, 1);
+    join
+    reg_rst_n = 1'b1;
+    finish_access();
+    #40;
+    outside_master = 1'b0;
+    read_check(8'h09, 32'd1, "HDR_ERRORS after a clear held through a register reset");
+  endtask
+
+  // A read or write of RANK_MASK (5 before it, A written) held through
+  // a register reset, alone or with a core reset, that starts from 12 ns
+  // before the request to 76 ns after it, in steps of 0.7 ns. ID is
+  // read first, so that reg_rdata holds no stale 5. The master holds
+  // reg_req for 2 or 12 cycles after reg_ack, so that it drops it inside
+  // the reset or keeps it past the end.
+  task automatic held_request_sweep(input bit write_access, input bit with_core);
+    int outcome [2] = '{0, 0};
+    for (int step = 0; step < 126; step++) begin
+      for (int hold = 2; hold <= 12; hold += 10) begin
+        real   offset;
+        int    count_before;
+        int    count_reset;
+        int    rises_reset;
+        bit    held;
+        string name;
+        offset = -12.0 + 0.7 * step;
+        name   = $sformatf("held %s, core reset %0d, reset at %0.1f ns, hold %0d",
+                           write_access ? "write" : "read", with_core, offset, hold);
+        write(8'h02, 32'h5);
+        read_check(8'h00, 32'h504D4931, "ID before a held request");
+        count_before   = accesses[2];
+        outside_master = 1'b1;
+
+        // The request rises at the fourth reg_clk edge of the fork.
+        fork
+          begin
+            repeat (3) @(posedge reg_clk);
+            #0.1;
+            launch(write_access, 8'h02, 32'hA, hold);
+            finish_access();
+          end
+          begin
+            @(posedge reg_clk);
+            #(15.0 + offset);
+            reg_rst_n = 1'b0;
+            if (with_core) rst_n = 1'b0;
+            #40;
+            reg_rst_n = 1'b1;
+            rst_n     = 1'b1;
+            @(negedge reg_rst);
+            wait (!core_reset_seen);
+            #0.1;
+            held        = reg_req;
+            count_reset = accesses[2];
+            rises_reset = ack_rises;
+          end
+        join
+        wait (state == IDLE);
+        #40;
+        outside_master = 1'b0;
+
+        // A request still held when the register side leaves the resets
+        // is acknowledged once after them.
+        check(ack_rises - rises_reset == int'(held),
+              $sformatf("%s: %0d acknowledges after the reset", name, ack_rises - rises_reset));
+        if (with_core) begin
+          check(accesses[2] - count_reset == int'(held),
+                $sformatf("%s: %0d accesses after the reset", name, accesses[2] - count_reset));
+          if (!write_access) check(ack_rise_data == (held ? 32'hF : 32'h5),
+                                   $sformatf("%s: read %h", name, ack_rise_data));
+        end else begin
+          check(accesses[2] - count_before == 1,
+                $sformatf("%s: performed %0d times", name, accesses[2] - count_before));
+          if (!write_access) check(ack_rise_data == 32'h5, $sformatf("%s: read %h", name, ack_rise_data));
+        end
+        outcome[count_reset != count_before]++;
+        launch(1'b0, 8'h02, 32'd0);
+        finish_access();
+        if (with_core) begin
+          check(read_data == ((write_access && held) ? 32'hA : 32'hF),
+                $sformatf("%s: RANK_MASK %h after the resets", name, read_data));
+        end else begin
+          check(read_data == (write_access ? 32'hA : 32'h5),
+                $sformatf("%s: RANK_MASK %h after the reset", name, read_data));
+        end
+      end
+    end
+    $display("held %s, core reset %0d: %0d performed after the reset, %0d before its end",
+             write_access ? "write" : "read", with_core, outcome[0], outcome[1]);
+  endtask
+
+  // ------------------------------------------------------------------
   // Accesses at the end of a reset
   // ------------------------------------------------------------------
 
@@ -458,6 +643,12 @@ module regs_tb;
     register_reset_sweep(1'b0, 1'b0);
     register_reset_sweep(1'b1, 1'b1);
     register_reset_sweep(1'b0, 1'b1);
+    held_clear();
+    held_counter_clear();
+    held_request_sweep(1'b1, 1'b0);
+    held_request_sweep(1'b0, 1'b0);
+    held_request_sweep(1'b1, 1'b1);
+    held_request_sweep(1'b0, 1'b1);
     access_after_reset(1'b1, 1'b0);
     access_after_reset(1'b0, 1'b1);
     access_after_reset(1'b1, 1'b1);

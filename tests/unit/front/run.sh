@@ -63,13 +63,18 @@ for lanes in 4 8; do
 done
 
 # Register port, register file and resets
+# The synchronizer model replaces rtl/anemone_pmi_sync.sv here, so that a
+# change near an edge is taken at that edge or the next, and the bench
+# runs once for each model seed.
 mkdir -p "$build/regs"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --x-initial unique --x-assign unique \
   --top-module regs_tb --Mdir "$build/regs" -o regs_tb \
-  rtl/anemone_pmi_sync.sv rtl/anemone_pmi_clock_gate.sv rtl/anemone_pmi_regs.sv \
+  tests/unit/front/sync_model.sv rtl/anemone_pmi_clock_gate.sv rtl/anemone_pmi_regs.sv \
   tb/models/ICGx1_ASAP7_75t_R.sv tests/unit/front/regs_tb.sv > "$build/regs/build.log" 2>&1
-"$build/regs/regs_tb" $random > "$build/regs/regs.log" || true
-grep -v '^- ' "$build/regs/regs.log"
-tail -n 6 "$build/regs/regs.log" | grep -q '^BENCH PASS' || status=1
+for sync_seed in ${SYNC_SEEDS:-1 2 3 4}; do
+  "$build/regs/regs_tb" $random +sync_seed=$sync_seed > "$build/regs/regs$sync_seed.log" || true
+  grep -v '^- ' "$build/regs/regs$sync_seed.log"
+  tail -n 6 "$build/regs/regs$sync_seed.log" | grep -q '^BENCH PASS' || status=1
+done
 
 exit $status

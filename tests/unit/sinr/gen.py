@@ -30,25 +30,30 @@ REPORTS = [
 # Subbands of the last report, at the ends of the range: (amplitude, noise)
 EDGES = [(0, 1), (16000, 1), (30, (1 << 32) - 1)]
 
+# A captured half sum has a magnitude below 11,588 (specification, section
+# 4.6), which parts from -8,192 to 8,191 keep
+HALF_LIMIT = 8192
+
 
 def cqi(value, scale):
     return sum(1 for threshold in THRESHOLDS if value >= scale * threshold)
 
 
 def entries_from(rng, amplitude):
-    def r(a, b):
-        return covariance.entry(a, b)
+    def r(a, b, shift=1):
+        return covariance.entry(a, b, shift)
 
-    def coefficient():
+    def coefficient(limit=32768):
         re = rng.normal(size=4)
         im = rng.normal(size=4)
-        values = np.clip(np.round(re * amplitude), -32768, 32767), np.clip(np.round(im * amplitude), -32768, 32767)
+        values = (np.clip(np.round(re * amplitude), -limit, limit - 1),
+                  np.clip(np.round(im * amplitude), -limit, limit - 1))
         return [(int(x), int(y)) for x, y in zip(*values)]
 
     entries = []
     for _ in range(2):
         full = [[coefficient() for _ in range(2)] for _ in range(4)]
-        half = [coefficient() for _ in range(4)]
+        half = [coefficient(HALF_LIMIT) for _ in range(4)]
         e = [None] * 34
         for f in range(4):
             e[3 * f] = (r(full[f][0], full[f][0])[0], 0)
@@ -59,7 +64,7 @@ def entries_from(rng, amplitude):
                 for pb in range(2):
                     e[12 + 4 * (f - 1) + 2 * pa + pb] = r(full[0][pa], full[f][pb])
         for index, (a, b) in enumerate(sinr.HALF_PAIRS):
-            value = r(half[a], half[b])
+            value = r(half[a], half[b], 0)
             e[24 + index] = (value[0], 0) if a == b else value
         entries += e
     return entries

@@ -81,10 +81,11 @@ def check():
                     z = e[entry]
                     if conj:
                         z = (z[0], -z[1])
-                    ops.append(sinr.rotate(z, angle))
+                    ops.append(sinr.rotate8(z, angle) if rank >= 3 else sinr.rotate(z, angle))
                 for index in range(rank * rank):
                     total = sum(c * ops[s][part] for s, (c, part) in enumerate(coefficients(rank, index)) if c)
-                    assert sinr.from_int(64 * total) == model[index], (rank, index)
+                    value = sinr.from_int(32 * total, 8) if rank >= 3 else sinr.from_int(64 * total)
+                    assert value == model[index], (rank, index)
     return True
 
 
