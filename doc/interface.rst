@@ -19,9 +19,9 @@ register port, clocks, resets and scan ports are on the west edge.
    Port              Dir    Width  Clock     Function
    ================  =====  =====  ========  ==============================================
    clk               in     1                core clock, 860.16 MHz
-   rst_n             in     1                core reset, active low, asynchronous
+   rst_n             in     1                core reset, active low, sampled on clk
    reg_clk           in     1                register port clock, 200 MHz
-   reg_rst_n         in     1                register port reset, active low, asynchronous
+   reg_rst_n         in     1                register port reset, active low, sampled on reg_clk
    est_valid         in     1      clk       estimate beat valid
    est_ready         out    1      clk       estimate beat ready
    est_sop           in     1      clk       header beat
@@ -120,7 +120,8 @@ read. The master then drops ``reg_req``, and the block drops
 low. ``reg_ack`` and ``reg_rdata`` come straight from flip-flops.
 
 An access to an address that is not in the map is acknowledged, a read
-returns 0, and a write does nothing.
+returns 0, and a write does nothing. A write to a read-only register is
+acknowledged and does nothing.
 
 5 Registers
 ===========
@@ -140,18 +141,26 @@ reset. Every register is 32 bits wide, and unused bits read 0.
                                               that resource, a read returns the pending clears
    0x04+r   SHIFT0 to 3   RW      0x00000002  bits 2:0, filter shift a of resource r
    0x08     STATUS        R       0x00000000  bits 1:0 reports outstanding, bits 7:4 tracking
-                                              valid of resources 0 to 3, bit 8 frame open
+                                              valid (bit 4 + r is 1 once resource r has a
+                                              tracking result since the core reset), bit 8
+                                              frame open
    0x09     HDR_ERRORS    R/WC    0x00000000  bits 15:0, headers with a field out of range
    0x0A     FRAME_ERRORS  R/WC    0x00000000  bits 15:0, frames ended by a misplaced
                                               ``est_eop`` or by a header
    0x0B     STRAY_BEATS   R/WC    0x00000000  bits 15:0, data beats outside any frame
-   0x0C     REPORTS       R       0x00000000  bits 31:0, reports sent, valid or invalid
+   0x0C     REPORTS       R       0x00000000  bits 31:0, reports sent, valid or invalid,
+                                              counted one clk edge after a report's last
+                                              word is transferred
    =======  ============  ======  ==========  ==============================================
 
 The error counters saturate at 0xFFFF, and a write of any value clears
 them (WC). A pending clear is taken by the next header of its resource,
 which then runs as a first report: it captures beams 0 and 1, reports
-tracking-valid 0, and sets the grid to its own report power.
+tracking-valid 0, and sets the grid to its own report power. The STATUS
+tracking valid bit of a resource is set at the end of its first
+tracking update, by edge P_last + PERIOD + 48 of that report, where
+P_last is the projection start of the report's last subband
+(specification, section 5.6). A pending clear leaves it set.
 
 6 Ordering and resets
 =====================
@@ -175,10 +184,13 @@ order is free.
 6.2 Core reset
 --------------
 
-During a core reset ``est_ready`` and ``rpt_valid`` are 0, a frame in
-progress is lost, reports not yet sent are lost, and the register side
-raises no request. The outcome of a register access depends on where the
-reset meets it.
+When ``rst_n`` is first sampled low at clk edge 0, the core reset acts
+at edge 2. ``est_ready`` and ``rpt_valid`` are 0 from the cycle after
+it, a beat transferred at edge 2 or before is lost with its frame, and a
+report cut by the reset ends without ``rpt_last``. Reports not yet sent
+are lost, and no register access is performed while the core is in
+reset. The outcome of a register access depends on where the reset
+meets it.
 
 .. table::
 
@@ -186,9 +198,11 @@ reset meets it.
    Reset meets                                 Outcome
    ==========================================  ==================================================
    no access                                   ``reg_ack`` stays low, registers take reset values
-   a request not yet acknowledged              the access is performed after the core leaves
-                                               reset, on the reset register values, and then
-                                               acknowledged
+   a request not yet acknowledged              the access is performed either before the
+                                               reset, and a write is then lost and
+                                               ``reg_ack`` can rise during the reset, or
+                                               after it on the reset values, and then
+                                               acknowledged. The order is free.
    an acknowledged access with ``reg_req``     ``reg_ack`` stays high until ``reg_req`` falls and
    still high                                  then falls, and the access is not repeated
    a request raised during the reset           held, then served once the core leaves reset
@@ -202,17 +216,24 @@ stray beats.
 6.3 Register-side reset
 -----------------------
 
-During a register-side reset ``reg_ack`` is 0 and no access is started.
-The core side completes an access in flight and drops its acknowledge
-after the request level falls. A write that meets a register-side reset
-is performed once or not at all, and the order is free. The register
-file keeps its values. After the reset, a new request is started only
-once the core side's acknowledge of the interrupted access has fallen.
+When ``reg_rst_n`` is first sampled low at reg_clk edge 0, the
+register-side reset acts at edge 2. ``reg_ack`` is 0 from the cycle
+after it, and no access is started during the reset. The core side
+completes an access in flight and holds its acknowledge until the
+register-side reset has ended and the request level has fallen. A write
+that meets a register-side reset is performed once or not at all, and
+the order is free. A request that the master holds through the reset
+is performed once and acknowledged after it. If a core reset also meets
+it while ``reg_ack`` is low, it is performed after the core leaves reset
+(section 6.2). The register file keeps its values. After the reset, a
+new request is started only once the core side's acknowledge of the
+interrupted access has fallen.
 
 6.4 Reset lengths
 -----------------
 
-Each reset must be held for at least 40 ns (section 2.2 of the
-specification derives it). The first estimate beat after a core reset
-can be transferred at the third clk edge after ``rst_n`` is first
-sampled high.
+Each reset must be held for at least 40 ns, and both clocks must run
+throughout it, for at least 35 clk and 8 reg_clk periods (section 2.2
+of the specification derives them). The first estimate beat after a
+core reset can be transferred at the third clk edge after ``rst_n`` is
+first sampled high.

@@ -68,11 +68,12 @@ The core period in the constraints is 1162.5 ps, slightly below the
 ----------
 
 ``rst_n`` resets the ``clk`` domain and ``reg_rst_n`` the ``reg_clk``
-domain. Both are active low and asynchronous at the pin. Each is
-sampled by a two-stage synchronizer of ordinary scan flip-flops in its
-own domain, whose second stage drives the synchronous reset of that
-domain. No flip-flop has an asynchronous reset. Each domain also
-receives the other domain's reset state through a two-stage synchronizer.
+domain. Both are active low. Each is sampled by a two-stage
+synchronizer of ordinary scan flip-flops in its own domain, whose second
+stage drives the synchronous reset of that domain. No flip-flop has an
+asynchronous reset, and a domain whose clock is stopped is not reset.
+Each domain also receives the other domain's reset state through a
+two-stage synchronizer.
 
 The core reset clears the whole engine: the report context, every
 unit's control state, both report buffers, the register file, the
@@ -96,14 +97,17 @@ that it must pass and the handshake that it must clear.
                level back to the register side (3 reg_clk, 15 ns)
    reg_rst_n   pin sampling and two stages (3 reg_clk, 15 ns),     40 ns
                the cleared request level into the core (3 clk,
-               3.5 ns), the dropped acknowledge level back
-               (3 reg_clk, 15 ns)
+               3.5 ns), the acknowledge of the last access that
+               the core can perform back (3 reg_clk, 15 ns)
    ==========  ==================================================  =========
 
 Each path adds up to 33.5 ns, and one reg_clk period of margin gives
-the minimum. Both minimums are 40 ns (8 reg_clk periods, 35 clk periods).
-A reset pulse of that length, alone or with the other reset, at any
-point of a transfer, leaves the block in its reset state.
+the minimum. Both minimums are 40 ns. Both clocks must run throughout
+each reset, for at least 35 clk and 8 reg_clk periods. A reset pulse of
+that length, alone or with the other reset, at any point of a transfer,
+leaves the block in its reset state, apart from the acknowledge of an
+access that the core has performed, which falls after the reset ends
+(interface, section 6.3).
 
 At power-up both resets must be asserted together for at least the
 minimum length. A domain that has never been reset holds unknown
@@ -283,13 +287,14 @@ receive antennas, rx at bits 32 rx + 15 to 32 rx (I) and
 
 A covariance entry of two captured virtual ports a and b is
 
-    R(a, b) = (sum over rx of conj(c_a[rx]) c_b[rx]) >>> 1
+    R(a, b) = (sum over rx of conj(c_a[rx]) c_b[rx]) >>> s
 
-for each of its real and imaginary parts, each 32-bit signed. A
-subband has 68 entries, 34 for each capture beam, at index
-34 beta + e (beta = 0 for A and 1 for B). Below, (f, pol) is role f of
-the beam in polarization pol, and (u) = (pol, half) with u = 2 pol + half
-is a half-array port.
+for each of its real and imaginary parts, each 32-bit signed, with the
+entry shift s = 1 for the full-array entries (e = 0 to 23 below) and
+s = 0 for the half-array entries (e = 24 to 33). A subband has 68
+entries, 34 for each capture beam, at index 34 beta + e (beta = 0 for A
+and 1 for B). Below, (f, pol) is role f of the beam in polarization
+pol, and (u) = (pol, half) with u = 2 pol + half is a half-array port.
 
 .. table::
 
@@ -306,6 +311,14 @@ is a half-array port.
    ==========================  =====================================  ==================
 
 The diagonal entries are real. Their imaginary part is stored as 0.
+
+The half-array entries fit their fields without the shift. In section
+4.3 the magnitude of x stays below 92,683 and that of z and u below
+92,686, because a twiddle gains at most 1.00002 and a truncation adds
+at most sqrt(2). H0 and H1 then stay below 4 x 92,686 in magnitude, so
+a captured half sum has a magnitude below 11,588, and every half-array
+entry has a magnitude below B = 4 x 11,588^2 = 537,126,976 < 2^30 for
+any estimates.
 
 4.7 Codebook
 ------------
@@ -372,9 +385,11 @@ its best i2.
 
 The normalization of a hypothesis with v layers is
 c = 1 / (v P sigma^2) on the true covariance. The capture shifts (5 bits
-on each coefficient) and the entry shift (1 bit) scale the stored entries
-by 2^-11, so on stored entries c = 64 / (v sigma^2), with sigma^2 the
-header's noise variance in squared estimate units.
+on each coefficient) scale the stored entries by 2^-10, and the entry
+shift scales the full-array entries by another 2^-1. On stored entries
+c is therefore 64 / (v sigma^2) for ranks 1 and 2 and 32 / (v sigma^2)
+for ranks 3 and 4, with sigma^2 the header's noise variance in squared
+estimate units.
 
 The capacity of a hypothesis is the sum over its layers k of
 -log2 [(I + Q)^-1]_kk. It is computed from the decomposition
@@ -515,7 +530,17 @@ header transferred 127 cycles after the start of subband 15 of the
 report before it, and its first projection starts one period after that
 report's last, which is 3 PERIOD - 127 cycles after its header. It takes
 23 PERIOD - 28 = 13,220 cycles (7,332 at LANES = 8), the longest count
-of a sustained workload. Both are within the limit of 24,000 cycles.
+of back-to-back 18-subband reports.
+
+A shorter report between two 18-subband reports can lengthen the second
+of them, whose header then waits in the input register while the two
+reports before it are outstanding. With frames of 18, 1 and 18
+subbands, the third header is transferred at edge 9,413 but decoded
+only at 11,690, the edge after the first report's last transfer. From
+its decode the third report runs as a report alone does, for 11,685
+cycles, and it takes 2,277 + 11,685 = 13,962 cycles in all. The
+reference model's schedule gives the same three counts (11,686, 3,427
+and 13,962). Every count above is within the limit of 24,000 cycles.
 
 5.4 Report context
 ------------------
@@ -561,10 +586,12 @@ A header that also carries ``est_eop`` is decoded like any header, and
 its report is invalid with d at the decode edge. It counts as a frame
 error, or as a header error alone if a field is also out of range. A
 bad header takes no pending clear, and each beat dropped after it leaves
-the input register one edge after its transfer without being counted. A
-projection that starts at the same edge as its frame's error counts as
-started. An invalid frame empties its own full slots that have not
-started and its partly filled slot, and the fill slot does not move.
+the input register one edge after its transfer without being counted.
+A frame dropped after a bad header is not open (STATUS bit 8 is 0), so
+a header that ends the drop is not a frame error. A projection that
+starts at the same edge as its frame's error counts as started. An
+invalid frame empties its own full slots that have not started and its
+partly filled slot, and the fill slot does not move.
 
 When a frame ends invalid at edge d, its slots that have not started
 their projection are emptied, and a subband whose projection has started
@@ -776,7 +803,7 @@ the capture RAMs that take its coefficients.
 
 The core reset synchronizer is fixed at the middle of the core before
 placement. Its output reaches every core flip-flop within one cycle,
-and from the middle the farthest of them is half the 537 um outline
+and from the middle the farthest of them is half the 484 um outline
 away. The input ``rst_n`` arrives at 30% of the period, which leaves
 most of the cycle for the wire from the west edge to the first stage.
 
@@ -797,7 +824,7 @@ sign-off IR analysis uses as the only feeds of each rail.
 ---------
 
 ``clk`` enters on the west edge and runs on a trunk along the centre
-line to balanced taps, because the outline is about 345 um long. The SRAM
+line to balanced taps, because the outline is about 484 um long. The SRAM
 clock pins are left off the tree builder and joined to the register tree
 after it is built, at a point about 50 ps ahead of their input
 flip-flops, so that the 50 ps input hold of the macros needs few delay
