@@ -141,17 +141,6 @@ check-floorplan-bad:
 	grep -E '^(FAIL|PASS) ' $(BUILD_DIR)/check_floorplan_bad/check.log
 	grep -q 'floorplan check: [0-9]* rules failed' $(BUILD_DIR)/check_floorplan_bad/check.log
 
-# Scan shift through every chain of the stitched netlist, and the same
-# run on a netlist with one chain broken, which must fail
-scan-shift: $(BUILD_DIR)/stitch/$(DESIGN).odb
-	$(PYTHON) tests/scan/scan_shift.py --threads $(THREADS)
-
-scan-shift-bad: $(BUILD_DIR)/stitch/$(DESIGN).odb
-	! $(PYTHON) tests/scan/scan_shift.py --threads $(THREADS) --break-file tests/cases/scan_shift_bad/break.txt \
-	  --work $(BUILD_DIR)/scan_shift_bad > $(BUILD_DIR)/scan_shift_bad.log 2>&1
-	grep -E '^(ERROR|chain  7|scan shift)' $(BUILD_DIR)/scan_shift_bad.log
-	grep -q '^scan shift: 15 passed, 1 failed$$' $(BUILD_DIR)/scan_shift_bad.log
-
 # The chain rules on chain lists that break them
 scan-check-bad:
 	bash tests/scan/check_cases.sh
@@ -242,6 +231,36 @@ $(FINAL).gds: $(FINAL).odb $(STAMPS)/gds.sha
 	  $(addprefix --gds ,$(STREAM_GDS)) --black-box 'fakeram*' --out $@ \
 	  > $(@D)/stream_gds.log 2>&1 || (tail -30 $(@D)/stream_gds.log; exit 1)
 
+# ------------------------------------------------------------------
+# Scan chains of the final netlist
+# ------------------------------------------------------------------
+# The chain file is traced through the final netlist, from each scan
+# input through buffers, inverters and flops to the scan output, and
+# held to the stitch stage's chains. A trace that breaks a rule writes
+# no file.
+SCAN_CHAINS := $(BUILD_DIR)/final/scan_chains.txt
+
+$(SCAN_CHAINS): $(FINAL).odb $(BUILD_DIR)/stitch/$(DESIGN).odb scripts/scan_chains.py
+	$(PYTHON) scripts/scan_chains.py --netlist $(FINAL).v --intended $(BUILD_DIR)/stitch/scan_chains.txt \
+	  --flops $(BUILD_DIR)/stitch/scan_flops.txt --out $@ > $(@D)/scan_chains.log 2>&1; \
+	  status=$$?; cat $(@D)/scan_chains.log; test $$status -eq 0
+
+# Scan shift through every chain of the final netlist with that file
+scan-shift: $(SCAN_CHAINS)
+	$(PYTHON) tests/scan/scan_shift.py --threads $(THREADS) --netlist $(FINAL).v --chains $(SCAN_CHAINS)
+
+# The same trace and shift on the stitched netlist with one flop of
+# chain 7 bypassed, which both must reject. It needs no final database.
+scan-shift-bad: $(BUILD_DIR)/stitch/$(DESIGN).odb
+	! $(PYTHON) tests/scan/scan_shift.py --threads $(THREADS) --netlist $(BUILD_DIR)/stitch/$(DESIGN).v \
+	  --chains $(BUILD_DIR)/stitch/scan_chains.txt --break-file tests/cases/scan_shift_bad/break.txt \
+	  --work $(BUILD_DIR)/scan_shift_bad > $(BUILD_DIR)/scan_shift_bad.log 2>&1
+	grep -E '^(PASS|FAIL|     chain 7|ERROR|chain  7|scan (trace|shift))' $(BUILD_DIR)/scan_shift_bad.log
+	test $$(grep -c '^FAIL ' $(BUILD_DIR)/scan_shift_bad.log) -eq 1
+	grep -q '^     chain 7: after .* 2 scan loads on net ' $(BUILD_DIR)/scan_shift_bad.log
+	grep -q '^scan trace: 1 rules failed$$' $(BUILD_DIR)/scan_shift_bad.log
+	grep -q '^scan shift: 15 passed, 1 failed$$' $(BUILD_DIR)/scan_shift_bad.log
+
 .PHONY: cts global_route detail_route eco eco_route eco_vt names final views clean-back-end
 
 cts:          $(BUILD_DIR)/cts/$(DESIGN).odb
@@ -250,7 +269,7 @@ detail_route: $(BUILD_DIR)/detail_route/$(DESIGN).odb
 eco:          $(BUILD_DIR)/eco/$(DESIGN).odb
 eco_route:    $(BUILD_DIR)/eco_route/$(DESIGN).odb
 eco_vt:       $(BUILD_DIR)/eco_vt/$(DESIGN).odb
-final:        $(FINAL).odb
+final:        $(FINAL).odb $(SCAN_CHAINS)
 
 clean-back-end:
 	rm -rf $(BUILD_DIR)/cts $(BUILD_DIR)/global_route $(BUILD_DIR)/detail_route $(BUILD_DIR)/eco \
@@ -320,7 +339,7 @@ $(VIEWS)/%.v: $(BUILD_DIR)/final/%.v
 	mkdir -p $(@D)
 	ln -f $< $@
 
-$(VIEWS)/$(DESIGN)_scan_chains.txt: $(BUILD_DIR)/stitch/scan_chains.txt
+$(VIEWS)/$(DESIGN)_scan_chains.txt: $(SCAN_CHAINS)
 	mkdir -p $(@D)
 	ln -f $< $@
 
