@@ -28,6 +28,14 @@ off, because 26 pins on the enable nets of the SINR engine's clock gate
 copies exceed the 320 ps slew limit, reaching 397.2 ps at SS and
 411.1 ps at FF. Section 12 gives what is open.
 
+The current RTL (commit 23b58f3) changes the register port crossing and
+the SINR search inside the block, and no port, register or mode. It has
+been taken through the global route only (run r38), with a core of
+483.84 x 120.96 um, 4.32 um longer and 1.08 um taller than r35's,
+because the outline follows the starting utilization. Its views, pin
+positions and port timing have not been built, so the figures below are
+r35's.
+
 2 Hand-off views
 ================
 
@@ -56,7 +64,7 @@ following files.
    anemone_pmi_shift.sdc
    anemone_pmi_registers.txt     register map, from the interface document, checked against
                                  the RTL
-   anemone_pmi_scan_chains.txt   scan chains in shift order
+   anemone_pmi_scan_chains.txt   scan chains in shift order, traced through the final netlist
    ============================  ==============================================================
 
 Before a view is written, ``make views`` checks that the GDS holds
@@ -291,9 +299,10 @@ FF). The resets are held high in shift mode and have no figure there.
 7 Resets
 ========
 
-Both resets are active low and asynchronous at the pin, and each is
-sampled by a two-stage synchronizer in its own domain. No flip-flop has
-an asynchronous reset.
+Both resets are active low, and each is sampled by a two-stage
+synchronizer in its own domain. No flip-flop has an asynchronous reset.
+Both clocks must run throughout each reset, for at least 35 clk and
+8 reg_clk periods.
 
 .. table::
 
@@ -334,9 +343,12 @@ r35 have the lengths below.
 A load of the longest chain takes 1,985 shift cycles, 19.85 us at
 100 MHz. The scan flip-flop of ASAP7 (SDFHx) has an inverting output, so
 a bit is inverted at some positions of a chain. The chain file gives
-each flip-flop's position and whether the bit is inverted there, and
-``make scan-shift`` shifts a pattern through every chain of the
-stitched netlist.
+each flip-flop's position and whether the bit is inverted there. It is
+traced through the final netlist from each scan input to its scan
+output, and the trace must give the stitch stage's chains, flop for
+flop, with ``scan_en`` reaching every scan enable and every clock gate's
+test enable. ``make scan-shift`` then shifts a pattern through every
+chain of the final netlist.
 
 9 Register map
 ==============

@@ -90,6 +90,10 @@ placement of r16.
    r36  4a5fdcc  final         +5.2      0.000     +1.8       -         -        25,814
    r37  0dc4751  eco repair    -49.5     -0.133    -10.0      -         -        26,072
    r37  0dc4751  eco route     -         -         -          -         1        -
+   r38  23b58f3  synthesis     -         -         -          -         -        28,421
+   r38  23b58f3  detail place  -48.6     -2.019    -12.4      0.0988    -        23,865
+   r38  23b58f3  clock tree    +1.0      0.000     +7.5       -         -        25,587
+   r38  23b58f3  global route  -66.0     -5.453    -3.9       0         -        26,178
    ===  =======  ============  ========  ========  =========  ========  =======  ==========
 
 The r19 rows are the chain of r17 (RTL of 02a88c3): its detailed
@@ -153,4 +157,8 @@ The r36 rows are the threshold-swap stage with SLVT on r35's ECO route
 built from it. The r37 rows are the ECO stage with its second design
 repair on placement estimates, on r33's detailed route (its own
 figures on those estimates), and its ECO route, stopped at one router
-violation with no database written.
+violation with no database written. The r38 rows are the RTL of
+commit 23b58f3 (held register requests, exact Q formation at ranks 3
+and 4), whose synthesis has 146,013 cells, from synthesis to the global
+route; the same stages on the earlier RTL in that run repeated r33's
+clock tree and global route rows exactly.

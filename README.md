@@ -51,22 +51,32 @@ threshold swap changes. Run r37 found the cause (the ECO timed the nets
 that it made with no wire) and changed the ECO stage; its ECO route
 ended with one short to VDD, and it has no final database yet. The own
 checks pass on r36 (clock skew 57.7 ps at SS).
+
+The RTL changed after that freeze at commit 23b58f3, for two faults
+that tests show (r38): a register write held through a register-side
+reset was performed twice, and the SINR search chose rank 4 where the
+definition of its capacity gives rank 3, because its Q formation for
+ranks 3 and 4 lost too much precision. The scan shift check now runs on
+the final netlist. The new RTL has been taken through the global route
+(r38: no overflow, setup -66.0 ps) and no further, so every figure of
+r23 to r37 below is of the earlier RTL of commit a83f1ad.
 The last column names the run, whose record is in `runs/`, and each
 record names its commit.
 
 | Target | Specification | Measured | State | Run |
 |---|---|---|---|---|
-| Cells | about 49,000 placed | 142,292 synthesized and 150,371 placed (LANES = 4), about three times the estimate | missed | r23 |
-| Logic size (sign-off) | at most 147,000 (1.5 x 98,000) | 134,043 logic cells (buffers and ties aside) of 142,165 synthesized, in the whole sign-off run | met | r30 |
-| Clock, placed | 860.16 MHz, 1162.5 ps at SS; placed WNS within 5% (-58 ps) | -38.5 ps, TNS -3.11 ns (worst paths into the SINR term registers) | met | r23 |
+| Cells | about 49,000 placed | 146,013 synthesized and 154,147 placed (LANES = 4), about three times the estimate | missed | r38 |
+| Logic size (sign-off) | at most 147,000 (1.5 x 98,000) | 137,600 logic cells (buffers and ties aside) of 145,890 synthesized (`signoff run --only size` on r38's synthesis) | met | r38 |
+| Clock, placed | 860.16 MHz, 1162.5 ps at SS; placed WNS within 5% (-58 ps) | -48.6 ps, TNS -2.02 ns after detailed placement | met | r38 |
 | Repeatable runs | same netlist and placement for the same inputs | two syntheses equal byte for byte, two placements equal (-63.9 ps each) | met | r24 |
-| Outline | 4:1 | core 479.5 x 119.9 um (4.000); die 483.84 x 120.96 um | met | r23, r30 |
-| Starting utilization | 53% | 53.01% | met | r23 |
-| Report cycles | 18-subband report within 24,000 | 13,220 (longest of the workload run; 11,686 for a report alone, from the model) | met | r23, r30 |
-| Cycle counts | equal to the model's in every run | equal in all 12 runs (bench 16 of 16) | met | r30 |
-| Coverage | 90% of lines and branches | passed (3 of 3 items) | met | r30 |
-| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20; survivors 5 and 22, out of reach of the top-level runs and caught by unit testbenches (verification plan, section 5) | met | r29, r30 |
-| Global route (R10) | no overflow before detailed routing | current flow (commit 22e77f2, r33): 0 overflow, 1.45 m of wire, setup -211.6 ps (TNS -10.24 ns, the enable nets of the leaf gate copies), hold -16.9 ps at FF, 166,491 cells; bda9109 (r30 trial): 0 overflow, setup -99.1 ps | met, setup open | r33, r30 |
+| Outline | 4:1 | core 483.84 x 120.96 um (4.000); die 488.16 x 122.04 um (floorplan check); r23 to r36: core 479.52 x 119.88 um | met | r38 |
+| Starting utilization | 53% | 52.99% (floorplan check) | met | r38 |
+| Report cycles | 18-subband report within 24,000 | 13,220 (longest of the workload run) and 13,962 (third report of frames of 18, 1 and 18 subbands, from the model); 11,686 for a report alone, from the model | met | r23, r30 |
+| Cycle counts | equal to the model's in every run | equal in all 12 runs (bench 16 of 16, clean-clone CI of e215c96) | met | r38 |
+| Coverage | 90% of lines and branches | 99.84% of lines, 99.72% of branches (clean-clone CI of e215c96) | met | r38 |
+| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 (clean-clone CI of e215c96); survivors 5, 23, 90 and 109, out of reach of the top-level runs and caught by unit testbenches (verification plan, section 5) | met | r38 |
+| SINR accuracy | each layer within 2/32 bit/s/Hz of the definition (specification, section 4.8.1) | on 2,000 random subbands at each of three deviations: ranks 1 to 3 within 2/32 at every layer; rank 4 over it on 106 of 56,870 hypotheses, up to 78/32 (16-bit working format) | open | r38 |
+| Global route (R10) | no overflow before detailed routing | current RTL (commit 23b58f3, r38): 0 overflow, 1.46 m of wire, setup -66.0 ps (TNS -5.45 ns, the SINR tail's subband words), hold -3.9 ps at FF; earlier RTL (r33): 0 overflow, setup -211.6 ps, repeated exactly on this machine in r38 | met, setup open | r38, r33 |
 | Detailed route | no violation | current flow (r33): 0 violations after iteration 9, 1 h 26 min 34 s of router time (186,875 after iteration 0), peak 41.8 GB on 14 threads, on the half-pitch gcells without an iteration cap; 1.158 m of wire; setup -185.7 ps, hold -12.2 ps on its extraction; the sign-off routing check passes every item on r35's final database (after its ECO route) | met | r33, r35 |
 | ECO | repair on the routed parasitics, route of the changed nets | current flow's final database (r35, r36): repair -185.7 to -20.5 ps setup, -12.2 to +10.0 ps hold in its own timing with 30 ps and 10 ps margins (2,233 cells; 94 leaf gates and 39 of their drivers resized in place inside the clock arrival window; reg_req and scan_en buffered); route of every signal net from its guides in a new process: 0 violations after 20 iterations, 2 h 0 min of router time, peak 43.1 GB on 14 threads, setup -37.8 ps and hold -7.7 ps at FF on its extraction; then threshold swaps with SLVT (no wire changed, 24 SLVT cells): setup +5.2 ps, hold +1.8 ps at FF (r36). ECO of commit 0dc4751 with a second design repair on placement estimates (r37): setup -49.5 ps, hold -10.0 ps on those estimates, 523 more buffers; its route stood at one short to VDD after 50 iterations and was stopped. Routes that kept the untouched nets' wires stopped on DRT-1231 in five of five starts (r34) | route met, timing met | r36, r37, r34 |
 | Clock, routed | setup at SS, hold at each corner, with extracted parasitics | r36, whole sign-off run on the final database: setup and hold pass at SS, TT and FF in func and shift mode (worst setup +5.2 ps at SS in func mode; worst hold +1.8 ps at FF, +8.1 ps at SS, +10.0 ps at TT); r35 before the SLVT swaps: setup -28.1 ps at SS | met | r36 |
@@ -80,14 +90,16 @@ record names its commit.
 | Static IR drop | 3% per rail | 1.34% on VDD, 1.73% on VSS, fed at the layout's 270 VDD and 225 VSS landings (own check: every feed point on a landing) | met | r36 |
 | Power | from the workload's activity | 114.35 mW (leakage 1.41 mW) at TT (SRAMs from their typical Liberty, an estimate) | measured | r36 |
 | Hand-off views | GDS, LEF, Liberty at SS, TT, FF, netlists, SPEF, SDC by mode, pin order, register map | built by `make views` on r36's final database; Liberty abstract within 5 ps of flat timing at 1,908 of 1,908 figures at each corner (192 scan port figures not compared) | built | r36 |
-| Whole sign-off run | SIGNOFF PASS in func and shift at SS, TT and FF | SIGNOFF OPEN on r36's final database (recorded run, threshold-swap stage of commit 4a5fdcc): 27 passed; open: electrical (26 slew pins, listed in `signoff/pending`) | open | r36 |
+| Whole sign-off run | SIGNOFF PASS in func and shift at SS, TT and FF | SIGNOFF OPEN on r36's final database of the earlier RTL (recorded run, threshold-swap stage of commit 4a5fdcc): 27 passed; open: electrical (26 slew pins, listed in `signoff/pending`) | open | r36 |
 
 ## RTL freeze
 
-RTL freeze is declared again on the revised RTL of commit a83f1ad.
-The change after the first freeze (commit 02a88c3) was made for the
-reasons that record r23 gives: the size check and the routing runs
-r13, r19 and r21. `rtl/freeze.sha256`, written by
+RTL freeze is declared again on the RTL of commit 23b58f3. The change
+after the freeze of commit a83f1ad was made for the failing tests that
+record r38 gives (a held register write performed twice, and the SINR
+search's rank choice on a few-path channel), and the change after the
+first freeze (commit 02a88c3) for the reasons that record r23 gives:
+the size check and the routing runs r13, r19 and r21. `rtl/freeze.sha256`, written by
 `scripts/rtl_freeze.py`, holds the hash of every RTL source, and CI
 fails on any difference (`make rtl-freeze`, seen to fail on a bad list
 by `make rtl-freeze-bad`). An RTL change after freeze renews that list
@@ -111,15 +123,34 @@ input; RTL freeze on the revised RTL. On r36's final database, in the
 whole sign-off run: setup and hold at every corner in both modes,
 routing, LVS, the judged DRC rules, the IR drop with the layout's feed
 points, the clock items, power and the macro checks pass; and the own
-checks (clock skew, SLVT share, scan shift, four-state reset,
-floorplan, IR feed points) and the views with their abstract check
-pass.
+checks (clock skew, SLVT share, four-state reset, floorplan, IR feed
+points) and the views with their abstract check pass. The scan shift
+check that ran on r36 simulated the stitch stage's netlist, not the
+final one. On the current RTL (r38): the register and SINR changes with
+their unit and model tests, the top-level testbench, coverage and
+mutants (clean-clone CI of commit e215c96, 15 of 16 steps; the freeze
+check's bad list, which failed there because it was not renewed with
+the freeze list, was renewed in commit ba33097 and passes), the size
+check, and the flow to the global route with its floorplan check.
 
 Open, with figures in `signoff/pending`:
 
-- Cell count: 142,165 synthesized cells against the estimate of about
-  49,000; the sign-off size check passes (134,043 logic cells against
-  147,000).
+- The current RTL (commit 23b58f3) has no detailed route, ECO, final
+  database, views or whole sign-off run. Every layout figure after the
+  global route is of the earlier RTL (commit a83f1ad).
+- SINR accuracy: rank 4 is more than 2/32 bit/s/Hz from the definition
+  on 106 of 56,870 hypotheses of the accuracy experiment (up to 78/32),
+  from the 16-bit floating-point working format; the model test keeps
+  that assertion as a strict expected failure. A scratch emulation put
+  the format that removes it at 20 mantissa bits or more, about 11,000
+  cells against a size margin of about 9,400 logic cells (r38).
+- Scan shift on a final netlist: `make scan-shift` now traces and
+  simulates the final netlist, but it has run only on a global route
+  database of the earlier RTL (16 of 16 chains), because no final
+  database of the current RTL exists.
+- Cell count: 145,890 synthesized cells against the estimate of about
+  49,000; the sign-off size check passes (137,600 logic cells against
+  147,000, r38).
 - Slew: 26 pins over 320 ps at every corner on r36, on the enable nets
   of the SINR engine gate copies (wire-set slews, up to 411 ps at FF).
   r35's ECO made those nets and timed them with no wire (EST-0027).
@@ -141,8 +172,8 @@ Open, with figures in `signoff/pending`:
   threshold-swap stage, has not been run; the ECO route alone takes
   2 h 8 min to 4 h 28 min on 14 threads (r35, r37).
 - `doc/integration.rst` gives the figures of r35's final database and
-  its views; r36's views and port timing are the same (files compared),
-  and its sign-off run passes setup as well.
+  its views (earlier RTL); r36's views and port timing are the same
+  (files compared), and its sign-off run passes setup as well.
 - `runs/signoff.csv` holds the figures of the recorded whole run on
   r36's final database.
 
@@ -182,7 +213,7 @@ a line `N passed, M failed`.
 | `make final` | names, fill and the final database, from the threshold-swap stage's output |
 | `make views` | GDS, LEF, Liberty at SS, TT and FF (max and min views), netlists, SPEF, SDC by mode, pin order and register map in `build/views`, with the abstract checked against flat timing |
 | `make views-bad` | the view checks on bad inputs, which must fail |
-| `make scan-shift` | scan shift simulation through every chain |
+| `make scan-shift` | chain file traced through the final netlist, and a scan shift simulation through every chain of that netlist |
 | `make signoff` | every stage to the GDS, the whole `signoff` run, the views and the own checks |
 
 The project needs the machine's `signoff` command (the sign-off of
