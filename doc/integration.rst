@@ -30,7 +30,7 @@ copies exceed the 320 ps slew limit, reaching 397.2 ps at SS and
 
 The current RTL (commit 23b58f3) changes the register port crossing and
 the SINR search inside the block, and no port, register or mode. It has
-been taken through the global route only (run r38), with a core of
+been taken through the detailed route only (run r38), with a core of
 483.84 x 120.96 um, 4.32 um longer and 1.08 um taller than r35's,
 because the outline follows the starting utilization. Its views, pin
 positions and port timing have not been built, so the figures below are

@@ -94,6 +94,8 @@ placement of r16.
    r38  23b58f3  detail place  -48.6     -2.019    -12.4      0.0988    -        23,865
    r38  23b58f3  clock tree    +1.0      0.000     +7.5       -         -        25,587
    r38  23b58f3  global route  -66.0     -5.453    -3.9       0         -        26,178
+   r38  23b58f3  detail route  -96.6     -3.295    -11.0      -         0        26,178
+   r38  23b58f3  eco repair    -60.0     -0.911    -21.0      -         -        26,383
    ===  =======  ============  ========  ========  =========  ========  =======  ==========
 
 The r19 rows are the chain of r17 (RTL of 02a88c3): its detailed
@@ -159,6 +161,6 @@ repair on placement estimates, on r33's detailed route (its own
 figures on those estimates), and its ECO route, stopped at one router
 violation with no database written. The r38 rows are the RTL of
 commit 23b58f3 (held register requests, exact Q formation at ranks 3
-and 4), whose synthesis has 146,013 cells, from synthesis to the global
-route; the same stages on the earlier RTL in that run repeated r33's
+and 4), whose synthesis has 146,013 cells, from synthesis to the ECO stage
+(its own figures on placement estimates); the stages to the global route on the earlier RTL in that run repeated r33's
 clock tree and global route rows exactly.

@@ -1,17 +1,17 @@
 .. ----------------------------------------------------------------------
-.. r38_held_request_q_formation.rst -- RTL change after freeze, flow to global route
+.. r38_held_request_q_formation.rst -- RTL change after freeze, flow to the ECO
 .. ----------------------------------------------------------------------
 
-===========================================================
-r38 Held register requests, exact Q formation, global route
-===========================================================
+=============================================================
+r38 Held register requests, exact Q formation, detailed route
+=============================================================
 
 The RTL changed after freeze for two faults that a test shows, and the
 scan shift check moved to the final netlist. The change is commit
 23b58f3, which renews the freeze list; the scan check is commit e215c96.
-This run takes the new RTL from synthesis through the global route, and
-repeats the same stages on the previous RTL (commit 95bb65b, RTL of
-a83f1ad) on this machine.
+This run takes the new RTL from synthesis through the detailed route
+and the ECO stage, and repeats the stages to the global route on the
+previous RTL (commit 95bb65b, RTL of a83f1ad) on this machine.
 
 Held register request
 =====================
@@ -159,6 +159,48 @@ had not been renewed with it. Commit ba33097 renews it, and
    pass cells: 1.376e+05 cells (at most 1.47e+05), buffers and ties aside; 98000 planned
    figures: synth_cells=1.4589e+05 logic_cells=1.376e+05 registers=30230
 
+Detailed route
+==============
+
+``make detail_route THREADS=14`` on the new RTL's global route (1 h 38
+min, peak 41.0 GB) ended with no violation after eight iterations:
+
+.. code-block:: text
+
+   violations after each iteration
+   182,282  13,463  6,616  435  57  8  8  0
+
+   setup -96.6 ps at SS (TNS -3.30 ns), hold -11.0 ps at FF, on the
+   router's SPEF; antennas 0
+
+r33's detailed route of the earlier RTL needed ten iterations and
+1 h 27 min of router time from 186,875 violations.
+
+ECO stage
+=========
+
+``make eco THREADS=8`` on that detailed route (8 min 16 s, 6.4 GB):
+
+.. code-block:: text
+
+   routed: setup -96.6 ps at SS, hold -11.0 ps at FF
+   [INFO RSZ-0034] Found 238 slew violations.
+   [INFO RSZ-0038] Inserted 327 buffers in 235 nets.
+   [INFO RSZ-0094] Found 143 endpoints with setup violations.
+   [INFO RSZ-0032] Inserted 909 hold buffers.
+   eco: after the timing repairs: setup 30.1 ps at SS, hold 10.0 ps at FF
+   [INFO RSZ-0034] Found 480 slew violations.
+   [INFO RSZ-0038] Inserted 597 buffers in 452 nets.
+   eco: after the design repair on estimates: setup -60.0 ps at SS, hold -21.0 ps at FF
+
+69 leaf gates and 2 of their drivers were resized inside the clock
+arrival window, and 1,987 cells are new or changed. As in r37, the
+second design repair on placement estimates (M2's RC, 20% slew margin)
+undoes the timing repairs: it finds twice as many slew misses as the
+first and its buffers cost 90 ps of setup and 31 ps of hold on those
+estimates. Its ECO route was not started, because it would not end
+within this run.
+
 Scan shift on the final netlist
 ===============================
 
@@ -174,9 +216,11 @@ of one flop cut from its hold buffer, chain 11 fails to trace.
 Open
 ====
 
-- The new RTL has no detailed route, ECO, final database or sign-off
-  run. The r33 to r37 layouts and the r36 sign-off run are of the
-  previous RTL.
+- The new RTL has no ECO route, threshold swaps, final database, views
+  or sign-off run. The ECO's second design repair leaves setup -60.0 ps
+  and hold -21.0 ps on its own estimates, which the ECO route and the
+  threshold swaps would have to recover. The r33 to r37 layouts and the r36 sign-off run are
+  of the previous RTL.
 - Rank 4 misses 2/32 on 106 of 56,870 hypotheses of the accuracy
   experiment (the 16-bit working format).
 - The scan shift on a final netlist has not run, because none exists

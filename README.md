@@ -57,9 +57,10 @@ that tests show (r38): a register write held through a register-side
 reset was performed twice, and the SINR search chose rank 4 where the
 definition of its capacity gives rank 3, because its Q formation for
 ranks 3 and 4 lost too much precision. The scan shift check now runs on
-the final netlist. The new RTL has been taken through the global route
-(r38: no overflow, setup -66.0 ps) and no further, so every figure of
-r23 to r37 below is of the earlier RTL of commit a83f1ad.
+the final netlist. The new RTL has been taken through the detailed route
+(r38: no violation after eight iterations) and the ECO stage, and no
+further, so every figure of r23 to r37 below is of the earlier RTL of
+commit a83f1ad.
 The last column names the run, whose record is in `runs/`, and each
 record names its commit.
 
@@ -77,7 +78,7 @@ record names its commit.
 | Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 (clean-clone CI of e215c96); survivors 5, 23, 90 and 109, out of reach of the top-level runs and caught by unit testbenches (verification plan, section 5) | met | r38 |
 | SINR accuracy | each layer within 2/32 bit/s/Hz of the definition (specification, section 4.8.1) | on 2,000 random subbands at each of three deviations: ranks 1 to 3 within 2/32 at every layer; rank 4 over it on 106 of 56,870 hypotheses, up to 78/32 (16-bit working format) | open | r38 |
 | Global route (R10) | no overflow before detailed routing | current RTL (commit 23b58f3, r38): 0 overflow, 1.46 m of wire, setup -66.0 ps (TNS -5.45 ns, the SINR tail's subband words), hold -3.9 ps at FF; earlier RTL (r33): 0 overflow, setup -211.6 ps, repeated exactly on this machine in r38 | met, setup open | r38, r33 |
-| Detailed route | no violation | current flow (r33): 0 violations after iteration 9, 1 h 26 min 34 s of router time (186,875 after iteration 0), peak 41.8 GB on 14 threads, on the half-pitch gcells without an iteration cap; 1.158 m of wire; setup -185.7 ps, hold -12.2 ps on its extraction; the sign-off routing check passes every item on r35's final database (after its ECO route) | met | r33, r35 |
+| Detailed route | no violation | current RTL (r38): 0 violations after 8 iterations (182,282 after iteration 0), 1 h 38 min, peak 41.0 GB on 14 threads; setup -96.6 ps, hold -11.0 ps on its extraction; earlier RTL (r33): 0 violations after iteration 9, 1 h 26 min 34 s of router time, 41.8 GB; the sign-off routing check passes every item on r35's final database (after its ECO route) | met | r38, r33, r35 |
 | ECO | repair on the routed parasitics, route of the changed nets | current flow's final database (r35, r36): repair -185.7 to -20.5 ps setup, -12.2 to +10.0 ps hold in its own timing with 30 ps and 10 ps margins (2,233 cells; 94 leaf gates and 39 of their drivers resized in place inside the clock arrival window; reg_req and scan_en buffered); route of every signal net from its guides in a new process: 0 violations after 20 iterations, 2 h 0 min of router time, peak 43.1 GB on 14 threads, setup -37.8 ps and hold -7.7 ps at FF on its extraction; then threshold swaps with SLVT (no wire changed, 24 SLVT cells): setup +5.2 ps, hold +1.8 ps at FF (r36). ECO of commit 0dc4751 with a second design repair on placement estimates (r37): setup -49.5 ps, hold -10.0 ps on those estimates, 523 more buffers; its route stood at one short to VDD after 50 iterations and was stopped. Routes that kept the untouched nets' wires stopped on DRT-1231 in five of five starts (r34) | route met, timing met | r36, r37, r34 |
 | Clock, routed | setup at SS, hold at each corner, with extracted parasitics | r36, whole sign-off run on the final database: setup and hold pass at SS, TT and FF in func and shift mode (worst setup +5.2 ps at SS in func mode; worst hold +1.8 ps at FF, +8.1 ps at SS, +10.0 ps at TT); r35 before the SLVT swaps: setup -28.1 ps at SS | met | r36 |
 | Clock skew | 80 ps over each domain's flip-flops at each corner | r36 (own script on the final database): clk 57.7 ps at SS, 38.6 at TT, 37.7 at FF over 29,771 flip-flops; reg_clk 22.4, 15.5, 11.9 ps; SRAM clock pins 52.8 to 85.4 ps ahead of the flop mean at SS; r34 (ICGx8DC gates moved by legalisation): clk 127.9 ps at SS | met | r36 |
@@ -131,13 +132,17 @@ their unit and model tests, the top-level testbench, coverage and
 mutants (clean-clone CI of commit e215c96, 15 of 16 steps; the freeze
 check's bad list, which failed there because it was not renewed with
 the freeze list, was renewed in commit ba33097 and passes), the size
-check, and the flow to the global route with its floorplan check.
+check, and the flow to the detailed route (no violation) with its
+floorplan check.
 
 Open, with figures in `signoff/pending`:
 
-- The current RTL (commit 23b58f3) has no detailed route, ECO, final
-  database, views or whole sign-off run. Every layout figure after the
-  global route is of the earlier RTL (commit a83f1ad).
+- The current RTL (commit 23b58f3) has no ECO route, threshold swaps,
+  final database, views or whole sign-off run. Its ECO stage ends at
+  setup -60.0 ps and hold -21.0 ps on its own estimates, because the
+  second design repair on placement estimates undoes the timing repairs
+  (+30.1 ps and +10.0 ps before it, r38), as in r37. Every layout
+  figure after the ECO stage is of the earlier RTL (commit a83f1ad).
 - SINR accuracy: rank 4 is more than 2/32 bit/s/Hz from the definition
   on 106 of 56,870 hypotheses of the accuracy experiment (up to 78/32),
   from the 16-bit floating-point working format; the model test keeps
