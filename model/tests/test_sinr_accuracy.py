@@ -22,7 +22,7 @@ TOLERANCE = 2
 # Sixteen data beats of one subband, est_data[255:0] in hex, for header tag 0,
 # resource 0, one subband, noise variance 138, in a first report (capture
 # beams 0 and 1) with rank mask 0xF
-TASK_BEATS = '''
+FEW_PATH_BEATS = '''
 05c2ff71f7730aaa0062fb00feba0f74f989fc4a07b80e2ff58c02b20dd1075c
 f124059005c6ff96f7700bcd0076faf8ffec0c0bf97cfc2d05ae06ccf5760295
 000704caf9caf28405fc013ff263f79c06fcfa19efdb00640246f3e4f3db0887
@@ -126,8 +126,8 @@ def test_rank_four_layers_within_two_32nds(tallies):
 # A few strong paths leave the half-array Gram of beam A nearly singular,
 # so a rotated Gram that rounding makes indefinite lifts rank 4 far above
 # its definition
-def test_task_channel_chooses_rank_three():
-    beats = [Beat(int(word, 16)) for word in TASK_BEATS.split()]
+def test_few_path_channel_chooses_rank_three():
+    beats = [Beat(int(word, 16)) for word in FEW_PATH_BEATS.split()]
     assert len(beats) == 16
     full, half = capture.capture_subband(project_subband(beat_estimates(beats)), 0, 1)
     entries = covariance.subband_entries(full, half)
