@@ -273,6 +273,16 @@ repair_design -slew_margin $eco_slew_margin
 lassign [worst_slacks] setup_estimated hold_estimated
 puts "eco: after the design repair on estimates: setup $setup_estimated ps at SS, hold $hold_estimated ps at FF"
 
+# The estimate repair's buffers land on timing paths too (r38: setup
+# +30.1 to -60.0 ps and hold +10.0 to -21.0 ps), so both timing repairs
+# run once more on the same estimates
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $eco_setup_tns_percent -max_passes $eco_setup_passes
+unset_dont_use [get_lib_cells $cts_hold_cells]
+repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations
+dont_use_cells
+lassign [worst_slacks] setup_final hold_final
+puts "eco: after the timing repairs on estimates: setup $setup_final ps at SS, hold $hold_final ps at FF"
+
 # Only new and changed cells move in legalization, except the resized
 # leaf clock gates and their drivers: each keeps its centre (a site or
 # a few sites off where a tap cell or another of them is in the way),
