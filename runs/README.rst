@@ -96,6 +96,7 @@ placement of r16.
    r38  23b58f3  global route  -66.0     -5.453    -3.9       0         -        26,178
    r38  23b58f3  detail route  -96.6     -3.295    -11.0      -         0        26,178
    r38  23b58f3  eco repair    -60.0     -0.911    -21.0      -         -        26,383
+   r38  c3fd0bd  eco repair    +27.3     0.000     +10.0      -         -        26,385
    ===  =======  ============  ========  ========  =========  ========  =======  ==========
 
 The r19 rows are the chain of r17 (RTL of 02a88c3): its detailed
@@ -162,5 +163,6 @@ figures on those estimates), and its ECO route, stopped at one router
 violation with no database written. The r38 rows are the RTL of
 commit 23b58f3 (held register requests, exact Q formation at ranks 3
 and 4), whose synthesis has 146,013 cells, from synthesis to the ECO stage
-(its own figures on placement estimates); the stages to the global route on the earlier RTL in that run repeated r33's
+(its own figures on placement estimates, the c3fd0bd row from a copy
+of that commit's stage script run before it); the stages to the global route on the earlier RTL in that run repeated r33's
 clock tree and global route rows exactly.

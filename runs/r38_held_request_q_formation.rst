@@ -198,8 +198,23 @@ arrival window, and 1,987 cells are new or changed. As in r37, the
 second design repair on placement estimates (M2's RC, 20% slew margin)
 undoes the timing repairs: it finds twice as many slew misses as the
 first and its buffers cost 90 ps of setup and 31 ps of hold on those
-estimates. Its ECO route was not started, because it would not end
-within this run.
+estimates.
+
+Commit c3fd0bd runs both timing repairs once more after that design
+repair, on the same estimates. A copy of the stage script with those
+lines (the committed stage apart from two names and a message), run on
+the same detailed route (8 min at THREADS=6):
+
+.. code-block:: text
+
+   eco: after the design repair on estimates: setup -60.0 ps at SS, hold -21.0 ps at FF
+   [INFO RSZ-0099] Repairing 46 out of 92 (50.00%) violating endpoints...
+   [INFO RSZ-0032] Inserted 21 hold buffers.
+   eco: trial, timing repairs again on estimates: setup 27.3 ps at SS, hold 10.0 ps at FF
+   eco: 2060 cells new or changed, wires destroyed here on 0 nets, 4332 signal nets without wires
+
+No ECO route was started, because one would not end within this run,
+so neither ECO has a routed figure.
 
 Scan shift on the final netlist
 ===============================
@@ -217,9 +232,9 @@ Open
 ====
 
 - The new RTL has no ECO route, threshold swaps, final database, views
-  or sign-off run. The ECO's second design repair leaves setup -60.0 ps
-  and hold -21.0 ps on its own estimates, which the ECO route and the
-  threshold swaps would have to recover. The r33 to r37 layouts and the r36 sign-off run are
+  or sign-off run. The ECO of commit c3fd0bd gives setup +27.3 ps and
+  hold +10.0 ps on its own estimates, and its routed figures are not
+  known. The r33 to r37 layouts and the r36 sign-off run are
   of the previous RTL.
 - Rank 4 misses 2/32 on 106 of 56,870 hypotheses of the accuracy
   experiment (the 16-bit working format).

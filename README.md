@@ -138,11 +138,14 @@ floorplan check.
 Open, with figures in `signoff/pending`:
 
 - The current RTL (commit 23b58f3) has no ECO route, threshold swaps,
-  final database, views or whole sign-off run. Its ECO stage ends at
+  final database, views or whole sign-off run. Its ECO stage ended at
   setup -60.0 ps and hold -21.0 ps on its own estimates, because the
-  second design repair on placement estimates undoes the timing repairs
-  (+30.1 ps and +10.0 ps before it, r38), as in r37. Every layout
-  figure after the ECO stage is of the earlier RTL (commit a83f1ad).
+  second design repair on placement estimates undid the timing repairs
+  (+30.1 ps and +10.0 ps before it), as in r37. The ECO stage of commit
+  c3fd0bd runs the timing repairs once more after it, which gave
+  +27.3 ps and +10.0 ps on the same estimates as a copy of the stage
+  script (r38); no ECO route of either has run. Every layout figure
+  after the ECO stage is of the earlier RTL (commit a83f1ad).
 - SINR accuracy: rank 4 is more than 2/32 bit/s/Hz from the definition
   on 106 of 56,870 hypotheses of the accuracy experiment (up to 78/32),
   from the 16-bit floating-point working format; the model test keeps
