@@ -150,7 +150,8 @@ sign-off command (bench 16 of 16 with report cycles 13,220, coverage
 the flow to detailed placement and the early check. The freeze check's
 bad input failed, because that list is written from the freeze list and
 had not been renewed with it. Commit ba33097 renews it, and
-``make rtl-freeze-bad`` then passes (three differences found).
+``make rtl-freeze-bad`` then passes (three differences found). A clean
+clone of commit adf28bb then passed all 16 steps in 34 min.
 
 ``signoff run --only size`` on the new synthesis:
 

@@ -129,10 +129,8 @@ points) and the views with their abstract check pass. The scan shift
 check that ran on r36 simulated the stitch stage's netlist, not the
 final one. On the current RTL (r38): the register and SINR changes with
 their unit and model tests, the top-level testbench, coverage and
-mutants (clean-clone CI of commit e215c96, 15 of 16 steps; the freeze
-check's bad list, which failed there because it was not renewed with
-the freeze list, was renewed in commit ba33097 and passes), the size
-check, and the flow to the detailed route (no violation) with its
+mutants (clean-clone CI of commit adf28bb with an empty HOME, 16 of 16
+steps in 34 min), the size check, and the flow to the detailed route (no violation) with its
 floorplan check.
 
 Open, with figures in `signoff/pending`:
