@@ -15,26 +15,11 @@ edge and the UCI encoder on its south edge, and it shares the 860.16 MHz
 core clock with both. The modem top receives the views of section 2
 and places, connects, powers and times the block from them.
 
-Every figure in these notes comes from run r35, the final database of
-the RTL of commit a83f1ad after its ECO route and the threshold-swap
-stage of commit 5d1ff92, or from the whole sign-off run of that
-database, and the views were built from it by ``make views``. Run r36
-swapped 24 LVT cells of that database to SLVT on the same wires, and
-its views, port timing and abstract checks are the same as r35's. In
-r36's whole sign-off run setup and hold pass at every corner in both
-modes (worst setup +5.2 ps at SS, worst hold +1.8 ps at FF), as do the
-clock checks, DRC, LVS and the static IR drop. The block is not signed
-off, because 26 pins on the enable nets of the SINR engine's clock gate
-copies exceed the 320 ps slew limit, reaching 397.2 ps at SS and
-411.1 ps at FF. Section 12 gives what is open.
-
-The current RTL (commit 23b58f3) changes the register port crossing and
-the SINR search inside the block, and no port, register or mode. It has
-been taken through the detailed route only (run r38), with a core of
-483.84 x 120.96 um, 4.32 um longer and 1.08 um taller than r35's,
-because the outline follows the starting utilization. Its views, pin
-positions and port timing have not been built, so the figures below are
-r35's.
+Every figure in these notes comes from run r39, the final database of
+the RTL of commit 23b58f3 built with the ECO stage of commit c3fd0bd,
+from the own checks and the whole sign-off run of that database, or
+from the views that ``make views`` built from it. Section 12 gives what
+is open.
 
 2 Hand-off views
 ================
@@ -68,8 +53,8 @@ following files.
    ============================  ==============================================================
 
 Before a view is written, ``make views`` checks that the GDS holds
-every component of the final DEF (741,444 fill cells among the 909,834
-of r35) within the die outline, with wires and vias on M1 to M7, and
+every component of the final DEF (761,536 fill cells among the 932,043
+of r39) within the die outline, with wires and vias on M1 to M7, and
 that every pin lies on its interface's edge and layer with the supply
 pins on M7. The three SPEF files are one extraction, because the
 platform's extraction rules hold a single process corner. The SDC files
@@ -78,30 +63,30 @@ are in ps and fF, as are the Liberty files.
 3 Outline and pins
 ==================
 
-The die is 483.84 x 120.96 um, with its origin at the lower left corner,
-and the core is 479.52 x 119.88 um inside it. Every signal pin is on the
+The die is 488.16 x 122.04 um, with its origin at the lower left corner,
+and the core is 483.84 x 120.96 um inside it. Every signal pin is on the
 die edge, 0.024 um wide and 0.084 um deep, on M5 on the north and south
 edges and on M4 on the west edge. The east edge has no pins. The pin
 order file gives each pin's centre, with each edge listed from its
-south-west end. The interfaces take these spans on r35.
+south-west end. The interfaces take these spans on r39.
 
 .. table::
 
    =============================================  =====  =====  =====  =================
    Pins                                           Count  Edge   Layer  Span (um)
    =============================================  =====  =====  =====  =================
-   est_data, est_valid, est_sop, est_eop,         260    north  M5     x 209.724 to
-   est_ready                                                           234.588
-   rpt_data, rpt_valid, rpt_last, rpt_ready       67     south  M5     x 414.396 to
-                                                                       420.732
-   reg_req, reg_ack, reg_we, reg_addr, reg_rdata  67     west   M4     y 54.780 to
-   and reg_wdata[3:0], reg_clk, reg_rst_n,                             61.116
+   est_data, est_valid, est_sop, est_eop,         260    north  M5     x 208.572 to
+   est_ready                                                           233.436
+   rpt_data, rpt_valid, rpt_last, rpt_ready       67     south  M5     x 415.740 to
+                                                                       422.076
+   reg_req, reg_ack, reg_we, reg_addr, reg_rdata  67     west   M4     y 55.932 to
+   and reg_wdata[3:0], reg_clk, reg_rst_n,                             62.268
    rst_n, scan_en, scan_out
-   scan_in                                        16     west   M4     y 114.492 to
-                                                                       115.932
-   reg_wdata[31:4]                                28     west   M4     y 116.028 to
-                                                                       118.620
-   clk                                            1      west   M4     y 118.716
+   scan_in                                        16     west   M4     y 115.644 to
+                                                                       117.084
+   reg_wdata[31:4]                                28     west   M4     y 117.180 to
+                                                                       119.772
+   clk                                            1      west   M4     y 119.868
    =============================================  =====  =====  =====  =================
 
 Bits 31 to 4 of ``reg_wdata`` are read by no register (interface
@@ -112,7 +97,7 @@ document, section 5) and are placed apart from the rest of the port.
 
 The block routes its signals on M1 to M7. The LEF abstract obstructs M1
 to M7, and the threshold-voltage layers, over the whole height from
-x = 0 to 481.680 um, so the top places nothing inside the outline and
+x = 0 to 486.000 um, so the top places nothing inside the outline and
 routes over the block on M8 and M9 only. The pins are reached from
 outside the die edge on their own layers. The outline abuts the two
 neighbours along its long edges, so the estimate and report pins must
@@ -122,7 +107,7 @@ line up with the neighbours' pins across the shared edge.
 ========
 
 The supply pins are the M7 straps of VDD and VSS, 0.544 um wide and
-running the height of the core from y = 0.531 to 120.429 um. Each net
+running the height of the core from y = 0.531 to 121.509 um. Each net
 has 45 straps at a pitch of 10.8 um, which the next table places.
 
 .. table::
@@ -138,7 +123,7 @@ The modem top lands M8 straps on them, VDD and VSS alternating, each net
 at a pitch of 21.6 um across the block's height, with a via at every
 crossing of straps of the same net. The centre line of the first VDD
 strap lies 5.4 um above the block's lower die edge and that of the first
-VSS strap 16.2 um above it. On the r35 layout this gives 270 VDD
+VSS strap 16.2 um above it. On the r39 layout this gives 270 VDD
 landings (six on each strap, the last at y = 113.4 um) and 225 VSS
 landings (five on each strap, the last at y = 102.6 um). The top keeps
 this registration where it places the block.
@@ -146,18 +131,18 @@ this registration where it places the block.
 These landings are the only feed points of the block's static IR
 analysis (``scripts/ir_sources.tcl`` writes them from the routed
 database, and ``make ir-sources-check`` compares them with the sign-off
-configuration). The sign-off run of r35 gave the drops below. The top's
+configuration). The sign-off run of r39 gave the drops below. The top's
 own drop from its bumps to these landings adds to them, and the two
 together must stay within 3% of the supply.
 
 .. table::
 
-   =====  ================  ============  =============================================
+   =====  ================  ============  ==============================================
    Net    Drop              Feed points   Worst point
-   =====  ================  ============  =============================================
-   VDD    1.34% (9.37 mV)   270 of 270    SRAM u_ebuf.u_ram.u_macro, (175.544, 109.584)
-   VSS    1.73% (12.1 mV)   225 of 225    SRAM u_ebuf.u_ram.u_macro, (175.544, 109.200)
-   =====  ================  ============  =============================================
+   =====  ================  ============  ==============================================
+   VDD    1.35% (9.43 mV)   270 of 270    SRAM u_acc.u_ram_odd.u_macro, (28.664, 74.016)
+   VSS    1.76% (12.3 mV)   225 of 225    SRAM u_ebuf.u_ram.u_macro, (174.680, 110.304)
+   =====  ================  ============  ==============================================
 
 6 Clocks
 ========
@@ -165,8 +150,8 @@ together must stay within 3% of the supply.
 6.1 Entry points and insertion delay
 ------------------------------------
 
-``clk`` enters at the north end of the west edge (y = 118.716 um) and
-``reg_clk`` near the middle of it (y = 55.740 um), both on M4. Each runs
+``clk`` enters at the north end of the west edge (y = 119.868 um) and
+``reg_clk`` near the middle of it (y = 61.596 um), both on M4. Each runs
 on a tree of its own inside the block, and ``clk`` also clocks every
 SRAM. The insertion delay from each clock pin to the block's registers
 was measured at each corner and mode on the routed layout with its
@@ -179,17 +164,17 @@ SRAMs), as the midpoint of the early and late arrival at each register.
    Mode   Corner  clk       clk       clk       clk       reg_clk   reg_clk
                   mean      earliest  latest    skew      mean      skew
    =====  ======  ========  ========  ========  ========  ========  ========
-   func   SS      517.9     494.8     547.1     52.3      107.1     19.6
-   func   TT      402.6     388.8     423.4     34.6      75.7      13.7
-   func   FF      336.8     320.4     355.6     35.2      58.8      10.7
-   shift  SS      517.5     494.8     547.1     52.3      104.1     0.1
-   shift  TT      404.5     390.9     423.4     32.6      75.3      0.2
-   shift  FF      340.1     329.1     355.5     26.4      59.6      0.2
+   func   SS      499.2     479.3     528.0     48.7      103.2     19.3
+   func   TT      390.0     375.0     414.5     39.5      73.4      13.4
+   func   FF      327.6     314.5     349.7     35.2      57.2      10.3
+   shift  SS      498.1     480.6     528.0     47.3      101.4     0.6
+   shift  TT      389.9     375.6     414.5     38.9      74.0      0.6
+   shift  FF      328.1     315.0     349.7     34.7      59.0      0.6
    =====  ======  ========  ========  ========  ========  ========  ========
 
-All figures are in ps. In functional mode they cover 29,771 ``clk`` and
-53 ``reg_clk`` registers. In shift mode the same measurement found only
-5,042 and 8 registers (section 12), so its skew is not comparable.
+All figures are in ps. In functional mode they cover 30,175 ``clk`` and
+55 ``reg_clk`` registers. In shift mode the same measurement found only
+5,211 and 10 registers (section 12), so its skew is not comparable.
 
 6.2 Skew and what the top balances
 ----------------------------------
@@ -202,16 +187,16 @@ the mean insertion delay of the table above. The top balances its
 neighbours' port registers to that point at each corner, and the
 register port's master to the mean arrival of ``reg_clk`` in the same
 way. The spread of the block's registers about the mean is its skew,
-which the top can't change. In the whole sign-off run of r35 the 366
-port registers of ``clk`` arrive within 26.3 ps of its mean at SS,
-where the check allows 58.1 ps, and the 48 of ``reg_clk`` within
-12.9 ps.
+which the top can't change. In the whole sign-off run of r39 the 366
+port registers of ``clk`` arrive within 19.2 ps of its mean at SS,
+where the check allows 58.1 ps, and the 50 of ``reg_clk`` within
+12.7 ps.
 
 The clock skew check (``make clock-skew``) holds the skew of each
 domain's flip-flops to the specification's 80 ps at every corner. It
 reads the latest rising arrival at each clock pin with the 5% late
-derate, so its figures lie above those of section 6.1. On r35 it gives
-the figures below in ps, over the same 29,771 and 53 flip-flops, with
+derate, so its figures lie above those of section 6.1. On r39 it gives
+the figures below in ps, over the same 30,175 and 55 flip-flops, with
 the offset of the ten SRAM clock pins from the ``clk`` flip-flop mean.
 The tree joins those pins ahead of the registers that feed them.
 
@@ -221,9 +206,9 @@ The tree joins those pins ahead of the registers that feed them.
    Corner  clk       clk             reg_clk   reg_clk         SRAM clock
            skew      arrival         skew      arrival         pins
    ======  ========  ==============  ========  ==============  ==============
-   SS      57.7      531.4 to 589.1  22.4      103.0 to 125.4  -85.4 to -52.8
-   TT      38.6      417.6 to 456.1  15.5      72.6 to 88.1    -62.2 to -42.8
-   FF      37.7      344.9 to 382.6  11.9      56.0 to 67.9    -52.9 to -34.6
+   SS      52.7      516.1 to 568.8  22.0      99.3 to 121.3   -96.3 to -27.4
+   TT      42.9      403.0 to 445.8  15.0      70.2 to 85.2    -71.2 to -29.5
+   FF      37.7      337.8 to 375.5  11.4      54.4 to 65.8    -57.8 to -30.5
    ======  ========  ==============  ========  ==============  ==============
 
 The Liberty abstract gives the insertion as min and max clock tree
@@ -238,9 +223,9 @@ SRAMs and of the clock gates.
    ======  =========  =========  =============  =============
    Corner  clk min    clk max    reg_clk min    reg_clk max
    ======  =========  =========  =============  =============
-   SS      421.8      545.4      62.5           86.6
-   TT      332.4      424.2      46.3           63.0
-   FF      278.0      357.0      37.0           49.9
+   SS      393.3      525.8      62.5           86.1
+   TT      311.9      414.2      46.3           62.5
+   FF      264.4      350.2      36.9           49.4
    ======  =========  =========  =============  =============
 
 6.3 Port budgets and slack
@@ -270,7 +255,7 @@ gives.
 The minimum delays are 0 ps, and every input is driven by a
 BUFx2_ASAP7_75t_R and every output loaded with 4 fF. In shift mode every
 scan and functional port has 3,000 ps each way in the 10 ns period.
-The worst slack of each interface, flat on the routed layout of r35
+The worst slack of each interface, flat on the routed layout of r39
 with the mode's constraints, is given below.
 
 .. table::
@@ -278,22 +263,22 @@ with the mode's constraints, is given below.
    ====================  ================  ================  ================
    Interface             SS setup, hold    TT setup, hold    FF setup, hold
    ====================  ================  ================  ================
-   estimate inputs       240.1, 57.3       380.5, 28.5       455.3, 12.8
-   est_ready             458.9, 109.9      505.0, 72.8       530.7, 52.1
-   rpt_ready             40.0, 90.6        244.7, 44.8       357.2, 17.4
-   report outputs        460.5, 79.7       499.2, 57.8       520.8, 44.1
-   register inputs       2243.3, 53.0      2312.3, 34.9      2352.7, 22.8
-   register outputs      2317.2, 81.2      2368.2, 51.8      2395.9, 34.8
-   rst_n, reg_rst_n      475.3, 68.7       555.7, 42.8       601.4, 25.6
-   scan inputs           337.4, 50.1       478.7, 30.3       560.5, 16.9
-   scan outputs          585.2, 105.9      651.4, 66.3       689.2, 44.0
+   estimate inputs       227.4, 63.6       375.9, 30.3       455.1, 13.0
+   est_ready             459.2, 102.9      501.7, 71.6       525.6, 53.8
+   rpt_ready             102.7, 75.5       276.1, 44.3       372.1, 24.6
+   report outputs        425.5, 81.7       484.0, 54.2       515.9, 38.6
+   register inputs       2192.0, 56.4      2278.2, 37.7      2327.7, 24.9
+   register outputs      2318.3, 78.7      2369.4, 50.2      2398.0, 33.8
+   rst_n, reg_rst_n      473.7, 56.3       555.2, 35.6       601.9, 20.4
+   scan inputs           356.0, 62.8       494.0, 32.9       573.2, 12.7
+   scan outputs          603.2, 92.8       656.6, 58.1       687.0, 38.4
    ====================  ================  ================  ================
 
 All figures are in ps, in functional mode, and every interface passes
-at every corner. The smallest margins are 40.0 ps of setup on
-``rpt_ready`` at SS and 12.8 ps of hold on the estimate inputs at FF.
-In shift mode every interface passes too, with at least 6,348.0 ps of
-setup (``rpt_ready`` at SS) and 18.5 ps of hold (the estimate inputs at
+at every corner. The smallest margins are 102.7 ps of setup on
+``rpt_ready`` at SS and 12.7 ps of hold on the scan inputs at FF. In
+shift mode every interface passes too, with at least 6,405.5 ps of
+setup (``rpt_ready`` at SS) and 16.0 ps of hold (the estimate inputs at
 FF). The resets are held high in shift mode and have no figure there.
 
 7 Resets
@@ -328,19 +313,19 @@ holds the ``reg_clk`` domain and chains 1 to 15 the ``clk`` domain, so no
 chain mixes the domains and none needs a lockup latch. In shift mode
 both clock pins carry the tester's 100 MHz clock, ``scan_en`` is 1, both
 reset pins are held high, and every clock gate is open. The chains on
-r35 have the lengths below.
+r39 have the lengths below.
 
 .. table::
 
    ======  ========  ===========  ============  ======
    Chain   Domain    Input        Output        Flops
    ======  ========  ===========  ============  ======
-   0       reg_clk   scan_in[0]   scan_out[0]   53
-   1-11    clk       scan_in[k]   scan_out[k]   1,985
-   12-15   clk       scan_in[k]   scan_out[k]   1,984
+   0       reg_clk   scan_in[0]   scan_out[0]   55
+   1-10    clk       scan_in[k]   scan_out[k]   2,012
+   11-15   clk       scan_in[k]   scan_out[k]   2,011
    ======  ========  ===========  ============  ======
 
-A load of the longest chain takes 1,985 shift cycles, 19.85 us at
+A load of the longest chain takes 2,012 shift cycles, 20.12 us at
 100 MHz. The scan flip-flop of ASAP7 (SDFHx) has an inverting output, so
 a bit is inverted at some positions of a chain. The chain file gives
 each flip-flop's position and whether the bit is inverted there. It is
@@ -348,7 +333,7 @@ traced through the final netlist from each scan input to its scan
 output, and the trace must give the stitch stage's chains, flop for
 flop, with ``scan_en`` reaching every scan enable and every clock gate's
 test enable. ``make scan-shift`` then shifts a pattern through every
-chain of the final netlist.
+chain of the final netlist, and on r39 all 16 chains pass.
 
 9 Register map
 ==============
@@ -364,9 +349,9 @@ hand, and neither is generated from the other.
 10 Power
 ========
 
-The sign-off run of r35 timed the power of the final netlist with its
+The sign-off run of r39 timed the power of the final netlist with its
 parasitics on the sustained workload run of the testbench (76,224 ns,
-8,716.3 nJ) at TT and the signed-off period. The SRAM figure rests on
+8,697.4 nJ) at TT and the signed-off period. The SRAM figure rests on
 their typical-only Liberty and is an estimate.
 
 .. table::
@@ -374,11 +359,11 @@ their typical-only Liberty and is an estimate.
    ===================  ========
    Group                Power
    ===================  ========
-   Clock network        16.6 mW
-   Sequential cells     16.7 mW
-   Combinational cells  22.6 mW
+   Clock network        15.7 mW
+   Sequential cells     17.0 mW
+   Combinational cells  22.8 mW
    SRAM macros          58.5 mW
-   Total                114.4 mW
+   Total                114.1 mW
    ===================  ========
 
 Leakage is 1.4 mW of the total at TT. For the IR analysis the sign-off
@@ -403,9 +388,9 @@ must time the abstract with propagated clocks. With ideal clocks
 OpenSTA takes the clock tree path out of every arc, and the block then
 reads as if it had no tree.
 
-The tool gives each output a single arc, from its latest path. On r35
-that path reads up to 37.6 ps later than the output's earliest path at
-SS on the functional outputs (``est_ready``) and up to 44.9 ps on the
+The tool gives each output a single arc, from its latest path. On r39
+that path reads up to 38.8 ps later than the output's earliest path at
+SS on the functional outputs (``rpt_last``) and up to 36.0 ps on the
 scan outputs. The max view is the model as written, and the min view
 moves each output's delay table by the flat earliest minus the flat
 latest figure of that output at 4 fF, so that hold at the top sees the
@@ -426,7 +411,7 @@ clock pin, without derates or uncertainty, and must agree within 5 ps.
 (40 ps on the setup of ``est_data[0]``, -30 ps on the max clock tree
 path, 25 ps on the falling output of ``rpt_valid``) and requires the
 check to fail on exactly those four figures. The check gave the
-following on r35.
+following on r39.
 
 .. table::
 
@@ -434,9 +419,9 @@ following on r35.
    Corner  Figures  Within  Estimate  Report    Register  clk       rst_n
                     5 ps    stream    stream    port
    ======  =======  ======  ========  ========  ========  ========  ========
-   SS      1,908    1,908   -2.52 ps  -3.60 ps  -1.83 ps  0.00 ps   0.00 ps
-   TT      1,908    1,908   -2.51 ps  -3.45 ps  -1.74 ps  0.00 ps   0.00 ps
-   FF      1,908    1,908   -2.51 ps  -3.35 ps  -1.80 ps  0.00 ps   0.00 ps
+   SS      1,908    1,904   -2.51 ps  -5.55 ps  -2.08 ps  0.00 ps   0.00 ps
+   TT      1,908    1,907   -2.39 ps  -5.06 ps  -1.96 ps  0.00 ps   0.00 ps
+   FF      1,908    1,908   -2.44 ps  -4.89 ps  -2.04 ps  0.00 ps   0.00 ps
    ======  =======  ======  ========  ========  ========  ========  ========
 
 Each column after the counts gives the largest difference, abstract
@@ -444,9 +429,14 @@ minus flat, over the figures of one group of ports. The register port
 group holds ``reg_clk`` and ``reg_rst_n`` as well, and the ``clk`` and
 ``rst_n`` columns hold the figures of those pins alone. The largest
 difference at every corner is on the report stream, where the abstract
-reads below the flat timing. The 192 figures of the scan ports at each
-corner were not compared, because those ports are timed in shift mode
-only.
+reads below the flat timing. Five figures miss the 5 ps, all on the
+rising output at 12 fF. At SS they are the latest and earliest
+clock-to-output of ``rpt_last`` (-5.55 and -5.54 ps) and of
+``rpt_valid`` (-5.17 and -5.16 ps), and at TT the latest of
+``rpt_last`` (-5.06 ps). ``make views`` therefore fails on r39, though
+it wrote every view of section 2. The 192 figures of the scan ports at
+each corner were not compared, because those ports are timed in shift
+mode only.
 
 11.3 What the abstract leaves out
 ---------------------------------
@@ -457,7 +447,7 @@ functional path. The abstract carries no derate and no uncertainty, so
 the top applies its own 5% on the block's arcs and its own uncertainty.
 It has no internal path, so the crossings between ``clk`` and
 ``reg_clk`` and the block's internal slack stay with the block's own
-sign-off. No port path of r35 passes an SRAM, so no figure of the
+sign-off. No port path of r39 passes an SRAM, so no figure of the
 abstract rests on the SRAMs' typical-only Liberty. The insertion delay
 of section 6.1 does not either, though the SRAM clock pins' share of
 the min clock tree path takes their pin capacitance from it.
@@ -465,22 +455,28 @@ the min clock tree path takes their pin capacitance from it.
 12 Open items
 =============
 
-The block is not signed off. The items below are open on r36.
+The block is not signed off. The items below are open on r39.
 
-- 26 pins exceed the 320 ps slew limit at SS, TT and FF in both modes,
-  on the enable nets of the SINR engine's clock gate copies and two
-  cloned buffers on them. The worst is
-  ``u_sinr.u_engine.u_gate.u_cell_7_1_33/ENA``, at 397.2 ps at SS and
-  411.1 ps at FF. The wires set these slews. Capacitance passes at
-  every corner, and every port is buffered.
+- 28 of the 30,230 register clock pins exceed the 60 ps clock pin slew
+  limit at TT in both modes, the worst
+  ``u_sinr.u_engine.u_qport.rank_1[7]$_DFF_P_/CLK`` at 64.1 ps. The
+  whole sign-off run of r39 therefore gives SIGNOFF FAIL on the clock
+  check alone, with 27 checks passed.
+- The SINR search's rank 4 capacity misses the accuracy of the
+  specification's section 4.8.1 on 0.19% of the rank 4 hypotheses of
+  its accuracy experiment, by up to 78/32 bit/s/Hz (run r38).
+- The abstract check misses its 5 ps on five figures at SS and TT
+  (section 11.2), so ``make views`` fails.
 - A ``make signoff`` from a clean checkout has not been made.
-- The block holds 142,165 synthesized cells (134,043 logic cells)
+- The block holds 145,886 synthesized cells (137,603 logic cells)
   against the specification's estimate of about 49,000. The sign-off
   size check, which allows 147,000 logic cells, passes.
-- In shift mode the sign-off helper's mean-arrival measurement counts
-  5,042 of the 29,771 ``clk`` registers and 8 of the 53 ``reg_clk``
-  registers. The cause was not traced, so the shift-mode skew of section
-  6.1 covers those registers only.
+- In shift mode the mean-arrival measurement of ``make views`` counts
+  5,211 of the 30,175 ``clk`` registers and 10 of the 55 ``reg_clk``
+  registers, so the shift-mode skew of section 6.1 covers those
+  registers only. The whole sign-off run counts every register in shift
+  mode, with the same mean arrival as in functional mode. The cause was
+  not traced.
 - The kit has no layout of the SRAMs (fakeram), so they are empty cells
   in the GDS, and their Liberty is typical only.
 - The register map has no single source. The interface table and the RTL
@@ -489,6 +485,3 @@ The block is not signed off. The items below are open on r36.
 - The abstract is checked at 4 and 12 fF of output load only, and the
   min view's shift is taken at 4 fF.
 - The scan ports are left out of the abstract's check.
-- Closing the slew limit needs another ECO, which routes every signal
-  net again. A later run will renew every figure in these notes if the
-  layout changes.

@@ -97,6 +97,10 @@ placement of r16.
    r38  23b58f3  detail route  -96.6     -3.295    -11.0      -         0        26,178
    r38  23b58f3  eco repair    -60.0     -0.911    -21.0      -         -        26,383
    r38  c3fd0bd  eco repair    +27.3     0.000     +10.0      -         -        26,385
+   r39  c3fd0bd  eco repair    +27.3     0.000     +10.0      -         -        26,385
+   r39  c3fd0bd  eco route     +24.4     0.000     -2.2       -         0        26,385
+   r39  c3fd0bd  eco vt        +24.4     0.000     +5.0       -         -        26,385
+   r39  c3fd0bd  final         +24.4     0.000     +5.0       -         0        26,178
    ===  =======  ============  ========  ========  =========  ========  =======  ==========
 
 The r19 rows are the chain of r17 (RTL of 02a88c3): its detailed
@@ -165,4 +169,9 @@ commit 23b58f3 (held register requests, exact Q formation at ranks 3
 and 4), whose synthesis has 146,013 cells, from synthesis to the ECO stage
 (its own figures on placement estimates, the c3fd0bd row from a copy
 of that commit's stage script run before it); the stages to the global route on the earlier RTL in that run repeated r33's
-clock tree and global route rows exactly.
+clock tree and global route rows exactly. The r39 rows take r38's detailed route
+through the committed ECO stage of c3fd0bd (its own figures on
+estimates), the ECO route (the stage's own figures on its extraction,
+DRC the router's count), the threshold-swap stage (its own figures) and
+the whole sign-off run on the final database (setup at SS, hold at FF,
+area from the sign-off report).
