@@ -148,6 +148,36 @@ proc vt_round {side corners margin map guard_side guard_floor steps} {
     return [list $swaps $left]
 }
 
+# ------------------------------------------------------------------
+# Leaf clock gates over the clock pin slew
+# ------------------------------------------------------------------
+# The ECO stage resizes a leaf gate copy only where a size keeps its
+# registers inside the clock arrival window, and the ECO route moves the
+# sink slews again. On r39's final database 28 clock pins under two
+# ICGx5 copies read 60.3 to 64.1 ps at TT against the 60 ps limit, and
+# every sink over 57 ps at TT read 81 ps or more at SS. Each RVT gate
+# whose sinks see more than eco_vt_leaf_slew at SS takes the LVT flavor
+# before the timing swaps, which then guard the paths of its registers.
+set eco_vt_leaf_slew 80
+set leaf_swaps 0
+foreach inst [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    set master [get_property $inst ref_name]
+    if {[flavor_of $master] ne "R" || ![has_flavor $master L]} { continue }
+    set gated [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
+    set worst 0.0
+    foreach pin [get_pins -of_objects $gated -filter "direction == input"] {
+        set slew [get_property $pin slew_max]
+        if {$slew ne ""} { set worst [expr {max($worst, $slew)}] }
+    }
+    if {$worst <= $eco_vt_leaf_slew} { continue }
+    replace_cell $inst [flavor $master L]
+    incr leaf_swaps
+    puts [format "eco_vt: leaf gate %s %s -> %s, sink slew %.1f ps at SS" \
+        [get_full_name $inst] $master [flavor $master L] $worst]
+}
+lassign [worst_slacks] setup_leaf hold_leaf hold_slow_leaf
+puts "eco_vt: $leaf_swaps leaf gates to LVT: setup $setup_leaf ps at SS, hold $hold_leaf ps at FF, $hold_slow_leaf ps at SS"
+
 set eco_vt_setup_margin 5
 set eco_vt_hold_margin  3
 set eco_vt_setup_floor  20
@@ -195,5 +225,5 @@ report_checks -path_delay min -scenes slow -group_path_count 10 -format end \
     > $build_dir/$stage/hold_endpoints_slow.txt
 stage_report $stage [list setup_wns_routed "$setup_before ps" hold_wns_routed "$hold_before ps" \
     hold_wns_slow_routed "$hold_slow_before ps" hold_wns_slow "$hold_slow_after ps" \
-    setup_swaps $setup_swaps hold_swaps $hold_swaps endpoints_left [llength $left] \
+    leaf_gate_swaps $leaf_swaps setup_swaps $setup_swaps hold_swaps $hold_swaps endpoints_left [llength $left] \
     slvt_cells "$slvt_cells of $logic_cells"]
