@@ -462,6 +462,11 @@ The block is not signed off. The items below are open on r39.
   ``u_sinr.u_engine.u_qport.rank_1[7]$_DFF_P_/CLK`` at 64.1 ps. The
   whole sign-off run of r39 therefore gives SIGNOFF FAIL on the clock
   check alone, with 27 checks passed.
+  The threshold-swap stage of commit 9d98567 gives the leaf clock gates
+  above 80 ps of sink slew at SS the LVT flavor on the same wires. On
+  r39's routed database it swapped 11 of them, and the worst clock pin
+  slew at TT fell to 58.1 ps (run r40, clocks and slack only), so these
+  views are not of the database that the committed flow builds.
 - The SINR search's rank 4 capacity misses the accuracy of the
   specification's section 4.8.1 on 0.19% of the rank 4 hypotheses of
   its accuracy experiment, by up to 78/32 bit/s/Hz (run r38).

@@ -101,6 +101,7 @@ placement of r16.
    r39  c3fd0bd  eco route     +24.4     0.000     -2.2       -         0        26,385
    r39  c3fd0bd  eco vt        +24.4     0.000     +5.0       -         -        26,385
    r39  c3fd0bd  final         +24.4     0.000     +5.0       -         0        26,178
+   r40  9d98567  eco vt        +24.4     0.000     +5.0       -         -        26,385
    ===  =======  ============  ========  ========  =========  ========  =======  ==========
 
 The r19 rows are the chain of r17 (RTL of 02a88c3): its detailed
@@ -174,4 +175,6 @@ through the committed ECO stage of c3fd0bd (its own figures on
 estimates), the ECO route (the stage's own figures on its extraction,
 DRC the router's count), the threshold-swap stage (its own figures) and
 the whole sign-off run on the final database (setup at SS, hold at FF,
-area from the sign-off report).
+area from the sign-off report). The r40 row is the threshold-swap
+stage of 9d98567 (leaf clock gates to LVT) on r39's ECO route, with its
+own figures.

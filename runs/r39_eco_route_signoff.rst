@@ -197,6 +197,7 @@ changed.
 Open
 ====
 
+- Clock pin slew at TT on 28 pins below two leaf gate copies (above).
 - The abstract check of the views fails on five figures at 12 fF
   (above).
 - Rank 4 accuracy (the 16-bit working format, record r38).
