@@ -465,7 +465,8 @@ The block is not signed off. The items below are open on r39.
   The threshold-swap stage of commit 9d98567 gives the leaf clock gates
   above 80 ps of sink slew at SS the LVT flavor on the same wires. On
   r39's routed database it swapped 11 of them, and the worst clock pin
-  slew at TT fell to 58.1 ps (run r40, clocks and slack only), so these
+  slew at TT fell to 58.1 ps with every clock item passing (run r40,
+  clocks and slack only), so these
   views are not of the database that the committed flow builds.
 - The SINR search's rank 4 capacity misses the accuracy of the
   specification's section 4.8.1 on 0.19% of the rank 4 hypotheses of

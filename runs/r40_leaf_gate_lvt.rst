@@ -60,6 +60,8 @@ run, which gives no verdict on the design):
 .. code-block:: text
 
    PASS  slack        36 of 36 items passed, 2114 s
+   PASS  clocks       16 of 16 items passed, 4260 s
+   SIGNOFF PARTIAL anemone_pmi (not signed off): 2 passed
 
    register clock pin slew from the run's timing files (sta.tsv)
    mode   corner  worst      pins over 60 ps
@@ -67,8 +69,8 @@ run, which gives no verdict on the design):
    shift  TT      58.1 ps    0   (r39: 64.1 ps, 28)
 
 The worst pin is again ``u_sinr.u_engine.u_qport.rank_1[7]`` below
-``u_cell_7_0_17``. The clocks check itself had not ended when this record
-was written, so its items (port skew among them) have no verdict here.
+``u_cell_7_0_17``. Every clock item passes, port skew at every
+corner among them.
 
 Not done
 ========

@@ -41,7 +41,7 @@ and each record names its commit.
 | ECO | repair on the routed parasitics, route of the changed nets | repair from -96.6 to +30.1 ps setup and -11.0 to +10.0 ps hold in its own timing (69 leaf gates and 2 drivers resized in place, three ports buffered, 327 slew and 909 hold buffers); design repair of the new nets on placement estimates (597 buffers, -60.0 / -21.0 ps), then the timing repairs again (21 hold buffers): +27.3 / +10.0 ps, 2,060 cells changed; route of every signal net from its guides in a new process (the changed nets alone stopped on DRT-1231 in five of five starts, r34): setup +24.4 ps, hold -2.2 ps at FF on its extraction; threshold swaps: 3 for hold, none for setup, no SLVT: setup +24.4 ps, hold +5.0 ps at FF | met | r39, r34 |
 | Clock, routed | setup at SS, hold at each corner, with extracted parasitics | whole sign-off run on the final database: setup and hold pass at SS, TT and FF in func and shift mode (worst setup +24.4 ps at SS in func mode, at a leaf clock gate enable of the projection; worst hold +5.0 ps at FF, +17.1 ps at SS, +10.8 ps at TT) | met | r39 |
 | Clock skew | 80 ps over each domain's flip-flops at each corner | own script on the final database: clk 52.7 ps at SS, 42.9 at TT, 37.7 at FF over 30,175 flip-flops; reg_clk 22.0, 15.0, 11.4 ps; SRAM clock pins 27.4 to 96.3 ps ahead of the flop mean at SS | met | r39 |
-| Clock pin slew | 60 ps at TT | whole sign-off run: 64.1 ps at TT at 28 of 30,230 register clock pins in both modes, below two RVT ICGx5 leaf gate copies (u_cap register slot 3 and u_sinr engine gate cell_7_0_17); tree and port skew pass at every corner. With 11 such gates swapped to LVT (threshold-swap stage of commit 9d98567, r40): worst 58.1 ps at TT with no pin over 60 ps in either mode, in the timing files of `signoff run --only clocks,slack` on that database, whose slack check passes 36 of 36 items (r40); no whole run of it | failed | r39, r40 |
+| Clock pin slew | 60 ps at TT | whole sign-off run: 64.1 ps at TT at 28 of 30,230 register clock pins in both modes, below two RVT ICGx5 leaf gate copies (u_cap register slot 3 and u_sinr engine gate cell_7_0_17); tree and port skew pass at every corner. With 11 such gates swapped to LVT (threshold-swap stage of commit 9d98567, r40): worst 58.1 ps at TT with no pin over 60 ps in either mode, and every clock item passes (16 of 16) in `signoff run --only clocks,slack` on that database, whose slack check passes 36 of 36 items (r40); no whole run of it | failed | r39, r40 |
 | Scan shift | every chain shifts on the netlist that is handed off | the chain file traced through the final netlist (16 of 16 chains, 30,230 flops, scan_en at every flop and all 1,773 clock gate test pins) and a shift simulation through every chain of that netlist: 16 of 16 | met | r39 |
 | Hold buffers | none asked; a tenth of the cells before r27 | 7,098 after the tree | measured | r38 |
 | DRC | clean | every judged rule passes on 128 of the die's 637 windows (57,071 markers in 16 rules that stock blocks break too, not judged); the GDS holds every wire, via, pin and cell of the database | met | r39 |
@@ -90,7 +90,7 @@ an item for them:
 - Clock pin slew: the whole sign-off run on r39's final database fails
   on 28 register clock pins at 60.3 to 64.1 ps at TT (limit 60 ps),
   below two RVT ICGx5 leaf gate copies that the ECO stage could not
-  resize inside the clock arrival window. The threshold-swap stage of commit 9d98567 swaps such gates to LVT on the same wires. On r39's ECO route it swapped 11, the worst clock pin slew at TT fell to 58.1 ps and clock skew rose to 66.1 ps at SS (r40), but that database has no GDS, views or whole sign-off run, so the committed flow's final database is not r39's.
+  resize inside the clock arrival window. The threshold-swap stage of commit 9d98567 swaps such gates to LVT on the same wires. On r39's ECO route it swapped 11, the worst clock pin slew at TT fell to 58.1 ps, the clocks check passed 16 of 16 items in a partial run and clock skew rose to 66.1 ps at SS (r40), but that database has no GDS, views or whole sign-off run, so the committed flow's final database is not r39's.
 - SINR accuracy: rank 4 is more than 2/32 bit/s/Hz from the definition
   on 106 of 56,870 hypotheses of the accuracy experiment (up to 78/32),
   from the 16-bit floating-point working format; the model test keeps
