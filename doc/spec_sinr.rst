@@ -169,6 +169,45 @@ in this experiment, the largest error being 1/32. Rank 4 does not. On
 matrix keeps every one of them within 2/32, so these errors come from
 the floating-point steps of the 16-bit working format.
 
+Channels of a few strong paths leave the half-array Gram nearly
+rank-deficient, and there the working format misses the definition at
+ranks 2 to 4. The same comparison was run on 4,000 one-subband first
+reports of such channels, each at four noise variances log-uniform
+from 1 to 2^32 (``python3 model/tests/test_sinr_accuracy.py --channel
+few-path --draws 4000``). A channel has 2 to 5 plane waves, each with
+l uniform in 0 to 11, m = 4 with probability 1/3 and otherwise 0 or 1,
+an amplitude uniform in 0.3 A to A (A uniform in 500 to 3,500 for the
+channel) and its own uniform phase for each receive antenna and
+polarization; each part of each estimate then gets uniform noise in
+-z to z, with z uniform in 0 to 50, and is rounded and saturated to 16
+bits. The next table counts as the first one does.
+
+.. table::
+
+   ==========  ==============  ==================  ======================  ========================
+   Channels    Rank 1          Rank 2              Rank 3                  Rank 4
+   ==========  ==============  ==================  ======================  ========================
+   few-path    0 of 65,807     21 of 134,735       3,703 of 144,173        15,301 of 163,336
+                               (34/32)             (113/32)                (335/32)
+   ==========  ==============  ==================  ======================  ========================
+
+Rank 1 stays within 2/32 bit/s/Hz of the definition on these channels.
+Ranks 3 and 4 do not, so the search does not meet the accuracy of
+section 4.8 on few-path channels. Every miss of rank 3, and 15,089 of
+the 15,301 of rank 4, is within 2/32 by an exact inverse of the same
+loaded matrix, so the floating-point steps of the 16-bit working format
+cause them; the other 212 of rank 4 come from the 8 fraction bits of
+the rotated entries as well. Each of the 21 of rank 2 is on a beam of
+almost no energy whose stored entries give an indefinite Q (Q_22 <= 0
+or abs(Q_21)^2 > Q_11 Q_22), where the definition gives one layer a
+negative term and the search, whose pivot is held to the floor and whose
+term is limited to 0, gives that layer 0 and the other a term above
+the definition's. On one such channel
+under a rank mask of 0x4 the report names a rank 3 precoder 69/32
+bit/s/Hz below the best one, with a CQI that it does not support; the
+model test keeps that channel, and the few-path assertions of ranks 3
+and 4, as strict expected failures.
+
 4.8.2 Search datapath and tail
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -41,6 +41,30 @@ f457f75f04e40086f3e7ffd003c4f976f9400595fd75f568006b05a5f56ef745
 fbeffd7c0e670464fb1f04520f7dfb6effe209f00a4ef3dc08080a3e01cbf1a9
 '''
 
+# Sixteen data beats of a few-path channel for header tag 3, resource 3,
+# one subband, noise variance 707, in a first report (capture beams 0
+# and 1) with rank mask 0x4
+FEW_PATH_RANK3_BEATS = '''
+033a03f906f5fc11022bff99ffd1f682fdabffbcf8fefc5dfd00042efd800442
+0350013e03ccf78cff88fee6fac1f8bafc71022bfa2201bdff1e05cd02da0411
+02e40ae307640282083bff7406f1f901fdeef7eafd93f7b5f49c0089fa7c008d
+07fa054008e3fcf803a1f95901d4f6acf716fb47fa33fc4df69707f4fe5c04e0
+01f1fd00fd3afcfffc68003cfd92ff54fe7d0671ffe0ff580504059b0066fcfb
+fe20fdeefd0bfe7cfc86044dfee8ffca0277071400a9fe1f066601d4ff46fc36
+00a3079e008307ec080203fe0749fe0705e0fbf3ff08f56cfdadfc64f4e5fbeb
+058c06c1061c03720835fede03f3f7af011cfaaaf820f76ffb7f010bf584032a
+0805fea40353f8c1fddcf9b7fbfef978f72d02ddfb2100befeb90b41021f02ef
+02f9f9fbfef5f7e9f85dfddefa42fd74f9f908fffed7033a054109970550ffd5
+091aff830b0bfdcc0115f4060040f7d5f43ef992f83f0148f7360745ffe00ae6
+065cf77205ccf86bf8b7f4eaf9ecfbe9f37b01eefaf80834ff44098c074409a5
+ff8e04ff03f5fec30250ffcf0217fda4fdbffc090097ff3ef913ffc001da00e3
+020c02810310fdc40057fcc100fbfe51fa6cfd62011b005ef9cb0359033200d1
+086102a7024afbad02e6faf5fd94fa2afa5cfee8fb40fe87fc7f0830feff01c3
+0682fd54ffdaf9fbfd41fbd6fb69fc3efa0804abfce101060211098401c40098
+'''
+
+CHANNELS = ('gaussian', 'few-path')
+
 
 class Beat:
     def __init__(self, data):
@@ -75,14 +99,55 @@ def random_subband(rng, deviation):
     return covariance.subband_entries(full, half), noise
 
 
-def experiment(deviation, draws, seed):
+def few_path_estimates(rng):
+    """Estimates of 2 to 5 plane waves with little estimation noise.
+
+    A wave has l uniform in 0 to 11, m = 4 with probability 1/3 and
+    otherwise 0 or 1, an amplitude uniform in 0.3 A to A (A uniform in
+    500 to 3,500 for the channel) and a uniform phase for each receive
+    antenna and polarization, and adds a exp(j (ph - 2 pi (l n1 / 32 +
+    m n2 / 8))) to port 16 pol + 2 n1 + n2. Each part then gets uniform
+    noise in -z to z, z uniform in 0 to 50, and is rounded and saturated.
+    """
+    amplitude = rng.uniform(500, 3500)
+    values = np.zeros((4, 32), dtype=complex)
+    n1 = np.repeat(np.arange(8), 2)
+    n2 = np.tile(np.arange(2), 8)
+    for _ in range(int(rng.integers(2, 6))):
+        l = int(rng.integers(0, 12))
+        m = 4 if rng.random() < 1 / 3 else int(rng.integers(0, 2))
+        a = rng.uniform(0.3 * amplitude, amplitude)
+        for rx in range(4):
+            for pol in range(2):
+                phase = rng.uniform(0, 2 * np.pi)
+                values[rx, 16 * pol:16 * pol + 16] += a * np.exp(1j * (phase - 2 * np.pi * (l * n1 / 32 + m * n2 / 8)))
+    z = rng.uniform(0, 50)
+    parts = [np.clip(np.round(part + rng.uniform(-z, z, part.shape)), -32768, 32767).astype(int)
+             for part in (values.real, values.imag)]
+    return [[(int(parts[0][rx, port]), int(parts[1][rx, port])) for port in range(32)] for rx in range(4)]
+
+
+def few_path_subbands(rng):
+    """One first report's entries (capture beams 0 and 1) at four noise
+    variances, log-uniform from 1 to 2^32."""
+    full, half = capture.capture_subband(project_subband(few_path_estimates(rng)), 0, 1)
+    entries = covariance.subband_entries(full, half)
+    return [(entries, min(int(2 ** rng.uniform(0, 32)), (1 << 32) - 1)) for _ in range(4)]
+
+
+def experiment(deviation, draws, seed, channel='gaussian'):
     """Per rank: hypotheses in range, those off by more than 2/32 on a layer,
     worst error, and the misses that an exact inverse of the loaded matrix
     would not have."""
     rng = np.random.default_rng(seed)
     tally = {rank: [0, 0, 0, 0] for rank in range(1, 5)}
+    subbands = []
     for _ in range(draws):
-        entries, noise = random_subband(rng, deviation)
+        if channel == 'gaussian':
+            subbands.append(random_subband(rng, deviation))
+        else:
+            subbands.extend(few_path_subbands(rng))
+    for entries, noise in subbands:
         for rank, beta, f_or_p in sinr.CANDIDATES:
             for n in range(sinr.I2_COUNT[rank]):
                 exact = definition_bits(entries, noise, rank, beta, f_or_p, n)
@@ -143,16 +208,69 @@ def test_few_path_channel_chooses_rank_three():
             assert np.all(np.abs(terms - exact) <= TOLERANCE), (candidate, n, terms, exact)
 
 
+FEW_PATH_DRAWS = 100
+
+
+@pytest.fixture(scope='module')
+def few_path_tally():
+    return experiment(None, FEW_PATH_DRAWS, 1, 'few-path')
+
+
+# Rank 2 misses on about one few-path hypothesis in 6,400 (specification,
+# section 4.8.1), too few for the draws of this test, so it asserts
+# nothing of rank 2
+def test_few_path_rank_one_layers_within_two_32nds(few_path_tally):
+    hypotheses, misses, worst, _ = few_path_tally[1]
+    assert hypotheses > 100
+    assert misses == 0, (misses, hypotheses, worst)
+
+
+@pytest.mark.parametrize('rank', [3, 4])
+@pytest.mark.xfail(strict=True,
+                   reason='16-bit working format of section 4.8.1 on few-path channels')
+def test_few_path_high_rank_layers_within_two_32nds(few_path_tally, rank):
+    hypotheses, misses, worst, _ = few_path_tally[rank]
+    assert hypotheses > 100
+    assert misses == 0, (misses, hypotheses, worst)
+
+
+# On this few-path channel the search puts candidate 15 with i2 = 1
+# (beam B, p = 1) at 81 + 81 + 424, where the definition gives 42.96 +
+# 43.19 + 419.56, above candidate 14 with i2 = 0, the best allowed
+# hypothesis by the definition (105.37 + 23.85 + 445.85)
+@pytest.mark.xfail(strict=True,
+                   reason='16-bit working format of section 4.8.1 on few-path channels')
+def test_few_path_channel_rank_three_precoder():
+    beats = [Beat(int(word, 16)) for word in FEW_PATH_RANK3_BEATS.split()]
+    assert len(beats) == 16
+    full, half = capture.capture_subband(project_subband(beat_estimates(beats)), 0, 1)
+    entries = covariance.subband_entries(full, half)
+    noise = 707
+    choice = selection.choose([sinr.subband_search(entries, noise)], 0x4)
+    for candidate in (14, 15, 16):
+        rank, beta, p = sinr.CANDIDATES[candidate]
+        for n in range(2):
+            terms = np.array(sinr.hypothesis_terms(entries, noise, rank, beta, p, n))
+            exact = 32 * definition_bits(entries, noise, rank, beta, p, n)
+            assert np.all(np.abs(terms - exact) <= TOLERANCE), (candidate, n, terms, exact)
+    assert (choice['candidate'], choice['i2'], choice['cqi']) == (14, [0], 15)
+    assert selection.report_words(3, 3, 0, 1, 0, choice) == [0x13c02b03, 0x0]
+
+
 def main():
     parser = argparse.ArgumentParser(description='Layer terms of the search against the definition')
     parser.add_argument('--draws', type=int, default=1000)
     parser.add_argument('--deviation', type=int, nargs='+', default=list(DEVIATIONS))
     parser.add_argument('--seed', type=int, default=1)
+    parser.add_argument('--channel', choices=CHANNELS, default='gaussian',
+                        help='random Gaussian estimates at each deviation, or few-path channels '
+                             '(a draw is one channel at four noise variances)')
     args = parser.parse_args()
-    for deviation in args.deviation:
-        tally = experiment(deviation, args.draws, args.seed)
+    for deviation in (args.deviation if args.channel == 'gaussian' else [None]):
+        tally = experiment(deviation, args.draws, args.seed, args.channel)
+        label = f'deviation {deviation:5d}' if deviation is not None else 'few-path'
         for rank, (hypotheses, misses, worst, format_only) in tally.items():
-            print(f'deviation {deviation:5d} rank {rank}: {misses} of {hypotheses} hypotheses '
+            print(f'{label} rank {rank}: {misses} of {hypotheses} hypotheses '
                   f'off by more than {TOLERANCE}/32, worst {worst}/32, {format_only} of the '
                   f'{misses} within {TOLERANCE}/32 by an exact inverse of the loaded matrix',
                   flush=True)
