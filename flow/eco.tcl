@@ -218,6 +218,42 @@ foreach bterm [$block getBTerms] {
         incr ports_buffered
     }
 }
+# An output port whose driver also drives logic inside the block gets a
+# buffer of its own at the port, so that the port's load reaches no
+# inner path. On r39 rpt_last and rpt_valid were driven by INVx1 cells
+# with inner loads, and their output delays in the Liberty abstract
+# came out up to 5.55 ps early against flat timing at 12 fF (limit
+# 5 ps); on the placed database of r41 est_ready and reg_ack have inner
+# loads too. The port keeps its net name, and the driver's net is
+# renamed. The resizer's insert_buffer takes no port as a load
+# (STA-0100), so the buffer is connected in the database; as a new cell
+# it is legalised with the others below.
+set port_buffer_master [[ord::get_db] findMaster $eco_port_buffer]
+set outputs_buffered 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set inner 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr inner }
+    }
+    if {$inner == 0} { continue }
+    set name [$bterm getName]
+    set base [regsub -all {[][]} $name _]
+    $net rename ${base}_inner
+    set port_net [odb::dbNet_create $block $name]
+    $bterm connect $port_net
+    set inst [odb::dbInst_create $block $port_buffer_master port_buffer_$base]
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $port_net
+    set box [$bterm getBBox]
+    $inst setLocation [expr {max([$box xMin] - [$port_buffer_master getWidth], 0)}] [$box yMin]
+    $inst setPlacementStatus PLACED
+    puts "eco: buffer at output port $name, whose driver has $inner inner loads"
+    incr outputs_buffered
+}
 
 # ------------------------------------------------------------------
 # Repair
@@ -415,4 +451,4 @@ report_checks -path_delay min -scenes fast -group_path_count 10 -format end \
 stage_report $stage [list setup_wns_routed "$setup_before ps" hold_wns_routed "$hold_before ps" \
     cells_changed [llength $changed] nets_unrouted $unrouted \
     leaf_gates_resized $leaf_gates_swapped leaf_drivers_resized $leaf_drivers_swapped \
-    leaf_neighbours_moved $leaf_unlocked ports_buffered $ports_buffered]
+    leaf_neighbours_moved $leaf_unlocked ports_buffered $ports_buffered outputs_buffered $outputs_buffered]
