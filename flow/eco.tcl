@@ -218,42 +218,6 @@ foreach bterm [$block getBTerms] {
         incr ports_buffered
     }
 }
-# An output port whose driver also drives logic inside the block gets a
-# buffer of its own at the port, so that the port's load reaches no
-# inner path. On r39 rpt_last and rpt_valid were driven by INVx1 cells
-# with inner loads, and their output delays in the Liberty abstract
-# came out up to 5.55 ps early against flat timing at 12 fF (limit
-# 5 ps); on the placed database of r41 est_ready and reg_ack have inner
-# loads too. The port keeps its net name, and the driver's net is
-# renamed. The resizer's insert_buffer takes no port as a load
-# (STA-0100), so the buffer is connected in the database; as a new cell
-# it is legalised with the others below.
-set port_buffer_master [[ord::get_db] findMaster $eco_port_buffer]
-set outputs_buffered 0
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set inner 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} { incr inner }
-    }
-    if {$inner == 0} { continue }
-    set name [$bterm getName]
-    set base [regsub -all {[][]} $name _]
-    $net rename ${base}_inner
-    set port_net [odb::dbNet_create $block $name]
-    $bterm connect $port_net
-    set inst [odb::dbInst_create $block $port_buffer_master port_buffer_$base]
-    [$inst findITerm A] connect $net
-    [$inst findITerm Y] connect $port_net
-    set box [$bterm getBBox]
-    $inst setLocation [expr {max([$box xMin] - [$port_buffer_master getWidth], 0)}] [$box yMin]
-    $inst setPlacementStatus PLACED
-    puts "eco: buffer at output port $name, whose driver has $inner inner loads"
-    incr outputs_buffered
-}
 
 # ------------------------------------------------------------------
 # Repair
@@ -318,6 +282,50 @@ repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations
 dont_use_cells
 lassign [worst_slacks] setup_final hold_final
 puts "eco: after the timing repairs on estimates: setup $setup_final ps at SS, hold $hold_final ps at FF"
+
+# ------------------------------------------------------------------
+# Output port buffers
+# ------------------------------------------------------------------
+# An output port whose driver also drives logic inside the block gets a
+# buffer of its own at the port, so that the port's load reaches no
+# inner path. On r39 rpt_last and rpt_valid were driven by INVx1 cells
+# with inner loads, and their output delays in the Liberty abstract
+# came out up to 5.55 ps early against flat timing at 12 fF (limit
+# 5 ps); on the placed database of r41 est_ready and reg_ack have inner
+# loads too. The port keeps its net name, and the driver's net is
+# renamed. The resizer's insert_buffer takes no port as a load
+# (STA-0100), so the buffer is connected in the database, after the
+# repairs: in a trial of the repair on the global route's estimate, the
+# design repair after such buffers stopped with SIGSEGV in
+# GlobalRouter::getPinGridPositions (r41; on which net was not read). As a new cell the buffer is
+# legalised with the others below, and the incremental route takes its
+# nets.
+set port_buffer_master [[ord::get_db] findMaster $eco_port_buffer]
+set outputs_buffered 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set inner 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr inner }
+    }
+    if {$inner == 0} { continue }
+    set name [$bterm getName]
+    set base [regsub -all {[][]} $name _]
+    $net rename ${base}_inner
+    set port_net [odb::dbNet_create $block $name]
+    $bterm connect $port_net
+    set inst [odb::dbInst_create $block $port_buffer_master port_buffer_$base]
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $port_net
+    set box [$bterm getBBox]
+    $inst setLocation [expr {max([$box xMin] - [$port_buffer_master getWidth], 0)}] [$box yMin]
+    $inst setPlacementStatus PLACED
+    puts "eco: buffer at output port $name, whose driver has $inner inner loads"
+    incr outputs_buffered
+}
 
 # Only new and changed cells move in legalization, except the resized
 # leaf clock gates and their drivers: each keeps its centre (a site or
