@@ -102,6 +102,10 @@ placement of r16.
    r39  c3fd0bd  eco vt        +24.4     0.000     +5.0       -         -        26,385
    r39  c3fd0bd  final         +24.4     0.000     +5.0       -         0        26,178
    r40  9d98567  eco vt        +24.4     0.000     +5.0       -         -        26,385
+   r41  601c60d  synthesis     -         -         -          -         -        28,421
+   r41  601c60d  detail place  -48.6     -2.019    -12.4      0.0988    -        23,865
+   r41  601c60d  clock tree    +1.0      0.000     +7.5       -         -        25,587
+   r41  601c60d  global route  -66.0     -5.453    -3.9       0         -        26,178
    ===  =======  ============  ========  ========  =========  ========  =======  ==========
 
 The r19 rows are the chain of r17 (RTL of 02a88c3): its detailed
@@ -177,4 +181,5 @@ DRC the router's count), the threshold-swap stage (its own figures) and
 the whole sign-off run on the final database (setup at SS, hold at FF,
 area from the sign-off report). The r40 row is the threshold-swap
 stage of 9d98567 (leaf clock gates to LVT) on r39's ECO route, with its
-own figures.
+own figures. The r41 rows are the stages of 601c60d on a new machine from
+synthesis on, whose figures equal r38's; its detailed route was left in its fourth iteration, with no database (record r41).

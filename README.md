@@ -8,7 +8,7 @@ wideband beam power of four CSI-RS resources across reports, and
 searches the Type I codebook around the two best beams for RI, i1,
 per-subband i2 and CQI by MMSE capacity. It is one flat level,
 `anemone_pmi`, on ASAP7 at 860.16 MHz with ten SRAM macros, built with
-LANES = 4 (four beams per cycle). The whole sign-off run on the final database of the current RTL (r39) gives SIGNOFF FAIL: 27 checks pass and the clock check fails on 28 register clock pins over the 60 ps slew limit at TT; the SINR search's rank 4 accuracy and the abstract check of the views are open as well, so the design is not signed off.
+LANES = 4 (four beams per cycle). The whole sign-off run on the final database of the current RTL (r39) gives SIGNOFF FAIL: 27 checks pass and the clock check fails on 28 register clock pins over the 60 ps slew limit at TT; the SINR search's accuracy (rank 4, and ranks 2 to 4 on few-path channels) and the abstract check of the views are open as well, so the design is not signed off. r41 rebuilt the flow on a new machine from the committed files, with the same figures as r38 to the global route.
 
 ![Routed wire of r39's final database (M1 to M3 red, M4 and M5 green, M6 and M7 blue, SRAMs outlined)](runs/r39_route.png)
 
@@ -35,7 +35,7 @@ and each record names its commit.
 | Cycle counts | equal to the model's in every run | equal in all 12 runs (bench 16 of 16) | met | r39 |
 | Coverage | 90% of lines and branches | 99.84% of lines, 99.72% of branches (whole sign-off run) | met | r39 |
 | Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 (whole sign-off run); survivors 5, 23, 90 and 109, out of reach of the top-level runs and caught by unit testbenches (verification plan, section 5) | met | r39 |
-| SINR accuracy | each layer within 2/32 bit/s/Hz of the definition (specification, section 4.8.1) | on 2,000 random subbands at each of three deviations: ranks 1 to 3 within 2/32 at every layer; rank 4 over it on 106 of 56,870 hypotheses, up to 78/32 (16-bit working format) | open | r38 |
+| SINR accuracy | each layer within 2/32 bit/s/Hz of the definition (specification, section 4.8.1) | on 2,000 random Gaussian subbands at each of three deviations: ranks 1 to 3 within 2/32 at every layer; rank 4 over it on 106 of 56,870 hypotheses, up to 78/32. On 4,000 few-path channels: rank 1 within 2/32; rank 2 over it on 21 of 134,735 (indefinite stored Q), rank 3 on 3,703 of 144,173 (up to 113/32), rank 4 on 15,301 of 163,336 (up to 335/32), from the 16-bit working format | missed | r38, r41 |
 | Global route (R10) | no overflow before detailed routing | 0 overflow, 1.461 m of wire, setup -66.0 ps (TNS -5.45 ns), hold -3.9 ps at FF | met | r38 |
 | Detailed route | no violation | 0 violations after 8 iterations (182,282 after iteration 0), 1 h 38 min, peak 41.0 GB on 14 threads; the ECO route after it: 0 violations after 13 iterations (191,650 after iteration 0), 1 h 56 min, peak 41.1 GB, 1.167 m of wire; the sign-off routing check passes every item on the final database (no open, short or rule violation, nothing above M7) | met | r38, r39 |
 | ECO | repair on the routed parasitics, route of the changed nets | repair from -96.6 to +30.1 ps setup and -11.0 to +10.0 ps hold in its own timing (69 leaf gates and 2 drivers resized in place, three ports buffered, 327 slew and 909 hold buffers); design repair of the new nets on placement estimates (597 buffers, -60.0 / -21.0 ps), then the timing repairs again (21 hold buffers): +27.3 / +10.0 ps, 2,060 cells changed; route of every signal net from its guides in a new process (the changed nets alone stopped on DRT-1231 in five of five starts, r34): setup +24.4 ps, hold -2.2 ps at FF on its extraction; threshold swaps: 3 for hold, none for setup, no SLVT: setup +24.4 ps, hold +5.0 ps at FF | met | r39, r34 |
@@ -50,7 +50,7 @@ and each record names its commit.
 | SLVT share | at most 25% of cells | 0% (0 of 163,413; 50,230 LVT, 113,183 RVT) | met | r39 |
 | Static IR drop | 3% per rail | 1.35% on VDD, 1.76% on VSS, fed at the layout's 270 VDD and 225 VSS landings (own check: every feed point on a landing) | met | r39 |
 | Power | from the workload's activity | 114.10 mW (leakage 1.41 mW, SRAMs 58.5 mW) at TT (SRAMs from their typical Liberty, an estimate) | measured | r39 |
-| Hand-off views | GDS, LEF, Liberty at SS, TT, FF, netlists, SPEF, SDC by mode, pin order, register map, chain file | built by `make views` on r39's final database; the Liberty abstract is within 5 ps of flat timing at 1,908 of 1,908 figures at FF, 1,907 at TT and 1,904 at SS (192 scan port figures not compared); the five misses are the output delays of `rpt_last` and `rpt_valid` at 12 fF, up to 5.55 ps early | open | r39 |
+| Hand-off views | GDS, LEF, Liberty at SS, TT, FF, netlists, SPEF, SDC by mode, pin order, register map, chain file | built by `make views` on r39's final database; the Liberty abstract is within 5 ps of flat timing at 1,908 of 1,908 figures at FF, 1,907 at TT and 1,904 at SS (192 scan port figures not compared); the five misses are the output delays of `rpt_last` and `rpt_valid` at 12 fF, up to 5.55 ps early. The ECO stage now buffers each output port whose driver has inner loads (four ports on r41's placement); no final database has that change yet | open | r39, r41 |
 | Whole sign-off run | SIGNOFF PASS in func and shift at SS, TT and FF | SIGNOFF FAIL on r39's final database (recorded run, 1 h 51 min at -j 8): 27 passed; failed: clocks (28 clock pins over 60 ps at TT). r36's run of the earlier RTL gave SIGNOFF OPEN on electrical, which now passes | failed | r39 |
 
 ## RTL freeze
@@ -91,22 +91,29 @@ an item for them:
   on 28 register clock pins at 60.3 to 64.1 ps at TT (limit 60 ps),
   below two RVT ICGx5 leaf gate copies that the ECO stage could not
   resize inside the clock arrival window. The threshold-swap stage of commit 9d98567 swaps such gates to LVT on the same wires. On r39's ECO route it swapped 11, the worst clock pin slew at TT fell to 58.1 ps, the clocks check passed 16 of 16 items in a partial run and clock skew rose to 66.1 ps at SS (r40), but that database has no GDS, views or whole sign-off run, so the committed flow's final database is not r39's.
-- SINR accuracy: rank 4 is more than 2/32 bit/s/Hz from the definition
-  on 106 of 56,870 hypotheses of the accuracy experiment (up to 78/32),
-  from the 16-bit floating-point working format; the model test keeps
-  that assertion as a strict expected failure (row `sinr-accuracy`).
-  In a scratch emulation of the search outside the repository, 20
-  mantissa bits still left 20 of 21,886 rank 4 hypotheses over 2/32 at
-  a deviation of 6,700 (22 bits: 1, 24 bits: none). Each multiply-add
-  unit, the reciprocal and every value register would have to widen,
-  far more cells than the size check's margin of about 9,400 logic
-  cells (r38, r39).
+- SINR accuracy: the search is more than 2/32 bit/s/Hz from the
+  definition at rank 4 on 106 of 56,870 hypotheses of the Gaussian
+  accuracy experiment (up to 78/32), and on few-path channels at rank 3
+  on 3,703 of 144,173 and rank 4 on 15,301 of 163,336 (up to 335/32),
+  from the 16-bit floating-point working format; rank 2 misses on 21 of
+  134,735, each on a beam whose stored entries give an indefinite Q
+  (specification, section 4.8.1). On one few-path channel under a rank
+  mask of 0x4 the report names a rank 3 precoder 69/32 below the best,
+  with a CQI that it does not support. The model test keeps the rank 4,
+  few-path and that channel's assertions as strict expected failures
+  (row `sinr-accuracy`). In a scratch emulation of the search outside
+  the repository, ranks 3 and 4 on few-path channels need about a 32-bit
+  mantissa and 12 fraction bits in the rotations (rank 4 then still
+  misses on 2 of 160,778), which by an estimate from the unit sizes
+  costs 35,000 to 40,000 cells against the size check's margin of about
+  9,400 logic cells; the mend is not made (r41).
 - Views: the Liberty abstract misses its 5 ps check on five figures,
   the output delays of `rpt_last` and `rpt_valid` at 12 fF (up to
   5.55 ps early at SS), so `make views` and `make signoff` fail. Both
-  ports are driven by an INVx1 that also drives logic inside the block.
-  The ECO stage buffers input ports only; a buffer on each such output
-  port needs another ECO route (r39).
+  ports are driven by an INVx1 that also drives logic inside the block
+  (r39). The ECO stage now gives each output port whose driver has
+  inner loads a buffer of its own; it was tried on r41's placed database
+  only, and no ECO route, final database or views have it yet (r41).
 - Cell count: 145,886 synthesized cells (sign-off size check) against
   the estimate of about 49,000; the size check itself passes (r39).
 - ECO route: the stage routes every signal net again from its guides,
@@ -114,11 +121,15 @@ an item for them:
   nets' wires stopped on DRT-1231 (a pin without an access point, on
   cells and nets that the ECO had not changed) in five of five starts
   (r34). A whole route takes about two hours. Which pins lack an access
-  point was not read from the router.
+  point was not read from the router. An ECO on the global route's
+  guides, which would leave the flow one detailed route, stopped on
+  EST-0104 (inconsistent parasitics state) at its first buffer after a
+  cell replacement in every start, so the flow keeps both routes (r41).
 - A `make signoff` from a clean checkout has not been run. The stages
-  take about 47 min to the global route, 1 h 38 min for the detailed
-  route and 1 h 56 min for the ECO route (r38, r39), and the sign-off
-  run 1 h 51 min at -j 8 (r39).
+  take about 50 min to the global route (r41; 47 min in r38), 1 h 38 min
+  for the detailed route and 1 h 56 min for the ECO route (r38, r39),
+  and the sign-off run 1 h 51 min at -j 8 (r39), about 6 h 30 min in
+  all.
 - `runs/signoff.csv` holds the figures of the recorded whole run on
   r39's final database.
 
@@ -150,7 +161,7 @@ a line `N passed, M failed`.
 | `make flow-place` | synthesis to detailed placement, picture, floorplan check |
 | `make synth`, `floorplan`, `pdn`, `scan`, `place`, `stitch`, `detail_place` | one stage each, from the previous checkpoint in `build/` (thread count from `THREADS`) |
 | `make cts`, `global_route`, `detail_route` | clock tree and routing |
-| `make eco`, `eco_route` | repair on the routed parasitics, then the detailed route of every signal net from its guides, in a process of its own |
+| `make eco`, `eco_route` | repair on the routed parasitics (leaf clock gates, port buffers on every input port and on each output port whose driver has inner loads, design and timing repair), then the detailed route of every signal net from its guides, in a process of its own |
 | `make eco_vt` | threshold swaps on the routed database with no wire changed: RVT leaf clock gates over 80 ps of sink slew at SS to LVT, then the cells of failing paths (RVT to LVT and LVT to SLVT for setup, back for hold) |
 | `make eco-vt-check-bad` | the threshold-swap stage's own check on a placed database with a moved and a resized cell, which must fail |
 | `make final` | names, fill and the final database, from the threshold-swap stage's output |
