@@ -21,6 +21,14 @@ from the own checks and the whole sign-off run of that database, or
 from the views that ``make views`` built from it. Section 12 gives what
 is open.
 
+The views of run r42 (flow of commit 398537b, same RTL) differ from
+r39's: each of ``est_ready``, ``reg_ack``, ``rpt_last`` and
+``rpt_valid`` has a buffer of its own at the port, the abstract check
+passes 1,908 of 1,908 figures at SS, TT and FF (worst -2.92 ps), and
+the whole sign-off run of that database passes. The figures of these
+notes were not renewed from r42, so the r39 abstract misses of section
+12 describe r39's views only.
+
 2 Hand-off views
 ================
 

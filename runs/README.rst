@@ -106,6 +106,11 @@ placement of r16.
    r41  601c60d  detail place  -48.6     -2.019    -12.4      0.0988    -        23,865
    r41  601c60d  clock tree    +1.0      0.000     +7.5       -         -        25,587
    r41  601c60d  global route  -66.0     -5.453    -3.9       0         -        26,178
+   r42  398537b  detail route  -96.6     -3.295    -11.0      -         0        26,178
+   r42  398537b  eco repair    +27.3     0.000     +10.0      -         -        26,385
+   r42  398537b  eco route     +25.3     0.000     -4.3       -         0        26,385
+   r42  398537b  eco vt        +25.3     0.000     +5.2       -         -        26,385
+   r42  398537b  final         +25.3     0.000     +5.2       -         0        26,179
    ===  =======  ============  ========  ========  =========  ========  =======  ==========
 
 The r19 rows are the chain of r17 (RTL of 02a88c3): its detailed
@@ -183,3 +188,10 @@ area from the sign-off report). The r40 row is the threshold-swap
 stage of 9d98567 (leaf clock gates to LVT) on r39's ECO route, with its
 own figures. The r41 rows are the stages of 601c60d on a new machine from
 synthesis on, whose figures equal r38's; its detailed route was left in its fourth iteration, with no database (record r41).
+The r42 rows take r41's global route through the detailed route, the
+ECO stage with the output port buffers (its own figures on estimates),
+the ECO route (its own figures on its extraction, DRC the router's
+count), the threshold-swap stage (its own figures) and the whole
+sign-off run on the final database (setup at SS, hold at FF, area from
+the sign-off report; SIGNOFF PASS), all from the files of 398537b
+(record r42).
